@@ -1,0 +1,174 @@
+.. ============================================================================
+.. ldpc.rst : LDPC code and decoder
+.. ============================================================================
+
+3 LDPC code and decoder
+=======================
+
+3.1 Codes
+---------
+
+The codes are quasi-cyclic with 24 block columns and lifting size
+``Z = 8 W``. A base matrix entry of -1 is an all-zero block. An entry
+``s80`` (0 to 79) is the ``Z x Z`` identity shifted by ``s = s80 mod Z``: row
+``r`` of the block has its one in column ``(r + s) mod Z``. The four rates are
+given in the table below.
+
+======  ======  ===========  ===============  =================
+Rate    Rows    Info blocks  Non-zero blocks  Row degrees
+======  ======  ===========  ===============  =================
+1/2     12      12           76               6 or 7
+2/3     8       16           71               8 or 9
+3/4     6       18           91               15 or 16
+5/6     4       20           89               22 or 23
+======  ======  ===========  ===============  =================
+
+The base matrices are produced by ``model/ldpc_codes.py`` from a seeded search
+for matrices without four-cycles at ``Z = 80``, and the same script writes the
+decoder's ROM (``rtl/ldpc/ldpc_base_rom.sv``). ``python3 model/ldpc_codes.py
+--rst`` prints them. The parity part of every matrix is a weight-3 column
+(shifts 7, 0 and 7 in the first, middle and last rows) followed by a dual
+diagonal of zero shifts, so that the encoder runs in linear time. The
+information bits of a codeword are its first ``(24 - rows) Z`` matrix columns.
+
+3.2 Lanes and rotation
+----------------------
+
+The decoder has ``LANES = 8`` check-node lanes. Lane ``l`` handles the rows
+``l W + i`` of a block row, for row group ``i`` = 0 to ``W - 1``. For a block
+of shift ``s = a W + b`` (``b < W``), the rows of row group ``i`` meet LLR word
+``j W + ((i + b) mod W)``, and lane ``l`` takes that word's lane
+``(l + a + c) mod 8``, where ``c`` is 1 when ``i + b >= W`` and 0 otherwise.
+Each edge cycle thus reads one word, rotates it down by ``a + c`` lanes, and
+writes the result back rotated up by the same amount.
+
+3.3 Arithmetic
+--------------
+
+Channel LLRs, posterior LLRs ``L`` and variable-to-check messages ``Q`` are
+8-bit two's complement values saturated to -127..+127. Check-to-variable
+magnitudes are 7-bit. ``sat(x)`` below limits ``x`` to -127..+127.
+
+A layer is one block row. The layers run in order, and within a layer the row
+groups run from ``i = 0`` to ``W - 1``. For each row group and each of its
+``d`` edges ``e`` (in increasing block column order), in every lane:
+
+1. ``Q_e = sat(L_e - R_e)``, where ``L_e`` is the stored posterior and
+   ``R_e`` the row group's message from the previous iteration (0 in the first
+   iteration of a decode).
+2. ``min1`` is the smallest ``|Q_e|``, ``idx`` the first edge that has it, and
+   ``min2`` the smallest ``|Q_e|`` of the other edges. ``sgn_e`` is 1 when
+   ``Q_e < 0``, and ``par`` is the exclusive OR of all ``sgn_e``.
+3. The normalized magnitudes are ``n1 = (3 min1) >> 2`` and
+   ``n2 = (3 min2) >> 2``.
+4. ``R'_e`` has magnitude ``n2`` when ``e = idx`` and ``n1`` otherwise, and is
+   negative when ``par XOR sgn_e`` is 1.
+5. ``L'_e = sat(Q_e + R'_e)`` is written back, and ``(n1, n2, idx, par,
+   sgn)`` is stored as the row group's message.
+
+In the first iteration of a decode, ``L_e`` is read from the channel area for
+a word that has not yet been written in this decode, and from the posterior
+area after that.
+
+3.4 Stopping
+------------
+
+An iteration passes when, for every row group, the parity of the hard
+decisions of the ``L_e`` that it reads is even in every lane, no ``L'_e`` has a
+hard decision different from its ``L_e``, and no ``L'_e`` is zero. The decode
+stops after the first iteration that passes (``converged``) or after
+``max_iter`` iterations. A codeword of zero LLRs never converges.
+
+3.5 Layered loop
+----------------
+
+Each edge's posterior is written back at most ``d + 9`` cycles after it is
+read, ``d`` being the row degree. A read of a word whose write is still in the
+loop stalls until the write has taken place, because the two-port LLR macro
+does not resolve a read and a write of one address in the same cycle. A
+rate-1/2 iteration at ``Z = 80`` takes ``76 x 10 = 760`` edge cycles plus the
+stalls at the 12 layer boundaries, at most ``12 (9 + 7) = 192``, so at most 952
+cycles against the specification's limit of 1,100.
+
+3.6 Memories of the decoder
+---------------------------
+
+``u_llr0`` holds lanes 0 to 3 and ``u_llr1`` lanes 4 to 7 of each LLR word,
+lane ``l`` in bits ``8 (l mod 4) + 7 .. 8 (l mod 4)``. Port A reads and port B
+writes. Channel LLRs are at words 0 to 239 and posterior LLRs at 256 to 495.
+
+Messages are stored compressed. A row group's message takes two 128-bit
+message words when ``d <= 13`` and three otherwise. Message word ``k`` of
+a lane holds bits ``16 k + 15 .. 16 k`` of the lane's message field, which
+is, from bit 0: ``n1`` (7 bits), ``n2`` (7 bits), ``idx`` (5 bits), ``par``
+(1 bit) and ``sgn_e`` for ``e = 0`` to ``d - 1``. ``u_msg0`` holds lanes 0 to
+3 and ``u_msg1`` lanes 4 to 7 of each message word, lane ``l`` in bits
+``16 (l mod 4) + 15 .. 16 (l mod 4)``. The row groups' messages are stored in
+layer and row-group order from address 0.
+
+3.7 Output
+----------
+
+A decode that converges sends its information bytes once it has stopped. A
+decode started with ``ctl_output`` high (the last pass) sends them whether it
+converged or not. The bytes are the information words of the posterior area:
+word ``a`` (0 to ``(24 - rows) W - 1``) gives byte ``a``, whose bit ``l`` is
+the hard decision of lane ``l``. An undecided LLR gives 0. The bytes carry the
+codeword's error flag, which is set when the decode did not converge.
+
+3.8 Ports of ``ldpc_dec``
+-------------------------
+
+The partition's ports are listed in the table below. Every port but ``clk``,
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` is driven
+by a flop on one side and captured by a flop on the other, so a transfer
+across the boundary takes one cycle more than the units' own latency.
+
+=====================  =====  =====  ========================================================
+Port                   Dir    Bits   Function
+=====================  =====  =====  ========================================================
+``clk``                in     1      Core clock
+``rst_n``              in     1      Chip reset, synchronized at the top, active low
+``scan_en``            in     1      Scan shift enable
+``test_mode``          in     1      Test mode (clock gates open, resets bypassed)
+``scan_in``            in     4      Scan chain inputs, one segment of each chain
+``scan_out``           out    4      Scan chain outputs
+``ctl_soft_rst``       in     1      Datapath reset, active high; leaves the BIST logic alone
+``ctl_start``          in     1      Starts a decode (one-cycle pulse, ignored while busy)
+``ctl_rate``           in     2      Code rate: 0 = 1/2, 1 = 2/3, 2 = 3/4, 3 = 5/6
+``ctl_zw``             in     4      ``W = Z / 8``, 1 to 10
+``ctl_max_iter``       in     4      Iteration limit, 1 to 8
+``ctl_output``         in     1      Last pass: send the bytes even without convergence
+``ctl_phase``          in     2      Phase tag copied to ``dec_phase``
+``ctl_busy``           out    1      Decode or output in progress
+``ctl_done``           out    1      One-cycle pulse when the decode (and output) has ended
+``ctl_converged``      out    1      Last decode converged (valid from ``ctl_done``)
+``ctl_iterations``     out    4      Iterations of the last decode
+``llr_wr_en``          in     1      Writes a channel LLR word (ignored while busy)
+``llr_wr_addr``        in     8      Word address, 0 to 239
+``llr_wr_data``        in     64     Eight LLRs, lane ``l`` in bits ``8 l + 7 .. 8 l``
+``post_rd_en``         in     1      Reads a posterior LLR word (ignored while busy)
+``post_rd_addr``       in     8      Word address, 0 to 239
+``post_rd_valid``      out    1      Read data valid, a fixed latency after ``post_rd_en``
+``post_rd_data``       out    64     Eight posterior LLRs
+``dec_valid``          out    1      Output byte valid
+``dec_data``           out    8      Output byte
+``dec_last``           out    1      Last byte of the codeword
+``dec_error``          out    1      The codeword did not converge
+``dec_phase``          out    2      Phase tag of the codeword
+``dec_ready``          in     1      Room for at least 8 more bytes at the receiver
+``bist_en``            in     1      Macros on their BIST ports
+``bist_port``          in     1      Port under test of a two-port macro: 0 = A, 1 = B
+``bist_men``           in     1      BIST memory enable
+``bist_wen``           in     1      BIST write
+``bist_ren``           in     1      BIST read
+``bist_addr``          in     9      BIST address
+``bist_pattern``       in     2      Data background: 0 zeros, 1 ones, 2 0101..., 3 1010...
+``bist_clear``         in     1      Clears the fail flags
+``bist_fail``          out    4      Sticky fail flags of ``u_msg0``, ``u_msg1``, ``u_llr0``, ``u_llr1``
+=====================  =====  =====  ========================================================
+
+``dec_ready`` is a credit: while it is high the decoder may send; it falls
+while at least 8 entries are still free at the receiver, which covers the
+round trip through the boundary registers. The decoder sends at most one byte
+a cycle.
