@@ -125,6 +125,8 @@ negative LLR is 1 and of a positive one 0. An LLR of zero is undecided.
 
 .. include:: units/ldpc.rst
 
+.. include:: units/dataflow.rst
+
 .. include:: units/frontend.rst
 
 .. include:: units/estimator.rst
@@ -132,5 +134,7 @@ negative LLR is 1 and of a positive one 0. An LLR of zero is undecided.
 .. include:: units/control.rst
 
 .. include:: units/memories.rst
+
+.. include:: units/model.rst
 
 .. include:: units/physical.rst
