@@ -110,7 +110,11 @@ Signal            Bits   Function
 ================  =====  =============================================================
 
 The demapper drives the decoder's ``llr_wr_*`` ports and ``soft_symbol`` its
-``post_rd_*`` ports, each from flops of its own.
+``post_rd_*`` ports, each from flops of its own. The demapper limits every
+channel LLR to -31..+31. The decoder's posteriors saturate at +-127 while its
+messages reach +-95, and stronger channel LLRs make a decode that does not pass
+its first iteration diverge, which the reference model shows for a single
+wrong bit among LLRs of +-64.
 
 4.6 Memory BIST
 ---------------

@@ -1,0 +1,528 @@
+# ------------------------------------------------------------------------------
+# make_cases.py : writes the test cases of tests/cases
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+import textwrap
+
+import numpy as np
+
+import channel
+import ldpc
+import ofdm
+import receiver
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_OUT = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
+
+
+# Partition cases
+
+class Codeword:
+    def __init__(self, rate, w, max_iter, llrs, data):
+        self.rate = rate
+        self.w = w
+        self.max_iter = max_iter
+        self.llrs = np.asarray(llrs, dtype=np.int64)
+        self.data = np.asarray(data, dtype=np.int64)
+        result = ldpc.decode(self.llrs, rate, w, max_iter)
+        self.result = result
+
+
+def noisy_llrs(rng, bits, amplitude, sigma):
+    """BPSK over Gaussian noise, scaled by amplitude and saturated."""
+    received = (1 - 2 * np.asarray(bits)) + sigma * rng.standard_normal(len(bits))
+    return ldpc.quantize(amplitude * received)
+
+
+def search_codeword(rng, rate, w, max_iter, wanted, sigma_start, amplitude=24):
+    """Raise the noise until the decode needs an iteration count in wanted."""
+    sigma = sigma_start
+    for _attempt in range(400):
+        data = rng.integers(0, 256, ldpc.info_bytes(rate, w))
+        bits = ldpc.encode(data, rate, w)
+        llrs = noisy_llrs(rng, bits, amplitude, sigma)
+        word = Codeword(rate, w, max_iter, llrs, data)
+        iterations = word.result.iterations
+        converged = word.result.converged
+        if wanted(converged, iterations, word):
+            return word
+        if converged and iterations < 3:
+            sigma *= 1.03
+        elif not converged:
+            sigma *= 0.99
+    raise RuntimeError(f"no codeword found for rate {rate}, W {w}")
+
+
+def llr_header(word):
+    result = word.result
+    return (word.rate
+            | word.w << 4
+            | word.max_iter << 8
+            | result.iterations << 12
+            | int(result.converged) << 16)
+
+
+def write_llr_case(path, words):
+    lines = [len(words)]
+    for word in words:
+        lines.append(llr_header(word))
+        lines.extend(ldpc.llr_words(word.llrs))
+        data = [int(b) for b in word.result.data]
+        data += [0] * (-len(data) % 8)
+        for k in range(0, len(data), 8):
+            lines.append(sum(b << (8 * n) for n, b in enumerate(data[k:k + 8])))
+    with open(path, "w") as f:
+        f.write("".join(f"{value:016x}\n" for value in lines))
+
+
+def converged_in(low, high):
+    def wanted(converged, iterations, word):
+        return (converged
+                and low <= iterations <= high
+                and np.array_equal(word.result.data, word.data))
+    return wanted
+
+
+def ldpc_rates(rng):
+    words = []
+
+    # Every rate at W = 10 and 3, several iterations each
+    starts = {0: 0.80, 1: 0.62, 2: 0.52, 3: 0.42}
+    for rate in range(4):
+        for w in (10, 3):
+            words.append(search_codeword(rng, rate, w, 8, converged_in(3, 7), starts[rate]))
+
+    # Limits: a noisy word stopped early, clean words at one iteration
+    def stopped(converged, iterations, word):
+        full = ldpc.decode(word.llrs, word.rate, word.w, 8)
+        return not converged and full.converged and full.iterations >= 5
+    words.append(search_codeword(rng, 0, 10, 3, stopped, 0.80))
+    words.append(search_codeword(rng, 3, 1, 1, converged_in(1, 1), 0.10))
+    words.append(search_codeword(rng, 1, 2, 1, converged_in(1, 1), 0.10))
+
+    # Failing words: too much noise, and all-zero LLRs
+    def failed(converged, _iterations, _word):
+        return not converged
+    words.append(search_codeword(rng, 0, 10, 8, failed, 1.30))
+    words.append(search_codeword(rng, 2, 5, 6, failed, 0.80))
+    zero = np.zeros(ldpc.codeword_bits(10), dtype=np.int64)
+    words.append(Codeword(0, 10, 8, zero, np.zeros(ldpc.info_bytes(0, 10), dtype=np.int64)))
+    return words
+
+
+def ldpc_workload(rng):
+    words = []
+    for low, high in ((3, 4), (5, 6), (7, 7), (8, 8)):
+        words.append(search_codeword(rng, 0, 10, 8, converged_in(low, high), 0.80))
+    return words
+
+
+def describe_llr_case(words):
+    lines = []
+    for n, word in enumerate(words):
+        result = word.result
+        lines.append(f"  codeword {n}: rate {ldpc_rate_name(word.rate)}, W {word.w}, "
+                     f"max_iter {word.max_iter}, iterations {result.iterations}, "
+                     f"converged {int(result.converged)}")
+    return lines
+
+
+def ldpc_rate_name(rate):
+    return ldpc.ldpc_codes.RATES[rate]["name"]
+
+
+LLR_CASES = {
+    "ldpc_rates": (101, ldpc_rates),
+    "ldpc_workload": (102, ldpc_workload),
+}
+
+
+def make_llr_cases(out, names):
+    summary = {}
+    for name, (seed, build) in LLR_CASES.items():
+        if names and name not in names:
+            continue
+        words = build(np.random.default_rng(seed))
+        write_llr_case(os.path.join(out, f"{name}.llr.hex"), words)
+        summary[name] = words
+        print(f"{name}: {len(words)} codewords")
+        for line in describe_llr_case(words):
+            print(line)
+    return summary
+
+
+# Top-level cases
+
+SLOTS = 8
+IDLE_LINE = 0x3000
+MARGIN_DB = 2.0
+WORST_SNR_DB = 0.0
+VARIANTS = [
+    receiver.Options(llr_scale=1.0),
+    receiver.Options(llr_scale=4.0),
+    receiver.Options(llr_limit=20),
+    receiver.Options(noise_window=ofdm.CARRIERS),
+    receiver.Options(refine=False),
+]
+
+
+class Burst:
+    """Back-to-back frames on one phase, starting at afe group start.
+
+    A lead-in of noise without a frame strobe may come first. erase turns
+    every frame sample into a full-scale impulse of random sign. dropped
+    lists the frames that the chip must drop with an overrun.
+    """
+
+    def __init__(self, phase, start, frames, link, lead_in=0, lead_rms=0.0,
+                 erase=False, dropped=(), must_fail=False):
+        self.phase = phase
+        self.must_fail = must_fail or erase
+        self.start = start
+        self.frames = frames
+        self.link = link
+        self.lead_in = lead_in
+        self.lead_rms = lead_rms
+        self.erase = erase
+        self.dropped = set(dropped)
+        self.counts = self._counts(link)
+
+    def frame_start(self, n):
+        return self.lead_in + n * self.frames[0].settings.frame_samples()
+
+    def _counts(self, link):
+        rng = np.random.default_rng(link.seed + 7919)
+        lead = self.lead_rms * rng.standard_normal(self.lead_in)
+        signal = np.concatenate([lead] + [f.samples for f in self.frames])
+        counts = link.apply(signal)
+        if self.erase:
+            body = slice(self.lead_in, len(counts))
+            counts[body] = rng.choice([-ofdm.SAMPLE_MAX, ofdm.SAMPLE_MAX], len(counts) - self.lead_in)
+        return counts
+
+    def frame_counts(self, n, counts=None):
+        counts = self.counts if counts is None else counts
+        size = self.frames[0].settings.frame_samples()
+        return counts[self.frame_start(n):self.frame_start(n) + size]
+
+    def last_group(self, n):
+        return self.start + self.frame_start(n) + self.frames[0].settings.frame_samples() - 1
+
+    def end(self):
+        return self.start + len(self.counts)
+
+
+class TopCase:
+    def __init__(self, name, purpose, settings, bursts, max_pass=None, notes=()):
+        self.name = name
+        self.purpose = purpose
+        self.settings = settings
+        self.bursts = bursts
+        self.max_pass = max_pass or settings.passes
+        self.notes = list(notes)
+
+
+def decodes(results, frame):
+    return all(r.converged and np.array_equal(r.data, d) for r, d in zip(results, frame.data))
+
+
+def check_frame(case, burst, n):
+    """Reference receiver and its variants on one frame; returns the outcome lines."""
+    settings = case.settings
+    frame = burst.frames[n]
+    samples = burst.frame_counts(n)
+    results = receiver.Receiver(settings).receive(samples)
+    lines = []
+    for k, r in enumerate(results):
+        lines.append(f"    codeword {k}: passes {len(r.passes)}, iterations {r.iterations}, "
+                     f"converged {int(r.converged)}")
+    if burst.must_fail:
+        failing = [not any(r.converged for r in receiver.Receiver(settings, o).receive(samples))
+                   for o in [receiver.Options()] + VARIANTS]
+        if not all(failing):
+            raise RuntimeError(f"{case.name}: frame that must fail decoded")
+        lines.append("    every receiver variant fails every codeword")
+        return results, lines
+
+    if not decodes(results, frame):
+        raise RuntimeError(f"{case.name}: phase {burst.phase} frame {n} does not decode")
+    worst = max(len(r.passes) for r in results)
+    if worst > case.max_pass:
+        raise RuntimeError(f"{case.name}: phase {burst.phase} frame {n} needs pass {worst}")
+    for options in VARIANTS:
+        if not decodes(receiver.Receiver(settings, options).receive(samples), frame):
+            raise RuntimeError(f"{case.name}: fails with {options.describe()}")
+    lines.append(f"    decodes with every receiver variant ({len(VARIANTS)})")
+
+    weaker = channel.Channel(burst.link.seed, burst.link.snr_db - MARGIN_DB, burst.link.taps,
+                             burst.link.interferer, burst.link.sir_db, burst.link.impulses)
+    weak_counts = Burst(burst.phase, burst.start, burst.frames, weaker, burst.lead_in,
+                        burst.lead_rms).counts
+    if not decodes(receiver.Receiver(settings).receive(burst.frame_counts(n, weak_counts)), frame):
+        raise RuntimeError(f"{case.name}: no margin of {MARGIN_DB} dB")
+    lines.append(f"    still decodes with the SNR {MARGIN_DB:.0f} dB lower")
+    return results, lines
+
+
+def afe_lines(bursts):
+    total = max(b.end() for b in bursts)
+    lines = np.full((total, SLOTS), IDLE_LINE, dtype=np.int64)
+    for b in bursts:
+        groups = b.start + np.arange(len(b.counts))
+        values = (b.phase << 12) | (b.counts & 0xFFF)
+        for n in range(len(b.frames)):
+            values[b.frame_start(n)] |= 1 << 14
+        if np.any(lines[groups, b.phase] != IDLE_LINE):
+            raise RuntimeError("two bursts on one phase overlap")
+        lines[groups, b.phase] = values
+    return lines.reshape(-1)
+
+
+def make_top_case(out, case):
+    s = case.settings
+    if not s.fits():
+        raise RuntimeError(f"{case.name}: codewords lack carrier bits")
+    frames = []
+    info = [case.purpose, "", f"Settings: {s.describe()}."]
+    for b in case.bursts:
+        link = b.link
+        info.append(f"Phase {b.phase}: {len(b.frames)} frame(s) from afe group {b.start}"
+                    + (f" after a lead-in of {b.lead_in} noise samples of rms {b.lead_rms:.0f}"
+                       if b.lead_in else "")
+                    + f", carrier SNR {link.snr_db:.1f} dB, {link.taps} echo taps"
+                    + (f", interferer on carrier {link.interferer} at SIR {link.sir_db:.1f} dB"
+                       if link.interferer is not None else "")
+                    + (f", impulses (sample, length) {[(i.position, i.length) for i in link.impulses]}"
+                       if link.impulses else "")
+                    + (", every frame sample a full-scale impulse" if b.erase else "")
+                    + ".")
+        for n in range(len(b.frames)):
+            last = b.last_group(n)
+            label = f"  phase {b.phase} frame {n}: last sample in afe group {last}, " \
+                    f"afe.hex line {last * SLOTS + b.phase}"
+            if n in b.dropped:
+                info.append(label + ", dropped with an overrun (no bytes)")
+                continue
+            results, lines = check_frame(case, b, n)
+            info.append(label)
+            info.extend(lines)
+            frames.append((last, b.phase, b.frames[n], results, b.must_fail))
+
+    # Expected host bytes, frames in order of their last sample
+    expect = []
+    frames.sort(key=lambda f: (f[0], f[1]))
+    for last, phase, frame, results, erased in frames:
+        for k, r in enumerate(results):
+            error = int(not r.converged)
+            for a, value in enumerate(r.data):
+                final = k == len(results) - 1 and a == len(r.data) - 1
+                data = 0 if error else int(value)
+                expect.append(error << 11 | int(final) << 10 | phase << 8 | data)
+    info.append("")
+    info.append(f"Expected host bytes: {len(expect)} in {len(frames)} frame(s), "
+                f"{sum(1 for e in expect if e >> 11)} of them with error set "
+                "(their data is not compared).")
+    info.extend(case.notes)
+
+    lines = afe_lines(case.bursts)
+    with open(os.path.join(out, f"{case.name}.afe.hex"), "w") as f:
+        f.write("".join(f"{v:04x}\n" for v in lines))
+    with open(os.path.join(out, f"{case.name}.cfg.hex"), "w") as f:
+        f.write("".join(f"{a:02x}{d:04x}\n" for a, d in s.registers()) + "ffffff\n")
+    with open(os.path.join(out, f"{case.name}.expect.hex"), "w") as f:
+        f.write("".join(f"{v:03x}\n" for v in expect) + "fff\n")
+    with open(os.path.join(out, f"{case.name}.info.txt"), "w") as f:
+        f.write("\n".join(info) + "\n")
+    print(f"{case.name}: {len(lines)} afe lines, {len(expect)} bytes")
+    for line in info:
+        print("  " + line)
+
+
+def frames_for(settings, seed, count=1):
+    rng = np.random.default_rng(seed)
+    return [ofdm.random_frame(settings, rng) for _n in range(count)]
+
+
+def top_workload():
+    s = ofdm.Settings(2, 0, 10, 28, 4)
+    size = s.frame_samples()
+    last0 = size - 1
+
+    # Phases 1 and 2 end a symbol two and one groups before phase 0's last sample
+    start1 = last0 - 2 + 1 - 29 * ofdm.SYMBOL
+    start2 = last0 - 1 + 1 - 28 * ofdm.SYMBOL
+    impulses0 = [channel.Impulse(p, n) for p, n in ((1500, 1), (4020, 2), (6100, 3), (8300, 1))]
+    impulses1 = [channel.Impulse(p, n) for p, n in ((900, 2), (5000, 1))]
+
+    # The measured frame is too noisy to decode, so every pass runs all its iterations
+    bursts = [
+        Burst(0, 0, frames_for(s, 11), channel.Channel(21, WORST_SNR_DB, taps=6,
+                                                       impulses=impulses0), must_fail=True),
+        Burst(1, start1, frames_for(s, 12), channel.Channel(22, 14.0, taps=4, interferer=40,
+                                                            sir_db=3.0, impulses=impulses1)),
+        Burst(2, start2, frames_for(s, 13), channel.Channel(23, 15.0, taps=8)),
+    ]
+    return TopCase(
+        "top_workload",
+        "Sustained full-size 16-QAM frames on all three phases. Phase 0 is the measured "
+        "frame, phases 1 and 2 end a symbol two and one groups before its last sample. "
+        "Phase 0 is received at a carrier SNR too low to decode, so each of its codewords "
+        "takes three passes of eight iterations, the worst case of the latency budget.",
+        s, bursts, max_pass=2,
+        notes=[f"Measured frame: phase 0, last sample index {last0} of the phase, "
+               f"afe.hex line {last0 * SLOTS}."])
+
+
+def top_modes():
+    cases = []
+    table = [
+        ("top_modes_bpsk", ofdm.Settings(0, 0, 1, 6, 2), "BPSK, rate 1/2, W 1, two codewords"),
+        ("top_modes_qpsk", ofdm.Settings(1, 1, 2, 9, 3), "QPSK, rate 2/3, W 2, three codewords"),
+        ("top_modes_qam16", ofdm.Settings(2, 2, 3, 8, 4), "16-QAM, rate 3/4, W 3, four codewords"),
+        ("top_modes_rate56", ofdm.Settings(2, 3, 1, 4, 3),
+         "16-QAM, rate 5/6, W 1, three codewords over unequal symbol counts"),
+    ]
+    for n, (name, s, text) in enumerate(table):
+        bursts = [Burst(p, 97 * p, frames_for(s, 30 + 3 * n + p),
+                        channel.Channel(40 + 3 * n + p, 24.0, taps=4)) for p in range(3)]
+        cases.append(TopCase(name, f"Short frames of {text} on all three phases, high SNR.",
+                             s, bursts, max_pass=1))
+    return cases
+
+
+def top_impulse():
+    s = ofdm.Settings(2, 0, 6, 8, 2, impulse_k=6)
+    symbol = ofdm.SYMBOL
+    impulses = [channel.Impulse(p, n) for p, n in
+                ((60, 3), (2 * symbol + 100, 5), (3 * symbol + 50, 6), (4 * symbol + 200, 4),
+                 (7 * symbol + 150, 5), (9 * symbol + 10, 3), (9 * symbol + 255, 4))]
+    bursts = [
+        Burst(0, 0, frames_for(s, 51), channel.Channel(61, 18.0, taps=5, impulses=impulses)),
+        Burst(2, 150, frames_for(s, 52), channel.Channel(62, 18.0, taps=3, impulses=impulses[1::2])),
+    ]
+    case = TopCase(
+        "top_impulse",
+        "Full-scale impulse bursts of three to six samples in preamble and data symbols "
+        "and in one prefix. Every frame must decode.",
+        s, bursts, max_pass=1)
+    unblanked = []
+    for b in bursts:
+        result = receiver.Receiver(s, receiver.Options(blanking=False)).receive(b.frame_counts(0))
+        unblanked.append(f"phase {b.phase} {'decodes' if decodes(result, b.frames[0]) else 'fails'}")
+    case.notes.append("Without blanking the reference receiver: " + ", ".join(unblanked) + ".")
+    return case
+
+
+def top_erased():
+    s = ofdm.Settings(1, 0, 2, 6, 2)
+    bursts = [
+        Burst(0, 0, frames_for(s, 71), channel.Channel(81, 24.0, taps=4)),
+        Burst(1, 200, frames_for(s, 72), channel.Channel(82, 24.0), lead_in=2 * ofdm.SYMBOL,
+              lead_rms=ofdm.RMS_COUNTS, erase=True),
+    ]
+    return TopCase(
+        "top_erased",
+        "Every sample of the phase 1 frame is a full-scale impulse of random sign, so the "
+        "whole frame is erased and every one of its codewords must end with error set. "
+        "Phase 0 carries a clean frame at the same time.",
+        s, bursts,
+        notes=["The data of bytes with error set is written as 0 and is not compared; "
+               "the bench checks error, last, phase and the byte count there."])
+
+
+def top_aligned():
+    s = ofdm.Settings(2, 0, 3, 4, 2)
+    bursts = [Burst(p, 0, frames_for(s, 91 + p), channel.Channel(101 + p, 20.0, taps=3 + p))
+              for p in range(3)]
+    return TopCase(
+        "top_aligned",
+        "One frame on each phase with every symbol end in the same afe group. The payloads "
+        "differ so that a byte given the wrong phase is caught.",
+        s, bursts, max_pass=1)
+
+
+def top_backtoback():
+    s = ofdm.Settings(2, 0, 3, 4, 2)
+    size = s.frame_samples()
+    bursts = [
+        Burst(1, 0, frames_for(s, 111), channel.Channel(121, 20.0, taps=3)),
+        Burst(0, 20, frames_for(s, 112, 2), channel.Channel(122, 20.0, taps=4), dropped=[1]),
+    ]
+    return TopCase(
+        "top_backtoback",
+        "Two frames back to back on phase 0. The second starts in the group after the "
+        "first one's last sample, while the first still waits for its decode behind "
+        "the phase 1 frame, so it must be dropped with the phase 0 overrun bit.",
+        s, bursts, max_pass=1,
+        notes=[f"Expected bytes: the phase 1 frame, then the first phase 0 frame only. "
+               f"The second phase 0 frame (afe_frame in group {20 + size}) gives no bytes "
+               "and sets STATUS bit 1."])
+
+
+def all_top_cases():
+    return [top_workload()] + top_modes() + [top_impulse(), top_erased(), top_aligned(),
+                                             top_backtoback()]
+
+
+def llr_purpose(name, words):
+    if name == "ldpc_workload":
+        counts = [str(w.result.iterations) for w in words]
+        return (f"Four rate-1/2 words at W 10 that take {', '.join(counts[:-1])} "
+                f"and {counts[-1]} iterations.")
+    return ("Every rate at W 10 and 3 after several iterations, a word stopped by "
+            "max_iter, one-iteration words at W 1 and 2, two noisy words that fail "
+            "and a word of zero LLRs.")
+
+
+def write_readme(out, llr_summary, top_cases):
+    rule = ".. " + "=" * 76
+    lines = [rule, ".. README.rst : test cases of Madras-RX", rule, "",
+             "Test cases", "==========", "",
+             "Every file here is written by ``model/make_cases.py``, and the same run gives",
+             "the same files. Do not edit them by hand: change the generator and run it",
+             "again. ``model/selftest.py`` decodes every case again and compares it with",
+             "its expected results. The formats are given in section 9.5 of the",
+             "specification. The data of an expected byte whose error flag is set is",
+             "written as 0 and is not compared.", "",
+             "The partition cases are listed in the table below.", ""]
+    table = [(f"``{name}``", llr_purpose(name, words)) for name, words in llr_summary.items()]
+    lines += rst_table(("Case", "Contents"), table)
+    lines += ["", "The top-level cases are listed in the table below.", ""]
+    table = [(f"``{case.name}``", case.purpose) for case in top_cases]
+    lines += rst_table(("Case", "Contents"), table)
+    with open(os.path.join(out, "README.rst"), "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
+def rst_table(header, rows, width=64):
+    first = max(len(header[0]), max(len(r[0]) for r in rows))
+    rule = "=" * first + "  " + "=" * width
+    out = [rule, header[0].ljust(first) + "  " + header[1], rule]
+    for name, text in rows:
+        wrapped = textwrap.wrap(text, width)
+        out.append(name.ljust(first) + "  " + wrapped[0])
+        out += [" " * first + "  " + more for more in wrapped[1:]]
+    out.append(rule)
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    llr_summary = make_llr_cases(args.out, args.names)
+    top_cases = [c for c in all_top_cases() if not args.names or c.name in args.names]
+    for case in top_cases:
+        make_top_case(args.out, case)
+    if not args.names:
+        write_readme(args.out, llr_summary, top_cases)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

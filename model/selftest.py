@@ -1,0 +1,253 @@
+# ------------------------------------------------------------------------------
+# selftest.py : checks of the reference model and the case files
+# ------------------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import sys
+import traceback
+
+import numpy as np
+
+import ldpc
+import ofdm
+import receiver
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_CASES = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
+
+
+class Failure(Exception):
+    pass
+
+
+def expect(condition, message):
+    if not condition:
+        raise Failure(message)
+
+
+# Encoder and decoder
+
+def check_encoder():
+    rng = np.random.default_rng(1)
+    for rate in range(4):
+        for w in range(1, 11):
+            data = rng.integers(0, 256, ldpc.info_bytes(rate, w))
+            stream = ldpc.encode(data, rate, w)
+            matrix = ldpc.to_matrix(stream, w)
+            expect(not ldpc.syndrome(matrix, rate, w).any(),
+                   f"H c != 0 at rate {rate}, W {w}")
+            expect(np.array_equal(ldpc.bits_to_bytes(stream[: data.size * 8]), data),
+                   f"information bytes not at the stream start at rate {rate}, W {w}")
+            flipped = matrix.copy()
+            flipped[-1] ^= 1
+            expect(ldpc.syndrome(flipped, rate, w).any(), "a flipped parity bit goes unseen")
+
+
+def check_permutation():
+    for w in range(1, 11):
+        order = ldpc.stream_to_matrix(w)
+        expect(np.array_equal(np.sort(order), np.arange(order.size)), f"not a permutation at W {w}")
+        # Word a = j W + i, lane l holds column j Z + l W + i
+        a, lane = 2 * w + w - 1, 5
+        expect(order[8 * a + lane] == 2 * 8 * w + lane * w + w - 1, f"wrong column at W {w}")
+
+
+def check_decoder():
+    rng = np.random.default_rng(2)
+    for rate in range(4):
+        for w in (1, 4, 10):
+            data = rng.integers(0, 256, ldpc.info_bytes(rate, w))
+            bits = ldpc.encode(data, rate, w)
+            clean = ldpc.decode(np.where(bits == 1, -20, 20), rate, w, 8)
+            expect(clean.converged and clean.iterations == 1, f"clean word rate {rate} W {w}")
+            expect(np.array_equal(clean.data, data), f"clean word data rate {rate} W {w}")
+            # Two errors can defeat the rate-5/6 code at Z = 8
+            if w == 1:
+                continue
+
+            noisy = ldpc.quantize(16 * ((1 - 2 * bits) + 0.4 * rng.standard_normal(bits.size)))
+            noisy[5] = -noisy[5]
+            errors = int(((noisy < 0) != (bits == 1)).sum())
+            result = ldpc.decode(noisy, rate, w, 8)
+            expect(errors > 0, "the noisy word has no errors")
+            expect(result.converged and np.array_equal(result.data, data),
+                   f"noisy word rate {rate} W {w} with {errors} errors")
+
+    zero = ldpc.decode(np.zeros(ldpc.codeword_bits(3), dtype=np.int64), 0, 3, 5)
+    expect(not zero.converged and zero.iterations == 5, "all-zero LLRs converged")
+    expect(not zero.data.any(), "all-zero LLRs gave set bits")
+
+
+def check_receiver():
+    rng = np.random.default_rng(3)
+    settings = ofdm.Settings(1, 0, 2, 6, 2)
+    frame = ofdm.random_frame(settings, rng)
+    samples = ofdm.to_counts(frame.samples)
+    rms = np.sqrt(np.mean(samples.astype(float) ** 2))
+    expect(abs(rms - ofdm.RMS_COUNTS) < 30, f"sample rms {rms:.0f}")
+    results = receiver.Receiver(settings).receive(samples)
+    for r, d in zip(results, frame.data):
+        expect(r.converged and np.array_equal(r.data, d), "noiseless frame not decoded")
+
+
+# Case files
+
+def read_hex(path, digits):
+    with open(path) as f:
+        lines = [line.strip() for line in f if line.strip()]
+    for line in lines:
+        expect(len(line) == digits, f"{os.path.basename(path)}: bad line {line!r}")
+    return [int(line, 16) for line in lines]
+
+
+def check_llr_file(path):
+    values = read_hex(path, 16)
+    count = values[0]
+    position = 1
+    for n in range(count):
+        header = values[position]
+        rate = header & 3
+        w = (header >> 4) & 15
+        max_iter = (header >> 8) & 15
+        iterations = (header >> 12) & 15
+        converged = (header >> 16) & 1
+        position += 1
+        words = values[position:position + 24 * w]
+        position += 24 * w
+        llrs = np.array([((word >> (8 * lane)) & 0xFF) for word in words for lane in range(8)])
+        llrs = np.where(llrs > 127, llrs - 256, llrs)
+        expect(np.all(llrs >= -127), f"{path}: LLR of -128")
+        size = ldpc.info_bytes(rate, w)
+        lines = (size + 7) // 8
+        packed = values[position:position + lines]
+        position += lines
+        data = np.array([(packed[k // 8] >> (8 * (k % 8))) & 0xFF for k in range(size)])
+        result = ldpc.decode(llrs, rate, w, max_iter)
+        name = f"{os.path.basename(path)} codeword {n}"
+        expect(result.iterations == iterations, f"{name}: iterations {result.iterations}")
+        expect(int(result.converged) == converged, f"{name}: converged {result.converged}")
+        expect(np.array_equal(result.data, data), f"{name}: bytes differ")
+    expect(position == len(values), f"{path}: {len(values) - position} extra lines")
+
+
+def settings_from_cfg(values):
+    expect(values[-1] == 0xFFFFFF, "cfg does not end with ffffff")
+    registers = {v >> 16: v & 0xFFFF for v in values[:-1]}
+    cfg = registers.get(0x02, 0x00A2)
+    length = registers.get(0x03, 0x009C)
+    decoder = registers.get(0x04, 0x0038)
+    return ofdm.Settings(cfg & 3, (cfg >> 2) & 3, (cfg >> 4) & 15, length & 31, (length >> 5) & 7,
+                         decoder & 15, (decoder >> 4) & 3, registers.get(0x05, 8) & 15)
+
+
+def phase_streams(lines):
+    """Per phase: samples, their afe groups and the samples that carry afe_frame."""
+    expect(len(lines) % 8 == 0, "afe line count is not a multiple of 8")
+    streams = {p: ([], [], []) for p in range(3)}
+    for index, value in enumerate(lines):
+        slot = index % 8
+        phase = (value >> 12) & 3
+        expect(value >> 15 == 0, f"afe line {index}: bit 15 set")
+        if phase == 3:
+            expect(value == 0x3000, f"afe line {index}: idle line with data")
+            continue
+        expect(phase == slot, f"afe line {index}: phase {phase} in slot {slot}")
+        samples, groups, starts = streams[phase]
+        if (value >> 14) & 1:
+            starts.append(len(samples))
+        data = value & 0xFFF
+        samples.append(data - 4096 if data >= 2048 else data)
+        groups.append(index // 8)
+    return streams
+
+
+def dropped(info, phase, n):
+    for line in info.splitlines():
+        if line.strip().startswith(f"phase {phase} frame {n}:"):
+            return "dropped" in line
+    raise Failure(f"frame {n} of phase {phase} is not in the info file")
+
+
+def check_top_case(prefix):
+    name = os.path.basename(prefix)
+    settings = settings_from_cfg(read_hex(prefix + ".cfg.hex", 6))
+    expected = read_hex(prefix + ".expect.hex", 3)
+    expect(expected[-1] == 0xFFF, f"{name}: expect does not end with fff")
+    expected = expected[:-1]
+    lines = read_hex(prefix + ".afe.hex", 4)
+    with open(prefix + ".info.txt") as f:
+        info = f.read()
+
+    # Demodulate every frame again; dropped frames give no bytes
+    ends = []
+    size = settings.frame_samples()
+    for phase, (samples, groups, starts) in phase_streams(lines).items():
+        samples = np.array(samples)
+        for n, start in enumerate(starts):
+            expect(start + size <= len(samples), f"{name}: phase {phase} frame {n} is cut short")
+            if dropped(info, phase, n):
+                continue
+            results = receiver.Receiver(settings).receive(samples[start:start + size])
+            ends.append((groups[start + size - 1], phase, results))
+    ends.sort(key=lambda e: (e[0], e[1]))
+
+    position = 0
+    for _group, phase, results in ends:
+        for k, r in enumerate(results):
+            for a, value in enumerate(r.data):
+                expect(position < len(expected), f"{name}: fewer expected bytes than decoded")
+                word = expected[position]
+                error = word >> 11
+                last = (word >> 10) & 1
+                expect((word >> 8) & 3 == phase, f"{name}: byte {position} has the wrong phase")
+                expect(last == int(k == len(results) - 1 and a == len(r.data) - 1),
+                       f"{name}: byte {position} has the wrong last flag")
+                expect(error == int(not r.converged), f"{name}: byte {position} error flag")
+                if not error:
+                    expect(word & 0xFF == value, f"{name}: byte {position} differs")
+                position += 1
+    expect(position == len(expected), f"{name}: {len(expected) - position} bytes not produced")
+    expect(f"Expected host bytes: {len(expected)} " in info, f"{name}: info byte count")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default=DEFAULT_CASES)
+    args = parser.parse_args()
+
+    checks = [
+        ("encoder", check_encoder),
+        ("permutation", check_permutation),
+        ("decoder", check_decoder),
+        ("receiver", check_receiver),
+    ]
+    llr_files = sorted(glob.glob(os.path.join(args.cases, "*.llr.hex")))
+    top_prefixes = sorted(p[: -len(".afe.hex")] for p in glob.glob(os.path.join(args.cases, "*.afe.hex")))
+    if not llr_files or not top_prefixes:
+        checks.append(("case files present", lambda: expect(False, f"no case files in {args.cases}")))
+    for path in llr_files:
+        checks.append((os.path.basename(path), lambda path=path: check_llr_file(path)))
+    for prefix in top_prefixes:
+        checks.append((os.path.basename(prefix), lambda prefix=prefix: check_top_case(prefix)))
+
+    passed = failed = 0
+    for label, check in checks:
+        try:
+            check()
+            passed += 1
+            print(f"PASS {label}")
+        except Failure as error:
+            failed += 1
+            print(f"FAIL {label}: {error}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {label}")
+            traceback.print_exc()
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
