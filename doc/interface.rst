@@ -52,11 +52,36 @@ Port                Dir    Bits   Side    Function
 
 The east outputs change on the ``clk`` edge one cycle after the edge that
 raises ``host_clk``, and the host samples them on the rising edge of
-``host_clk``. ``host_ready`` is sampled three ``clk`` cycles after the edge
-that raises ``host_clk``. A byte is transferred on a ``host_clk`` rising edge
-at which ``host_valid`` is 1, and the chip presents the next byte only after a
-rising edge of ``host_clk`` at which ``host_ready`` was seen high. While
+``host_clk``. ``host_ready`` is synchronous to ``host_clk`` like the outputs.
+The chip samples it three ``clk`` cycles after the edge that raises
+``host_clk``, which is one ``clk`` cycle before the next rising edge of
+``host_clk``, and takes that sample as the value of ``host_ready`` at that
+edge. A byte is transferred on a rising edge of ``host_clk`` at which both
+``host_valid`` and ``host_ready`` are high. The chip then presents the next
+byte, or lowers ``host_valid``, on the ``clk`` edge that follows. While
 ``host_ready`` is low, ``host_valid`` and the byte stay as they are.
+
+An earlier issue of this section said that a byte is transferred at every
+edge with ``host_valid`` high. That contradicted the rule that the byte stays
+while ``host_ready`` is low, and is corrected above.
+
+The table below gives the timing at the pins, with ``T`` the ``clk`` period
+(8.333 ns). Pad delays are not included.
+
+========================================================  ================
+Event                                                     Time
+========================================================  ================
+Rising edge of ``host_clk``                               0
+Falling edge of ``host_clk``                              2 T
+East outputs change                                       T
+``host_ready`` sampled                                    3 T
+Next rising edge of ``host_clk``                          4 T
+========================================================  ================
+
+``host_last`` is high on the last byte of a frame, that is the last byte of
+the frame's last codeword. ``host_phase`` and ``host_error`` are constant over
+a codeword. Every codeword gives ``(24 - rows) W`` bytes, where ``rows`` is
+the number of block rows of the code rate (LDPC specification, section 3.1).
 
 2 SPI
 =====
@@ -71,6 +96,25 @@ A write takes effect once, a few ``clk`` cycles after the last rising edge of
 ``spi_sclk``, whatever ``spi_cs_n`` does afterwards. A transfer that ends
 before its 32nd bit has no effect. ``spi_cs_n`` must stay high for at least
 100 ns between transfers.
+
+The table below gives the timing of a transfer in ``clk`` cycles. ``clk``
+must run during every transfer.
+
+====================================================  ===============================
+Event                                                 Time
+====================================================  ===============================
+Read value taken from the register                    Within 5 cycles after the 8th
+                                                      rising edge of ``spi_sclk``
+Write applied to the register                         Within 5 cycles after the 32nd
+                                                      rising edge of ``spi_sclk``
+====================================================  ===============================
+
+A read returns the register's value at the moment it is taken. ``spi_miso`` is 0 outside the
+data bits of a read and while ``spi_cs_n`` is high. ``spi_miso`` has no high
+impedance state, so the chip cannot share its MISO line with another slave.
+Bits sent after the 32nd without ``spi_cs_n`` rising start a new transfer.
+Only bits 7 to 0 of a written value reach a register, since no field lies
+above bit 7.
 
 3 Registers
 ===========
@@ -101,3 +145,200 @@ Addr     Name              Access  Fields
 The reset values are 0 but for ``FRAME_CFG`` (0x00A2: 16-QAM, rate 1/2,
 ``W`` = 10), ``FRAME_LEN`` (0x009C: 28 symbols, 4 codewords), ``DEC_CFG``
 (0x0038: 8 iterations, 3 passes) and ``IMPULSE`` (0x0008).
+
+Bits outside the listed fields read 0 and ignore writes. ``IRQ_MASK`` has
+bits 6 to 0, one for each ``STATUS`` bit. ``BIST_CTRL`` reads 0. A write to a
+read-only register is ignored.
+
+``STATUS`` bits are set by the events listed in section 6 and cleared by
+writing 1 to them. ``FRAMES`` counts frames whose last codeword has finished,
+and ``FAILS`` counts codewords that finished their last pass without
+converging. Both count from the chip reset only.
+
+The units read the configuration registers while they work. They must be
+changed only while ``CTRL.soft_reset`` is set. A frame that is in the chip
+while its settings change is decoded with a mix of old and new settings and
+will in general be reported as failed. A frame whose settings break the rule
+of the specification's section 2.2 is decoded as such a frame. Settings
+outside their ranges are taken as follows: 0 passes as 1, 0 codewords as 1
+and 5 to 7 codewords as 4.
+
+
+4 Resets
+========
+
+4.1 Reset domains
+-----------------
+
+The chip has one reset pin, one reset register bit and one chip select. The
+table below lists what each of them clears alone and what it leaves running.
+
+=======================  =========================================  ==============================================
+Reset                    Clears                                     Leaves as it is
+=======================  =========================================  ==============================================
+``rst_n`` low            Every flop of the chip                     The SRAM contents
+``CTRL.soft_reset`` = 1  Sample framing, FFT, frame buffers'        Registers, counters, ``STATUS``, SPI logic,
+                         control, estimator, demapper, soft         memory BIST, ``host_clk`` divider,
+                         symbols, frame queue and locks, decoder    ``afe_clk`` side, SRAM contents
+                         datapath, byte FIFO, east outputs
+``spi_cs_n`` high        SPI bit count, shift register, command     Write and read requests in flight, the word
+                         byte, ``spi_miso``                         they carry, every register
+=======================  =========================================  ==============================================
+
+The ``afe_clk`` side (sample capture and the write side of the sample FIFO)
+has no reset of its own. It is cleared by ``rst_n`` and runs through a soft
+reset.
+
+4.2 Chip reset
+--------------
+
+``rst_n`` clears every flop asynchronously. ``host_clk``, the east outputs,
+``spi_miso`` and ``irq`` are 0 while it is low, and so no port accepts a
+transfer. The release is synchronized separately in each domain, as listed
+in the table below (edges counted from the rise of ``rst_n``, plus one for a
+metastable first stage).
+
+==============================  =========================================================
+Logic                           Leaves reset
+==============================  =========================================================
+SPI logic                       At once
+``clk`` domain, registers       2nd rising edge of ``clk``
+``host_clk`` divider            2nd rising edge of ``clk``, first ``host_clk`` rise on the 5th
+Datapath (``dp_rst_n``)         5th rising edge of ``clk``
+Decoder datapath                7th rising edge of ``clk``
+``afe_clk`` side                2nd rising edge of ``afe_clk`` after the ``clk`` domain
+==============================  =========================================================
+
+``rst_n`` must be low for at least 100 ns. Every flop is cleared
+asynchronously and no clock needs to run while ``rst_n`` is low, so this
+figure covers only the pad and the reset tree at the slow corner, with margin.
+An SPI transfer may start as soon as ``rst_n`` is high, with its first rising
+edge of ``spi_sclk`` at least 50 ns after it. Samples arriving before the
+``afe_clk`` side leaves reset are ignored, and the first frame received is
+the first whose ``afe_frame`` comes after the datapath has left reset.
+
+4.3 Soft reset
+--------------
+
+Writing 1 to ``CTRL.soft_reset`` pulls ``dp_rst_n`` low one cycle after the
+write is applied, and the decoder partition follows two cycles later through
+its boundary registers. Writing 0 releases ``dp_rst_n`` on the third ``clk``
+edge after the write is applied, and the decoder two cycles after that. The
+soft reset has the following effects.
+
+- A frame being received or decoded is lost without a ``STATUS`` bit. The
+  phase locks and the frame queue are cleared, and bytes in the byte FIFO are
+  discarded.
+- The east outputs are cleared on their own update edge, one ``clk`` cycle
+  after the next rise of ``host_clk``. A byte already presented until then
+  can still be taken by the host at that rise. ``host_clk`` keeps running
+  without a short pulse.
+- Samples keep arriving in the sample FIFO and are discarded when the
+  datapath leaves reset. Framing resumes at the first ``afe_frame`` after the
+  release.
+- Registers, counters and ``STATUS`` keep their values, and SPI transfers
+  carry on.
+
+A soft reset must last at least four ``clk`` cycles of ``dp_rst_n``. This
+covers the east outputs' update edge, which comes every four cycles, and the
+two boundary registers that ``ctl_soft_rst`` and the decoder's outputs cross,
+so that no decoder byte or status reaches a receiver that has already left
+reset. The register interface guarantees the figure, because clearing the bit
+takes a second complete SPI transfer, at least 3.2 us. While memory BIST runs,
+and for at least two cycles after its enable falls, ``dp_rst_n`` stays low
+whatever ``CTRL.soft_reset`` says (section 5).
+
+4.4 Chip select
+---------------
+
+``spi_cs_n`` high clears the transfer in progress asynchronously. The write
+and read requests that cross to ``clk`` and the word that they carry are
+reset by ``rst_n`` alone, so a write whose 32nd bit was received is applied
+exactly once even when ``spi_cs_n`` rises right after its last edge. A
+transfer cut short has no effect. The 100 ns high time between transfers is
+longer than the asynchronous clear, and the ``clk`` side needs nothing from
+``spi_cs_n``.
+
+4.5 Requests that meet
+----------------------
+
+The table below gives the outcome wherever two requests can meet on one
+register, memory or unit.
+
+========================================================  ==========================================================
+Requests                                                  Outcome
+========================================================  ==========================================================
+Write of 1 to a ``STATUS`` bit in the cycle of an event   The event wins and the bit stays 1
+that sets it
+Two events on one ``STATUS`` bit in one cycle             The bit is set once
+SPI read of ``STATUS``, counters or ``BIST_STATUS``       The value at the moment the read is taken (section 2);
+while hardware updates them                               a read has no side effect
+Last codeword of a frame fails                            ``FRAMES`` and ``FAILS`` step together, and ``STATUS``
+                                                          bits 0 and 6 are set together
+Sample write and FFT access to ``u_fft_buf``              The sample write is served first, the FFT waits
+Symbols of two phases waiting for the FFT                 The lower phase is transformed first
+Two frames ready                                          Served in the order in which they became ready; two
+                                                          frames cannot become ready in the same cycle, since
+                                                          the FFT finishes one symbol at a time, and the lower
+                                                          phase would go first
+Frame starting on a locked phase                          Dropped whole, ``STATUS`` overrun bit of the phase set,
+                                                          ``irq`` if enabled
+LLR write or posterior read while the decoder is busy     Ignored by the decoder; the frame controller never
+                                                          issues one
+Decoder bytes while the host holds ``host_ready`` low     Held in the byte FIFO; the decoder pauses when 8 free
+                                                          entries remain
+BIST start during traffic, outside the soft reset or      Refused, ``STATUS`` bit 5 set, nothing else changes
+while BIST runs
+``CTRL.soft_reset`` cleared while BIST runs               The datapath stays in reset until BIST has ended
+========================================================  ==========================================================
+
+5 Memory BIST
+=============
+
+Writing 1 to ``BIST_CTRL[0]`` starts the memory BIST. The start is accepted
+only while ``CTRL.soft_reset`` has held the datapath in reset for at least
+eight cycles and the decoder reports no decode in progress, because no macro
+may see a functional access in the cycle either side of a change of its BIST
+enable. Otherwise it is refused with ``STATUS[5]``.
+
+The test is March C- (10 N operations) over every macro port at once, first
+with a solid and then with a checkerboard data background, first on port A
+of every macro and then on port B of the two two-port macros, while most
+single-port macros repeat their test. The 256-word
+macro skips addresses 256 and above. The test takes 20,504 ``clk`` cycles
+(171 us at 120 MHz) from the start to ``STATUS[4]``. While it runs,
+``BIST_STATUS[0]`` is 1 and the datapath is held in reset. At the end
+``BIST_STATUS`` holds the result, as listed below, until the next start. The
+macros' contents are lost.
+
+==========  =====================================================================
+Bits        Field
+==========  =====================================================================
+[0]         Busy
+[1]         Pass: every port passed
+[2]         Fail: at least one port failed
+[15:4]      Failing macros: ``u_fb_a0``, ``u_fb_a1``, ``u_fb_b0``, ``u_fb_b1``,
+            ``u_fb_c0``, ``u_fb_c1``, ``u_fft_buf``, ``u_est_mem``, ``u_msg0``,
+            ``u_msg1``, ``u_llr0``, ``u_llr1`` from bit 4
+==========  =====================================================================
+
+The datapath leaves reset no earlier than two cycles after the BIST enable
+has fallen at every macro, and only if ``CTRL.soft_reset`` is 0 by then.
+
+6 Interrupts
+============
+
+``irq`` is high while ``CTRL.irq_enable`` is 1 and a ``STATUS`` bit is set
+whose ``IRQ_MASK`` bit is 1. It follows ``STATUS`` and ``IRQ_MASK`` one
+``clk`` cycle later. The events that set ``STATUS`` are listed below.
+
+=====  ======================================================================
+Bit    Set when
+=====  ======================================================================
+0      The last codeword of a frame has finished and its bytes were sent
+1-3    A frame starting on phase 0, 1 or 2 was dropped because the phase was
+       locked
+4      Memory BIST has ended
+5      A BIST start was refused
+6      A codeword finished its last pass without converging
+=====  ======================================================================
