@@ -1,0 +1,256 @@
+.. ============================================================================
+.. estimator.rst : frame store, channel estimator, demapper and soft symbols
+.. ============================================================================
+
+6 Channel estimation and demapping
+==================================
+
+Four units sit between the FFT and the decoder. ``frame_store`` keeps each
+phase's frame in two frame-buffer macros. ``chan_est`` computes a channel
+estimate, an inverse noise variance and an interference estimate for each
+phase-carrier, keeps them in ``u_est_mem`` and refines them after each pass.
+``demapper`` equalizes the stored carriers of one codeword and writes their
+max-log LLRs into the decoder's channel area. ``soft_symbol`` turns the
+decoder's posterior LLRs into soft constellation points for the refinement.
+The wrapper ``estimator_path`` holds all four and is reset by ``dp_rst_n``,
+except the memory wrappers, which are reset by ``rst_n``.
+
+All arithmetic below is on integers. ``x >> n`` is a right shift of a
+non-negative value, ``x >>> n`` an arithmetic right shift of a signed value
+(rounding toward minus infinity), and ``sat(x, a, b)`` limits ``x`` to the
+range ``a`` to ``b``.
+
+6.1 Frame buffers
+-----------------
+
+Each phase has two 512x64 macros (``u_fb_a0`` and ``u_fb_a1`` for phase 0,
+``u_fb_b0`` and ``u_fb_b1`` for phase 1, ``u_fb_c0`` and ``u_fb_c1`` for
+phase 2). A frame-buffer word is one FFT word (section 4.4): carrier ``2p`` in
+bits 31 to 0 and carrier ``2p + 1`` in bits 63 to 32, each with I in bits 11
+to 0, Q in bits 23 to 12 and the erasure weight in bits 31 to 24. Word ``n``
+is held in the first macro for ``n`` below 512 and at address ``n - 512`` of
+the second macro otherwise.
+
+The FFT word of data symbol ``s`` and pair ``p`` is stored at word
+``36 s + p``. The two preamble symbols are stored too, symbol 0 at word ``p``
+and symbol 1 at word ``36 + p``, where the estimator reads them back. Data
+symbol 0 overwrites that area one symbol period (about 28,600 cycles) later,
+long after the preamble estimate of section 6.3 has been taken. Words of
+``fft_symbol`` 30 and 31 are not stored. ``frame_store`` registers the FFT
+word, then writes it in the next cycle, and it signals the estimator with the
+write of the last word of preamble symbol 1.
+
+The two read ports serve ``chan_est`` and ``demapper``. A request is granted in
+its own cycle, and its data arrive in the fourth cycle after the grant. Each
+phase's pair of macros is arbitrated alone, in the fixed order below. A
+refused request is held until it is granted.
+
+========  ==========================  ==============================================
+Priority  Requester                   Note
+========  ==========================  ==============================================
+1         FFT write                   Cannot be held off
+2         ``chan_est`` read           Preamble estimate and refinement
+3         ``demapper`` read
+========  ==========================  ==============================================
+
+In normal operation the requests never meet on one phase. A phase is locked
+from its frame's first data symbol until the frame is decoded, so no FFT word
+arrives for a phase that is being demapped or refined, and ``frame_ctrl`` runs
+the demapper and the refinement one after the other.
+
+6.2 Estimate memory
+-------------------
+
+``u_est_mem`` holds one word for each phase-carrier, at address ``72 n + c``
+for phase ``n`` and carrier ``c`` (216 words). The word's fields are listed in
+the table below.
+
+========  ==========  =======================================================
+Bits      Field       Meaning
+========  ==========  =======================================================
+11:0      ``H_I``     Channel estimate, I, signed, FFT units per unit symbol
+23:12     ``H_Q``     Channel estimate, Q, signed
+28:24     ``E``       Noise exponent, the noise variance lies in
+                      ``[2^E, 2^(E+1))``
+30:29     ``F``       Inverse noise variance step, 0 to 3
+31        none        0
+41:32     ``A``       16-QAM decision threshold, unsigned (section 6.3)
+52:42     ``J_I``     Interference estimate, I, signed, FFT units
+63:53     ``J_Q``     Interference estimate, Q, signed
+========  ==========  =======================================================
+
+The inverse noise variance is ``v = (4 + F) 2^-(E+3)``. The single port is
+shared in the fixed order below. Requests are granted in their own cycle, the
+command is registered at the macro, and read data arrive in the third cycle
+after the grant.
+
+========  ==================================  ====================================
+Priority  Requester                           Note
+========  ==================================  ====================================
+1         ``chan_est`` estimate write         From a fixed pipeline, never held
+2         ``chan_est`` read                   Two words a pair during refinement
+3         ``demapper`` read                   Two words a pair
+========  ==================================  ====================================
+
+The demapper and the refinement never run together. A preamble estimate of
+another phase can run beside either of them, and then delays the demapper's
+reads by up to 72 cycles.
+
+6.3 Preamble estimate
+---------------------
+
+``chan_est`` keeps a pending flag per phase, set by the last preamble word.
+When it is idle it serves the pending preambles first, lowest phase first, and
+then a pending refinement. A refinement command that arrives during a preamble
+estimate waits, and its ``rf_done`` comes later by the same time. The estimate
+reads the two preamble words of each pair from the frame buffer twice, first
+to find the mean noise and then to write the estimate words, and takes 170
+cycles.
+
+The preamble value ``P[c]`` of section 2.1 comes from a 9-stage register
+seeded with ones. Carrier ``c`` takes stage 9, then the register shifts by one
+stage and stage 1 takes stage 9 XOR stage 5. The first 24 bits ``b[c]`` are
+``111111111000001111011111``, and ``P[c] = 1 - 2 b[c]``.
+
+With ``Y0`` and ``Y1`` the carrier's values in preamble symbols 0 and 1 (12-bit
+I and Q), each component is computed as follows:
+
+1. ``H = sat(floor(P (Y0 + Y1) / 2), -2048, 2047)`` for I and Q.
+2. ``D = Y0 - Y1`` and ``N[c] = (D_I^2 + D_Q^2) >> 1``.
+3. ``M = (57 S) >> 12``, where ``S`` is the sum of ``N[c]`` over the 72
+   carriers of the phase, so ``M`` is their mean.
+4. ``G = H_I^2 + H_Q^2`` and the noise variance
+   ``V = max((N[c] + M) >> 1, G >> 10, 16)``. The second term caps the
+   carrier's signal-to-noise ratio at 30 dB, which keeps ``A`` in its field.
+5. ``E`` is the position of the leading one of ``V`` (4 to 24), and
+   ``F = 3 - ((V >> (E - 2)) mod 4)``, so that ``(4 + F) / 8`` approximates
+   ``2^E / V`` within 13%.
+6. ``A = min(1023, ((((81 G) >> 8) (4 + F)) >> (E + 1)))``.
+7. ``J_I = J_Q = 0``.
+
+The erasure weights of the preamble are not used. A partly erased preamble
+gives a poorer estimate, which the first refinement corrects.
+
+6.4 Demapping
+-------------
+
+``dm_start`` demaps codeword ``k`` of phase ``n`` (section 2.2). For each pair
+``p`` from 0 to 35 the demapper reads the estimate words of carriers ``2p``
+and ``2p + 1`` once, and then the frame words ``36 s + p`` of the codeword's
+symbols ``s = k, k + NCW, ...`` below ``NSYM``. Each frame word gives ``2m``
+LLRs, those of carrier ``2p`` first, which fill the LLR words from lane 0 in
+stream order. Word ``a`` is written at ``llr_wr_addr = a``. Reading stops when
+``192 W`` stream bits have been produced. When the frame holds fewer, the last
+word is completed with zero lanes and the remaining words up to ``24 W - 1``
+are written as zero, so every demap writes exactly ``24 W`` words. ``W`` above
+10 is taken as 10, ``NSYM`` above 28 as 28, and ``NCW = 0`` as 1.
+
+For a carrier with value ``Y`` (12-bit I and Q), erasure weight ``w`` and
+estimate word ``(H, E, F, A, J)``, the LLRs are computed as follows:
+
+1. On passes 2 and 3, ``y = Y - J`` (13 bits), and on pass 1, ``y = Y``.
+2. ``g = floor(H (4 + F) / 4)`` for I and Q.
+3. ``R = y_I g_I + y_Q g_Q`` and ``Q = y_Q g_I - y_I g_Q``, which are the real
+   and imaginary parts of ``y conj(g)``.
+4. ``t = max(0, E - 1)`` at 16-QAM and ``t = max(0, E - 3)`` at BPSK and
+   QPSK. ``r = min(8191, |R| >> t)`` and ``q = min(8191, |Q| >> t)``, and the
+   signs of ``R`` and ``Q`` are kept.
+5. ``rw = r w``, ``qw = q w`` and ``aw = A w``.
+6. Each bit's LLR has a magnitude ``L`` and a sign, and is
+   ``sign min(127, L >> 9)``, so the division by 512 rounds toward zero and a
+   weight of 0 gives an LLR of 0.
+
+The bit LLRs of step 6 are listed in the table below, for the bits in stream
+order. ``sgn(R)`` is -1 for a negative ``R`` and +1 otherwise.
+
+==========  ======  ===============================================  =========================
+Modulation  Bit     Magnitude ``L``                                  Sign
+==========  ======  ===============================================  =========================
+BPSK        b0      ``rw``                                           ``sgn(R)``
+QPSK        b0      ``rw``                                           ``sgn(R)``
+QPSK        b1      ``qw``                                           ``sgn(Q)``
+16-QAM      b0      ``rw`` if ``rw <= 2 aw``, else ``2 rw - 2 aw``   ``sgn(R)``
+16-QAM      b1      ``|2 aw - rw|``                                  + if ``rw <= 2 aw``, else -
+16-QAM      b2      as b0 with ``qw``                                ``sgn(Q)``
+16-QAM      b3      as b1 with ``qw``                                as b1 with ``qw``
+==========  ======  ===============================================  =========================
+
+These are the max-log LLRs of the constellations of section 2.3, scaled up.
+With ``R_true = Re(Y conj(H))`` and a weight of 255, the BPSK and QPSK LLRs
+approximate ``8 R_true / V``, which is 2 times the exact BPSK value and 2.83
+times the exact QPSK value. The 16-QAM LLRs are 1.58 times the exact max-log
+values. At 16-QAM and 20 dB an inner point gives an LLR of about 63 and an
+outer point saturates. ``A`` is ``|H|^2 / sqrt(10)``, the distance of the inner
+level from zero, on the scale of ``r``.
+
+6.5 Soft symbols
+----------------
+
+``soft_symbol`` reads the posterior words 0 to ``24 W - 1`` in order, keeps at
+most four of them, and gives the estimator one carrier at a time in stream
+order. Each LLR ``L`` gives a soft bit ``u = sgn(L) U(|L|)``, in units of
+1/128, with ``U(x) = 24 x`` for ``x <= 4``, ``80 + 4 x`` for ``x`` from 5 to
+11 and 128 from 12 on. The soft constellation point, in units of 1/256 of the
+preamble's unit amplitude, is given in the table below for each axis.
+
+==========  ======  ===================================================
+Modulation  Axis    Soft value
+==========  ======  ===================================================
+BPSK        I       ``2 u0``, and Q is 0
+QPSK        I, Q    ``sgn(u) ((181 |u|) >> 7)`` with ``u0`` and ``u1``
+16-QAM      I       ``sgn(u0) ((81 |u0| (256 - u1)) >> 14)``
+16-QAM      Q       as I with ``u2`` and ``u3``
+==========  ======  ===================================================
+
+The 16-QAM value is ``E[(1 - 2 b0) (2 - (1 - 2 b1))] / sqrt(10)`` for
+independent bits, and a codeword of undecided LLRs gives soft points of 0.
+
+6.6 Refinement
+--------------
+
+``rf_start`` refines the estimates of phase ``n`` from the posterior LLRs of
+codeword ``k``. The refinement walks the same stream as the demapper, pair by
+pair, and stops at ``192 W`` stream bits. Pairs beyond the codeword's stream
+keep their estimates. For a carrier with estimate ``(H, J)`` and, on each of
+its codeword symbols, value ``Y``, weight ``w`` and soft point ``S``, it
+computes:
+
+1. ``e = Y - J - ((H S) >>> 8)``, the residual (complex, ``H S`` in full
+   precision before the shift).
+2. ``d = e conj(S)``.
+3. The sums of ``e`` and ``d`` and the count ``n`` over the symbols with
+   ``w >= 128``.
+4. For ``n > 0``, with ``j = ceil(log2 n)``,
+   ``H' = sat(H + (sum(d) >>> (j + 9)), -2047, 2047)`` and
+   ``J' = sat(J + (sum(e) >>> (j + 1)), -1023, 1023)``, for I and Q. For
+   ``n = 0`` both are kept.
+5. ``A`` is recomputed from ``H'`` with the carrier's ``E`` and ``F`` as in
+   step 6 of section 6.3, and the word is written back.
+
+Step 4 moves ``H`` a quarter to a half of the way toward the least-squares
+estimate ``sum(Y conj S) / sum(|S|^2)`` without a divider, and sets the
+interference estimate to the mean of its previous value and the mean residual.
+The noise variance is kept. The estimate carries over to the next codeword of
+the frame, and the next frame's preamble replaces it.
+
+6.7 Cycle counts
+----------------
+
+The table below gives the cycles from a start pulse to its done pulse,
+measured in the unit testbench with the frame-buffer and estimate ports free.
+A full-size codeword has ``W = 10``.
+
+==========  ========  =======  ===========  ===========
+Modulation  Symbols   ``NCW``  Demapping    Refinement
+==========  ========  =======  ===========  ===========
+16-QAM      28        4        253          563
+QPSK        28        2        493          984
+BPSK        28        1        973          1,944
+==========  ========  =======  ===========  ===========
+
+Demapping takes one cycle a frame word and one a zero-filled word, plus 13
+cycles of pipeline. A pair of one or two symbols costs one or two cycles more
+for its estimate reads. A refinement takes one cycle a carrier symbol, plus
+about 80 cycles at 16-QAM and 24 at QPSK and BPSK for its estimate reads and
+pipeline. A preamble estimate takes 170 cycles and delays a demapping that
+runs beside it by up to 72 cycles.

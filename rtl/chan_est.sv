@@ -1,0 +1,1169 @@
+// ----------------------------------------------------------------------------
+// chan_est.sv : preamble estimate, refinement and estimate memory
+// ----------------------------------------------------------------------------
+
+module chan_est (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              dp_rst_n,
+
+  // configuration
+  input  logic [1:0]        cfg_modulation,
+  input  logic [3:0]        cfg_zw,
+  input  logic [4:0]        cfg_nsym,
+  input  logic [2:0]        cfg_ncw,
+
+  // preamble stored in the frame buffer
+  input  logic              pre_ready,
+  input  logic [1:0]        pre_phase,
+
+  // refinement command
+  input  logic              rf_start,
+  input  logic [1:0]        rf_phase,
+  input  logic [1:0]        rf_codeword,
+  output logic              rf_done,
+
+  // frame store read port, data four cycles after the grant
+  output logic              fb_req,
+  output logic [1:0]        fb_phase,
+  output logic [9:0]        fb_addr,
+  input  logic              fb_grant,
+  input  logic [63:0]       fb_rdata,
+
+  // soft symbols, data three cycles after a take
+  output logic              ss_start,
+  input  logic [5:0]        ss_count,
+  output logic              ss_take,
+  input  logic signed [9:0] ss_real,
+  input  logic signed [9:0] ss_imag,
+
+  // demapper estimate reads, data three cycles after the grant
+  input  logic              dm_est_req,
+  input  logic [7:0]        dm_est_addr,
+  output logic              dm_est_grant,
+  output logic [63:0]       dm_est_rdata,
+
+  // memory BIST
+  input  logic              bist_en,
+  input  logic              bist_men,
+  input  logic              bist_wen,
+  input  logic              bist_ren,
+  input  logic [8:0]        bist_addr,
+  input  logic [1:0]        bist_pattern,
+  input  logic              bist_clear,
+  output logic              bist_fail
+);
+
+  localparam int FB_LATENCY  = 4;
+  localparam int EST_LATENCY = 3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    NOISE,
+    NOISE_MEAN,
+    ESTIMATE,
+    REFINE,
+    DRAIN
+  } job_state_t;
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  logic [2:0]  bits_per_carrier;
+  logic [3:0]  width_words;
+  logic [4:0]  nsym_limit;
+  logic [2:0]  ncw_step;
+  logic [10:0] bits_total;
+  logic [8:0]  symbol_step;
+
+  assign width_words = (cfg_zw > 4'd10) ? 4'd10 : cfg_zw;
+  assign nsym_limit  = (cfg_nsym > 5'd28) ? 5'd28 : cfg_nsym;
+  assign ncw_step    = (cfg_ncw == 3'd0) ? 3'd1 : cfg_ncw;
+  assign bits_total  = 11'd192 * {7'd0, width_words};
+  assign symbol_step = 9'd36 * {6'd0, ncw_step};
+
+  always_comb begin
+    case (cfg_modulation)
+      2'd0:    bits_per_carrier = 3'd1;
+      2'd1:    bits_per_carrier = 3'd2;
+      default: bits_per_carrier = 3'd4;
+    endcase
+  end
+
+  // ==========================================================================
+  // Job control
+  // ==========================================================================
+
+  job_state_t  state;
+  logic [2:0]  pre_pending;
+  logic        rf_pending;
+  logic [1:0]  rf_pending_phase;
+  logic [1:0]  rf_pending_codeword;
+  logic [1:0]  job_phase;
+  logic [1:0]  codeword;
+  logic        job_refine;
+  logic        busy;
+  logic [1:0]  pre_select;
+  logic        pre_any;
+
+  logic [6:0]  read_index;
+  logic        read_done;
+  logic [30:0] noise_sum;
+  logic [23:0] noise_mean;
+
+  always_comb begin
+    pre_any    = pre_pending != 3'd0;
+    pre_select = 2'd0;
+    if (pre_pending[0]) begin
+      pre_select = 2'd0;
+    end else if (pre_pending[1]) begin
+      pre_select = 2'd1;
+    end else if (pre_pending[2]) begin
+      pre_select = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      pre_pending         <= 3'd0;
+      rf_pending          <= 1'b0;
+      rf_pending_phase    <= 2'd0;
+      rf_pending_codeword <= 2'd0;
+    end else begin
+      for (int phase = 0; phase < 3; phase++) begin
+        if (pre_ready && pre_phase == 2'(phase)) begin
+          pre_pending[phase] <= 1'b1;
+        end else if (state == IDLE && pre_any && pre_select == 2'(phase)) begin
+          pre_pending[phase] <= 1'b0;
+        end
+      end
+      if (rf_start) begin
+        rf_pending          <= 1'b1;
+        rf_pending_phase    <= rf_phase;
+        rf_pending_codeword <= rf_codeword;
+      end else if (state == IDLE && !pre_any) begin
+        rf_pending          <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Frame word requests
+  // ==========================================================================
+
+  logic [5:0]  issue_pair;
+  logic [4:0]  issue_symbol;
+  logic [9:0]  issue_addr;
+  logic [10:0] bits_issued;
+  logic        stream_open;
+  logic        issue_first;
+  logic        issue_last;
+  logic [4:0]  next_symbol;
+  logic        take_second;
+  logic        refine_issue;
+  logic        slot_ready [2];
+  logic [5:0]  slot_pair [2];
+  logic        pre_issue;
+
+  assign stream_open  = state == REFINE && issue_pair < 6'd36 && bits_issued < bits_total
+                      && {3'd0, codeword} < nsym_limit;
+  assign next_symbol  = issue_symbol + {2'd0, ncw_step};
+  assign issue_last   = next_symbol >= nsym_limit
+                      || bits_issued + {7'd0, bits_per_carrier, 1'b0} >= bits_total;
+  assign refine_issue = stream_open && slot_ready[issue_pair[0]] && slot_pair[issue_pair[0]] == issue_pair
+                      && !take_second && ss_count >= 6'd2;
+  assign pre_issue    = (state == NOISE || state == ESTIMATE) && !read_done;
+  assign fb_req       = refine_issue || pre_issue;
+  assign fb_addr      = (state == REFINE) ? issue_addr
+                      : {3'd0, read_index[6:1]} + (read_index[0] ? 10'd36 : 10'd0);
+  assign fb_phase     = job_phase;
+  assign ss_take      = (refine_issue && fb_grant) || take_second;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      issue_pair   <= 6'd0;
+      issue_symbol <= 5'd0;
+      issue_addr   <= 10'd0;
+      bits_issued  <= 11'd0;
+      issue_first  <= 1'b1;
+      take_second  <= 1'b0;
+    end else begin
+      take_second <= refine_issue && fb_grant;
+      if (state == IDLE) begin
+        issue_pair   <= 6'd0;
+        issue_symbol <= {3'd0, rf_pending_codeword};
+        issue_addr   <= 10'd36 * {8'd0, rf_pending_codeword};
+        bits_issued  <= 11'd0;
+        issue_first  <= 1'b1;
+      end else if (refine_issue && fb_grant) begin
+        bits_issued <= bits_issued + {7'd0, bits_per_carrier, 1'b0};
+        if (next_symbol >= nsym_limit) begin
+          issue_pair   <= issue_pair + 6'd1;
+          issue_symbol <= {3'd0, codeword};
+          issue_addr   <= 10'd36 * {8'd0, codeword} + {4'd0, issue_pair} + 10'd1;
+          issue_first  <= 1'b1;
+        end else begin
+          issue_symbol <= next_symbol;
+          issue_addr   <= issue_addr + {1'b0, symbol_step};
+          issue_first  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // read tags: valid, second word of a preamble pair, first and last symbol
+  logic        tag_valid  [FB_LATENCY];
+  logic        tag_second [FB_LATENCY];
+  logic        tag_first  [FB_LATENCY];
+  logic        tag_last   [FB_LATENCY];
+  logic        tag_slot   [FB_LATENCY];
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      for (int stage = 0; stage < FB_LATENCY; stage++) begin
+        tag_valid[stage]  <= 1'b0;
+        tag_second[stage] <= 1'b0;
+        tag_first[stage]  <= 1'b0;
+        tag_last[stage]   <= 1'b0;
+        tag_slot[stage]   <= 1'b0;
+      end
+    end else begin
+      tag_valid[0]  <= fb_req && fb_grant;
+      tag_second[0] <= read_index[0];
+      tag_first[0]  <= issue_first;
+      tag_last[0]   <= issue_last;
+      tag_slot[0]   <= issue_pair[0];
+      for (int stage = 1; stage < FB_LATENCY; stage++) begin
+        tag_valid[stage]  <= tag_valid[stage-1];
+        tag_second[stage] <= tag_second[stage-1];
+        tag_first[stage]  <= tag_first[stage-1];
+        tag_last[stage]   <= tag_last[stage-1];
+        tag_slot[stage]   <= tag_slot[stage-1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Estimate memory: slots, arbiter and macro
+  // ==========================================================================
+
+  logic [52:0] slot_word [2][2];
+  logic [5:0]  fetch_pair;
+  logic        fetch_half;
+  logic        fetch_req;
+  logic        fetch_grant;
+  logic [7:0]  fetch_addr;
+  logic        est_tag_valid [EST_LATENCY];
+  logic        est_tag_half  [EST_LATENCY];
+  logic        est_tag_slot  [EST_LATENCY];
+  logic        slot_free_valid;
+  logic        slot_free_index;
+
+  logic        write_valid;
+  logic [7:0]  write_addr;
+  logic [63:0] write_word;
+
+  logic        mem_men;
+  logic        mem_wen;
+  logic        mem_ren;
+  logic [7:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+
+  // a slot is refilled only after its previous pair has been updated
+  assign fetch_req   = stream_open && fetch_pair < 6'd36 && fetch_pair <= issue_pair + 6'd1
+                     && !slot_ready[fetch_pair[0]];
+  assign fetch_addr  = 8'd72 * {6'd0, job_phase} + {1'b0, fetch_pair, fetch_half};
+  assign fetch_grant = fetch_req && !write_valid;
+  assign dm_est_grant = dm_est_req && !write_valid && !fetch_req;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      fetch_pair <= 6'd0;
+      fetch_half <= 1'b0;
+    end else if (state == IDLE) begin
+      fetch_pair <= 6'd0;
+      fetch_half <= 1'b0;
+    end else if (fetch_grant) begin
+      fetch_half <= !fetch_half;
+      if (fetch_half) begin
+        fetch_pair <= fetch_pair + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      for (int stage = 0; stage < EST_LATENCY; stage++) begin
+        est_tag_valid[stage] <= 1'b0;
+        est_tag_half[stage]  <= 1'b0;
+        est_tag_slot[stage]  <= 1'b0;
+      end
+    end else begin
+      est_tag_valid[0] <= fetch_grant;
+      est_tag_half[0]  <= fetch_half;
+      est_tag_slot[0]  <= fetch_pair[0];
+      for (int stage = 1; stage < EST_LATENCY; stage++) begin
+        est_tag_valid[stage] <= est_tag_valid[stage-1];
+        est_tag_half[stage]  <= est_tag_half[stage-1];
+        est_tag_slot[stage]  <= est_tag_slot[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_ready[slot]   <= 1'b0;
+        slot_pair[slot]    <= 6'd0;
+        slot_word[slot][0] <= 53'd0;
+        slot_word[slot][1] <= 53'd0;
+      end
+    end else if (state == IDLE) begin
+      slot_ready[0] <= 1'b0;
+      slot_ready[1] <= 1'b0;
+    end else begin
+      if (fetch_grant) begin
+        slot_pair[fetch_pair[0]] <= fetch_pair;
+      end
+      if (est_tag_valid[EST_LATENCY-1]) begin
+        slot_word[est_tag_slot[EST_LATENCY-1]][est_tag_half[EST_LATENCY-1]] <= {mem_rdata[63:42], mem_rdata[30:0]};
+        if (est_tag_half[EST_LATENCY-1]) begin
+          slot_ready[est_tag_slot[EST_LATENCY-1]] <= 1'b1;
+        end
+      end
+      if (slot_free_valid) begin
+        slot_ready[slot_free_index] <= 1'b0;
+      end
+    end
+  end
+
+  // command register: estimate writes, own reads, demapper reads
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      mem_men   <= 1'b0;
+      mem_wen   <= 1'b0;
+      mem_ren   <= 1'b0;
+      mem_addr  <= 8'd0;
+      mem_wdata <= 64'd0;
+    end else begin
+      mem_men <= write_valid || fetch_req || dm_est_req;
+      mem_wen <= write_valid;
+      mem_ren <= !write_valid && (fetch_req || dm_est_req);
+      if (write_valid) begin
+        mem_addr  <= write_addr;
+        mem_wdata <= write_word;
+      end else if (fetch_req) begin
+        mem_addr  <= fetch_addr;
+      end else if (dm_est_req) begin
+        mem_addr  <= dm_est_addr;
+      end
+    end
+  end
+
+  sram_sp_256x64 u_est_mem (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .men          (mem_men),
+    .wen          (mem_wen),
+    .ren          (mem_ren),
+    .addr         (mem_addr),
+    .wdata        (mem_wdata),
+    .rdata        (mem_rdata),
+    .bist_en      (bist_en),
+    .bist_select  (1'b1),
+    .bist_men     (bist_men),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail)
+  );
+
+  assign dm_est_rdata = mem_rdata;
+
+  // ==========================================================================
+  // Carrier stream, one carrier a cycle
+  // ==========================================================================
+
+  logic [47:0]       first_word;
+  logic [24:0]       hold_a;
+  logic [23:0]       hold_b;
+  logic              hold_pending;
+  logic              hold_first;
+  logic              hold_last;
+  logic              hold_slot;
+  logic signed [9:0] soft_real_delay;
+  logic signed [9:0] soft_imag_delay;
+  logic              arrive_valid;
+
+  logic              c0_valid;
+  logic              c0_odd;
+  logic [24:0]       c0_a;
+  logic [23:0]       c0_b;
+  logic signed [9:0] c0_soft_real;
+  logic signed [9:0] c0_soft_imag;
+  logic              c0_first;
+  logic              c0_last;
+  logic              c0_slot;
+
+  assign arrive_valid = tag_valid[FB_LATENCY-1];
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      soft_real_delay <= 10'sd0;
+      soft_imag_delay <= 10'sd0;
+    end else begin
+      soft_real_delay <= ss_real;
+      soft_imag_delay <= ss_imag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      first_word   <= 48'd0;
+      hold_a       <= 25'd0;
+      hold_b       <= 24'd0;
+      hold_pending <= 1'b0;
+      hold_first   <= 1'b0;
+      hold_last    <= 1'b0;
+      hold_slot    <= 1'b0;
+      c0_valid     <= 1'b0;
+      c0_odd       <= 1'b0;
+      c0_a         <= 25'd0;
+      c0_b         <= 24'd0;
+      c0_soft_real <= 10'sd0;
+      c0_soft_imag <= 10'sd0;
+      c0_first     <= 1'b0;
+      c0_last      <= 1'b0;
+      c0_slot      <= 1'b0;
+    end else begin
+      c0_valid <= 1'b0;
+      if (arrive_valid && !job_refine && !tag_second[FB_LATENCY-1]) begin
+        first_word <= {fb_rdata[55:32], fb_rdata[23:0]};
+      end
+      if (arrive_valid && (job_refine || tag_second[FB_LATENCY-1])) begin
+        c0_valid     <= 1'b1;
+        c0_odd       <= 1'b0;
+        c0_a         <= job_refine ? {fb_rdata[31:24] >= 8'd128, fb_rdata[23:0]} : {1'b0, first_word[23:0]};
+        c0_b         <= fb_rdata[23:0];
+        c0_soft_real <= soft_real_delay;
+        c0_soft_imag <= soft_imag_delay;
+        c0_first     <= tag_first[FB_LATENCY-1];
+        c0_last      <= tag_last[FB_LATENCY-1];
+        c0_slot      <= tag_slot[FB_LATENCY-1];
+        hold_a       <= job_refine ? {fb_rdata[63:56] >= 8'd128, fb_rdata[55:32]} : {1'b0, first_word[47:24]};
+        hold_b       <= fb_rdata[55:32];
+        hold_first   <= tag_first[FB_LATENCY-1];
+        hold_last    <= tag_last[FB_LATENCY-1];
+        hold_slot    <= tag_slot[FB_LATENCY-1];
+        hold_pending <= 1'b1;
+      end else if (hold_pending) begin
+        c0_valid     <= 1'b1;
+        c0_odd       <= 1'b1;
+        c0_a         <= hold_a;
+        c0_b         <= hold_b;
+        c0_soft_real <= soft_real_delay;
+        c0_soft_imag <= soft_imag_delay;
+        c0_first     <= hold_first;
+        c0_last      <= hold_last;
+        c0_slot      <= hold_slot;
+        hold_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Preamble datapath
+  // ==========================================================================
+
+  logic [8:0]         lfsr;
+  logic [6:0]         carrier;
+  logic               p1_valid;
+  logic [6:0]         p1_carrier;
+  logic signed [11:0] p1_h_re;
+  logic signed [11:0] p1_h_im;
+  logic signed [12:0] p1_d_re;
+  logic signed [12:0] p1_d_im;
+  logic               p2_valid;
+  logic [6:0]         p2_carrier;
+  logic signed [11:0] p2_h_re;
+  logic signed [11:0] p2_h_im;
+  logic [23:0]        p2_d_re_square;
+  logic [23:0]        p2_d_im_square;
+  logic [23:0]        p2_noise;
+
+  // P[c] = 1 - 2 b[c] from the last stage; feedback from stages 9 and 5
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lfsr    <= 9'h1ff;
+      carrier <= 7'd0;
+    end else if (state == IDLE || state == NOISE_MEAN) begin
+      lfsr    <= 9'h1ff;
+      carrier <= 7'd0;
+    end else if (c0_valid && !job_refine) begin
+      lfsr    <= {lfsr[7:0], lfsr[8] ^ lfsr[4]};
+      carrier <= carrier + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      p1_valid   <= 1'b0;
+      p1_carrier <= 7'd0;
+      p1_h_re    <= 12'sd0;
+      p1_h_im    <= 12'sd0;
+      p1_d_re    <= 13'sd0;
+      p1_d_im    <= 13'sd0;
+    end else begin
+      p1_valid   <= c0_valid && !job_refine;
+      p1_carrier <= carrier;
+      p1_h_re    <= preamble_estimate(c0_a[11:0], c0_b[11:0], lfsr[8]);
+      p1_h_im    <= preamble_estimate(c0_a[23:12], c0_b[23:12], lfsr[8]);
+      p1_d_re    <= 13'(signed'(c0_a[11:0])) - 13'(signed'(c0_b[11:0]));
+      p1_d_im    <= 13'(signed'(c0_a[23:12])) - 13'(signed'(c0_b[23:12]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      p2_valid       <= 1'b0;
+      p2_carrier     <= 7'd0;
+      p2_h_re        <= 12'sd0;
+      p2_h_im        <= 12'sd0;
+      p2_d_re_square <= 24'd0;
+      p2_d_im_square <= 24'd0;
+    end else begin
+      p2_valid       <= p1_valid;
+      p2_carrier     <= p1_carrier;
+      p2_h_re        <= p1_h_re;
+      p2_h_im        <= p1_h_im;
+      p2_d_re_square <= 24'(p1_d_re * p1_d_re);
+      p2_d_im_square <= 24'(p1_d_im * p1_d_im);
+    end
+  end
+
+  assign p2_noise = 24'(({1'b0, p2_d_re_square} + {1'b0, p2_d_im_square}) >> 1);
+
+  // noise mean over the 72 carriers: sum 57 / 4096
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      noise_sum  <= 31'd0;
+      noise_mean <= 24'd0;
+    end else if (state == IDLE) begin
+      noise_sum  <= 31'd0;
+    end else if (state == NOISE && p2_valid) begin
+      noise_sum  <= noise_sum + {7'd0, p2_noise};
+    end else if (state == NOISE_MEAN) begin
+      noise_mean <= 24'(({7'd0, noise_sum} * 38'd57) >> 12);
+    end
+  end
+
+  // ==========================================================================
+  // Refinement datapath
+  // ==========================================================================
+
+  logic               r1_valid;
+  logic               r1_odd;
+  logic               r1_first;
+  logic               r1_last;
+  logic               r1_slot;
+  logic               r1_include;
+  logic signed [12:0] r1_y_re;
+  logic signed [12:0] r1_y_im;
+  logic signed [11:0] r1_h_re;
+  logic signed [11:0] r1_h_im;
+  logic signed [9:0]  r1_s_re;
+  logic signed [9:0]  r1_s_im;
+  logic [23:0]        c0_estimate;
+  logic [21:0]        c0_interference;
+
+  assign c0_estimate     = slot_word[c0_slot][c0_odd][23:0];
+  assign c0_interference = slot_word[c0_slot][c0_odd][52:31];
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r1_valid   <= 1'b0;
+      r1_odd     <= 1'b0;
+      r1_first   <= 1'b0;
+      r1_last    <= 1'b0;
+      r1_slot    <= 1'b0;
+      r1_include <= 1'b0;
+      r1_y_re    <= 13'sd0;
+      r1_y_im    <= 13'sd0;
+      r1_h_re    <= 12'sd0;
+      r1_h_im    <= 12'sd0;
+      r1_s_re    <= 10'sd0;
+      r1_s_im    <= 10'sd0;
+    end else begin
+      r1_valid   <= c0_valid && job_refine;
+      r1_odd     <= c0_odd;
+      r1_first   <= c0_first;
+      r1_last    <= c0_last;
+      r1_slot    <= c0_slot;
+      r1_include <= c0_a[24];
+      r1_y_re    <= 13'(signed'(c0_a[11:0])) - 13'(signed'(c0_interference[10:0]));
+      r1_y_im    <= 13'(signed'(c0_a[23:12])) - 13'(signed'(c0_interference[21:11]));
+      r1_h_re    <= c0_estimate[11:0];
+      r1_h_im    <= c0_estimate[23:12];
+      r1_s_re    <= c0_soft_real;
+      r1_s_im    <= c0_soft_imag;
+    end
+  end
+
+  // stage 2: H S
+  logic               r2_valid;
+  logic               r2_odd;
+  logic               r2_first;
+  logic               r2_last;
+  logic               r2_slot;
+  logic               r2_include;
+  logic signed [12:0] r2_y_re;
+  logic signed [12:0] r2_y_im;
+  logic signed [9:0]  r2_s_re;
+  logic signed [9:0]  r2_s_im;
+  logic signed [21:0] r2_hs_re_re;
+  logic signed [21:0] r2_hs_im_im;
+  logic signed [21:0] r2_hs_re_im;
+  logic signed [21:0] r2_hs_im_re;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r2_valid    <= 1'b0;
+      r2_odd      <= 1'b0;
+      r2_first    <= 1'b0;
+      r2_last     <= 1'b0;
+      r2_slot     <= 1'b0;
+      r2_include  <= 1'b0;
+      r2_y_re     <= 13'sd0;
+      r2_y_im     <= 13'sd0;
+      r2_s_re     <= 10'sd0;
+      r2_s_im     <= 10'sd0;
+      r2_hs_re_re <= 22'sd0;
+      r2_hs_im_im <= 22'sd0;
+      r2_hs_re_im <= 22'sd0;
+      r2_hs_im_re <= 22'sd0;
+    end else begin
+      r2_valid    <= r1_valid;
+      r2_odd      <= r1_odd;
+      r2_first    <= r1_first;
+      r2_last     <= r1_last;
+      r2_slot     <= r1_slot;
+      r2_include  <= r1_include;
+      r2_y_re     <= r1_y_re;
+      r2_y_im     <= r1_y_im;
+      r2_s_re     <= r1_s_re;
+      r2_s_im     <= r1_s_im;
+      r2_hs_re_re <= r1_h_re * r1_s_re;
+      r2_hs_im_im <= r1_h_im * r1_s_im;
+      r2_hs_re_im <= r1_h_re * r1_s_im;
+      r2_hs_im_re <= r1_h_im * r1_s_re;
+    end
+  end
+
+  // stage 3: residual e = Y - I - H S
+  logic               r3_valid;
+  logic               r3_odd;
+  logic               r3_first;
+  logic               r3_last;
+  logic               r3_slot;
+  logic               r3_include;
+  logic signed [9:0]  r3_s_re;
+  logic signed [9:0]  r3_s_im;
+  logic signed [14:0] r3_e_re;
+  logic signed [14:0] r3_e_im;
+  logic signed [22:0] product_re;
+  logic signed [22:0] product_im;
+
+  assign product_re = 23'(r2_hs_re_re) - 23'(r2_hs_im_im);
+  assign product_im = 23'(r2_hs_re_im) + 23'(r2_hs_im_re);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r3_valid   <= 1'b0;
+      r3_odd     <= 1'b0;
+      r3_first   <= 1'b0;
+      r3_last    <= 1'b0;
+      r3_slot    <= 1'b0;
+      r3_include <= 1'b0;
+      r3_s_re    <= 10'sd0;
+      r3_s_im    <= 10'sd0;
+      r3_e_re    <= 15'sd0;
+      r3_e_im    <= 15'sd0;
+    end else begin
+      r3_valid   <= r2_valid;
+      r3_odd     <= r2_odd;
+      r3_first   <= r2_first;
+      r3_last    <= r2_last;
+      r3_slot    <= r2_slot;
+      r3_include <= r2_include;
+      r3_s_re    <= r2_s_re;
+      r3_s_im    <= r2_s_im;
+      r3_e_re    <= 15'(r2_y_re) - 15'(product_re >>> 8);
+      r3_e_im    <= 15'(r2_y_im) - 15'(product_im >>> 8);
+    end
+  end
+
+  // stage 4: e conj(S)
+  logic               r4_valid;
+  logic               r4_odd;
+  logic               r4_first;
+  logic               r4_last;
+  logic               r4_slot;
+  logic               r4_include;
+  logic signed [14:0] r4_e_re;
+  logic signed [14:0] r4_e_im;
+  logic signed [24:0] r4_es_re_re;
+  logic signed [24:0] r4_es_im_im;
+  logic signed [24:0] r4_es_im_re;
+  logic signed [24:0] r4_es_re_im;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r4_valid    <= 1'b0;
+      r4_odd      <= 1'b0;
+      r4_first    <= 1'b0;
+      r4_last     <= 1'b0;
+      r4_slot     <= 1'b0;
+      r4_include  <= 1'b0;
+      r4_e_re     <= 15'sd0;
+      r4_e_im     <= 15'sd0;
+      r4_es_re_re <= 25'sd0;
+      r4_es_im_im <= 25'sd0;
+      r4_es_im_re <= 25'sd0;
+      r4_es_re_im <= 25'sd0;
+    end else begin
+      r4_valid    <= r3_valid;
+      r4_odd      <= r3_odd;
+      r4_first    <= r3_first;
+      r4_last     <= r3_last;
+      r4_slot     <= r3_slot;
+      r4_include  <= r3_include;
+      r4_e_re     <= r3_e_re;
+      r4_e_im     <= r3_e_im;
+      r4_es_re_re <= r3_e_re * r3_s_re;
+      r4_es_im_im <= r3_e_im * r3_s_im;
+      r4_es_im_re <= r3_e_im * r3_s_re;
+      r4_es_re_im <= r3_e_re * r3_s_im;
+    end
+  end
+
+  // stage 5: accumulation per carrier of the pair
+  logic signed [19:0] sum_e_re [2];
+  logic signed [19:0] sum_e_im [2];
+  logic signed [30:0] sum_d_re [2];
+  logic signed [30:0] sum_d_im [2];
+  logic [4:0]         sum_count [2];
+  logic signed [30:0] d_re;
+  logic signed [30:0] d_im;
+
+  assign d_re = 31'(r4_es_re_re) + 31'(r4_es_im_im);
+  assign d_im = 31'(r4_es_im_re) - 31'(r4_es_re_im);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        sum_e_re[index]  <= 20'sd0;
+        sum_e_im[index]  <= 20'sd0;
+        sum_d_re[index]  <= 31'sd0;
+        sum_d_im[index]  <= 31'sd0;
+        sum_count[index] <= 5'd0;
+      end
+    end else if (r4_valid) begin
+      if (r4_first) begin
+        sum_e_re[r4_odd]  <= r4_include ? 20'(r4_e_re) : 20'sd0;
+        sum_e_im[r4_odd]  <= r4_include ? 20'(r4_e_im) : 20'sd0;
+        sum_d_re[r4_odd]  <= r4_include ? d_re : 31'sd0;
+        sum_d_im[r4_odd]  <= r4_include ? d_im : 31'sd0;
+        sum_count[r4_odd] <= {4'd0, r4_include};
+      end else if (r4_include) begin
+        sum_e_re[r4_odd]  <= sum_e_re[r4_odd] + 20'(r4_e_re);
+        sum_e_im[r4_odd]  <= sum_e_im[r4_odd] + 20'(r4_e_im);
+        sum_d_re[r4_odd]  <= sum_d_re[r4_odd] + d_re;
+        sum_d_im[r4_odd]  <= sum_d_im[r4_odd] + d_im;
+        sum_count[r4_odd] <= sum_count[r4_odd] + 5'd1;
+      end
+    end
+  end
+
+  // stage 6: update of a carrier the cycle after its last symbol
+  logic               update_valid;
+  logic               update_odd;
+  logic               update_slot;
+  logic [52:0]        update_estimate;
+  logic [2:0]         update_shift;
+  logic signed [11:0] h_new_re;
+  logic signed [11:0] h_new_im;
+  logic signed [10:0] i_new_re;
+  logic signed [10:0] i_new_im;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      update_valid <= 1'b0;
+      update_odd   <= 1'b0;
+      update_slot  <= 1'b0;
+    end else begin
+      update_valid <= r4_valid && r4_last;
+      update_odd   <= r4_odd;
+      update_slot  <= r4_slot;
+    end
+  end
+
+  assign update_estimate = slot_word[update_slot][update_odd];
+  assign update_shift    = count_log2(sum_count[update_odd]);
+  assign h_new_re        = refined(update_estimate[11:0], sum_d_re[update_odd], update_shift, sum_count[update_odd]);
+  assign h_new_im        = refined(update_estimate[23:12], sum_d_im[update_odd], update_shift, sum_count[update_odd]);
+  assign i_new_re        = blended(update_estimate[41:31], sum_e_re[update_odd], update_shift, sum_count[update_odd]);
+  assign i_new_im        = blended(update_estimate[52:42], sum_e_im[update_odd], update_shift, sum_count[update_odd]);
+  assign slot_free_valid = update_valid && update_odd;
+  assign slot_free_index = update_slot;
+
+  // ==========================================================================
+  // Estimate word: inverse noise variance and 16-QAM threshold
+  // ==========================================================================
+
+  logic               f0_valid;
+  logic               f0_preamble;
+  logic [7:0]         f0_addr;
+  logic signed [11:0] f0_h_re;
+  logic signed [11:0] f0_h_im;
+  logic [21:0]        f0_interference;
+  logic [23:0]        f0_noise;
+  logic [6:0]         f0_variance;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      f0_valid        <= 1'b0;
+      f0_preamble     <= 1'b0;
+      f0_addr         <= 8'd0;
+      f0_h_re         <= 12'sd0;
+      f0_h_im         <= 12'sd0;
+      f0_interference <= 22'd0;
+      f0_noise        <= 24'd0;
+      f0_variance     <= 7'd0;
+    end else if (state == ESTIMATE) begin
+      f0_valid        <= p2_valid;
+      f0_preamble     <= 1'b1;
+      f0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, p2_carrier};
+      f0_h_re         <= p2_h_re;
+      f0_h_im         <= p2_h_im;
+      f0_interference <= 22'd0;
+      f0_noise        <= p2_noise;
+      f0_variance     <= 7'd0;
+    end else begin
+      f0_valid        <= update_valid;
+      f0_preamble     <= 1'b0;
+      f0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, slot_pair[update_slot], update_odd};
+      f0_h_re         <= h_new_re;
+      f0_h_im         <= h_new_im;
+      f0_interference <= {i_new_im, i_new_re};
+      f0_noise        <= 24'd0;
+      f0_variance     <= update_estimate[30:24];
+    end
+  end
+
+  // stage 1: |H|^2 products
+  logic               f1_valid;
+  logic               f1_preamble;
+  logic [7:0]         f1_addr;
+  logic signed [11:0] f1_h_re;
+  logic signed [11:0] f1_h_im;
+  logic [21:0]        f1_interference;
+  logic [23:0]        f1_noise;
+  logic [6:0]         f1_variance;
+  logic [21:0]        f1_square_re;
+  logic [21:0]        f1_square_im;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      f1_valid        <= 1'b0;
+      f1_preamble     <= 1'b0;
+      f1_addr         <= 8'd0;
+      f1_h_re         <= 12'sd0;
+      f1_h_im         <= 12'sd0;
+      f1_interference <= 22'd0;
+      f1_noise        <= 24'd0;
+      f1_variance     <= 7'd0;
+      f1_square_re    <= 22'd0;
+      f1_square_im    <= 22'd0;
+    end else begin
+      f1_valid        <= f0_valid;
+      f1_preamble     <= f0_preamble;
+      f1_addr         <= f0_addr;
+      f1_h_re         <= f0_h_re;
+      f1_h_im         <= f0_h_im;
+      f1_interference <= f0_interference;
+      f1_noise        <= f0_noise;
+      f1_variance     <= f0_variance;
+      f1_square_re    <= 22'(f0_h_re * f0_h_re);
+      f1_square_im    <= 22'(f0_h_im * f0_h_im);
+    end
+  end
+
+  // stage 2: |H|^2 and the noise variance with its floors
+  logic               f2_valid;
+  logic               f2_preamble;
+  logic [7:0]         f2_addr;
+  logic signed [11:0] f2_h_re;
+  logic signed [11:0] f2_h_im;
+  logic [21:0]        f2_interference;
+  logic [6:0]         f2_variance;
+  logic [22:0]        f2_power;
+  logic [24:0]        f2_noise;
+  logic [22:0]        f1_power;
+  logic [24:0]        f1_blend;
+  logic [24:0]        f1_floor;
+
+  assign f1_power = {1'b0, f1_square_re} + {1'b0, f1_square_im};
+  assign f1_blend = ({1'b0, f1_noise} + {1'b0, noise_mean}) >> 1;
+  assign f1_floor = (f1_power[22:10] > 13'd16) ? {12'd0, f1_power[22:10]} : 25'd16;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      f2_valid        <= 1'b0;
+      f2_preamble     <= 1'b0;
+      f2_addr         <= 8'd0;
+      f2_h_re         <= 12'sd0;
+      f2_h_im         <= 12'sd0;
+      f2_interference <= 22'd0;
+      f2_variance     <= 7'd0;
+      f2_power        <= 23'd0;
+      f2_noise        <= 25'd0;
+    end else begin
+      f2_valid        <= f1_valid;
+      f2_preamble     <= f1_preamble;
+      f2_addr         <= f1_addr;
+      f2_h_re         <= f1_h_re;
+      f2_h_im         <= f1_h_im;
+      f2_interference <= f1_interference;
+      f2_variance     <= f1_variance;
+      f2_power        <= f1_power;
+      f2_noise        <= (f1_blend > f1_floor) ? f1_blend : f1_floor;
+    end
+  end
+
+  // stage 3: exponent and mantissa step, |H|^2 81 / 256
+  logic               f3_valid;
+  logic [7:0]         f3_addr;
+  logic signed [11:0] f3_h_re;
+  logic signed [11:0] f3_h_im;
+  logic [21:0]        f3_interference;
+  logic [4:0]         f3_exponent;
+  logic [1:0]         f3_step;
+  logic [22:0]        f3_scaled_power;
+  logic [4:0]         f2_exponent;
+  logic [1:0]         f2_step;
+
+  always_comb begin
+    f2_exponent = 5'd0;
+    for (int position = 0; position < 25; position++) begin
+      if (f2_noise[position]) begin
+        f2_exponent = 5'(position);
+      end
+    end
+  end
+
+  assign f2_step = ~2'(f2_noise >> (f2_exponent - 5'd2));
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      f3_valid        <= 1'b0;
+      f3_addr         <= 8'd0;
+      f3_h_re         <= 12'sd0;
+      f3_h_im         <= 12'sd0;
+      f3_interference <= 22'd0;
+      f3_exponent     <= 5'd0;
+      f3_step         <= 2'd0;
+      f3_scaled_power <= 23'd0;
+    end else begin
+      f3_valid        <= f2_valid;
+      f3_addr         <= f2_addr;
+      f3_h_re         <= f2_h_re;
+      f3_h_im         <= f2_h_im;
+      f3_interference <= f2_interference;
+      f3_exponent     <= f2_preamble ? f2_exponent : f2_variance[4:0];
+      f3_step         <= f2_preamble ? f2_step : f2_variance[6:5];
+      f3_scaled_power <= 23'(({7'd0, f2_power} * 30'd81) >> 8);
+    end
+  end
+
+  // stage 4: A = |H|^2 81 / 256 (4 + f) 2^-(e+1), and the write
+  logic [25:0]        f3_weighted;
+  logic [25:0]        f3_threshold;
+
+  assign f3_weighted  = 26'({3'd0, f3_scaled_power} * {23'd0, 1'b1, f3_step});
+  assign f3_threshold = f3_weighted >> (f3_exponent + 5'd1);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      write_valid <= 1'b0;
+      write_addr  <= 8'd0;
+      write_word  <= 64'd0;
+    end else begin
+      write_valid <= f3_valid;
+      write_addr  <= f3_addr;
+      write_word  <= {f3_interference,
+                      (f3_threshold > 26'd1023) ? 10'd1023 : f3_threshold[9:0],
+                      1'b0,
+                      f3_step,
+                      f3_exponent,
+                      f3_h_im,
+                      f3_h_re};
+    end
+  end
+
+  // ==========================================================================
+  // Job sequencing
+  // ==========================================================================
+
+  assign busy = tag_valid[0] || tag_valid[1] || tag_valid[2] || tag_valid[3]
+              || hold_pending || c0_valid || p1_valid || p2_valid
+              || r1_valid || r2_valid || r3_valid || r4_valid || update_valid
+              || f0_valid || f1_valid || f2_valid || f3_valid || write_valid
+              || est_tag_valid[0] || est_tag_valid[1] || est_tag_valid[2];
+
+  assign read_done = read_index == 7'd72;
+  assign ss_start  = state == IDLE && !pre_any && rf_pending;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      state      <= IDLE;
+      job_phase  <= 2'd0;
+      codeword   <= 2'd0;
+      job_refine <= 1'b0;
+      read_index <= 7'd0;
+      rf_done    <= 1'b0;
+    end else begin
+      rf_done <= 1'b0;
+      if (pre_issue && fb_grant) begin
+        read_index <= read_index + 7'd1;
+      end
+      case (state)
+        IDLE: begin
+          read_index <= 7'd0;
+          if (pre_any) begin
+            state      <= NOISE;
+            job_phase  <= pre_select;
+            job_refine <= 1'b0;
+          end else if (rf_pending) begin
+            state      <= REFINE;
+            job_phase  <= rf_pending_phase;
+            codeword   <= rf_pending_codeword;
+            job_refine <= 1'b1;
+          end
+        end
+        NOISE: begin
+          if (read_done && !busy) begin
+            state <= NOISE_MEAN;
+          end
+        end
+        NOISE_MEAN: begin
+          state      <= ESTIMATE;
+          read_index <= 7'd0;
+        end
+        ESTIMATE: begin
+          if (read_done && !busy) begin
+            state <= IDLE;
+          end
+        end
+        REFINE: begin
+          if (!stream_open) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (!busy) begin
+            state   <= IDLE;
+            rf_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Arithmetic
+  // ==========================================================================
+
+  // H = P (Y0 + Y1) / 2, floor, saturated
+  function automatic logic signed [11:0] preamble_estimate(input logic [11:0] first,
+                                                           input logic [11:0] second,
+                                                           input logic        negate);
+    logic signed [13:0] sum;
+    logic signed [13:0] half;
+    sum  = 14'(signed'(first)) + 14'(signed'(second));
+    if (negate) begin
+      sum = -sum;
+    end
+    half = sum >>> 1;
+    if (half > 14'sd2047) begin
+      return 12'sd2047;
+    end
+    return 12'(half);
+  endfunction
+
+  // ceil(log2 n) for 1 to 28
+  function automatic logic [2:0] count_log2(input logic [4:0] count);
+    if (count <= 5'd1) begin
+      return 3'd0;
+    end
+    if (count <= 5'd2) begin
+      return 3'd1;
+    end
+    if (count <= 5'd4) begin
+      return 3'd2;
+    end
+    if (count <= 5'd8) begin
+      return 3'd3;
+    end
+    if (count <= 5'd16) begin
+      return 3'd4;
+    end
+    return 3'd5;
+  endfunction
+
+  // H + sum(e conj S) 2^-(j+9), saturated
+  function automatic logic signed [11:0] refined(input logic [11:0]        estimate,
+                                                 input logic signed [30:0] sum,
+                                                 input logic [2:0]         shift,
+                                                 input logic [4:0]         count);
+    logic signed [30:0] step;
+    logic signed [30:0] value;
+    step  = sum >>> ({2'd0, shift} + 5'd9);
+    value = 31'(signed'(estimate)) + step;
+    if (count == 5'd0) begin
+      return estimate;
+    end
+    if (value > 31'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -31'sd2047) begin
+      return -12'sd2047;
+    end
+    return 12'(value);
+  endfunction
+
+  // I + sum(e) 2^-(j+1), saturated
+  function automatic logic signed [10:0] blended(input logic [10:0]        estimate,
+                                                 input logic signed [19:0] sum,
+                                                 input logic [2:0]         shift,
+                                                 input logic [4:0]         count);
+    logic signed [19:0] step;
+    logic signed [19:0] value;
+    step  = sum >>> ({2'd0, shift} + 5'd1);
+    value = 20'(signed'(estimate)) + step;
+    if (count == 5'd0) begin
+      return estimate;
+    end
+    if (value > 20'sd1023) begin
+      return 11'sd1023;
+    end
+    if (value < -20'sd1023) begin
+      return -11'sd1023;
+    end
+    return 11'(value);
+  endfunction
+
+endmodule
