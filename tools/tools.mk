@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands and options for the root Makefile
+# ----------------------------------------------------------------------------
+
+SYNTH_BIN  ?= gatesyn
+PNR_BIN    ?= laypnr
+VIEW_BIN   ?= openroad
+
+# Tool versions join every stage's input sum, so a new tool redoes the stage
+TOOL_VERSIONS := $(shell $(SYNTH_BIN) --version 2>&1 | head -1) / $(shell $(PNR_BIN) -version 2>&1 | head -1) / $(shell $(VIEW_BIN) -version 2>&1 | head -1)
+
+# Synthesis: the script reads its settings from the environment
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate* sg13g2_antennanp
+synth_run       = SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) $(SYNTH_BIN) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# Constraints may source the sign-off command's SDC helper from here
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# Layout stage: $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_BIN) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Open tools: checks and pictures read DEF, which these read
+view_run  = $(VIEW_BIN) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+image_run = QT_QPA_PLATFORM=offscreen $(VIEW_BIN) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
