@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# config.tcl : layout settings of the chip top
+# ----------------------------------------------------------------------------
+
+# Cells and timing
+set flow(dont_use)      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set flow(ocv)           0.05
+set flow(site)          CoreSite
+set flow(signal_layers) {Metal1 Metal5}
+set flow(supply_layer)  TopMetal2
+
+# Outline: core from the first synthesis at 52% flat utilization, with the
+# pad ring, bond pads and seal ring around it (derivation in the specification)
+set flow(die_width)     3272.0
+set flow(die_height)    3272.0
+set flow(core_margin)   360.0
+set flow(utilization)   {0.52 0.02}
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+
+set flow(io_offset)     140.0
+set flow(pad_width)     80.0
+set flow(pad_height)    180.0
+set flow(bondpad)       bondpad_70x70
+set flow(bondpad_size)  70.0
+set flow(bondpad_shift) 5.0
+set flow(io_fillers)    {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
+                         sg13g2_Filler400 sg13g2_Filler200}
+
+# Twenty leads a side; west and east from south to north, north and south
+# from west to east. Clocks sit at the centre of their side.
+set flow(pads) {
+    west {
+        u_pad_afe_data_0  u_pad_afe_data_1  u_pad_afe_data_2  u_pad_afe_data_3
+        u_pad_afe_data_4  u_pad_afe_data_5  u_pad_iovss_w1    u_pad_vss_w1
+        u_pad_afe_phase_0 u_pad_afe_clk     u_pad_afe_frame   u_pad_afe_phase_1
+        u_pad_vdd_w1      u_pad_iovdd_w1    u_pad_afe_data_6  u_pad_afe_data_7
+        u_pad_afe_data_8  u_pad_afe_data_9  u_pad_afe_data_10 u_pad_afe_data_11
+    }
+    east {
+        u_pad_host_data_0 u_pad_host_data_1 u_pad_host_data_2 u_pad_host_data_3
+        u_pad_iovss_e1    u_pad_vss_e1      u_pad_host_valid  u_pad_host_phase_0
+        u_pad_host_ready  u_pad_host_clk    u_pad_host_last   u_pad_host_phase_1
+        u_pad_host_error  u_pad_vdd_e1      u_pad_iovdd_e1    u_pad_host_data_4
+        u_pad_host_data_5 u_pad_host_data_6 u_pad_host_data_7 -
+    }
+    north {
+        -                 u_pad_vdd_n1      u_pad_vss_n1      u_pad_iovdd_n1
+        u_pad_iovss_n1    u_pad_spi_cs_n    u_pad_spi_sclk    u_pad_spi_mosi
+        u_pad_spi_miso    u_pad_clk         u_pad_rst_n       u_pad_irq
+        u_pad_vdd_n2      u_pad_vss_n2      u_pad_iovdd_n2    u_pad_iovss_n2
+        u_pad_vdd_n3      u_pad_vss_n3      -                 -
+    }
+    south {
+        u_pad_vdd_s1      u_pad_vss_s1      u_pad_iovdd_s1    u_pad_iovss_s1
+        u_pad_scan_in_0   u_pad_scan_in_1   u_pad_scan_in_2   u_pad_scan_in_3
+        u_pad_vdd_s2      u_pad_vss_s2      u_pad_scan_en     u_pad_test_mode
+        u_pad_scan_out_0  u_pad_scan_out_1  u_pad_scan_out_2  u_pad_scan_out_3
+        u_pad_iovdd_s2    u_pad_iovss_s2    u_pad_vdd_s3      u_pad_vss_s3
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The partition stands in the south-east corner of the core
+set flow(partition)     {u_ldpc ldpc_dec}
+
+# One column of facing pairs east of the front-end strip, from north to south.
+# The upper macro of a pair faces its pins down, the lower one up, both into a
+# channel that holds their port logic.
+set flow(macro_halo)          20.0
+set flow(column_side)         west
+set flow(column_offset)       200.0
+set flow(column_top_space)    0.0
+set flow(column_bottom_space) 0.0
+set flow(macros) {
+    {u_fb_a0   RM_IHPSG13_1P_512x64_c2_bm_bist R0}
+    {space 130.0}
+    {u_fb_a1   RM_IHPSG13_1P_512x64_c2_bm_bist MX}
+    {band}
+    {u_fb_b0   RM_IHPSG13_1P_512x64_c2_bm_bist R0}
+    {space 130.0}
+    {u_fb_b1   RM_IHPSG13_1P_512x64_c2_bm_bist MX}
+    {band}
+    {u_fb_c0   RM_IHPSG13_1P_512x64_c2_bm_bist R0}
+    {space 130.0}
+    {u_fb_c1   RM_IHPSG13_1P_512x64_c2_bm_bist MX}
+    {band}
+    {u_fft_buf RM_IHPSG13_1P_512x64_c2_bm_bist R0}
+    {space 130.0}
+    {u_est_mem RM_IHPSG13_1P_256x64_c2_bm_bist MX}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid: core ring and straps on the two top metals, Metal5 over SRAMs
+# ----------------------------------------------------------------------------
+
+# Ring and straps over 5 um wide keep 5 um from their TopMetal2 neighbours
+set flow(grid_pins)     {}
+set flow(grid_check)    {-dont_require_terminals}
+set flow(core_ring)     {layers {TopMetal2 TopMetal1} width 10.0 spacing 5.0 offset 4.5}
+set flow(core_straps)   {
+    {layer TopMetal1 width 2.2 pitch 75.6 offset 13.6}
+    {layer TopMetal2 width 2.2 pitch 75.6 offset 13.6}
+}
+set flow(sram_straps)   {width 2.0 pitch 20.0 offset 6.0}
+
+# Placement
+set flow(place_density) 0.60
+
+# Scan: each chain runs through the top's flip-flops into one partition segment
+set flow(scan_cell)        sg13g2_sdfrbpq_1
+set flow(scan_chains)      4
+set flow(scan_balance)     0.05
+set flow(scan_band)        40.0
+set flow(scan_in)          scan_in
+set flow(scan_out)         scan_out
+set flow(scan_enable)      scan_en
+set flow(sync_first_stage) {*stage1*}
