@@ -1,0 +1,959 @@
+// ----------------------------------------------------------------------------
+// ldpc_dec_tb.sv : self-checking testbench of the LDPC decoder partition
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module ldpc_dec_tb;
+
+  localparam int    CASE_LINES   = 16384;
+  localparam int    MAX_CODEWORD = 64;
+  localparam int    RX_CAPACITY  = 16;
+  localparam int    CREDIT       = 8;
+  localparam int    LANES        = 8;
+  localparam string CASE_DIR     = "tests/cases/";
+
+  // Rate-1/2 base matrix (shifts at Z = 80, -1 for an empty block), as the
+  // specification prints it
+  localparam int HALF_RATE [12][24] = '{
+    '{ 76,  -1,  -1,  17,  23,  -1,  -1,  -1,   7,  -1,  -1,  -1,   7,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+    '{ -1,   0,   8,  -1,  50,  -1,  -1,  -1,  -1,   2,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+    '{ -1,  29,  -1,   1,  -1,  -1,  20,  -1,  31,  -1,  45,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+    '{ 50,  10,  -1,  -1,  38,  -1,  -1,  37,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+    '{ 57,  -1,  -1,  12,  -1,  76,  -1,  62,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1},
+    '{ -1,  -1,  -1,  15,  -1,  -1,  70,  66,  -1,  -1,  -1,  32,   0,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1},
+    '{ 68,  -1,   0,  -1,  -1,  31,  -1,  -1,  -1,  45,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1},
+    '{ -1,  37,  49,  -1,  26,  -1,  -1,  -1,  -1,  60,  -1,  14,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1},
+    '{ -1,  66,   2,  -1,   2,  -1,  -1,  -1,  -1,  -1,  16,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1},
+    '{ -1,  63,  37,   7,  -1,  -1,  25,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1},
+    '{ 11,  -1,  -1,  31,  -1,   1,  -1,  -1,  57,  -1,  -1,  11,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0},
+    '{  5,  -1,  27,  -1,  75,  -1,  -1,  -1,  -1,  -1,  43,  -1,   7,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0}
+  };
+
+  // ==========================================================================
+  // Clock, plusargs, watchdog
+  // ==========================================================================
+
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  logic   clk;
+  int     cycle;
+  int     errors;
+  int     checks;
+  int     watchdog_cycles;
+
+  initial begin
+    clk    = 1'b0;
+    cycle  = 0;
+    errors = 0;
+    checks = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    watchdog_cycles = 400000;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("CHECK FAIL cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("CHECK FAIL cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic expect_equal(input string what, input longint got, input longint wanted);
+    checks++;
+    if (got != wanted) fail($sformatf("%s is %0d, expected %0d", what, got, wanted));
+  endtask
+
+  // xorshift, so that runs repeat whatever the simulator seeds
+  int unsigned random_state;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % unsigned'(high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        rst_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+  logic        ctl_soft_rst;
+  logic        ctl_start;
+  logic [1:0]  ctl_rate;
+  logic [3:0]  ctl_zw;
+  logic [3:0]  ctl_max_iter;
+  logic        ctl_output;
+  logic [1:0]  ctl_phase;
+  logic        ctl_busy;
+  logic        ctl_done;
+  logic        ctl_converged;
+  logic [3:0]  ctl_iterations;
+  logic        llr_wr_en;
+  logic [7:0]  llr_wr_addr;
+  logic [63:0] llr_wr_data;
+  logic        post_rd_en;
+  logic [7:0]  post_rd_addr;
+  logic        post_rd_valid;
+  logic [63:0] post_rd_data;
+  logic        dec_valid;
+  logic [7:0]  dec_data;
+  logic        dec_last;
+  logic        dec_error;
+  logic [1:0]  dec_phase;
+  logic        dec_ready;
+  logic        bist_en;
+  logic        bist_port;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic [1:0]  bist_pattern;
+  logic        bist_clear;
+  logic [3:0]  bist_fail;
+
+  ldpc_dec dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ctl_soft_rst   (ctl_soft_rst),
+    .ctl_start      (ctl_start),
+    .ctl_rate       (ctl_rate),
+    .ctl_zw         (ctl_zw),
+    .ctl_max_iter   (ctl_max_iter),
+    .ctl_output     (ctl_output),
+    .ctl_phase      (ctl_phase),
+    .ctl_busy       (ctl_busy),
+    .ctl_done       (ctl_done),
+    .ctl_converged  (ctl_converged),
+    .ctl_iterations (ctl_iterations),
+    .llr_wr_en      (llr_wr_en),
+    .llr_wr_addr    (llr_wr_addr),
+    .llr_wr_data    (llr_wr_data),
+    .post_rd_en     (post_rd_en),
+    .post_rd_addr   (post_rd_addr),
+    .post_rd_valid  (post_rd_valid),
+    .post_rd_data   (post_rd_data),
+    .dec_valid      (dec_valid),
+    .dec_data       (dec_data),
+    .dec_last       (dec_last),
+    .dec_error      (dec_error),
+    .dec_phase      (dec_phase),
+    .dec_ready      (dec_ready),
+    .bist_en        (bist_en),
+    .bist_port      (bist_port),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_pattern   (bist_pattern),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail)
+  );
+
+  // ==========================================================================
+  // Case file
+  // ==========================================================================
+
+  logic [63:0] case_memory [CASE_LINES];
+  int          codeword_count;
+  int          header_line [MAX_CODEWORD];
+
+  function automatic int rows_of(input int rate);
+    case (rate)
+      0:       return 12;
+      1:       return 8;
+      2:       return 6;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic int info_bytes(input int rate, input int w);
+    return (24 - rows_of(rate)) * w;
+  endfunction
+
+  function automatic int case_rate(input int n);
+    return int'(case_memory[header_line[n]][1:0]);
+  endfunction
+
+  function automatic int case_w(input int n);
+    return int'(case_memory[header_line[n]][7:4]);
+  endfunction
+
+  function automatic int case_max_iter(input int n);
+    return int'(case_memory[header_line[n]][11:8]);
+  endfunction
+
+  function automatic int case_iterations(input int n);
+    return int'(case_memory[header_line[n]][15:12]);
+  endfunction
+
+  function automatic bit case_converged(input int n);
+    return case_memory[header_line[n]][16];
+  endfunction
+
+  function automatic logic [63:0] case_llr(input int n, input int address);
+    return case_memory[header_line[n] + 1 + address];
+  endfunction
+
+  function automatic logic [7:0] case_byte(input int n, input int index);
+    logic [63:0] line;
+    line = case_memory[header_line[n] + 1 + 24 * case_w(n) + index / 8];
+    return line[8 * (index % 8) +: 8];
+  endfunction
+
+  task automatic read_case(input string name);
+    int line;
+    for (int i = 0; i < CASE_LINES; i++) case_memory[i] = '1;
+    $readmemh({CASE_DIR, name, ".llr.hex"}, case_memory);
+    codeword_count = int'(case_memory[0]);
+    if (codeword_count < 1 || codeword_count > MAX_CODEWORD) begin
+      fail($sformatf("case %s: codeword count %0d out of range", name, codeword_count));
+      codeword_count = 0;
+      return;
+    end
+    line = 1;
+    for (int n = 0; n < codeword_count; n++) begin
+      header_line[n] = line;
+      if (case_w(n) < 1 || case_w(n) > 10 || case_max_iter(n) < 1 || case_max_iter(n) > 8) begin
+        fail($sformatf("case %s: bad header of codeword %0d", name, n));
+        codeword_count = n;
+        return;
+      end
+      line += 1 + 24 * case_w(n) + (info_bytes(case_rate(n), case_w(n)) + 7) / 8;
+      if (line >= CASE_LINES) begin
+        fail($sformatf("case %s: longer than the bench holds", name));
+        codeword_count = n;
+        return;
+      end
+    end
+    if (case_memory[line] !== '1) fail($sformatf("case %s: lines beyond its last codeword", name));
+    $display("INFO case %s: %0d codewords", name, codeword_count);
+  endtask
+
+  // ==========================================================================
+  // Receiver of decoded bytes, with the dec_ready credit
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       error;
+    logic       last;
+    logic [1:0] phase;
+    logic [7:0] data;
+  } byte_t;
+
+  byte_t received [$];
+  int    rx_count;
+  int    rx_drain_percent;
+  bit    rx_hold;
+  bit    rx_hold_pattern;
+  bit    decode_open;
+  int    stray_bytes;
+  int    ready_low_cycles;
+  int    rx_count_peak;
+
+  initial begin
+    rx_hold_pattern  = 1'b0;
+    rx_count         = 0;
+    rx_drain_percent = 100;
+    rx_hold          = 1'b0;
+    decode_open      = 1'b0;
+    stray_bytes      = 0;
+    ready_low_cycles = 0;
+    rx_count_peak    = 0;
+    dec_ready        = 1'b0;
+  end
+
+  // The buffer takes a byte first and drains afterwards, so a full buffer
+  // that receives one more byte has been overrun.
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && dec_valid === 1'b1) begin
+      received.push_back('{error: dec_error, last: dec_last, phase: dec_phase, data: dec_data});
+      rx_count++;
+      if (!decode_open) begin
+        stray_bytes++;
+        fail($sformatf("byte %02x outside a decode", dec_data));
+      end
+      assert (rx_count <= RX_CAPACITY)
+        else fail("dec_valid beyond the dec_ready credit: receiver overrun");
+    end
+    if (rx_count > 0 && !rx_hold && random_range(1, 100) <= rx_drain_percent) rx_count--;
+    if (rx_count > rx_count_peak) rx_count_peak = rx_count;
+    if (dec_ready === 1'b0 && rst_n === 1'b1) ready_low_cycles++;
+    dec_ready <= (RX_CAPACITY - rx_count) > CREDIT;
+  end
+
+  // ==========================================================================
+  // Completion, posterior reads and port protocol
+  // ==========================================================================
+
+  int          done_count;
+  int          done_cycle;
+  bit          done_converged;
+  int          done_iterations;
+  bit          done_previous;
+  int          post_issue_cycle [$];
+  int          post_latency;
+  logic [63:0] post_data [$];
+  bit          reset_seen;
+
+  initial begin
+    done_count    = 0;
+    done_cycle    = 0;
+    done_previous = 1'b0;
+    post_latency  = -1;
+    reset_seen    = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      done_previous = 1'b0;
+      post_issue_cycle.delete();
+    end else begin
+      if (ctl_done === 1'b1) begin
+        done_count++;
+        done_cycle      = cycle;
+        done_converged  = ctl_converged;
+        done_iterations = int'(ctl_iterations);
+      end
+      assert (!(ctl_done === 1'b1 && done_previous))
+        else fail("ctl_done high for two cycles");
+      done_previous = ctl_done === 1'b1;
+
+      if (post_rd_valid === 1'b1) begin
+        post_data.push_back(post_rd_data);
+        if (post_issue_cycle.size() == 0) begin
+          fail("post_rd_valid without an accepted read");
+        end else begin
+          int latency;
+          latency = cycle - post_issue_cycle.pop_front();
+          if (post_latency < 0) post_latency = latency;
+          assert (latency == post_latency)
+            else fail($sformatf("post_rd latency %0d, earlier %0d", latency, post_latency));
+        end
+      end
+    end
+  end
+
+  // Outputs known after reset; outputs at rest while rst_n is low
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+      assert (dec_valid !== 1'b1 && ctl_done !== 1'b1 && ctl_busy !== 1'b1 && post_rd_valid !== 1'b1)
+        else fail("an output is active while rst_n is low");
+    end else if (reset_seen) begin
+      assert (!$isunknown({ctl_busy, ctl_done, dec_valid, post_rd_valid, bist_fail}))
+        else fail("unknown control output after reset");
+      if (ctl_done === 1'b1 || dec_valid === 1'b1)
+        assert (!$isunknown({ctl_converged, ctl_iterations, dec_data, dec_last, dec_error, dec_phase}))
+          else fail("unknown status or byte output");
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus tasks
+  // ==========================================================================
+
+  task automatic idle_inputs();
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = 4'd0;
+    ctl_soft_rst = 1'b0;
+    ctl_start    = 1'b0;
+    ctl_rate     = 2'd0;
+    ctl_zw       = 4'd10;
+    ctl_max_iter = 4'd8;
+    ctl_output   = 1'b1;
+    ctl_phase    = 2'd0;
+    llr_wr_en    = 1'b0;
+    llr_wr_addr  = 8'd0;
+    llr_wr_data  = 64'd0;
+    post_rd_en   = 1'b0;
+    post_rd_addr = 8'd0;
+    bist_en      = 1'b0;
+    bist_port    = 1'b0;
+    bist_men     = 1'b0;
+    bist_wen     = 1'b0;
+    bist_ren     = 1'b0;
+    bist_addr    = 9'd0;
+    bist_pattern = 2'd0;
+    bist_clear   = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // rst_n falls at an arbitrary point of the cycle and rises between edges,
+  // as the top's synchronizer releases it
+  task automatic chip_reset(input int length);
+    #(period_ns * real'(random_range(1, 99)) / 100.0);
+    rst_n = 1'b0;
+    decode_open = 1'b0;
+    idle_inputs();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Bytes may still leave while the reset crosses the boundary registers,
+  // but none after it ends
+  task automatic soft_reset();
+    ctl_soft_rst = 1'b1;
+    repeat (4) @(negedge clk);
+    ctl_soft_rst = 1'b0;
+    decode_open <= 1'b0;
+  endtask
+
+  task automatic write_llr(input int address, input logic [63:0] data);
+    llr_wr_en   = 1'b1;
+    llr_wr_addr = 8'(address);
+    llr_wr_data = data;
+    @(negedge clk);
+    llr_wr_en   = 1'b0;
+  endtask
+
+  // Loading begins in the current cycle, so that the first write can be the
+  // first access after a reset
+  task automatic load_codeword(input int n);
+    for (int a = 0; a < 24 * case_w(n); a++) write_llr(a, case_llr(n, a));
+  endtask
+
+  task automatic load_zeros(input int w);
+    for (int a = 0; a < 24 * w; a++) write_llr(a, 64'd0);
+  endtask
+
+  task automatic start_decode(input int rate, input int w, input int max_iter,
+                              input bit last_pass, input int phase, output int start_cycle);
+    received.delete();
+    decode_open <= 1'b1;
+    ctl_rate     = 2'(rate);
+    ctl_zw       = 4'(w);
+    ctl_max_iter = 4'(max_iter);
+    ctl_output   = last_pass;
+    ctl_phase    = 2'(phase);
+    ctl_start    = 1'b1;
+    start_cycle  = cycle;
+    @(negedge clk);
+    ctl_start    = 1'b0;
+  endtask
+
+  task automatic wait_done(input int count_before, input int limit, output bit finished);
+    int waited;
+    waited = 0;
+    while (done_count == count_before && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    finished = done_count > count_before;
+    if (!finished) fail($sformatf("no ctl_done within %0d cycles", limit));
+    repeat (2) @(negedge clk);
+    assert (ctl_busy === 1'b0) else fail("ctl_busy still high two cycles after ctl_done");
+    decode_open <= 1'b0;
+  endtask
+
+  // Expected result: bytes from the case (index n) or all zero (n < 0)
+  task automatic check_decode(input string label, input int n, input int rate, input int w,
+                              input bit last_pass, input int phase,
+                              input bit converged, input int iterations);
+    int count;
+    expect_equal({label, " ctl_converged"}, done_converged, converged);
+    expect_equal({label, " ctl_iterations"}, done_iterations, iterations);
+    count = (converged || last_pass) ? info_bytes(rate, w) : 0;
+    expect_equal({label, " byte count"}, received.size(), count);
+    for (int b = 0; b < count && b < received.size(); b++) begin
+      logic [7:0] wanted;
+      wanted = n < 0 ? 8'd0 : case_byte(n, b);
+      checks++;
+      if (received[b].data !== wanted || received[b].error !== !converged ||
+          received[b].phase !== 2'(phase) || received[b].last !== (b == count - 1)) begin
+        fail($sformatf("%s byte %0d: data %02x error %0d last %0d phase %0d, expected %02x %0d %0d %0d",
+                       label, b, received[b].data, received[b].error, received[b].last,
+                       received[b].phase, wanted, !converged, b == count - 1, phase));
+      end
+    end
+  endtask
+
+  function automatic int decode_limit(input int w, input int max_iter);
+    return 2000 + max_iter * 300 * w + 400 * w;
+  endfunction
+
+  // Load, decode and check one codeword of the case
+  task automatic decode_case(input string label, input int n, input bit last_pass,
+                             input int phase, output int cycles);
+    int  done_before;
+    int  start_cycle;
+    bit  finished;
+    load_codeword(n);
+    done_before = done_count;
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), last_pass, phase, start_cycle);
+    wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)) * (rx_hold_pattern ? 4 : 1), finished);
+    cycles = done_cycle - start_cycle;
+    if (finished)
+      check_decode(label, n, case_rate(n), case_w(n), last_pass, phase,
+                   case_converged(n), case_iterations(n));
+    $display("INFO %s: rate %0d W %0d iterations %0d converged %0d, %0d cycles",
+             label, case_rate(n), case_w(n), done_iterations, done_converged, cycles);
+  endtask
+
+  // Zero LLRs: never converged, every iteration run, every byte flagged
+  task automatic decode_zeros(input string label, input int rate, input int w, input int max_iter,
+                              input bit last_pass, output int cycles);
+    int  done_before;
+    int  start_cycle;
+    bit  finished;
+    load_zeros(w);
+    done_before = done_count;
+    start_decode(rate, w, max_iter, last_pass, 1, start_cycle);
+    wait_done(done_before, decode_limit(w, max_iter), finished);
+    cycles = done_cycle - start_cycle;
+    if (finished) check_decode(label, -1, rate, w, last_pass, 1, 1'b0, max_iter);
+  endtask
+
+  // Posterior words 0..count-1, read back to back
+  task automatic read_posteriors(input int count);
+    post_data.delete();
+    for (int a = 0; a < count; a++) begin
+      post_rd_en   = 1'b1;
+      post_rd_addr = 8'(a);
+      post_issue_cycle.push_back(cycle);
+      @(negedge clk);
+    end
+    post_rd_en = 1'b0;
+    repeat (40) @(negedge clk);
+    expect_equal("posterior words returned", post_data.size(), count);
+  endtask
+
+  // Hard decisions of the posterior information words against the bytes
+  task automatic check_posteriors_against_bytes(input string label, input int count);
+    for (int a = 0; a < count && a < post_data.size() && a < received.size(); a++) begin
+      logic [7:0] decisions;
+      for (int l = 0; l < LANES; l++) decisions[l] = post_data[a][8 * l + 7];
+      checks++;
+      if (decisions !== received[a].data)
+        fail($sformatf("%s: posterior word %0d decides %02x, byte was %02x",
+                       label, a, decisions, received[a].data));
+    end
+  endtask
+
+  // Long stretches with dec_ready low, then bursts of draining
+  always @(negedge clk) begin
+    if (rx_hold_pattern && random_range(1, 200) == 1) rx_hold <= !rx_hold;
+    if (!rx_hold_pattern) rx_hold <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Memory BIST through the bist_* ports
+  // ==========================================================================
+
+  task automatic bist_access(input bit write, input int address, input int pattern);
+    bist_men     = 1'b1;
+    bist_wen     = write;
+    bist_ren     = !write;
+    bist_addr    = 9'(address);
+    bist_pattern = 2'(pattern);
+    @(negedge clk);
+    bist_men     = 1'b0;
+    bist_wen     = 1'b0;
+    bist_ren     = 1'b0;
+  endtask
+
+  // March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  task automatic march(input int port, input int zero, input int one);
+    bist_port = port[0];
+    for (int a = 0; a < 512; a++) bist_access(1'b1, a, zero);
+    for (int a = 0; a < 512; a++) begin
+      bist_access(1'b0, a, zero);
+      bist_access(1'b1, a, one);
+    end
+    for (int a = 0; a < 512; a++) begin
+      bist_access(1'b0, a, one);
+      bist_access(1'b1, a, zero);
+    end
+    for (int a = 511; a >= 0; a--) begin
+      bist_access(1'b0, a, zero);
+      bist_access(1'b1, a, one);
+    end
+    for (int a = 511; a >= 0; a--) begin
+      bist_access(1'b0, a, one);
+      bist_access(1'b1, a, zero);
+    end
+    for (int a = 0; a < 512; a++) bist_access(1'b0, a, zero);
+    repeat (12) @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Loop latency from the layer-boundary stall
+  // ==========================================================================
+
+  // Steady-state cycles of one rate-1/2 iteration at lifting size 8 W, when
+  // reads go one a cycle in the order of the specification, a read waits
+  // until the cycle after the pending write of its word, and the writes of a
+  // row group follow its last read by 1 + excess cycles, one a cycle in read
+  // order (an unstalled edge is then written d + excess cycles after its read).
+  function automatic int predicted_iteration(input int w, input int excess);
+    int written [240];
+    int words [24];
+    int time_now;
+    int first_read;
+    for (int a = 0; a < 240; a++) written[a] = -1;
+    time_now   = 0;
+    first_read = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) first_read = time_now;
+      for (int layer = 0; layer < 12; layer++) begin
+        for (int i = 0; i < w; i++) begin
+          int degree;
+          degree = 0;
+          for (int j = 0; j < 24; j++) begin
+            if (HALF_RATE[layer][j] >= 0) begin
+              int b;
+              b = (HALF_RATE[layer][j] % (8 * w)) % w;
+              words[degree] = j * w + (i + b) % w;
+              if (time_now <= written[words[degree]]) time_now = written[words[degree]] + 1;
+              time_now++;
+              degree++;
+            end
+          end
+          for (int e = 0; e < degree; e++) written[words[e]] = time_now + excess + e;
+        end
+      end
+    end
+    return time_now - first_read;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic measure_iteration(input int rate, input int w, output int per_iteration,
+                                   output bit exact);
+    int one;
+    int eight;
+    decode_zeros($sformatf("zero rate %0d W %0d max 1", rate, w), rate, w, 1, 1'b0, one);
+    decode_zeros($sformatf("zero rate %0d W %0d max 8", rate, w), rate, w, 8, 1'b0, eight);
+    per_iteration = (eight - one + 6) / 7;
+    exact = (eight - one) % 7 == 0;
+    $display("INFO rate %0d W %0d: max_iter 1 takes %0d cycles, max_iter 8 takes %0d",
+             rate, w, one, eight);
+  endtask
+
+  task automatic run_workload();
+    int cycles;
+    int iteration_cycles;
+    int w1_cycles;
+    bit exact;
+    int excess;
+    int failures;
+    read_case("ldpc_workload");
+    for (int n = 0; n < codeword_count; n++)
+      decode_case($sformatf("workload codeword %0d", n), n, 1'b1, n % 3, cycles);
+
+    failures = errors;
+    measure_iteration(0, 10, iteration_cycles, exact);
+    if (!exact) fail("rate-1/2 W=10 iterations differ in length");
+    measure_iteration(0, 1, w1_cycles, exact);
+    if (!exact) fail("rate-1/2 W=1 iterations differ in length");
+
+    // The W=1 iteration fixes the loop excess; W=10 must then agree
+    excess = -1;
+    for (int x = 0; x <= 40 && excess < 0; x++)
+      if (predicted_iteration(1, x) == w1_cycles) excess = x;
+    if (excess < 0) begin
+      fail($sformatf("no loop latency explains %0d cycles an iteration at W=1", w1_cycles));
+      excess = 99;
+    end else begin
+      $display("INFO W=1 iteration %0d cycles gives a loop excess of %0d", w1_cycles, excess);
+      $display("INFO W=10 iteration predicted %0d cycles, measured %0d",
+               predicted_iteration(10, excess), iteration_cycles);
+      expect_equal("W=10 iteration cycles against the loop excess", iteration_cycles,
+                   predicted_iteration(10, excess));
+    end
+
+    // Figures only from clean measurements
+    if (errors == failures) begin
+      $display("FIGURE iteration_cycles %0d", iteration_cycles);
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE loop_excess %0d", excess);
+    end
+  endtask
+
+  task automatic run_rates();
+    int cycles;
+    read_case("ldpc_rates");
+    for (int n = 0; n < codeword_count; n++)
+      decode_case($sformatf("rates codeword %0d", n), n, 1'b1, n % 3, cycles);
+
+    // Not the last pass: a failed decode sends nothing
+    for (int n = 0; n < codeword_count; n++) begin
+      if (!case_converged(n)) begin
+        decode_case($sformatf("rates codeword %0d, not last pass", n), n, 1'b0, 2, cycles);
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_zero();
+    int cycles;
+    read_case("ldpc_rates");
+    for (int n = 0; n < codeword_count; n++) begin
+      bit all_zero;
+      all_zero = 1'b1;
+      for (int a = 0; a < 24 * case_w(n); a++) if (case_llr(n, a) != 0) all_zero = 1'b0;
+      if (all_zero) begin
+        decode_case($sformatf("zero codeword %0d of the case", n), n, 1'b1, 0, cycles);
+        expect_equal("zero codeword converged in the case", case_converged(n), 0);
+      end
+    end
+    decode_zeros("zero rate 3 W 1", 3, 1, 8, 1'b1, cycles);
+    decode_zeros("zero rate 1 W 4", 1, 4, 2, 1'b1, cycles);
+    decode_zeros("zero rate 2 W 7", 2, 7, 5, 1'b1, cycles);
+    decode_zeros("zero rate 0 W 10, not last pass", 0, 10, 3, 1'b0, cycles);
+    read_posteriors(240);
+    for (int a = 0; a < post_data.size(); a++) begin
+      checks++;
+      if (post_data[a] != 64'd0) fail($sformatf("posterior word %0d of a zero codeword is not zero", a));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    int cycles;
+    read_case("ldpc_workload");
+    rx_hold_pattern  = 1'b1;
+    rx_drain_percent = 30;
+    for (int n = 0; n < codeword_count; n++)
+      decode_case($sformatf("backpressure codeword %0d", n), n, 1'b1, n % 3, cycles);
+    read_case("ldpc_rates");
+    for (int n = 0; n < codeword_count; n += 3)
+      decode_case($sformatf("backpressure rates codeword %0d", n), n, 1'b1, 2, cycles);
+    rx_hold_pattern  = 1'b0;
+    rx_drain_percent = 100;
+  endtask
+
+  task automatic run_reset();
+    int  cycles;
+    int  done_before;
+    int  start_cycle;
+    bit  finished;
+    int  n;
+    read_case("ldpc_rates");
+    n = 0;
+
+    // Soft reset at its minimum of four cycles in mid-decode, start in the first cycle after
+    for (int delay = 40; delay <= 2000; delay += 980) begin
+      load_codeword(n);
+      done_before = done_count;
+      start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 1, start_cycle);
+      wait_cycles(delay);
+      soft_reset();
+      done_before = done_count;
+      start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 2, start_cycle);
+      wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
+      if (finished)
+        check_decode($sformatf("start right after soft reset at %0d", delay), n, case_rate(n),
+                     case_w(n), 1'b1, 2, case_converged(n), case_iterations(n));
+      expect_equal("stray bytes", stray_bytes, 0);
+    end
+
+    // Soft reset in mid-output, then a load in the first cycle after
+    load_codeword(n);
+    done_before = done_count;
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 0, start_cycle);
+    while (received.size() < 10 && cycle - start_cycle < decode_limit(10, 8)) @(negedge clk);
+    if (received.size() < 10) fail("no output to interrupt");
+    soft_reset();
+    n = 5;
+    decode_case("load right after soft reset in mid-output", n, 1'b1, 1, cycles);
+    expect_equal("stray bytes", stray_bytes, 0);
+
+    // Transfers during soft reset are refused
+    load_codeword(n);
+    post_data.delete();
+    ctl_soft_rst = 1'b1;
+    @(negedge clk);
+    for (int a = 0; a < 24 * case_w(n); a++) write_llr(a, ~case_llr(n, a));
+    post_rd_en = 1'b1;
+    @(negedge clk);
+    post_rd_en = 1'b0;
+    done_before = done_count;
+    ctl_start = 1'b1;
+    @(negedge clk);
+    ctl_start = 1'b0;
+    repeat (6) @(negedge clk);
+    ctl_soft_rst = 1'b0;
+    repeat (20) @(negedge clk);
+    expect_equal("ctl_done after a start in soft reset", done_count, done_before);
+    expect_equal("posterior words read in soft reset", post_data.size(), 0);
+    post_data.delete();
+    done_before = done_count;
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 1, start_cycle);
+    wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
+    if (finished)
+      check_decode("writes ignored in soft reset", n, case_rate(n), case_w(n), 1'b1, 1,
+                   case_converged(n), case_iterations(n));
+
+    // rst_n in mid-decode and in mid-output, load in the first cycle after
+    for (int k = 0; k < 2; k++) begin
+      n = k == 0 ? 2 : 3;
+      load_codeword(n);
+      start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 0, start_cycle);
+      if (k == 0) wait_cycles(random_range(20, 600));
+      else while (received.size() < 3 && cycle - start_cycle < decode_limit(10, 8)) @(negedge clk);
+      chip_reset(2);
+      decode_case($sformatf("load right after rst_n, case %0d", k), n, 1'b1, 2, cycles);
+      expect_equal("stray bytes", stray_bytes, 0);
+    end
+  endtask
+
+  task automatic run_bist();
+    int cycles;
+    read_case("ldpc_rates");
+    ctl_soft_rst = 1'b1;
+    bist_en      = 1'b1;
+    repeat (6) @(negedge clk);
+
+    march(0, 0, 1);
+    expect_equal("bist_fail after March C- on port A, solid", bist_fail, 0);
+    march(1, 2, 3);
+    expect_equal("bist_fail after March C- on port B, checkerboard", bist_fail, 0);
+    march(0, 3, 2);
+    expect_equal("bist_fail after March C- on port A, checkerboard", bist_fail, 0);
+    march(1, 1, 0);
+    expect_equal("bist_fail after March C- on port B, solid", bist_fail, 0);
+
+    // A read against the wrong background stands for a failing cell
+    bist_port = 1'b0;
+    for (int a = 0; a < 4; a++) bist_access(1'b1, a, 0);
+    for (int a = 0; a < 4; a++) bist_access(1'b0, a, 1);
+    repeat (12) @(negedge clk);
+    expect_equal("bist_fail after mismatched reads", bist_fail, 4'b1111);
+    ctl_soft_rst = 1'b0;
+    repeat (6) @(negedge clk);
+    ctl_soft_rst = 1'b1;
+    repeat (6) @(negedge clk);
+    expect_equal("bist_fail kept through a soft reset", bist_fail, 4'b1111);
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    repeat (6) @(negedge clk);
+    expect_equal("bist_fail after bist_clear", bist_fail, 0);
+
+    bist_en = 1'b0;
+    repeat (6) @(negedge clk);
+    ctl_soft_rst = 1'b0;
+    repeat (4) @(negedge clk);
+    decode_case("decode after BIST", 0, 1'b1, 1, cycles);
+    decode_case("decode after BIST", 8, 1'b1, 2, cycles);
+  endtask
+
+  task automatic run_busy();
+    int  done_before;
+    int  start_cycle;
+    bit  finished;
+    int  n;
+    int  count;
+    read_case("ldpc_rates");
+    n = 0;
+    load_codeword(n);
+    done_before = done_count;
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 1, start_cycle);
+    while (ctl_busy !== 1'b1 && cycle - start_cycle < 20) @(negedge clk);
+    if (ctl_busy !== 1'b1) fail("ctl_busy did not rise after ctl_start");
+
+    // While busy: overwrite every channel word, read posteriors, start again
+    repeat (2) @(negedge clk);
+    for (int a = 0; a < 24 * case_w(n); a++) begin
+      post_rd_en   = 1'b1;
+      post_rd_addr = 8'(a);
+      write_llr(a, ~case_llr(n, a));
+    end
+    post_rd_en = 1'b0;
+    if (ctl_busy !== 1'b1) fail("decode ended before the bench finished its writes");
+    expect_equal("posterior words read while busy", post_data.size(), 0);
+    ctl_rate  = 2'd3;
+    ctl_zw    = 4'd1;
+    ctl_start = 1'b1;
+    @(negedge clk);
+    ctl_start = 1'b0;
+    ctl_rate  = 2'(case_rate(n));
+    ctl_zw    = 4'(case_w(n));
+    wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
+    if (finished)
+      check_decode("decode with writes while busy", n, case_rate(n), case_w(n), 1'b1, 1,
+                   case_converged(n), case_iterations(n));
+    repeat (200) @(negedge clk);
+    expect_equal("ctl_done pulses of one decode", done_count, done_before + 1);
+
+    // Posterior hard decisions match the decoded bytes
+    count = info_bytes(case_rate(n), case_w(n));
+    read_posteriors(count);
+    check_posteriors_against_bytes("posteriors after decode", count);
+
+    // The channel area still holds the case: decode it again without a load
+    done_before = done_count;
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 2, start_cycle);
+    wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
+    if (finished)
+      check_decode("second decode of the same channel words", n, case_rate(n), case_w(n), 1'b1, 2,
+                   case_converged(n), case_iterations(n));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    random_state = 32'h2545f491 ^ unsigned'(seed);
+    idle_inputs();
+    rst_n = 1'b0;
+    #(period_ns * 0.3);
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    case (test_name)
+      "workload":     run_workload();
+      "rates":        run_rates();
+      "zero":         run_zero();
+      "backpressure": begin watchdog_cycles = 1500000; run_backpressure(); end
+      "reset":        run_reset();
+      "bist":         run_bist();
+      "busy":         run_busy();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    repeat (20) @(negedge clk);
+    expect_equal("bytes outside a decode", stray_bytes, 0);
+    $display("INFO dec_ready low for %0d cycles, at most %0d bytes buffered", ready_low_cycles,
+             rx_count_peak);
+    $display("INFO %0d checks, %0d failed, %0d cycles", checks, errors, cycle);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1003 @@
+// ----------------------------------------------------------------------------
+// madras_rx_tb.sv : self-checking testbench of the Madras-RX chip
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module madras_rx_tb;
+
+  localparam int    AFE_LINES       = 131072;
+  localparam int    EXPECT_LINES    = 8192;
+  localparam int    CONFIG_LINES    = 64;
+  localparam real   AFE_PERIOD_NS   = 104.167;
+  localparam real   SPI_PERIOD_NS   = 100.0;
+  localparam real   AFE_DRIVE_NS    = 20.0;
+  localparam int    SYMBOL_SAMPLES  = 286;
+  localparam real   RESET_LENGTH_NS = 100.0;
+  localparam int    SOFT_RESET_SETTLE = 40;
+  localparam int    WRITE_APPLIED     = 5;
+  localparam int    SOFT_RELEASE      = 3;
+  localparam string CASE_DIR        = "tests/cases/";
+
+  // Register addresses
+  localparam logic [6:0] REG_ID          = 7'h00;
+  localparam logic [6:0] REG_CTRL        = 7'h01;
+  localparam logic [6:0] REG_FRAME_CFG   = 7'h02;
+  localparam logic [6:0] REG_FRAME_LEN   = 7'h03;
+  localparam logic [6:0] REG_DEC_CFG     = 7'h04;
+  localparam logic [6:0] REG_IMPULSE     = 7'h05;
+  localparam logic [6:0] REG_STATUS      = 7'h08;
+  localparam logic [6:0] REG_IRQ_MASK    = 7'h09;
+  localparam logic [6:0] REG_BIST_CTRL   = 7'h0A;
+  localparam logic [6:0] REG_BIST_STATUS = 7'h0B;
+  localparam logic [6:0] REG_FRAMES      = 7'h0C;
+  localparam logic [6:0] REG_FAILS       = 7'h0D;
+
+  // ==========================================================================
+  // Clocks, plusargs, watchdog
+  // ==========================================================================
+
+  real     period_ns;
+  string   test_name;
+  int      seed;
+  logic    clk;
+  logic    afe_clk;
+  longint  cycle;
+  int      errors;
+  int      checks;
+  longint  watchdog_cycles;
+
+  // xorshift, so that runs repeat whatever the simulator seeds
+  int unsigned random_state;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % unsigned'(high - low + 1));
+  endfunction
+
+  initial begin
+    clk     = 1'b0;
+    afe_clk = 1'b0;
+    cycle   = 0;
+    errors  = 0;
+    checks  = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state    = 32'h9e3779b9 ^ unsigned'(seed);
+    watchdog_cycles = 3000000;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(real'(random_range(1, 1000)) * AFE_PERIOD_NS / 1000.0);
+        forever #(AFE_PERIOD_NS / 2.0) afe_clk = ~afe_clk;
+      end
+    join
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("CHECK FAIL cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("CHECK FAIL cycle %0d (%0t): %s", cycle, $realtime, message);
+  endtask
+
+  task automatic expect_equal(input string what, input longint got, input longint wanted);
+    checks++;
+    if (got != wanted) fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, wanted));
+  endtask
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [11:0] afe_data;
+  logic [1:0]  afe_phase;
+  logic        afe_frame;
+  logic        rst_n;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        irq;
+  logic        host_clk;
+  logic [7:0]  host_data;
+  logic        host_valid;
+  logic        host_last;
+  logic [1:0]  host_phase;
+  logic        host_error;
+  logic        host_ready;
+  logic        scan_en;
+  logic        test_mode;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  madras_rx dut (
+    .afe_clk    (afe_clk),
+    .afe_data   (afe_data),
+    .afe_phase  (afe_phase),
+    .afe_frame  (afe_frame),
+    .host_clk   (host_clk),
+    .host_data  (host_data),
+    .host_valid (host_valid),
+    .host_last  (host_last),
+    .host_phase (host_phase),
+    .host_error (host_error),
+    .host_ready (host_ready),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq        (irq),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  initial begin
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = 4'd0;
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [15:0] afe_memory    [AFE_LINES];
+  logic [11:0] expect_memory [EXPECT_LINES];
+  logic [23:0] config_memory [CONFIG_LINES];
+  int          afe_count;
+  int          expect_count;
+  int          config_count;
+  string       case_name;
+
+  task automatic read_case(input string name);
+    case_name = name;
+    for (int i = 0; i < AFE_LINES; i++) afe_memory[i] = 16'hffff;
+    for (int i = 0; i < EXPECT_LINES; i++) expect_memory[i] = 12'hfff;
+    for (int i = 0; i < CONFIG_LINES; i++) config_memory[i] = 24'hffffff;
+    $readmemh({CASE_DIR, name, ".afe.hex"}, afe_memory);
+    $readmemh({CASE_DIR, name, ".expect.hex"}, expect_memory);
+    $readmemh({CASE_DIR, name, ".cfg.hex"}, config_memory);
+    afe_count = 0;
+    while (afe_count < AFE_LINES && !afe_memory[afe_count][15]) afe_count++;
+    expect_count = 0;
+    while (expect_count < EXPECT_LINES && expect_memory[expect_count] != 12'hfff) expect_count++;
+    config_count = 0;
+    while (config_count < CONFIG_LINES && config_memory[config_count] != 24'hffffff) config_count++;
+    if (afe_count == 0 || afe_count == AFE_LINES || expect_count == EXPECT_LINES ||
+        config_count == CONFIG_LINES)
+      fail($sformatf("case %s could not be read whole", name));
+    $display("INFO case %s: %0d afe lines, %0d bytes, %0d register writes",
+             name, afe_count, expect_count, config_count);
+  endtask
+
+  // ==========================================================================
+  // Register shadow and frame geometry
+  // ==========================================================================
+
+  logic [15:0] shadow_frame_cfg;
+  logic [15:0] shadow_frame_len;
+
+  function automatic int codeword_bytes();
+    int rows;
+    case (shadow_frame_cfg[3:2])
+      2'd0:    rows = 12;
+      2'd1:    rows = 8;
+      2'd2:    rows = 6;
+      default: rows = 4;
+    endcase
+    return (24 - rows) * int'(shadow_frame_cfg[7:4]);
+  endfunction
+
+  function automatic int frame_samples();
+    return (2 + int'(shadow_frame_len[4:0])) * SYMBOL_SAMPLES;
+  endfunction
+
+  // ==========================================================================
+  // AFE player
+  // ==========================================================================
+
+  // Lines from play_index to play_end are sent, the first of them on the
+  // first afe_clk edge after play_after_ns. Otherwise the player sends
+  // case lines from fill_index on with afe_frame cleared (samples of no
+  // frame) while fill_on is set, and 3000 when it is not.
+  int      play_index;
+  int      play_end;
+  real     play_after_ns;
+  bit      fill_on;
+  int      fill_index;
+  int      phase_samples [3];
+  real     frame_end_ns [3][8];
+  int      frame_end_line [3][8];
+  int      frame_end_count [3];
+  int      frame_end_taken [3];
+  int      frame_starts [3];
+  int      line_in_flight;
+
+  initial begin
+    play_index     = 0;
+    play_end       = 0;
+    play_after_ns  = 0.0;
+    fill_on        = 1'b0;
+    fill_index     = 0;
+    line_in_flight = -1;
+    afe_data       = 12'd0;
+    afe_phase      = 2'd3;
+    afe_frame      = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      phase_samples[p]   = 0;
+      frame_starts[p]    = 0;
+      frame_end_count[p] = 0;
+      frame_end_taken[p] = 0;
+    end
+  end
+
+  // The line driven after one edge is carried by the next edge
+  always @(posedge afe_clk) begin
+    if (line_in_flight >= 0) begin
+      logic [15:0] line;
+      int          p;
+      line = afe_memory[line_in_flight];
+      p    = int'(line[13:12]);
+      if (p < 3) begin
+        if (line[14]) begin
+          phase_samples[p] = 0;
+          frame_starts[p]++;
+        end
+        phase_samples[p]++;
+        if (phase_samples[p] == frame_samples()) begin
+          frame_end_ns[p][frame_end_count[p] % 8]   = $realtime;
+          frame_end_line[p][frame_end_count[p] % 8] = line_in_flight;
+          frame_end_count[p]++;
+        end
+      end
+    end
+    #(AFE_DRIVE_NS);
+    line_in_flight = -1;
+    if (play_index < play_end && $realtime + AFE_PERIOD_NS - AFE_DRIVE_NS > play_after_ns) begin
+      logic [15:0] line;
+      line           = afe_memory[play_index];
+      afe_frame      = line[14];
+      afe_phase      = line[13:12];
+      afe_data       = line[11:0];
+      line_in_flight = play_index;
+      play_index++;
+    end else if (fill_on) begin
+      logic [15:0] line;
+      line       = afe_memory[fill_index];
+      afe_frame  = 1'b0;
+      afe_phase  = line[13:12];
+      afe_data   = line[11:0];
+      fill_index = (fill_index + 1) % afe_count;
+    end else begin
+      afe_frame = 1'b0;
+      afe_phase = 2'd3;
+      afe_data  = 12'(random_next());
+    end
+  end
+
+  task automatic play(input int first, input int last, input real after_ns);
+    play_after_ns = after_ns;
+    play_index    = first;
+    play_end      = last;
+  endtask
+
+  task automatic fill(input bit on);
+    fill_on    = on;
+    fill_index = random_range(0, afe_count - 1);
+  endtask
+
+  task automatic wait_played();
+    while (play_index < play_end) @(posedge afe_clk);
+    @(posedge afe_clk);
+    @(posedge afe_clk);
+  endtask
+
+  task automatic clear_frame_tracking();
+    for (int p = 0; p < 3; p++) begin
+      phase_samples[p] = 0;
+      frame_starts[p]  = 0;
+      frame_end_count[p] = 0;
+      frame_end_taken[p] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Host receiver
+  // ==========================================================================
+
+  // Bytes are compared against expect_memory from expect_index on. The
+  // receiver works on the clk falling edge, where host outputs are stable.
+  int      expect_index;
+  int      expect_limit;
+  bit      receiver_open;
+  int      extra_bytes;
+  int      frames_received [3];
+  int      error_bytes;
+  longint  latency_first;
+  int      latency_phase;
+  int      ready_mode;
+  int      ready_low_left;
+  int      held_count;
+  bit      host_clk_previous;
+  bit      valid_previous;
+  bit      ready_previous;
+  logic [11:0] byte_previous;
+  bit      held_byte;
+  logic [11:0] held_value;
+  int      since_rise;
+  int      level_length;
+  bit      host_clk_running;
+  logic [11:0] outputs_previous;
+
+  initial begin
+    expect_index      = 0;
+    expect_limit      = 0;
+    receiver_open     = 1'b0;
+    extra_bytes       = 0;
+    error_bytes       = 0;
+    latency_first     = -1;
+    latency_phase     = -1;
+    ready_mode        = 0;
+    ready_low_left    = 0;
+    held_count        = 0;
+    host_ready        = 1'b1;
+    host_clk_previous = 1'b0;
+    valid_previous    = 1'b0;
+    ready_previous    = 1'b0;
+    byte_previous     = 12'd0;
+    held_byte         = 1'b0;
+    held_value        = 12'd0;
+    since_rise        = 0;
+    level_length      = 0;
+    host_clk_running  = 1'b0;
+    outputs_previous  = 12'd0;
+    for (int p = 0; p < 3; p++) frames_received[p] = 0;
+  end
+
+  task automatic take_byte(input logic [11:0] value, input real edge_ns);
+    int p;
+    p = int'(value[9:8]);
+    if (!receiver_open || expect_index >= expect_limit) begin
+      extra_bytes++;
+      fail($sformatf("unexpected host byte %03x", value));
+      return;
+    end
+    checks++;
+    if (expect_memory[expect_index][11]) begin
+      error_bytes++;
+      if (value[11:8] !== expect_memory[expect_index][11:8])
+        fail($sformatf("byte %0d: error/last/phase %01x, expected %01x", expect_index,
+                       value[11:8], expect_memory[expect_index][11:8]));
+    end else if (value !== expect_memory[expect_index]) begin
+      fail($sformatf("byte %0d: %03x, expected %03x", expect_index, value,
+                     expect_memory[expect_index]));
+    end
+    expect_index++;
+    if (value[10] && p < 3) begin
+      frames_received[p]++;
+      if (frame_end_taken[p] < frame_end_count[p]) begin
+        longint latency;
+        int     slot;
+        slot    = frame_end_taken[p] % 8;
+        latency = longint'((edge_ns - frame_end_ns[p][slot]) / period_ns);
+        $display("INFO frame of phase %0d: last sample on afe line %0d, last byte %0d cycles later",
+                 p, frame_end_line[p][slot], latency);
+        if (latency_first < 0) begin
+          latency_first = latency;
+          latency_phase = p;
+        end
+        frame_end_taken[p]++;
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    logic [11:0] outputs_now;
+    outputs_now = {host_error, host_last, host_phase, host_data};
+
+    if (rst_n !== 1'b1) begin
+      host_clk_previous = 1'b0;
+      valid_previous    = 1'b0;
+      held_byte         = 1'b0;
+      host_clk_running  = 1'b0;
+      level_length      = 0;
+    end else begin
+      // Transfer on a rising host_clk edge: the values and ready before it
+      if (host_clk === 1'b1 && !host_clk_previous) begin
+        if (held_byte) begin
+          assert (valid_previous && byte_previous === held_value)
+            else fail($sformatf("host byte %03x withdrawn or changed to %03x (valid %0d) while not taken",
+                                held_value, byte_previous, valid_previous));
+          held_byte = 1'b0;
+        end
+        if (valid_previous && ready_previous) begin
+          take_byte(byte_previous, $realtime - period_ns / 2.0);
+        end else if (valid_previous) begin
+          held_byte  = 1'b1;
+          held_value = byte_previous;
+          held_count++;
+        end
+        since_rise = 0;
+        update_ready();
+      end else begin
+        since_rise++;
+        if (since_rise == 1 && ready_mode == 2 && random_range(0, 1) == 1) update_ready();
+      end
+
+      // host_clk is clk divided by four, two cycles high and two low
+      if (host_clk !== host_clk_previous) begin
+        if (host_clk_running)
+          assert (level_length == 2)
+            else fail($sformatf("host_clk level held %0d cycles", level_length));
+        host_clk_running = 1'b1;
+        level_length     = 1;
+      end else begin
+        level_length++;
+      end
+
+      // East outputs change only one cycle after the edge that raises host_clk
+      if ({host_valid, outputs_now} !== {valid_previous, outputs_previous})
+        assert (since_rise == 1)
+          else fail($sformatf("east outputs changed %0d cycles after host_clk rose", since_rise));
+
+      host_clk_previous = host_clk === 1'b1;
+      valid_previous    = host_valid === 1'b1;
+      byte_previous     = outputs_now;
+      ready_previous    = host_ready;
+    end
+    outputs_previous = outputs_now;
+  end
+
+  // ready_mode 0 keeps host_ready high, 1 and 2 toggle it with long low
+  // stretches, 2 also moves some changes to the second cycle after the edge
+  task automatic update_ready();
+    if (ready_mode == 0) begin
+      host_ready = 1'b1;
+    end else if (ready_low_left > 0) begin
+      ready_low_left--;
+      host_ready = 1'b0;
+    end else if (random_range(1, 60) == 1) begin
+      ready_low_left = random_range(10, 300);
+      host_ready     = 1'b0;
+    end else begin
+      host_ready = random_range(1, 3) != 1;
+    end
+  endtask
+
+  // Outputs at rest in reset; no unknown control output after it
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) begin
+      assert (host_valid !== 1'b1 && irq !== 1'b1)
+        else fail("host_valid or irq active while rst_n is low");
+    end else if (rst_n === 1'b1 && cycle > 4) begin
+      assert (!$isunknown({host_clk, host_valid, irq}))
+        else fail("unknown control output after reset");
+      if (host_valid === 1'b1)
+        assert (!$isunknown({host_data, host_last, host_phase, host_error}))
+          else fail("unknown host byte");
+    end
+  end
+
+  // ==========================================================================
+  // SPI master, mode 0
+  // ==========================================================================
+
+  // A transfer of the first bits bits of frame, from bit 63 down: 32 for
+  // one whole transfer, 64 for two under one spi_cs_n. spi_cs_n rises
+  // hold_ns after the last rising spi_sclk edge and then stays high at
+  // least 100 ns. spi_miso must be 0 outside the data bits of a read.
+  real spi_last_rise_ns;
+  bit  spi_start_now;
+  bit  spi_reset_seen;
+
+  initial begin
+    spi_last_rise_ns = 0.0;
+    spi_start_now    = 1'b0;
+    spi_reset_seen   = 1'b0;
+  end
+
+  task automatic spi_transfer(input logic [63:0] frame, input int bits, input real hold_ns,
+                              output logic [15:0] read_value);
+    read_value     = 16'd0;
+    spi_reset_seen = 1'b0;
+    if (!spi_start_now) #(real'(random_range(0, 997)) / 10.0);
+    spi_mosi = frame[63];
+    spi_cs_n = 1'b0;
+    #(SPI_PERIOD_NS / 2.0);
+    for (int i = 63; i > 63 - bits; i--) begin
+      bit read_bit;
+      read_bit = !frame[i - i % 32 + 31] && i % 32 < 16;
+      spi_mosi = frame[i];
+      #(SPI_PERIOD_NS / 2.0);
+      if (read_bit) read_value[i % 32] = spi_miso;
+      else if (spi_miso !== 1'b0 && !spi_reset_seen) fail($sformatf("spi_miso high outside read data, bit %0d", i));
+      spi_sclk         = 1'b1;
+      spi_last_rise_ns = $realtime;
+      if (i == 64 - bits) begin
+        #(hold_ns);
+        spi_cs_n = 1'b1;
+        #(SPI_PERIOD_NS / 2.0 - hold_ns);
+        spi_sclk = 1'b0;
+      end else begin
+        #(SPI_PERIOD_NS / 2.0);
+        spi_sclk = 1'b0;
+      end
+    end
+    spi_cs_n = 1'b1;
+    #(SPI_PERIOD_NS);
+  endtask
+
+  // spi_miso is 0 while spi_cs_n is high
+  always @(negedge clk) begin
+    if (spi_cs_n === 1'b1 && rst_n === 1'b1)
+      assert (spi_miso === 1'b0) else fail("spi_miso high while spi_cs_n is high");
+  end
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+    spi_transfer({1'b1, address, 8'h00, data, 32'd0}, 32, 10.0, unused);
+    if (address == REG_FRAME_CFG) shadow_frame_cfg = data;
+    if (address == REG_FRAME_LEN) shadow_frame_len = data;
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    spi_transfer({1'b0, address, 8'h00, 16'h0000, 32'd0}, 32, SPI_PERIOD_NS / 2.0, data);
+  endtask
+
+  task automatic check_register(input logic [6:0] address, input logic [15:0] wanted,
+                                input string what);
+    logic [15:0] value;
+    spi_read(address, value);
+    expect_equal($sformatf("%s (register 0x%02x)", what, address), value, wanted);
+  endtask
+
+  // ==========================================================================
+  // Flows
+  // ==========================================================================
+
+  // rst_n falls and rises at arbitrary points of every clock
+  task automatic chip_reset(input real length_ns);
+    #(real'(random_range(1, 9973)) / 100.0);
+    rst_n          = 1'b0;
+    spi_reset_seen = 1'b1;
+    #(length_ns);
+    rst_n = 1'b1;
+    shadow_frame_cfg = 16'h00a2;
+    shadow_frame_len = 16'h009c;
+  endtask
+
+  // Settings change only in soft reset, as the register section requires
+  task automatic configure();
+    spi_write(REG_CTRL, 16'h0001);
+    for (int i = 0; i < config_count; i++)
+      spi_write(config_memory[i][22:16], config_memory[i][15:0]);
+    spi_write(REG_CTRL, 16'h0000);
+  endtask
+
+  task automatic open_receiver();
+    expect_index  = 0;
+    expect_limit  = expect_count;
+    receiver_open = 1'b1;
+    clear_frame_tracking();
+  endtask
+
+  task automatic wait_bytes(input longint limit_cycles);
+    longint start;
+    start = cycle;
+    while (expect_index < expect_limit && cycle - start < limit_cycles) @(negedge clk);
+    if (expect_index < expect_limit)
+      fail($sformatf("case %s: %0d of %0d bytes after %0d cycles", case_name, expect_index,
+                     expect_limit, limit_cycles));
+  endtask
+
+  // Configure, play the whole case and check every byte
+  task automatic run_case(input string name);
+    read_case(name);
+    configure();
+    open_receiver();
+    play(0, afe_count, 0.0);
+    wait_played();
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
+    $display("INFO case %s: %0d bytes checked, %0d with error set", name, expect_index, error_bytes);
+  endtask
+
+  task automatic wait_register_bit(input logic [6:0] address, input int bit_index,
+                                   input logic level, input longint limit_cycles, output bit seen);
+    logic [15:0] value;
+    longint start;
+    start = cycle;
+    seen  = 1'b0;
+    while (!seen && cycle - start < limit_cycles) begin
+      spi_read(address, value);
+      seen = value[bit_index] === level;
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    logic [15:0] value;
+    run_case("top_workload");
+    if (latency_first < 0) begin
+      fail("no frame latency measured");
+    end else begin
+      expect_equal("phase of the first frame out", latency_phase, 0);
+      $display("FIGURE frame_latency %0d", latency_first);
+    end
+    spi_read(REG_FAILS, value);
+    expect_equal("FAILS", value, error_bytes / codeword_bytes());
+    spi_read(REG_FRAMES, value);
+    expect_equal("FRAMES", value, frames_received[0] + frames_received[1] + frames_received[2]);
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS frame decoded and codeword failed", value & 16'h0041, 16'h0041);
+  endtask
+
+  task automatic run_modes();
+    run_case("top_modes_bpsk");
+    run_case("top_modes_qpsk");
+    run_case("top_modes_qam16");
+    run_case("top_modes_rate56");
+  endtask
+
+  task automatic run_erased();
+    logic [15:0] value;
+    int          failed_bytes;
+    run_case("top_erased");
+    failed_bytes = 0;
+    for (int i = 0; i < expect_count; i++)
+      if (expect_memory[i][9:8] == 2'd1) begin
+        expect_equal("error flag of the erased frame's expected bytes", expect_memory[i][11], 1);
+        failed_bytes++;
+      end
+    expect_equal("bytes of the erased frame", failed_bytes, 2 * codeword_bytes());
+    spi_read(REG_FAILS, value);
+    expect_equal("FAILS after the erased frame", value, failed_bytes / codeword_bytes());
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS codeword failed", value[6], 1);
+  endtask
+
+  task automatic run_backtoback();
+    logic [15:0] value;
+    logic [3:1]  overrun;
+    read_case("top_backtoback");
+    configure();
+    spi_write(REG_IRQ_MASK, 16'h000e);
+    spi_write(REG_CTRL, 16'h0002);
+    open_receiver();
+    play(0, afe_count, 0.0);
+    wait_played();
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
+
+    // A phase whose frames outnumber its delivered frames has overrun
+    for (int p = 0; p < 3; p++) overrun[p + 1] = frame_starts[p] > frames_received[p];
+    expect_equal("phases with a dropped frame", overrun, 3'b001);
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS overrun bits", value[3:1], overrun);
+    expect_equal("irq after the overrun", irq, 1);
+
+    // W1C: a zero leaves the bit, a one clears it and drops irq
+    spi_write(REG_STATUS, 16'h0000);
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS overrun after writing 0", value[3:1], overrun);
+    spi_write(REG_STATUS, {12'd0, overrun, 1'b0});
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS overrun after writing 1", value[3:1], 0);
+    repeat (10) @(negedge clk);
+    expect_equal("irq after clearing the overrun", irq, 0);
+  endtask
+
+  // The aligned frames with the host holding host_ready low at times
+  task automatic run_aligned();
+    ready_mode = 2;
+    run_case("top_aligned");
+    ready_mode = 0;
+  endtask
+
+  task automatic run_spi();
+    logic [15:0] value;
+    bit          seen;
+    logic [6:0]  rw_address [6];
+    logic [15:0] rw_first [6];
+    logic [15:0] rw_second [6];
+    logic [6:0]  unlisted [8];
+
+    unlisted = '{7'h06, 7'h07, 7'h0e, 7'h0f, 7'h10, 7'h20, 7'h40, 7'h7f};
+
+    // Reset values, unlisted addresses
+    check_register(REG_ID,          16'h4d52, "ID");
+    check_register(REG_CTRL,        16'h0000, "CTRL reset value");
+    check_register(REG_FRAME_CFG,   16'h00a2, "FRAME_CFG reset value");
+    check_register(REG_FRAME_LEN,   16'h009c, "FRAME_LEN reset value");
+    check_register(REG_DEC_CFG,     16'h0038, "DEC_CFG reset value");
+    check_register(REG_IMPULSE,     16'h0008, "IMPULSE reset value");
+    check_register(REG_STATUS,      16'h0000, "STATUS reset value");
+    check_register(REG_IRQ_MASK,    16'h0000, "IRQ_MASK reset value");
+    check_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS reset value");
+    check_register(REG_FRAMES,      16'h0000, "FRAMES reset value");
+    check_register(REG_FAILS,       16'h0000, "FAILS reset value");
+    foreach (unlisted[k]) begin
+      spi_write(unlisted[k], 16'hffff);
+      check_register(unlisted[k], 16'h0000, "unlisted address");
+    end
+
+    // Read-back, each write with spi_cs_n rising 10 ns after the last edge
+    rw_address = '{REG_FRAME_CFG, REG_FRAME_LEN, REG_DEC_CFG, REG_IMPULSE, REG_IRQ_MASK, REG_CTRL};
+    rw_first   = '{16'h0075,      16'h0063,      16'h0025,    16'h000d,    16'h0055,     16'h0002};
+    rw_second  = '{16'h008a,      16'h005c,      16'h001a,    16'h0002,    16'h002a,     16'h0000};
+    for (int k = 0; k < 6; k++) spi_write(rw_address[k], rw_first[k]);
+    for (int k = 0; k < 6; k++) check_register(rw_address[k], rw_first[k], "read-back");
+    for (int k = 0; k < 6; k++) spi_write(rw_address[k], rw_second[k]);
+    for (int k = 0; k < 6; k++) check_register(rw_address[k], rw_second[k], "second read-back");
+    // Bits outside the fields read 0
+    spi_write(REG_FRAME_CFG, 16'hffff);
+    check_register(REG_FRAME_CFG, 16'h00ff, "FRAME_CFG after writing ffff");
+    spi_write(REG_FRAME_LEN, 16'hffff);
+    check_register(REG_FRAME_LEN, 16'h00ff, "FRAME_LEN after writing ffff");
+    spi_write(REG_DEC_CFG, 16'hffff);
+    check_register(REG_DEC_CFG, 16'h003f, "DEC_CFG after writing ffff");
+    spi_write(REG_IMPULSE, 16'hffff);
+    check_register(REG_IMPULSE, 16'h000f, "IMPULSE after writing ffff");
+    spi_write(REG_IRQ_MASK, 16'hff80);
+    check_register(REG_IRQ_MASK, 16'h0000, "IRQ_MASK after writing ff80");
+    spi_write(REG_CTRL, 16'hfffc);
+    check_register(REG_CTRL, 16'h0000, "CTRL after writing fffc");
+    check_register(REG_BIST_CTRL, 16'h0000, "BIST_CTRL");
+    for (int k = 0; k < 6; k++) spi_write(rw_address[k], rw_second[k]);
+
+    // A write and a read under one spi_cs_n: the read sees the write
+    begin
+      logic [15:0] read_value;
+      spi_transfer({1'b1, REG_FRAME_LEN, 8'h00, 16'h0041, 1'b0, REG_FRAME_LEN, 8'h00, 16'h0000},
+                   64, SPI_PERIOD_NS / 2.0, read_value);
+      expect_equal("FRAME_LEN read in the transfer after its write", read_value, 16'h0041);
+      spi_write(REG_FRAME_LEN, rw_second[1]);
+    end
+
+    check_register(REG_ID, 16'h4d52, "ID after writes");
+    spi_write(REG_ID, 16'h1234);
+    check_register(REG_ID, 16'h4d52, "ID after a write to it");
+
+    // Transfers cut short have no effect
+    for (int bits = 1; bits < 32; bits += 5) begin
+      logic [15:0] unused;
+      spi_transfer({1'b1, REG_DEC_CFG, 8'h00, 16'h0011, 32'd0}, bits, SPI_PERIOD_NS / 2.0, unused);
+      check_register(REG_DEC_CFG, rw_second[2], "DEC_CFG after a cut transfer");
+    end
+    begin
+      logic [15:0] unused;
+      spi_transfer({1'b1, REG_DEC_CFG, 8'h00, 16'h0011, 32'd0}, 31, 10.0, unused);
+      check_register(REG_DEC_CFG, rw_second[2], "DEC_CFG after 31 bits");
+    end
+
+    // W1C and irq, with the BIST refused bit: no soft reset, so start is refused
+    spi_write(REG_CTRL, 16'h0000);
+    spi_write(REG_IRQ_MASK, 16'h0020);
+    spi_write(REG_BIST_CTRL, 16'h0001);
+    check_register(REG_STATUS, 16'h0020, "STATUS after a refused BIST start");
+    check_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS after a refused start");
+    expect_equal("irq with irq_enable clear", irq, 0);
+    spi_write(REG_CTRL, 16'h0002);
+    repeat (20) @(negedge clk);
+    expect_equal("irq with irq_enable and mask set", irq, 1);
+    spi_write(REG_IRQ_MASK, 16'h0000);
+    repeat (20) @(negedge clk);
+    expect_equal("irq with the mask clear", irq, 0);
+    spi_write(REG_IRQ_MASK, 16'h0020);
+    spi_write(REG_STATUS, 16'hffdf);
+    check_register(REG_STATUS, 16'h0020, "STATUS after writing 0 to the bit");
+    spi_write(REG_STATUS, 16'h0020);
+    check_register(REG_STATUS, 16'h0000, "STATUS after writing 1 to the bit");
+    repeat (20) @(negedge clk);
+    expect_equal("irq after the clear", irq, 0);
+
+    // A BIST start with spi_cs_n at its earliest: applied once, so not refused
+    spi_write(REG_CTRL, 16'h0001);
+    spi_write(REG_BIST_CTRL, 16'h0001);
+    wait_register_bit(REG_BIST_STATUS, 0, 1'b0, 400000, seen);
+    if (!seen) fail("BIST did not end");
+    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS after a start");
+    check_register(REG_STATUS, 16'h0010, "STATUS after one BIST start");
+    spi_write(REG_STATUS, 16'h0010);
+    spi_write(REG_CTRL, 16'h0000);
+
+    // Back-to-back writes of distinct values with the shortest gap
+    for (int k = 0; k < 16; k++) spi_write(REG_IRQ_MASK, 16'(k * 5 + 1));
+    check_register(REG_IRQ_MASK, 16'(15 * 5 + 1), "IRQ_MASK after sixteen writes");
+  endtask
+
+  task automatic run_bist();
+    logic [15:0] value;
+    bit          seen;
+    read_case("top_impulse");
+    configure();
+
+    // Accepted in soft reset. The soft reset is cleared while BIST runs
+    // and a frame arrives, and the datapath must stay quiet.
+    open_receiver();
+    spi_write(REG_IRQ_MASK, 16'h0010);
+    spi_write(REG_CTRL, 16'h0003);
+    spi_write(REG_BIST_CTRL, 16'h0001);
+    check_register(REG_BIST_STATUS, 16'h0001, "BIST_STATUS busy");
+    spi_write(REG_CTRL, 16'h0002);
+    play(0, afe_count, 0.0);
+    wait_register_bit(REG_BIST_STATUS, 0, 1'b0, 400000, seen);
+    if (!seen) fail("BIST did not end");
+    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS pass, every macro good");
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS BIST done and not refused", value[5:4], 2'b01);
+    expect_equal("irq on BIST done", irq, 1);
+    play(0, 0, 0.0);
+    repeat (20000) @(negedge clk);
+    expect_equal("bytes from a frame that arrived during BIST", expect_index, 0);
+    spi_write(REG_STATUS, 16'h00ff);
+    spi_write(REG_IRQ_MASK, 16'h0000);
+
+    // Refused while bytes leave; the impulse case must still decode whole
+    open_receiver();
+    play(0, afe_count, 0.0);
+    wait_played();
+    begin
+      longint start;
+      start = cycle;
+      while (expect_index == 0 && cycle - start < 400000) @(negedge clk);
+    end
+    if (expect_index == 0) fail("no byte before the BIST start");
+    spi_write(REG_BIST_CTRL, 16'h0001);
+    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS after a start in mid-decode");
+    spi_read(REG_STATUS, value);
+    expect_equal("STATUS BIST refused", value[5], 1);
+    expect_equal("STATUS BIST done", value[4], 0);
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
+    $display("INFO case %s: %0d bytes checked", case_name, expect_index);
+  endtask
+
+  // The first afe_clk edge that can carry a sample after a soft reset
+  // released by the write whose last spi_sclk edge was at spi_last_rise_ns
+  function automatic real soft_release_ns();
+    return spi_last_rise_ns + real'(WRITE_APPLIED + SOFT_RELEASE + 1) * period_ns;
+  endfunction
+
+  task automatic run_resets();
+    int cut;
+    read_case("top_aligned");
+
+    // rst_n at its shortest from arbitrary phases of every clock, during an
+    // SPI write and the FIFO traffic, alone or with the soft reset set
+    for (int k = 0; k < 8; k++) begin
+      logic [15:0] unused;
+      fill(1'b1);
+      if (k % 2 == 1) spi_write(REG_CTRL, 16'h0001);
+      fork
+        spi_transfer({1'b1, REG_FRAME_CFG, 8'h00, 16'h0031, 32'd0}, 32, 10.0, unused);
+        begin
+          #(real'(random_range(0, 3300)));
+          chip_reset(RESET_LENGTH_NS);
+        end
+      join
+      check_register(REG_ID, 16'h4d52, "ID after a reset at a random phase");
+      check_register(REG_CTRL, 16'h0000, "CTRL after a reset at a random phase");
+      check_register(REG_FRAME_CFG, 16'h00a2, "FRAME_CFG after a reset at a random phase");
+      check_register(REG_STATUS, 16'h0000, "STATUS after a reset at a random phase");
+    end
+    fill(1'b0);
+
+    // rst_n alone in mid-frame, with samples of no frame running through
+    // it, and an SPI read as soon as it ends
+    configure();
+    open_receiver();
+    play(0, random_range(afe_count / 8, afe_count / 4), 0.0);
+    wait_played();
+    fill(1'b1);
+    chip_reset(RESET_LENGTH_NS);
+    spi_start_now = 1'b1;
+    check_register(REG_ID, 16'h4d52, "ID right after rst_n");
+    spi_start_now = 1'b0;
+    check_register(REG_FRAME_CFG, 16'h00a2, "FRAME_CFG after rst_n");
+    configure();
+
+    // Soft reset at its shortest in mid-frame. Samples of no frame keep
+    // coming through it, and the case starts on the first afe_clk edge
+    // after the release. A soft reset in mid-output follows once the phase
+    // 0 frame and part of the next have left, while the rest of that
+    // frame and the phase 2 frame are still in the decoder.
+    open_receiver();
+    cut = random_range(afe_count / 8, afe_count / 4);
+    play(0, cut, 0.0);
+    wait_played();
+    spi_write(REG_CTRL, 16'h0001);
+    fork
+      spi_write(REG_CTRL, 16'h0000);
+      begin
+        @(posedge spi_cs_n);
+        play(0, afe_count, soft_release_ns());
+      end
+    join
+    expect_equal("host bytes of frames cut by a reset", expect_index, 0);
+    wait_played();
+    fill(1'b0);
+    soft_reset_at_bytes(expect_count / 3 + 10);
+
+    // The case once more after every reset
+    open_receiver();
+    play(0, afe_count, 0.0);
+    wait_played();
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
+  endtask
+
+  // Soft reset once count bytes have left. Bytes before the reset takes
+  // effect are compared; none may follow it.
+  task automatic soft_reset_at_bytes(input int count);
+    longint start;
+    start = cycle;
+    while (expect_index < count && cycle - start < 400000) @(negedge clk);
+    if (expect_index < count) fail("too few bytes before the soft reset");
+    spi_write(REG_CTRL, 16'h0001);
+    repeat (SOFT_RESET_SETTLE) @(negedge clk);
+    receiver_open = 1'b0;
+    spi_write(REG_CTRL, 16'h0000);
+    repeat (20000) @(negedge clk);
+    expect_equal("host bytes after a soft reset", extra_bytes, 0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    rst_n            = 1'b0;
+    spi_sclk         = 1'b0;
+    spi_cs_n         = 1'b1;
+    spi_mosi         = 1'b0;
+    shadow_frame_cfg = 16'h00a2;
+    shadow_frame_len = 16'h009c;
+    #(RESET_LENGTH_NS + 3.1);
+    rst_n = 1'b1;
+    #(200.0);
+
+    case (test_name)
+      "workload":     run_workload();
+      "modes":        run_modes();
+      "erased":       run_erased();
+      "aligned":      run_aligned();
+      "backtoback":   run_backtoback();
+      "spi":          run_spi();
+      "resets":       run_resets();
+      "bist":         run_bist();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    expect_equal("bytes beyond the expected ones", extra_bytes, 0);
+    $display("INFO %0d host_clk edges with a byte held by host_ready low", held_count);
+    $display("INFO %0d checks, %0d failed, %0d cycles", checks, errors, cycle);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
