@@ -145,7 +145,11 @@ them with their outcome on the design.
        phases cancel, so a single stored value per carrier removes almost
        none of it.
      - Serious
-     - Open. See the verification plan for the status of this case.
+     - The interference estimate is held at the phase of data symbol 0. The
+       refinement averages each residual turned back by the bin's advance of
+       ``2 pi (33 + c) 30 s / 256`` for data symbol ``s``, and passes 2 and 3
+       subtract the estimate turned forward by the same angle, from a
+       33-entry quarter-wave table.
      - Chip bench case with an on-carrier interferer.
    * - DR-15
      - The decoder's BIST collars held in reset by the soft reset would

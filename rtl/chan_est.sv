@@ -23,7 +23,7 @@ module chan_est (
   input  logic [1:0]        rf_codeword,
   output logic              rf_done,
 
-  // frame store read port, data four cycles after the grant
+  // frame store read port, data three cycles after the grant
   output logic              fb_req,
   output logic [1:0]        fb_phase,
   output logic [9:0]        fb_addr,
@@ -34,8 +34,8 @@ module chan_est (
   output logic              ss_start,
   input  logic [5:0]        ss_count,
   output logic              ss_take,
-  input  logic signed [9:0] ss_real,
-  input  logic signed [9:0] ss_imag,
+  input  logic signed [7:0] ss_real,
+  input  logic signed [7:0] ss_imag,
 
   // demapper estimate reads, data three cycles after the grant
   input  logic              dm_est_req,
@@ -54,7 +54,7 @@ module chan_est (
   output logic              bist_fail
 );
 
-  localparam int FB_LATENCY  = 4;
+  localparam int FB_LATENCY  = 3;
   localparam int EST_LATENCY = 3;
 
   typedef enum logic [2:0] {
@@ -165,6 +165,7 @@ module chan_est (
   logic        slot_ready [2];
   logic [5:0]  slot_pair [2];
   logic        pre_issue;
+  logic        read_gap;
 
   assign stream_open  = state == REFINE && issue_pair < 6'd36 && bits_issued < bits_total
                       && {3'd0, codeword} < nsym_limit;
@@ -173,7 +174,7 @@ module chan_est (
                       || bits_issued + {7'd0, bits_per_carrier, 1'b0} >= bits_total;
   assign refine_issue = stream_open && slot_ready[issue_pair[0]] && slot_pair[issue_pair[0]] == issue_pair
                       && !take_second && ss_count >= 6'd2;
-  assign pre_issue    = (state == NOISE || state == ESTIMATE) && !read_done;
+  assign pre_issue    = (state == NOISE || (state == ESTIMATE && !read_gap)) && !read_done;
   assign fb_req       = refine_issue || pre_issue;
   assign fb_addr      = (state == REFINE) ? issue_addr
                       : {3'd0, read_index[6:1]} + (read_index[0] ? 10'd36 : 10'd0);
@@ -212,34 +213,63 @@ module chan_est (
     end
   end
 
+  // The second preamble pass reads a word every other cycle, because each
+  // carrier takes the shared squarer twice.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      read_gap <= 1'b0;
+    end else begin
+      read_gap <= pre_issue && fb_grant && state == ESTIMATE;
+    end
+  end
+
+  // interferer phase of both carriers: 15 (33 + c) s mod 128
+  logic [6:0] bin_symbol;
+  logic [6:0] issue_angle_even;
+  logic [6:0] issue_angle_odd;
+  logic [6:0] symbol_advance;
+
+  assign bin_symbol       = 7'((7'd33 + {issue_pair, 1'b0}) * {2'd0, issue_symbol});
+  assign issue_angle_even = (bin_symbol << 4) - bin_symbol;
+  assign symbol_advance   = 7'(({2'd0, issue_symbol} << 4) - {2'd0, issue_symbol});
+  assign issue_angle_odd  = issue_angle_even + symbol_advance;
+
   // read tags: valid, second word of a preamble pair, first and last symbol
   logic        tag_valid  [FB_LATENCY];
   logic        tag_second [FB_LATENCY];
   logic        tag_first  [FB_LATENCY];
   logic        tag_last   [FB_LATENCY];
   logic        tag_slot   [FB_LATENCY];
+  logic [6:0]  tag_angle_even [FB_LATENCY];
+  logic [6:0]  tag_angle_odd  [FB_LATENCY];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       for (int stage = 0; stage < FB_LATENCY; stage++) begin
-        tag_valid[stage]  <= 1'b0;
-        tag_second[stage] <= 1'b0;
-        tag_first[stage]  <= 1'b0;
-        tag_last[stage]   <= 1'b0;
-        tag_slot[stage]   <= 1'b0;
+        tag_valid[stage]      <= 1'b0;
+        tag_second[stage]     <= 1'b0;
+        tag_first[stage]      <= 1'b0;
+        tag_last[stage]       <= 1'b0;
+        tag_slot[stage]       <= 1'b0;
+        tag_angle_even[stage] <= 7'd0;
+        tag_angle_odd[stage]  <= 7'd0;
       end
     end else begin
-      tag_valid[0]  <= fb_req && fb_grant;
-      tag_second[0] <= read_index[0];
-      tag_first[0]  <= issue_first;
-      tag_last[0]   <= issue_last;
-      tag_slot[0]   <= issue_pair[0];
+      tag_valid[0]      <= fb_req && fb_grant;
+      tag_second[0]     <= read_index[0];
+      tag_first[0]      <= issue_first;
+      tag_last[0]       <= issue_last;
+      tag_slot[0]       <= issue_pair[0];
+      tag_angle_even[0] <= issue_angle_even;
+      tag_angle_odd[0]  <= issue_angle_odd;
       for (int stage = 1; stage < FB_LATENCY; stage++) begin
-        tag_valid[stage]  <= tag_valid[stage-1];
-        tag_second[stage] <= tag_second[stage-1];
-        tag_first[stage]  <= tag_first[stage-1];
-        tag_last[stage]   <= tag_last[stage-1];
-        tag_slot[stage]   <= tag_slot[stage-1];
+        tag_valid[stage]      <= tag_valid[stage-1];
+        tag_second[stage]     <= tag_second[stage-1];
+        tag_first[stage]      <= tag_first[stage-1];
+        tag_last[stage]       <= tag_last[stage-1];
+        tag_slot[stage]       <= tag_slot[stage-1];
+        tag_angle_even[stage] <= tag_angle_even[stage-1];
+        tag_angle_odd[stage]  <= tag_angle_odd[stage-1];
       end
     end
   end
@@ -392,65 +422,69 @@ module chan_est (
   logic [24:0]       hold_a;
   logic [23:0]       hold_b;
   logic              hold_pending;
+  logic              hold_wait;
   logic              hold_first;
   logic              hold_last;
   logic              hold_slot;
-  logic signed [9:0] soft_real_delay;
-  logic signed [9:0] soft_imag_delay;
+  logic [6:0]        hold_angle;
   logic              arrive_valid;
+  logic              arrive_pair;
+  logic [6:0]        c0_angle_next;
 
   logic              c0_valid;
   logic              c0_odd;
   logic [24:0]       c0_a;
   logic [23:0]       c0_b;
-  logic signed [9:0] c0_soft_real;
-  logic signed [9:0] c0_soft_imag;
+  logic signed [7:0] c0_soft_real;
+  logic signed [7:0] c0_soft_imag;
+  logic signed [5:0] c0_cos;
+  logic signed [5:0] c0_sin;
   logic              c0_first;
   logic              c0_last;
   logic              c0_slot;
 
-  assign arrive_valid = tag_valid[FB_LATENCY-1];
+  assign arrive_valid  = tag_valid[FB_LATENCY-1];
+  assign arrive_pair   = arrive_valid && (job_refine || tag_second[FB_LATENCY-1]);
+  assign c0_angle_next = arrive_pair ? tag_angle_even[FB_LATENCY-1] : hold_angle;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      soft_real_delay <= 10'sd0;
-      soft_imag_delay <= 10'sd0;
-    end else begin
-      soft_real_delay <= ss_real;
-      soft_imag_delay <= ss_imag;
-    end
-  end
-
+  // In the second preamble pass the odd carrier waits one more cycle, so
+  // that carriers reach the squarer every other cycle.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       first_word   <= 48'd0;
       hold_a       <= 25'd0;
       hold_b       <= 24'd0;
       hold_pending <= 1'b0;
+      hold_wait    <= 1'b0;
       hold_first   <= 1'b0;
       hold_last    <= 1'b0;
       hold_slot    <= 1'b0;
+      hold_angle   <= 7'd0;
       c0_valid     <= 1'b0;
       c0_odd       <= 1'b0;
       c0_a         <= 25'd0;
       c0_b         <= 24'd0;
-      c0_soft_real <= 10'sd0;
-      c0_soft_imag <= 10'sd0;
+      c0_soft_real <= 8'sd0;
+      c0_soft_imag <= 8'sd0;
+      c0_cos       <= 6'sd0;
+      c0_sin       <= 6'sd0;
       c0_first     <= 1'b0;
       c0_last      <= 1'b0;
       c0_slot      <= 1'b0;
     end else begin
       c0_valid <= 1'b0;
+      c0_cos   <= unit_cos(c0_angle_next);
+      c0_sin   <= unit_sin(c0_angle_next);
       if (arrive_valid && !job_refine && !tag_second[FB_LATENCY-1]) begin
         first_word <= {fb_rdata[55:32], fb_rdata[23:0]};
       end
-      if (arrive_valid && (job_refine || tag_second[FB_LATENCY-1])) begin
+      if (arrive_pair) begin
         c0_valid     <= 1'b1;
         c0_odd       <= 1'b0;
         c0_a         <= job_refine ? {fb_rdata[31:24] >= 8'd128, fb_rdata[23:0]} : {1'b0, first_word[23:0]};
         c0_b         <= fb_rdata[23:0];
-        c0_soft_real <= soft_real_delay;
-        c0_soft_imag <= soft_imag_delay;
+        c0_soft_real <= ss_real;
+        c0_soft_imag <= ss_imag;
         c0_first     <= tag_first[FB_LATENCY-1];
         c0_last      <= tag_last[FB_LATENCY-1];
         c0_slot      <= tag_slot[FB_LATENCY-1];
@@ -459,14 +493,18 @@ module chan_est (
         hold_first   <= tag_first[FB_LATENCY-1];
         hold_last    <= tag_last[FB_LATENCY-1];
         hold_slot    <= tag_slot[FB_LATENCY-1];
+        hold_angle   <= tag_angle_odd[FB_LATENCY-1];
         hold_pending <= 1'b1;
+        hold_wait    <= state == ESTIMATE;
+      end else if (hold_pending && hold_wait) begin
+        hold_wait    <= 1'b0;
       end else if (hold_pending) begin
         c0_valid     <= 1'b1;
         c0_odd       <= 1'b1;
         c0_a         <= hold_a;
         c0_b         <= hold_b;
-        c0_soft_real <= soft_real_delay;
-        c0_soft_imag <= soft_imag_delay;
+        c0_soft_real <= ss_real;
+        c0_soft_imag <= ss_imag;
         c0_first     <= hold_first;
         c0_last      <= hold_last;
         c0_slot      <= hold_slot;
@@ -476,24 +514,242 @@ module chan_est (
   end
 
   // ==========================================================================
-  // Preamble datapath
+  // Refinement datapath
   // ==========================================================================
 
+  logic               r1_valid;
+  logic               r1_odd;
+  logic               r1_first;
+  logic               r1_last;
+  logic               r1_slot;
+  logic               r1_include;
+  logic signed [11:0] r1_y_re;
+  logic signed [11:0] r1_y_im;
+  logic signed [7:0]  r1_s_re;
+  logic signed [7:0]  r1_s_im;
+  logic signed [5:0]  r1_cos;
+  logic signed [5:0]  r1_sin;
+  logic signed [11:0] r1_interf_re;
+  logic signed [11:0] r1_interf_im;
+  logic signed [12:0] r1_hs_re;
+  logic signed [12:0] r1_hs_im;
+  logic [23:0]        c0_estimate;
+  logic [21:0]        c0_interference;
+
+  assign c0_estimate     = slot_word[c0_slot][c0_odd][23:0];
+  assign c0_interference = slot_word[c0_slot][c0_odd][52:31];
+
+  // stage 1: rotated interference J T / 16 and H S / 64
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r1_valid     <= 1'b0;
+      r1_odd       <= 1'b0;
+      r1_first     <= 1'b0;
+      r1_last      <= 1'b0;
+      r1_slot      <= 1'b0;
+      r1_include   <= 1'b0;
+      r1_y_re      <= 12'sd0;
+      r1_y_im      <= 12'sd0;
+      r1_s_re      <= 8'sd0;
+      r1_s_im      <= 8'sd0;
+      r1_cos       <= 6'sd0;
+      r1_sin       <= 6'sd0;
+      r1_interf_re <= 12'sd0;
+      r1_interf_im <= 12'sd0;
+      r1_hs_re     <= 13'sd0;
+      r1_hs_im     <= 13'sd0;
+    end else begin
+      r1_valid     <= c0_valid && job_refine;
+      r1_odd       <= c0_odd;
+      r1_first     <= c0_first;
+      r1_last      <= c0_last;
+      r1_slot      <= c0_slot;
+      r1_include   <= c0_a[24];
+      r1_y_re      <= c0_a[11:0];
+      r1_y_im      <= c0_a[23:12];
+      r1_s_re      <= c0_soft_real;
+      r1_s_im      <= c0_soft_imag;
+      r1_cos       <= c0_cos;
+      r1_sin       <= c0_sin;
+      r1_interf_re <= rotated(c0_interference[10:0], c0_interference[21:11], c0_cos, -c0_sin);
+      r1_interf_im <= rotated(c0_interference[21:11], c0_interference[10:0], c0_cos, c0_sin);
+      r1_hs_re     <= 13'((19'(signed'(c0_estimate[11:0]) * c0_soft_real)
+                         - 19'(signed'(c0_estimate[23:12]) * c0_soft_imag)) >>> 6);
+      r1_hs_im     <= 13'((19'(signed'(c0_estimate[11:0]) * c0_soft_imag)
+                         + 19'(signed'(c0_estimate[23:12]) * c0_soft_real)) >>> 6);
+    end
+  end
+
+  // stage 2: residual e = Y - J T / 16 - H S / 64, saturated to 12 bits
+  logic               r2_valid;
+  logic               r2_odd;
+  logic               r2_first;
+  logic               r2_last;
+  logic               r2_slot;
+  logic               r2_include;
+  logic signed [7:0]  r2_s_re;
+  logic signed [7:0]  r2_s_im;
+  logic signed [5:0]  r2_cos;
+  logic signed [5:0]  r2_sin;
+  logic signed [11:0] r2_e_re;
+  logic signed [11:0] r2_e_im;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r2_valid   <= 1'b0;
+      r2_odd     <= 1'b0;
+      r2_first   <= 1'b0;
+      r2_last    <= 1'b0;
+      r2_slot    <= 1'b0;
+      r2_include <= 1'b0;
+      r2_s_re    <= 8'sd0;
+      r2_s_im    <= 8'sd0;
+      r2_cos     <= 6'sd0;
+      r2_sin     <= 6'sd0;
+      r2_e_re    <= 12'sd0;
+      r2_e_im    <= 12'sd0;
+    end else begin
+      r2_valid   <= r1_valid;
+      r2_odd     <= r1_odd;
+      r2_first   <= r1_first;
+      r2_last    <= r1_last;
+      r2_slot    <= r1_slot;
+      r2_include <= r1_include;
+      r2_s_re    <= r1_s_re;
+      r2_s_im    <= r1_s_im;
+      r2_cos     <= r1_cos;
+      r2_sin     <= r1_sin;
+      r2_e_re    <= residual(r1_y_re, r1_interf_re, r1_hs_re);
+      r2_e_im    <= residual(r1_y_im, r1_interf_im, r1_hs_im);
+    end
+  end
+
+  // stage 3: e conj(S) and the de-rotated residual e conj(T) / 16
+  logic               r3_valid;
+  logic               r3_odd;
+  logic               r3_first;
+  logic               r3_last;
+  logic               r3_slot;
+  logic               r3_include;
+  logic signed [20:0] r3_d_re;
+  logic signed [20:0] r3_d_im;
+  logic signed [12:0] r3_f_re;
+  logic signed [12:0] r3_f_im;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      r3_valid   <= 1'b0;
+      r3_odd     <= 1'b0;
+      r3_first   <= 1'b0;
+      r3_last    <= 1'b0;
+      r3_slot    <= 1'b0;
+      r3_include <= 1'b0;
+      r3_d_re    <= 21'sd0;
+      r3_d_im    <= 21'sd0;
+      r3_f_re    <= 13'sd0;
+      r3_f_im    <= 13'sd0;
+    end else begin
+      r3_valid   <= r2_valid;
+      r3_odd     <= r2_odd;
+      r3_first   <= r2_first;
+      r3_last    <= r2_last;
+      r3_slot    <= r2_slot;
+      r3_include <= r2_include;
+      r3_d_re    <= 21'(r2_e_re * r2_s_re) + 21'(r2_e_im * r2_s_im);
+      r3_d_im    <= 21'(r2_e_im * r2_s_re) - 21'(r2_e_re * r2_s_im);
+      r3_f_re    <= 13'((17'(r2_e_re * r2_cos) + 17'(r2_e_im * r2_sin)) >>> 4);
+      r3_f_im    <= 13'((17'(r2_e_im * r2_cos) - 17'(r2_e_re * r2_sin)) >>> 4);
+    end
+  end
+
+  // accumulation per carrier of the pair
+  logic signed [17:0] sum_f_re [2];
+  logic signed [17:0] sum_f_im [2];
+  logic signed [25:0] sum_d_re [2];
+  logic signed [25:0] sum_d_im [2];
+  logic [4:0]         sum_count [2];
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      for (int index = 0; index < 2; index++) begin
+        sum_f_re[index]  <= 18'sd0;
+        sum_f_im[index]  <= 18'sd0;
+        sum_d_re[index]  <= 26'sd0;
+        sum_d_im[index]  <= 26'sd0;
+        sum_count[index] <= 5'd0;
+      end
+    end else if (r3_valid) begin
+      if (r3_first) begin
+        sum_f_re[r3_odd]  <= r3_include ? 18'(r3_f_re) : 18'sd0;
+        sum_f_im[r3_odd]  <= r3_include ? 18'(r3_f_im) : 18'sd0;
+        sum_d_re[r3_odd]  <= r3_include ? 26'(r3_d_re) : 26'sd0;
+        sum_d_im[r3_odd]  <= r3_include ? 26'(r3_d_im) : 26'sd0;
+        sum_count[r3_odd] <= {4'd0, r3_include};
+      end else if (r3_include) begin
+        sum_f_re[r3_odd]  <= sum_f_re[r3_odd] + 18'(r3_f_re);
+        sum_f_im[r3_odd]  <= sum_f_im[r3_odd] + 18'(r3_f_im);
+        sum_d_re[r3_odd]  <= sum_d_re[r3_odd] + 26'(r3_d_re);
+        sum_d_im[r3_odd]  <= sum_d_im[r3_odd] + 26'(r3_d_im);
+        sum_count[r3_odd] <= sum_count[r3_odd] + 5'd1;
+      end
+    end
+  end
+
+  // update of a carrier the cycle after its last symbol
+  logic               update_valid;
+  logic               update_odd;
+  logic               update_slot;
+  logic [52:0]        update_estimate;
+  logic [2:0]         update_shift;
+  logic signed [11:0] h_new_re;
+  logic signed [11:0] h_new_im;
+  logic signed [10:0] i_new_re;
+  logic signed [10:0] i_new_im;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      update_valid <= 1'b0;
+      update_odd   <= 1'b0;
+      update_slot  <= 1'b0;
+    end else begin
+      update_valid <= r3_valid && r3_last;
+      update_odd   <= r3_odd;
+      update_slot  <= r3_slot;
+    end
+  end
+
+  assign update_estimate = slot_word[update_slot][update_odd];
+  assign update_shift    = count_log2(sum_count[update_odd]);
+  assign h_new_re        = refined(update_estimate[11:0], sum_d_re[update_odd], update_shift, sum_count[update_odd]);
+  assign h_new_im        = refined(update_estimate[23:12], sum_d_im[update_odd], update_shift, sum_count[update_odd]);
+  assign i_new_re        = blended(update_estimate[41:31], sum_f_re[update_odd], update_shift, sum_count[update_odd]);
+  assign i_new_im        = blended(update_estimate[52:42], sum_f_im[update_odd], update_shift, sum_count[update_odd]);
+  assign slot_free_valid = update_valid && update_odd;
+  assign slot_free_index = update_slot;
+
+  // ==========================================================================
+  // Estimate word: channel, noise, threshold, with one shared squarer
+  // ==========================================================================
+
+  // The squarer takes D = Y0 - Y1 in the first preamble pass, H and then D
+  // of each carrier in the second, and the refined H after each update.
   logic [8:0]         lfsr;
   logic [6:0]         carrier;
-  logic               p1_valid;
-  logic [6:0]         p1_carrier;
-  logic signed [11:0] p1_h_re;
-  logic signed [11:0] p1_h_im;
-  logic signed [12:0] p1_d_re;
-  logic signed [12:0] p1_d_im;
-  logic               p2_valid;
-  logic [6:0]         p2_carrier;
-  logic signed [11:0] p2_h_re;
-  logic signed [11:0] p2_h_im;
-  logic [23:0]        p2_d_re_square;
-  logic [23:0]        p2_d_im_square;
-  logic [23:0]        p2_noise;
+
+  logic               w0_valid;
+  logic               w0_second;
+  logic               w0_preamble;
+  logic [7:0]         w0_addr;
+  logic signed [11:0] w0_h_re;
+  logic signed [11:0] w0_h_im;
+  logic signed [12:0] w0_d_re;
+  logic signed [12:0] w0_d_im;
+  logic [21:0]        w0_interference;
+  logic [6:0]         w0_variance;
+
+  logic signed [12:0] square_in_re;
+  logic signed [12:0] square_in_im;
+  logic [25:0]        square_sum;
 
   // P[c] = 1 - 2 b[c] from the last stage; feedback from stages 9 and 5
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -511,517 +767,224 @@ module chan_est (
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      p1_valid   <= 1'b0;
-      p1_carrier <= 7'd0;
-      p1_h_re    <= 12'sd0;
-      p1_h_im    <= 12'sd0;
-      p1_d_re    <= 13'sd0;
-      p1_d_im    <= 13'sd0;
+      w0_valid        <= 1'b0;
+      w0_second       <= 1'b0;
+      w0_preamble     <= 1'b0;
+      w0_addr         <= 8'd0;
+      w0_h_re         <= 12'sd0;
+      w0_h_im         <= 12'sd0;
+      w0_d_re         <= 13'sd0;
+      w0_d_im         <= 13'sd0;
+      w0_interference <= 22'd0;
+      w0_variance     <= 7'd0;
     end else begin
-      p1_valid   <= c0_valid && !job_refine;
-      p1_carrier <= carrier;
-      p1_h_re    <= preamble_estimate(c0_a[11:0], c0_b[11:0], lfsr[8]);
-      p1_h_im    <= preamble_estimate(c0_a[23:12], c0_b[23:12], lfsr[8]);
-      p1_d_re    <= 13'(signed'(c0_a[11:0])) - 13'(signed'(c0_b[11:0]));
-      p1_d_im    <= 13'(signed'(c0_a[23:12])) - 13'(signed'(c0_b[23:12]));
+      w0_second <= w0_valid && state == ESTIMATE;
+      if (!job_refine) begin
+        w0_valid    <= c0_valid;
+        w0_preamble <= 1'b1;
+        if (c0_valid) begin
+          w0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, carrier};
+          w0_h_re         <= preamble_estimate(c0_a[11:0], c0_b[11:0], lfsr[8]);
+          w0_h_im         <= preamble_estimate(c0_a[23:12], c0_b[23:12], lfsr[8]);
+          w0_d_re         <= 13'(signed'(c0_a[11:0])) - 13'(signed'(c0_b[11:0]));
+          w0_d_im         <= 13'(signed'(c0_a[23:12])) - 13'(signed'(c0_b[23:12]));
+          w0_interference <= 22'd0;
+          w0_variance     <= 7'd0;
+        end
+      end else begin
+        w0_valid    <= update_valid;
+        w0_preamble <= 1'b0;
+        if (update_valid) begin
+          w0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, slot_pair[update_slot], update_odd};
+          w0_h_re         <= h_new_re;
+          w0_h_im         <= h_new_im;
+          w0_interference <= {i_new_im, i_new_re};
+          w0_variance     <= update_estimate[30:24];
+        end
+      end
+    end
+  end
+
+  // squarer: D in the first pass and the second cycle of a carrier, else H
+  always_comb begin
+    if (state == NOISE || w0_second) begin
+      square_in_re = w0_d_re;
+      square_in_im = w0_d_im;
+    end else begin
+      square_in_re = 13'(w0_h_re);
+      square_in_im = 13'(w0_h_im);
     end
   end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      p2_valid       <= 1'b0;
-      p2_carrier     <= 7'd0;
-      p2_h_re        <= 12'sd0;
-      p2_h_im        <= 12'sd0;
-      p2_d_re_square <= 24'd0;
-      p2_d_im_square <= 24'd0;
+      square_sum <= 26'd0;
     end else begin
-      p2_valid       <= p1_valid;
-      p2_carrier     <= p1_carrier;
-      p2_h_re        <= p1_h_re;
-      p2_h_im        <= p1_h_im;
-      p2_d_re_square <= 24'(p1_d_re * p1_d_re);
-      p2_d_im_square <= 24'(p1_d_im * p1_d_im);
+      square_sum <= 26'(square_in_re * square_in_re) + 26'(square_in_im * square_in_im);
     end
   end
 
-  assign p2_noise = 24'(({1'b0, p2_d_re_square} + {1'b0, p2_d_im_square}) >> 1);
+  // stage 1: |H|^2 arrives from the squarer
+  logic               w1_valid;
+  logic               w1_preamble;
+  logic [7:0]         w1_addr;
+  logic signed [11:0] w1_h_re;
+  logic signed [11:0] w1_h_im;
+  logic [21:0]        w1_interference;
+  logic [6:0]         w1_variance;
 
-  // noise mean over the 72 carriers: sum 57 / 4096
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      w1_valid        <= 1'b0;
+      w1_preamble     <= 1'b0;
+      w1_addr         <= 8'd0;
+      w1_h_re         <= 12'sd0;
+      w1_h_im         <= 12'sd0;
+      w1_interference <= 22'd0;
+      w1_variance     <= 7'd0;
+    end else begin
+      w1_valid        <= w0_valid && state != NOISE;
+      w1_preamble     <= w0_preamble;
+      w1_addr         <= w0_addr;
+      w1_h_re         <= w0_h_re;
+      w1_h_im         <= w0_h_im;
+      w1_interference <= w0_interference;
+      w1_variance     <= w0_variance;
+    end
+  end
+
+  // noise sum of the first pass: N[c] = |D|^2 / 2, mean = sum 57 / 4096
+  logic noise_valid;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      noise_valid <= 1'b0;
+    end else begin
+      noise_valid <= w0_valid && state == NOISE;
+    end
+  end
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       noise_sum  <= 31'd0;
       noise_mean <= 24'd0;
     end else if (state == IDLE) begin
       noise_sum  <= 31'd0;
-    end else if (state == NOISE && p2_valid) begin
-      noise_sum  <= noise_sum + {7'd0, p2_noise};
+    end else if (state == NOISE && noise_valid) begin
+      noise_sum  <= noise_sum + {6'd0, square_sum[25:1]};
     end else if (state == NOISE_MEAN) begin
       noise_mean <= 24'(({7'd0, noise_sum} * 38'd57) >> 12);
     end
   end
 
-  // ==========================================================================
-  // Refinement datapath
-  // ==========================================================================
-
-  logic               r1_valid;
-  logic               r1_odd;
-  logic               r1_first;
-  logic               r1_last;
-  logic               r1_slot;
-  logic               r1_include;
-  logic signed [12:0] r1_y_re;
-  logic signed [12:0] r1_y_im;
-  logic signed [11:0] r1_h_re;
-  logic signed [11:0] r1_h_im;
-  logic signed [9:0]  r1_s_re;
-  logic signed [9:0]  r1_s_im;
-  logic [23:0]        c0_estimate;
-  logic [21:0]        c0_interference;
-
-  assign c0_estimate     = slot_word[c0_slot][c0_odd][23:0];
-  assign c0_interference = slot_word[c0_slot][c0_odd][52:31];
+  // stage 2: |H|^2 registered, N[c] follows from the squarer a cycle later
+  logic               w2_valid;
+  logic               w2_preamble;
+  logic [7:0]         w2_addr;
+  logic signed [11:0] w2_h_re;
+  logic signed [11:0] w2_h_im;
+  logic [21:0]        w2_interference;
+  logic [6:0]         w2_variance;
+  logic [22:0]        w2_power;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      r1_valid   <= 1'b0;
-      r1_odd     <= 1'b0;
-      r1_first   <= 1'b0;
-      r1_last    <= 1'b0;
-      r1_slot    <= 1'b0;
-      r1_include <= 1'b0;
-      r1_y_re    <= 13'sd0;
-      r1_y_im    <= 13'sd0;
-      r1_h_re    <= 12'sd0;
-      r1_h_im    <= 12'sd0;
-      r1_s_re    <= 10'sd0;
-      r1_s_im    <= 10'sd0;
+      w2_valid        <= 1'b0;
+      w2_preamble     <= 1'b0;
+      w2_addr         <= 8'd0;
+      w2_h_re         <= 12'sd0;
+      w2_h_im         <= 12'sd0;
+      w2_interference <= 22'd0;
+      w2_variance     <= 7'd0;
+      w2_power        <= 23'd0;
     end else begin
-      r1_valid   <= c0_valid && job_refine;
-      r1_odd     <= c0_odd;
-      r1_first   <= c0_first;
-      r1_last    <= c0_last;
-      r1_slot    <= c0_slot;
-      r1_include <= c0_a[24];
-      r1_y_re    <= 13'(signed'(c0_a[11:0])) - 13'(signed'(c0_interference[10:0]));
-      r1_y_im    <= 13'(signed'(c0_a[23:12])) - 13'(signed'(c0_interference[21:11]));
-      r1_h_re    <= c0_estimate[11:0];
-      r1_h_im    <= c0_estimate[23:12];
-      r1_s_re    <= c0_soft_real;
-      r1_s_im    <= c0_soft_imag;
+      w2_valid        <= w1_valid;
+      w2_preamble     <= w1_preamble;
+      w2_addr         <= w1_addr;
+      w2_h_re         <= w1_h_re;
+      w2_h_im         <= w1_h_im;
+      w2_interference <= w1_interference;
+      w2_variance     <= w1_variance;
+      w2_power        <= square_sum[22:0];
     end
   end
 
-  // stage 2: H S
-  logic               r2_valid;
-  logic               r2_odd;
-  logic               r2_first;
-  logic               r2_last;
-  logic               r2_slot;
-  logic               r2_include;
-  logic signed [12:0] r2_y_re;
-  logic signed [12:0] r2_y_im;
-  logic signed [9:0]  r2_s_re;
-  logic signed [9:0]  r2_s_im;
-  logic signed [21:0] r2_hs_re_re;
-  logic signed [21:0] r2_hs_im_im;
-  logic signed [21:0] r2_hs_re_im;
-  logic signed [21:0] r2_hs_im_re;
+  // stage 3: noise variance with its floors, its exponent and mantissa
+  // step, and |H|^2 81 / 256
+  logic               w3_valid;
+  logic [7:0]         w3_addr;
+  logic signed [11:0] w3_h_re;
+  logic signed [11:0] w3_h_im;
+  logic [21:0]        w3_interference;
+  logic [4:0]         w3_exponent;
+  logic [1:0]         w3_step;
+  logic [22:0]        w3_scaled_power;
+  logic [24:0]        w2_blend;
+  logic [24:0]        w2_floor;
+  logic [24:0]        w2_noise;
+  logic [4:0]         w2_exponent;
+  logic [1:0]         w2_step;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      r2_valid    <= 1'b0;
-      r2_odd      <= 1'b0;
-      r2_first    <= 1'b0;
-      r2_last     <= 1'b0;
-      r2_slot     <= 1'b0;
-      r2_include  <= 1'b0;
-      r2_y_re     <= 13'sd0;
-      r2_y_im     <= 13'sd0;
-      r2_s_re     <= 10'sd0;
-      r2_s_im     <= 10'sd0;
-      r2_hs_re_re <= 22'sd0;
-      r2_hs_im_im <= 22'sd0;
-      r2_hs_re_im <= 22'sd0;
-      r2_hs_im_re <= 22'sd0;
-    end else begin
-      r2_valid    <= r1_valid;
-      r2_odd      <= r1_odd;
-      r2_first    <= r1_first;
-      r2_last     <= r1_last;
-      r2_slot     <= r1_slot;
-      r2_include  <= r1_include;
-      r2_y_re     <= r1_y_re;
-      r2_y_im     <= r1_y_im;
-      r2_s_re     <= r1_s_re;
-      r2_s_im     <= r1_s_im;
-      r2_hs_re_re <= r1_h_re * r1_s_re;
-      r2_hs_im_im <= r1_h_im * r1_s_im;
-      r2_hs_re_im <= r1_h_re * r1_s_im;
-      r2_hs_im_re <= r1_h_im * r1_s_re;
-    end
-  end
-
-  // stage 3: residual e = Y - I - H S
-  logic               r3_valid;
-  logic               r3_odd;
-  logic               r3_first;
-  logic               r3_last;
-  logic               r3_slot;
-  logic               r3_include;
-  logic signed [9:0]  r3_s_re;
-  logic signed [9:0]  r3_s_im;
-  logic signed [14:0] r3_e_re;
-  logic signed [14:0] r3_e_im;
-  logic signed [22:0] product_re;
-  logic signed [22:0] product_im;
-
-  assign product_re = 23'(r2_hs_re_re) - 23'(r2_hs_im_im);
-  assign product_im = 23'(r2_hs_re_im) + 23'(r2_hs_im_re);
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      r3_valid   <= 1'b0;
-      r3_odd     <= 1'b0;
-      r3_first   <= 1'b0;
-      r3_last    <= 1'b0;
-      r3_slot    <= 1'b0;
-      r3_include <= 1'b0;
-      r3_s_re    <= 10'sd0;
-      r3_s_im    <= 10'sd0;
-      r3_e_re    <= 15'sd0;
-      r3_e_im    <= 15'sd0;
-    end else begin
-      r3_valid   <= r2_valid;
-      r3_odd     <= r2_odd;
-      r3_first   <= r2_first;
-      r3_last    <= r2_last;
-      r3_slot    <= r2_slot;
-      r3_include <= r2_include;
-      r3_s_re    <= r2_s_re;
-      r3_s_im    <= r2_s_im;
-      r3_e_re    <= 15'(r2_y_re) - 15'(product_re >>> 8);
-      r3_e_im    <= 15'(r2_y_im) - 15'(product_im >>> 8);
-    end
-  end
-
-  // stage 4: e conj(S)
-  logic               r4_valid;
-  logic               r4_odd;
-  logic               r4_first;
-  logic               r4_last;
-  logic               r4_slot;
-  logic               r4_include;
-  logic signed [14:0] r4_e_re;
-  logic signed [14:0] r4_e_im;
-  logic signed [24:0] r4_es_re_re;
-  logic signed [24:0] r4_es_im_im;
-  logic signed [24:0] r4_es_im_re;
-  logic signed [24:0] r4_es_re_im;
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      r4_valid    <= 1'b0;
-      r4_odd      <= 1'b0;
-      r4_first    <= 1'b0;
-      r4_last     <= 1'b0;
-      r4_slot     <= 1'b0;
-      r4_include  <= 1'b0;
-      r4_e_re     <= 15'sd0;
-      r4_e_im     <= 15'sd0;
-      r4_es_re_re <= 25'sd0;
-      r4_es_im_im <= 25'sd0;
-      r4_es_im_re <= 25'sd0;
-      r4_es_re_im <= 25'sd0;
-    end else begin
-      r4_valid    <= r3_valid;
-      r4_odd      <= r3_odd;
-      r4_first    <= r3_first;
-      r4_last     <= r3_last;
-      r4_slot     <= r3_slot;
-      r4_include  <= r3_include;
-      r4_e_re     <= r3_e_re;
-      r4_e_im     <= r3_e_im;
-      r4_es_re_re <= r3_e_re * r3_s_re;
-      r4_es_im_im <= r3_e_im * r3_s_im;
-      r4_es_im_re <= r3_e_im * r3_s_re;
-      r4_es_re_im <= r3_e_re * r3_s_im;
-    end
-  end
-
-  // stage 5: accumulation per carrier of the pair
-  logic signed [19:0] sum_e_re [2];
-  logic signed [19:0] sum_e_im [2];
-  logic signed [30:0] sum_d_re [2];
-  logic signed [30:0] sum_d_im [2];
-  logic [4:0]         sum_count [2];
-  logic signed [30:0] d_re;
-  logic signed [30:0] d_im;
-
-  assign d_re = 31'(r4_es_re_re) + 31'(r4_es_im_im);
-  assign d_im = 31'(r4_es_im_re) - 31'(r4_es_re_im);
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int index = 0; index < 2; index++) begin
-        sum_e_re[index]  <= 20'sd0;
-        sum_e_im[index]  <= 20'sd0;
-        sum_d_re[index]  <= 31'sd0;
-        sum_d_im[index]  <= 31'sd0;
-        sum_count[index] <= 5'd0;
-      end
-    end else if (r4_valid) begin
-      if (r4_first) begin
-        sum_e_re[r4_odd]  <= r4_include ? 20'(r4_e_re) : 20'sd0;
-        sum_e_im[r4_odd]  <= r4_include ? 20'(r4_e_im) : 20'sd0;
-        sum_d_re[r4_odd]  <= r4_include ? d_re : 31'sd0;
-        sum_d_im[r4_odd]  <= r4_include ? d_im : 31'sd0;
-        sum_count[r4_odd] <= {4'd0, r4_include};
-      end else if (r4_include) begin
-        sum_e_re[r4_odd]  <= sum_e_re[r4_odd] + 20'(r4_e_re);
-        sum_e_im[r4_odd]  <= sum_e_im[r4_odd] + 20'(r4_e_im);
-        sum_d_re[r4_odd]  <= sum_d_re[r4_odd] + d_re;
-        sum_d_im[r4_odd]  <= sum_d_im[r4_odd] + d_im;
-        sum_count[r4_odd] <= sum_count[r4_odd] + 5'd1;
-      end
-    end
-  end
-
-  // stage 6: update of a carrier the cycle after its last symbol
-  logic               update_valid;
-  logic               update_odd;
-  logic               update_slot;
-  logic [52:0]        update_estimate;
-  logic [2:0]         update_shift;
-  logic signed [11:0] h_new_re;
-  logic signed [11:0] h_new_im;
-  logic signed [10:0] i_new_re;
-  logic signed [10:0] i_new_im;
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      update_valid <= 1'b0;
-      update_odd   <= 1'b0;
-      update_slot  <= 1'b0;
-    end else begin
-      update_valid <= r4_valid && r4_last;
-      update_odd   <= r4_odd;
-      update_slot  <= r4_slot;
-    end
-  end
-
-  assign update_estimate = slot_word[update_slot][update_odd];
-  assign update_shift    = count_log2(sum_count[update_odd]);
-  assign h_new_re        = refined(update_estimate[11:0], sum_d_re[update_odd], update_shift, sum_count[update_odd]);
-  assign h_new_im        = refined(update_estimate[23:12], sum_d_im[update_odd], update_shift, sum_count[update_odd]);
-  assign i_new_re        = blended(update_estimate[41:31], sum_e_re[update_odd], update_shift, sum_count[update_odd]);
-  assign i_new_im        = blended(update_estimate[52:42], sum_e_im[update_odd], update_shift, sum_count[update_odd]);
-  assign slot_free_valid = update_valid && update_odd;
-  assign slot_free_index = update_slot;
-
-  // ==========================================================================
-  // Estimate word: inverse noise variance and 16-QAM threshold
-  // ==========================================================================
-
-  logic               f0_valid;
-  logic               f0_preamble;
-  logic [7:0]         f0_addr;
-  logic signed [11:0] f0_h_re;
-  logic signed [11:0] f0_h_im;
-  logic [21:0]        f0_interference;
-  logic [23:0]        f0_noise;
-  logic [6:0]         f0_variance;
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      f0_valid        <= 1'b0;
-      f0_preamble     <= 1'b0;
-      f0_addr         <= 8'd0;
-      f0_h_re         <= 12'sd0;
-      f0_h_im         <= 12'sd0;
-      f0_interference <= 22'd0;
-      f0_noise        <= 24'd0;
-      f0_variance     <= 7'd0;
-    end else if (state == ESTIMATE) begin
-      f0_valid        <= p2_valid;
-      f0_preamble     <= 1'b1;
-      f0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, p2_carrier};
-      f0_h_re         <= p2_h_re;
-      f0_h_im         <= p2_h_im;
-      f0_interference <= 22'd0;
-      f0_noise        <= p2_noise;
-      f0_variance     <= 7'd0;
-    end else begin
-      f0_valid        <= update_valid;
-      f0_preamble     <= 1'b0;
-      f0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, slot_pair[update_slot], update_odd};
-      f0_h_re         <= h_new_re;
-      f0_h_im         <= h_new_im;
-      f0_interference <= {i_new_im, i_new_re};
-      f0_noise        <= 24'd0;
-      f0_variance     <= update_estimate[30:24];
-    end
-  end
-
-  // stage 1: |H|^2 products
-  logic               f1_valid;
-  logic               f1_preamble;
-  logic [7:0]         f1_addr;
-  logic signed [11:0] f1_h_re;
-  logic signed [11:0] f1_h_im;
-  logic [21:0]        f1_interference;
-  logic [23:0]        f1_noise;
-  logic [6:0]         f1_variance;
-  logic [21:0]        f1_square_re;
-  logic [21:0]        f1_square_im;
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      f1_valid        <= 1'b0;
-      f1_preamble     <= 1'b0;
-      f1_addr         <= 8'd0;
-      f1_h_re         <= 12'sd0;
-      f1_h_im         <= 12'sd0;
-      f1_interference <= 22'd0;
-      f1_noise        <= 24'd0;
-      f1_variance     <= 7'd0;
-      f1_square_re    <= 22'd0;
-      f1_square_im    <= 22'd0;
-    end else begin
-      f1_valid        <= f0_valid;
-      f1_preamble     <= f0_preamble;
-      f1_addr         <= f0_addr;
-      f1_h_re         <= f0_h_re;
-      f1_h_im         <= f0_h_im;
-      f1_interference <= f0_interference;
-      f1_noise        <= f0_noise;
-      f1_variance     <= f0_variance;
-      f1_square_re    <= 22'(f0_h_re * f0_h_re);
-      f1_square_im    <= 22'(f0_h_im * f0_h_im);
-    end
-  end
-
-  // stage 2: |H|^2 and the noise variance with its floors
-  logic               f2_valid;
-  logic               f2_preamble;
-  logic [7:0]         f2_addr;
-  logic signed [11:0] f2_h_re;
-  logic signed [11:0] f2_h_im;
-  logic [21:0]        f2_interference;
-  logic [6:0]         f2_variance;
-  logic [22:0]        f2_power;
-  logic [24:0]        f2_noise;
-  logic [22:0]        f1_power;
-  logic [24:0]        f1_blend;
-  logic [24:0]        f1_floor;
-
-  assign f1_power = {1'b0, f1_square_re} + {1'b0, f1_square_im};
-  assign f1_blend = ({1'b0, f1_noise} + {1'b0, noise_mean}) >> 1;
-  assign f1_floor = (f1_power[22:10] > 13'd16) ? {12'd0, f1_power[22:10]} : 25'd16;
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      f2_valid        <= 1'b0;
-      f2_preamble     <= 1'b0;
-      f2_addr         <= 8'd0;
-      f2_h_re         <= 12'sd0;
-      f2_h_im         <= 12'sd0;
-      f2_interference <= 22'd0;
-      f2_variance     <= 7'd0;
-      f2_power        <= 23'd0;
-      f2_noise        <= 25'd0;
-    end else begin
-      f2_valid        <= f1_valid;
-      f2_preamble     <= f1_preamble;
-      f2_addr         <= f1_addr;
-      f2_h_re         <= f1_h_re;
-      f2_h_im         <= f1_h_im;
-      f2_interference <= f1_interference;
-      f2_variance     <= f1_variance;
-      f2_power        <= f1_power;
-      f2_noise        <= (f1_blend > f1_floor) ? f1_blend : f1_floor;
-    end
-  end
-
-  // stage 3: exponent and mantissa step, |H|^2 81 / 256
-  logic               f3_valid;
-  logic [7:0]         f3_addr;
-  logic signed [11:0] f3_h_re;
-  logic signed [11:0] f3_h_im;
-  logic [21:0]        f3_interference;
-  logic [4:0]         f3_exponent;
-  logic [1:0]         f3_step;
-  logic [22:0]        f3_scaled_power;
-  logic [4:0]         f2_exponent;
-  logic [1:0]         f2_step;
+  assign w2_blend = ({1'b0, square_sum[24:1]} + {1'b0, noise_mean}) >> 1;
+  assign w2_floor = (w2_power[22:10] > 13'd16) ? {12'd0, w2_power[22:10]} : 25'd16;
+  assign w2_noise = (w2_blend > w2_floor) ? w2_blend : w2_floor;
 
   always_comb begin
-    f2_exponent = 5'd0;
+    w2_exponent = 5'd0;
     for (int position = 0; position < 25; position++) begin
-      if (f2_noise[position]) begin
-        f2_exponent = 5'(position);
+      if (w2_noise[position]) begin
+        w2_exponent = 5'(position);
       end
     end
   end
 
-  assign f2_step = ~2'(f2_noise >> (f2_exponent - 5'd2));
+  assign w2_step = ~2'(w2_noise >> (w2_exponent - 5'd2));
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      f3_valid        <= 1'b0;
-      f3_addr         <= 8'd0;
-      f3_h_re         <= 12'sd0;
-      f3_h_im         <= 12'sd0;
-      f3_interference <= 22'd0;
-      f3_exponent     <= 5'd0;
-      f3_step         <= 2'd0;
-      f3_scaled_power <= 23'd0;
+      w3_valid        <= 1'b0;
+      w3_addr         <= 8'd0;
+      w3_h_re         <= 12'sd0;
+      w3_h_im         <= 12'sd0;
+      w3_interference <= 22'd0;
+      w3_exponent     <= 5'd0;
+      w3_step         <= 2'd0;
+      w3_scaled_power <= 23'd0;
     end else begin
-      f3_valid        <= f2_valid;
-      f3_addr         <= f2_addr;
-      f3_h_re         <= f2_h_re;
-      f3_h_im         <= f2_h_im;
-      f3_interference <= f2_interference;
-      f3_exponent     <= f2_preamble ? f2_exponent : f2_variance[4:0];
-      f3_step         <= f2_preamble ? f2_step : f2_variance[6:5];
-      f3_scaled_power <= 23'(({7'd0, f2_power} * 30'd81) >> 8);
+      w3_valid        <= w2_valid;
+      w3_addr         <= w2_addr;
+      w3_h_re         <= w2_h_re;
+      w3_h_im         <= w2_h_im;
+      w3_interference <= w2_interference;
+      w3_exponent     <= w2_preamble ? w2_exponent : w2_variance[4:0];
+      w3_step         <= w2_preamble ? w2_step : w2_variance[6:5];
+      w3_scaled_power <= 23'(({7'd0, w2_power} * 30'd81) >> 8);
     end
   end
 
-  // stage 4: A = |H|^2 81 / 256 (4 + f) 2^-(e+1), and the write
-  logic [25:0]        f3_weighted;
-  logic [25:0]        f3_threshold;
+  // A = |H|^2 81 / 256 (4 + f) 2^-(e+2), and the word to write
+  logic [25:0]        w3_weighted;
+  logic [25:0]        w3_threshold;
 
-  assign f3_weighted  = 26'({3'd0, f3_scaled_power} * {23'd0, 1'b1, f3_step});
-  assign f3_threshold = f3_weighted >> (f3_exponent + 5'd1);
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      write_valid <= 1'b0;
-      write_addr  <= 8'd0;
-      write_word  <= 64'd0;
-    end else begin
-      write_valid <= f3_valid;
-      write_addr  <= f3_addr;
-      write_word  <= {f3_interference,
-                      (f3_threshold > 26'd1023) ? 10'd1023 : f3_threshold[9:0],
-                      1'b0,
-                      f3_step,
-                      f3_exponent,
-                      f3_h_im,
-                      f3_h_re};
-    end
-  end
+  assign w3_weighted  = 26'({3'd0, w3_scaled_power} * {23'd0, 1'b1, w3_step});
+  assign w3_threshold = w3_weighted >> (w3_exponent + 5'd2);
+  assign write_valid  = w3_valid;
+  assign write_addr   = w3_addr;
+  assign write_word   = {w3_interference,
+                         (w3_threshold > 26'd1023) ? 10'd1023 : w3_threshold[9:0],
+                         1'b0,
+                         w3_step,
+                         w3_exponent,
+                         w3_h_im,
+                         w3_h_re};
 
   // ==========================================================================
   // Job sequencing
   // ==========================================================================
 
-  assign busy = tag_valid[0] || tag_valid[1] || tag_valid[2] || tag_valid[3]
-              || hold_pending || c0_valid || p1_valid || p2_valid
-              || r1_valid || r2_valid || r3_valid || r4_valid || update_valid
-              || f0_valid || f1_valid || f2_valid || f3_valid || write_valid
+  assign busy = tag_valid[0] || tag_valid[1] || tag_valid[2]
+              || hold_pending || c0_valid || r1_valid || r2_valid || r3_valid || update_valid
+              || w0_valid || w0_second || w1_valid || noise_valid || w2_valid || w3_valid
               || est_tag_valid[0] || est_tag_valid[1] || est_tag_valid[2];
 
   assign read_done = read_index == 7'd72;
@@ -1087,6 +1050,63 @@ module chan_est (
   // Arithmetic
   // ==========================================================================
 
+  // 16 cos and 16 sin of 2 pi m / 128, rounded, from one quarter wave
+  function automatic logic [4:0] quarter_sine(input logic [5:0] index);
+    case (index)
+      6'd0:                      return 5'd0;
+      6'd1:                      return 5'd1;
+      6'd2, 6'd3:                return 5'd2;
+      6'd4:                      return 5'd3;
+      6'd5:                      return 5'd4;
+      6'd6, 6'd7:                return 5'd5;
+      6'd8:                      return 5'd6;
+      6'd9:                      return 5'd7;
+      6'd10, 6'd11:              return 5'd8;
+      6'd12:                     return 5'd9;
+      6'd13, 6'd14:              return 5'd10;
+      6'd15, 6'd16:              return 5'd11;
+      6'd17, 6'd18:              return 5'd12;
+      6'd19, 6'd20:              return 5'd13;
+      6'd21, 6'd22, 6'd23:       return 5'd14;
+      6'd24, 6'd25, 6'd26:       return 5'd15;
+      default:                   return 5'd16;
+    endcase
+  endfunction
+
+  function automatic logic signed [5:0] unit_sin(input logic [6:0] angle);
+    logic [5:0] index;
+    index = angle[5] ? 6'd32 - {1'b0, angle[4:0]} : {1'b0, angle[4:0]};
+    return angle[6] ? -$signed({1'b0, quarter_sine(index)}) : $signed({1'b0, quarter_sine(index)});
+  endfunction
+
+  function automatic logic signed [5:0] unit_cos(input logic [6:0] angle);
+    return unit_sin(angle + 7'd32);
+  endfunction
+
+  // (a c + b s) / 16, floor; the real part of J T takes b = J_Q, s = -sin
+  function automatic logic signed [11:0] rotated(input logic signed [10:0] first,
+                                                 input logic signed [10:0] second,
+                                                 input logic signed [5:0]  cosine,
+                                                 input logic signed [5:0]  sine);
+    logic signed [16:0] sum;
+    sum = 17'(first * cosine) + 17'(second * sine);
+    return 12'(sum >>> 4);
+  endfunction
+
+  function automatic logic signed [11:0] residual(input logic signed [11:0] sample,
+                                                  input logic signed [11:0] interference,
+                                                  input logic signed [12:0] reconstructed);
+    logic signed [14:0] value;
+    value = 15'(sample) - 15'(interference) - 15'(reconstructed);
+    if (value > 15'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -15'sd2048) begin
+      return -12'sd2048;
+    end
+    return 12'(value);
+  endfunction
+
   // H = P (Y0 + Y1) / 2, floor, saturated
   function automatic logic signed [11:0] preamble_estimate(input logic [11:0] first,
                                                            input logic [11:0] second,
@@ -1124,43 +1144,43 @@ module chan_est (
     return 3'd5;
   endfunction
 
-  // H + sum(e conj S) 2^-(j+9), saturated
+  // H + sum(e conj S) 2^-(j+7), saturated
   function automatic logic signed [11:0] refined(input logic [11:0]        estimate,
-                                                 input logic signed [30:0] sum,
+                                                 input logic signed [25:0] sum,
                                                  input logic [2:0]         shift,
                                                  input logic [4:0]         count);
-    logic signed [30:0] step;
-    logic signed [30:0] value;
-    step  = sum >>> ({2'd0, shift} + 5'd9);
-    value = 31'(signed'(estimate)) + step;
+    logic signed [25:0] step;
+    logic signed [25:0] value;
+    step  = sum >>> ({2'd0, shift} + 5'd7);
+    value = 26'(signed'(estimate)) + step;
     if (count == 5'd0) begin
       return estimate;
     end
-    if (value > 31'sd2047) begin
+    if (value > 26'sd2047) begin
       return 12'sd2047;
     end
-    if (value < -31'sd2047) begin
+    if (value < -26'sd2047) begin
       return -12'sd2047;
     end
     return 12'(value);
   endfunction
 
-  // I + sum(e) 2^-(j+1), saturated
+  // J + sum(e conj T / 16) 2^-(j+1), saturated
   function automatic logic signed [10:0] blended(input logic [10:0]        estimate,
-                                                 input logic signed [19:0] sum,
+                                                 input logic signed [17:0] sum,
                                                  input logic [2:0]         shift,
                                                  input logic [4:0]         count);
-    logic signed [19:0] step;
-    logic signed [19:0] value;
+    logic signed [17:0] step;
+    logic signed [17:0] value;
     step  = sum >>> ({2'd0, shift} + 5'd1);
-    value = 20'(signed'(estimate)) + step;
+    value = 18'(signed'(estimate)) + step;
     if (count == 5'd0) begin
       return estimate;
     end
-    if (value > 20'sd1023) begin
+    if (value > 18'sd1023) begin
       return 11'sd1023;
     end
-    if (value < -20'sd1023) begin
+    if (value < -18'sd1023) begin
       return -11'sd1023;
     end
     return 11'(value);

@@ -19,7 +19,7 @@ module demapper (
   input  logic [1:0]  dm_pass,
   output logic        dm_done,
 
-  // frame store read port, data four cycles after the grant
+  // frame store read port, data three cycles after the grant
   output logic        fb_req,
   output logic [1:0]  fb_phase,
   output logic [9:0]  fb_addr,
@@ -38,7 +38,7 @@ module demapper (
   output logic [63:0] llr_wr_data
 );
 
-  localparam int FB_LATENCY  = 4;
+  localparam int FB_LATENCY  = 3;
   localparam int EST_LATENCY = 3;
 
   // ==========================================================================
@@ -143,6 +143,17 @@ module demapper (
     end
   end
 
+  // interferer phase of both carriers: 15 (33 + c) s mod 128
+  logic [6:0] bin_symbol;
+  logic [6:0] issue_angle_even;
+  logic [6:0] issue_angle_odd;
+  logic [6:0] symbol_advance;
+
+  assign bin_symbol       = 7'((7'd33 + {issue_pair, 1'b0}) * {2'd0, issue_symbol});
+  assign issue_angle_even = (bin_symbol << 4) - bin_symbol;
+  assign symbol_advance   = 7'(({2'd0, issue_symbol} << 4) - {2'd0, issue_symbol});
+  assign issue_angle_odd  = issue_angle_even + symbol_advance;
+
   // ==========================================================================
   // Estimate prefetch
   // ==========================================================================
@@ -188,27 +199,63 @@ module demapper (
     end
   end
 
-  logic [63:0] est_next    [2];
-  logic [63:0] est_current [2];
-  logic [63:0] est_word    [2];
+  // estimate fields as the datapath uses them, one word a cycle
+  logic               unused_spare_bit;
+  logic signed [10:0] load_gain_re;
+  logic signed [10:0] load_gain_im;
+  logic [4:0]         load_shift;
+
+  assign load_gain_re = scaled_estimate(est_rdata[11:0], est_rdata[30:29]);
+  assign load_gain_im = scaled_estimate(est_rdata[23:12], est_rdata[30:29]);
+  assign load_shift   = llr_shift(est_rdata[28:24], is_qam16);
+  assign unused_spare_bit = est_rdata[31];
+
+  logic signed [10:0] next_gain_re    [2];
+  logic signed [10:0] next_gain_im    [2];
+  logic [4:0]         next_shift      [2];
+  logic [9:0]         next_threshold  [2];
+  logic signed [10:0] next_interf_re  [2];
+  logic signed [10:0] next_interf_im  [2];
+
+  logic signed [10:0] cur_gain_re     [2];
+  logic signed [10:0] cur_gain_im     [2];
+  logic [4:0]         cur_shift       [2];
+  logic [9:0]         cur_threshold   [2];
+  logic signed [10:0] cur_interf_re   [2];
+  logic signed [10:0] cur_interf_im   [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_next[0] <= 64'd0;
-      est_next[1] <= 64'd0;
+      for (int carrier = 0; carrier < 2; carrier++) begin
+        next_gain_re[carrier]   <= '0;
+        next_gain_im[carrier]   <= '0;
+        next_shift[carrier]     <= '0;
+        next_threshold[carrier] <= '0;
+        next_interf_re[carrier] <= '0;
+        next_interf_im[carrier] <= '0;
+      end
     end else if (est_tag_valid[EST_LATENCY-1]) begin
-      est_next[est_tag_half[EST_LATENCY-1]] <= est_rdata;
+      next_gain_re[est_tag_half[EST_LATENCY-1]]   <= load_gain_re;
+      next_gain_im[est_tag_half[EST_LATENCY-1]]   <= load_gain_im;
+      next_shift[est_tag_half[EST_LATENCY-1]]     <= load_shift;
+      next_threshold[est_tag_half[EST_LATENCY-1]] <= est_rdata[41:32];
+      next_interf_re[est_tag_half[EST_LATENCY-1]] <= est_rdata[52:42];
+      next_interf_im[est_tag_half[EST_LATENCY-1]] <= est_rdata[63:53];
     end
   end
 
   // ==========================================================================
-  // Arrival and equalizer inputs
+  // Arrival tags and interferer phasors
   // ==========================================================================
 
-  logic        fb_tag_valid [FB_LATENCY];
-  logic        fb_tag_first [FB_LATENCY];
-  logic        arrive_valid;
-  logic        arrive_first;
+  logic              fb_tag_valid [FB_LATENCY];
+  logic              fb_tag_first [FB_LATENCY];
+  logic [6:0]        tag_angle_even;
+  logic [6:0]        tag_angle_odd;
+  logic signed [5:0] phasor_cos [FB_LATENCY-1][2];
+  logic signed [5:0] phasor_sin [FB_LATENCY-1][2];
+  logic              arrive_valid;
+  logic              arrive_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,12 +263,30 @@ module demapper (
         fb_tag_valid[stage] <= 1'b0;
         fb_tag_first[stage] <= 1'b0;
       end
+      tag_angle_even <= 7'd0;
+      tag_angle_odd  <= 7'd0;
+      for (int stage = 0; stage < FB_LATENCY - 1; stage++) begin
+        for (int carrier = 0; carrier < 2; carrier++) begin
+          phasor_cos[stage][carrier] <= 6'sd0;
+          phasor_sin[stage][carrier] <= 6'sd0;
+        end
+      end
     end else begin
       fb_tag_valid[0] <= fb_req && fb_grant;
       fb_tag_first[0] <= issue_first;
       for (int stage = 1; stage < FB_LATENCY; stage++) begin
         fb_tag_valid[stage] <= fb_tag_valid[stage-1];
         fb_tag_first[stage] <= fb_tag_first[stage-1];
+      end
+      tag_angle_even <= issue_angle_even;
+      tag_angle_odd  <= issue_angle_odd;
+      phasor_cos[0][0] <= unit_cos(tag_angle_even);
+      phasor_sin[0][0] <= unit_sin(tag_angle_even);
+      phasor_cos[0][1] <= unit_cos(tag_angle_odd);
+      phasor_sin[0][1] <= unit_sin(tag_angle_odd);
+      for (int stage = 1; stage < FB_LATENCY - 1; stage++) begin
+        phasor_cos[stage] <= phasor_cos[stage-1];
+        phasor_sin[stage] <= phasor_sin[stage-1];
       end
     end
   end
@@ -231,138 +296,158 @@ module demapper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_current[0] <= 64'd0;
-      est_current[1] <= 64'd0;
+      for (int carrier = 0; carrier < 2; carrier++) begin
+        cur_gain_re[carrier]   <= '0;
+        cur_gain_im[carrier]   <= '0;
+        cur_shift[carrier]     <= '0;
+        cur_threshold[carrier] <= '0;
+        cur_interf_re[carrier] <= '0;
+        cur_interf_im[carrier] <= '0;
+      end
     end else if (arrive_valid && arrive_first) begin
-      est_current[0] <= est_next[0];
-      est_current[1] <= est_next[1];
+      cur_gain_re   <= next_gain_re;
+      cur_gain_im   <= next_gain_im;
+      cur_shift     <= next_shift;
+      cur_threshold <= next_threshold;
+      cur_interf_re <= next_interf_re;
+      cur_interf_im <= next_interf_im;
     end
   end
-
-  assign est_word[0] = arrive_first ? est_next[0] : est_current[0];
-  assign est_word[1] = arrive_first ? est_next[1] : est_current[1];
 
   // ==========================================================================
   // Datapath, one frame word (two carriers) a cycle
   // ==========================================================================
 
-  logic        d1_valid;
-  logic        d2_valid;
-  logic        d3_valid;
-  logic        d4_valid;
-  logic        d5_valid;
-  logic        d6_valid;
+  logic               d1_valid;
+  logic               d2_valid;
+  logic               d3_valid;
+  logic               d4_valid;
+  logic               d5_valid;
 
-  logic signed [12:0] d1_y_re  [2];
-  logic signed [12:0] d1_y_im  [2];
-  logic signed [12:0] d1_g_re  [2];
-  logic signed [12:0] d1_g_im  [2];
-  logic        [7:0]  d1_weight [2];
-  logic        [4:0]  d1_shift  [2];
-  logic        [9:0]  d1_a      [2];
+  logic signed [11:0] d1_sample_re [2];
+  logic signed [11:0] d1_sample_im [2];
+  logic signed [11:0] d1_interf_re [2];
+  logic signed [11:0] d1_interf_im [2];
+  logic signed [9:0]  d1_gain_re   [2];
+  logic signed [9:0]  d1_gain_im   [2];
+  logic [9:0]         d1_threshold [2];
+  logic [4:0]         d1_shift     [2];
 
-  logic signed [25:0] d2_re_re [2];
-  logic signed [25:0] d2_im_im [2];
-  logic signed [25:0] d2_im_re [2];
-  logic signed [25:0] d2_re_im [2];
-  logic        [7:0]  d2_weight [2];
-  logic        [4:0]  d2_shift  [2];
-  logic        [9:0]  d2_a      [2];
+  logic signed [11:0] d2_y_re      [2];
+  logic signed [11:0] d2_y_im      [2];
+  logic signed [9:0]  d2_gain_re   [2];
+  logic signed [9:0]  d2_gain_im   [2];
+  logic [9:0]         d2_threshold [2];
+  logic [4:0]         d2_shift     [2];
 
-  logic signed [26:0] d3_real [2];
-  logic signed [26:0] d3_imag [2];
-  logic        [7:0]  d3_weight [2];
-  logic        [4:0]  d3_shift  [2];
-  logic        [9:0]  d3_a      [2];
+  logic signed [22:0] d3_real      [2];
+  logic signed [22:0] d3_imag      [2];
+  logic [9:0]         d3_threshold [2];
+  logic [4:0]         d3_shift     [2];
 
-  logic        [12:0] d4_real_mag  [2];
-  logic        [12:0] d4_imag_mag  [2];
+  logic [10:0]        d4_real_mag  [2];
+  logic [10:0]        d4_imag_mag  [2];
   logic               d4_real_neg  [2];
   logic               d4_imag_neg  [2];
-  logic        [7:0]  d4_weight    [2];
-  logic        [9:0]  d4_a         [2];
+  logic [9:0]         d4_threshold [2];
 
-  logic        [20:0] d5_real_mag  [2];
-  logic        [20:0] d5_imag_mag  [2];
-  logic               d5_real_neg  [2];
-  logic               d5_imag_neg  [2];
-  logic        [17:0] d5_a         [2];
+  logic [47:0]        d5_llrs;
 
-  logic        [63:0] d6_llrs;
+  // stage 1: rotated interference, weighted estimate and threshold
+  logic [4:0]         weight      [2];
+  logic signed [10:0] sel_gain_re [2];
+  logic signed [10:0] sel_gain_im [2];
+  logic [9:0]         sel_threshold [2];
+  logic [4:0]         sel_shift   [2];
+  logic signed [10:0] sel_interf_re [2];
+  logic signed [10:0] sel_interf_im [2];
 
-  // stage 1: interference removal and scaled estimate
+  always_comb begin
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      weight[carrier]        = coarse_weight(fb_rdata[32*carrier+24 +: 8]);
+      sel_gain_re[carrier]   = arrive_first ? next_gain_re[carrier]   : cur_gain_re[carrier];
+      sel_gain_im[carrier]   = arrive_first ? next_gain_im[carrier]   : cur_gain_im[carrier];
+      sel_threshold[carrier] = arrive_first ? next_threshold[carrier] : cur_threshold[carrier];
+      sel_shift[carrier]     = arrive_first ? next_shift[carrier]     : cur_shift[carrier];
+      sel_interf_re[carrier] = arrive_first ? next_interf_re[carrier] : cur_interf_re[carrier];
+      sel_interf_im[carrier] = arrive_first ? next_interf_im[carrier] : cur_interf_im[carrier];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d1_y_re[carrier]   <= '0;
-        d1_y_im[carrier]   <= '0;
-        d1_g_re[carrier]   <= '0;
-        d1_g_im[carrier]   <= '0;
-        d1_weight[carrier] <= '0;
-        d1_shift[carrier]  <= '0;
-        d1_a[carrier]      <= '0;
+        d1_sample_re[carrier] <= '0;
+        d1_sample_im[carrier] <= '0;
+        d1_interf_re[carrier] <= '0;
+        d1_interf_im[carrier] <= '0;
+        d1_gain_re[carrier]   <= '0;
+        d1_gain_im[carrier]   <= '0;
+        d1_threshold[carrier] <= '0;
+        d1_shift[carrier]     <= '0;
       end
     end else begin
       d1_valid <= arrive_valid;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d1_y_re[carrier]   <= equalizer_input(fb_rdata[32*carrier +: 12], est_word[carrier][52:42], subtract);
-        d1_y_im[carrier]   <= equalizer_input(fb_rdata[32*carrier+12 +: 12], est_word[carrier][63:53], subtract);
-        d1_g_re[carrier]   <= scaled_estimate(est_word[carrier][11:0], est_word[carrier][30:29]);
-        d1_g_im[carrier]   <= scaled_estimate(est_word[carrier][23:12], est_word[carrier][30:29]);
-        d1_weight[carrier] <= fb_rdata[32*carrier+24 +: 8];
-        d1_shift[carrier]  <= llr_shift(est_word[carrier][28:24], is_qam16);
-        d1_a[carrier]      <= est_word[carrier][41:32];
+        d1_sample_re[carrier] <= fb_rdata[32*carrier +: 12];
+        d1_sample_im[carrier] <= fb_rdata[32*carrier+12 +: 12];
+        d1_interf_re[carrier] <= subtract ? rotated(sel_interf_re[carrier], sel_interf_im[carrier],
+                                                    phasor_cos[FB_LATENCY-2][carrier],
+                                                    -phasor_sin[FB_LATENCY-2][carrier]) : 12'sd0;
+        d1_interf_im[carrier] <= subtract ? rotated(sel_interf_im[carrier], sel_interf_re[carrier],
+                                                    phasor_cos[FB_LATENCY-2][carrier],
+                                                    phasor_sin[FB_LATENCY-2][carrier]) : 12'sd0;
+        d1_gain_re[carrier]   <= weighted_gain(sel_gain_re[carrier], weight[carrier]);
+        d1_gain_im[carrier]   <= weighted_gain(sel_gain_im[carrier], weight[carrier]);
+        d1_threshold[carrier] <= 10'(({5'd0, sel_threshold[carrier]} * {10'd0, weight[carrier]}) >> 4);
+        d1_shift[carrier]     <= sel_shift[carrier];
       end
     end
   end
 
-  // stage 2: products with the conjugate estimate
+  // stage 2: interference removal, saturated to 12 bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d2_valid <= 1'b0;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d2_re_re[carrier]  <= '0;
-        d2_im_im[carrier]  <= '0;
-        d2_im_re[carrier]  <= '0;
-        d2_re_im[carrier]  <= '0;
-        d2_weight[carrier] <= '0;
-        d2_shift[carrier]  <= '0;
-        d2_a[carrier]      <= '0;
+        d2_y_re[carrier]      <= '0;
+        d2_y_im[carrier]      <= '0;
+        d2_gain_re[carrier]   <= '0;
+        d2_gain_im[carrier]   <= '0;
+        d2_threshold[carrier] <= '0;
+        d2_shift[carrier]     <= '0;
       end
     end else begin
       d2_valid <= d1_valid;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d2_re_re[carrier]  <= d1_y_re[carrier] * d1_g_re[carrier];
-        d2_im_im[carrier]  <= d1_y_im[carrier] * d1_g_im[carrier];
-        d2_im_re[carrier]  <= d1_y_im[carrier] * d1_g_re[carrier];
-        d2_re_im[carrier]  <= d1_y_re[carrier] * d1_g_im[carrier];
-        d2_weight[carrier] <= d1_weight[carrier];
-        d2_shift[carrier]  <= d1_shift[carrier];
-        d2_a[carrier]      <= d1_a[carrier];
+        d2_y_re[carrier]      <= saturated_difference(d1_sample_re[carrier], d1_interf_re[carrier]);
+        d2_y_im[carrier]      <= saturated_difference(d1_sample_im[carrier], d1_interf_im[carrier]);
+        d2_gain_re[carrier]   <= d1_gain_re[carrier];
+        d2_gain_im[carrier]   <= d1_gain_im[carrier];
+        d2_threshold[carrier] <= d1_threshold[carrier];
+        d2_shift[carrier]     <= d1_shift[carrier];
       end
     end
   end
 
-  // stage 3: real and imaginary parts of Y conj(G)
+  // stage 3: real and imaginary parts of y conj(g)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d3_valid <= 1'b0;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d3_real[carrier]   <= '0;
-        d3_imag[carrier]   <= '0;
-        d3_weight[carrier] <= '0;
-        d3_shift[carrier]  <= '0;
-        d3_a[carrier]      <= '0;
+        d3_real[carrier]      <= '0;
+        d3_imag[carrier]      <= '0;
+        d3_threshold[carrier] <= '0;
+        d3_shift[carrier]     <= '0;
       end
     end else begin
       d3_valid <= d2_valid;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d3_real[carrier]   <= 27'(d2_re_re[carrier]) + 27'(d2_im_im[carrier]);
-        d3_imag[carrier]   <= 27'(d2_im_re[carrier]) - 27'(d2_re_im[carrier]);
-        d3_weight[carrier] <= d2_weight[carrier];
-        d3_shift[carrier]  <= d2_shift[carrier];
-        d3_a[carrier]      <= d2_a[carrier];
+        d3_real[carrier]      <= 23'(d2_y_re[carrier] * d2_gain_re[carrier]) + 23'(d2_y_im[carrier] * d2_gain_im[carrier]);
+        d3_imag[carrier]      <= 23'(d2_y_im[carrier] * d2_gain_re[carrier]) - 23'(d2_y_re[carrier] * d2_gain_im[carrier]);
+        d3_threshold[carrier] <= d2_threshold[carrier];
+        d3_shift[carrier]     <= d2_shift[carrier];
       end
     end
   end
@@ -372,78 +457,53 @@ module demapper (
     if (!rst_n) begin
       d4_valid <= 1'b0;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d4_real_mag[carrier] <= '0;
-        d4_imag_mag[carrier] <= '0;
-        d4_real_neg[carrier] <= 1'b0;
-        d4_imag_neg[carrier] <= 1'b0;
-        d4_weight[carrier]   <= '0;
-        d4_a[carrier]        <= '0;
+        d4_real_mag[carrier]  <= '0;
+        d4_imag_mag[carrier]  <= '0;
+        d4_real_neg[carrier]  <= 1'b0;
+        d4_imag_neg[carrier]  <= 1'b0;
+        d4_threshold[carrier] <= '0;
       end
     end else begin
       d4_valid <= d3_valid;
       for (int carrier = 0; carrier < 2; carrier++) begin
-        d4_real_mag[carrier] <= scaled_magnitude(d3_real[carrier], d3_shift[carrier]);
-        d4_imag_mag[carrier] <= scaled_magnitude(d3_imag[carrier], d3_shift[carrier]);
-        d4_real_neg[carrier] <= d3_real[carrier][26];
-        d4_imag_neg[carrier] <= d3_imag[carrier][26];
-        d4_weight[carrier]   <= d3_weight[carrier];
-        d4_a[carrier]        <= d3_a[carrier];
+        d4_real_mag[carrier]  <= scaled_magnitude(d3_real[carrier], d3_shift[carrier]);
+        d4_imag_mag[carrier]  <= scaled_magnitude(d3_imag[carrier], d3_shift[carrier]);
+        d4_real_neg[carrier]  <= d3_real[carrier][22];
+        d4_imag_neg[carrier]  <= d3_imag[carrier][22];
+        d4_threshold[carrier] <= d3_threshold[carrier];
       end
     end
   end
 
-  // stage 5: erasure weight
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      d5_valid <= 1'b0;
-      for (int carrier = 0; carrier < 2; carrier++) begin
-        d5_real_mag[carrier] <= '0;
-        d5_imag_mag[carrier] <= '0;
-        d5_real_neg[carrier] <= 1'b0;
-        d5_imag_neg[carrier] <= 1'b0;
-        d5_a[carrier]        <= '0;
-      end
-    end else begin
-      d5_valid <= d4_valid;
-      for (int carrier = 0; carrier < 2; carrier++) begin
-        d5_real_mag[carrier] <= d4_real_mag[carrier] * d4_weight[carrier];
-        d5_imag_mag[carrier] <= d4_imag_mag[carrier] * d4_weight[carrier];
-        d5_real_neg[carrier] <= d4_real_neg[carrier];
-        d5_imag_neg[carrier] <= d4_imag_neg[carrier];
-        d5_a[carrier]        <= d4_a[carrier] * d4_weight[carrier];
-      end
-    end
-  end
-
-  // stage 6: bit LLRs of both carriers, in stream order from lane 0
-  logic [7:0] sign_llr   [2];
-  logic [7:0] inner_llr  [2];
-  logic [7:0] sign_llr_q [2];
-  logic [7:0] inner_llr_q [2];
-  logic [7:0] linear_llr  [2];
-  logic [7:0] linear_llr_q [2];
+  // stage 5: bit LLRs of both carriers, in stream order from lane 0
+  logic [5:0] sign_llr     [2];
+  logic [5:0] inner_llr    [2];
+  logic [5:0] sign_llr_q   [2];
+  logic [5:0] inner_llr_q  [2];
+  logic [5:0] linear_llr   [2];
+  logic [5:0] linear_llr_q [2];
 
   always_comb begin
     for (int carrier = 0; carrier < 2; carrier++) begin
-      sign_llr[carrier]     = qam_sign_llr(d5_real_mag[carrier], d5_real_neg[carrier], d5_a[carrier]);
-      inner_llr[carrier]    = qam_inner_llr(d5_real_mag[carrier], d5_a[carrier]);
-      sign_llr_q[carrier]   = qam_sign_llr(d5_imag_mag[carrier], d5_imag_neg[carrier], d5_a[carrier]);
-      inner_llr_q[carrier]  = qam_inner_llr(d5_imag_mag[carrier], d5_a[carrier]);
-      linear_llr[carrier]   = signed_llr(d5_real_mag[carrier], d5_real_neg[carrier]);
-      linear_llr_q[carrier] = signed_llr(d5_imag_mag[carrier], d5_imag_neg[carrier]);
+      sign_llr[carrier]     = qam_sign_llr(d4_real_mag[carrier], d4_real_neg[carrier], d4_threshold[carrier]);
+      inner_llr[carrier]    = qam_inner_llr(d4_real_mag[carrier], d4_threshold[carrier]);
+      sign_llr_q[carrier]   = qam_sign_llr(d4_imag_mag[carrier], d4_imag_neg[carrier], d4_threshold[carrier]);
+      inner_llr_q[carrier]  = qam_inner_llr(d4_imag_mag[carrier], d4_threshold[carrier]);
+      linear_llr[carrier]   = saturated({1'b0, d4_real_mag[carrier]}, d4_real_neg[carrier]);
+      linear_llr_q[carrier] = saturated({1'b0, d4_imag_mag[carrier]}, d4_imag_neg[carrier]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d6_valid <= 1'b0;
-      d6_llrs  <= 64'd0;
+      d5_valid <= 1'b0;
+      d5_llrs  <= 48'd0;
     end else begin
-      d6_valid <= d5_valid;
+      d5_valid <= d4_valid;
       case (bits_per_carrier)
-        3'd1:    d6_llrs <= {48'd0, linear_llr[1], linear_llr[0]};
-        3'd2:    d6_llrs <= {32'd0, linear_llr_q[1], linear_llr[1], linear_llr_q[0], linear_llr[0]};
-        default: d6_llrs <= {inner_llr_q[1], sign_llr_q[1], inner_llr[1], sign_llr[1],
+        3'd1:    d5_llrs <= {36'd0, linear_llr[1], linear_llr[0]};
+        3'd2:    d5_llrs <= {24'd0, linear_llr_q[1], linear_llr[1], linear_llr_q[0], linear_llr[0]};
+        default: d5_llrs <= {inner_llr_q[1], sign_llr_q[1], inner_llr[1], sign_llr[1],
                              inner_llr_q[0], sign_llr_q[0], inner_llr[0], sign_llr[0]};
       endcase
     end
@@ -453,45 +513,47 @@ module demapper (
   // LLR word packing, zero fill and done
   // ==========================================================================
 
+  // Lanes are packed as 6-bit LLRs and widened to 8 bits at the port.
   logic [2:0]  lane;
-  logic [63:0] pack_data;
-  logic [63:0] pack_merged;
+  logic [47:0] pack_data;
+  logic [47:0] pack_merged;
+  logic [47:0] llr_word;
   logic [3:0]  lane_end;
   logic [7:0]  words_written;
   logic        pipeline_busy;
   logic        filling;
 
-  assign pack_merged   = pack_data | (d6_llrs << {lane, 3'd0});
+  assign pack_merged   = pack_data | (d5_llrs << (6 * lane));
   assign lane_end      = {1'b0, lane} + {bits_per_carrier, 1'b0};
-  assign pipeline_busy = fb_req || (fb_tag_valid[0] || fb_tag_valid[1] || fb_tag_valid[2] || fb_tag_valid[3])
-                       || d1_valid || d2_valid || d3_valid || d4_valid || d5_valid || d6_valid
+  assign pipeline_busy = fb_req || fb_tag_valid[0] || fb_tag_valid[1] || fb_tag_valid[2]
+                       || d1_valid || d2_valid || d3_valid || d4_valid || d5_valid
                        || est_tag_valid[0] || est_tag_valid[1] || est_tag_valid[2];
   assign filling       = active && !pipeline_busy && !stream_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane          <= 3'd0;
-      pack_data     <= 64'd0;
+      pack_data     <= 48'd0;
       words_written <= 8'd0;
       llr_wr_en     <= 1'b0;
       llr_wr_addr   <= 8'd0;
-      llr_wr_data   <= 64'd0;
+      llr_word      <= 48'd0;
       dm_done       <= 1'b0;
     end else begin
       llr_wr_en <= 1'b0;
       dm_done   <= 1'b0;
       if (dm_start) begin
         lane          <= 3'd0;
-        pack_data     <= 64'd0;
+        pack_data     <= 48'd0;
         words_written <= 8'd0;
-      end else if (d6_valid) begin
+      end else if (d5_valid) begin
         if (lane_end[3]) begin
           llr_wr_en     <= 1'b1;
           llr_wr_addr   <= words_written;
-          llr_wr_data   <= pack_merged;
+          llr_word      <= pack_merged;
           words_written <= words_written + 8'd1;
           lane          <= 3'd0;
-          pack_data     <= 64'd0;
+          pack_data     <= 48'd0;
         end else begin
           lane          <= lane_end[2:0];
           pack_data     <= pack_merged;
@@ -500,10 +562,10 @@ module demapper (
         if (words_written < words_total) begin
           llr_wr_en     <= 1'b1;
           llr_wr_addr   <= words_written;
-          llr_wr_data   <= pack_data;
+          llr_word      <= pack_data;
           words_written <= words_written + 8'd1;
           lane          <= 3'd0;
-          pack_data     <= 64'd0;
+          pack_data     <= 48'd0;
         end else begin
           dm_done       <= 1'b1;
         end
@@ -511,23 +573,79 @@ module demapper (
     end
   end
 
+  always_comb begin
+    for (int lane_index = 0; lane_index < 8; lane_index++) begin
+      llr_wr_data[8*lane_index +: 8] = {{2{llr_word[6*lane_index+5]}}, llr_word[6*lane_index +: 6]};
+    end
+  end
+
   // ==========================================================================
   // Arithmetic
   // ==========================================================================
 
-  function automatic logic signed [12:0] equalizer_input(input logic [11:0] sample,
-                                                         input logic [10:0] interference,
-                                                         input logic        enable);
-    logic signed [12:0] value;
-    value = 13'(signed'(sample));
-    if (enable) begin
-      value = value - 13'(signed'(interference));
-    end
-    return value;
+  // 16 cos and 16 sin of 2 pi m / 128, rounded, from one quarter wave
+  function automatic logic [4:0] quarter_sine(input logic [5:0] index);
+    case (index)
+      6'd0:                      return 5'd0;
+      6'd1:                      return 5'd1;
+      6'd2, 6'd3:                return 5'd2;
+      6'd4:                      return 5'd3;
+      6'd5:                      return 5'd4;
+      6'd6, 6'd7:                return 5'd5;
+      6'd8:                      return 5'd6;
+      6'd9:                      return 5'd7;
+      6'd10, 6'd11:              return 5'd8;
+      6'd12:                     return 5'd9;
+      6'd13, 6'd14:              return 5'd10;
+      6'd15, 6'd16:              return 5'd11;
+      6'd17, 6'd18:              return 5'd12;
+      6'd19, 6'd20:              return 5'd13;
+      6'd21, 6'd22, 6'd23:       return 5'd14;
+      6'd24, 6'd25, 6'd26:       return 5'd15;
+      default:                   return 5'd16;
+    endcase
   endfunction
 
-  // G = H (4 + f) / 4, floor
-  function automatic logic signed [12:0] scaled_estimate(input logic [11:0] estimate,
+  function automatic logic signed [5:0] unit_sin(input logic [6:0] angle);
+    logic [5:0] index;
+    index = angle[5] ? 6'd32 - {1'b0, angle[4:0]} : {1'b0, angle[4:0]};
+    return angle[6] ? -$signed({1'b0, quarter_sine(index)}) : $signed({1'b0, quarter_sine(index)});
+  endfunction
+
+  function automatic logic signed [5:0] unit_cos(input logic [6:0] angle);
+    return unit_sin(angle + 7'd32);
+  endfunction
+
+  // (a c + b s) / 16, floor; the real part of J T takes b = J_Q, s = -sin
+  function automatic logic signed [11:0] rotated(input logic signed [10:0] first,
+                                                 input logic signed [10:0] second,
+                                                 input logic signed [5:0]  cosine,
+                                                 input logic signed [5:0]  sine);
+    logic signed [16:0] sum;
+    sum = 17'(first * cosine) + 17'(second * sine);
+    return 12'(sum >>> 4);
+  endfunction
+
+  function automatic logic signed [11:0] saturated_difference(input logic signed [11:0] sample,
+                                                              input logic signed [11:0] interference);
+    logic signed [12:0] value;
+    value = 13'(sample) - 13'(interference);
+    if (value > 13'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -13'sd2048) begin
+      return -12'sd2048;
+    end
+    return 12'(value);
+  endfunction
+
+  // (w + 8) / 16, 0 to 16
+  function automatic logic [4:0] coarse_weight(input logic [7:0] weight_field);
+    return 5'(({1'b0, weight_field} + 9'd8) >> 4);
+  endfunction
+
+  // H (4 + f) / 16, floor
+  function automatic logic signed [10:0] scaled_estimate(input logic [11:0] estimate,
                                                          input logic [1:0]  fraction);
     logic signed [14:0] value;
     logic signed [14:0] sum;
@@ -539,56 +657,62 @@ module demapper (
     if (fraction[1]) begin
       sum = sum + (value <<< 1);
     end
-    return 13'(sum >>> 2);
+    return 11'(sum >>> 4);
   endfunction
 
-  // right shift of the products: e - 3, or e - 1 at 16-QAM
+  // g = G w / 32, floor
+  function automatic logic signed [9:0] weighted_gain(input logic signed [10:0] gain,
+                                                      input logic [4:0]         weight_value);
+    logic signed [16:0] product;
+    product = 17'(gain) * 17'(signed'({1'b0, weight_value}));
+    return 10'(product >>> 5);
+  endfunction
+
+  // right shift of the products: e - 5, or e - 3 at 16-QAM
   function automatic logic [4:0] llr_shift(input logic [4:0] exponent, input logic qam16);
     logic [4:0] offset;
-    offset = qam16 ? 5'd1 : 5'd3;
+    offset = qam16 ? 5'd3 : 5'd5;
     return (exponent > offset) ? exponent - offset : 5'd0;
   endfunction
 
-  function automatic logic [12:0] scaled_magnitude(input logic signed [26:0] value,
+  function automatic logic [10:0] scaled_magnitude(input logic signed [22:0] value,
                                                    input logic [4:0]         shift);
-    logic [26:0] magnitude;
-    magnitude = value[26] ? 27'(-value) : 27'(value);
+    logic [22:0] magnitude;
+    magnitude = value[22] ? 23'(-value) : 23'(value);
     magnitude = magnitude >> shift;
-    return (magnitude > 27'd8191) ? 13'd8191 : magnitude[12:0];
+    return (magnitude > 23'd2047) ? 11'd2047 : magnitude[10:0];
   endfunction
 
-  // |F| / 512 toward zero, limited to 127, with the sign applied
-  function automatic logic [7:0] saturated(input logic [13:0] whole, input logic negative);
-    logic [6:0] clipped;
-    clipped = (whole > 14'd127) ? 7'd127 : whole[6:0];
-    return negative ? 8'(-{1'b0, clipped}) : {1'b0, clipped};
+  // L / 2 toward zero, limited to 31, with the sign applied
+  function automatic logic [5:0] saturated(input logic [11:0] whole, input logic negative);
+    logic [4:0] clipped;
+    clipped = (whole > 12'd63) ? 5'd31 : whole[5:1];
+    return negative ? 6'(-{1'b0, clipped}) : {1'b0, clipped};
   endfunction
 
-  function automatic logic [7:0] signed_llr(input logic [20:0] magnitude, input logic negative);
-    return saturated(14'(magnitude >> 9), negative);
-  endfunction
-
-  // sign bit: r inside 2A, else 2 r - 2 A
-  function automatic logic [7:0] qam_sign_llr(input logic [20:0] magnitude,
+  // sign bit: r inside 2 a, else 2 r - 2 a
+  function automatic logic [5:0] qam_sign_llr(input logic [10:0] magnitude,
                                               input logic        negative,
-                                              input logic [17:0] threshold);
-    logic [22:0] twice_threshold;
-    twice_threshold = {4'd0, threshold, 1'b0};
-    if ({2'd0, magnitude} <= twice_threshold) begin
-      return saturated(14'(magnitude >> 9), negative);
+                                              input logic [9:0]  threshold);
+    logic [11:0] twice_threshold;
+    logic [11:0] outer;
+    twice_threshold = {1'b0, threshold, 1'b0};
+    if ({1'b0, magnitude} <= twice_threshold) begin
+      return saturated({1'b0, magnitude}, negative);
     end
-    return saturated(14'(({1'b0, magnitude, 1'b0} - twice_threshold) >> 9), negative);
+    outer = ({1'b0, magnitude} - {2'd0, threshold});
+    return saturated((outer > 12'd63) ? 12'd64 : {outer[10:0], 1'b0}, negative);
   endfunction
 
-  // inner bit: 2 A - |r|
-  function automatic logic [7:0] qam_inner_llr(input logic [20:0] magnitude,
-                                               input logic [17:0] threshold);
-    logic [22:0] twice_threshold;
-    twice_threshold = {4'd0, threshold, 1'b0};
-    if ({2'd0, magnitude} <= twice_threshold) begin
-      return saturated(14'((twice_threshold - {2'd0, magnitude}) >> 9), 1'b0);
+  // inner bit: 2 a - r
+  function automatic logic [5:0] qam_inner_llr(input logic [10:0] magnitude,
+                                               input logic [9:0]  threshold);
+    logic [11:0] twice_threshold;
+    twice_threshold = {1'b0, threshold, 1'b0};
+    if ({1'b0, magnitude} <= twice_threshold) begin
+      return saturated(twice_threshold - {1'b0, magnitude}, 1'b0);
     end
-    return saturated(14'(({2'd0, magnitude} - twice_threshold) >> 9), 1'b1);
+    return saturated({1'b0, magnitude} - twice_threshold, 1'b1);
   endfunction
 
 endmodule

@@ -74,8 +74,8 @@ module estimator_path (
   logic              ss_start;
   logic [5:0]        ss_count;
   logic              ss_take;
-  logic signed [9:0] ss_real;
-  logic signed [9:0] ss_imag;
+  logic signed [7:0] ss_real;
+  logic signed [7:0] ss_imag;
 
   frame_store u_frame_store (
     .clk          (clk),

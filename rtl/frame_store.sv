@@ -43,12 +43,6 @@ module frame_store (
   output logic [5:0]  bist_fail
 );
 
-  logic        write_valid;
-  logic [1:0]  write_phase;
-  logic [9:0]  write_addr;
-  logic [63:0] write_data;
-  logic        write_last_preamble;
-
   logic [10:0] word_index;
   logic        word_stored;
 
@@ -62,6 +56,7 @@ module frame_store (
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata [6];
 
+  logic [5:0]  write_select;
   logic [5:0]  est_select;
   logic [5:0]  dm_select;
   logic [5:0]  est_select_issue;
@@ -70,8 +65,6 @@ module frame_store (
   logic [5:0]  dm_select_pending;
   logic [5:0]  est_select_data;
   logic [5:0]  dm_select_data;
-  logic [63:0] est_read_mux;
-  logic [63:0] dm_read_mux;
 
   // FFT word address
   // Preamble symbols 0 and 1 are parked at words 0 to 71 until the
@@ -87,58 +80,45 @@ module frame_store (
 
   assign word_stored = fft_valid && fft_phase != 2'd3 && fft_pair < 6'd36 && word_index < 11'd1008;
 
-  // write register
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      write_valid         <= 1'b0;
-      write_phase         <= 2'd0;
-      write_addr          <= 10'd0;
-      write_data          <= 64'd0;
-      write_last_preamble <= 1'b0;
-    end else begin
-      write_valid         <= word_stored;
-      write_phase         <= fft_phase;
-      write_addr          <= word_index[9:0];
-      write_data          <= fft_word;
-      write_last_preamble <= word_stored && fft_symbol == 5'd1 && fft_pair == 6'd35;
-    end
-  end
-
   // fixed priority: FFT write, estimator, demapper
-  assign est_blocked  = write_valid && write_phase == est_fb_phase;
+  assign est_blocked  = word_stored && fft_phase == est_fb_phase;
   assign est_fb_grant = est_fb_req && !est_blocked;
-  assign dm_blocked   = (write_valid && write_phase == dm_fb_phase)
+  assign dm_blocked   = (word_stored && fft_phase == dm_fb_phase)
                       || (est_fb_grant && est_fb_phase == dm_fb_phase);
   assign dm_fb_grant  = dm_fb_req && !dm_blocked;
 
   // macro selects, index 2 phase + upper half
   always_comb begin
-    est_select = 6'd0;
-    dm_select  = 6'd0;
+    write_select = 6'd0;
+    est_select   = 6'd0;
+    dm_select    = 6'd0;
     for (int index = 0; index < 6; index++) begin
-      est_select[index] = est_fb_grant && {est_fb_phase, est_fb_addr[9]} == index[2:0];
-      dm_select[index]  = dm_fb_grant  && {dm_fb_phase,  dm_fb_addr[9]}  == index[2:0];
+      write_select[index] = word_stored  && {fft_phase,    word_index[9]}  == index[2:0];
+      est_select[index]   = est_fb_grant && {est_fb_phase, est_fb_addr[9]} == index[2:0];
+      dm_select[index]    = dm_fb_grant  && {dm_fb_phase,  dm_fb_addr[9]}  == index[2:0];
     end
   end
 
   // macro command registers, one write data register for all six
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      macro_men <= 6'd0;
-      macro_wen <= 6'd0;
-      macro_ren <= 6'd0;
+      macro_men   <= 6'd0;
+      macro_wen   <= 6'd0;
+      macro_ren   <= 6'd0;
       macro_wdata <= 64'd0;
       for (int index = 0; index < 6; index++) begin
         macro_addr[index] <= 9'd0;
       end
     end else begin
-      macro_wdata <= write_data;
+      if (word_stored) begin
+        macro_wdata <= fft_word;
+      end
       for (int index = 0; index < 6; index++) begin
-        if (write_valid && {write_phase, write_addr[9]} == index[2:0]) begin
+        if (write_select[index]) begin
           macro_men[index]   <= 1'b1;
           macro_wen[index]   <= 1'b1;
           macro_ren[index]   <= 1'b0;
-          macro_addr[index]  <= write_addr[8:0];
+          macro_addr[index]  <= word_index[8:0];
         end else if (est_select[index]) begin
           macro_men[index]   <= 1'b1;
           macro_wen[index]   <= 1'b0;
@@ -164,8 +144,8 @@ module frame_store (
       pre_ready <= 1'b0;
       pre_phase <= 2'd0;
     end else begin
-      pre_ready <= write_last_preamble;
-      pre_phase <= write_phase;
+      pre_ready <= word_stored && fft_symbol == 5'd1 && fft_pair == 6'd35;
+      pre_phase <= fft_phase;
     end
   end
 
@@ -309,22 +289,14 @@ module frame_store (
     end
   end
 
+  // The read data leave the wrappers' registers through the select gates
+  // alone, so each consumer registers them in its first stage.
   always_comb begin
-    est_read_mux = 64'd0;
-    dm_read_mux  = 64'd0;
+    est_fb_rdata = 64'd0;
+    dm_fb_rdata  = 64'd0;
     for (int index = 0; index < 6; index++) begin
-      est_read_mux = est_read_mux | ({64{est_select_data[index]}} & macro_rdata[index]);
-      dm_read_mux  = dm_read_mux  | ({64{dm_select_data[index]}}  & macro_rdata[index]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      est_fb_rdata <= 64'd0;
-      dm_fb_rdata  <= 64'd0;
-    end else begin
-      est_fb_rdata <= est_read_mux;
-      dm_fb_rdata  <= dm_read_mux;
+      est_fb_rdata = est_fb_rdata | ({64{est_select_data[index]}} & macro_rdata[index]);
+      dm_fb_rdata  = dm_fb_rdata  | ({64{dm_select_data[index]}}  & macro_rdata[index]);
     end
   end
 

@@ -14,8 +14,8 @@ module soft_symbol (
   input  logic              ss_start,
   output logic [5:0]        ss_count,
   input  logic              ss_take,
-  output logic signed [9:0] ss_real,
-  output logic signed [9:0] ss_imag,
+  output logic signed [7:0] ss_real,
+  output logic signed [7:0] ss_imag,
 
   // posterior LLR reads
   output logic              post_rd_en,
@@ -36,7 +36,8 @@ module soft_symbol (
   logic [2:0]  fifo_count;
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
-  logic [63:0] fifo_word [DEPTH];
+  logic [39:0] fifo_word [DEPTH];
+  logic [39:0] compact_word;
   logic [2:0]  cursor;
   logic        head_done;
   logic        issue;
@@ -107,7 +108,7 @@ module soft_symbol (
       fifo_tail  <= 2'd0;
       cursor     <= 3'd0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        fifo_word[entry] <= 64'd0;
+        fifo_word[entry] <= 40'd0;
       end
     end else if (ss_start) begin
       fifo_count <= 3'd0;
@@ -116,7 +117,7 @@ module soft_symbol (
       cursor     <= 3'd0;
     end else begin
       if (post_rd_valid) begin
-        fifo_word[fifo_tail] <= post_rd_data;
+        fifo_word[fifo_tail] <= compact_word;
         fifo_tail            <= fifo_tail + 2'd1;
       end
       if (ss_take) begin
@@ -137,61 +138,69 @@ module soft_symbol (
   // Soft values
   // ==========================================================================
 
-  logic [31:0] carrier_llrs;
-  logic [31:0] select_llrs;
+  // Each LLR is kept as its sign and its magnitude limited to 12, where the
+  // soft bit reaches its limit.
+  logic [19:0] carrier_codes;
+  logic [19:0] select_codes;
   logic [1:0]  select_modulation;
   logic        select_valid;
 
-  logic [7:0]  tanh_magnitude [4];
+  logic [5:0]  tanh_magnitude [4];
   logic        tanh_negative  [4];
 
-  logic [16:0] product_real;
-  logic [16:0] product_imag;
+  logic [12:0] product_real;
+  logic [12:0] product_imag;
   logic        negative_real;
   logic        negative_imag;
 
-  assign carrier_llrs = 32'(fifo_word[fifo_head] >> ({3'd0, cursor} * {3'd0, bits_per_carrier} * 6'd8));
+  always_comb begin
+    for (int lane_index = 0; lane_index < 8; lane_index++) begin
+      compact_word[5*lane_index +: 5] = llr_code(post_rd_data[8*lane_index +: 8]);
+    end
+  end
+
+  assign carrier_codes = 20'(fifo_word[fifo_head] >> ({3'd0, cursor} * {3'd0, bits_per_carrier} * 6'd5));
 
   // stage 1: the taken carrier's LLRs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid      <= 1'b0;
-      select_llrs       <= 32'd0;
+      select_codes      <= 20'd0;
       select_modulation <= 2'd0;
     end else begin
       select_valid      <= ss_take;
       select_modulation <= cfg_modulation;
       if (ss_take) begin
-        select_llrs <= carrier_llrs;
+        select_codes <= carrier_codes;
       end
     end
   end
 
   always_comb begin
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tanh_magnitude[bit_index] = soft_bit(select_llrs[8*bit_index +: 8]);
-      tanh_negative[bit_index]  = select_llrs[8*bit_index+7] && tanh_magnitude[bit_index] != 8'd0;
+      tanh_magnitude[bit_index] = soft_bit(select_codes[5*bit_index +: 4]);
+      tanh_negative[bit_index]  = select_codes[5*bit_index+4];
     end
   end
 
   // stage 2: axis products, |t0| (2 - t1) at 16-QAM and |t| at the others
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_real  <= 17'd0;
-      product_imag  <= 17'd0;
+      product_real  <= 13'd0;
+      product_imag  <= 13'd0;
       negative_real <= 1'b0;
       negative_imag <= 1'b0;
     end else if (select_valid) begin
       case (select_modulation)
         2'd0: begin
-          product_real  <= {1'b0, tanh_magnitude[0], 8'd0};
-          product_imag  <= 17'd0;
+          product_real  <= {1'b0, tanh_magnitude[0], 6'd0};
+          product_imag  <= 13'd0;
           negative_real <= tanh_negative[0];
           negative_imag <= 1'b0;
         end
         2'd1: begin
-          product_real  <= {1'b0, tanh_magnitude[0], 8'd0};
-          product_imag  <= {1'b0, tanh_magnitude[1], 8'd0};
+          product_real  <= {1'b0, tanh_magnitude[0], 6'd0};
+          product_imag  <= {1'b0, tanh_magnitude[1], 6'd0};
           negative_real <= tanh_negative[0];
           negative_imag <= tanh_negative[1];
         end
@@ -218,8 +227,8 @@ module soft_symbol (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ss_real <= 10'sd0;
-      ss_imag <= 10'sd0;
+      ss_real <= 8'sd0;
+      ss_imag <= 8'sd0;
     end else begin
       ss_real <= apply_sign(scaled_axis(product_real, scale_modulation), negative_real);
       ss_imag <= apply_sign(scaled_axis(product_imag, scale_modulation), negative_imag);
@@ -230,34 +239,39 @@ module soft_symbol (
   // Arithmetic
   // ==========================================================================
 
-  // |tanh(L/2)| in units of 1/128, piecewise linear
-  function automatic logic [7:0] soft_bit(input logic [7:0] llr);
+  // sign and min(|L|, 12); a zero LLR counts as positive
+  function automatic logic [4:0] llr_code(input logic [7:0] llr);
     logic [7:0] magnitude;
     magnitude = llr[7] ? 8'(-llr) : llr;
-    if (magnitude <= 8'd4) begin
-      return 8'(magnitude * 8'd24);
-    end
-    if (magnitude < 8'd12) begin
-      return 8'd80 + {magnitude[5:0], 2'd0};
-    end
-    return 8'd128;
+    return {llr[7], (magnitude > 8'd12) ? 4'd12 : magnitude[3:0]};
   endfunction
 
-  // 2 - t1, in units of 1/128
-  function automatic logic [8:0] inner_factor(input logic [7:0] magnitude, input logic negative);
-    return negative ? 9'd256 + {1'b0, magnitude} : 9'd256 - {1'b0, magnitude};
+  // |tanh(L/2)| in units of 1/32, piecewise linear
+  function automatic logic [5:0] soft_bit(input logic [3:0] magnitude);
+    if (magnitude <= 4'd4) begin
+      return 6'({2'd0, magnitude} * 6'd6);
+    end
+    if (magnitude < 4'd12) begin
+      return 6'd20 + {2'd0, magnitude};
+    end
+    return 6'd32;
   endfunction
 
-  // 16-QAM 81/2^14, QPSK 181/2^15, BPSK 2^-7, all from a product in 2^-15 units
-  function automatic logic [8:0] scaled_axis(input logic [16:0] product, input logic [1:0] modulation);
+  // 2 - t1, in units of 1/32
+  function automatic logic [6:0] inner_factor(input logic [5:0] magnitude, input logic negative);
+    return negative ? 7'd64 + {1'b0, magnitude} : 7'd64 - {1'b0, magnitude};
+  endfunction
+
+  // 16-QAM 81 / 2^12, QPSK 181 / 2^13, BPSK 2^-5
+  function automatic logic [6:0] scaled_axis(input logic [12:0] product, input logic [1:0] modulation);
     case (modulation)
-      2'd0:    return 9'({8'd0, product} >> 7);
-      2'd1:    return 9'(({8'd0, product} * 25'd181) >> 15);
-      default: return 9'(({8'd0, product} * 25'd81) >> 14);
+      2'd0:    return 7'({8'd0, product} >> 5);
+      2'd1:    return 7'(({8'd0, product} * 21'd181) >> 13);
+      default: return 7'(({8'd0, product} * 21'd81) >> 12);
     endcase
   endfunction
 
-  function automatic logic signed [9:0] apply_sign(input logic [8:0] magnitude, input logic negative);
+  function automatic logic signed [7:0] apply_sign(input logic [6:0] magnitude, input logic negative);
     return negative ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
   endfunction
 

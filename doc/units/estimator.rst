@@ -36,12 +36,14 @@ The FFT word of data symbol ``s`` and pair ``p`` is stored at word
 and symbol 1 at word ``36 + p``, where the estimator reads them back. Data
 symbol 0 overwrites that area one symbol period (about 28,600 cycles) later,
 long after the preamble estimate of section 6.3 has been taken. Words of
-``fft_symbol`` 30 and 31 are not stored. ``frame_store`` registers the FFT
-word, then writes it in the next cycle, and it signals the estimator with the
-write of the last word of preamble symbol 1.
+``fft_symbol`` 30 and 31 are not stored. ``frame_store`` writes an FFT word
+into its macro in the cycle after the word arrives, and it signals the
+estimator with the write of the last word of preamble symbol 1.
 
 The two read ports serve ``chan_est`` and ``demapper``. A request is granted in
-its own cycle, and its data arrive in the fourth cycle after the grant. Each
+its own cycle, and its data arrive in the third cycle after the grant, straight
+from the read registers of the memory wrappers through the port's select
+gates. Each
 phase's pair of macros is arbitrated alone, in the fixed order below. A
 refused request is held until it is granted.
 
@@ -75,7 +77,8 @@ Bits      Field       Meaning
 30:29     ``F``       Inverse noise variance step, 0 to 3
 31        none        0
 41:32     ``A``       16-QAM decision threshold, unsigned (section 6.3)
-52:42     ``J_I``     Interference estimate, I, signed, FFT units
+52:42     ``J_I``     Interference estimate, I, signed, FFT units,
+                      at the phase of data symbol 0 (section 6.6)
 63:53     ``J_Q``     Interference estimate, Q, signed
 ========  ==========  =======================================================
 
@@ -104,8 +107,10 @@ When it is idle it serves the pending preambles first, lowest phase first, and
 then a pending refinement. A refinement command that arrives during a preamble
 estimate waits, and its ``rf_done`` comes later by the same time. The estimate
 reads the two preamble words of each pair from the frame buffer twice, first
-to find the mean noise and then to write the estimate words, and takes 170
-cycles.
+to find the mean noise and then to write the estimate words. One squarer
+serves both passes and the refinement. It takes ``D`` and then ``H`` of each
+carrier in the second pass, so that pass reads one word every other cycle. The
+estimate takes 237 cycles.
 
 The preamble value ``P[c]`` of section 2.1 comes from a 9-stage register
 seeded with ones. Carrier ``c`` takes stage 9, then the register shifts by one
@@ -125,7 +130,7 @@ I and Q), each component is computed as follows:
 5. ``E`` is the position of the leading one of ``V`` (4 to 24), and
    ``F = 3 - ((V >> (E - 2)) mod 4)``, so that ``(4 + F) / 8`` approximates
    ``2^E / V`` within 13%.
-6. ``A = min(1023, ((((81 G) >> 8) (4 + F)) >> (E + 1)))``.
+6. ``A = min(1023, ((((81 G) >> 8) (4 + F)) >> (E + 2)))``.
 7. ``J_I = J_Q = 0``.
 
 The erasure weights of the preamble are not used. A partly erased preamble
@@ -145,60 +150,86 @@ word is completed with zero lanes and the remaining words up to ``24 W - 1``
 are written as zero, so every demap writes exactly ``24 W`` words. ``W`` above
 10 is taken as 10, ``NSYM`` above 28 as 28, and ``NCW = 0`` as 1.
 
+A narrowband interferer exactly on the bin ``b = 33 + c`` of carrier ``c``
+turns by ``2 pi b 30 / 256`` from one symbol to the next, because a symbol is
+286 samples and the FFT 256. The interference estimate ``J`` is therefore held
+at the phase of data symbol 0, and the interference of data symbol ``s`` (0 to
+27, preamble symbols not counted) is ``J T(m) / 16`` with the phase index
+``m = (15 (33 + c) s) mod 128``, which is ``((b 30 s) mod 256) / 2``. The
+phasor is ``T(m) = C + jS`` with ``C = round(16 cos(2 pi m / 128))`` and
+``S = round(16 sin(2 pi m / 128))``. Both come from one quarter wave, the values
+of ``round(16 sin(2 pi i / 128))`` for ``i`` from 0 to 32 listed below, with
+the signs and mirror of each quadrant.
+
+::
+
+    0  1  2  2  3  4  5  5  6  7  8  8  9 10 10 11 11
+      12 12 13 13 14 14 14 15 15 15 16 16 16 16 16 16
+
 For a carrier with value ``Y`` (12-bit I and Q), erasure weight ``w`` and
-estimate word ``(H, E, F, A, J)``, the LLRs are computed as follows:
+estimate word ``(H, E, F, A, J)``, the LLRs are computed as follows. Complex
+products are exact before a part is shifted.
 
-1. On passes 2 and 3, ``y = Y - J`` (13 bits), and on pass 1, ``y = Y``.
-2. ``g = floor(H (4 + F) / 4)`` for I and Q.
-3. ``R = y_I g_I + y_Q g_Q`` and ``Q = y_Q g_I - y_I g_Q``, which are the real
+1. On passes 2 and 3, ``y = sat(Y - ((J T(m)) >>> 4), -2048, 2047)``, where
+   ``J T(m)`` has the real part ``J_I C - J_Q S`` and the imaginary part
+   ``J_Q C + J_I S``. On pass 1, ``y = Y``.
+2. ``v = (w + 8) >> 4``, the weight in steps of 1/16 (0 to 16).
+3. ``g = (((H (4 + F)) >>> 4) v) >>> 5`` for I and Q.
+4. ``R = y_I g_I + y_Q g_Q`` and ``Q = y_Q g_I - y_I g_Q``, which are the real
    and imaginary parts of ``y conj(g)``.
-4. ``t = max(0, E - 1)`` at 16-QAM and ``t = max(0, E - 3)`` at BPSK and
-   QPSK. ``r = min(8191, |R| >> t)`` and ``q = min(8191, |Q| >> t)``, and the
+5. ``t = max(0, E - 3)`` at 16-QAM and ``t = max(0, E - 5)`` at BPSK and
+   QPSK. ``r = min(2047, |R| >> t)`` and ``q = min(2047, |Q| >> t)``, and the
    signs of ``R`` and ``Q`` are kept.
-5. ``rw = r w``, ``qw = q w`` and ``aw = A w``.
-6. Each bit's LLR has a magnitude ``L`` and a sign, and is
-   ``sign min(127, L >> 9)``, so the division by 512 rounds toward zero and a
-   weight of 0 gives an LLR of 0.
+6. ``a = (A v) >> 4``.
+7. Each bit's LLR has a magnitude ``L`` and a sign, and is
+   ``sign min(31, L >> 1)``, so the halving rounds toward zero and a weight
+   below 8 gives an LLR of 0.
 
-The bit LLRs of step 6 are listed in the table below, for the bits in stream
+The bit LLRs of step 7 are listed in the table below, for the bits in stream
 order. ``sgn(R)`` is -1 for a negative ``R`` and +1 otherwise.
 
 ==========  ======  ===============================================  =========================
 Modulation  Bit     Magnitude ``L``                                  Sign
 ==========  ======  ===============================================  =========================
-BPSK        b0      ``rw``                                           ``sgn(R)``
-QPSK        b0      ``rw``                                           ``sgn(R)``
-QPSK        b1      ``qw``                                           ``sgn(Q)``
-16-QAM      b0      ``rw`` if ``rw <= 2 aw``, else ``2 rw - 2 aw``   ``sgn(R)``
-16-QAM      b1      ``|2 aw - rw|``                                  + if ``rw <= 2 aw``, else -
-16-QAM      b2      as b0 with ``qw``                                ``sgn(Q)``
-16-QAM      b3      as b1 with ``qw``                                as b1 with ``qw``
+BPSK        b0      ``r``                                            ``sgn(R)``
+QPSK        b0      ``r``                                            ``sgn(R)``
+QPSK        b1      ``q``                                            ``sgn(Q)``
+16-QAM      b0      ``r`` if ``r <= 2 a``, else ``2 r - 2 a``        ``sgn(R)``
+16-QAM      b1      ``|2 a - r|``                                    + if ``r <= 2 a``, else -
+16-QAM      b2      as b0 with ``q``                                 ``sgn(Q)``
+16-QAM      b3      as b1 with ``q``                                 as b1 with ``q``
 ==========  ======  ===============================================  =========================
 
-These are the max-log LLRs of the constellations of section 2.3, scaled up.
-With ``R_true = Re(Y conj(H))`` and a weight of 255, the BPSK and QPSK LLRs
-approximate ``8 R_true / V``, which is 2 times the exact BPSK value and 2.83
-times the exact QPSK value. The 16-QAM LLRs are 1.58 times the exact max-log
-values. At 16-QAM and 20 dB an inner point gives an LLR of about 63 and an
-outer point saturates. ``A`` is ``|H|^2 / sqrt(10)``, the distance of the inner
-level from zero, on the scale of ``r``.
+These are the max-log LLRs of the constellations of section 2.3, scaled and
+limited to -31..+31 as section 4.5 requires. With ``R_true = Re(Y conj(H))``
+and a full weight, the BPSK and QPSK LLRs approximate ``4 R_true / V``, which
+is the exact BPSK value and 1.41 times the exact QPSK value. The 16-QAM LLRs
+are 0.79 times the exact max-log values. At 16-QAM and 20 dB an inner point
+gives about 31 before the limit, so most bits of a clean symbol sit at or near
+the limit and a noisy bit gets a small LLR. ``A`` is ``|H|^2 / sqrt(10)``, the
+distance of the inner level from zero, on the scale of ``r``.
+
+The weight is used in steps of 1/16. A weight below 8 (62 or more erased
+samples of 256) gives zero LLRs, and any other weight differs from ``w / 255``
+by at most 1/32, which moves an LLR by at most one unit.
 
 6.5 Soft symbols
 ----------------
 
 ``soft_symbol`` reads the posterior words 0 to ``24 W - 1`` in order, keeps at
 most four of them, and gives the estimator one carrier at a time in stream
-order. Each LLR ``L`` gives a soft bit ``u = sgn(L) U(|L|)``, in units of
-1/128, with ``U(x) = 24 x`` for ``x <= 4``, ``80 + 4 x`` for ``x`` from 5 to
-11 and 128 from 12 on. The soft constellation point, in units of 1/256 of the
-preamble's unit amplitude, is given in the table below for each axis.
+order. It keeps each LLR ``L`` as its sign and ``min(|L|, 12)``. Each LLR
+gives a soft bit ``u = sgn(L) U(|L|)``, in units of 1/32, with ``U(x) = 6 x``
+for ``x <= 4``, ``20 + x`` for ``x`` from 5 to 11 and 32 from 12 on. The soft
+constellation point, in units of 1/64 of the preamble's unit amplitude, is
+given in the table below for each axis.
 
 ==========  ======  ===================================================
 Modulation  Axis    Soft value
 ==========  ======  ===================================================
 BPSK        I       ``2 u0``, and Q is 0
 QPSK        I, Q    ``sgn(u) ((181 |u|) >> 7)`` with ``u0`` and ``u1``
-16-QAM      I       ``sgn(u0) ((81 |u0| (256 - u1)) >> 14)``
+16-QAM      I       ``sgn(u0) ((81 |u0| (64 - u1)) >> 12)``
 16-QAM      Q       as I with ``u2`` and ``u3``
 ==========  ======  ===================================================
 
@@ -212,26 +243,31 @@ independent bits, and a codeword of undecided LLRs gives soft points of 0.
 codeword ``k``. The refinement walks the same stream as the demapper, pair by
 pair, and stops at ``192 W`` stream bits. Pairs beyond the codeword's stream
 keep their estimates. For a carrier with estimate ``(H, J)`` and, on each of
-its codeword symbols, value ``Y``, weight ``w`` and soft point ``S``, it
-computes:
+its codeword's data symbols ``s``, value ``Y``, weight ``w``, soft point ``S``
+and phasor ``T = T(m)`` of section 6.4, it computes:
 
-1. ``e = Y - J - ((H S) >>> 8)``, the residual (complex, ``H S`` in full
-   precision before the shift).
-2. ``d = e conj(S)``.
-3. The sums of ``e`` and ``d`` and the count ``n`` over the symbols with
+1. ``e = sat(Y - ((J T) >>> 4) - ((H S) >>> 6), -2048, 2047)``, the residual,
+   with both complex products exact before their parts are shifted.
+2. ``d = e conj(S)`` and ``f = (e conj(T)) >>> 4``, the residual turned back
+   to the phase of data symbol 0.
+3. The sums of ``d`` and ``f`` and the count ``n`` over the symbols with
    ``w >= 128``.
 4. For ``n > 0``, with ``j = ceil(log2 n)``,
-   ``H' = sat(H + (sum(d) >>> (j + 9)), -2047, 2047)`` and
-   ``J' = sat(J + (sum(e) >>> (j + 1)), -1023, 1023)``, for I and Q. For
+   ``H' = sat(H + (sum(d) >>> (j + 7)), -2047, 2047)`` and
+   ``J' = sat(J + (sum(f) >>> (j + 1)), -1023, 1023)``, for I and Q. For
    ``n = 0`` both are kept.
 5. ``A`` is recomputed from ``H'`` with the carrier's ``E`` and ``F`` as in
    step 6 of section 6.3, and the word is written back.
 
 Step 4 moves ``H`` a quarter to a half of the way toward the least-squares
 estimate ``sum(Y conj S) / sum(|S|^2)`` without a divider, and sets the
-interference estimate to the mean of its previous value and the mean residual.
-The noise variance is kept. The estimate carries over to the next codeword of
-the frame, and the next frame's preamble replaces it.
+interference estimate to the mean of its previous value and the mean turned-back
+residual. An interferer exactly on the carrier's bin gives the same turned-back
+value in every symbol, so ``J`` converges to it and carries over from one
+codeword to the next. The noise variance is kept, so a carrier whose preamble
+held the interferer keeps the larger noise of the preamble and its small LLRs.
+The estimate carries over to the next codeword of the frame, and the next
+frame's preamble replaces it.
 
 6.7 Cycle counts
 ----------------
@@ -243,14 +279,14 @@ A full-size codeword has ``W = 10``.
 ==========  ========  =======  ===========  ===========
 Modulation  Symbols   ``NCW``  Demapping    Refinement
 ==========  ========  =======  ===========  ===========
-16-QAM      28        4        253          563
-QPSK        28        2        493          984
-BPSK        28        1        973          1,944
+16-QAM      28        4        251          560
+QPSK        28        2        491          981
+BPSK        28        1        971          1,941
 ==========  ========  =======  ===========  ===========
 
-Demapping takes one cycle a frame word and one a zero-filled word, plus 13
+Demapping takes one cycle a frame word and one a zero-filled word, plus 11
 cycles of pipeline. A pair of one or two symbols costs one or two cycles more
 for its estimate reads. A refinement takes one cycle a carrier symbol, plus
-about 80 cycles at 16-QAM and 24 at QPSK and BPSK for its estimate reads and
-pipeline. A preamble estimate takes 170 cycles and delays a demapping that
+about 80 cycles at 16-QAM and 21 at QPSK and BPSK for its estimate reads and
+pipeline. A preamble estimate takes 237 cycles and delays a demapping that
 runs beside it by up to 72 cycles.
