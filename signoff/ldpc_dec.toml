@@ -1,0 +1,76 @@
+# LDPC decoder partition: sign-off configuration
+
+include = "signoff/ldpc_dec.limits.toml"
+design  = "designs/ldpc_dec.json"
+
+[files]
+synth = "build/ldpc_dec/synth/ldpc_dec.v"
+def   = "build/ldpc_dec/final/ldpc_dec.def"
+gds   = "build/ldpc_dec/final/ldpc_dec.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# One constraint file; sign-off names the mode in SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldpc_dec.sdc"]
+
+# The BIST enable selects the macros' BIST ports, whose timing the macros'
+# Liberty gives without condition, so mbist has the functional constraints
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/ldpc_dec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldpc_dec.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Every port but the clock, the reset and the test controls is registered on
+# both sides of the boundary. The top's register and its wire to the pin take
+# at most 30% of the period, which leaves 70% inside for the pin's own path.
+# The top drives a pin from a buffer or flop and loads it with about 300 um
+# of wire and a flop.
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 50.0
+
+[[timing.port]]
+name      = ["ctl_*", "llr_*", "post_rd_en", "post_rd_addr*", "dec_ready", "bist_*", "scan_in*", "rst_n"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name       = ["ctl_busy", "ctl_done", "ctl_converged", "ctl_iterations*", "post_rd_valid", "post_rd_data*", "dec_valid", "dec_data*", "dec_last", "dec_error", "dec_phase*", "bist_fail*", "scan_out*"]
+output_pct = [0.0, 30.0]
+
+# In shift the pads' 40% comes first, then the pad and the top's buffer tree
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_pct = [0.0, 50.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
