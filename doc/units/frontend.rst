@@ -143,10 +143,10 @@ A phase's symbols alternate between its two collection areas. A finished
 symbol waits in its area until the FFT has read it, so the three phases' FFTs
 run one after another even when their symbols end in the same cycle. The FFT
 takes the waiting symbols in order of phase number, and a phase's symbols in
-their own order. An area is free again once its last word has been read, about
-240 cycles into its FFT. A symbol whose area is still waiting when its first
-sample after the cyclic prefix arrives is skipped whole: it is not collected,
-transformed or sent. At 1.2 MS/s per phase this cannot happen, because an area
+their own order. An area is free again once its last word has been read,
+about 250 to 275 cycles into its FFT. A symbol whose area is still waiting when
+its first sample after the cyclic prefix arrives is skipped whole: it is not
+collected, transformed or sent. At 1.2 MS/s per phase this cannot happen, because an area
 is reused only two symbols (57,200 cycles) later.
 
 The buffer has one single-port macro port, which ``fft_buf_arbiter`` grants in
@@ -219,13 +219,37 @@ times the input's 2,048 in magnitude, plus rounding, and stages 4 to 7 halve
 every sum, so every stored part stays within 16,400 of 0 and every sum and
 difference within 17 bits.
 
-The butterfly is a pipeline of four stages: sum, difference and twiddle
-look-up, the four products, the complex sums, and the rounding. It takes one
-butterfly a cycle. Its results pass through a write queue of eight words.
-Before a group's first read, the sequencer reserves the queue entries of its
-result words, so that the butterfly never has to stop. Groups start on a fixed
-grid of 4 cycles (7 in stage 1), which places their writes in the cycles that
-the next groups' reads leave free. Each stage waits until every write of the
+The butterfly takes one butterfly every two cycles and gives its results six
+cycles after it takes the operands. Each twiddle part is split as
+``256 h + l``, with ``h`` its signed high byte and ``l`` its unsigned low
+byte. The four products of the differences with the low bytes are formed in
+the first cycle of a butterfly and those with the high bytes in the second, on
+four 17 by 9 bit multipliers. The complex sums of the two halves are then
+joined as ``256 H + L`` modulo ``2^31``, which is exact because no rotated
+difference needs more than 31 bits. The pipeline stages are listed in the
+table below.
+
+=====  ===========================================================
+Cycle  Stage
+=====  ===========================================================
+1      Sum and difference, twiddle byte (low, then high)
+2      Partial products of one byte
+3      Complex sums of one byte
+4      Low-byte sums held beside the high-byte sums
+5      Halves joined
+6      Rounding of the products, halved sums delayed to match
+=====  ===========================================================
+
+The sequencer issues the butterflies of a group from registered words, the
+first in the cycle after the group's second word arrives and the next ones two
+cycles apart. Groups read their two words in the first two cycles of a fixed
+grid of 4 cycles (8 in stage 1). A read that misses its cycle waits for the
+next grid step. The butterflies of successive groups therefore never overlap,
+and their writes fall in the cycles that the next groups' reads leave free.
+The results pass through a write queue of four words. Result words are pushed
+in pairs at least four cycles apart and the sample writes take the port at most
+once in four cycles, so the queue never holds more than two words and the
+butterfly never has to stop. Each stage waits until every write of the
 previous one has been granted.
 
 5.6 Output
@@ -245,7 +269,7 @@ the symbol.
 5.7 Cycle counts
 ----------------
 
-A symbol's FFT takes about 1,920 to 1,990 cycles from its start to its
+A symbol's FFT takes about 1,980 to 2,045 cycles from its start to its
 ``fft_sym_done``, load and output included, against the specification's limit
 of 2,400. The port accesses and the measured cycles of each step are listed in
 the table below, from the unit testbench with three phases at 1.2 MS/s and
@@ -254,16 +278,18 @@ their collection writes taking the port.
 =============  ==========================  ==============  ================
 Step           Port accesses               Minimum cycles  Measured cycles
 =============  ==========================  ==============  ================
-Stage 1        64 reads, 128 writes        192             232 to 249
-Stages 2 to 7  128 reads, 128 writes each  256 each        267 to 287 each
-Output         72 reads                    72              77 to 80
-Symbol                                                     1,921 to 1,989
+Stage 1        64 reads, 128 writes        256             269 to 292
+Stages 2 to 7  128 reads, 128 writes each  256 each        271 to 284 each
+Output         72 reads                    72              77 to 79
+Symbol                                                     1,979 to 2,043
 =============  ==========================  ==============  ================
 
-Collection writes take one cycle each, and a write that lands on a group's
-start slot delays that group by one grid step. Three FFTs back to back, as the
-frame latency budget counts them, take at most 6,000 cycles against the
-7,200 that the budget allows. When the engine is free, a symbol's FFT starts
+The minimum of stage 1 is set by its grid of 8 cycles for each of its 32
+groups, in which the four butterflies of a group take two cycles each.
+Collection writes take one cycle each, and a write that lands on one of a
+group's two read cycles delays that group by one grid step. Three FFTs back to
+back, as the frame latency budget counts them, take at most 6,150 cycles
+against the 7,200 that the budget allows. When the engine is free, a symbol's FFT starts
 five cycles after its last sample leaves the FIFO.
 
 5.8 Resets and test mode

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fft_butterfly.sv : pipelined radix-2 decimation-in-frequency butterfly
+// fft_butterfly.sv : radix-2 decimation-in-frequency butterfly, two cycles each
 // ----------------------------------------------------------------------------
 
 module fft_butterfly #(
@@ -25,36 +25,45 @@ module fft_butterfly #(
   output logic [TAG_WIDTH-1:0]  out_tag
 );
 
-  // stage 1
+  // halved sum and tag beside the products
+  logic signed [15:0]   held_a_re;
+  logic signed [15:0]   held_a_im;
+  logic                 held_scale;
+  logic [TAG_WIDTH-1:0] held_tag;
+  logic                 ready_scale;
+
+  // sum and difference, held for both slices
   logic                 s1_valid;
+  logic                 s1_high;
   logic signed [16:0]   s1_sum_re;
   logic signed [16:0]   s1_sum_im;
   logic signed [16:0]   s1_diff_re;
   logic signed [16:0]   s1_diff_im;
-  logic signed [15:0]   s1_twiddle_re;
-  logic signed [15:0]   s1_twiddle_im;
   logic                 s1_scale;
   logic [TAG_WIDTH-1:0] s1_tag;
 
-  // stage 2
-  logic                 s2_valid;
-  logic signed [16:0]   s2_sum_re;
-  logic signed [16:0]   s2_sum_im;
-  logic signed [32:0]   s2_product_rr;
-  logic signed [32:0]   s2_product_ii;
-  logic signed [32:0]   s2_product_ri;
-  logic signed [32:0]   s2_product_ir;
-  logic                 s2_scale;
-  logic [TAG_WIDTH-1:0] s2_tag;
+  // twiddle byte, low in the first cycle and high in the second
+  logic signed [8:0]    s1_slice_re;
+  logic signed [8:0]    s1_slice_im;
 
-  // stage 3
-  logic                 s3_valid;
-  logic signed [16:0]   s3_sum_re;
-  logic signed [16:0]   s3_sum_im;
-  logic signed [30:0]   s3_rotated_re;
-  logic signed [30:0]   s3_rotated_im;
-  logic                 s3_scale;
-  logic [TAG_WIDTH-1:0] s3_tag;
+  // partial products of one slice
+  logic                 s2_high;
+  logic signed [25:0]   s2_product_rr;
+  logic signed [25:0]   s2_product_ii;
+  logic signed [25:0]   s2_product_ri;
+  logic signed [25:0]   s2_product_ir;
+
+  // complex sums of one slice
+  logic                 s3_high;
+  logic signed [26:0]   s3_slice_re;
+  logic signed [26:0]   s3_slice_im;
+  logic signed [26:0]   s4_low_re;
+  logic signed [26:0]   s4_low_im;
+
+  // rotated difference
+  logic                 s5_valid;
+  logic signed [30:0]   s5_rotated_re;
+  logic signed [30:0]   s5_rotated_im;
 
   // sum halved with ties to even on the scaled stages
   function automatic logic signed [15:0] round_sum(input logic signed [16:0] value,
@@ -79,17 +88,21 @@ module fft_butterfly #(
   endfunction
 
   fft_twiddle u_twiddle (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .exponent   (in_exponent),
-    .twiddle_re (s1_twiddle_re),
-    .twiddle_im (s1_twiddle_im)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .exponent (in_exponent),
+    .high     (!in_valid),
+    .slice_re (s1_slice_re),
+    .slice_im (s1_slice_im)
   );
 
   // sum and difference
+  // The operands stay in place in the cycle after in_valid, so this stage
+  // takes them twice and holds them for both twiddle bytes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid   <= 1'b0;
+      s1_high    <= 1'b0;
       s1_sum_re  <= '0;
       s1_sum_im  <= '0;
       s1_diff_re <= '0;
@@ -98,6 +111,7 @@ module fft_butterfly #(
       s1_tag     <= '0;
     end else begin
       s1_valid   <= in_valid;
+      s1_high    <= s1_valid;
       s1_sum_re  <= 17'(in_a_re) + 17'(in_b_re);
       s1_sum_im  <= 17'(in_a_im) + 17'(in_b_im);
       s1_diff_re <= 17'(in_a_re) - 17'(in_b_re);
@@ -107,49 +121,80 @@ module fft_butterfly #(
     end
   end
 
-  // twiddle products
+  // Each product is formed from the low byte of the twiddle in the first
+  // cycle and from its high byte in the second, so that the four products of
+  // a butterfly share four 17x9 multipliers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid      <= 1'b0;
-      s2_sum_re     <= '0;
-      s2_sum_im     <= '0;
+      s2_high       <= 1'b0;
       s2_product_rr <= '0;
       s2_product_ii <= '0;
       s2_product_ri <= '0;
       s2_product_ir <= '0;
-      s2_scale      <= 1'b0;
-      s2_tag        <= '0;
     end else begin
-      s2_valid      <= s1_valid;
-      s2_sum_re     <= s1_sum_re;
-      s2_sum_im     <= s1_sum_im;
-      s2_product_rr <= s1_diff_re * s1_twiddle_re;
-      s2_product_ii <= s1_diff_im * s1_twiddle_im;
-      s2_product_ri <= s1_diff_re * s1_twiddle_im;
-      s2_product_ir <= s1_diff_im * s1_twiddle_re;
-      s2_scale      <= s1_scale;
-      s2_tag        <= s1_tag;
+      s2_high       <= s1_high;
+      s2_product_rr <= s1_diff_re * s1_slice_re;
+      s2_product_ii <= s1_diff_im * s1_slice_im;
+      s2_product_ri <= s1_diff_re * s1_slice_im;
+      s2_product_ir <= s1_diff_im * s1_slice_re;
     end
   end
 
-  // complex product
+  // complex sums of a slice, the low slice held one cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid      <= 1'b0;
-      s3_sum_re     <= '0;
-      s3_sum_im     <= '0;
-      s3_rotated_re <= '0;
-      s3_rotated_im <= '0;
-      s3_scale      <= 1'b0;
-      s3_tag        <= '0;
+      s3_high     <= 1'b0;
+      s3_slice_re <= '0;
+      s3_slice_im <= '0;
+      s4_low_re   <= '0;
+      s4_low_im   <= '0;
     end else begin
-      s3_valid      <= s2_valid;
-      s3_sum_re     <= s2_sum_re;
-      s3_sum_im     <= s2_sum_im;
-      s3_rotated_re <= 31'(s2_product_rr - s2_product_ii);
-      s3_rotated_im <= 31'(s2_product_ri + s2_product_ir);
-      s3_scale      <= s2_scale;
-      s3_tag        <= s2_tag;
+      s3_high     <= s2_high;
+      s3_slice_re <= 27'(s2_product_rr) - 27'(s2_product_ii);
+      s3_slice_im <= 27'(s2_product_ri) + 27'(s2_product_ir);
+      s4_low_re   <= s3_slice_re;
+      s4_low_im   <= s3_slice_im;
+    end
+  end
+
+  // slices joined, modulo 2^31 as the 16-bit results need
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid      <= 1'b0;
+      s5_rotated_re <= '0;
+      s5_rotated_im <= '0;
+    end else begin
+      s5_valid      <= s3_high;
+      s5_rotated_re <= {23'(s3_slice_re), 8'd0} + 31'(s4_low_re);
+      s5_rotated_im <= {23'(s3_slice_im), 8'd0} + 31'(s4_low_im);
+    end
+  end
+
+  // Halved sum and tag move on once every butterfly. The last move holds them
+  // for the two cycles in which the rounding and the output read them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_a_re   <= '0;
+      held_a_im   <= '0;
+      held_scale  <= 1'b0;
+      held_tag    <= '0;
+      out_a_re    <= '0;
+      out_a_im    <= '0;
+      ready_scale <= 1'b0;
+      out_tag     <= '0;
+    end else begin
+      if (s1_high) begin
+        held_a_re  <= round_sum(s1_sum_re, s1_scale);
+        held_a_im  <= round_sum(s1_sum_im, s1_scale);
+        held_scale <= s1_scale;
+        held_tag   <= s1_tag;
+      end
+      if (s3_high) begin
+        out_a_re    <= held_a_re;
+        out_a_im    <= held_a_im;
+        ready_scale <= held_scale;
+        out_tag     <= held_tag;
+      end
     end
   end
 
@@ -159,18 +204,12 @@ module fft_butterfly #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_a_re  <= '0;
-      out_a_im  <= '0;
       out_b_re  <= '0;
       out_b_im  <= '0;
-      out_tag   <= '0;
     end else begin
-      out_valid <= s3_valid;
-      out_a_re  <= round_sum(s3_sum_re, s3_scale);
-      out_a_im  <= round_sum(s3_sum_im, s3_scale);
-      out_b_re  <= round_product(s3_rotated_re, s3_scale);
-      out_b_im  <= round_product(s3_rotated_im, s3_scale);
-      out_tag   <= s3_tag;
+      out_valid <= s5_valid;
+      out_b_re  <= round_product(s5_rotated_re, ready_scale);
+      out_b_im  <= round_product(s5_rotated_im, ready_scale);
     end
   end
 

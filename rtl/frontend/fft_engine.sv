@@ -33,7 +33,6 @@ module fft_engine (
 );
 
   localparam logic [3:0] STAGE_OUTPUT = 4'd8;
-  localparam logic [4:0] QUEUE_DEPTH  = 5'd8;
   localparam logic [6:0] FIRST_BIN    = 7'd33;
   localparam logic [6:0] LAST_INDEX   = 7'd71;
   localparam logic [5:0] LAST_PAIR    = 6'd35;
@@ -48,9 +47,9 @@ module fft_engine (
   logic [6:0] group;
   logic       second;
   logic       reads_done;
-  logic [1:0] gap;
   logic [2:0] slot;
-  logic [3:0] reserved;
+  logic [2:0] last_slot;
+  logic [4:0] pending_writes;
   logic [8:0] erase_count;
 
   logic       stage_first;
@@ -75,24 +74,20 @@ module fft_engine (
 
   // butterfly issue
   logic               issue_active;
+  logic               issue_wait;
   logic [1:0]         issue_lane;
   logic [6:0]         issue_group;
   logic [63:0]        issue_word_a;
   logic [63:0]        issue_word_b;
   logic               group_arrival;
-  logic               operand_valid;
-  logic [1:0]         operand_lane;
-  logic [6:0]         operand_group;
-  logic [63:0]        operand_word_a;
-  logic [63:0]        operand_word_b;
-  logic               operand_last_lane;
+  logic               issue_valid;
+  logic               issue_last_lane;
   logic signed [15:0] issue_a_re;
   logic signed [15:0] issue_a_im;
   logic signed [15:0] issue_b_re;
   logic signed [15:0] issue_b_im;
   logic [6:0]         issue_exponent;
   logic [6:0]         issue_addr_a;
-  logic [6:0]         issue_addr_b;
 
   // butterfly results
   logic               result_valid;
@@ -100,7 +95,7 @@ module fft_engine (
   logic signed [15:0] result_a_im;
   logic signed [15:0] result_b_re;
   logic signed [15:0] result_b_im;
-  logic [14:0]        result_tag;
+  logic [7:0]         result_tag;
   logic               result_odd;
   logic [6:0]         result_addr_a;
   logic [6:0]         result_addr_b;
@@ -148,6 +143,16 @@ module fft_engine (
     return (7'h7f >> stage_index) + 7'd1;
   endfunction
 
+  // twiddle exponent m of a lane
+  function automatic logic [6:0] twiddle_exponent(input logic [5:0] group_index,
+                                                  input logic [1:0] lane,
+                                                  input logic [3:0] stage_index);
+    if (stage_index == 4'd1) begin
+      return {group_index[4:0], lane};
+    end
+    return 7'({group_index, lane[0]} << (stage_index - 4'd1));
+  endfunction
+
   function automatic logic [2:0] count_ones(input logic [3:0] flags);
     return 3'(flags[0]) + 3'(flags[1]) + 3'(flags[2]) + 3'(flags[3]);
   endfunction
@@ -184,17 +189,14 @@ module fft_engine (
     end
   end
 
-  // Reads of a group reserve its result words in the write queue, so the
-  // butterfly never has to stop. Groups start on a fixed grid of 4 cycles (7
-  // in the first stage), which puts their writes in the two cycles (four in
-  // the first stage) that the next groups leave free. A greedy start falls
-  // into bursts that leave the port idle. The second read of a first-stage
-  // group waits four cycles after the previous group's, while its four
-  // butterflies issue.
-  assign read_ok = busy && !reads_done
-                && (stage_output
-                    || (second ? (!stage_first || gap == 2'd0)
-                               : slot == 3'd0 && 5'(reserved) + 5'(group_words) <= QUEUE_DEPTH));
+  // Groups read in the first two cycles of a fixed grid of 4 cycles (8 in the
+  // first stage), so that their butterflies, two cycles each, never overlap
+  // and their writes fall in the cycles that the next groups' reads leave
+  // free. A read that misses its cycle waits for the next grid step, which
+  // keeps the writes of later groups in place.
+  assign last_slot = stage_first ? 3'd7 : 3'd3;
+  assign read_ok   = busy && !reads_done
+                  && (stage_output || slot == 3'(second));
 
   // port request, writes first
   assign buf_req     = head_valid || read_ok;
@@ -238,7 +240,7 @@ module fft_engine (
       if (!stage_output) begin
         second <= !second;
       end
-    end else if (reads_done && reserved == 4'd0 && !stage_output) begin
+    end else if (reads_done && pending_writes == 5'd0 && !stage_output) begin
       stage      <= stage + 4'd1;
       group      <= '0;
       second     <= 1'b0;
@@ -248,27 +250,21 @@ module fft_engine (
     end
   end
 
-  // credits, start grid and first-stage spacing
+  // result words in flight and start grid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved <= '0;
-      gap      <= '0;
-      slot     <= '0;
+      pending_writes <= '0;
+      slot           <= '0;
     end else begin
-      if (slot == 3'd0) begin
-        slot <= stage_first ? 3'd6 : 3'd3;
+      if (slot == last_slot) begin
+        slot <= '0;
       end else begin
-        slot <= slot - 3'd1;
+        slot <= slot + 3'd1;
       end
       if (read_grant && !second && !stage_output) begin
-        reserved <= reserved + group_words;
+        pending_writes <= pending_writes + 5'(group_words);
       end else if (write_grant) begin
-        reserved <= reserved - 4'd1;
-      end
-      if (read_grant && second && stage_first) begin
-        gap <= 2'd3;
-      end else if (gap != 2'd0) begin
-        gap <= gap - 2'd1;
+        pending_writes <= pending_writes - 5'd1;
       end
     end
   end
@@ -317,74 +313,74 @@ module fft_engine (
     end
   end
 
-  // group words
+  // group words, one butterfly every two cycles from the cycle after arrival
+  assign group_arrival   = return_valid && !stage_output && tag_second[2];
+  assign issue_valid     = issue_active && !issue_wait;
+  assign issue_last_lane = stage_first ? issue_lane == 2'd3 : issue_lane == 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_word    <= '0;
-      issue_word_a <= '0;
-      issue_word_b <= '0;
-      issue_group  <= '0;
-      issue_active <= 1'b0;
-      issue_lane   <= '0;
+      held_word      <= '0;
+      issue_word_a   <= '0;
+      issue_word_b   <= '0;
+      issue_group    <= '0;
+      issue_exponent <= '0;
+      issue_active   <= 1'b0;
+      issue_wait     <= 1'b0;
+      issue_lane     <= '0;
     end else begin
       if (return_valid && !stage_output && !tag_second[2]) begin
         held_word <= buf_rdata;
       end
       if (group_arrival) begin
-        issue_word_a <= held_word;
-        issue_word_b <= buf_rdata;
-        issue_group  <= tag_group[2];
-        issue_active <= !operand_last_lane;
-        issue_lane   <= 2'd1;
+        issue_word_a   <= held_word;
+        issue_word_b   <= buf_rdata;
+        issue_group    <= tag_group[2];
+        issue_exponent <= twiddle_exponent(tag_group[2][5:0], 2'd0, stage);
+        issue_active   <= 1'b1;
+        issue_wait     <= 1'b0;
+        issue_lane     <= 2'd0;
       end else if (issue_active) begin
-        issue_active <= !operand_last_lane;
-        issue_lane   <= issue_lane + 2'd1;
+        issue_wait <= !issue_wait;
+        if (issue_wait) begin
+          issue_active   <= !issue_last_lane;
+          issue_lane     <= issue_lane + 2'd1;
+          issue_exponent <= twiddle_exponent(issue_group[5:0], issue_lane + 2'd1, stage);
+        end
       end
     end
   end
 
   // butterfly operands
-  assign group_arrival     = return_valid && !stage_output && tag_second[2];
-  assign operand_valid     = group_arrival || issue_active;
-  assign operand_lane      = group_arrival ? 2'd0 : issue_lane;
-  assign operand_group     = group_arrival ? tag_group[2] : issue_group;
-  assign operand_word_a    = group_arrival ? held_word : issue_word_a;
-  assign operand_word_b    = group_arrival ? buf_rdata : issue_word_b;
-  assign operand_last_lane = stage_first ? operand_lane == 2'd3 : operand_lane == 2'd1;
-
   always_comb begin
     if (stage_first) begin
-      issue_a_re     = 16'(signed'(operand_word_a[16*operand_lane +: 12]));
+      issue_a_re     = 16'(signed'(issue_word_a[16*issue_lane +: 12]));
       issue_a_im     = '0;
-      issue_b_re     = 16'(signed'(operand_word_b[16*operand_lane +: 12]));
+      issue_b_re     = 16'(signed'(issue_word_b[16*issue_lane +: 12]));
       issue_b_im     = '0;
-      issue_exponent = {operand_group[4:0], operand_lane};
-      issue_addr_a   = {1'b0, operand_group[4:0], operand_lane[1]};
-      issue_addr_b   = {1'b1, operand_group[4:0], operand_lane[1]};
+      issue_addr_a   = {1'b0, issue_group[4:0], issue_lane[1]};
     end else begin
-      issue_a_re     = operand_word_a[32*operand_lane[0]      +: 16];
-      issue_a_im     = operand_word_a[32*operand_lane[0] + 16 +: 16];
-      issue_b_re     = operand_word_b[32*operand_lane[0]      +: 16];
-      issue_b_im     = operand_word_b[32*operand_lane[0] + 16 +: 16];
-      issue_exponent = 7'({operand_group[5:0], operand_lane[0]} << (stage - 4'd1));
-      issue_addr_a   = group_word(operand_group, stage);
-      issue_addr_b   = group_word(operand_group, stage) | group_stride(stage);
+      issue_a_re     = issue_word_a[32*issue_lane[0]      +: 16];
+      issue_a_im     = issue_word_a[32*issue_lane[0] + 16 +: 16];
+      issue_b_re     = issue_word_b[32*issue_lane[0]      +: 16];
+      issue_b_im     = issue_word_b[32*issue_lane[0] + 16 +: 16];
+      issue_addr_a   = group_word(issue_group, stage);
     end
   end
 
   fft_butterfly #(
-    .TAG_WIDTH (15)
+    .TAG_WIDTH (8)
   ) u_butterfly (
     .clk         (clk),
     .rst_n       (rst_n),
-    .in_valid    (operand_valid),
+    .in_valid    (issue_valid),
     .in_a_re     (issue_a_re),
     .in_a_im     (issue_a_im),
     .in_b_re     (issue_b_re),
     .in_b_im     (issue_b_im),
     .in_exponent (issue_exponent),
     .in_scale    (stage >= 4'd4),
-    .in_tag      ({operand_lane[0], issue_addr_a, issue_addr_b}),
+    .in_tag      ({issue_lane[0], issue_addr_a}),
     .out_valid   (result_valid),
     .out_a_re    (result_a_re),
     .out_a_im    (result_a_im),
@@ -393,9 +389,11 @@ module fft_engine (
     .out_tag     (result_tag)
   );
 
-  assign result_odd    = result_tag[14];
-  assign result_addr_a = result_tag[13:7];
-  assign result_addr_b = result_tag[6:0];
+  // The stage stays until its last result is written, so the second word of
+  // a result follows from the first and the stage.
+  assign result_odd    = result_tag[7];
+  assign result_addr_a = result_tag[6:0];
+  assign result_addr_b = result_addr_a | (stage_first ? 7'd64 : group_stride(stage));
 
   // result words, even lane in the low half
   always_ff @(posedge clk or negedge rst_n) begin
@@ -418,7 +416,7 @@ module fft_engine (
     end
   end
 
-  // Odd lanes come at least two cycles apart, so the second word of a
+  // Odd lanes come at least four cycles apart, so the second word of a
   // result pair never meets the first word of the next.
   assign push      = (result_valid && result_odd) || pending_b;
   assign push_addr = pending_b ? pending_b_addr : result_addr_a;

@@ -1,13 +1,14 @@
 // ----------------------------------------------------------------------------
-// fft_twiddle.sv : registered twiddle factors in Q1.14
+// fft_twiddle.sv : twiddle factors in Q1.14, one byte a cycle
 // ----------------------------------------------------------------------------
 
 module fft_twiddle (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [6:0]         exponent,
-  output logic signed [15:0] twiddle_re,
-  output logic signed [15:0] twiddle_im
+  input  logic               high,
+  output logic signed [8:0]  slice_re,
+  output logic signed [8:0]  slice_im
 );
 
   logic               second_quarter;
@@ -15,6 +16,8 @@ module fft_twiddle (
   logic [6:0]         sine_index;
   logic signed [15:0] cosine_value;
   logic signed [15:0] sine_value;
+  logic signed [15:0] twiddle_re;
+  logic signed [15:0] twiddle_im;
 
   // round(16384 cos(2 pi i / 256)) for i = 0 to 64
   function automatic logic signed [15:0] cosine(input logic [6:0] index);
@@ -94,14 +97,20 @@ module fft_twiddle (
   assign sine_index     = second_quarter ? exponent - 7'd64  : 7'd64 - exponent;
   assign cosine_value   = cosine(cosine_index);
   assign sine_value     = cosine(sine_index);
+  assign twiddle_re     = second_quarter ? -cosine_value : cosine_value;
+  assign twiddle_im     = -sine_value;
 
+  // A part is its signed high byte times 256 plus its unsigned low byte
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_re <= '0;
-      twiddle_im <= '0;
+      slice_re <= '0;
+      slice_im <= '0;
+    end else if (high) begin
+      slice_re <= 9'(signed'(twiddle_re[15:8]));
+      slice_im <= 9'(signed'(twiddle_im[15:8]));
     end else begin
-      twiddle_re <= second_quarter ? -cosine_value : cosine_value;
-      twiddle_im <= -sine_value;
+      slice_re <= {1'b0, twiddle_re[7:0]};
+      slice_im <= {1'b0, twiddle_im[7:0]};
     end
   end
 

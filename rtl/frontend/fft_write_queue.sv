@@ -16,13 +16,13 @@ module fft_write_queue (
   output logic [63:0] head_data
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
   logic [6:0]  entry_addr [DEPTH];
   logic [63:0] entry_data [DEPTH];
-  logic [2:0]  write_index;
-  logic [2:0]  read_index;
-  logic [3:0]  occupancy;
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
+  logic [2:0]  occupancy;
 
   // entries
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,12 +45,12 @@ module fft_write_queue (
       occupancy   <= '0;
     end else begin
       if (push) begin
-        write_index <= write_index + 3'd1;
+        write_index <= write_index + 2'd1;
       end
       if (pop) begin
-        read_index <= read_index + 3'd1;
+        read_index <= read_index + 2'd1;
       end
-      occupancy <= occupancy + 4'(push) - 4'(pop);
+      occupancy <= occupancy + 3'(push) - 3'(pop);
     end
   end
 
