@@ -77,7 +77,9 @@ An iteration passes when, for every row group, the parity of the hard
 decisions of the ``L_e`` that it reads is even in every lane, no ``L'_e`` has a
 hard decision different from its ``L_e``, and no ``L'_e`` is zero. The decode
 stops after the first iteration that passes (``converged``) or after
-``max_iter`` iterations. A codeword of zero LLRs never converges.
+``max_iter`` iterations. In these checks the hard decision of an LLR is its
+sign bit, so an undecided LLR counts as 0. A codeword of zero LLRs never
+converges.
 
 3.5 Layered loop
 ----------------
@@ -98,7 +100,7 @@ lane ``l`` in bits ``8 (l mod 4) + 7 .. 8 (l mod 4)``. Port A reads and port B
 writes. Channel LLRs are at words 0 to 239 and posterior LLRs at 256 to 495.
 
 Messages are stored compressed. A row group's message takes two 128-bit
-message words when ``d <= 13`` and three otherwise. Message word ``k`` of
+message words when ``d <= 12`` and three otherwise. Message word ``k`` of
 a lane holds bits ``16 k + 15 .. 16 k`` of the lane's message field, which
 is, from bit 0: ``n1`` (7 bits), ``n2`` (7 bits), ``idx`` (5 bits), ``par``
 (1 bit) and ``sgn_e`` for ``e = 0`` to ``d - 1``. ``u_msg0`` holds lanes 0 to
@@ -172,3 +174,127 @@ Port                   Dir    Bits   Function
 while at least 8 entries are still free at the receiver, which covers the
 round trip through the boundary registers. The decoder sends at most one byte
 a cycle.
+
+3.9 Pipeline
+------------
+
+The decoder issues one edge a cycle. An edge generator walks the base matrix
+ROM layer by layer, row group by row group and edge by edge, and computes the
+word address ``j W + ((i + b) mod W)`` and the rotation ``a + c`` of section
+3.2 in a pipeline of seven stages. A row group's edges are issued in ``d``
+consecutive cycles, and the stall rule below applies only before its first
+edge. Each lane has its own check-node datapath, and the eight lanes share the
+edge tags, the rotators and the memories.
+
+The stages of an edge are listed in the table below. Cycle ``T`` is the cycle
+in which the edge's read request is presented at port A, ``t0`` the same cycle
+for edge 0 of its row group, and ``e`` the edge's index in the row group.
+
+==============  ====================  ==================================================
+Stage           Cycle                 Work
+==============  ====================  ==================================================
+Issue           ``T - 1``             Start check (edge 0 only), pending flag set,
+                                      read request and message request registered
+Read            ``T``                 Port A request to the channel or posterior area
+Read data       ``T + 2``             Wrapper read data register, rotation down by
+                                      ``a + c`` lanes
+Select          ``T + 3``             ``n1``, ``n2`` and ``idx[1:0]`` from message word 0
+Sign            ``T + 4``             ``idx[4:2]``, ``par`` and ``sgn_e`` from words 1 and
+                                      2, signed ``R_e``
+Subtract        ``T + 5``             ``Q_e = sat(L_e - R_e)`` and ``|Q_e|``
+Search          ``T + 6``             Running compare for ``min1``, ``min2`` and ``idx``,
+                                      normalized values, ``par`` and ``sgn_e``, ``Q_e``
+                                      into the edge buffer
+Update          ``t0 + d + 6 + e``    ``R'_e`` and ``L'_e = sat(Q_e + R'_e)``, stopping
+                                      checks
+Rotate up       ``T + d + 7``         Rotation up by ``a + c`` lanes
+Write           ``T + d + 8``         Port B request to the posterior area, pending flag
+                                      cleared
+==============  ====================  ==================================================
+
+Every edge is thus written back exactly ``d + 8`` cycles after its read, one
+cycle inside the limit of section 3.5. The search stage holds the running
+minima together with their normalized values, so the result of a row group is
+complete in the cycle after its last edge is searched. That result is held
+until the next row group's result replaces it, and the update stage takes the
+edges back out of a 24-entry edge buffer in the order in which they entered.
+
+A row group starts, that is its edge 0 is issued, only when all of the
+following hold.
+
+1. None of its ``d`` words has a write still in the loop. A pending flag per
+   word (24 block columns by 10 word slots) is set when a read of the word is
+   issued and cleared when its write is presented. A write presented in the
+   cycle of the check counts as done, because the read follows it by one
+   cycle.
+2. The update stage will be free when the row group reaches it. With ``d`` the
+   degree of the previous row group, ``d'`` that of this one and ``k`` the
+   cycles between their starts, ``k >= 2 d - d'`` must hold. This adds cycles
+   only where the degree falls from one layer to the next.
+3. For the first row group of an iteration after the first, the stopping check
+   of the previous iteration has ended and asked for another iteration.
+
+The words of the next row group are known ahead of its start. A walk through
+the ROM builds the word slots ``b`` of the next layer's blocks while the
+current layer runs, and the slots of the row group that waits to start are
+advanced by one (modulo ``W``) at each row group start. At ``W = 1`` this walk
+can delay a layer's start by a few cycles.
+
+In the first iteration a word is read from the channel area until its block
+column has been read by every row group of the first layer that holds the
+column. Every word of that column is then written back before any later read
+of it, which the pending flags ensure, so a flag per block column replaces a
+flag per word.
+
+The message memories take up to three requests a row group. In the second and
+later iterations, message word ``k`` of a row group is read at ``t0 + k`` for
+``k < 2`` (``d <= 12``) or ``k < 3``, and held from ``t0 + k + 3``. Message
+word ``k`` lives at address ``(r W + i) n + k``, with ``r`` the layer and ``n``
+the number of message words of the rate. The new message of a row group is
+complete at ``t0 + d + 6`` and held for at least ``d`` cycles. Its words are
+written in the first cycles of that window in which no read takes the port. A
+rate-1/2 row group uses 4 of its at least 6 cycles, so the message port never
+stalls the loop. The first iteration reads no message and takes ``R_e = 0``.
+
+The stopping check of an iteration ends at the update of its last edge. The
+decoder then either starts the next iteration in the following cycle or stops.
+After a stop it waits four cycles for the last writes and then sends the bytes
+of section 3.7 when it must. Word ``a`` of the posterior area is read while
+``dec_ready`` is high, one word a cycle, and byte ``a`` appears on ``dec_*``
+three cycles after its read request. Reads stop in the cycle after
+``dec_ready`` is seen low, so at most four bytes follow the fall of
+``dec_ready`` at the port. ``dec_error`` and ``dec_phase`` are valid with every
+byte.
+
+Outside a decode, ``post_rd_data`` and ``post_rd_valid`` appear 5 cycles after
+the cycle in which ``post_rd_en`` is high at the port, and a ``llr_wr_en``
+request reaches port B 2 cycles after it. A request in the same cycle as
+``ctl_start`` is carried out before the decode, and one in a later cycle of the
+decode is ignored.
+
+``ctl_soft_rst`` is registered at the boundary and, with ``rst_n``, drives a
+reset synchronizer whose output resets everything but the boundary register of
+``ctl_soft_rst``, the BIST boundary registers and the memory wrappers, which
+``rst_n`` alone resets. One cycle of ``ctl_soft_rst`` is enough. The ports
+take transfers again from the fourth cycle after the last cycle in which
+``ctl_soft_rst`` is high. In test mode the synchronizer passes ``rst_n`` alone.
+
+The cycle counts of the decoder at the port are given in the table below.
+The stop is the cycle in which the stopping check ends. Iteration cycles were
+measured from one iteration's first row group start to
+the next with random LLRs, stalls included, and the write-back excess over
+``d`` is 8 for every edge at every rate and ``W``.
+
+==================================================  =======================
+Quantity                                            Cycles
+==================================================  =======================
+``ctl_start`` at the port to the first read         15
+Iteration, rate 1/2, ``W = 10`` (760 edges)         805
+Iteration, rate 2/3, ``W = 10`` (710 edges)         747
+Iteration, rate 3/4, ``W = 10`` (910 edges)         994
+Iteration, rate 5/6, ``W = 10`` (890 edges)         966
+Iteration, rate 1/2, ``W = 1`` and ``W = 3``        248 and 304
+Stop to ``ctl_done`` without bytes                  6
+Stop to the first byte, ``dec_ready`` high          9
+Last byte to ``ctl_done``                           1
+==================================================  =======================
