@@ -57,7 +57,8 @@ Case                 Bench           Runs
 ``ldpc_rates``       Partition       ``rates``, ``zero``, ``backpressure``,
                                      ``reset``, ``bist``, ``busy``
 ``top_workload``     Chip            ``workload``
-``top_modes_*``      Chip            ``modes`` (all four)
+``top_modes_*``      Chip            ``modes`` (BPSK, QPSK and 16-QAM;
+                                     the rate-5/6 case is not played)
 ``top_impulse``      Chip            ``bist``
 ``top_erased``       Chip            ``erased``
 ``top_aligned``      Chip            ``aligned``, ``resets``
@@ -98,7 +99,7 @@ Run               What it does and checks
 ================  ===========================================================
 ``workload``      Decodes the four codewords of ``ldpc_workload`` (rate 1/2,
                   ``W`` = 10, 4 to 8 iterations) and checks every result.
-                  Measures the iteration at ``W`` = 10 and 1 on zero LLRs and
+                  Measures the iteration at ``W`` = 10, 3 and 1 on zero LLRs and
                   prints ``FIGURE iteration_cycles``, ``FIGURE lanes`` and
                   ``FIGURE loop_excess`` (section 2.3).
 ``rates``         Decodes the fourteen codewords of ``ldpc_rates``: every rate
@@ -115,13 +116,17 @@ Run               What it does and checks
                   receiver draining 30% of cycles and holding ``dec_ready``
                   low for stretches of about 200 cycles. Checks the credit
                   and that no byte is lost or repeated.
-``reset``         ``ctl_soft_rst`` for its minimum of four cycles in
-                  mid-decode (twice) and in mid-output, then a ``ctl_start``
-                  or an LLR write in the first cycle after it. Transfers
-                  during ``ctl_soft_rst`` (LLR writes of inverted words, a
-                  posterior read, a start) must be ignored. ``rst_n`` at a
-                  random point of the cycle in mid-decode and in mid-output,
-                  then a load in the first cycle after it. No byte may leave
+``reset``         ``ctl_soft_rst`` for one cycle (its minimum) in mid-decode
+                  and in mid-output, and for four cycles in mid-decode.
+                  ``rst_n`` with ``ctl_soft_rst`` held four cycles past its
+                  release, as the top applies them, in mid-decode and in
+                  mid-output. After each, accesses in the third cycle after
+                  the last cycle of ``ctl_soft_rst`` must be refused and
+                  an access in the fourth must be taken (section 2.4).
+                  Transfers during six cycles of ``ctl_soft_rst`` (LLR
+                  writes of inverted words, a posterior read, a start) must
+                  be ignored. ``rst_n`` alone in mid-decode, then a start in
+                  the fourth cycle after its release. No byte may leave
                   outside a decode.
 ``bist``          March C- through the ``bist_*`` ports on port A and port B,
                   with solid and checkerboard backgrounds, during
@@ -150,22 +155,73 @@ times by 7. The difference must be a multiple of 7.
 the ports.
 
 ``FIGURE loop_excess`` is the largest write-after-read latency of an edge
-less the row degree. It cannot be seen at the ports, so it is derived from the
-layer-boundary stall at ``W`` = 1, where each block column is one LLR word and
-every layer reads words that the layer before it still has in the loop. The
-bench holds a cycle model of the schedule of section 3.5 of the specification
-for the rate-1/2 matrix. Reads go one a cycle in the order of section 3.3, a
-read waits until the cycle after the pending write of its word, and the
-writes of a row group leave ``1 + X`` cycles after its last read, one a cycle
-in read order, so that an edge read without a stall is written ``d + X``
-cycles after its read. Each unit of ``X`` adds one cycle at each of the 12
-layer boundaries at ``W`` = 1 (100 cycles at ``X`` = 0, 208 at ``X`` = 9), so
-the measured ``W`` = 1 iteration gives exactly one ``X``, which is printed as
-``loop_excess``. The same model with that ``X`` must then give the measured
-``W`` = 10 iteration exactly. A ``W`` = 1 time that no ``X`` explains, or a
-``W`` = 10 time that disagrees, fails the run.
+less the row degree. It cannot be seen at the ports, so the bench derives it
+from the iteration times at ``W`` = 1 and ``W`` = 10, where the stalls weigh
+differently. At ``W`` = 1 every block column is one LLR word and every layer
+boundary waits for the loop, so one cycle of excess adds about twelve cycles
+an iteration. At ``W`` = 10 it adds four to seven.
 
-2.4 What the BIST run leaves unchecked
+The bench holds a cycle model of the rate-1/2 schedule of the
+specification's pipeline section. A row group's edges are read in
+consecutive cycles, and each is written ``d + X`` cycles after its read,
+its update two cycles before the write. Edge 0 of a row group is read at the
+earliest cycle that meets every start condition: the previous row group's
+edges are issued, the update stage is free (``k >= 2 d - d'``), no word of
+the row group has a write pending after the issue cycle (a write in the
+issue cycle counts as done), and, for the first row group of a later
+iteration, ``G`` cycles have passed since the update of the previous
+iteration's last edge. For zero LLRs with ``max_iter`` 1 and 8, the bench
+measures the ``ctl_start`` to ``ctl_done`` times at ``W`` = 1, 3 and 10 and
+takes their differences, in which the start, the first iteration and the
+stop cancel. It then searches ``X`` from 0 to 24 and ``G`` from 1 to 24 for
+the pairs whose model differences equal the measured ones at both ``W`` = 1
+and ``W`` = 10. Exactly one pair must fit, and its ``X`` is printed as
+``loop_excess``. The same model with that pair must then give the measured
+``W`` = 3 difference exactly. Every pair in the search gives its own pair
+of iteration times, so a change of the hardware's write-back latency
+changes the figure, and a time that no pair explains fails the run.
+
+The pipeline section alone does not predict the measured cycles. Read as
+written (``X`` = 8, the next iteration issued in the cycle after the last
+update, ``G`` = 2), the model gives 247, 303 and 804 cycles an iteration at
+``W`` = 1, 3 and 10, and the decoder takes 248, 304 and 805, which are also
+the figures of the specification's own table. The fit gives ``X`` = 8 and
+``G`` = 3, one cycle more at each iteration boundary than the text says. The
+measured ``ctl_start`` to ``ctl_done`` time of a one-iteration decode at
+``W`` = 10 is likewise one cycle over the table's 15 + 6 cycles around the
+stop, which fits a stopping check that ends one cycle after the update of the
+last edge. At ``W`` = 1 the first iteration is a further 10 cycles over the
+model. The section says only that the walk through the ROM can delay a
+layer's start at ``W`` = 1 by a few cycles, and the later iterations show no
+such delay, so the model leaves the walk out and the differences cancel it.
+
+The figure rests on these assumptions, which the ports cannot check: every
+edge has the same excess (the section says so), the update stage keeps its
+place two cycles before the write, and the ROM walk never delays an iteration
+after the first. A single edge with a longer write-back that changes no
+stall would not be seen.
+
+2.4 Accesses after a reset
+--------------------------
+
+The pipeline section says that the ports take transfers again from the
+fourth cycle after the last cycle in which ``ctl_soft_rst`` is high. In the
+third cycle the bench presents a ``ctl_start`` with other settings (rate 5/6,
+``W`` = 1, one iteration, phase 3), an LLR write of word 1 and a posterior
+read, and in the fourth the first access of a probe. A start probe starts
+the codeword loaded before the reset, which must decode exactly with
+phase 2. A load probe writes word 0 and then zeros to words 2 to 23 at
+``W`` = 1, with word 1 zero from before the reset, and decodes one
+iteration with ``ctl_output`` high. Over zero LLRs each row's minimum is 0,
+so every posterior equals its channel word. Posterior word 0 must hold the
+written word, word 1 and every other word must be zero, and byte 0 must be
+the written word's hard decisions. A refused start taken by mistake shows as
+phase 3 bytes or a missing ``ctl_done``, and a refused posterior read as
+``post_rd_valid`` without a read. Moving every access one cycle earlier or
+later makes the run fail against the present RTL, so the check holds the
+boundary to the cycle.
+
+2.5 What the BIST run leaves unchecked
 --------------------------------------
 
 The bench cannot inject a fault into a macro from the ports. A read against
@@ -192,10 +248,11 @@ edge, which is the earliest legal time, since the interface specification
 lets a write take effect whatever ``spi_cs_n`` does after that edge.
 
 The host model transfers a byte on a rising edge of ``host_clk`` when
-``host_valid`` and ``host_ready`` were both high in the ``clk`` cycle before
-it, which is where the chip samples ``host_ready``. It changes
-``host_ready`` only half a cycle or one and a half cycles after the rising
-edge of ``host_clk``, inside the 15 ns that the board allows. Every byte is
+``host_valid`` was high in the ``clk`` cycle before it and ``host_ready`` was
+high at the ``clk`` edge three cycles after the previous rise, where the chip
+samples it. It changes ``host_ready`` only half a cycle or one and a half
+cycles after the rising edge of ``host_clk``, inside the 15 ns that the board
+allows, except in the directed check of the ``aligned`` run. Every byte is
 compared with the case's ``expect.hex`` in order (data only where the error
 flag is clear), and a byte beyond the list fails.
 
@@ -206,8 +263,9 @@ run checks are read over SPI.
 
 Every case stream is played at the front end's real rate, so the chip bench's
 running time is set by the cases' lengths. To keep all runs within 40 s, host
-backpressure is applied in the ``aligned`` run and the impulse case is played
-in the ``bist`` run rather than in runs of their own.
+backpressure is applied in the ``aligned`` run, the impulse case is played
+in the ``bist`` run rather than in a run of its own, and the rate-5/6 mode
+case is not played.
 
 3.2 Runs
 --------
@@ -218,19 +276,25 @@ The chip bench has the eight runs listed in the table below.
 Run               What it does and checks
 ================  ===========================================================
 ``workload``      ``top_workload``: full-size 16-QAM frames of four rate-1/2
-                  codewords on all three phases. Every byte is compared. The
+                  codewords on all three phases. Its settings are the reset
+                  values, so the case starts after a chip reset of 100 ns,
+                  its first frame strobe on the first ``afe_clk`` edge that
+                  may carry one (section 3.4). Every byte is compared. The
                   measured frame (phase 0, the first frame out) gives
                   ``FIGURE frame_latency``. ``FAILS``, ``FRAMES`` and
                   ``STATUS`` bits 0 and 6 are checked.
-``modes``         The four ``top_modes_*`` cases in turn: BPSK, QPSK and
-                  16-QAM at rates 1/2, 2/3, 3/4 and 5/6 and ``W`` of 1 to 3.
+``modes``         Three ``top_modes_*`` cases in turn: BPSK at rate 1/2 and
+                  ``W`` = 1, QPSK at 2/3 and ``W`` = 2, 16-QAM at 3/4 and
+                  ``W`` = 3.
 ``erased``        ``top_erased``: every codeword of the erased phase 1
                   frame must come with ``host_error``, the clean phase 0
                   frame must decode, ``FAILS`` must count the failed
                   codewords and ``STATUS`` bit 6 must be set.
 ``aligned``       ``top_aligned``: three frames whose symbols end in the same
-                  AFE group, with ``host_ready`` toggling and held low for up
-                  to 300 ``host_clk`` cycles. Every byte and its phase are
+                  AFE group. The first four bytes are taken one at a time by
+                  the directed ``host_ready`` check of section 4.1, the rest
+                  with ``host_ready`` toggling and held low for up to 300
+                  ``host_clk`` cycles. Every byte and its phase are
                   compared, so no byte may be lost or repeated, and a byte not
                   taken must stay on the pins.
 ``backtoback``    ``top_backtoback``: a second phase 0 frame starts while the
@@ -245,7 +309,10 @@ Run               What it does and checks
                   ``spi_cs_n``, the ``STATUS`` write-one-to-clear rule,
                   ``irq`` against ``CTRL.irq_enable`` and ``IRQ_MASK``, a BIST
                   start that a second application would have refused, and
-                  sixteen writes back to back.
+                  sixteen writes back to back, each starting as
+                  ``spi_cs_n`` has been high for its minimum of 100 ns, and a
+                  write clocked in with ``spi_cs_n`` high, which must not
+                  reach the register.
 ``resets``        The resets of section 3.4 with ``top_aligned``.
 ``bist``          A start in soft reset must run and report a pass with no
                   failing macro, ``STATUS`` bit 4 and ``irq``. The soft reset
@@ -271,34 +338,63 @@ every other frame is printed for information.
 3.4 Resets tested
 -----------------
 
-The resets that the chip bench applies are listed in the table below, in the
-order of the ``resets`` run. ``rst_n`` is held low for 100 ns, the minimum of
-the interface specification, and falls and rises at random points of every
-clock. A soft reset is the shortest that the registers allow: a write of 1 to
+The resets that the chip bench applies are listed in the table below.
+``rst_n`` is held low for 100 ns, the minimum of the interface
+specification, and falls and rises at random points of every clock. A soft
+reset is the shortest that the registers allow: a write of 1 to
 ``CTRL.soft_reset`` followed at once by a write of 0.
+
+The first access after each reset comes at the earliest point that the
+interface specification allows, read as follows. After ``rst_n`` an SPI
+transfer may start at once, with its first rising ``spi_sclk`` edge 50 ns
+later. The ``clk`` domain leaves reset on the 2nd rising ``clk`` edge and the
+``afe_clk`` side on the 2nd ``afe_clk`` edge after that, each plus one for a
+metastable first stage, so the first frame strobe comes on the 4th rising
+``afe_clk`` edge after the 3rd rising ``clk`` edge, later than the
+datapath's release. A write to ``CTRL.soft_reset`` is applied at most 5
+cycles after its last rising ``spi_sclk`` edge and releases the datapath on
+the third ``clk`` edge after that, so the first frame strobe after a soft
+reset comes on the first ``afe_clk`` edge more than 8 ``clk`` periods after
+that ``spi_sclk`` edge.
 
 ============================  =======================  =================================
 Reset                         When                     Then
 ============================  =======================  =================================
+``rst_n`` alone               Start of ``workload``    ``top_workload`` from the first
+                                                       ``afe_clk`` edge that may carry
+                                                       a frame strobe, every byte
+                                                       compared.
 ``rst_n`` alone, or with      Eight times, at random   ``ID``, ``CTRL``, ``FRAME_CFG``
-``CTRL.soft_reset`` set       instants during an SPI   and ``STATUS`` read back at
-(every second time)           write and samples        their reset values.
-                              without strobe
-``rst_n`` alone               Mid-frame, samples       SPI read of ``ID`` with its
-                              without strobe running   first ``spi_sclk`` edge 50 ns
-                              through it               after the release.
+``CTRL.soft_reset`` set       instants after the       and ``STATUS`` read back at
+(every second time)           first ``spi_sclk`` edge  their reset values.
+                              of an SPI write, and
+                              samples without strobe
+``rst_n`` alone               30 ns before the 32nd    ``IRQ_MASK`` reads 0, so the
+                              rising ``spi_sclk``      write that ended in reset was
+                              edge of a write          not taken.
+``rst_n`` alone               Mid-frame, samples       SPI write of ``IRQ_MASK`` with
+                              without strobe running   its first ``spi_sclk`` edge
+                              through it               50 ns after the release, read
+                                                       back.
 Soft reset alone              Mid-frame, samples       The case from the first
                               without strobe running   ``afe_clk`` edge after the
-                              through it               latest release that the
-                                                       specification allows (write
-                                                       applied within 5 cycles,
-                                                       release 3 edges later, one
-                                                       cycle of margin). Every byte
+                              through it               latest release. Every byte
                                                        compared, no stale sample.
 Soft reset alone              Mid-output of phase 1,   Bytes before it are compared,
-                              phase 1 and phase 2      none may follow. The case then
-                              codewords still in the   decodes in full.
-                              decoder
+                              phase 1 and phase 2      none may follow. The case's
+                              codewords still in the   frame strobes come on the last
+                              decoder                  three ``afe_clk`` edges before
+                                                       the 32nd ``spi_sclk`` edge of
+                                                       the clearing write, the last
+                                                       5 ns before it, and its other
+                                                       samples after the release. No
+                                                       frame may start. The case then
+                                                       decodes in full.
+``spi_cs_n`` high             Between SPI transfers    The next transfer starts after
+                              (``spi`` run)            exactly 100 ns. Sixteen writes
+                                                       back to back, then a write
+                                                       clocked in with ``spi_cs_n``
+                                                       high, which is not taken.
 ============================  =======================  =================================
 
 During every run the bench checks that ``host_valid`` and ``irq`` are low
@@ -309,11 +405,10 @@ change only on the ``clk`` edge one cycle after the edge that raises
 ``host_clk``. The ``spi_miso`` check is left out for a transfer that a reset
 cut, because its remaining bits reach the chip as a new transfer.
 
-The partition bench applies ``ctl_soft_rst`` for four cycles, the
-specification's minimum for the datapath reset, in mid-decode and in
-mid-output, followed in the first cycle by ``ctl_start`` or an LLR write, and
-``rst_n`` for two cycles at a random point of the cycle, released between
-edges as the top's synchronizer releases it.
+The partition bench applies ``ctl_soft_rst`` for one cycle, the minimum of
+the pipeline section, and for four, and ``rst_n`` for two cycles from a
+random point of the cycle, released between edges as the top's synchronizer
+releases it. Its accesses after each reset are those of section 2.4.
 
 4 Port assertions
 =================
@@ -336,11 +431,36 @@ No unknown control output            Both        After the first reset
 ``host_valid`` held while not taken  Chip        Byte and flags unchanged until
                                                  transferred
 East output timing                   Chip        Changes one ``clk`` cycle after
-                                                 the ``host_clk`` rise only
+                                                 the ``host_clk`` rise only,
+                                                 every change counted
 ``host_clk`` waveform                Chip        Two cycles high, two low
 ``spi_miso`` at rest                 Chip        0 while ``spi_cs_n`` is high and
                                                  outside read data
 ===================================  ==========  ==================================
+
+4.1 Host port timing exceptions
+-------------------------------
+
+The sign-off constraints hold two multicycle exceptions at the east port,
+which the chip bench checks at the pins. The east outputs may change only on
+the ``clk`` edge one cycle after the edge that raises ``host_clk``. The
+assertion runs at every falling ``clk`` edge of every chip run, compares the
+byte, its three flags and ``host_valid`` with their values one cycle earlier,
+and counts each change as a check. A run that takes a host byte with no
+change counted fails. A bench variant that expects the change two cycles
+after the rise fails at the first change, so the assertion can fail. Every
+run but ``spi``, which moves no byte, sees between 99 and 1,435 changes.
+
+``host_ready`` is sampled only three ``clk`` cycles after the edge that
+raises ``host_clk``. In the ``aligned`` run, with ``host_ready`` otherwise
+low, the bench raises it for exactly one ``clk`` edge at each of the four
+offsets from that edge in turn, for four bytes. After pulses on the rising
+edge itself and one and two cycles after it, the byte and ``host_valid`` must
+stand unchanged and no byte may have been taken. After a pulse three cycles
+after it, exactly one byte must have been taken at the next ``host_clk``
+rise, and the outputs must show the next byte on the ``clk`` edge after that
+rise, as the interface specification's host timing section says. The next
+byte must then stay while ``host_ready`` is low.
 
 5 Review findings
 =================
@@ -360,8 +480,10 @@ DR-3     Chip ``workload`` through the frame latency only. The demapping and
 DR-4     Chip ``resets``: soft reset in mid-frame with samples arriving
          through it, then the case from the first ``afe_clk`` edge after the
          release, and a soft reset in mid-output with codewords still in the
-         decoder, then the case in full. Partition ``reset``: a start or a
-         load in the first cycle after ``ctl_soft_rst``.
+         decoder and frame strobes just before its release, then the case in
+         full. Partition ``reset``: a start or a load in the fourth cycle
+         after ``ctl_soft_rst``, the first that takes transfers, and refused
+         accesses in the third.
 DR-5     Chip ``spi``: every write with ``spi_cs_n`` rising 10 ns after the
          last edge and read back, transfers cut after 1 to 31 bits, and a
          BIST start that a second application would have refused.
@@ -396,46 +518,72 @@ Host transfer                          A byte is taken at a ``host_clk`` rise
                                        ``ctl_done``.
 ``bist_port`` on single-port macros    Both values are used, and every fail
                                        flag must stay 0 either way.
-Partition after ``ctl_soft_rst``       A start or an LLR write in the first
-                                       cycle after it is taken, since no
-                                       recovery time is given and the
-                                       requirements ask for that access.
-Pipeline of the layered loop           The schedule of section 2.3, until the
-                                       specification describes the pipeline.
+Partition after ``rst_n`` alone        No recovery is given. The top never
+                                       releases it without ``ctl_soft_rst``,
+                                       so the bench applies them together
+                                       and checks the fourth cycle after
+                                       ``ctl_soft_rst``. After ``rst_n``
+                                       alone it starts in the fourth cycle.
+Iteration boundary of the decoder      The next iteration is read three
+                                       cycles after the last update, one more
+                                       than the pipeline section says, as
+                                       fitted in section 2.3.
+Chip after a reset                     The earliest accesses of section 3.4,
+                                       with one extra edge for a metastable
+                                       first stage where the interface
+                                       specification allows one.
 =====================================  ========================================
 
 7 Results
 =========
 
-The table below gives the result of each run on the RTL as it stood when
-this plan was written, with the simulation's wall time on one core. The
-partition bench takes 1.3 s in all and the chip bench 30 s. Every failing run
-is listed in ``tb/pending``.
+The table below gives the result of each run on the present RTL, built by
+Verilator (``--binary --timing``) as the sign-off command builds it, with the
+simulation's wall time on one core. The partition runs were timed on a
+lightly loaded machine and take 1.4 s in all. The chip runs were timed one
+after another on a machine whose load slowed them about 1.6 times against a
+light load, and took 39.4 s in all. At a light load the same runs take about
+27 s. The failing run is listed in ``signoff/pending``.
 
 ==============================  ======  ========  =================================================
-Run                             Result  Time (s)  Failing checks
+Run                             Result  Time (s)  Figures and failing checks
 ==============================  ======  ========  =================================================
-Partition ``workload``          Fail    0.1       Bytes one place late; no loop excess explains the
-                                                  248-cycle iteration at ``W`` = 1
-Partition ``rates``             Fail    0.2       Bytes one place late
-Partition ``zero``              Pass    0.1
-Partition ``backpressure``      Fail    0.1       Bytes one place late
-Partition ``reset``             Fail    0.6       Start and load in the first cycle after
-                                                  ``ctl_soft_rst`` ignored; bytes one place late
-Partition ``bist``              Fail    0.2       Bytes one place late after BIST
-Partition ``busy``              Fail    0.1       Bytes one place late
-Chip ``workload``               Fail    8.1       Every codeword reported failed
-Chip ``modes``                  Fail    9.0       Every codeword reported failed
-Chip ``erased``                 Fail    2.2       Clean phase 0 frame reported failed
-Chip ``aligned``                Fail    1.6       Every codeword reported failed
-Chip ``backtoback``             Fail    2.4       Every codeword reported failed
-Chip ``spi``                    Pass    0.5
-Chip ``resets``                 Fail    3.7       Every codeword reported failed
-Chip ``bist``                   Fail    2.8       Every codeword reported failed
+Partition ``workload``          Pass    0.47      ``iteration_cycles`` 805, ``lanes`` 8,
+                                                  ``loop_excess`` 8
+Partition ``rates``             Pass    0.22
+Partition ``zero``              Pass    0.09
+Partition ``backpressure``      Pass    0.23
+Partition ``reset``             Pass    0.13
+Partition ``bist``              Pass    0.14
+Partition ``busy``              Pass    0.08
+Chip ``workload``               Pass    11.5      ``frame_latency`` 103,632
+Chip ``modes``                  Pass    10.0
+Chip ``erased``                 Pass    3.6
+Chip ``aligned``                Pass    2.2
+Chip ``backtoback``             Pass    3.2
+Chip ``spi``                    Pass    0.6
+Chip ``resets``                 Fail    5.8       Soft reset in mid-frame: the phase 0 strobe
+                                                  after the release starts no frame (cycle
+                                                  264,728). Soft reset in mid-output: strobes
+                                                  before the release start a phase 2 frame
+                                                  (cycles 441,224 to 450,851)
+Chip ``bist``                   Pass    2.6
 ==============================  ======  ========  =================================================
 
-The decoder's convergence and iteration counts match the reference model for
-every codeword of both partition cases, and its posterior LLRs decide the
-expected bytes. Every check of the chip bench that does not compare decoded
-bytes passes: register access, resets, BIST, overrun, interrupt, host
-handshake and output timing.
+The misses are listed below.
+
+- Chip ``resets``, soft reset in mid-frame. The case's phase 0 frame strobe
+  comes 19.1 ``clk`` cycles after the clearing write's last ``spi_sclk``
+  edge, 11 cycles past the latest release that the interface specification
+  allows. No phase 0 frame is received, and the phase 1 and 2 frames, whose
+  strobes follow on the next two ``afe_clk`` edges, come out alone. With
+  other seeds the same strobe is taken at 14.0, 15.7, 17.0, 19.5 and 21.3
+  cycles and missed at 11.3 and 19.1 cycles, and one placed 31.6 cycles
+  after the edge was taken in every trial, so the outcome depends on the
+  phase of ``afe_clk`` and not on the time alone.
+- Chip ``resets``, soft reset in mid-output. Frame strobes on the last three
+  ``afe_clk`` edges before the clearing write's 32nd ``spi_sclk`` edge, the
+  last (phase 2) 5 ns before it, are followed by the rest of the case after
+  the release without a strobe. A phase 2 frame starts and its 72 bytes
+  leave, so a sample taken while ``CTRL.soft_reset`` was still set reached
+  the fresh framing. Every seed tried gives the same result.

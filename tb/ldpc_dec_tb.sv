@@ -13,6 +13,12 @@ module ldpc_dec_tb;
   localparam int    LANES        = 8;
   localparam string CASE_DIR     = "tests/cases/";
 
+  // Transfers are taken again from the fourth cycle after the last cycle of
+  // ctl_soft_rst, so three cycles refuse them
+  localparam int          SOFT_RECOVERY = 3;
+  localparam logic [63:0] PROBE_TAKEN   = 64'h9c64_0af6_7f81_33cd;
+  localparam logic [63:0] PROBE_IGNORED = 64'hc5a1_e7fb_d8b2_f990;
+
   // Rate-1/2 base matrix (shifts at Z = 80, -1 for an empty block), as the
   // specification prints it
   localparam int HALF_RATE [12][24] = '{
@@ -408,22 +414,28 @@ module ldpc_dec_tb;
   endtask
 
   // rst_n falls at an arbitrary point of the cycle and rises between edges,
-  // as the top's synchronizer releases it
-  task automatic chip_reset(input int length);
+  // as the top's synchronizer releases it. With soft_cycles > 0,
+  // ctl_soft_rst rises with rst_n and stays high for soft_cycles cycles
+  // after it, as the top's datapath reset holds it after a chip reset.
+  task automatic chip_reset(input int length, input int soft_cycles);
     #(period_ns * real'(random_range(1, 99)) / 100.0);
     rst_n = 1'b0;
     decode_open = 1'b0;
     idle_inputs();
+    ctl_soft_rst = soft_cycles > 0;
     repeat (length) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    repeat (soft_cycles) @(negedge clk);
+    ctl_soft_rst = 1'b0;
   endtask
 
-  // Bytes may still leave while the reset crosses the boundary registers,
-  // but none after it ends
-  task automatic soft_reset();
+  // ctl_soft_rst high for length cycles. The bench returns in the first
+  // cycle after it. Bytes may still leave while the reset crosses the
+  // boundary registers, but none after it ends.
+  task automatic soft_reset(input int length);
     ctl_soft_rst = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (length) @(negedge clk);
     ctl_soft_rst = 1'b0;
     decode_open <= 1'b0;
   endtask
@@ -606,96 +618,138 @@ module ldpc_dec_tb;
   endtask
 
   // ==========================================================================
-  // Loop latency from the layer-boundary stall
+  // Schedule of the layered loop
   // ==========================================================================
 
-  // Steady-state cycles of one rate-1/2 iteration at lifting size 8 W, when
-  // reads go one a cycle in the order of the specification, a read waits
-  // until the cycle after the pending write of its word, and the writes of a
-  // row group follow its last read by 1 + excess cycles, one a cycle in read
-  // order (an unstalled edge is then written d + excess cycles after its read).
-  function automatic int predicted_iteration(input int w, input int excess);
+  // Cycle of the last edge's update in a rate-1/2 decode of the given
+  // iterations at lifting size 8 W, counted from the first read, following
+  // the pipeline section of the specification. Edges of a row group are read
+  // in consecutive cycles and each is written excess + d cycles after its
+  // read, its update two cycles before the write. Edge 0 of a row group is
+  // read at the earliest cycle t0 that meets every start condition: the
+  // previous row group's edges are issued (t0 >= t + d), the update stage is
+  // free (t0 >= t + 2 d - d'), each of its words has its pending write
+  // presented no later than the issue cycle t0 - 1, and in a later iteration
+  // t0 >= restart + the last update of the previous iteration. The
+  // specification's reading is excess 8 and restart 2 (issue in the cycle
+  // after the update).
+  function automatic int schedule_stop(input int w, input int iterations, input int excess,
+                                       input int restart);
     int written [240];
     int words [24];
-    int time_now;
-    int first_read;
-    for (int a = 0; a < 240; a++) written[a] = -1;
-    time_now   = 0;
-    first_read = 0;
-    for (int pass = 0; pass < 2; pass++) begin
-      if (pass == 1) first_read = time_now;
+    int start;
+    int degree;
+    int previous_start;
+    int previous_degree;
+    int last_update;
+    for (int a = 0; a < 240; a++) written[a] = -1000;
+    previous_start  = -1000;
+    previous_degree = 0;
+    last_update     = 0;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
       for (int layer = 0; layer < 12; layer++) begin
         for (int i = 0; i < w; i++) begin
-          int degree;
           degree = 0;
           for (int j = 0; j < 24; j++) begin
             if (HALF_RATE[layer][j] >= 0) begin
               int b;
               b = (HALF_RATE[layer][j] % (8 * w)) % w;
               words[degree] = j * w + (i + b) % w;
-              if (time_now <= written[words[degree]]) time_now = written[words[degree]] + 1;
-              time_now++;
               degree++;
             end
           end
-          for (int e = 0; e < degree; e++) written[words[e]] = time_now + excess + e;
+
+          // start conditions
+          start = 0;
+          if (previous_degree > 0) begin
+            start = previous_start + previous_degree;
+            if (start < previous_start + 2 * previous_degree - degree)
+              start = previous_start + 2 * previous_degree - degree;
+          end
+          if (iteration > 0 && layer == 0 && i == 0 && start < last_update + restart)
+            start = last_update + restart;
+          for (int e = 0; e < degree; e++)
+            if (start < written[words[e]] + 1) start = written[words[e]] + 1;
+
+          // writes and updates
+          for (int e = 0; e < degree; e++) written[words[e]] = start + e + degree + excess;
+          last_update     = start + 2 * degree - 1 + excess - 2;
+          previous_start  = start;
+          previous_degree = degree;
         end
       end
     end
-    return time_now - first_read;
+    return last_update;
+  endfunction
+
+  // Cycles that seven more iterations add to a decode, as the bench measures
+  function automatic int schedule_difference(input int w, input int excess, input int restart);
+    return schedule_stop(w, 8, excess, restart) - schedule_stop(w, 1, excess, restart);
   endfunction
 
   // ==========================================================================
   // Runs
   // ==========================================================================
 
-  task automatic measure_iteration(input int rate, input int w, output int per_iteration,
-                                   output bit exact);
+  // Cycles that seven more iterations add to a decode of zero LLRs
+  task automatic measure_iteration(input int rate, input int w, output int difference);
     int one;
     int eight;
     decode_zeros($sformatf("zero rate %0d W %0d max 1", rate, w), rate, w, 1, 1'b0, one);
     decode_zeros($sformatf("zero rate %0d W %0d max 8", rate, w), rate, w, 8, 1'b0, eight);
-    per_iteration = (eight - one + 6) / 7;
-    exact = (eight - one) % 7 == 0;
+    difference = eight - one;
     $display("INFO rate %0d W %0d: max_iter 1 takes %0d cycles, max_iter 8 takes %0d",
              rate, w, one, eight);
+    if (difference % 7 != 0) fail($sformatf("rate-1/2 W=%0d iterations differ in length", w));
   endtask
 
   task automatic run_workload();
     int cycles;
-    int iteration_cycles;
-    int w1_cycles;
-    bit exact;
+    int measured_10;
+    int measured_1;
+    int measured_3;
     int excess;
+    int restart;
+    int fits;
     int failures;
     read_case("ldpc_workload");
     for (int n = 0; n < codeword_count; n++)
       decode_case($sformatf("workload codeword %0d", n), n, 1'b1, n % 3, cycles);
 
     failures = errors;
-    measure_iteration(0, 10, iteration_cycles, exact);
-    if (!exact) fail("rate-1/2 W=10 iterations differ in length");
-    measure_iteration(0, 1, w1_cycles, exact);
-    if (!exact) fail("rate-1/2 W=1 iterations differ in length");
+    measure_iteration(0, 10, measured_10);
+    measure_iteration(0, 1, measured_1);
+    measure_iteration(0, 3, measured_3);
+    $display("INFO pipeline section as written (excess 8, restart 2) predicts %0d, %0d and %0d cycles an iteration at W=1, 3 and 10, measured %0d, %0d and %0d",
+             schedule_difference(1, 8, 2) / 7, schedule_difference(3, 8, 2) / 7,
+             schedule_difference(10, 8, 2) / 7, measured_1 / 7, measured_3 / 7, measured_10 / 7);
 
-    // The W=1 iteration fixes the loop excess; W=10 must then agree
-    excess = -1;
-    for (int x = 0; x <= 40 && excess < 0; x++)
-      if (predicted_iteration(1, x) == w1_cycles) excess = x;
-    if (excess < 0) begin
-      fail($sformatf("no loop latency explains %0d cycles an iteration at W=1", w1_cycles));
-      excess = 99;
+    // The loop excess and the restart gap that explain W=1 and W=10 together.
+    // At W=1 every layer boundary waits for the loop, so a unit of excess adds
+    // about twelve cycles an iteration; at W=10 it adds four to seven, while
+    // a unit of restart adds one to both.
+    fits    = 0;
+    excess  = -1;
+    restart = -1;
+    for (int x = 0; x <= 24; x++)
+      for (int r = 1; r <= 24; r++)
+        if (schedule_difference(1, x, r) == measured_1 && schedule_difference(10, x, r) == measured_10) begin
+          fits++;
+          excess  = x;
+          restart = r;
+        end
+    if (fits != 1) begin
+      fail($sformatf("%0d loop latencies explain %0d and %0d cycles for seven iterations at W=1 and W=10",
+                     fits, measured_1, measured_10));
     end else begin
-      $display("INFO W=1 iteration %0d cycles gives a loop excess of %0d", w1_cycles, excess);
-      $display("INFO W=10 iteration predicted %0d cycles, measured %0d",
-               predicted_iteration(10, excess), iteration_cycles);
-      expect_equal("W=10 iteration cycles against the loop excess", iteration_cycles,
-                   predicted_iteration(10, excess));
+      $display("INFO W=1 and W=10 fit loop excess %0d and restart %0d alone", excess, restart);
+      expect_equal("W=3 cycles for seven iterations against the fitted schedule", measured_3,
+                   schedule_difference(3, excess, restart));
     end
 
     // Figures only from clean measurements
     if (errors == failures) begin
-      $display("FIGURE iteration_cycles %0d", iteration_cycles);
+      $display("FIGURE iteration_cycles %0d", measured_10 / 7);
       $display("FIGURE lanes %0d", LANES);
       $display("FIGURE loop_excess %0d", excess);
     end
@@ -753,6 +807,75 @@ module ldpc_dec_tb;
     rx_drain_percent = 100;
   endtask
 
+  // Accesses in the last cycle of the recovery after a reset: a start with
+  // other settings, an LLR write and a posterior read, none of which may be
+  // taken. The bench then stands in the first cycle that takes transfers.
+  task automatic refused_accesses();
+    ctl_rate     = 2'd3;
+    ctl_zw       = 4'd1;
+    ctl_max_iter = 4'd1;
+    ctl_output   = 1'b1;
+    ctl_phase    = 2'd3;
+    ctl_start    = 1'b1;
+    llr_wr_en    = 1'b1;
+    llr_wr_addr  = 8'd1;
+    llr_wr_data  = PROBE_IGNORED;
+    post_rd_en   = 1'b1;
+    post_rd_addr = 8'd0;
+    @(negedge clk);
+    ctl_start    = 1'b0;
+    llr_wr_en    = 1'b0;
+    post_rd_en   = 1'b0;
+  endtask
+
+  // A start in the current cycle of codeword n, loaded before the reset
+  task automatic probe_start(input int n, input string label);
+    int done_before;
+    int start_cycle;
+    bit finished;
+    done_before = done_count;
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 2, start_cycle);
+    wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
+    if (finished)
+      check_decode(label, n, case_rate(n), case_w(n), 1'b1, 2, case_converged(n), case_iterations(n));
+    expect_equal({label, ": stray bytes"}, stray_bytes, 0);
+  endtask
+
+  // A write of word 0 in the current cycle, then zeros to words 2 to 23 at
+  // W = 1, with word 1 zero from before the reset. One iteration over zeros
+  // leaves every posterior equal to its channel word, because each row's
+  // minimum is 0, so posterior word 0 shows the write and word 1 shows that
+  // the refused write was not taken.
+  task automatic probe_load(input string label);
+    int         done_before;
+    int         start_cycle;
+    bit         finished;
+    logic [7:0] decisions;
+    write_llr(0, PROBE_TAKEN);
+    for (int a = 2; a < 24; a++) write_llr(a, 64'd0);
+    done_before = done_count;
+    start_decode(0, 1, 1, 1'b1, 2, start_cycle);
+    wait_done(done_before, decode_limit(1, 1), finished);
+    for (int l = 0; l < LANES; l++) decisions[l] = PROBE_TAKEN[8 * l + 7];
+    expect_equal({label, ": ctl_converged"}, done_converged, 0);
+    expect_equal({label, ": ctl_iterations"}, done_iterations, 1);
+    expect_equal({label, ": byte count"}, received.size(), 12);
+    for (int b = 0; b < 12 && b < received.size(); b++) begin
+      checks++;
+      if (received[b].data !== (b == 0 ? decisions : 8'd0) || received[b].error !== 1'b1 ||
+          received[b].phase !== 2'd2 || received[b].last !== (b == 11))
+        fail($sformatf("%s byte %0d: data %02x error %0d last %0d phase %0d", label, b,
+                       received[b].data, received[b].error, received[b].last, received[b].phase));
+    end
+    read_posteriors(24);
+    for (int a = 0; a < 24 && a < post_data.size(); a++) begin
+      checks++;
+      if (post_data[a] !== (a == 0 ? PROBE_TAKEN : 64'd0))
+        fail($sformatf("%s: posterior word %0d is %016x", label, a, post_data[a]));
+    end
+    expect_equal({label, ": stray bytes"}, stray_bytes, 0);
+  endtask
+
   task automatic run_reset();
     int  cycles;
     int  done_before;
@@ -762,32 +885,38 @@ module ldpc_dec_tb;
     read_case("ldpc_rates");
     n = 0;
 
-    // Soft reset at its minimum of four cycles in mid-decode, start in the first cycle after
-    for (int delay = 40; delay <= 2000; delay += 980) begin
-      load_codeword(n);
-      done_before = done_count;
-      start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 1, start_cycle);
-      wait_cycles(delay);
-      soft_reset();
-      done_before = done_count;
-      start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 2, start_cycle);
-      wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
-      if (finished)
-        check_decode($sformatf("start right after soft reset at %0d", delay), n, case_rate(n),
-                     case_w(n), 1'b1, 2, case_converged(n), case_iterations(n));
-      expect_equal("stray bytes", stray_bytes, 0);
-    end
-
-    // Soft reset in mid-output, then a load in the first cycle after
+    // One cycle of ctl_soft_rst, the minimum, in mid-decode
     load_codeword(n);
-    done_before = done_count;
-    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 0, start_cycle);
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 1, start_cycle);
+    wait_cycles(40);
+    if (ctl_busy !== 1'b1) fail("decode not running at the soft reset");
+    soft_reset(1);
+    wait_cycles(SOFT_RECOVERY - 1);
+    refused_accesses();
+    probe_start(n, "start in the fourth cycle after a one-cycle soft reset in mid-decode");
+
+    // Four cycles later in a decode, with word 1 cleared for the load probe
+    load_codeword(n);
+    write_llr(1, 64'd0);
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 1, start_cycle);
+    wait_cycles(1020);
+    if (ctl_busy !== 1'b1) fail("decode not running at the soft reset");
+    soft_reset(4);
+    wait_cycles(SOFT_RECOVERY - 1);
+    refused_accesses();
+    probe_load("load in the fourth cycle after a four-cycle soft reset in mid-decode");
+
+    // One cycle in mid-output of a zero codeword; a case then decodes in full
+    load_zeros(10);
+    start_decode(0, 10, 1, 1'b1, 0, start_cycle);
     while (received.size() < 10 && cycle - start_cycle < decode_limit(10, 8)) @(negedge clk);
     if (received.size() < 10) fail("no output to interrupt");
-    soft_reset();
+    soft_reset(1);
+    wait_cycles(SOFT_RECOVERY - 1);
+    refused_accesses();
+    probe_load("load in the fourth cycle after a one-cycle soft reset in mid-output");
     n = 5;
-    decode_case("load right after soft reset in mid-output", n, 1'b1, 1, cycles);
-    expect_equal("stray bytes", stray_bytes, 0);
+    decode_case("decode after a soft reset in mid-output", n, 1'b1, 1, cycles);
 
     // Transfers during soft reset are refused
     load_codeword(n);
@@ -815,17 +944,35 @@ module ldpc_dec_tb;
       check_decode("writes ignored in soft reset", n, case_rate(n), case_w(n), 1'b1, 1,
                    case_converged(n), case_iterations(n));
 
-    // rst_n in mid-decode and in mid-output, load in the first cycle after
-    for (int k = 0; k < 2; k++) begin
-      n = k == 0 ? 2 : 3;
-      load_codeword(n);
-      start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 0, start_cycle);
-      if (k == 0) wait_cycles(random_range(20, 600));
-      else while (received.size() < 3 && cycle - start_cycle < decode_limit(10, 8)) @(negedge clk);
-      chip_reset(2);
-      decode_case($sformatf("load right after rst_n, case %0d", k), n, 1'b1, 2, cycles);
-      expect_equal("stray bytes", stray_bytes, 0);
-    end
+    // rst_n as the top applies it, with ctl_soft_rst held four cycles past
+    // its release, in mid-decode and in mid-output
+    n = 2;
+    load_codeword(n);
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 0, start_cycle);
+    wait_cycles(random_range(20, 600));
+    chip_reset(2, 4);
+    wait_cycles(SOFT_RECOVERY - 1);
+    refused_accesses();
+    probe_start(n, "start in the fourth cycle after rst_n with ctl_soft_rst in mid-decode");
+
+    load_zeros(10);
+    start_decode(0, 10, 1, 1'b1, 0, start_cycle);
+    while (received.size() < 3 && cycle - start_cycle < decode_limit(10, 8)) @(negedge clk);
+    if (received.size() < 3) fail("no output to interrupt");
+    chip_reset(2, 4);
+    wait_cycles(SOFT_RECOVERY - 1);
+    refused_accesses();
+    probe_load("load in the fourth cycle after rst_n with ctl_soft_rst in mid-output");
+
+    // rst_n alone, whose recovery the specification does not give: a start
+    // in the fourth cycle after its release
+    n = 3;
+    load_codeword(n);
+    start_decode(case_rate(n), case_w(n), case_max_iter(n), 1'b1, 0, start_cycle);
+    wait_cycles(random_range(20, 600));
+    chip_reset(2, 0);
+    wait_cycles(SOFT_RECOVERY + 1);
+    probe_start(n, "start in the fourth cycle after rst_n alone");
   endtask
 
   task automatic run_bist();

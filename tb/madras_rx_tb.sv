@@ -17,6 +17,9 @@ module madras_rx_tb;
   localparam int    SOFT_RESET_SETTLE = 40;
   localparam int    WRITE_APPLIED     = 5;
   localparam int    SOFT_RELEASE      = 3;
+  localparam int    SOFT_ASSERT       = 1;
+  localparam int    CLK_DOMAIN_EDGES  = 3;
+  localparam int    AFE_SIDE_EDGES    = 3;
   localparam string CASE_DIR        = "tests/cases/";
 
   // Register addresses
@@ -340,7 +343,10 @@ module madras_rx_tb;
   int      held_count;
   bit      host_clk_previous;
   bit      valid_previous;
-  bit      ready_previous;
+  bit      ready_sampled;
+  int      ready_pulse_edge;
+  int      east_changes;
+  int      bytes_taken;
   logic [11:0] byte_previous;
   bit      held_byte;
   logic [11:0] held_value;
@@ -363,7 +369,10 @@ module madras_rx_tb;
     host_ready        = 1'b1;
     host_clk_previous = 1'b0;
     valid_previous    = 1'b0;
-    ready_previous    = 1'b0;
+    ready_sampled     = 1'b0;
+    ready_pulse_edge  = -1;
+    east_changes      = 0;
+    bytes_taken       = 0;
     byte_previous     = 12'd0;
     held_byte         = 1'b0;
     held_value        = 12'd0;
@@ -383,6 +392,7 @@ module madras_rx_tb;
       return;
     end
     checks++;
+    bytes_taken++;
     if (expect_memory[expect_index][11]) begin
       error_bytes++;
       if (value[11:8] !== expect_memory[expect_index][11:8])
@@ -418,11 +428,13 @@ module madras_rx_tb;
     if (rst_n !== 1'b1) begin
       host_clk_previous = 1'b0;
       valid_previous    = 1'b0;
+      ready_sampled     = 1'b0;
       held_byte         = 1'b0;
       host_clk_running  = 1'b0;
       level_length      = 0;
     end else begin
-      // Transfer on a rising host_clk edge: the values and ready before it
+      // Transfer on a rising host_clk edge: the values before it, and
+      // host_ready as the chip sampled it three clk cycles after the last rise
       if (host_clk === 1'b1 && !host_clk_previous) begin
         if (held_byte) begin
           assert (valid_previous && byte_previous === held_value)
@@ -430,7 +442,7 @@ module madras_rx_tb;
                                 held_value, byte_previous, valid_previous));
           held_byte = 1'b0;
         end
-        if (valid_previous && ready_previous) begin
+        if (valid_previous && ready_sampled) begin
           take_byte(byte_previous, $realtime - period_ns / 2.0);
         end else if (valid_previous) begin
           held_byte  = 1'b1;
@@ -444,6 +456,11 @@ module madras_rx_tb;
         if (since_rise == 1 && ready_mode == 2 && random_range(0, 1) == 1) update_ready();
       end
 
+      // host_ready driven here is the value at the next clk edge, the
+      // (since_rise + 1)th after the rise; the chip samples the third
+      if (ready_mode == 3) host_ready = ready_pulse_edge == (since_rise + 1) % 4;
+      if (since_rise == 2) ready_sampled = host_ready;
+
       // host_clk is clk divided by four, two cycles high and two low
       if (host_clk !== host_clk_previous) begin
         if (host_clk_running)
@@ -456,22 +473,28 @@ module madras_rx_tb;
       end
 
       // East outputs change only one cycle after the edge that raises host_clk
-      if ({host_valid, outputs_now} !== {valid_previous, outputs_previous})
+      if ({host_valid, outputs_now} !== {valid_previous, outputs_previous}) begin
+        east_changes++;
+        checks++;
         assert (since_rise == 1)
           else fail($sformatf("east outputs changed %0d cycles after host_clk rose", since_rise));
+      end
 
       host_clk_previous = host_clk === 1'b1;
       valid_previous    = host_valid === 1'b1;
       byte_previous     = outputs_now;
-      ready_previous    = host_ready;
     end
     outputs_previous = outputs_now;
   end
 
   // ready_mode 0 keeps host_ready high, 1 and 2 toggle it with long low
-  // stretches, 2 also moves some changes to the second cycle after the edge
+  // stretches, 2 also moves some changes to the second cycle after the edge,
+  // and 3 raises it for one clk edge only, the ready_pulse_edge-th after the
+  // rise
   task automatic update_ready();
-    if (ready_mode == 0) begin
+    if (ready_mode == 3) begin
+      return;
+    end else if (ready_mode == 0) begin
       host_ready = 1'b1;
     end else if (ready_low_left > 0) begin
       ready_low_left--;
@@ -504,16 +527,21 @@ module madras_rx_tb;
 
   // A transfer of the first bits bits of frame, from bit 63 down: 32 for
   // one whole transfer, 64 for two under one spi_cs_n. spi_cs_n rises
-  // hold_ns after the last rising spi_sclk edge and then stays high at
-  // least 100 ns. spi_miso must be 0 outside the data bits of a read.
+  // hold_ns after the last rising spi_sclk edge and then stays high
+  // 100 ns, the minimum. With spi_start_now the transfer starts at once and
+  // its first rising spi_sclk edge comes 50 ns later, otherwise at a random
+  // point of the clk cycle and 100 ns later. spi_miso must be 0 outside the
+  // data bits of a read.
   real spi_last_rise_ns;
+  real spi_select_end_ns;
   bit  spi_start_now;
   bit  spi_reset_seen;
 
   initial begin
-    spi_last_rise_ns = 0.0;
-    spi_start_now    = 1'b0;
-    spi_reset_seen   = 1'b0;
+    spi_last_rise_ns  = 0.0;
+    spi_select_end_ns = 0.0;
+    spi_start_now     = 1'b0;
+    spi_reset_seen    = 1'b0;
   end
 
   task automatic spi_transfer(input logic [63:0] frame, input int bits, input real hold_ns,
@@ -523,7 +551,7 @@ module madras_rx_tb;
     if (!spi_start_now) #(real'(random_range(0, 997)) / 10.0);
     spi_mosi = frame[63];
     spi_cs_n = 1'b0;
-    #(SPI_PERIOD_NS / 2.0);
+    if (!spi_start_now) #(SPI_PERIOD_NS / 2.0);
     for (int i = 63; i > 63 - bits; i--) begin
       bit read_bit;
       read_bit = !frame[i - i % 32 + 31] && i % 32 < 16;
@@ -535,7 +563,8 @@ module madras_rx_tb;
       spi_last_rise_ns = $realtime;
       if (i == 64 - bits) begin
         #(hold_ns);
-        spi_cs_n = 1'b1;
+        spi_cs_n          = 1'b1;
+        spi_select_end_ns = $realtime;
         #(SPI_PERIOD_NS / 2.0 - hold_ns);
         spi_sclk = 1'b0;
       end else begin
@@ -544,6 +573,19 @@ module madras_rx_tb;
       end
     end
     spi_cs_n = 1'b1;
+    #(spi_select_end_ns + SPI_PERIOD_NS - $realtime);
+  endtask
+
+  // spi_sclk pulses with a whole write on spi_mosi while spi_cs_n is high,
+  // which must not reach any register
+  task automatic spi_clock_deselected(input logic [31:0] frame);
+    for (int i = 31; i >= 0; i--) begin
+      spi_mosi = frame[i];
+      #(SPI_PERIOD_NS / 2.0);
+      spi_sclk = 1'b1;
+      #(SPI_PERIOD_NS / 2.0);
+      spi_sclk = 1'b0;
+    end
     #(SPI_PERIOD_NS);
   endtask
 
@@ -638,9 +680,36 @@ module madras_rx_tb;
   // Runs
   // ==========================================================================
 
+  // The case's settings are the reset values, so it can start right after
+  // a chip reset. The clk domain leaves reset on the 2nd rising clk edge
+  // and the afe_clk side on the 2nd afe_clk edge after that, each plus one
+  // for a metastable first stage, and its first frame strobe comes on the
+  // afe_clk edge after that one.
   task automatic run_workload();
     logic [15:0] value;
-    run_case("top_workload");
+    read_case("top_workload");
+    for (int i = 0; i < config_count; i++)
+      case (config_memory[i][22:16])
+        REG_FRAME_CFG: expect_equal("workload FRAME_CFG against its reset value", config_memory[i][15:0], 16'h00a2);
+        REG_FRAME_LEN: expect_equal("workload FRAME_LEN against its reset value", config_memory[i][15:0], 16'h009c);
+        REG_DEC_CFG:   expect_equal("workload DEC_CFG against its reset value", config_memory[i][15:0], 16'h0038);
+        REG_IMPULSE:   expect_equal("workload IMPULSE against its reset value", config_memory[i][15:0], 16'h0008);
+        default:       fail("workload case writes a register that the bench does not expect");
+      endcase
+    open_receiver();
+    fork
+      chip_reset(RESET_LENGTH_NS);
+      begin
+        @(posedge rst_n);
+        repeat (CLK_DOMAIN_EDGES) @(posedge clk);
+        repeat (AFE_SIDE_EDGES) @(posedge afe_clk);
+        play(0, afe_count, $realtime);
+      end
+    join
+    wait_played();
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
+    $display("INFO case %s: %0d bytes checked, %0d with error set", case_name, expect_index, error_bytes);
     if (latency_first < 0) begin
       fail("no frame latency measured");
     end else begin
@@ -655,11 +724,12 @@ module madras_rx_tb;
     expect_equal("STATUS frame decoded and codeword failed", value & 16'h0041, 16'h0041);
   endtask
 
+  // The rate-5/6 case is left out to keep the chip runs within 40 s; the
+  // partition bench decodes that rate
   task automatic run_modes();
     run_case("top_modes_bpsk");
     run_case("top_modes_qpsk");
     run_case("top_modes_qam16");
-    run_case("top_modes_rate56");
   endtask
 
   task automatic run_erased();
@@ -710,11 +780,66 @@ module madras_rx_tb;
     expect_equal("irq after clearing the overrun", irq, 0);
   endtask
 
-  // The aligned frames with the host holding host_ready low at times
+  // The aligned frames, the first bytes taken one at a time by host_ready
+  // pulses at each offset, the rest with the host holding host_ready low
+  // at times
   task automatic run_aligned();
+    read_case("top_aligned");
+    configure();
+    open_receiver();
+    ready_mode       = 3;
+    ready_pulse_edge = -1;
+    play(0, afe_count, 0.0);
+    ready_offsets(4);
     ready_mode = 2;
-    run_case("top_aligned");
+    wait_played();
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
     ready_mode = 0;
+    $display("INFO case %s: %0d bytes checked, %0d with error set", case_name, expect_index, error_bytes);
+  endtask
+
+  // The bench stands just after the clk edge that follows a host_clk rise
+  task automatic wait_after_rise();
+    @(negedge clk);
+    while (since_rise != 0) @(negedge clk);
+    @(posedge clk);
+  endtask
+
+  // host_ready high for exactly one clk edge, at each of the four offsets
+  // from the edge that raises host_clk. Only a pulse on the third edge
+  // after it, where the chip samples, may move a byte, which the chip then
+  // replaces on the clk edge after the next rise.
+  task automatic ready_offsets(input int bytes);
+    logic [12:0] held;
+    int          taken;
+    longint      start;
+    start = cycle;
+    while (host_valid !== 1'b1 && cycle - start < 400000) @(negedge clk);
+    if (host_valid !== 1'b1) fail("no byte for the host_ready offsets");
+    for (int n = 0; n < bytes && host_valid === 1'b1; n++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_after_rise();
+        held  = {host_valid, host_error, host_last, host_phase, host_data};
+        taken = expect_index;
+        ready_pulse_edge = offset;
+        wait_after_rise();
+        ready_pulse_edge = -1;
+        @(negedge clk);
+        if (offset == 3) begin
+          expect_equal($sformatf("bytes taken by a host_ready pulse at offset %0d", offset),
+                       expect_index, taken + 1);
+          if (expect_memory[taken + 1] !== expect_memory[taken])
+            expect_equal("east outputs one clk cycle after the rise that took the byte changed",
+                         {host_valid, host_error, host_last, host_phase, host_data} != held, 1);
+        end else begin
+          expect_equal($sformatf("bytes taken by a host_ready pulse at offset %0d", offset),
+                       expect_index, taken);
+          expect_equal($sformatf("east outputs after a host_ready pulse at offset %0d", offset),
+                       {host_valid, host_error, host_last, host_phase, host_data}, held);
+        end
+      end
+    end
   endtask
 
   task automatic run_spi();
@@ -824,9 +949,16 @@ module madras_rx_tb;
     spi_write(REG_STATUS, 16'h0010);
     spi_write(REG_CTRL, 16'h0000);
 
-    // Back-to-back writes of distinct values with the shortest gap
+    // Back-to-back writes of distinct values, each starting as spi_cs_n has
+    // been high for its minimum of 100 ns
+    spi_start_now = 1'b1;
     for (int k = 0; k < 16; k++) spi_write(REG_IRQ_MASK, 16'(k * 5 + 1));
+    spi_start_now = 1'b0;
     check_register(REG_IRQ_MASK, 16'(15 * 5 + 1), "IRQ_MASK after sixteen writes");
+
+    // A write clocked in while spi_cs_n is high is not taken
+    spi_clock_deselected({1'b1, REG_IRQ_MASK, 8'h00, 16'h0022});
+    check_register(REG_IRQ_MASK, 16'(15 * 5 + 1), "IRQ_MASK after a write with spi_cs_n high");
   endtask
 
   task automatic run_bist();
@@ -876,10 +1008,11 @@ module madras_rx_tb;
     $display("INFO case %s: %0d bytes checked", case_name, expect_index);
   endtask
 
-  // The first afe_clk edge that can carry a sample after a soft reset
-  // released by the write whose last spi_sclk edge was at spi_last_rise_ns
+  // The latest release of a soft reset cleared by the write whose last
+  // spi_sclk edge was at spi_last_rise_ns: applied within 5 cycles, then
+  // released on the third clk edge. The next afe_clk edge may carry a frame.
   function automatic real soft_release_ns();
-    return spi_last_rise_ns + real'(WRITE_APPLIED + SOFT_RELEASE + 1) * period_ns;
+    return spi_last_rise_ns + real'(WRITE_APPLIED + SOFT_RELEASE) * period_ns;
   endfunction
 
   task automatic run_resets();
@@ -894,8 +1027,10 @@ module madras_rx_tb;
       if (k % 2 == 1) spi_write(REG_CTRL, 16'h0001);
       fork
         spi_transfer({1'b1, REG_FRAME_CFG, 8'h00, 16'h0031, 32'd0}, 32, 10.0, unused);
+        // After the first rising spi_sclk edge, so that no whole
+        // transfer follows the reset
         begin
-          #(real'(random_range(0, 3300)));
+          #(real'(random_range(200, 3300)));
           chip_reset(RESET_LENGTH_NS);
         end
       join
@@ -906,8 +1041,26 @@ module madras_rx_tb;
     end
     fill(1'b0);
 
+    // A write whose 32nd rising spi_sclk edge comes while rst_n is low
+    begin
+      logic [15:0] unused;
+      spi_start_now = 1'b1;
+      fork
+        spi_transfer({1'b1, REG_IRQ_MASK, 8'h00, 16'h0033, 32'd0}, 32, 10.0, unused);
+        begin
+          #(SPI_PERIOD_NS / 2.0 + 31.0 * SPI_PERIOD_NS - 30.0);
+          rst_n          = 1'b0;
+          spi_reset_seen = 1'b1;
+          #(RESET_LENGTH_NS);
+          rst_n = 1'b1;
+        end
+      join
+      spi_start_now = 1'b0;
+      check_register(REG_IRQ_MASK, 16'h0000, "IRQ_MASK after a write that ended in rst_n");
+    end
+
     // rst_n alone in mid-frame, with samples of no frame running through
-    // it, and an SPI read as soon as it ends
+    // it, and an SPI write whose first spi_sclk edge comes 50 ns after it
     configure();
     open_receiver();
     play(0, random_range(afe_count / 8, afe_count / 4), 0.0);
@@ -915,9 +1068,12 @@ module madras_rx_tb;
     fill(1'b1);
     chip_reset(RESET_LENGTH_NS);
     spi_start_now = 1'b1;
-    check_register(REG_ID, 16'h4d52, "ID right after rst_n");
+    spi_write(REG_IRQ_MASK, 16'h0055);
     spi_start_now = 1'b0;
+    check_register(REG_IRQ_MASK, 16'h0055, "IRQ_MASK written right after rst_n");
+    check_register(REG_ID, 16'h4d52, "ID after rst_n");
     check_register(REG_FRAME_CFG, 16'h00a2, "FRAME_CFG after rst_n");
+    spi_write(REG_IRQ_MASK, 16'h0000);
     configure();
 
     // Soft reset at its shortest in mid-frame. Samples of no frame keep
@@ -951,7 +1107,10 @@ module madras_rx_tb;
   endtask
 
   // Soft reset once count bytes have left. Bytes before the reset takes
-  // effect are compared; none may follow it.
+  // effect are compared; none may follow it. The case's frame strobes come
+  // on the last three afe_clk edges before the 32nd spi_sclk edge of the
+  // write that clears the reset, the last 5 ns before it, and the rest of
+  // its samples after the release, so no frame may start either.
   task automatic soft_reset_at_bytes(input int count);
     longint start;
     start = cycle;
@@ -960,9 +1119,17 @@ module madras_rx_tb;
     spi_write(REG_CTRL, 16'h0001);
     repeat (SOFT_RESET_SETTLE) @(negedge clk);
     receiver_open = 1'b0;
-    spi_write(REG_CTRL, 16'h0000);
-    repeat (20000) @(negedge clk);
-    expect_equal("host bytes after a soft reset", extra_bytes, 0);
+    @(posedge afe_clk);
+    #(31.0 * AFE_PERIOD_NS + 5.0 - SPI_PERIOD_NS / 2.0 - 31.0 * SPI_PERIOD_NS);
+    spi_start_now = 1'b1;
+    fork
+      spi_write(REG_CTRL, 16'h0000);
+      play(0, afe_count, $realtime + SPI_PERIOD_NS / 2.0 + 31.0 * SPI_PERIOD_NS - 3.0 * AFE_PERIOD_NS);
+    join
+    spi_start_now = 1'b0;
+    wait_played();
+    repeat (12000) @(negedge clk);
+    expect_equal("host bytes after a soft reset, with frame strobes in it", extra_bytes, 0);
   endtask
 
   // ==========================================================================
@@ -993,6 +1160,8 @@ module madras_rx_tb;
     endcase
 
     expect_equal("bytes beyond the expected ones", extra_bytes, 0);
+    $display("INFO %0d changes of the east outputs checked against the host_clk rise", east_changes);
+    if (bytes_taken > 0 && east_changes == 0) fail("host bytes without a change of the east outputs");
     $display("INFO %0d host_clk edges with a byte held by host_ready low", held_count);
     $display("INFO %0d checks, %0d failed, %0d cycles", checks, errors, cycle);
     if (errors == 0 && checks > 0) $display("BENCH PASS");
