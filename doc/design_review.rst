@@ -56,9 +56,10 @@ The findings of the first review are listed in the table below.
        pointer stood elsewhere, and the decoder kept sending into a reset
        host interface.
      - Serious
-     - The soft reset lasts at least four cycles, the read pointer is loaded
-       from the synchronized write pointer at release, and the decoder is
-       reset with the datapath.
+     - The ``afe_clk`` side of the sample FIFO is reset with the datapath
+       through its own reset synchronizer, samples are delayed one
+       ``afe_clk`` cycle to match it, both FIFO pointers restart from 0, and
+       the decoder is reset with the datapath.
      - Chip bench run ``resets``.
    * - DR-5
      - ``spi_cs_n`` reset the SPI toggles, so a write was applied twice or

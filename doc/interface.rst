@@ -177,17 +177,19 @@ table below lists what each of them clears alone and what it leaves running.
 Reset                    Clears                                     Leaves as it is
 =======================  =========================================  ==============================================
 ``rst_n`` low            Every flop of the chip                     The SRAM contents
-``CTRL.soft_reset`` = 1  Sample framing, FFT, frame buffers'        Registers, counters, ``STATUS``, SPI logic,
-                         control, estimator, demapper, soft         memory BIST, ``host_clk`` divider,
-                         symbols, frame queue and locks, decoder    ``afe_clk`` side, SRAM contents
-                         datapath, byte FIFO, east outputs
+``CTRL.soft_reset`` = 1  Sample FIFO (both sides), sample framing,  Registers, counters, ``STATUS``, SPI logic,
+                         FFT, frame buffers' control, estimator,    memory BIST, ``host_clk`` divider, pin
+                         demapper, soft symbols, frame queue and    registers of the west port, SRAM contents
+                         locks, decoder datapath, byte FIFO, east
+                         outputs
 ``spi_cs_n`` high        SPI bit count, shift register, command     Write and read requests in flight, the word
                          byte, ``spi_miso``                         they carry, every register
 =======================  =========================================  ==============================================
 
 The ``afe_clk`` side (sample capture and the write side of the sample FIFO)
-has no reset of its own. It is cleared by ``rst_n`` and runs through a soft
-reset.
+has no reset of its own. Its pin registers are cleared by ``rst_n`` alone and
+run through a soft reset. The write side of the sample FIFO follows the
+datapath reset through a synchronizer on ``afe_clk`` (section 4.3).
 
 4.2 Chip reset
 --------------
@@ -206,16 +208,19 @@ SPI logic                       At once
 ``host_clk`` divider            2nd rising edge of ``clk``, first ``host_clk`` rise on the 5th
 Datapath (``dp_rst_n``)         5th rising edge of ``clk``
 Decoder datapath                7th rising edge of ``clk``
-``afe_clk`` side                2nd rising edge of ``afe_clk`` after the ``clk`` domain
+West port pin registers         2nd rising edge of ``afe_clk`` after the ``clk`` domain
 ==============================  =========================================================
 
 ``rst_n`` must be low for at least 100 ns. Every flop is cleared
 asynchronously and no clock needs to run while ``rst_n`` is low, so this
 figure covers only the pad and the reset tree at the slow corner, with margin.
 An SPI transfer may start as soon as ``rst_n`` is high, with its first rising
-edge of ``spi_sclk`` at least 50 ns after it. Samples arriving before the
-``afe_clk`` side leaves reset are ignored, and the first frame received is
-the first whose ``afe_frame`` comes after the datapath has left reset.
+edge of ``spi_sclk`` at least 50 ns after it. The west port takes every sample
+carried by a rising edge of ``afe_clk`` after the edge on which its pin
+registers leave reset, that is from the 3rd edge after the ``clk`` domain
+leaves reset (4th with a metastable first stage), and no sample carried by an
+earlier edge. The datapath has then left reset for more than an ``afe_clk``
+period. The first frame received is the first whose ``afe_frame`` is taken.
 
 4.3 Soft reset
 --------------
@@ -233,11 +238,36 @@ soft reset has the following effects.
   after the next rise of ``host_clk``. A byte already presented until then
   can still be taken by the host at that rise. ``host_clk`` keeps running
   without a short pulse.
-- Samples keep arriving in the sample FIFO and are discarded when the
-  datapath leaves reset. Framing resumes at the first ``afe_frame`` after the
-  release.
+- The west port takes no sample while the datapath is in reset, and the
+  samples already in the chip are discarded with the frame in progress.
+  Framing resumes at the first ``afe_frame`` taken after the release, as
+  given below.
 - Registers, counters and ``STATUS`` keep their values, and SPI transfers
   carry on.
+
+The table below gives whether the west port takes a sample, by the rising
+edge of ``afe_clk`` that carries it. ``T_f`` is the rising edge of ``clk``
+that pulls ``dp_rst_n`` low and ``T_r`` the one that releases it, both at the
+pins.
+
+=======================================================  ======================================
+Rising edge of ``afe_clk`` that carries the sample       Sample
+=======================================================  ======================================
+Before ``T_f``                                           Taken or not, its frame lost if still
+                                                         in the chip
+From ``T_f`` up to and including ``T_r``                 Never taken
+Less than two ``clk`` periods after ``T_r``              Taken or not
+Two ``clk`` periods (16.667 ns) or more after ``T_r``    Taken
+=======================================================  ======================================
+
+The release reaches ``afe_clk`` through a synchronizer, and the two periods
+cover the ``clk`` insertion, the path to that synchronizer and its recovery
+time. ``T_f`` comes at most 6 ``clk`` cycles after the 32nd rising edge of
+``spi_sclk`` of the write of 1, and ``T_r`` at most 8 cycles after that of the
+write of 0, and neither before its ``spi_sclk`` edge (section 2). A sample
+carried by an edge from 6 cycles after the first of these ``spi_sclk`` edges up
+to the second is therefore never taken, and a sample carried by an edge 10
+cycles (83.3 ns) or more after the second is always taken.
 
 A soft reset must last at least four ``clk`` cycles of ``dp_rst_n``. This
 covers the east outputs' update edge, which comes every four cycles, and the
@@ -247,6 +277,11 @@ reset. The register interface guarantees the figure, because clearing the bit
 takes a second complete SPI transfer, at least 3.2 us. While memory BIST runs,
 and for at least two cycles after its enable falls, ``dp_rst_n`` stays low
 whatever ``CTRL.soft_reset`` says (section 5).
+
+The west port alone needs one cycle of ``dp_rst_n``. The write side of the
+sample FIFO is reset as ``dp_rst_n`` falls, however short the reset is, and
+leaves reset only after the read side has, so no sample from before the reset
+can be read after it.
 
 4.4 Chip select
 ---------------

@@ -26,13 +26,13 @@ clocking.
 
 The chip has two levels, listed in the table below.
 
-============  ==========================================================  =========
-Level         Contents                                                     Macros
-============  ==========================================================  =========
-``madras_rx`` Pad ring, front end, FFT, estimator, demapper, control,      8
-              SPI, memory BIST controller
-``ldpc_dec``  Layered normalized min-sum decoder (hardened partition)      4
-============  ==========================================================  =========
+=============  ==========================================================  =========
+Level          Contents                                                    Macros
+=============  ==========================================================  =========
+``madras_rx``  Pad ring, front end, FFT, estimator, demapper, control,     8
+               SPI, memory BIST controller
+``ldpc_dec``   Layered normalized min-sum decoder (hardened partition)     4
+=============  ==========================================================  =========
 
 ``ldpc_dec`` is instantiated once as ``u_ldpc`` without parameter overrides.
 Its ports other than ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,

@@ -190,6 +190,6 @@ reason = "the SPI master starts no transfer until the chip reset has ended, so s
 # Chip reset into the clk domain, and the clk domain's reset into the afe_clk domain
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "u_core.u_rst_sync.sync_stage2"]
+from   = ["rst_n", "u_core.u_rst_sync.sync_stage2", "u_core.u_dp_rst_sync.sync_stage2"]
 modes  = ["func", "mbist"]
 reason = "asynchronous assertion, released through a two-flop synchronizer in each domain"

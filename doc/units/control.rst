@@ -185,7 +185,9 @@ Item                    Function
 ``ctl_soft_rst``        Flop, the inverse of ``dp_rst_n``, to the partition
 ======================  ============================================================
 
-The front end synchronizes the ``clk`` domain's reset again to ``afe_clk``.
+The front end synchronizes both the ``clk`` domain's reset and ``dp_rst_n``
+again to ``afe_clk``, the second for the write side of the sample FIFO, which
+thus follows every soft reset and BIST run.
 In test mode the datapath reset request is the ``rst_n`` pad, so scan shifting
 never resets the datapath, and every synchronizer is bypassed. The core's
 ``scan_in`` and ``scan_out`` pass through the partition's scan ports as one

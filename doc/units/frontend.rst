@@ -15,8 +15,9 @@ in the table below.
 ===================  =============  ==============  ===============================================
 Unit                 Clock          Reset           Function
 ===================  =============  ==============  ===============================================
-``afe_capture``      ``afe_clk``    ``rst_n`` (1)   Registers the west pins
-``sample_fifo``      both           see 5.8         16-entry Gray-pointer FIFO to ``clk``
+``afe_capture``      ``afe_clk``    ``rst_n`` (1)   Registers and holds the west pins
+``sample_fifo``      both           ``dp_rst_n``    16-entry Gray-pointer FIFO to ``clk``
+                                    (1)
 ``impulse_detect``   ``clk``        ``dp_rst_n``    Running mean per phase, erases impulsive samples
 ``cp_remove``        ``clk``        ``dp_rst_n``    Framing per phase, cyclic-prefix removal,
                                                     collection of symbols into the FFT buffer
@@ -25,16 +26,19 @@ Unit                 Clock          Reset           Function
 ``u_fft_buf``        ``clk``        ``rst_n``       FFT buffer, ``sram_sp_512x64``
 ===================  =============  ==============  ===============================================
 
-(1) ``rst_n`` synchronized to ``afe_clk`` inside ``front_end``.
+(1) Synchronized to ``afe_clk`` inside ``front_end`` for the flops on
+``afe_clk`` (section 5.8).
 
 5.1 Sample capture and FIFO
 ---------------------------
 
 ``afe_capture`` registers ``afe_data``, ``afe_phase`` and ``afe_frame`` on
-every rising edge of ``afe_clk``. A registered phase of 0, 1 or 2 makes a
-sample, which is written into ``sample_fifo`` with its 12-bit value, its phase
-and its frame flag. Phase 3 carries no sample, and an ``afe_frame`` that comes
-with it is ignored.
+every rising edge of ``afe_clk`` and holds them one more ``afe_clk`` cycle in a
+second register, which matches the reset synchronizer of the FIFO's write side
+(section 5.8). A registered phase of 0, 1 or 2 makes a sample, which is written
+into ``sample_fifo`` with its 12-bit value, its phase and its frame flag on the
+second rising edge of ``afe_clk`` after the edge that carried it. Phase 3
+carries no sample, and an ``afe_frame`` that comes with it is ignored.
 
 ``sample_fifo`` holds 16 samples of 15 bits. Its write and read pointers are
 5-bit Gray codes, and each crosses to the other clock through a two-flop
@@ -42,8 +46,8 @@ synchronizer. The read side takes one sample every four ``clk`` cycles at most,
 which is more than three times the fastest rate at which samples can arrive
 (one per ``afe_clk`` cycle, 12.5 ``clk`` cycles). Nothing downstream stalls the
 read side, so the FIFO holds one or two samples in operation. A sample that
-finds the FIFO full is discarded. This happens only while the read side is held
-in reset (section 5.8).
+finds the FIFO full is discarded. This cannot happen in operation, because the
+two sides of the FIFO are held in reset together (section 5.8).
 
 5.2 Impulse detection
 ---------------------
@@ -300,27 +304,60 @@ The resets of the front end are listed in the table below.
 ===================================  ===========================================================
 Reset                                Flops
 ===================================  ===========================================================
-``rst_n`` synchronized to            ``afe_capture``, FIFO write pointer and storage, and the
-``afe_clk`` (``reset_sync``)         synchronizer of the read pointer
-``rst_n``                            Synchronizer of the write pointer on ``clk``, the wrapper
-                                     of ``u_fft_buf`` and its BIST collar
-``dp_rst_n``                         FIFO read side, ``impulse_detect``, ``cp_remove``,
+``rst_n`` synchronized to            Pin and hold registers of ``afe_capture``
+``afe_clk`` (``u_afe_reset``)
+``dp_rst_n`` synchronized to         FIFO write pointer and storage, and the synchronizer of
+``afe_clk`` (``u_afe_dp_reset``)     the read pointer
+``rst_n``                            Wrapper of ``u_fft_buf`` and its BIST collar
+``dp_rst_n``                         FIFO read pointer and output, synchronizer of the write
+                                     pointer, ``impulse_detect``, ``cp_remove``,
                                      ``fft_engine``, ``fft_buf_arbiter``
 ===================================  ===========================================================
 
 ``dp_rst_n`` clears the running means, every frame in progress, every waiting
-symbol and the FFT in progress. While it is low the buffer port is idle, and
-the west pins keep filling the FIFO until it is full. In the first cycle after
-its release the read side loads its read pointer from the synchronized write
-pointer, so every sample written during the reset is discarded, except those
-written within the synchronizer's two cycles before the release. The framing
-then waits for the next ``afe_frame`` of each phase. The front end needs one
-cycle of ``dp_rst_n``, less than the four cycles that a soft reset lasts.
+symbol and the FFT in progress. While it is low the buffer port is idle. Its
+fall also clears the FIFO's write side at once, through the asynchronous
+assertion of ``u_afe_dp_reset``, so both pointers and both pointer
+synchronizers are 0 while ``dp_rst_n`` is low and every sample in the FIFO is
+discarded. The write side stays in reset until the second rising edge of
+``afe_clk`` after ``dp_rst_n`` rises, the third if the synchronizer's first
+stage goes metastable. It therefore starts writing only after the read side
+has left reset, and the read side never sees a pointer from before the reset.
+The front end needs one cycle of ``dp_rst_n``, however the clocks are placed,
+less than the four cycles that a soft reset lasts.
 
-``rst_n`` resets both sides. The ``afe_clk`` side leaves reset on the second
-rising edge of ``afe_clk`` after ``rst_n`` rises. In test mode the top level's
-clock mux drives ``afe_clk_muxed`` from ``clk`` and the reset synchronizer
-passes ``rst_n`` directly.
+The pin registers run through the soft reset. A sample captured on edge
+``e`` is held on edge ``e + 1`` and written on edge ``e + 2``. The write side
+leaves reset on edge ``e + 1`` exactly when the synchronizer's first stage saw
+``dp_rst_n`` high on edge ``e``, so a sample is taken exactly when the edge
+that carries it finds ``dp_rst_n`` released at that stage. A sample captured
+before the fall of ``dp_rst_n`` and not yet written is never written, because
+its write falls into the reset of the write side. The table below gives the
+outcome by the time of the carrying edge, with ``T_r`` the rising edge of
+``clk`` that releases ``dp_rst_n``, both taken at the pins.
+
+=======================================================  ==============
+Rising edge of ``afe_clk`` that carries the sample       Sample
+=======================================================  ==============
+While ``dp_rst_n`` is low, up to and including ``T_r``   Never taken
+Less than two ``clk`` periods after ``T_r``              Taken or not
+Two ``clk`` periods (16.667 ns) or more after ``T_r``    Always taken
+=======================================================  ==============
+
+The two periods cover the ``clk`` insertion from the pad (3.5 ns at most),
+the path from ``u_dp_rst_sync`` to the first stage of ``u_afe_dp_reset``,
+which the constraints hold to one ``clk`` period like every path from ``clk``
+to ``afe_clk``, and the stage's recovery time. An edge inside the window
+either finds the release or does not, and a metastable first stage resolves
+to one of the two, so no sample is taken twice or in part. The framing then
+waits for the next ``afe_frame`` taken on each phase.
+
+``rst_n`` resets both sides. The pin registers leave reset on the second rising
+edge of ``afe_clk`` after ``rst_n`` rises at the front end, and the first
+sample taken is carried by the next edge. ``dp_rst_n`` rises three ``clk``
+cycles after ``rst_n``, long before that edge, so the write side is ready. In
+test mode the top level's clock mux drives ``afe_clk_muxed`` from ``clk`` and
+both reset synchronizers pass their inputs directly.
 
 ``u_fft_buf`` takes part in the BIST passes of port A (``bist_port`` 0) and
 stays idle in those of port B. Its fail flag is ``bist_fail`` of
@@ -340,7 +377,7 @@ Port                   Dir    Bits   Function
 ``afe_clk_muxed``      in     1      ``afe_clk``, or ``clk`` in test mode, from the clock mux
 ``rst_n``              in     1      Chip reset, synchronized to ``clk``
 ``dp_rst_n``           in     1      Datapath reset
-``test_mode``          in     1      Bypass of the ``afe_clk`` reset synchronizer
+``test_mode``          in     1      Bypass of the ``afe_clk`` reset synchronizers
 ``afe_data``           in     12     West pins, from the pads
 ``afe_phase``          in     2
 ``afe_frame``          in     1

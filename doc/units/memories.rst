@@ -12,15 +12,15 @@ The twelve macros are the kit's SRAMs. The table below gives their use. Each
 sits in a wrapper of ``rtl/lib`` whose instance has the name in the first
 column.
 
-==================================  ========================================  ===========  =====================================================
-Instance                            Macro                                     Level        Content
-==================================  ========================================  ===========  =====================================================
-``u_fb_a0`` ... ``u_fb_c1``         ``RM_IHPSG13_1P_512x64_c2_bm_bist``       top          Frame buffers, two per phase
-``u_fft_buf``                       ``RM_IHPSG13_1P_512x64_c2_bm_bist``       top          FFT collection areas and working area
-``u_est_mem``                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``       top          Channel, noise and interference estimates
-``u_msg0``, ``u_msg1``              ``RM_IHPSG13_1P_512x64_c2_bm_bist``       ``ldpc_dec`` Compressed check messages, lanes 0-3 and 4-7
-``u_llr0``, ``u_llr1``              ``RM_IHPSG13_2P_512x32_c2_bm_bist``       ``ldpc_dec`` Channel and posterior LLRs, lanes 0-3 and 4-7
-==================================  ========================================  ===========  =====================================================
+==================================  ========================================  ============  =====================================================
+Instance                            Macro                                     Level         Content
+==================================  ========================================  ============  =====================================================
+``u_fb_a0`` ... ``u_fb_c1``         ``RM_IHPSG13_1P_512x64_c2_bm_bist``       top           Frame buffers, two per phase
+``u_fft_buf``                       ``RM_IHPSG13_1P_512x64_c2_bm_bist``       top           FFT collection areas and working area
+``u_est_mem``                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``       top           Channel, noise and interference estimates
+``u_msg0``, ``u_msg1``              ``RM_IHPSG13_1P_512x64_c2_bm_bist``       ``ldpc_dec``  Compressed check messages, lanes 0-3 and 4-7
+``u_llr0``, ``u_llr1``              ``RM_IHPSG13_2P_512x32_c2_bm_bist``       ``ldpc_dec``  Channel and posterior LLRs, lanes 0-3 and 4-7
+==================================  ========================================  ============  =====================================================
 
 8.2 Sizes
 ---------

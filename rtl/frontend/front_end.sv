@@ -48,6 +48,7 @@ module front_end (
 );
 
   logic afe_rst_n;
+  logic afe_dp_rst_n;
 
   logic        capture_valid;
   logic [14:0] capture_word;
@@ -90,6 +91,15 @@ module front_end (
     .rst_n_out (afe_rst_n)
   );
 
+  // The FIFO's write side follows the datapath reset at once and leaves it
+  // two afe_clk edges after dp_rst_n rises, however short the reset was.
+  reset_sync u_afe_dp_reset (
+    .clk       (afe_clk_muxed),
+    .rst_n     (dp_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (afe_dp_rst_n)
+  );
+
   afe_capture u_afe_capture (
     .afe_clk      (afe_clk_muxed),
     .afe_rst_n    (afe_rst_n),
@@ -102,11 +112,10 @@ module front_end (
 
   sample_fifo u_sample_fifo (
     .afe_clk   (afe_clk_muxed),
-    .afe_rst_n (afe_rst_n),
+    .afe_rst_n (afe_dp_rst_n),
     .wr_valid  (capture_valid),
     .wr_word   (capture_word),
     .clk       (clk),
-    .rst_n     (rst_n),
     .dp_rst_n  (dp_rst_n),
     .rd_valid  (fifo_valid),
     .rd_word   (fifo_word)

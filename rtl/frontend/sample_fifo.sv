@@ -11,7 +11,6 @@ module sample_fifo (
 
   // read side
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        dp_rst_n,
   output logic        rd_valid,
   output logic [14:0] rd_word
@@ -28,21 +27,11 @@ module sample_fifo (
   logic [4:0]  rd_gray_sync;
   logic        full;
   logic        empty;
-  logic        aligned;
   logic [1:0]  spacing;
   logic        pop;
 
   function automatic logic [4:0] binary_to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [4:0] gray_to_binary(input logic [4:0] value);
-    logic [4:0] result;
-    result[4] = value[4];
-    for (int i = 3; i >= 0; i--) begin
-      result[i] = result[i+1] ^ value[i];
-    end
-    return result;
   endfunction
 
   // write side
@@ -78,33 +67,28 @@ module sample_fifo (
     .sync_out (rd_gray_sync)
   );
 
-  // The write pointer's synchronizer is reset by the chip reset only, so that
-  // it keeps tracking the write side while the read side is held in reset.
+  // The write side is reset as dp_rst_n falls and leaves reset on the second
+  // afe_clk edge after it rises. Both pointers and both synchronizers are
+  // therefore 0 when the read side leaves reset, whatever the reset's length,
+  // and no sample written before the reset can be read after it.
   cdc_sync #(
     .WIDTH (5)
   ) u_wr_pointer_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (dp_rst_n),
     .async_in (wr_gray),
     .sync_out (wr_gray_sync)
   );
 
   // read side
   assign empty          = rd_gray == wr_gray_sync;
-  assign pop            = aligned && !empty && spacing == 2'd0;
+  assign pop            = !empty && spacing == 2'd0;
   assign rd_binary_next = rd_binary + 5'd1;
 
-  // The first cycle after reset loads the read pointer from the synchronized
-  // write pointer, which discards every sample written during the reset.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      aligned   <= 1'b0;
       rd_binary <= '0;
       rd_gray   <= '0;
-    end else if (!aligned) begin
-      aligned   <= 1'b1;
-      rd_binary <= gray_to_binary(wr_gray_sync);
-      rd_gray   <= wr_gray_sync;
     end else if (pop) begin
       rd_binary <= rd_binary_next;
       rd_gray   <= binary_to_gray(rd_binary_next);
