@@ -35,7 +35,9 @@ link_design $top
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 

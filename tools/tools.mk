@@ -23,3 +23,14 @@ pnr_run = $(PNR_BIN) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2
 # Open tools: checks and pictures read DEF, which these read
 view_run  = $(VIEW_BIN) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 image_run = QT_QPA_PLATFORM=offscreen $(VIEW_BIN) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Equivalence of a checkpoint's netlist with the RTL
+include tools/equiv.mk
+
+# Layout editor in batch mode with the kit's technology: $(call klayout_run,SCRIPT,OPTIONS,LOG)
+KLAYOUT_BIN ?= klayout
+klayout_run  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT_BIN) -n sg13g2 -zz -r $(1) $(2) > $(3) 2>&1 \
+               || { tail -20 $(3); exit 1; }
+
+# Every tool command that the flow and its checks call
+TOOL_COMMANDS := $(SYNTH_BIN) $(PNR_BIN) $(VIEW_BIN) $(EQUIV_BIN)
