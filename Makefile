@@ -11,7 +11,8 @@ SDC_FALLBACK ?= $(BUILD)/flow
 PARTITION    := ldpc_dec
 TOP          := madras_rx
 LEVELS       := $(PARTITION) $(TOP)
-STAGES       := floorplan scan_replace pdn place_global scan_stitch place_detail
+STAGES       := floorplan scan_replace pdn place_global scan_stitch place_detail cts route_global route_detail final
+TREE_STAGES  := route_global route_detail final views
 
 .DEFAULT_GOAL := all
 
@@ -30,6 +31,7 @@ CELL_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 IO_LEF      := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 BONDPAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 RC_TCL      := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RCX_RULES   := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 SRAMS       := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_LEFS   := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 
@@ -39,6 +41,17 @@ LIBS_SLOW     := $(CELL_LIB_SLOW) $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(
                  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 LIBS_FAST     := $(CELL_LIB_FAST) $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
                  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+CELL_LIB_TYP  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIBS_TYP      := $(CELL_LIB_TYP) $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+                 $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+# Layouts of the kit's cells, and its layer map
+CELL_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+               $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+BONDPAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+LAYER_MAP   := $(KLAYOUT_TECH)/tech/sg13g2.map
+LAYER_TECH  := $(KLAYOUT_TECH)/tech/sg13g2.lyt
 
 # ----------------------------------------------------------------------------
 # Design files and constraints by level
@@ -54,17 +67,25 @@ includes_of = $(call json_field,$(DESIGN_JSON_$(1)),inc)
 flow_sdc_of = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON_$(1))"))["flow"]["sdc"]))' 2>/dev/null)
 sdc_of      = $(firstword $(wildcard constraints/$(1).func.sdc) $(wildcard $(call flow_sdc_of,$(1))) $(SDC_FALLBACK)/$(1).sdc)
 
-# The top is built on the partition's abstract
+# The top is built on the partition's final views, or on its abstract from
+# placement as an early view (PARTITION_VIEW=abstract)
+PARTITION_VIEW   ?= final
 ABSTRACT_DIR     := $(BUILD)/$(PARTITION)/abstract
+VIEW_DIR         := $(BUILD)/$(PARTITION)/final
+PARTITION_VIEWS  := $(if $(filter abstract,$(PARTITION_VIEW)),$(ABSTRACT_DIR),$(VIEW_DIR))
 ABSTRACT_FILES   := $(ABSTRACT_DIR)/$(PARTITION).lef $(ABSTRACT_DIR)/$(PARTITION)_slow.lib \
-                    $(ABSTRACT_DIR)/$(PARTITION)_fast.lib $(BUILD)/$(PARTITION)/scan_chains.txt
+                    $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+VIEW_FILES       := $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION)_slow.lib \
+                    $(VIEW_DIR)/$(PARTITION)_typ.lib $(VIEW_DIR)/$(PARTITION)_fast.lib
 BLACKBOXES_$(PARTITION) :=
 BLACKBOXES_$(TOP)       := $(PARTITION)
 MACRO_LEFS_$(PARTITION) := $(SRAM_LEFS)
-MACRO_LEFS_$(TOP)       := $(SRAM_LEFS) $(ABSTRACT_DIR)/$(PARTITION).lef
-EXTRA_SLOW_$(TOP)       := $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
-EXTRA_FAST_$(TOP)       := $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
-LEVEL_INPUTS_$(TOP)     := $(ABSTRACT_FILES)
+MACRO_LEFS_$(TOP)       := $(SRAM_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef
+EXTRA_SLOW_$(TOP)       := $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+EXTRA_FAST_$(TOP)       := $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
+EXTRA_TYP_$(TOP)        := $(PARTITION_VIEWS)/$(PARTITION)_typ.lib
+LEVEL_INPUTS_$(TOP)     := $(if $(filter abstract,$(PARTITION_VIEW)),$(ABSTRACT_FILES),$(VIEW_FILES) $(VIEW_DIR)/$(PARTITION).gds) \
+                           $(BUILD)/$(PARTITION)/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Input sums
@@ -118,18 +139,29 @@ checkpoint_pdn          = $(BUILD)/$(1)/scan_replace.odb
 checkpoint_place_global = $(BUILD)/$(1)/pdn.odb
 checkpoint_scan_stitch  = $(BUILD)/$(1)/place_global.odb
 checkpoint_place_detail = $(BUILD)/$(1)/scan_stitch.odb
+checkpoint_cts          = $(BUILD)/$(1)/place_detail.odb
+checkpoint_route_global = $(BUILD)/$(1)/cts.odb
+checkpoint_route_detail = $(BUILD)/$(1)/route_global.odb
+checkpoint_final        = $(BUILD)/$(1)/route_detail.odb
+
+# Scripts that a stage sources beside load.tcl and scan_lib.tcl
+STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl
+STAGE_LIBS_cts          := flow/scripts/clock_report.tcl
+STAGE_LIBS_final        := flow/scripts/clock_report.tcl
 
 stage_env = THREADS=$(THREADS) LEVEL=$(1) STAGE=$(2) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
             BUILD_DIR=$(BUILD)/$(1) IN=$(call checkpoint_$(2),$(1)) OUT=$(BUILD)/$(1)/$(2) \
             REPORTS=$(BUILD)/$(1)/reports SDC=$(call sdc_of,$(1)) \
             TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) IO_LEF=$(IO_LEF) BONDPAD_LEF=$(BONDPAD_LEF) \
             MACRO_LEFS="$(MACRO_LEFS_$(1))" LIBS_SLOW="$(LIBS_SLOW) $(EXTRA_SLOW_$(1))" \
-            LIBS_FAST="$(LIBS_FAST) $(EXTRA_FAST_$(1))" RC_TCL=$(RC_TCL) PARTITION_DIR=$(BUILD)/$(PARTITION)
+            LIBS_FAST="$(LIBS_FAST) $(EXTRA_FAST_$(1))" LIBS_TYP="$(LIBS_TYP) $(EXTRA_TYP_$(1))" \
+            RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) PARTITION_DIR=$(BUILD)/$(PARTITION) \
+            CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
 
 # $(call STAGE_RULES,LEVEL,STAGE)
 define STAGE_RULES
 $(BUILD)/$(1)/$(2).sum: $(call checkpoint_$(2),$(1)) flow/scripts/$(2).tcl flow/scripts/load.tcl flow/scripts/scan_lib.tcl \
-                        flow/$(1)/config.tcl $(call sdc_of,$(1)) $(LEVEL_INPUTS_$(1)) tools/tools.mk FORCE
+                        $(STAGE_LIBS_$(2)) flow/$(1)/config.tcl $(call sdc_of,$(1)) $(LEVEL_INPUTS_$(1)) tools/tools.mk FORCE
 	$$(call update_sum,$(TOOL_VERSIONS) $(call stage_env,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
@@ -175,8 +207,89 @@ $(ABSTRACT_DIR)/$(PARTITION)_slow.lib $(ABSTRACT_DIR)/$(PARTITION)_fast.lib: $(A
 .PHONY: $(PARTITION)-abstract
 $(PARTITION)-abstract: $(ABSTRACT_DIR)/$(PARTITION).lef
 
+# ----------------------------------------------------------------------------
+# Partition views after routing: LEF, and one timing view a corner, each in a
+# session of its own from constraints without the board's driving cells
+# ----------------------------------------------------------------------------
+
+views_env = $(call stage_env,$(PARTITION),views) IN=$(BUILD)/$(PARTITION)/final/final.odb \
+            OUT=$(VIEW_DIR)/$(PARTITION) SDC=$(VIEW_DIR)/views.sdc
+
+$(VIEW_DIR)/views.sdc: $(call sdc_of,$(PARTITION)) $(BUILD)/$(PARTITION)/final.odb
+	@mkdir -p $(@D)
+	@sed -e '/^ *set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/views.sum: $(BUILD)/$(PARTITION)/final.odb $(VIEW_DIR)/views.sdc flow/scripts/views.tcl flow/scripts/load.tcl \
+                       flow/$(PARTITION)/config.tcl tools/tools.mk FORCE
+	$(call update_sum,$(TOOL_VERSIONS) $(views_env))
+
+$(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/views.sum
+	@mkdir -p $(BUILD)/$(PARTITION)/logs
+	@echo "views of $(PARTITION)"
+	@for corner in slow typ fast; do \
+	    env $(views_env) CORNER=$$corner $(call pnr_run,flow/scripts/views.tcl,$(BUILD)/$(PARTITION)/logs/views_$$corner.log) \
+	        || { tail -20 $(BUILD)/$(PARTITION)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@test -s $(VIEW_DIR)/$(PARTITION)_slow.lib && test -s $(VIEW_DIR)/$(PARTITION)_typ.lib && test -s $(VIEW_DIR)/$(PARTITION)_fast.lib
+
+$(VIEW_DIR)/$(PARTITION)_slow.lib $(VIEW_DIR)/$(PARTITION)_typ.lib $(VIEW_DIR)/$(PARTITION)_fast.lib: $(VIEW_DIR)/$(PARTITION).lef
+	@test -s $@
+
+.PHONY: $(PARTITION)-views
+$(PARTITION)-views: $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION).gds
+
+# ----------------------------------------------------------------------------
+# GDS: the final database streamed with its cells' layouts; the top's then
+# gets its seal ring and metal fill
+# ----------------------------------------------------------------------------
+
+CELL_GDS_$(PARTITION) := $(CELL_GDS)
+CELL_GDS_$(TOP)       := $(CELL_GDS) $(BONDPAD_GDS) $(VIEW_DIR)/$(PARTITION).gds
+GDS_STREAM_$(PARTITION) := $(VIEW_DIR)/$(PARTITION).gds
+GDS_STREAM_$(TOP)       := $(BUILD)/$(TOP)/final/$(TOP)_streamed.gds
+
+gds_env = $(call stage_env,$(1),gds) IN=$(BUILD)/$(1)/final/final.odb OUT=$(BUILD)/$(1)/final/gds \
+          LAYER_TECH=$(LAYER_TECH) LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS_$(1))" GDS_OUT=$(GDS_STREAM_$(1))
+
+define GDS_RULES
+$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/final.odb flow/scripts/gds.tcl flow/scripts/load.tcl $(CELL_GDS_$(1)) \
+                             flow/$(1)/config.tcl tools/tools.mk FORCE
+	$$(call update_sum,$(TOOL_VERSIONS) $(call gds_env,$(1)))
+
+$(GDS_STREAM_$(1)): $(BUILD)/$(1)/final/gds.sum
+	@echo "stream of $(1)"
+	@env $(call gds_env,$(1)) $$(call pnr_run,flow/scripts/gds.tcl,$(BUILD)/$(1)/logs/gds.log) \
+	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@test -s $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call GDS_RULES,$(level))))
+
+# The top's seal ring from the kit's script, then fill in tiles of every
+# density layer round the cells (the kit's own fill scripts take far too long
+# on a die of this size)
+TOP_GDS      := $(BUILD)/$(TOP)/final/$(TOP).gds
+TOP_SEALED   := $(BUILD)/$(TOP)/final/$(TOP)_sealed.gds
+die_size      = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/$(TOP)/final/final.def)
+
+$(TOP_SEALED): $(GDS_STREAM_$(TOP))
+	@echo "seal ring of $(TOP)"
+	@$(call klayout_run,$(KLAYOUT_TECH)/tech/scripts/sealring.py,-rd width=$(word 1,$(die_size)) \
+	    -rd height=$(word 2,$(die_size)) -rd input=$< -rd output=$@,$(BUILD)/$(TOP)/logs/sealring.log)
+	@test -s $@
+
+$(TOP_GDS): $(TOP_SEALED) flow/scripts/fill.py
+	@echo "fill of $(TOP)"
+	@$(call klayout_run,flow/scripts/fill.py,-rd input=$< -rd output=$@,$(BUILD)/$(TOP)/logs/fill.log)
+	@grep FILL $(BUILD)/$(TOP)/logs/fill.log
+	@test -s $@
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-gds)
+$(PARTITION)-gds: $(VIEW_DIR)/$(PARTITION).gds
+$(TOP)-gds: $(TOP_GDS)
+
 .PHONY: all
-all: $(TOP)-place_detail
+all: $(PARTITION)-views $(TOP)-final $(TOP)-gds
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -199,7 +312,7 @@ $(foreach level,$(LEVELS),$(level)-check): %-check: $(BUILD)/%/$$(CHECK_STAGE).o
 	    exit $$status
 
 IMAGE_DIR ?= $(BUILD)/flow
-IMAGE_STAGES ?= floorplan pdn place_detail
+IMAGE_STAGES ?= floorplan pdn place_detail final
 
 image_env = THREADS=$(THREADS) DEF=$(BUILD)/$(1)/$(2).def IMAGE=$(IMAGE_DIR)/$(1)_$(2).png \
             TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) IO_LEF=$(IO_LEF) BONDPAD_LEF=$(BONDPAD_LEF) \
@@ -212,9 +325,65 @@ $(IMAGE_DIR)/%.png: FORCE
 	@env $(call image_env,$(level),$(stage)) $(call image_run,flow/scripts/image.tcl,$(IMAGE_DIR)/$*.log)
 	@test -s $@ && echo "picture $@"
 
+# Congestion map of each level's placement at global route
+congestion_env = $(call image_env,$(1),route_global) IMAGE=$(IMAGE_DIR)/$(1)_congestion.png FLOW_CONFIG=flow/$(1)/config.tcl
+
+$(foreach level,$(LEVELS),$(IMAGE_DIR)/$(level)_congestion.png): $(IMAGE_DIR)/%_congestion.png: FORCE
+	@mkdir -p $(IMAGE_DIR)
+	@env $(call congestion_env,$*) $(call image_run,flow/scripts/congestion_image.tcl,$(IMAGE_DIR)/$*_congestion.log)
+	@test -s $@ && echo "picture $@"
+
 .PHONY: images
-images: $(foreach level,$(LEVELS),$(foreach stage,$(IMAGE_STAGES),$(if $(wildcard $(BUILD)/$(level)/$(stage).def),$(IMAGE_DIR)/$(level)_$(stage).png)))
+images: $(foreach level,$(LEVELS),$(foreach stage,$(IMAGE_STAGES),$(if $(wildcard $(BUILD)/$(level)/$(stage).def),$(IMAGE_DIR)/$(level)_$(stage).png))) \
+        $(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/route_global.def),$(IMAGE_DIR)/$(level)_congestion.png))
 
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# ----------------------------------------------------------------------------
+# Equivalence of the partition's placed netlist with its RTL
+# ----------------------------------------------------------------------------
+
+# A checkpoint from the scan chains' stitch on, by default the detailed
+# placement. Scan is held off, and the scan outputs, which the RTL ties to 0,
+# are left out of both designs.
+EQUIV_STAGE        ?= place_detail
+EQUIV_ODB          ?= $(BUILD)/$(PARTITION)/$(EQUIV_STAGE).odb
+EQUIV_DIR          ?= $(BUILD)/$(PARTITION)/equiv
+EQUIV_CONSTANTS    ?= scan_en=0
+EQUIV_REMOVE_PORTS ?= scan_out
+
+# The datapath leaves reset two clock edges after rst_n, through its
+# synchronizer
+EQUIV_RESET_CYCLES ?= 2
+EQUIV_WALL_S       ?= 1200
+
+clock_ports_of = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON_$(1))"))["clocks"]))' 2>/dev/null)
+reset_of       = $(shell python3 -c 'import json; r = json.load(open("$(DESIGN_JSON_$(1))"))["reset"]; print(r["port"] + "=" + ("0" if r["active"] == "low" else "1"))' 2>/dev/null)
+
+equiv_env = THREADS=$(THREADS) EQUIV_TOP=$(1) EQUIV_FILES="$(call files_of,$(1))" EQUIV_INCLUDES="$(call includes_of,$(1))" \
+            EQUIV_LIBS="$(LIBS_SLOW)" EQUIV_ODB=$(EQUIV_ODB) EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+            EQUIV_DIR=$(EQUIV_DIR) EQUIV_CLOCKS="$(call clock_ports_of,$(1))" EQUIV_RESET="$(call reset_of,$(1))" \
+            EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
+            EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_WALL_S=$(EQUIV_WALL_S)
+
+.PHONY: $(PARTITION)-equiv
+$(PARTITION)-equiv: $(EQUIV_ODB) $(BUILD)/$(PARTITION)/synth/$(PARTITION).v $(EQUIV_SCRIPTS)
+	@mkdir -p $(BUILD)/$(PARTITION)/logs
+	@echo "equivalence of $(PARTITION) $(notdir $(EQUIV_ODB)) with its RTL"
+	@env $(call equiv_env,$(PARTITION)) $(call equiv_run,$(BUILD)/$(PARTITION)/logs/equiv.log)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-tools
+CI_THREADS ?= 4
+ci:
+	@THREADS=$(CI_THREADS) BUILD=$(BUILD) bash scripts/ci.sh
+
+ci-tools:
+	@status=0; for command in $(TOOL_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "CI FAIL: $$command is not installed on this machine"; status=1; }; \
+	done; exit $$status

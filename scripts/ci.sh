@@ -2,61 +2,68 @@
 # ----------------------------------------------------------------------------
 # ci.sh : landing checks, sign-off subsets and the partition's placement
 # ----------------------------------------------------------------------------
-set -euo pipefail
+set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 OUT=$BUILD/ci
 THREADS=${THREADS:-4}
-mkdir -p "$OUT"
+rm -rf "$OUT"
+mkdir -p "$OUT/logs"
 
-# Tools
-missing=0
-for command in signoff make python3 verilator gatesyn laypnr openroad eqcheck; do
-    if ! command -v "$command" > /dev/null; then
-        echo "CI FAIL: $command is not installed"
-        missing=1
-    fi
-done
-if [ "$missing" -ne 0 ]; then
-    exit 1
-fi
-if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
-    echo "CI FAIL: PDK_ROOT does not hold the ihp-sg13g2 kit"
-    exit 1
-fi
+# Each step runs in order whatever came before it, and is logged and timed.
+# A later step that needs an earlier one's output fails with it.
+passed=0
+failed=0
+number=0
+: > "$OUT/steps.txt"
 
 step() {
-    echo "==== $1"
+    local name=$1
+    shift
+    number=$((number + 1))
+    local log
+    log=$OUT/logs/$(printf '%02d' "$number")_${name}.log
+    echo "==== $number $name: $*"
+    local start=$SECONDS
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local seconds=$((SECONDS - start))
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        printf '%-4s %6d s  %s\n' pass "$seconds" "$name" >> "$OUT/steps.txt"
+        echo "==== $number $name: pass in $seconds s"
+    else
+        failed=$((failed + 1))
+        printf '%-4s %6d s  %s\n' FAIL "$seconds" "$name" >> "$OUT/steps.txt"
+        echo "==== $number $name: FAIL (exit $status) in $seconds s, log $log"
+    fi
 }
 
 # Lock, design and bench at both levels
 for level in ldpc_dec madras_rx; do
-    step "sign-off lock, design and bench of $level"
-    signoff run "signoff/$level.toml" --only lock,design,bench -j "$THREADS" --out "$OUT/$level"
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$THREADS" --out "$OUT/$level"
 done
 
-# Partition through global placement, its floorplan and scan targets, and
-# the equivalence of its placed netlist with the RTL
-step "partition through global placement"
-make THREADS="$THREADS" ldpc_dec-place_global
-
-step "floorplan check of the placed partition"
-make THREADS="$THREADS" CHECK_STAGE=place_global ldpc_dec-check
-
-step "equivalence of the placed partition with its RTL"
-make THREADS="$THREADS" ldpc_dec-equiv
+# Partition through detailed placement, its floorplan check, and the proof
+# that its placed netlist equals the RTL. The scan chains are stitched after
+# the first global placement, and cells leave the macros' halos only in the
+# detailed placement, so the check reads that stage.
+STAGE=place_detail
+step place_ldpc_dec make THREADS="$THREADS" BUILD="$BUILD" ldpc_dec-$STAGE
+step check_ldpc_dec make THREADS="$THREADS" BUILD="$BUILD" CHECK_STAGE=$STAGE ldpc_dec-check
+step equiv_ldpc_dec make THREADS="$THREADS" BUILD="$BUILD" EQUIV_STAGE=$STAGE ldpc_dec-equiv
 
 # Constraints at both levels: the partition on its placed DEF, the top on its
 # synthesized netlist
-step "early sign-off of ldpc_dec on its placement"
-signoff run signoff/ldpc_dec.toml --early "$BUILD/ldpc_dec/place_global.def" -j "$THREADS" --out "$OUT/ldpc_dec.early"
+step early_ldpc_dec signoff run signoff/ldpc_dec.toml --early "$BUILD/ldpc_dec/$STAGE.def" \
+    -j "$THREADS" --out "$OUT/ldpc_dec.early"
+step synth_madras_rx make THREADS="$THREADS" BUILD="$BUILD" madras_rx-synth
+step early_madras_rx signoff run signoff/madras_rx.toml --early "$BUILD/madras_rx/synth/madras_rx.v" \
+    -j "$THREADS" --out "$OUT/madras_rx.early"
 
-step "synthesis of madras_rx"
-make THREADS="$THREADS" madras_rx-synth
-
-step "early sign-off of madras_rx on its netlist"
-signoff run signoff/madras_rx.toml --early "$BUILD/madras_rx/synth/madras_rx.v" -j "$THREADS" --out "$OUT/madras_rx.early"
-
-echo "CI PASS"
+echo "==== steps"
+cat "$OUT/steps.txt"
+echo "$passed passed, $failed failed" | tee "$OUT/summary.txt"
+[ "$failed" -eq 0 ]

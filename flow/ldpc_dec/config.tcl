@@ -49,8 +49,26 @@ set flow(core_straps)   {
 }
 set flow(sram_straps)   {width 2.0 pitch 20.0 offset 6.0}
 
-# Placement
-set flow(place_density) 0.60
+# Placement: the reset synchronizers' outputs get trees of their own
+set flow(place_density)      0.60
+set flow(corner_room)        {60.0 60.0}
+set flow(reset_driver)       *u_bypass
+set flow(tree_fanout)        8
+set flow(tree_leaf_cell)     sg13g2_buf_4
+set flow(tree_cell)          sg13g2_buf_8
+set flow(place_setup_margin) 0.0
+
+# Clock tree: leaves within the fanout limit, skew bounded within the
+# level's share of the chip's budget
+set flow(clock)            clk
+set flow(cts_cluster_size) 8
+set flow(cts_max_skew)     0.25
+set flow(cts_ndr)          none
+set flow(cts_setup_margin) 0.1
+
+# Hold: delay cells of one kind, with a margin for the SRAMs' data pins
+set flow(hold_margin)      0.1
+set flow(hold_dont_use)    {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 # Scan
 set flow(scan_cell)        sg13g2_sdfrbpq_1
@@ -61,3 +79,15 @@ set flow(scan_in)          scan_in
 set flow(scan_out)         scan_out
 set flow(scan_enable)      scan_en
 set flow(sync_first_stage) {*stage1*}
+
+# Routing: capacity kept back by layer, and antenna diodes
+set flow(route_adjustments)  {Metal2 0.35 Metal3 0.4 Metal4 0.0 Metal5 0.0}
+set flow(route_iterations)   100
+set flow(route_setup_margin) 0.05
+set flow(route_time_limit)   3600
+set flow(antenna_cell)       sg13g2_antennanp
+set flow(antenna_margin)     10
+set flow(filler_cells)       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GDS: cells of the kit that have no layout of their own
+set flow(gds_allow_empty)    {RM_IHPSG13_[12]P_BITKIT_.*}

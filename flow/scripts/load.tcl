@@ -35,7 +35,14 @@ if {[string match *.v $::env(IN)]} {
     read_db $::env(IN)
 }
 
+# Stages behind the clock tree read the port budgets against its arrivals
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(RC_TCL)
 set_dont_use $::flow(dont_use)
 
@@ -48,15 +55,25 @@ proc write_checkpoint_files {} {
     write_def $::env(OUT).def
 }
 
-# Setup at the slow corner
+# Setup at the slow corner, and hold at each corner once the tree stands
 proc report_stage_timing {name} {
     set file $::env(REPORTS)/$name.timing.rpt
     report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $file
     set wns [worst_slack -max -corner slow]
     set tns [total_negative_slack -max -corner slow]
-    set line [format "TIMING %s %s slow setup: worst slack %.3f ns, TNS %.3f ns" $::env(LEVEL) $name $wns $tns]
+    set lines [list [format "TIMING %s %s slow setup: worst slack %.3f ns, TNS %.3f ns" $::env(LEVEL) $name $wns $tns]]
+    if {[info exists ::clock_tree_built]} {
+        foreach corner $::corners {
+            report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded >> $file
+            set wns [worst_slack -min -corner $corner]
+            set tns [total_negative_slack -min -corner $corner]
+            lappend lines [format "TIMING %s %s %s hold: worst slack %.3f ns, TNS %.3f ns" $::env(LEVEL) $name $corner $wns $tns]
+        }
+    }
     set out [open $file a]
-    puts $out $line
+    foreach line $lines {
+        puts $out $line
+        puts $line
+    }
     close $out
-    puts $line
 }

@@ -59,12 +59,14 @@ for {set i 0} {$i < $chains} {incr i} {
 }
 
 # ----------------------------------------------------------------------------
-# Order: a serpentine over horizontal bands, cut into consecutive chains
+# Order: one chain head for each smaller clock domain, then the main domain
 # ----------------------------------------------------------------------------
 
-# Order: flip-flops of one clock domain stay together, the smaller domains
-# first, so that the main clock's block runs into the partition's segment.
-# Within a domain a serpentine over horizontal bands follows the placement.
+# In the flow's mode each clock runs at its own rate, so a link between two
+# domains is timed as a crossing. The smaller domains each open a chain of
+# their own and run into the main domain, which fills every chain from a
+# serpentine over horizontal bands, so that two smaller domains never meet
+# and each link is one that the crossings of the main clock bound.
 proc clock_domain {inst} {
     set names {}
     foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
@@ -74,37 +76,53 @@ proc clock_domain {inst} {
 }
 
 set band [expr {round($flow(scan_band) * $dbu)}]
-proc serpentine_key {inst band} {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    if {$row % 2} {
-        set x [expr {-$x}]
+proc serpentine_order {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        if {$row % 2} {
+            set x [expr {-$x}]
+        }
+        lappend keyed [list $row $x $inst]
     }
-    return [list $row $x]
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 set domain_of [dict create]
 set domain_size [dict create]
+set domain_members [dict create]
 foreach inst [concat $rising $falling] {
     set domain [clock_domain $inst]
     dict set domain_of $inst $domain
     dict incr domain_size $domain
 }
-set domain_rank [dict create]
-set rank 0
-foreach {domain size} [lsort -stride 2 -index 1 -integer $domain_size] {
-    dict set domain_rank $domain [incr rank]
-}
-
-set keyed {}
 foreach inst $rising {
-    lappend keyed [list [dict get $domain_rank [dict get $domain_of $inst]] {*}[serpentine_key $inst $band] $inst]
-}
-set ordered {}
-foreach item [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
-    lappend ordered [lindex $item 3]
+    dict lappend domain_members [dict get $domain_of $inst] $inst
 }
 puts "SCAN clock domains: $domain_size"
+
+set by_size [lsort -stride 2 -index 1 -integer -decreasing $domain_size]
+set main_domain ""
+set heads [lrepeat $chains {}]
+set index 0
+foreach {domain size} $by_size {
+    if {![dict exists $domain_members $domain]} {
+        continue
+    }
+    set members [serpentine_order [dict get $domain_members $domain] $band]
+    if {$main_domain eq ""} {
+        set main_domain $domain
+        set ordered $members
+        continue
+    }
+    set chain [expr {$index % $chains}]
+    lset heads $chain [concat [lindex $heads $chain] $members]
+    incr index
+}
+if {$main_domain eq ""} {
+    set ordered {}
+}
 
 # Falling-edge flip-flops go at the ends of the chains, spread evenly, behind
 # the partition's segment at the top
@@ -114,8 +132,9 @@ set start 0
 set falling_share [expr {int(ceil([llength $falling] / double($chains)))}]
 for {set i 0} {$i < $chains} {incr i} {
     set tail  [lrange $falling [expr {$i * $falling_share}] [expr {($i + 1) * $falling_share - 1}]]
-    set count [expr {max(0, [lindex $lengths $i] - [llength $tail])}]
-    lappend bodies [lrange $ordered $start [expr {$start + $count - 1}]]
+    set head  [lindex $heads $i]
+    set count [expr {max(0, [lindex $lengths $i] - [llength $tail] - [llength $head])}]
+    lappend bodies [concat $head [lrange $ordered $start [expr {$start + $count - 1}]]]
     lappend tails  $tail
     set start [expr {$start + $count}]
 }
