@@ -1,0 +1,20 @@
+.. ============================================================================
+.. README.rst : table of implementation runs
+.. ============================================================================
+
+Runs
+====
+
+Each run that decided something has a record in this folder. The table below
+gives the stage each reached and its figures at the slow corner (WNS and TNS in
+ns, hold in ns at the fast corner, global-route overflow, router DRC count,
+standard-cell area in um2).
+
+=====  ==========  =============  =======  ========  ======  ========  =====  ==========
+Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Area
+=====  ==========  =============  =======  ========  ======  ========  =====  ==========
+001    ldpc_dec    place_detail   -0.192   -1.04     n/a     n/a       n/a    489,457
+001    madras_rx   place_detail   -1.800   -103.1    n/a     n/a       n/a    812,321
+002    ldpc_dec    final          +0.254   0         +0.043  0         0      n/a
+002    madras_rx   final          -2.673   -1958     +0.077  0         0      n/a
+=====  ==========  =============  =======  ========  ======  ========  =====  ==========
