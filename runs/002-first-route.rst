@@ -27,15 +27,15 @@ Three causes of run 001's misses were found and fixed in the flow:
 The table gives the slack at each stage (setup at the slow corner, hold at the
 slow and fast corners, ns).
 
-==============  ======================  ======================
-Stage           ``ldpc_dec``            ``madras_rx``
-==============  ======================  ======================
-place_detail    +0.286                  +0.268
-cts             +0.162 / +0.137 / +0.097  +0.024 / +0.185 / +0.096
-route_global    +0.076, overflow 0      +0.275, overflow 0
-route_detail    0 router markers        0 router markers
-final           +0.254 / +0.098 / +0.043  -2.673 / +0.114 / +0.077
-==============  ======================  ======================
+==============  ==========================  ==========================
+Stage           ``ldpc_dec``                ``madras_rx``
+==============  ==========================  ==========================
+place_detail    +0.286                      +0.268
+cts             +0.162 / +0.137 / +0.097    +0.024 / +0.185 / +0.096
+route_global    +0.076, overflow 0          +0.275, overflow 0
+route_detail    0 router markers            0 router markers
+final           +0.254 / +0.098 / +0.043    -2.673 / +0.114 / +0.077
+==============  ==========================  ==========================
 
 Hold cells take 1.00% of the partition's cell area and 1.13% of the top's.
 The partition's clock insertion is 1.15 ns with 0.18 ns of skew. The top's is

@@ -16,6 +16,9 @@ module ldpc_dec_tb;
   // Transfers are taken again from the fourth cycle after the last cycle of
   // ctl_soft_rst, so three cycles refuse them
   localparam int          SOFT_RECOVERY = 3;
+
+  // Iteration cycles at W = 10 by rate, from the pipeline section's table
+  localparam int ITERATION_TABLE [4] = '{805, 747, 994, 966};
   localparam logic [63:0] PROBE_TAKEN   = 64'h9c64_0af6_7f81_33cd;
   localparam logic [63:0] PROBE_IGNORED = 64'hc5a1_e7fb_d8b2_f990;
 
@@ -364,12 +367,38 @@ module ldpc_dec_tb;
     end
   end
 
-  // Outputs known after reset; outputs at rest while rst_n is low
+  // Every output flop is cleared by rst_n, and all but the BIST fail flags
+  // by ctl_soft_rst once its boundary register has taken it
+  function automatic bit datapath_outputs_at_rest();
+    return {dec_valid, dec_data, dec_last, dec_error, dec_phase, ctl_busy, ctl_done,
+            ctl_converged, ctl_iterations, post_rd_valid, post_rd_data} === '0;
+  endfunction
+
+  bit soft_taken;
+
+  initial soft_taken = 1'b0;
+
+  always @(posedge clk) soft_taken = ctl_soft_rst === 1'b1 && rst_n === 1'b1;
+
+  // rst_n clears at once, not at the next clock edge
+  always @(negedge rst_n) begin
+    #(period_ns / 8.0);
+    if (rst_n === 1'b0 && reset_seen) begin
+      checks++;
+      assert (datapath_outputs_at_rest() && bist_fail === 4'd0)
+        else fail("an output is still active just after rst_n fell");
+    end
+  end
+
+  // Outputs known after reset; outputs at rest in reset
   always @(negedge clk) begin
     if (rst_n === 1'b0) begin
       reset_seen = 1'b1;
-      assert (dec_valid !== 1'b1 && ctl_done !== 1'b1 && ctl_busy !== 1'b1 && post_rd_valid !== 1'b1)
+      assert (datapath_outputs_at_rest() && bist_fail === 4'd0)
         else fail("an output is active while rst_n is low");
+    end else if (soft_taken) begin
+      assert (datapath_outputs_at_rest())
+        else fail("an output other than bist_fail is active in soft reset");
     end else if (reset_seen) begin
       assert (!$isunknown({ctl_busy, ctl_done, dec_valid, post_rd_valid, bist_fail}))
         else fail("unknown control output after reset");
@@ -419,6 +448,10 @@ module ldpc_dec_tb;
   // after it, as the top's datapath reset holds it after a chip reset.
   task automatic chip_reset(input int length, input int soft_cycles);
     #(period_ns * real'(random_range(1, 99)) / 100.0);
+    chip_reset_now(length, soft_cycles);
+  endtask
+
+  task automatic chip_reset_now(input int length, input int soft_cycles);
     rst_n = 1'b0;
     decode_open = 1'b0;
     idle_inputs();
@@ -700,7 +733,7 @@ module ldpc_dec_tb;
     difference = eight - one;
     $display("INFO rate %0d W %0d: max_iter 1 takes %0d cycles, max_iter 8 takes %0d",
              rate, w, one, eight);
-    if (difference % 7 != 0) fail($sformatf("rate-1/2 W=%0d iterations differ in length", w));
+    if (difference % 7 != 0) fail($sformatf("rate %0d W=%0d iterations differ in length", rate, w));
   endtask
 
   task automatic run_workload();
@@ -786,6 +819,16 @@ module ldpc_dec_tb;
     decode_zeros("zero rate 1 W 4", 1, 4, 2, 1'b1, cycles);
     decode_zeros("zero rate 2 W 7", 2, 7, 5, 1'b1, cycles);
     decode_zeros("zero rate 0 W 10, not last pass", 0, 10, 3, 1'b0, cycles);
+
+    // Iterations of the other rates at W = 10, as the pipeline section's
+    // table gives them
+    for (int rate = 1; rate < 4; rate++) begin
+      int difference;
+      measure_iteration(rate, 10, difference);
+      expect_equal($sformatf("rate %0d W=10 cycles for seven iterations", rate), difference,
+                   7 * ITERATION_TABLE[rate]);
+    end
+
     read_posteriors(240);
     for (int a = 0; a < post_data.size(); a++) begin
       checks++;
@@ -876,6 +919,35 @@ module ldpc_dec_tb;
     expect_equal({label, ": stray bytes"}, stray_bytes, 0);
   endtask
 
+  // A reset taken on the clk edge that raises dec_last, after a one-iteration
+  // decode of zeros at W = 1 (12 bytes). A clear that waited for the next
+  // edge would leave dec_last high in that cycle. rst_n falls just after the
+  // edge, when the bench sees the last byte. ctl_soft_rst is set in the
+  // cycle of the byte before, so that its boundary register takes it on
+  // that edge and the last byte never shows.
+  task automatic reset_on_last_byte(input bit chip, input string label);
+    int start_cycle;
+    int seen;
+    load_zeros(1);
+    start_decode(0, 1, 1, 1'b1, 3, start_cycle);
+    seen = 0;
+    while (seen < (chip ? 12 : 11) && cycle - start_cycle < decode_limit(1, 1)) begin
+      @(negedge clk);
+      if (dec_valid === 1'b1) seen++;
+    end
+    if (chip) begin
+      if (dec_last !== 1'b1) fail({label, ": no last byte to reset on"});
+      #(period_ns / 16.0);
+      chip_reset_now(2, 4);
+    end else begin
+      soft_reset(1);
+    end
+    wait_cycles(SOFT_RECOVERY - 1);
+    if (!chip) expect_equal({label, ": bytes before the soft reset"}, received.size(), 11);
+    refused_accesses();
+    probe_load({label, ", then a load in the fourth cycle"});
+  endtask
+
   task automatic run_reset();
     int  cycles;
     int  done_before;
@@ -963,6 +1035,9 @@ module ldpc_dec_tb;
     wait_cycles(SOFT_RECOVERY - 1);
     refused_accesses();
     probe_load("load in the fourth cycle after rst_n with ctl_soft_rst in mid-output");
+
+    reset_on_last_byte(1'b0, "ctl_soft_rst taken on the edge of the last byte");
+    reset_on_last_byte(1'b1, "rst_n just after the edge of the last byte");
 
     // rst_n alone, whose recovery the specification does not give: a start
     // in the fourth cycle after its release

@@ -20,6 +20,7 @@ module madras_rx_tb;
   localparam int    SOFT_ASSERT       = 1;
   localparam int    CLK_DOMAIN_EDGES  = 3;
   localparam int    AFE_SIDE_EDGES    = 3;
+  localparam int    BIST_CYCLES       = 20504;
   localparam string CASE_DIR        = "tests/cases/";
 
   // Register addresses
@@ -510,8 +511,8 @@ module madras_rx_tb;
   // Outputs at rest in reset; no unknown control output after it
   always @(negedge clk) begin
     if (rst_n === 1'b0) begin
-      assert (host_valid !== 1'b1 && irq !== 1'b1)
-        else fail("host_valid or irq active while rst_n is low");
+      assert ({host_clk, host_valid, host_data, host_last, host_phase, host_error, spi_miso, irq} === '0)
+        else fail("host_clk, an east output, spi_miso or irq not 0 while rst_n is low");
     end else if (rst_n === 1'b1 && cycle > 4) begin
       assert (!$isunknown({host_clk, host_valid, irq}))
         else fail("unknown control output after reset");
@@ -532,16 +533,28 @@ module madras_rx_tb;
   // its first rising spi_sclk edge comes 50 ns later, otherwise at a random
   // point of the clk cycle and 100 ns later. spi_miso must be 0 outside the
   // data bits of a read.
-  real spi_last_rise_ns;
-  real spi_select_end_ns;
-  bit  spi_start_now;
-  bit  spi_reset_seen;
+  real    spi_last_rise_ns;
+  longint spi_last_rise_cycle;
+  real    spi_select_end_ns;
+  bit     spi_start_now;
+  bit     spi_reset_seen;
+  longint irq_rise_cycle;
+  bit     irq_previous;
 
   initial begin
-    spi_last_rise_ns  = 0.0;
-    spi_select_end_ns = 0.0;
-    spi_start_now     = 1'b0;
-    spi_reset_seen    = 1'b0;
+    spi_last_rise_ns    = 0.0;
+    spi_last_rise_cycle = 0;
+    spi_select_end_ns   = 0.0;
+    spi_start_now       = 1'b0;
+    spi_reset_seen      = 1'b0;
+    irq_rise_cycle      = -1;
+    irq_previous        = 1'b0;
+  end
+
+  // The rising clk edge that raised irq, counted as cycle counts them
+  always @(negedge clk) begin
+    if (irq === 1'b1 && !irq_previous) irq_rise_cycle = cycle;
+    irq_previous = irq === 1'b1;
   end
 
   task automatic spi_transfer(input logic [63:0] frame, input int bits, input real hold_ns,
@@ -559,8 +572,9 @@ module madras_rx_tb;
       #(SPI_PERIOD_NS / 2.0);
       if (read_bit) read_value[i % 32] = spi_miso;
       else if (spi_miso !== 1'b0 && !spi_reset_seen) fail($sformatf("spi_miso high outside read data, bit %0d", i));
-      spi_sclk         = 1'b1;
-      spi_last_rise_ns = $realtime;
+      spi_sclk            = 1'b1;
+      spi_last_rise_ns    = $realtime;
+      spi_last_rise_cycle = cycle;
       if (i == 64 - bits) begin
         #(hold_ns);
         spi_cs_n          = 1'b1;
@@ -844,7 +858,6 @@ module madras_rx_tb;
 
   task automatic run_spi();
     logic [15:0] value;
-    bit          seen;
     logic [6:0]  rw_address [6];
     logic [15:0] rw_first [6];
     logic [15:0] rw_second [6];
@@ -931,7 +944,18 @@ module madras_rx_tb;
     spi_write(REG_IRQ_MASK, 16'h0000);
     repeat (20) @(negedge clk);
     expect_equal("irq with the mask clear", irq, 0);
+
+    // The write crosses to clk through the two-stage synchronizer, which
+    // takes three cycles, and is applied within 5 cycles of the 32nd
+    // rising spi_sclk edge. irq follows one cycle later, so it rises on
+    // the 3rd to 7th rising clk edge after that spi_sclk edge.
+    irq_rise_cycle = -1;
     spi_write(REG_IRQ_MASK, 16'h0020);
+    repeat (20) @(negedge clk);
+    checks++;
+    if (irq_rise_cycle - spi_last_rise_cycle < 3 || irq_rise_cycle - spi_last_rise_cycle > 7)
+      fail($sformatf("irq rose on clk edge %0d after the last spi_sclk edge of the IRQ_MASK write, not the 3rd to 7th",
+                     irq_rise_cycle - spi_last_rise_cycle));
     spi_write(REG_STATUS, 16'hffdf);
     check_register(REG_STATUS, 16'h0020, "STATUS after writing 0 to the bit");
     spi_write(REG_STATUS, 16'h0020);
@@ -939,12 +963,23 @@ module madras_rx_tb;
     repeat (20) @(negedge clk);
     expect_equal("irq after the clear", irq, 0);
 
-    // A BIST start with spi_cs_n at its earliest: applied once, so not refused
+    // A BIST start with spi_cs_n at its earliest: applied once, so not
+    // refused. BIST ends 20,504 cycles after the start, which is applied
+    // after the write's last spi_sclk edge. A read whose command ends 40
+    // cycles before that must return busy, although its data bits leave
+    // about 70 cycles after the end, and the next read must see the pass.
     spi_write(REG_CTRL, 16'h0001);
     spi_write(REG_BIST_CTRL, 16'h0001);
-    wait_register_bit(REG_BIST_STATUS, 0, 1'b0, 400000, seen);
-    if (!seen) fail("BIST did not end");
-    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS after a start");
+    begin
+      real start_ns;
+      start_ns = spi_last_rise_ns;
+      #(start_ns + real'(BIST_CYCLES - 40) * period_ns - 750.0 - $realtime);
+      spi_start_now = 1'b1;
+      spi_read(REG_BIST_STATUS, value);
+      spi_start_now = 1'b0;
+      expect_equal("BIST_STATUS read 40 cycles before the end of BIST", value, 16'h0001);
+    end
+    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS at the read after the end");
     check_register(REG_STATUS, 16'h0010, "STATUS after one BIST start");
     spi_write(REG_STATUS, 16'h0010);
     spi_write(REG_CTRL, 16'h0000);
