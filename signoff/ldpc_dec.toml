@@ -83,3 +83,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # TopMetal1 arrays use; the sign-off command's default LEF lacks them
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis renames or merges
+# ----------------------------------------------------------------------------
+
+# Synthesis splits the edge buffer, the pending flags and the lanes' held
+# words into registers of other names and merges equal ones, which the
+# register-by-register match cannot follow. The whole netlist is proved equal
+# to the RTL by the project's equivalence check (make ldpc_dec-equiv).
+[[retimed]]
+registers = ["u_edge_buffer.*", "g_lane*", "u_hazard.*", "u_edge_gen.*", "column_written*", "msg_wdata*", "msg_addr*", "llr_rd_addr*", "update_wait*", "write_1_word*"]
+reason    = "synthesis renames and merges these registers; make ldpc_dec-equiv proves the whole netlist equal to the RTL"
