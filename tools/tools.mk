@@ -34,3 +34,4 @@ klayout_run  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT_BIN) -n sg1
 
 # Every tool command that the flow and its checks call
 TOOL_COMMANDS := $(SYNTH_BIN) $(PNR_BIN) $(VIEW_BIN) $(EQUIV_BIN)
+include tools/sim.mk
