@@ -41,10 +41,15 @@ step() {
     fi
 }
 
-# Lock, design and bench at both levels
+# Lock, design, bench, coverage and mutants at both levels
+SIGNOFF_CORES=${SIGNOFF_CORES:-12}
 for level in ldpc_dec madras_rx; do
-    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$THREADS" --out "$OUT/$level"
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+        -j "$SIGNOFF_CORES" --out "$OUT/$level"
 done
+
+# No control output unknown after the chip reset, from a four-state start
+step reset_x make BUILD="$BUILD" reset-x
 
 # Partition through detailed placement, its floorplan check, and the proof
 # that its placed netlist equals the RTL. The scan chains are stitched after
