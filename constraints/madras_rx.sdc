@@ -96,8 +96,10 @@ if {$functional} {
     set_input_delay -clock afe_clk -max 45.0 $afe_inputs
     set_input_delay -clock afe_clk -min  5.0 $afe_inputs
 } else {
+    # In shift the tester changes every functional input once a period, at
+    # 40% of it, so each is stable from then to the next period's 40%
     set_input_delay -clock clk -max $tester_ns $afe_inputs
-    set_input_delay -clock clk -min 0.0        $afe_inputs
+    set_input_delay -clock clk -min $tester_ns $afe_inputs
 }
 
 # ============================================================================
@@ -113,7 +115,7 @@ if {$functional} {
     set_output_delay -clock spi_sclk -min  0.0 [get_ports spi_miso]
 } else {
     set_input_delay  -clock clk -max $tester_ns $spi_inputs
-    set_input_delay  -clock clk -min 0.0        $spi_inputs
+    set_input_delay  -clock clk -min $tester_ns $spi_inputs
     set_output_delay -clock clk -max $tester_ns [get_ports spi_miso]
     set_output_delay -clock clk -min 0.0        [get_ports spi_miso]
 }
@@ -136,7 +138,7 @@ if {$functional} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_ports irq]
 } else {
     set_input_delay  -clock clk -max $tester_ns [get_ports rst_n]
-    set_input_delay  -clock clk -min 0.0        [get_ports rst_n]
+    set_input_delay  -clock clk -min $tester_ns [get_ports rst_n]
     set_output_delay -clock clk -max $tester_ns [get_ports irq]
     set_output_delay -clock clk -min 0.0        [get_ports irq]
 }
@@ -178,13 +180,14 @@ if {$mode in {shift flow}} {
     set_input_delay -clock clk -min 0.0        [get_ports scan_en]
 }
 
+set_output_delay -clock clk -max $tester_ns [get_ports scan_out*]
+set_output_delay -clock clk -min 0.0        [get_ports scan_out*]
+
 if {$functional} {
-    # scan_out is read only while shifting. Outside shift its register is a
-    # functional one whose value nobody reads at the pin
+    # scan_out is read only while shifting. Outside shift it shows the last
+    # register of a chain, a functional register whose value the interface
+    # specification gives no meaning at the pin in func or mbist
     set_false_path -to [get_ports scan_out*]
-} else {
-    set_output_delay -clock clk -max $tester_ns [get_ports scan_out*]
-    set_output_delay -clock clk -min 0.0        [get_ports scan_out*]
 }
 
 # ============================================================================

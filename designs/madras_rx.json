@@ -4,6 +4,7 @@
     "rtl/lib/cdc_sync.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/clock_mux.sv",
+    "rtl/lib/clock_mux_inverted.sv",
     "rtl/lib/mbist_collar.sv",
     "rtl/lib/sram_sp_256x64.sv",
     "rtl/lib/sram_sp_512x64.sv",

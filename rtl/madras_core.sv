@@ -38,6 +38,7 @@ module madras_core (
   // clocks and resets
   logic        afe_clk_muxed;
   logic        spi_clk_muxed;
+  logic        spi_clk_falling;
   logic        rst_n_sync;
   logic        datapath_run;
   logic        datapath_request_n;
@@ -149,6 +150,14 @@ module madras_core (
     .clk_test  (clk),
     .test_mode (test_mode),
     .clk_out   (spi_clk_muxed)
+  );
+
+  // spi_miso changes on the falling edge of spi_sclk
+  clock_mux_inverted u_spi_fall_clk_mux (
+    .clk_func  (spi_sclk),
+    .clk_test  (clk),
+    .test_mode (test_mode),
+    .clk_out   (spi_clk_falling)
   );
 
   // Chip reset in the clk domain. The front end synchronizes it again to
@@ -387,6 +396,7 @@ module madras_core (
     .clk             (clk),
     .rst_n           (rst_n_sync),
     .spi_clk         (spi_clk_muxed),
+    .spi_clk_falling (spi_clk_falling),
     .spi_rst_n       (rst_n),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),

@@ -8,6 +8,7 @@ module spi_regs (
 
   // SPI pins, spi_clk already through the test-mode clock mux
   input  logic        spi_clk,
+  input  logic        spi_clk_falling,
   input  logic        spi_rst_n,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -137,7 +138,7 @@ module spi_regs (
 
   // Read data is stable from a few clk cycles after the command byte, long
   // before the falling edge that presents its first bit.
-  always_ff @(negedge spi_clk or negedge transfer_rst_n) begin
+  always_ff @(posedge spi_clk_falling or negedge transfer_rst_n) begin
     if (!transfer_rst_n) begin
       spi_miso <= 1'b0;
     end else if (bit_count[4] && !command[7]) begin

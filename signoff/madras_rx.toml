@@ -106,12 +106,13 @@ reason = "board load of 10 pF on an output pad, inside the pad's tables (15 pF) 
 # ----------------------------------------------------------------------------
 
 # In shift the tester drives and strobes every port against clk, within the
-# scan ports' 40% of the period. The east interface keeps its host_clk
-# budgets, since the divider runs in every mode.
+# scan ports' 40% of the period, and changes the functional inputs exactly at
+# 40%. The east interface keeps its host_clk budgets, since the divider runs
+# in every mode.
 [[timing.port]]
 name      = ["afe_data*", "afe_phase*", "afe_frame", "spi_cs_n", "spi_mosi", "rst_n"]
 modes     = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [40.0, 40.0]
 
 [[timing.port]]
 name       = ["spi_miso", "irq"]
