@@ -22,21 +22,66 @@ module ldpc_dec_tb;
   localparam logic [63:0] PROBE_TAKEN   = 64'h9c64_0af6_7f81_33cd;
   localparam logic [63:0] PROBE_IGNORED = 64'hc5a1_e7fb_d8b2_f990;
 
-  // Rate-1/2 base matrix (shifts at Z = 80, -1 for an empty block), as the
-  // specification prints it
-  localparam int HALF_RATE [12][24] = '{
-    '{ 76,  -1,  -1,  17,  23,  -1,  -1,  -1,   7,  -1,  -1,  -1,   7,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
-    '{ -1,   0,   8,  -1,  50,  -1,  -1,  -1,  -1,   2,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
-    '{ -1,  29,  -1,   1,  -1,  -1,  20,  -1,  31,  -1,  45,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
-    '{ 50,  10,  -1,  -1,  38,  -1,  -1,  37,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
-    '{ 57,  -1,  -1,  12,  -1,  76,  -1,  62,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1},
-    '{ -1,  -1,  -1,  15,  -1,  -1,  70,  66,  -1,  -1,  -1,  32,   0,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1},
-    '{ 68,  -1,   0,  -1,  -1,  31,  -1,  -1,  -1,  45,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1},
-    '{ -1,  37,  49,  -1,  26,  -1,  -1,  -1,  -1,  60,  -1,  14,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1},
-    '{ -1,  66,   2,  -1,   2,  -1,  -1,  -1,  -1,  -1,  16,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1},
-    '{ -1,  63,  37,   7,  -1,  -1,  25,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1},
-    '{ 11,  -1,  -1,  31,  -1,   1,  -1,  -1,  57,  -1,  -1,  11,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0},
-    '{  5,  -1,  27,  -1,  75,  -1,  -1,  -1,  -1,  -1,  43,  -1,   7,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0}
+  // Base matrices of the four rates (shifts at Z = 80, -1 for an empty
+  // block), as the specification prints them. Rows beyond a rate's last
+  // are empty.
+  localparam int BASE_MATRIX [4][12][24] = '{
+    '{
+      '{ 76,  -1,  -1,  17,  23,  -1,  -1,  -1,   7,  -1,  -1,  -1,   7,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,   0,   8,  -1,  50,  -1,  -1,  -1,  -1,   2,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  29,  -1,   1,  -1,  -1,  20,  -1,  31,  -1,  45,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ 50,  10,  -1,  -1,  38,  -1,  -1,  37,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ 57,  -1,  -1,  12,  -1,  76,  -1,  62,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  15,  -1,  -1,  70,  66,  -1,  -1,  -1,  32,   0,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1},
+      '{ 68,  -1,   0,  -1,  -1,  31,  -1,  -1,  -1,  45,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1},
+      '{ -1,  37,  49,  -1,  26,  -1,  -1,  -1,  -1,  60,  -1,  14,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1},
+      '{ -1,  66,   2,  -1,   2,  -1,  -1,  -1,  -1,  -1,  16,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1},
+      '{ -1,  63,  37,   7,  -1,  -1,  25,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1},
+      '{ 11,  -1,  -1,  31,  -1,   1,  -1,  -1,  57,  -1,  -1,  11,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0},
+      '{  5,  -1,  27,  -1,  75,  -1,  -1,  -1,  -1,  -1,  43,  -1,   7,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0}
+    },
+    '{
+      '{ 79,  47,  -1,  -1,  69,  -1,  56,  -1,  56,  -1,  -1,   0,  -1,  -1,  -1,  49,   7,   0,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,   7,  22,  -1,  39,  49,  -1,  -1,  -1,  37,  -1,  -1,  -1,  11,  43,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1,  -1},
+      '{ 28,  26,  -1,  -1,  70,  -1,  68,  -1,  -1,  69,  -1,  43,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  60,  -1,  -1,  75,  -1,  27,  -1,  -1,  31,  -1,  -1,  28,  -1,  27,   0,  -1,  -1,   0,   0,  -1,  -1,  -1},
+      '{  1,  75,  -1,  74,  -1,  -1,   7,  -1,  -1,  -1,  55,  34,  -1,  -1,  -1,  33,  -1,  -1,  -1,  -1,   0,   0,  -1,  -1},
+      '{ 34,  22,  -1,  25,  -1,  -1,  -1,  58,  -1,  30,  -1,  -1,  53,  -1,  38,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0,  -1},
+      '{ 56,  -1,  10,  14,  -1,  -1,  -1,  -1,   1,  -1,  71,  -1,  54,   7,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,   0,   0},
+      '{ 24,   4,  -1,  -1,  -1,  12,  -1,  37,  43,  -1,  -1,  -1,  10,  -1,  35,  -1,   7,  -1,  -1,  -1,  -1,  -1,  -1,   0},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1}
+    },
+    '{
+      '{ 67,  52,  27,  45,  -1,  34,  31,  -1,  40,  44,  -1,  45,  -1,  76,   9,  61,  53,  -1,   7,   0,  -1,  -1,  -1,  -1},
+      '{ 47,  36,  79,  -1,  79,   0,  -1,  21,  51,  -1,  38,  79,  36,  73,  13,  -1,  -1,  31,  -1,   0,   0,  -1,  -1,  -1},
+      '{ 76,  46,   8,  -1,  34,  -1,  67,  69,  -1,  63,  74,  -1,  73,  62,  -1,  20,  -1,   8,   0,  -1,   0,   0,  -1,  -1},
+      '{ 58,  11,  67,  20,  36,  -1,  20,  -1,  57,  70,  34,  -1,  21,  11,  -1,  42,  63,  63,  -1,  -1,  -1,   0,   0,  -1},
+      '{ 13,   6,  64,   1,   5,  30,  -1,  66,   8,  -1,   0,  46,  -1,  -1,  79,  69,  34,  -1,  -1,  -1,  -1,  -1,   0,   0},
+      '{ 56,  69,  53,  67,  -1,  71,  64,  74,  -1,  35,  -1,  26,  11,  -1,  29,  -1,   7,  19,   7,  -1,  -1,  -1,  -1,   0},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1}
+    },
+    '{
+      '{ 36,   2,  15,  46,  22,   7,  29,  35,  10,  55,  27,  56,  30,  15,  19,   5,  33,  12,  37,   3,   7,   0,  -1,  -1},
+      '{ 35,  19,  75,  71,  40,  18,  10,  59,  77,  58,  48,  27,  79,  70,  65,  27,  29,  64,  63,  41,   0,   0,   0,  -1},
+      '{ 73,  56,  74,  16,  34,  51,  50,   1,  52,  28,  35,  10,  30,  76,   3,   9,  48,  38,   9,  68,  -1,  -1,   0,   0},
+      '{ 70,  19,   7,  60,   6,  38,   2,   3,  13,  46,  31,  37,   8,  24,  45,  65,  19,  62,  31,  25,   7,  -1,  -1,   0},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1},
+      '{ -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1,  -1}
+    }
   };
 
   // ==========================================================================
@@ -654,7 +699,7 @@ module ldpc_dec_tb;
   // Schedule of the layered loop
   // ==========================================================================
 
-  // Cycle of the last edge's update in a rate-1/2 decode of the given
+  // Cycle of the last edge's update in a decode of the given rate and
   // iterations at lifting size 8 W, counted from the first read, following
   // the pipeline section of the specification. Edges of a row group are read
   // in consecutive cycles and each is written excess + d cycles after its
@@ -666,8 +711,8 @@ module ldpc_dec_tb;
   // t0 >= restart + the last update of the previous iteration. The
   // specification's reading is excess 8 and restart 2 (issue in the cycle
   // after the update).
-  function automatic int schedule_stop(input int w, input int iterations, input int excess,
-                                       input int restart);
+  function automatic int schedule_stop(input int rate, input int w, input int iterations,
+                                       input int excess, input int restart);
     int written [240];
     int words [24];
     int start;
@@ -680,13 +725,13 @@ module ldpc_dec_tb;
     previous_degree = 0;
     last_update     = 0;
     for (int iteration = 0; iteration < iterations; iteration++) begin
-      for (int layer = 0; layer < 12; layer++) begin
+      for (int layer = 0; layer < rows_of(rate); layer++) begin
         for (int i = 0; i < w; i++) begin
           degree = 0;
           for (int j = 0; j < 24; j++) begin
-            if (HALF_RATE[layer][j] >= 0) begin
+            if (BASE_MATRIX[rate][layer][j] >= 0) begin
               int b;
-              b = (HALF_RATE[layer][j] % (8 * w)) % w;
+              b = (BASE_MATRIX[rate][layer][j] % (8 * w)) % w;
               words[degree] = j * w + (i + b) % w;
               degree++;
             end
@@ -716,8 +761,9 @@ module ldpc_dec_tb;
   endfunction
 
   // Cycles that seven more iterations add to a decode, as the bench measures
-  function automatic int schedule_difference(input int w, input int excess, input int restart);
-    return schedule_stop(w, 8, excess, restart) - schedule_stop(w, 1, excess, restart);
+  function automatic int schedule_difference(input int rate, input int w, input int excess,
+                                            input int restart);
+    return schedule_stop(rate, w, 8, excess, restart) - schedule_stop(rate, w, 1, excess, restart);
   endfunction
 
   // ==========================================================================
@@ -754,8 +800,8 @@ module ldpc_dec_tb;
     measure_iteration(0, 1, measured_1);
     measure_iteration(0, 3, measured_3);
     $display("INFO pipeline section as written (excess 8, restart 2) predicts %0d, %0d and %0d cycles an iteration at W=1, 3 and 10, measured %0d, %0d and %0d",
-             schedule_difference(1, 8, 2) / 7, schedule_difference(3, 8, 2) / 7,
-             schedule_difference(10, 8, 2) / 7, measured_1 / 7, measured_3 / 7, measured_10 / 7);
+             schedule_difference(0, 1, 8, 2) / 7, schedule_difference(0, 3, 8, 2) / 7,
+             schedule_difference(0, 10, 8, 2) / 7, measured_1 / 7, measured_3 / 7, measured_10 / 7);
 
     // The loop excess and the restart gap that explain W=1 and W=10 together.
     // At W=1 every layer boundary waits for the loop, so a unit of excess adds
@@ -766,7 +812,7 @@ module ldpc_dec_tb;
     restart = -1;
     for (int x = 0; x <= 24; x++)
       for (int r = 1; r <= 24; r++)
-        if (schedule_difference(1, x, r) == measured_1 && schedule_difference(10, x, r) == measured_10) begin
+        if (schedule_difference(0, 1, x, r) == measured_1 && schedule_difference(0, 10, x, r) == measured_10) begin
           fits++;
           excess  = x;
           restart = r;
@@ -777,7 +823,24 @@ module ldpc_dec_tb;
     end else begin
       $display("INFO W=1 and W=10 fit loop excess %0d and restart %0d alone", excess, restart);
       expect_equal("W=3 cycles for seven iterations against the fitted schedule", measured_3,
-                   schedule_difference(3, excess, restart));
+                   schedule_difference(0, 3, excess, restart));
+
+      // The same schedule for every rate at W = 8, 9 and 10, the sizes at
+      // which every word slot of a block column takes part, and the
+      // pipeline section's table at W = 10. A pending flag that is missed
+      // or left set moves some of these.
+      for (int rate = 0; rate < 4; rate++) begin
+        for (int w = 8; w <= 10; w++) begin
+          int measured;
+          if (rate == 0 && w == 10) measured = measured_10;
+          else measure_iteration(rate, w, measured);
+          expect_equal($sformatf("rate %0d W=%0d cycles for seven iterations against the fitted schedule",
+                                 rate, w), measured, schedule_difference(rate, w, excess, restart));
+          if (w == 10)
+            expect_equal($sformatf("rate %0d W=10 iteration against the pipeline section's table", rate),
+                         measured / 7, ITERATION_TABLE[rate]);
+        end
+      end
     end
 
     // Figures only from clean measurements
@@ -819,16 +882,6 @@ module ldpc_dec_tb;
     decode_zeros("zero rate 1 W 4", 1, 4, 2, 1'b1, cycles);
     decode_zeros("zero rate 2 W 7", 2, 7, 5, 1'b1, cycles);
     decode_zeros("zero rate 0 W 10, not last pass", 0, 10, 3, 1'b0, cycles);
-
-    // Iterations of the other rates at W = 10, as the pipeline section's
-    // table gives them
-    for (int rate = 1; rate < 4; rate++) begin
-      int difference;
-      measure_iteration(rate, 10, difference);
-      expect_equal($sformatf("rate %0d W=10 cycles for seven iterations", rate), difference,
-                   7 * ITERATION_TABLE[rate]);
-    end
-
     read_posteriors(240);
     for (int a = 0; a < post_data.size(); a++) begin
       checks++;
@@ -919,12 +972,12 @@ module ldpc_dec_tb;
     expect_equal({label, ": stray bytes"}, stray_bytes, 0);
   endtask
 
-  // A reset taken on the clk edge that raises dec_last, after a one-iteration
+  // A reset in the cycle in which dec_last is high, after a one-iteration
   // decode of zeros at W = 1 (12 bytes). A clear that waited for the next
-  // edge would leave dec_last high in that cycle. rst_n falls just after the
-  // edge, when the bench sees the last byte. ctl_soft_rst is set in the
-  // cycle of the byte before, so that its boundary register takes it on
-  // that edge and the last byte never shows.
+  // edge would leave dec_last high until then. rst_n falls once the bench
+  // has seen the last byte. ctl_soft_rst is set in the cycle of the byte
+  // before, so that its boundary register takes it on the edge that raises
+  // the last byte, which then never shows.
   task automatic reset_on_last_byte(input bit chip, input string label);
     int start_cycle;
     int seen;

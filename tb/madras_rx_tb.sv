@@ -678,18 +678,6 @@ module madras_rx_tb;
     $display("INFO case %s: %0d bytes checked, %0d with error set", name, expect_index, error_bytes);
   endtask
 
-  task automatic wait_register_bit(input logic [6:0] address, input int bit_index,
-                                   input logic level, input longint limit_cycles, output bit seen);
-    logic [15:0] value;
-    longint start;
-    start = cycle;
-    seen  = 1'b0;
-    while (!seen && cycle - start < limit_cycles) begin
-      spi_read(address, value);
-      seen = value[bit_index] === level;
-    end
-  endtask
-
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -856,6 +844,24 @@ module madras_rx_tb;
     end
   endtask
 
+  // BIST ends 20,504 cycles after its start, which is applied after the last
+  // spi_sclk edge of the write at start_ns. A read whose command byte ends
+  // 40 cycles before that must return busy, although its data bits leave
+  // after the end, since a read returns the value at the moment it is
+  // taken. The next read must show the pass. The spi run's read is an even
+  // one since the chip reset and the bist run's an odd one, so the read
+  // request toggle falls in one and rises in the other.
+  task automatic check_bist_end(input real start_ns, input string label);
+    logic [15:0] value;
+    #(start_ns + real'(BIST_CYCLES - 40) * period_ns - 750.0 - $realtime);
+    spi_start_now = 1'b1;
+    spi_read(REG_BIST_STATUS, value);
+    spi_start_now = 1'b0;
+    expect_equal({label, ": BIST_STATUS taken 40 cycles before the end"}, value, 16'h0001);
+    spi_read(REG_BIST_STATUS, value);
+    expect_equal({label, ": BIST_STATUS at the next read, every macro good"}, value, 16'h0002);
+  endtask
+
   task automatic run_spi();
     logic [15:0] value;
     logic [6:0]  rw_address [6];
@@ -952,6 +958,8 @@ module madras_rx_tb;
     irq_rise_cycle = -1;
     spi_write(REG_IRQ_MASK, 16'h0020);
     repeat (20) @(negedge clk);
+    $display("INFO irq rose on clk edge %0d after the last spi_sclk edge of the IRQ_MASK write",
+             irq_rise_cycle - spi_last_rise_cycle);
     checks++;
     if (irq_rise_cycle - spi_last_rise_cycle < 3 || irq_rise_cycle - spi_last_rise_cycle > 7)
       fail($sformatf("irq rose on clk edge %0d after the last spi_sclk edge of the IRQ_MASK write, not the 3rd to 7th",
@@ -964,22 +972,10 @@ module madras_rx_tb;
     expect_equal("irq after the clear", irq, 0);
 
     // A BIST start with spi_cs_n at its earliest: applied once, so not
-    // refused. BIST ends 20,504 cycles after the start, which is applied
-    // after the write's last spi_sclk edge. A read whose command ends 40
-    // cycles before that must return busy, although its data bits leave
-    // about 70 cycles after the end, and the next read must see the pass.
+    // refused
     spi_write(REG_CTRL, 16'h0001);
     spi_write(REG_BIST_CTRL, 16'h0001);
-    begin
-      real start_ns;
-      start_ns = spi_last_rise_ns;
-      #(start_ns + real'(BIST_CYCLES - 40) * period_ns - 750.0 - $realtime);
-      spi_start_now = 1'b1;
-      spi_read(REG_BIST_STATUS, value);
-      spi_start_now = 1'b0;
-      expect_equal("BIST_STATUS read 40 cycles before the end of BIST", value, 16'h0001);
-    end
-    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS at the read after the end");
+    check_bist_end(spi_last_rise_ns, "BIST after a start in the spi run");
     check_register(REG_STATUS, 16'h0010, "STATUS after one BIST start");
     spi_write(REG_STATUS, 16'h0010);
     spi_write(REG_CTRL, 16'h0000);
@@ -998,7 +994,7 @@ module madras_rx_tb;
 
   task automatic run_bist();
     logic [15:0] value;
-    bit          seen;
+    real         start_ns;
     read_case("top_impulse");
     configure();
 
@@ -1008,12 +1004,10 @@ module madras_rx_tb;
     spi_write(REG_IRQ_MASK, 16'h0010);
     spi_write(REG_CTRL, 16'h0003);
     spi_write(REG_BIST_CTRL, 16'h0001);
-    check_register(REG_BIST_STATUS, 16'h0001, "BIST_STATUS busy");
+    start_ns = spi_last_rise_ns;
     spi_write(REG_CTRL, 16'h0002);
     play(0, afe_count, 0.0);
-    wait_register_bit(REG_BIST_STATUS, 0, 1'b0, 400000, seen);
-    if (!seen) fail("BIST did not end");
-    check_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS pass, every macro good");
+    check_bist_end(start_ns, "BIST in soft reset, cleared while it runs");
     spi_read(REG_STATUS, value);
     expect_equal("STATUS BIST done and not refused", value[5:4], 2'b01);
     expect_equal("irq on BIST done", irq, 1);
