@@ -435,9 +435,20 @@ module ldpc_dec_tb;
     end
   end
 
+  // Clock edges seen in reset. From a random start with rst_n already low
+  // there is no falling edge, so the flops clear only at the first clock edge.
+  int reset_clocks;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_clocks <= reset_clocks + 1;
+    else
+      reset_clocks <= 0;
+  end
+
   // Outputs known after reset; outputs at rest in reset
   always @(negedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n === 1'b0 && reset_clocks >= 2) begin
       reset_seen = 1'b1;
       assert (datapath_outputs_at_rest() && bist_fail === 4'd0)
         else fail("an output is active while rst_n is low");
@@ -1173,9 +1184,18 @@ module ldpc_dec_tb;
     ctl_start = 1'b1;
     @(negedge clk);
     ctl_start = 1'b0;
-    ctl_rate  = 2'(case_rate(n));
-    ctl_zw    = 4'(case_w(n));
+
+    // The settings are taken at ctl_start, so other values until the end of
+    // the decode change nothing in it
+    ctl_max_iter = 4'd1;
+    ctl_output   = 1'b0;
+    ctl_phase    = 2'd2;
     wait_done(done_before, decode_limit(case_w(n), case_max_iter(n)), finished);
+    ctl_rate     = 2'(case_rate(n));
+    ctl_zw       = 4'(case_w(n));
+    ctl_max_iter = 4'(case_max_iter(n));
+    ctl_output   = 1'b1;
+    ctl_phase    = 2'd1;
     if (finished)
       check_decode("decode with writes while busy", n, case_rate(n), case_w(n), 1'b1, 1,
                    case_converged(n), case_iterations(n));

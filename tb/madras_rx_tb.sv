@@ -508,9 +508,20 @@ module madras_rx_tb;
     end
   endtask
 
+  // Clock edges seen in reset. From a random start with rst_n already low
+  // there is no falling edge, so the flops clear only at the first clock edge.
+  int reset_clocks;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_clocks <= reset_clocks + 1;
+    else
+      reset_clocks <= 0;
+  end
+
   // Outputs at rest in reset; no unknown control output after it
   always @(negedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n === 1'b0 && reset_clocks >= 2) begin
       assert ({host_clk, host_valid, host_data, host_last, host_phase, host_error, spi_miso, irq} === '0)
         else fail("host_clk, an east output, spi_miso or irq not 0 while rst_n is low");
     end else if (rst_n === 1'b1 && cycle > 4) begin

@@ -170,6 +170,10 @@ Port                   Dir    Bits   Function
 ``bist_fail``          out    4      Sticky fail flags of ``u_msg0``, ``u_msg1``, ``u_llr0``, ``u_llr1``
 =====================  =====  =====  ========================================================
 
+The decoder takes ``ctl_rate``, ``ctl_zw``, ``ctl_max_iter``, ``ctl_output``
+and ``ctl_phase`` in the cycle of ``ctl_start``. Changes to them during a decode
+take effect at the next start.
+
 ``dec_ready`` is a credit: while it is high the decoder may send; it falls
 while at least 8 entries are still free at the receiver, which covers the
 round trip through the boundary registers. The decoder sends at most one byte
