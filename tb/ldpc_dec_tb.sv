@@ -1223,8 +1223,12 @@ module ldpc_dec_tb;
   initial begin
     random_state = 32'h2545f491 ^ unsigned'(seed);
     idle_inputs();
+
+    // rst_n starts high and falls at once, so that every flop clears on an edge
+    rst_n = 1'b1;
+    #(period_ns * 0.1);
     rst_n = 1'b0;
-    #(period_ns * 0.3);
+    #(period_ns * 0.2);
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;

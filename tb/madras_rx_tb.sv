@@ -1176,13 +1176,17 @@ module madras_rx_tb;
   // Main
   // ==========================================================================
 
+  // rst_n starts high and falls at 1 ns: a flop that starts at a random
+  // value clears on that edge even where its clock is still
   initial begin
-    rst_n            = 1'b0;
+    rst_n            = 1'b1;
     spi_sclk         = 1'b0;
     spi_cs_n         = 1'b1;
     spi_mosi         = 1'b0;
     shadow_frame_cfg = 16'h00a2;
     shadow_frame_len = 16'h009c;
+    #1.0;
+    rst_n            = 1'b0;
     #(RESET_LENGTH_NS + 3.1);
     rst_n = 1'b1;
     #(200.0);
