@@ -69,6 +69,31 @@ Only all-zero LLR words are made by the partition bench itself, because their
 outcome follows from the specification without a model: they never converge,
 every iteration runs and every byte is 0 with its error flag set.
 
+1.4 Start state and the first reset
+-----------------------------------
+
+Both benches must pass from any start state of the device and of their own
+variables, since the gate-level sign-off starts every run from three random
+states and from all ones. On the source, Verilator gives the same starts with
+``+verilator+rand+reset+2 +verilator+seed+N`` and with
+``+verilator+rand+reset+1``.
+
+Every bench variable that a monitor or a task reads is set at its declaration
+or at time 0. The clocks are declared low, so that no clock edge occurs at
+time 0. ``rst_n`` starts high and falls 1 ns later in the chip bench and a
+tenth of a cycle later in the partition bench, so that every flop with an
+asynchronous reset clears on an edge. The chip's SPI transfer logic is reset
+by ``rst_n`` low or ``spi_cs_n`` high, and ``spi_sclk`` does not run in
+reset. ``spi_cs_n`` therefore starts low and rises 1 ns after ``rst_n``
+falls. Held high from time 0, it left that reset with no edge in simulation,
+and the first transfer then began from the start state of the chip's bit
+counter.
+
+The first reset has acted once two rising ``clk`` edges have passed with
+``rst_n`` low. No monitor or assertion judges an output before that point.
+From then on every check applies as written, including the check of the
+outputs at rest in reset.
+
 2 Partition bench
 =================
 
@@ -456,8 +481,9 @@ rises in the other.
 =================
 
 Both benches check the port protocols in every run with the assertions listed
-in the table below. Verilator simulates two states, so the checks for unknown
-values act only in a four-state simulator.
+in the table below. None of them judges an output before the first reset has
+acted, as section 1.4 describes. Verilator simulates two states, so the
+checks for unknown values act only in a four-state simulator.
 
 ===================================  ==========  ==================================
 Property                             Bench       Check

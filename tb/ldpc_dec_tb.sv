@@ -88,24 +88,25 @@ module ldpc_dec_tb;
   // Clock, plusargs, watchdog
   // ==========================================================================
 
-  real    period_ns;
-  string  test_name;
-  int     seed;
-  logic   clk;
-  int     cycle;
-  int     errors;
-  int     checks;
-  int     watchdog_cycles;
+  // Given at their declaration, so that no start state reaches them, and
+  // clk starts low with no edge at time 0
+  real         period_ns       = 8.333;
+  string       test_name       = "workload";
+  int          seed            = 1;
+  logic        clk             = 1'b0;
+  int          cycle           = 0;
+  int          errors          = 0;
+  int          checks          = 0;
+  int          watchdog_cycles = 400000;
+
+  // xorshift, so that runs repeat whatever the simulator seeds
+  int unsigned random_state    = 32'h2545f491;
 
   initial begin
-    clk    = 1'b0;
-    cycle  = 0;
-    errors = 0;
-    checks = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    watchdog_cycles = 400000;
+    random_state = 32'h2545f491 ^ unsigned'(seed);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -128,9 +129,6 @@ module ldpc_dec_tb;
     checks++;
     if (got != wanted) fail($sformatf("%s is %0d, expected %0d", what, got, wanted));
   endtask
-
-  // xorshift, so that runs repeat whatever the simulator seeds
-  int unsigned random_state;
 
   function automatic int unsigned random_next();
     random_state ^= random_state << 13;
@@ -227,6 +225,20 @@ module ldpc_dec_tb;
     .bist_clear     (bist_clear),
     .bist_fail      (bist_fail)
   );
+
+  // Clock edges seen in reset. The first reset has acted once two rising
+  // clk edges have passed with rst_n low. Until then the outputs may hold
+  // any start state, so no monitor judges them.
+  int reset_clocks = 0;
+  bit reset_acted  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_clocks <= reset_clocks + 1;
+    else
+      reset_clocks <= 0;
+    if (rst_n === 1'b0 && reset_clocks >= 1) reset_acted <= 1'b1;
+  end
 
   // ==========================================================================
   // Case file
@@ -344,7 +356,7 @@ module ldpc_dec_tb;
   // The buffer takes a byte first and drains afterwards, so a full buffer
   // that receives one more byte has been overrun.
   always @(negedge clk) begin
-    if (rst_n === 1'b1 && dec_valid === 1'b1) begin
+    if (reset_acted && rst_n === 1'b1 && dec_valid === 1'b1) begin
       received.push_back('{error: dec_error, last: dec_last, phase: dec_phase, data: dec_data});
       rx_count++;
       if (!decode_open) begin
@@ -356,7 +368,7 @@ module ldpc_dec_tb;
     end
     if (rx_count > 0 && !rx_hold && random_range(1, 100) <= rx_drain_percent) rx_count--;
     if (rx_count > rx_count_peak) rx_count_peak = rx_count;
-    if (dec_ready === 1'b0 && rst_n === 1'b1) ready_low_cycles++;
+    if (reset_acted && dec_ready === 1'b0 && rst_n === 1'b1) ready_low_cycles++;
     dec_ready <= (RX_CAPACITY - rx_count) > CREDIT;
   end
 
@@ -375,15 +387,17 @@ module ldpc_dec_tb;
   bit          reset_seen;
 
   initial begin
-    done_count    = 0;
-    done_cycle    = 0;
-    done_previous = 1'b0;
-    post_latency  = -1;
-    reset_seen    = 1'b0;
+    done_count      = 0;
+    done_cycle      = 0;
+    done_converged  = 1'b0;
+    done_iterations = 0;
+    done_previous   = 1'b0;
+    post_latency    = -1;
+    reset_seen      = 1'b0;
   end
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !reset_acted) begin
       done_previous = 1'b0;
       post_issue_cycle.delete();
     end else begin
@@ -435,24 +449,13 @@ module ldpc_dec_tb;
     end
   end
 
-  // Clock edges seen in reset. From a random start with rst_n already low
-  // there is no falling edge, so the flops clear only at the first clock edge.
-  int reset_clocks;
-
-  always @(posedge clk) begin
-    if (rst_n === 1'b0)
-      reset_clocks <= reset_clocks + 1;
-    else
-      reset_clocks <= 0;
-  end
-
   // Outputs known after reset; outputs at rest in reset
   always @(negedge clk) begin
     if (rst_n === 1'b0 && reset_clocks >= 2) begin
       reset_seen = 1'b1;
       assert (datapath_outputs_at_rest() && bist_fail === 4'd0)
         else fail("an output is active while rst_n is low");
-    end else if (soft_taken) begin
+    end else if (reset_acted && soft_taken) begin
       assert (datapath_outputs_at_rest())
         else fail("an output other than bist_fail is active in soft reset");
     end else if (reset_seen) begin
@@ -662,7 +665,7 @@ module ldpc_dec_tb;
 
   // Long stretches with dec_ready low, then bursts of draining
   always @(negedge clk) begin
-    if (rx_hold_pattern && random_range(1, 200) == 1) rx_hold <= !rx_hold;
+    if (reset_acted && rx_hold_pattern && random_range(1, 200) == 1) rx_hold <= !rx_hold;
     if (!rx_hold_pattern) rx_hold <= 1'b0;
   end
 
@@ -1221,7 +1224,6 @@ module ldpc_dec_tb;
   // ==========================================================================
 
   initial begin
-    random_state = 32'h2545f491 ^ unsigned'(seed);
     idle_inputs();
 
     // rst_n starts high and falls at once, so that every flop clears on an edge

@@ -41,18 +41,20 @@ module madras_rx_tb;
   // Clocks, plusargs, watchdog
   // ==========================================================================
 
-  real     period_ns;
-  string   test_name;
-  int      seed;
-  logic    clk;
-  logic    afe_clk;
-  longint  cycle;
-  int      errors;
-  int      checks;
-  longint  watchdog_cycles;
+  // Given at their declaration, so that no start state reaches them, and
+  // clk starts low with no edge at time 0
+  real         period_ns       = 8.333;
+  string       test_name       = "workload";
+  int          seed            = 1;
+  logic        clk             = 1'b0;
+  logic        afe_clk         = 1'b0;
+  longint      cycle           = 0;
+  int          errors          = 0;
+  int          checks          = 0;
+  longint      watchdog_cycles = 3000000;
 
   // xorshift, so that runs repeat whatever the simulator seeds
-  int unsigned random_state;
+  int unsigned random_state    = 32'h9e3779b9;
 
   function automatic int unsigned random_next();
     random_state ^= random_state << 13;
@@ -66,16 +68,10 @@ module madras_rx_tb;
   endfunction
 
   initial begin
-    clk     = 1'b0;
-    afe_clk = 1'b0;
-    cycle   = 0;
-    errors  = 0;
-    checks  = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state    = 32'h9e3779b9 ^ unsigned'(seed);
-    watchdog_cycles = 3000000;
+    random_state = 32'h9e3779b9 ^ unsigned'(seed);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
@@ -159,6 +155,20 @@ module madras_rx_tb;
     scan_en   = 1'b0;
     test_mode = 1'b0;
     scan_in   = 4'd0;
+  end
+
+  // Clock edges seen in reset. The first reset has acted once two rising
+  // clk edges have passed with rst_n low. Until then the outputs may hold
+  // any start state, so no monitor judges them.
+  int reset_clocks = 0;
+  bit reset_acted  = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_clocks <= reset_clocks + 1;
+    else
+      reset_clocks <= 0;
+    if (rst_n === 1'b0 && reset_clocks >= 1) reset_acted <= 1'b1;
   end
 
   // ==========================================================================
@@ -252,6 +262,10 @@ module madras_rx_tb;
       frame_starts[p]    = 0;
       frame_end_count[p] = 0;
       frame_end_taken[p] = 0;
+      for (int k = 0; k < 8; k++) begin
+        frame_end_ns[p][k]   = 0.0;
+        frame_end_line[p][k] = 0;
+      end
     end
   end
 
@@ -426,7 +440,7 @@ module madras_rx_tb;
     logic [11:0] outputs_now;
     outputs_now = {host_error, host_last, host_phase, host_data};
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !reset_acted) begin
       host_clk_previous = 1'b0;
       valid_previous    = 1'b0;
       ready_sampled     = 1'b0;
@@ -508,23 +522,12 @@ module madras_rx_tb;
     end
   endtask
 
-  // Clock edges seen in reset. From a random start with rst_n already low
-  // there is no falling edge, so the flops clear only at the first clock edge.
-  int reset_clocks;
-
-  always @(posedge clk) begin
-    if (rst_n === 1'b0)
-      reset_clocks <= reset_clocks + 1;
-    else
-      reset_clocks <= 0;
-  end
-
   // Outputs at rest in reset; no unknown control output after it
   always @(negedge clk) begin
     if (rst_n === 1'b0 && reset_clocks >= 2) begin
       assert ({host_clk, host_valid, host_data, host_last, host_phase, host_error, spi_miso, irq} === '0)
         else fail("host_clk, an east output, spi_miso or irq not 0 while rst_n is low");
-    end else if (rst_n === 1'b1 && cycle > 4) begin
+    end else if (rst_n === 1'b1 && reset_acted) begin
       assert (!$isunknown({host_clk, host_valid, irq}))
         else fail("unknown control output after reset");
       if (host_valid === 1'b1)
@@ -564,7 +567,7 @@ module madras_rx_tb;
 
   // The rising clk edge that raised irq, counted as cycle counts them
   always @(negedge clk) begin
-    if (irq === 1'b1 && !irq_previous) irq_rise_cycle = cycle;
+    if (reset_acted && irq === 1'b1 && !irq_previous) irq_rise_cycle = cycle;
     irq_previous = irq === 1'b1;
   end
 
@@ -616,7 +619,7 @@ module madras_rx_tb;
 
   // spi_miso is 0 while spi_cs_n is high
   always @(negedge clk) begin
-    if (spi_cs_n === 1'b1 && rst_n === 1'b1)
+    if (reset_acted && spi_cs_n === 1'b1 && rst_n === 1'b1)
       assert (spi_miso === 1'b0) else fail("spi_miso high while spi_cs_n is high");
   end
 
@@ -1177,17 +1180,21 @@ module madras_rx_tb;
   // ==========================================================================
 
   // rst_n starts high and falls at 1 ns: a flop that starts at a random
-  // value clears on that edge even where its clock is still
+  // value clears on that edge even where its clock is still. spi_cs_n also
+  // resets the SPI transfer logic, which spi_sclk does not clock in reset,
+  // so it starts low and rises only after that edge.
   initial begin
     rst_n            = 1'b1;
     spi_sclk         = 1'b0;
-    spi_cs_n         = 1'b1;
+    spi_cs_n         = 1'b0;
     spi_mosi         = 1'b0;
     shadow_frame_cfg = 16'h00a2;
     shadow_frame_len = 16'h009c;
     #1.0;
     rst_n            = 1'b0;
-    #(RESET_LENGTH_NS + 3.1);
+    #1.0;
+    spi_cs_n         = 1'b1;
+    #(RESET_LENGTH_NS + 2.1);
     rst_n = 1'b1;
     #(200.0);
 
