@@ -145,7 +145,7 @@ checkpoint_route_detail = $(BUILD)/$(1)/route_global.odb
 checkpoint_final        = $(BUILD)/$(1)/route_detail.odb
 
 # Scripts that a stage sources beside load.tcl and scan_lib.tcl
-STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl
+STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl flow/scripts/port_buffers.tcl
 STAGE_LIBS_cts          := flow/scripts/clock_report.tcl
 STAGE_LIBS_final        := flow/scripts/clock_report.tcl
 
@@ -283,6 +283,16 @@ $(TOP_GDS): $(TOP_SEALED) flow/scripts/fill.py
 	@$(call klayout_run,flow/scripts/fill.py,-rd input=$< -rd output=$@,$(BUILD)/$(TOP)/logs/fill.log)
 	@grep FILL $(BUILD)/$(TOP)/logs/fill.log
 	@test -s $@
+
+# The project's own checks of the top's targets: clock insertion and skew and
+# the hold cells from the flow's reports, and TopMetal2 spacing in the GDS
+.PHONY: signoff-scripts
+signoff-scripts: $(BUILD)/$(TOP)/final.odb $(TOP_GDS)
+	@status=0; \
+	python3 scripts/check_targets.py $(BUILD)/$(TOP)/reports/final.clock_tree.rpt \
+	    $(BUILD)/$(TOP)/reports/cts.hold_cells.rpt || status=1; \
+	$(KLAYOUT_BIN) -b -r scripts/check_tm2.py -rd input=$(TOP_GDS) || status=1; \
+	exit $$status
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-gds)
 $(PARTITION)-gds: $(VIEW_DIR)/$(PARTITION).gds

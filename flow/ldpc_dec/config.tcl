@@ -2,11 +2,17 @@
 # config.tcl : layout settings of the LDPC decoder partition
 # ----------------------------------------------------------------------------
 
-# Cells and timing
-set flow(dont_use)      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+# Cells and timing. Repair uses no buffer or inverter of the smallest size,
+# whose load limit the wires round the macro column exceed once routed.
+set flow(dont_use)      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+                         sg13g2_buf_1 sg13g2_inv_1}
 set flow(ocv)           0.05
 set flow(site)          CoreSite
-set flow(signal_layers) {Metal1 Metal5}
+
+# Signals from Metal2 up. The router keeps Metal1 wires only the narrow
+# spacing from an SRAM's obstruction, where the kit's rule M1.e asks for the
+# wide one from the metal at the macro's edge.
+set flow(signal_layers) {Metal2 Metal5}
 set flow(supply_layer)  TopMetal1
 
 # Outline, from the first synthesis at 55% (derivation in the specification)
@@ -57,6 +63,13 @@ set flow(tree_fanout)        8
 set flow(tree_leaf_cell)     sg13g2_buf_4
 set flow(tree_cell)          sg13g2_buf_8
 set flow(place_setup_margin) 0.0
+
+# Ports: a buffer at each, then repair with margins for the routed wires
+set flow(port_buffers)       1
+set flow(port_buffer_cell)   sg13g2_buf_4
+set flow(repair_cap_margin)  25
+set flow(repair_slew_margin) 10
+set flow(repair_wire_length) 400
 
 # Clock tree: leaves within the fanout limit, skew bounded within the
 # level's share of the chip's budget

@@ -98,6 +98,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 lappend tree_nets [core_net_of_port $flow(scan_enable)] scan_enable_tree
+
+# test_mode selects every clock and reset mux; repair_design leaves it alone
+# under its case analysis, which left its pad driving the whole net
+if {[info exists flow(test_mode)]} {
+    lappend tree_nets [core_net_of_port $flow(test_mode)] test_mode_tree
+}
 foreach {net prefix} $tree_nets {
     set removed [flatten_tree $net]
     set loads   [expr {[llength [$net getITerms]] - 1}]
@@ -138,6 +144,11 @@ foreach {net prefix} $tree_nets {
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $flow(place_setup_margin)
+
+# Port buffers and a repair with margins, where the level's settings ask
+if {[info exists flow(port_buffers)] && $flow(port_buffers)} {
+    source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+}
 
 detailed_placement
 optimize_mirroring
