@@ -150,8 +150,11 @@ them with their outcome on the design.
        refinement averages each residual turned back by the bin's advance of
        ``2 pi (33 + c) 30 s / 256`` for data symbol ``s``, and passes 2 and 3
        subtract the estimate turned forward by the same angle, from a
-       33-entry quarter-wave table.
-     - Chip bench case with an on-carrier interferer.
+       33-entry quarter-wave table. The noise variance is not refined, so
+       the cleaned carrier keeps the small LLRs of its preamble estimate.
+     - A unit test of the estimator path removed 10 dB of the interferer's
+       power on pass 2 and 14 dB on pass 3. No chip case needs the
+       cancellation to decode, so no chip run shows it.
    * - DR-15
      - The decoder's BIST collars held in reset by the soft reset would
        report a pass for a macro with a stuck bit.
