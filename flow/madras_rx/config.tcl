@@ -11,8 +11,8 @@ set flow(supply_layer)  TopMetal2
 
 # Outline: core from the first synthesis at 52% flat utilization, with the
 # pad ring, bond pads and seal ring around it (derivation in the specification)
-set flow(die_width)     3272.0
-set flow(die_height)    3272.0
+set flow(die_width)     3200.0
+set flow(die_height)    3200.0
 set flow(core_margin)   360.0
 set flow(utilization)   {0.52 0.02}
 
@@ -130,6 +130,10 @@ set flow(cts_setup_margin) 0.1
 set flow(hold_margin)      0.1
 set flow(hold_dont_use)    {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
+# Shift clocks the front end and the SPI logic from clk, whose inputs then
+# need hold repair of their own
+set flow(hold_modes)       {shift}
+
 # Scan: each chain runs through the top's flip-flops into one partition segment
 set flow(scan_cell)        sg13g2_sdfrbpq_1
 set flow(scan_chains)      4
@@ -138,6 +142,7 @@ set flow(scan_band)        40.0
 set flow(scan_in)          scan_in
 set flow(scan_out)         scan_out
 set flow(scan_enable)      scan_en
+set flow(test_mode)        test_mode
 set flow(sync_first_stage) {*stage1*}
 
 # Routing: capacity kept back by layer, and antenna diodes

@@ -39,9 +39,27 @@ if {[string match *.v $::env(IN)]} {
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
     set ::clock_tree_built 1
 }
+set_mode flow
 read_sdc $::env(SDC)
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
+}
+
+# Once the tree stands, the repairs also see hold and removal in the other
+# modes that the level's settings name, one scene a corner, since those
+# modes clock some registers from other sources
+if {[info exists ::clock_tree_built] && [info exists ::flow(hold_modes)]} {
+    foreach mode $::flow(hold_modes) {
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::env(SDC)
+        unset ::SIGNOFF_MODE
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::env(LIBS_[string toupper $corner])
+        }
+    }
+    set_mode flow
 }
 source $::env(RC_TCL)
 set_dont_use $::flow(dont_use)

@@ -124,15 +124,18 @@ if {$main_domain eq ""} {
     set ordered {}
 }
 
-# Falling-edge flip-flops go at the ends of the chains, spread evenly, behind
-# the partition's segment at the top
+# Falling-edge flip-flops open the chains, spread evenly, right behind the
+# scan input. A falling-edge flop behind a rising-edge one would copy it half
+# a cycle later and hold no bit of its own, and at a chain's end it would
+# drive the scan output half a period late.
 set bodies {}
 set tails  {}
 set start 0
 set falling_share [expr {int(ceil([llength $falling] / double($chains)))}]
 for {set i 0} {$i < $chains} {incr i} {
-    set tail  [lrange $falling [expr {$i * $falling_share}] [expr {($i + 1) * $falling_share - 1}]]
-    set head  [lindex $heads $i]
+    set tail  {}
+    set head  [concat [lrange $falling [expr {$i * $falling_share}] [expr {($i + 1) * $falling_share - 1}]] \
+                   [lindex $heads $i]]
     set count [expr {max(0, [lindex $lengths $i] - [llength $tail] - [llength $head])}]
     lappend bodies [concat $head [lrange $ordered $start [expr {$start + $count - 1}]]]
     lappend tails  $tail
