@@ -39,10 +39,15 @@ At 55% this needs 2.22 mm2. Its outline is 1,100 by 2,040 um: the width is
 the 784 um message macro plus a 316 um strip on the west for pins and logic,
 which leaves a channel of 407 um west of the LLR macros.
 
-The top holds 1,745,402 um2 of macros and 1,613,707 um2 of cells in all. At
-52% this needs 6.46 mm2, a core 2,552 um square. The die adds on each side
-40 um of core ring, 180 um of pad, 70 um of bond pad and 70 um of seal ring,
-so it is 3,272 um square (10.71 mm2).
+The top's outline was derived again once the estimator and the FFT had
+shrunk (run 004). The standard cells of both levels take 1,447,942 um2 at the
+first placement and the twelve macros 1,745,402 um2 (1,143,897 at the top and
+601,505 in the partition), 3,193,344 um2 in all. At 52% this needs a core of
+6,141,046 um2, 2,478 um square. The die adds 360 um on each side (a 140 um
+offset for the seal ring and bond pad, 180 um of pad and 40 um of clearance to
+the core ring), so it is 3,200 um square (10.24 mm2), with a lead pitch of
+128 um. After snapping to sites and rows the core is 2,479.68 by 2,475.90 um,
+and the flat utilization measured at the first placement is 52.5%.
 
 10.3 Floorplan
 --------------
@@ -62,3 +67,34 @@ Macros keep R0 or MX and a halo of 20 um.
 The 80 leads are 20 to a side, as the interface specification lists them.
 Clock pads stand near the centre of their side. The four leads that carry no
 signal hold I/O fillers.
+
+10.5 Clock tree
+---------------
+
+The tree runs from the ``clk`` pad to every flop and SRAM clock pin of the top
+and to the partition's clock pin, which it drives early by the partition's own
+insertion of 1.15 ns. Leaves are clusters of at most 8 sinks, because the
+kit's fanout limit of 8 binds clock nets too, and the skew is bounded at
+0.25 ns per level. Each SRAM's clock pin hangs on the leaf of the flops at its
+pin edge. The table below gives the final figures of run 004.
+
+======================================  ====================  ==========  =======
+Figure                                  Slow                  Fast        Limit
+======================================  ====================  ==========  =======
+Insertion from the ``clk`` pad          2.200 ns              0.999 ns    3.5 ns
+Skew over flops, SRAMs, partition       0.304 ns              0.176 ns    0.6 ns
+SRAM clock pin against its flops        -0.055 to +0.066 ns   n/a         n/a
+Hold cells, share of cell area          0.97%                 n/a         10%
+======================================  ====================  ==========  =======
+
+10.6 Power grid
+---------------
+
+The top's grid is a TopMetal2 ring with TopMetal2 and TopMetal1 straps, fed by
+the eight core supply pad pairs. Metal5 straps cross every SRAM to reach its
+Metal4 supply pins. The partition's grid ends on TopMetal1, where its supply
+pins are, and the top reaches them from TopMetal2. The static drop budget is
+2% at the top and 1% in the partition, so that the sum stays within 3% per
+rail. TopMetal2 lines wider than 5 um keep 5 um from their neighbours wherever
+they run side by side over 50 um, which ``scripts/check_tm2.py`` measures on
+the final GDS.
