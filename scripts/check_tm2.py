@@ -35,7 +35,15 @@ if metal.is_empty():
 
 # Parts wider than the limit survive shrinking by half of it
 wide = metal.sized(-um(WIDE / 2)).sized(um(WIDE / 2)) & metal
-pairs = metal.separation_check(wide, um(SPACE), False, db.Metrics.Projection, None, um(RUN) + 1, None)
+
+# Spaces under the limit over the run length, kept where one side is a wide
+# part. A separation check of the metal against its own wide parts finds
+# nothing, because the two layers overlap.
+spaces = metal.space_check(um(SPACE), False, db.Metrics.Projection, None, um(RUN) + 1, None)
+pairs = db.EdgePairs()
+for pair in spaces.each():
+    if not (db.Edges([pair.first]) & wide).is_empty() or not (db.Edges([pair.second]) & wide).is_empty():
+        pairs.insert(pair)
 
 print("TM2 %d polygons, %d of them wider than %.1f um" % (metal.count(), wide.count(), WIDE))
 for index, pair in enumerate(pairs.each()):
