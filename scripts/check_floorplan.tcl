@@ -342,7 +342,7 @@ proc is_scan_flop {master} {
 }
 
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
 proc is_inverter {inst} {
@@ -467,16 +467,10 @@ proc partition_segments {file} {
                     set master [dict get $masters $inst]
                     if {$pin_name eq "SCD"} {
                         set next $inst
-                    } elseif {[string match sg13g2_buf_* $master] && $pin_name eq "A"} {
+                    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin_name eq "A"} {
                         lappend frontier [dict get $net_of_pin "$inst/X"]
                     } elseif {[string match sg13g2_inv_* $master] && $pin_name eq "A"} {
-                        foreach second [dict get $pins_of_net [dict get $net_of_pin "$inst/Y"]] {
-                            lassign $second inst2 pin2
-                            if {$inst2 ne "PIN" && $pin2 eq "A"
-                                && [string match sg13g2_inv_* [dict get $masters $inst2]]} {
-                                lappend frontier [dict get $net_of_pin "$inst2/Y"]
-                            }
-                        }
+                        lappend frontier [dict get $net_of_pin "$inst/Y"]
                     }
                 }
             }
