@@ -384,6 +384,37 @@ $(PARTITION)-equiv: $(EQUIV_ODB) $(BUILD)/$(PARTITION)/synth/$(PARTITION).v $(EQ
 	@echo "equivalence of $(PARTITION) $(notdir $(EQUIV_ODB)) with its RTL"
 	@env $(call equiv_env,$(PARTITION)) $(call equiv_run,$(BUILD)/$(PARTITION)/logs/equiv.log)
 
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean build
+# ----------------------------------------------------------------------------
+
+# The partition first, since the top's levels check reads its whole run. Each
+# step runs whatever came before, and the target fails if any step failed or
+# any verdict is other than SIGNOFF PASS.
+SIGNOFF_CMD   ?= signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff: all
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF_CMD) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level \
+	        > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
+	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \
+	    echo "$$level: $${verdict:-no verdict}" | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-checks > $(SIGNOFF_DIR)/checks.log 2>&1 \
+	    && echo "own checks: PASS" | tee -a $(SIGNOFF_DIR)/summary.txt \
+	    || { echo "own checks: FAIL" | tee -a $(SIGNOFF_DIR)/summary.txt; status=1; }; \
+	grep -hE '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log | sed 's/^/    /' | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	exit $$status
+
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

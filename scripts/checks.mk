@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# checks.mk : extracted parasitics and the project's own sign-off checks
+# ----------------------------------------------------------------------------
+
+# Output folder; the inputs always come from BUILD
+CHECKS_OUT ?= $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Parasitics of each level's final database
+# ----------------------------------------------------------------------------
+
+spef_file = $(CHECKS_OUT)/$(1)/final/$(1).spef
+spef_env  = $(call stage_env,$(1),spef) IN=$(BUILD)/$(1)/final/final.odb SPEF=$(call spef_file,$(1))
+
+define SPEF_RULES
+$(CHECKS_OUT)/$(1)/final/spef.sum: $(BUILD)/$(1)/final.odb flow/scripts/spef.tcl flow/scripts/load.tcl $(RCX_RULES) \
+                                   flow/$(1)/config.tcl tools/tools.mk FORCE
+	$$(call update_sum,$(TOOL_VERSIONS) $(call spef_env,$(1)))
+
+$(call spef_file,$(1)): $(CHECKS_OUT)/$(1)/final/spef.sum
+	@mkdir -p $(CHECKS_OUT)/$(1)/logs
+	@echo "parasitics of $(1)"
+	@env $(call spef_env,$(1)) $$(call pnr_run,flow/scripts/spef.tcl,$(CHECKS_OUT)/$(1)/logs/spef.log) \
+	    || { tail -20 $(CHECKS_OUT)/$(1)/logs/spef.log; exit 1; }
+	@test -s $$@
+
+.PHONY: $(1)-spef
+$(1)-spef: $(call spef_file,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call SPEF_RULES,$(level))))
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with the partition's netlist and parasitics, one
+# session for each corner and mode. A session takes about 0.5 GB and half a
+# minute, so all six run at once by default.
+# ----------------------------------------------------------------------------
+
+FLAT_DIR      ?= $(CHECKS_OUT)/$(TOP)/flat
+FLAT_CORNERS  := slow fast
+FLAT_MODES    := func shift mbist
+FLAT_SESSIONS ?= 6
+FLAT_RUNS     := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
+FLAT_REPORTS  := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
+
+# Parasitics: by default those of the sign-off command's whole runs of both
+# levels, one file a corner. The flow's own extraction puts about 1.6 pF on
+# each bond pad's net, where sign-off's puts 0.23 pF, which slows every pad by
+# about 1.5 ns. FLAT_PARASITICS=flow takes the flow's files instead.
+SIGNOFF_DIR     ?= $(BUILD)/signoff
+FLAT_PARASITICS ?= signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+rparen := )
+flat_spef = $(if $(filter flow,$(FLAT_PARASITICS)),$(call spef_file,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
+
+FLAT_INPUTS   := $(BUILD)/$(TOP)/final/$(TOP).v $(VIEW_DIR)/$(PARTITION).v \
+                 $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(PARTITION),$(corner))) \
+                 constraints/$(TOP).sdc scripts/flat_timing.tcl flow/$(TOP)/config.tcl
+
+flat_env = THREADS=$(THREADS) CORNER=$(1) MODE=$(2) FLOW_CONFIG=flow/$(TOP)/config.tcl TOP=$(TOP) PARTITION=$(PARTITION) \
+           TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v PARTITION_NETLIST=$(VIEW_DIR)/$(PARTITION).v \
+           TOP_SPEF=$${top_spef} PARTITION_SPEF=$${partition_spef} \
+           LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" SDC=constraints/$(TOP).sdc \
+           REPORT=$(FLAT_DIR)/$(1)_$(2).rpt SRAM_TABLE=$(FLAT_DIR)/sram_clock_$(1)
+
+# Each session writes its report. A session that stops without a FAIL line
+# gets one, so that every session runs and the summary judges them all.
+.PHONY: flat-timing
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_REPORTS)
+	@echo "flat timing of $(TOP) with $(PARTITION), $(FLAT_SESSIONS) sessions at a time"
+	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(FLAT_SESSIONS) -I RUN sh -c 'corner=$$(echo RUN | cut -d_ -f1); \
+	    mode=$$(echo RUN | cut -d_ -f2); \
+	    case $$corner in $(foreach c,$(FLAT_CORNERS),$(c)$(rparen) top_spef=$(call flat_spef,$(TOP),$(c)); \
+	        partition_spef=$(call flat_spef,$(PARTITION),$(c));;) esac; \
+	    env $(call flat_env,$${corner},$${mode}) $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_DIR)/RUN.log) \
+	        || grep -qs "^FAIL" $(FLAT_DIR)/RUN.rpt \
+	        || echo "FAIL session/RUN: stopped, see $(FLAT_DIR)/RUN.log" >> $(FLAT_DIR)/RUN.rpt'
+	@for run in $(FLAT_RUNS); do \
+	    report=$(FLAT_DIR)/$$run.rpt; \
+	    grep -E '^(PASS|FAIL|INFO)' $$report; \
+	    items="setup hold"; \
+	    case $$run in *_func) items="$$items skew sram_table";; esac; \
+	    case $$run in slow_func) items="$$items insertion hold_cells";; esac; \
+	    for item in $$items; do \
+	        grep -qsE "^(PASS|FAIL) $$item[/:]" $$report || echo "FAIL session/$$run: no $$item result"; \
+	    done; \
+	done | tee $(FLAT_DIR)/summary.rpt
+	@! grep -q '^FAIL' $(FLAT_DIR)/summary.rpt
+
+# ----------------------------------------------------------------------------
+# All of the project's own sign-off checks
+# ----------------------------------------------------------------------------
+
+# The constraints set no slew limit on clock paths, so no script measures the
+# clock tree's slew. A limit added later fails here until one does.
+.PHONY: clock-slew-limit
+clock-slew-limit:
+	@if grep -nE 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	    echo "FAIL clock_slew: the constraints limit the slew on clock paths, and no script measures it"; exit 1; \
+	fi
+	@echo "INFO clock_slew: the constraints set no slew limit on clock paths, so none is measured"
+
+# Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
+# one's own make, for example -o FILE to keep a finished build as it is.
+SIGNOFF_CHECKS      := clock-slew-limit check signoff-scripts reset-x scan-shift flat-timing
+CHECKS_MAKE_OPTIONS ?=
+
+.PHONY: signoff-checks
+signoff-checks:
+	@status=0; failed=; for target in $(SIGNOFF_CHECKS); do \
+	    echo "---- $$target"; \
+	    $(MAKE) --no-print-directory $(CHECKS_MAKE_OPTIONS) $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "SIGNOFF CHECKS PASS"; else echo "SIGNOFF CHECKS FAIL:$$failed"; fi; \
+	exit $$status
