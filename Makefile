@@ -414,6 +414,7 @@ signoff: all
 	grep -hE '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log | sed 's/^/    /' | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	exit $$status
 
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
