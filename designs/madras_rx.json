@@ -80,7 +80,8 @@
       "+test=backtoback",
       "+test=spi",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=passes"
     ]
   },
   "spec": "doc/spec.rst",

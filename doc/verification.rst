@@ -57,6 +57,7 @@ Case                 Bench           Runs
 ``ldpc_rates``       Partition       ``rates``, ``zero``, ``backpressure``,
                                      ``reset``, ``bist``, ``busy``
 ``top_workload``     Chip            ``workload``
+``top_passes``       Chip            ``passes``
 ``top_modes_*``      Chip            ``modes`` (BPSK, QPSK and 16-QAM;
                                      the rate-5/6 case is not played)
 ``top_impulse``      Chip            ``bist``
@@ -163,9 +164,13 @@ Run               What it does and checks
                   byte may leave outside a decode.
 ``bist``          March C- through the ``bist_*`` ports on port A and port B,
                   with solid and checkerboard backgrounds, during
-                  ``ctl_soft_rst``: ``bist_fail`` must stay 0. Reads against
-                  the wrong background must set all four fail flags, which
-                  must survive a soft reset and clear with ``bist_clear``.
+                  ``ctl_soft_rst``: ``bist_fail`` must stay 0. ``bist_wen``
+                  with the other background and ``bist_men`` low, at four
+                  addresses on each port, is no access: the solid
+                  background written before must read back through both
+                  ports with ``bist_fail`` 0. Reads against the wrong
+                  background must set all four fail flags, which must
+                  survive a soft reset and clear with ``bist_clear``.
                   Decodes after BIST must be exact.
 ``busy``          During a decode the bench writes every channel word
                   inverted, reads posteriors and pulses ``ctl_start`` with
@@ -291,8 +296,10 @@ high at the ``clk`` edge three cycles after the previous rise, where the chip
 samples it. It changes ``host_ready`` only half a cycle or one and a half
 cycles after the rising edge of ``host_clk``, inside the 15 ns that the board
 allows, except in the directed check of the ``aligned`` run. Every byte is
-compared with the case's ``expect.hex`` in order (data only where the error
-flag is clear), and a byte beyond the list fails.
+compared with the case's ``expect.hex`` in order, and a byte beyond the list
+fails. The data is compared only where the error flag is clear, except in the
+``workload`` and ``passes`` runs, whose cases take every byte from the
+integer model of section 3.6 and so give the data of failed codewords too.
 
 The configuration of a case (``cfg.hex``) is written over SPI before its
 first sample, between a write that sets ``CTRL.soft_reset`` and one that
@@ -308,7 +315,7 @@ case is not played.
 3.2 Runs
 --------
 
-The chip bench has the eight runs listed in the table below.
+The chip bench has the nine runs listed in the table below.
 
 ================  ===========================================================
 Run               What it does and checks
@@ -316,8 +323,9 @@ Run               What it does and checks
 ``workload``      ``top_workload``: full-size 16-QAM frames of four rate-1/2
                   codewords on all three phases. Its settings are the reset
                   values, so the case starts after a chip reset of 100 ns,
-                  its first frame strobe on the first ``afe_clk`` edge that
-                  may carry one (section 3.4). Every byte is compared. The
+                  its first line on the first ``afe_clk`` edge that
+                  may carry one (section 3.4). Every byte is compared, the
+                  data of the failed phase 0 codewords included. The
                   measured frame (phase 0, the first frame out) gives
                   ``FIGURE frame_latency``. ``FAILS``, ``FRAMES`` and
                   ``STATUS`` bits 0 and 6 are checked.
@@ -362,6 +370,11 @@ Run               What it does and checks
                   arriving, and no byte may appear. ``top_impulse`` is then
                   played again, a BIST start while its bytes leave must be
                   refused with ``STATUS`` bit 5, and every byte must match.
+``passes``        ``top_passes``: one short 16-QAM frame at 11 dB with an
+                  interferer and impulses. Its first codeword fails all three
+                  passes and its second converges on the second pass, after
+                  a refinement. Every byte is compared with the integer
+                  model, the data of the failed codeword included.
 ================  ===========================================================
 
 3.3 Frame latency
@@ -393,19 +406,22 @@ later. The ``clk`` domain leaves reset on the 2nd rising ``clk`` edge and the
 ``afe_clk`` side on the 2nd ``afe_clk`` edge after that, each plus one for a
 metastable first stage, so the first frame strobe comes on the 4th rising
 ``afe_clk`` edge after the 3rd rising ``clk`` edge, later than the
-datapath's release. A write to ``CTRL.soft_reset`` is applied at most 5
-cycles after its last rising ``spi_sclk`` edge and releases the datapath on
-the third ``clk`` edge after that, so the first frame strobe after a soft
-reset comes on the first ``afe_clk`` edge more than 8 ``clk`` periods after
-that ``spi_sclk`` edge.
+datapath's release. The interface specification takes every sample carried
+by an ``afe_clk`` edge 10 ``clk`` cycles (83.3 ns) or more after the last
+rising ``spi_sclk`` edge of the write that clears ``CTRL.soft_reset``, so
+the first frame strobe after a soft reset comes on such an edge.
 
 ============================  =======================  =================================
 Reset                         When                     Then
 ============================  =======================  =================================
-``rst_n`` alone               Start of ``workload``    ``top_workload`` from the first
-                                                       ``afe_clk`` edge that may carry
-                                                       a frame strobe, every byte
-                                                       compared.
+``rst_n`` alone               Start of ``workload``.   ``top_workload`` from the first
+                              It falls and rises 5 ns  ``afe_clk`` edge that may carry
+                              after ``afe_clk``        a frame strobe, every byte
+                              edges, with phase 0      compared. The phase 0 samples
+                              samples on the edges     must not be taken.
+                              before the fall and on
+                              the two edges after the
+                              rise.
 ``rst_n`` alone, or with      Eight times, at random   ``ID``, ``CTRL``, ``FRAME_CFG``
 ``CTRL.soft_reset`` set       instants after the       and ``STATUS`` read back at
 (every second time)           first ``spi_sclk`` edge  their reset values.
@@ -418,9 +434,12 @@ Reset                         When                     Then
                               without strobe running   its first ``spi_sclk`` edge
                               through it               50 ns after the release, read
                                                        back.
-Soft reset alone              Mid-frame, samples       The case from the first
-                              without strobe running   ``afe_clk`` edge after the
-                              through it               latest release. Every byte
+Soft reset alone              Mid-frame, samples       The case's first frame strobe
+                              without strobe running   on the ``afe_clk`` edge 4.5 ns
+                              through it               after the earliest that must
+                                                       take it, 10 cycles after the
+                                                       clearing write's last
+                                                       ``spi_sclk`` edge. Every byte
                                                        compared, no stale sample.
 Soft reset alone              Mid-output of phase 1,   Bytes before it are compared,
                               phase 1 and phase 2      none may follow. The case's
@@ -476,6 +495,37 @@ more than 40 cycles early or about 500 late fails one of the two. The read
 request crosses as a toggle. The ``spi`` run's read is the 54th since the
 chip reset and the ``bist`` run's the first, so the toggle falls in one and
 rises in the other.
+
+3.6 Integer model
+-----------------
+
+The expected bytes of ``top_workload`` and ``top_passes`` come from
+``model/chip.py``, which computes the chip's receive path with the integer
+arithmetic of the specification: the impulse detection and framing of the
+front end, the FFT with its rounding, the erasure weights, the preamble
+estimate, the demapper, the soft symbols, the refinement and the pass
+sequence of the frame controller, around the bit-exact decoder of the
+reference model. It takes every sample of the phase since the datapath left
+reset, where the impulse detection's running mean starts. The bytes of a
+codeword that fails are then known exactly. The posterior of a decode that
+does not converge depends on every channel LLR, and the later passes on
+every step of the refinement, so a change of one low-order bit anywhere in
+that path changes some of these bytes.
+
+The model reads one point that the specification does not spell out. A
+refinement whose stream ends inside a pair walks that pair's symbols up to
+the end and refines its two carriers from them. In ``top_workload`` the
+stream of each codeword ends after two of the seven symbols of pair 34. The
+stream of ``top_passes`` fills whole pairs.
+
+Phase 0 of ``top_workload`` starts with 63 silent samples and a full-scale
+impulse, the 64th sample, which is the last that the impulse detection
+averages without judging it. A sample that the west port took before the
+case would make the impulse a judged sample, which a mean of 0 erases
+together with most of preamble symbol 0, and every failed codeword would
+change. The ``workload`` run therefore puts phase 0 samples on the pins on
+the ``afe_clk`` edges before ``rst_n`` falls and on the two edges after it
+rises, none of which the interface specification lets the chip take.
 
 4 Port assertions
 =================
@@ -621,6 +671,14 @@ Chip after a reset                     The earliest accesses of section 3.4,
                                        with one extra edge for a metastable
                                        first stage where the interface
                                        specification allows one.
+``bist_wen`` with ``bist_men`` low     No access. The port table names
+                                       ``bist_men`` the BIST memory enable, so
+                                       nothing may be written with it low.
+Refinement stream ending inside a      The pair's symbols up to the end of the
+pair                                   stream are used. This happens in
+                                       ``top_workload`` at pair 34 (two of its
+                                       seven symbols), and the model agrees
+                                       with the RTL there.
 =====================================  ========================================
 
 7 Results
@@ -630,8 +688,10 @@ The table below gives the result of each run on the present RTL, built by
 Verilator (``--binary --timing``) as the sign-off command builds it, with the
 simulation's wall time on one core. The runs were timed one after another on
 a machine running other jobs (load average 4 to 7 on 15 cores). The partition
-runs take 1.9 s in all. The chip runs take 43.3 s in all, above the 40 s that
-the sign-off command asks for, which measured 48 s under its own load. The
+runs take 1.9 s in all. The chip runs took 43.3 s in all before the ``passes`` run was
+added, above the 40 s that the sign-off command asks for, which measured
+48 s under its own load. With ``passes`` its bench check took 35 s on
+a lightly loaded machine. The
 chip runs took 43.0 s on the same machine before the checks of section 3.5
 were added, so the excess comes from the cases' length, not from those
 checks.
@@ -647,7 +707,7 @@ Partition ``backpressure``      Pass    0.21
 Partition ``reset``             Pass    0.10
 Partition ``bist``              Pass    0.10
 Partition ``busy``              Pass    0.05
-Chip ``workload``               Pass    11.3      ``frame_latency`` 103,644
+Chip ``workload``               Pass    11.3      ``frame_latency`` 103,638
 Chip ``modes``                  Pass    11.5
 Chip ``erased``                 Pass    3.8
 Chip ``aligned``                Pass    1.9
@@ -655,6 +715,7 @@ Chip ``backtoback``             Pass    4.2
 Chip ``spi``                    Pass    0.7       ``irq`` on the 5th ``clk`` edge after the write
 Chip ``resets``                 Pass    6.4
 Chip ``bist``                   Pass    3.6
+Chip ``passes``                 Pass    2.0
 ==============================  ======  ========  =================================================
 
 7.1 Mutants
@@ -667,20 +728,45 @@ gives the figures with the benches of this plan.
 =============  ========  ========  ====  ==========================================
 Level          Draw      Caught    Bar   Survivors
 =============  ========  ========  ====  ==========================================
-``ldpc_dec``   All       25 of 30  26    9, 14, 17, 19, 27
-``ldpc_dec``   Control   17 of 20  14    98, 100, 108
-``madras_rx``  All       19 of 30  26    2, 7, 12, 15, 17, 18, 19, 25, 26, 28, 32
-``madras_rx``  Control   13 of 20  14    94, 98, 100, 105, 106, 108, 110
+``ldpc_dec``   All       26 of 30  26    9, 14, 17, 27
+``ldpc_dec``   Control   18 of 20  14    98, 100
+``madras_rx``  All       26 of 30  26    12, 15, 25, 28
+``madras_rx``  Control   17 of 20  14    94, 105, 106
 =============  ========  ========  ====  ==========================================
 
-The survivors are listed below with the reason why no check at the ports
-catches them. Those of the refinement would need a case whose frame decodes
-only after a refined estimate, which the case rules of the reference model
-exclude, and those of the decoder's arithmetic a chip case whose LLRs are
-known exactly.
+The checks added for the mutants are listed in the table below, with the
+mutants that they catch. ``P-`` marks the partition's draw and ``C-`` the
+chip's, with the number that the mutant check gives.
+
+=============================================  ================================
+Check                                          Mutants caught
+=============================================  ================================
+Partition ``bist``: ``bist_wen`` without       P-19, port B of ``u_llr0``
+``bist_men`` is no access (section 2.2)        enabled in the port A passes
+Chip ``passes`` and ``workload``: every byte   C-2, C-7, C-17, C-18, C-26,
+of failed codewords against the integer        C-98, C-100, C-108, C-110
+model (section 3.6)
+Chip ``workload``: phase 0 samples around the  C-19, AFE phase register not
+chip reset, none of which may be taken         reset
+(sections 3.4 and 3.6)
+Chip ``resets``: frame strobe 4.5 ns after     C-32, ``afe_clk`` inverted at
+the earliest edge that must take it after a    the clock mux
+soft reset (section 3.4)
+=============================================  ================================
+
+Each of the checks fails its mutant's run on the first byte or strobe that
+the mutant changes. The integer model catches the refinement mutants because
+``top_passes`` needs the refinement to decode its second codeword and sends
+the bytes of the failed first, and ``top_workload`` runs three passes on
+each of its four failed codewords. It catches the decoder and FFT mutants
+because the bytes of a decode that does not converge follow every channel
+LLR.
+
+The survivors are listed below with the reason why no specified behaviour
+at the ports differs.
 
 ==========  =========================================  ================================================
-Mutant      Change                                     Why the ports do not show it
+Mutant      Change                                     Why no specified behaviour differs
 ==========  =========================================  ================================================
 P-9         Edge buffer entries not reset              The update stage fetches only entries that the
                                                        search stage pushed earlier in the same decode.
@@ -691,10 +777,6 @@ P-14        Edge generator running from reset          ``running`` is set by eve
 P-17        Message base bit 0 cleared by a start      The start also clears ``out_valid``, and the
                                                        base is reloaded in the next cycle, before it
                                                        is used.
-P-19        Port B of ``u_llr0`` enabled in the        Port B repeats port A's accesses at the same
-            port A passes                              address with the same background. A fault-free
-                                                       macro gives the same contents and the same
-                                                       comparisons. Only a defect of port B would show.
 P-27        Pending flag of word slot 4 of block       The flag never decides a start. Decodes of
             column 17 never set                        zeros at every rate and every ``W`` from 1 to
                                                        10, with one and eight iterations, take the
@@ -708,59 +790,37 @@ P-98        Edge buffer head reloaded every cycle      The head is used only in 
 P-100       ``u_msg1`` collar compares a read issued   The port table does not define ``bist_wen``
             with ``bist_wen`` high                     and ``bist_ren`` high together (section 6),
                                                        and the chip's controller never raises both.
-P-108       ``rate`` register loaded in every cycle    The decode follows a change of ``ctl_rate``
-                                                       while busy. The port table and the pipeline
-                                                       section do not say that the decoder takes
-                                                       ``ctl_rate`` at ``ctl_start`` (section 6), and
-                                                       the chip changes it only in soft reset.
-C-2, C-26,  Interference angle, soft-symbol product,     Each acts only in the estimate refinement,
-C-98,       estimate slot load, squarer input and      which runs after a pass that failed. The case
-C-100,      soft-symbol buffer count in the            rules require every frame that must decode to
-C-108       refinement                                 decode also without refinement, and every one
-                                                       does in its first pass. Bytes of codewords that
-                                                       fail are compared on their flags only, because
-                                                       the chip's reference receiver is floating point.
-C-7, C-17,  Decoder arithmetic: LSB of lane 7 of       Every codeword that must decode still converges
-C-110       the LLR word at the boundary, ``min2``     to the same bytes. The partition bench compares
-            for every edge of lane 1, search of        bytes, convergence and iteration counts exactly,
-            ``min2`` in lane 7                         and catches such changes in the partition's
-                                                       own draw.
-C-12        Bit 4 of the host FIFO count stuck at 0    The decoder sends at most four bytes after
-                                                       ``dec_ready`` falls (pipeline section), so the
-                                                       FIFO peaks at 13 entries, measured under the
-                                                       ``aligned`` run's long ``host_ready`` holds,
-                                                       and the count never reaches 16.
+C-12        Bit 4 of the host FIFO count stuck at 0    ``dec_ready`` falls once 7 entries are taken,
+                                                       and the decoder puts at most 8 more bytes on
+                                                       ``dec_valid`` from the first cycle in which it
+                                                       is low (control section), so the count stays
+                                                       at 15 or below and bit 4 is never set.
 C-15        BIST element register toggles while idle   It changes only the background that the
                                                        controller presents while ``bist_en`` is low,
                                                        which no collar or macro uses. At a start the
                                                        element is loaded as before.
-C-18        FFT rounding of one sum                    One LSB of some butterfly outputs. No FFT
-                                                       output reaches the pins, and the decoder
-                                                       corrects the LLRs.
-C-105       FFT write queue: one bit of entry 1        One low-order bit of a butterfly result that
-            written in every cycle                     waits in entry 1. Same as C-18.
-C-19        AFE phase register not reset               At the first ``afe_clk`` edge after the reset
-                                                       it can pass one sample of value 0 without a
-                                                       frame strobe, which the framing ignores.
-C-25        FFT buffer read data not reset             Every read of it follows a read request of the
-                                                       FFT engine.
-C-28        Estimate memory read capture left on       The datapath is held in reset while BIST runs,
-            during BIST                                so no functional read is issued then.
-C-32        ``afe_clk`` inverted at the clock mux      The pins change 5 to 45 ns after a rising edge,
-                                                       so the falling edge, 52 ns after it, takes the
-                                                       value that the next rising edge would. Only the
-                                                       latency moves, by half an ``afe_clk`` period,
-                                                       which the specification does not bound.
+C-25        FFT buffer read data not reset             Every use of it follows a read of the FFT
+                                                       engine or of the BIST collar.
+C-28        Estimate memory read capture left on       The datapath is held in reset from eight cycles
+            during BIST                                before a BIST start until two cycles after the
+                                                       enable falls at every macro, so no functional
+                                                       read meets the BIST enable.
 C-94        ``u_msg0`` collar compares a read issued   The chip's controller never raises
             with ``bist_wen`` high                     ``bist_wen`` with ``bist_ren``.
+C-105       FFT write queue: one bit of entry 1        Entry 1 takes the bit of every word pushed
+            written with every push                    while it waits. Result words come in pairs at
+                                                       least four cycles apart and leave within that
+                                                       time, so entry 1 is always empty before the
+                                                       next pair arrives. The FFT results of every
+                                                       symbol of ``top_workload`` and ``top_passes``
+                                                       reach the integer model's bytes unchanged.
 C-106       Partition ``zw`` register loaded in        The chip's ``W`` comes from ``FRAME_CFG``,
             every cycle but the start                  which may change only in soft reset, and the
                                                        soft reset also resets the partition.
 ==========  =========================================  ================================================
 
-``P-`` marks the partition's draw and ``C-`` the chip's, with the number
-that the mutant check gives. The checks added for them are those of
-sections 2.2 (``reset`` on the last byte, every rate at ``W`` = 8 to 10),
-3.5 and 4 (outputs at rest). They catch P-102 (``dec_last`` not reset),
-C-90 (read data loaded in every cycle after an odd read) and C-107
-(``IRQ_MASK`` written before the request has crossed).
+The checks added before these are those of sections 2.2 (``reset`` on the
+last byte, every rate at ``W`` = 8 to 10), 3.5 and 4 (outputs at rest). They
+catch P-102 (``dec_last`` not reset), C-90 (read data loaded in every cycle
+after an odd read) and C-107 (``IRQ_MASK`` written before the request has
+crossed).

@@ -10,6 +10,7 @@ import textwrap
 import numpy as np
 
 import channel
+import chip
 import ldpc
 import ofdm
 import receiver
@@ -174,12 +175,16 @@ class Burst:
 
     A lead-in of noise without a frame strobe may come first. erase turns
     every frame sample into a full-scale impulse of random sign. dropped
-    lists the frames that the chip must drop with an overrun.
+    lists the frames that the chip must drop with an overrun. A burst
+    without reference is judged by the integer model alone. A quiet
+    lead-in is silent up to its last sample, a full-scale impulse.
     """
 
     def __init__(self, phase, start, frames, link, lead_in=0, lead_rms=0.0,
-                 erase=False, dropped=(), must_fail=False):
+                 erase=False, dropped=(), must_fail=False, reference=True, quiet_lead=False):
         self.phase = phase
+        self.quiet_lead = quiet_lead
+        self.reference = reference
         self.must_fail = must_fail or erase
         self.start = start
         self.frames = frames
@@ -198,6 +203,9 @@ class Burst:
         lead = self.lead_rms * rng.standard_normal(self.lead_in)
         signal = np.concatenate([lead] + [f.samples for f in self.frames])
         counts = link.apply(signal)
+        if self.quiet_lead:
+            counts[:self.lead_in] = 0
+            counts[self.lead_in - 1] = ofdm.SAMPLE_MAX
         if self.erase:
             body = slice(self.lead_in, len(counts))
             counts[body] = rng.choice([-ofdm.SAMPLE_MAX, ofdm.SAMPLE_MAX], len(counts) - self.lead_in)
@@ -216,7 +224,10 @@ class Burst:
 
 
 class TopCase:
-    def __init__(self, name, purpose, settings, bursts, max_pass=None, notes=()):
+    """An exact case takes every expected byte from the integer model of the chip."""
+
+    def __init__(self, name, purpose, settings, bursts, max_pass=None, notes=(), exact=False):
+        self.exact = exact
         self.name = name
         self.purpose = purpose
         self.settings = settings
@@ -260,11 +271,32 @@ def check_frame(case, burst, n):
     weaker = channel.Channel(burst.link.seed, burst.link.snr_db - MARGIN_DB, burst.link.taps,
                              burst.link.interferer, burst.link.sir_db, burst.link.impulses)
     weak_counts = Burst(burst.phase, burst.start, burst.frames, weaker, burst.lead_in,
-                        burst.lead_rms).counts
+                        burst.lead_rms, quiet_lead=burst.quiet_lead).counts
     if not decodes(receiver.Receiver(settings).receive(burst.frame_counts(n, weak_counts)), frame):
         raise RuntimeError(f"{case.name}: no margin of {MARGIN_DB} dB")
     lines.append(f"    still decodes with the SNR {MARGIN_DB:.0f} dB lower")
     return results, lines
+
+
+def check_integer(case, burst, n):
+    """Integer model of the chip on one frame; returns the outcome lines.
+
+    The model takes every sample of the phase from the start of the case,
+    which the chip's impulse detector sees from a reset.
+    """
+    if sum(1 for b in case.bursts if b.phase == burst.phase) != 1:
+        raise RuntimeError(f"{case.name}: the integer model needs one burst a phase")
+    frame = burst.frames[n]
+    outcomes = chip.receive(case.settings, burst.counts, burst.frame_start(n))
+    lines = []
+    for k, o in enumerate(outcomes):
+        lines.append(f"    integer model, codeword {k}: passes {o.passes}, iterations {o.iterations}, "
+                     f"converged {int(o.converged)}")
+        if burst.reference and o.converged == burst.must_fail:
+            raise RuntimeError(f"{case.name}: integer model and reference receiver disagree")
+        if o.converged and not np.array_equal(o.data, frame.data[k]):
+            raise RuntimeError(f"{case.name}: integer model converged to other data")
+    return outcomes, lines
 
 
 def afe_lines(bursts):
@@ -306,9 +338,13 @@ def make_top_case(out, case):
             if n in b.dropped:
                 info.append(label + ", dropped with an overrun (no bytes)")
                 continue
-            results, lines = check_frame(case, b, n)
             info.append(label)
-            info.extend(lines)
+            if b.reference:
+                results, lines = check_frame(case, b, n)
+                info.extend(lines)
+            if case.exact:
+                results, lines = check_integer(case, b, n)
+                info.extend(lines)
             frames.append((last, b.phase, b.frames[n], results, b.must_fail))
 
     # Expected host bytes, frames in order of their last sample
@@ -319,12 +355,13 @@ def make_top_case(out, case):
             error = int(not r.converged)
             for a, value in enumerate(r.data):
                 final = k == len(results) - 1 and a == len(r.data) - 1
-                data = 0 if error else int(value)
+                data = int(value) if case.exact or not error else 0
                 expect.append(error << 11 | int(final) << 10 | phase << 8 | data)
     info.append("")
     info.append(f"Expected host bytes: {len(expect)} in {len(frames)} frame(s), "
                 f"{sum(1 for e in expect if e >> 11)} of them with error set "
-                "(their data is not compared).")
+                + ("(the integer model gives their data, which is compared)." if case.exact
+                   else "(their data is not compared)."))
     info.extend(case.notes)
 
     lines = afe_lines(case.bursts)
@@ -349,18 +386,20 @@ def frames_for(settings, seed, count=1):
 def top_workload():
     s = ofdm.Settings(2, 0, 10, 28, 4)
     size = s.frame_samples()
-    last0 = size - 1
+    lead0 = 64
+    last0 = lead0 + size - 1
 
     # Phases 1 and 2 end a symbol two and one groups before phase 0's last sample
     start1 = last0 - 2 + 1 - 29 * ofdm.SYMBOL
     start2 = last0 - 1 + 1 - 28 * ofdm.SYMBOL
-    impulses0 = [channel.Impulse(p, n) for p, n in ((1500, 1), (4020, 2), (6100, 3), (8300, 1))]
+    impulses0 = [channel.Impulse(lead0 + p, n) for p, n in ((1500, 1), (4020, 2), (6100, 3), (8300, 1))]
     impulses1 = [channel.Impulse(p, n) for p, n in ((900, 2), (5000, 1))]
 
     # The measured frame is too noisy to decode, so every pass runs all its iterations
     bursts = [
         Burst(0, 0, frames_for(s, 11), channel.Channel(21, WORST_SNR_DB, taps=6,
-                                                       impulses=impulses0), must_fail=True),
+                                                       impulses=impulses0),
+              lead_in=lead0, quiet_lead=True, must_fail=True),
         Burst(1, start1, frames_for(s, 12), channel.Channel(22, 14.0, taps=4, interferer=40,
                                                             sir_db=3.0, impulses=impulses1)),
         Burst(2, start2, frames_for(s, 13), channel.Channel(23, 15.0, taps=8)),
@@ -370,8 +409,11 @@ def top_workload():
         "Sustained full-size 16-QAM frames on all three phases. Phase 0 is the measured "
         "frame, phases 1 and 2 end a symbol two and one groups before its last sample. "
         "Phase 0 is received at a carrier SNR too low to decode, so each of its codewords "
-        "takes three passes of eight iterations, the worst case of the latency budget.",
-        s, bursts, max_pass=2,
+        "takes three passes of eight iterations, the worst case of the latency budget. "
+        "Phase 0 starts with 63 silent samples and a full-scale impulse, the last sample "
+        "that the impulse detector averages before it judges, so that a sample taken "
+        "before the case changes the erasures. Every byte comes from the integer model.",
+        s, bursts, max_pass=2, exact=True,
         notes=[f"Measured frame: phase 0, last sample index {last0} of the phase, "
                f"afe.hex line {last0 * SLOTS}."])
 
@@ -462,9 +504,28 @@ def top_backtoback():
                "and sets STATUS bit 1."])
 
 
+def top_passes():
+    s = ofdm.Settings(2, 0, 3, 4, 2, impulse_k=6)
+    impulses = [channel.Impulse(p, n) for p, n in ((400, 4), (900, 3), (1500, 5))]
+    link = channel.Channel(201, 11.0, taps=3, interferer=20, sir_db=0.0, impulses=impulses)
+    burst = Burst(0, 0, frames_for(s, 301), link, lead_in=100, lead_rms=ofdm.RMS_COUNTS,
+                  reference=False)
+    outcomes = chip.receive(s, burst.counts, burst.frame_start(0))
+    if outcomes[0].converged or [o.passes for o in outcomes] != [3, 2] or not outcomes[1].converged:
+        raise RuntimeError("top_passes: codeword 0 must fail three passes and codeword 1 "
+                           "converge on the second")
+    return TopCase(
+        "top_passes",
+        "A 16-QAM frame at a carrier SNR of 11 dB with an interferer and impulses. By the "
+        "integer model its first codeword fails all three passes and its second converges "
+        "on the second pass, after a refinement. Every byte comes from the integer model, "
+        "the data of the failed codeword included.",
+        s, [burst], exact=True)
+
+
 def all_top_cases():
     return [top_workload()] + top_modes() + [top_impulse(), top_erased(), top_aligned(),
-                                             top_backtoback()]
+                                             top_backtoback(), top_passes()]
 
 
 def llr_purpose(name, words):
@@ -486,7 +547,9 @@ def write_readme(out, llr_summary, top_cases):
              "again. ``model/selftest.py`` decodes every case again and compares it with",
              "its expected results. The formats are given in section 9.5 of the",
              "specification. The data of an expected byte whose error flag is set is",
-             "written as 0 and is not compared.", "",
+             "written as 0 and is not compared, except in the cases whose bytes all come",
+             "from ``model/chip.py``, the integer model of the chip's receive path",
+             "(``top_workload`` and ``top_passes``).", "",
              "The partition cases are listed in the table below.", ""]
     table = [(f"``{name}``", llr_purpose(name, words)) for name, words in llr_summary.items()]
     lines += rst_table(("Case", "Contents"), table)

@@ -10,6 +10,7 @@ import traceback
 
 import numpy as np
 
+import chip
 import ldpc
 import ofdm
 import receiver
@@ -180,7 +181,10 @@ def check_top_case(prefix):
     with open(prefix + ".info.txt") as f:
         info = f.read()
 
-    # Demodulate every frame again; dropped frames give no bytes
+    # Demodulate every frame again; dropped frames give no bytes. A case
+    # whose bytes come from the integer model is decoded by it, from the
+    # first sample of each phase, and every byte's data is compared.
+    exact = "the integer model gives their data" in info
     ends = []
     size = settings.frame_samples()
     for phase, (samples, groups, starts) in phase_streams(lines).items():
@@ -189,7 +193,10 @@ def check_top_case(prefix):
             expect(start + size <= len(samples), f"{name}: phase {phase} frame {n} is cut short")
             if dropped(info, phase, n):
                 continue
-            results = receiver.Receiver(settings).receive(samples[start:start + size])
+            if exact:
+                results = chip.receive(settings, samples, start)
+            else:
+                results = receiver.Receiver(settings).receive(samples[start:start + size])
             ends.append((groups[start + size - 1], phase, results))
     ends.sort(key=lambda e: (e[0], e[1]))
 
@@ -205,7 +212,7 @@ def check_top_case(prefix):
                 expect(last == int(k == len(results) - 1 and a == len(r.data) - 1),
                        f"{name}: byte {position} has the wrong last flag")
                 expect(error == int(not r.converged), f"{name}: byte {position} error flag")
-                if not error:
+                if exact or not error:
                     expect(word & 0xFF == value, f"{name}: byte {position} differs")
                 position += 1
     expect(position == len(expected), f"{name}: {len(expected) - position} bytes not produced")

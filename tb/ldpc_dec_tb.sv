@@ -1133,6 +1133,26 @@ module ldpc_dec_tb;
     march(1, 1, 0);
     expect_equal("bist_fail after March C- on port B, solid", bist_fail, 0);
 
+    // bist_wen without bist_men is no access on either port, so the solid
+    // background stays and reads back through both ports
+    for (int port = 0; port < 2; port++) begin
+      bist_port = port[0];
+      for (int a = 0; a < 4; a++) bist_access(1'b1, a, 0);
+      for (int a = 0; a < 4; a++) begin
+        bist_wen     = 1'b1;
+        bist_addr    = 9'(a);
+        bist_pattern = 2'd1;
+        @(negedge clk);
+        bist_wen     = 1'b0;
+      end
+      for (int read_port = 0; read_port < 2; read_port++) begin
+        bist_port = read_port[0];
+        for (int a = 0; a < 4; a++) bist_access(1'b0, a, 0);
+      end
+      repeat (12) @(negedge clk);
+      expect_equal($sformatf("bist_fail after bist_wen without bist_men on port %0d", port), bist_fail, 0);
+    end
+
     // A read against the wrong background stands for a failing cell
     bist_port = 1'b0;
     for (int a = 0; a < 4; a++) bist_access(1'b1, a, 0);

@@ -6,22 +6,22 @@
 
 module madras_rx_tb;
 
-  localparam int    AFE_LINES       = 131072;
-  localparam int    EXPECT_LINES    = 8192;
-  localparam int    CONFIG_LINES    = 64;
-  localparam real   AFE_PERIOD_NS   = 104.167;
-  localparam real   SPI_PERIOD_NS   = 100.0;
-  localparam real   AFE_DRIVE_NS    = 20.0;
-  localparam int    SYMBOL_SAMPLES  = 286;
-  localparam real   RESET_LENGTH_NS = 100.0;
-  localparam int    SOFT_RESET_SETTLE = 40;
-  localparam int    WRITE_APPLIED     = 5;
-  localparam int    SOFT_RELEASE      = 3;
-  localparam int    SOFT_ASSERT       = 1;
-  localparam int    CLK_DOMAIN_EDGES  = 3;
-  localparam int    AFE_SIDE_EDGES    = 3;
-  localparam int    BIST_CYCLES       = 20504;
-  localparam string CASE_DIR        = "tests/cases/";
+  localparam int    AFE_LINES            = 131072;
+  localparam int    EXPECT_LINES         = 8192;
+  localparam int    CONFIG_LINES         = 64;
+  localparam real   AFE_PERIOD_NS        = 104.167;
+  localparam real   SPI_PERIOD_NS        = 100.0;
+  localparam real   AFE_DRIVE_NS         = 20.0;
+  localparam int    SYMBOL_SAMPLES       = 286;
+  localparam real   RESET_LENGTH_NS      = 100.0;
+  localparam int    SOFT_RESET_SETTLE    = 40;
+  localparam int    SOFT_TAKEN_CYCLES    = 10;
+  localparam real   STROBE_MARGIN_NS     = 4.5;
+  localparam real   RELEASE_AFTER_AFE_NS = 5.0;
+  localparam int    CLK_DOMAIN_EDGES     = 3;
+  localparam int    AFE_SIDE_EDGES       = 3;
+  localparam int    BIST_CYCLES          = 20504;
+  localparam string CASE_DIR             = "tests/cases/";
 
   // Register addresses
   localparam logic [6:0] REG_ID          = 7'h00;
@@ -232,8 +232,9 @@ module madras_rx_tb;
 
   // Lines from play_index to play_end are sent, the first of them on the
   // first afe_clk edge after play_after_ns. Otherwise the player sends
-  // case lines from fill_index on with afe_frame cleared (samples of no
-  // frame) while fill_on is set, and 3000 when it is not.
+  // filler_lines phase 0 samples of random value, then case lines from
+  // fill_index on with afe_frame cleared (samples of no frame) while
+  // fill_on is set, and 3000 when it is not.
   int      play_index;
   int      play_end;
   real     play_after_ns;
@@ -246,8 +247,10 @@ module madras_rx_tb;
   int      frame_end_taken [3];
   int      frame_starts [3];
   int      line_in_flight;
+  int      filler_lines;
 
   initial begin
+    filler_lines   = 0;
     play_index     = 0;
     play_end       = 0;
     play_after_ns  = 0.0;
@@ -299,6 +302,11 @@ module madras_rx_tb;
       afe_data       = line[11:0];
       line_in_flight = play_index;
       play_index++;
+    end else if (filler_lines > 0) begin
+      afe_frame = 1'b0;
+      afe_phase = 2'd0;
+      afe_data  = 12'(random_next());
+      filler_lines--;
     end else if (fill_on) begin
       logic [15:0] line;
       line       = afe_memory[fill_index];
@@ -348,6 +356,7 @@ module madras_rx_tb;
   int      expect_index;
   int      expect_limit;
   bit      receiver_open;
+  bit      compare_failed_data;
   int      extra_bytes;
   int      frames_received [3];
   int      error_bytes;
@@ -374,6 +383,7 @@ module madras_rx_tb;
     expect_index      = 0;
     expect_limit      = 0;
     receiver_open     = 1'b0;
+    compare_failed_data = 1'b0;
     extra_bytes       = 0;
     error_bytes       = 0;
     latency_first     = -1;
@@ -408,8 +418,8 @@ module madras_rx_tb;
     end
     checks++;
     bytes_taken++;
-    if (expect_memory[expect_index][11]) begin
-      error_bytes++;
+    if (expect_memory[expect_index][11]) error_bytes++;
+    if (expect_memory[expect_index][11] && !compare_failed_data) begin
       if (value[11:8] !== expect_memory[expect_index][11:8])
         fail($sformatf("byte %0d: error/last/phase %01x, expected %01x", expect_index,
                        value[11:8], expect_memory[expect_index][11:8]));
@@ -700,7 +710,14 @@ module madras_rx_tb;
   // a chip reset. The clk domain leaves reset on the 2nd rising clk edge
   // and the afe_clk side on the 2nd afe_clk edge after that, each plus one
   // for a metastable first stage, and its first frame strobe comes on the
-  // afe_clk edge after that one.
+  // afe_clk edge after that one. rst_n falls and rises 5 ns after afe_clk
+  // edges, so that the clk domain leaves reset before the next one. Phase 0
+  // samples come on the edges before the fall and on the two edges after
+  // the rise, which the west port must not take. Phase 0 of the case starts
+  // with 63 silent samples and a full-scale impulse, the last sample that
+  // the impulse detector averages without judging it, so a sample taken
+  // before the case would erase the impulse and change the failed
+  // codewords, whose bytes the model gives exactly.
   task automatic run_workload();
     logic [15:0] value;
     read_case("top_workload");
@@ -713,10 +730,24 @@ module madras_rx_tb;
         default:       fail("workload case writes a register that the bench does not expect");
       endcase
     open_receiver();
+    compare_failed_data = 1'b1;
     fork
-      chip_reset(RESET_LENGTH_NS);
+      begin
+        filler_lines = 1000;
+        repeat (3) @(posedge afe_clk);
+        #(RELEASE_AFTER_AFE_NS);
+        rst_n          = 1'b0;
+        spi_reset_seen = 1'b1;
+        #(RESET_LENGTH_NS);
+        @(posedge afe_clk);
+        #(RELEASE_AFTER_AFE_NS);
+        rst_n            = 1'b1;
+        shadow_frame_cfg = 16'h00a2;
+        shadow_frame_len = 16'h009c;
+      end
       begin
         @(posedge rst_n);
+        filler_lines = 2;
         repeat (CLK_DOMAIN_EDGES) @(posedge clk);
         repeat (AFE_SIDE_EDGES) @(posedge afe_clk);
         play(0, afe_count, $realtime);
@@ -738,6 +769,15 @@ module madras_rx_tb;
     expect_equal("FRAMES", value, frames_received[0] + frames_received[1] + frames_received[2]);
     spi_read(REG_STATUS, value);
     expect_equal("STATUS frame decoded and codeword failed", value & 16'h0041, 16'h0041);
+  endtask
+
+  // The case's expected bytes come from the integer model of the
+  // specification's arithmetic, so the data of failed codewords is compared
+  // too
+  task automatic run_passes();
+    compare_failed_data = 1'b1;
+    run_case("top_passes");
+    compare_failed_data = 1'b0;
   endtask
 
   // The rate-5/6 case is left out to keep the chip runs within 40 s; the
@@ -1051,12 +1091,34 @@ module madras_rx_tb;
     $display("INFO case %s: %0d bytes checked", case_name, expect_index);
   endtask
 
-  // The latest release of a soft reset cleared by the write whose last
-  // spi_sclk edge was at spi_last_rise_ns: applied within 5 cycles, then
-  // released on the third clk edge. The next afe_clk edge may carry a frame.
-  function automatic real soft_release_ns();
-    return spi_last_rise_ns + real'(WRITE_APPLIED + SOFT_RELEASE) * period_ns;
-  endfunction
+  // Clears the soft reset with a write whose last spi_sclk edge comes
+  // 10 clk cycles and 4.5 ns before the afe_clk edge that carries the
+  // case's first line, a frame strobe. The interface specification takes
+  // every sample carried 10 cycles or more after that spi_sclk edge. A
+  // sample taken half an afe_clk period early would be taken before the
+  // release and lost.
+  task automatic clear_soft_reset_before_strobe();
+    real edge_ns;
+    real afe_period_ns;
+    real strobe_ns;
+    real offset_ns;
+    @(posedge afe_clk);
+    edge_ns = $realtime;
+    @(posedge afe_clk);
+    afe_period_ns = $realtime - edge_ns;
+    strobe_ns     = $realtime + 32.0 * afe_period_ns;
+    offset_ns     = real'(SOFT_TAKEN_CYCLES) * period_ns + STROBE_MARGIN_NS;
+    expect_equal("case line 0 is a frame strobe", afe_memory[0][14], 1);
+    play(0, afe_count, strobe_ns - afe_period_ns / 2.0);
+    #(strobe_ns - offset_ns - SPI_PERIOD_NS / 2.0 - 31.0 * SPI_PERIOD_NS - $realtime);
+    spi_start_now = 1'b1;
+    spi_write(REG_CTRL, 16'h0000);
+    spi_start_now = 1'b0;
+    checks++;
+    if (strobe_ns - spi_last_rise_ns < offset_ns - 0.01 || strobe_ns - spi_last_rise_ns > offset_ns + 0.01)
+      fail($sformatf("frame strobe %0.3f ns after the clearing write, not %0.3f", strobe_ns - spi_last_rise_ns,
+                     offset_ns));
+  endtask
 
   task automatic run_resets();
     int cut;
@@ -1120,22 +1182,17 @@ module madras_rx_tb;
     configure();
 
     // Soft reset at its shortest in mid-frame. Samples of no frame keep
-    // coming through it, and the case starts on the first afe_clk edge
-    // after the release. A soft reset in mid-output follows once the phase
-    // 0 frame and part of the next have left, while the rest of that
-    // frame and the phase 2 frame are still in the decoder.
+    // coming through it, and the case's first frame strobe comes on the
+    // earliest afe_clk edge that must take it after the release. A soft
+    // reset in mid-output follows once the phase 0 frame and part of the
+    // next have left, while the rest of that frame and the phase 2 frame
+    // are still in the decoder.
     open_receiver();
     cut = random_range(afe_count / 8, afe_count / 4);
     play(0, cut, 0.0);
     wait_played();
     spi_write(REG_CTRL, 16'h0001);
-    fork
-      spi_write(REG_CTRL, 16'h0000);
-      begin
-        @(posedge spi_cs_n);
-        play(0, afe_count, soft_release_ns());
-      end
-    join
+    clear_soft_reset_before_strobe();
     expect_equal("host bytes of frames cut by a reset", expect_index, 0);
     wait_played();
     fill(1'b0);
@@ -1207,6 +1264,7 @@ module madras_rx_tb;
       "spi":          run_spi();
       "resets":       run_resets();
       "bist":         run_bist();
+      "passes":       run_passes();
       default:        fail({"unknown test ", test_name});
     endcase
 

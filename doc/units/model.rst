@@ -27,6 +27,8 @@ File                Function
 ``channel.py``      Echo response, Gaussian noise, one narrowband interferer
                     and impulse bursts, all drawn from one seed
 ``receiver.py``     Reference receiver of one frame
+``chip.py``         Integer model of the chip's receive path, with the
+                    arithmetic that this specification gives
 ``make_cases.py``   Writes every case file of ``tests/cases/``
 ``selftest.py``     Checks the model and reads every case file back
 ==================  ==========================================================
@@ -101,6 +103,10 @@ decode has to decode within the case's pass limit with this receiver, with
 five variants of it (LLR scale 1 or 4, limit 20, one noise figure for all
 carriers, no refinement), and with the same noise 2 dB stronger. A frame that
 must fail has to fail with every variant.
+
+The cases ``top_workload`` and ``top_passes`` are exact. Their expected
+bytes come from the integer model of the chip, including the bytes of the
+codewords that do not decode, which the bench then compares too.
 
 9.5 Case files
 --------------
