@@ -824,3 +824,254 @@ last byte, every rate at ``W`` = 8 to 10), 3.5 and 4 (outputs at rest). They
 catch P-102 (``dec_last`` not reset), C-90 (read data loaded in every cycle
 after an odd read) and C-107 (``IRQ_MASK`` written before the request has
 crossed).
+
+8 Own sign-off scripts
+======================
+
+The sign-off command checks each level on its own. The project's scripts
+measure what it does not: timing and the clock tree flat across both levels,
+the targets of the requirements that the command has no check for, the
+TopMetal2 spacing rule, the placed floorplan, the four-state reset and the
+scan shift. ``make signoff-checks`` runs every one of them, whatever the
+others give, and fails if any fails. Each script prints one ``PASS`` or
+``FAIL`` line per item. It fails on a missing or unreadable input, on a
+report that it cannot parse and on an item that finds nothing to measure,
+because a check that cannot run fails.
+
+8.1 Scripts and limits
+----------------------
+
+The table below lists the scripts, the make target that runs each one, what
+it measures and its limit. The limits are the specification's.
+
+=================================  ======================  ==============================================  ===================
+Script                             Target                  Measures                                        Limit
+=================================  ======================  ==============================================  ===================
+``flow/scripts/spef.tcl``          ``LEVEL-spef``          Parasitics of the level's final database,       Input of flat
+                                                           extracted with the kit's RC rules into          timing and a
+                                                           ``build/LEVEL/final/LEVEL.spef``                hand-off view
+``scripts/flat_timing.tcl``        ``flat-timing``         Setup and hold of the chip with the             Slack of 0 ns
+                                                           partition's netlist, at the slow and fast       or more
+                                                           corners in the func, shift and mbist modes
+``scripts/flat_timing.tcl``        ``flat-timing``         Clock insertion from the ``clk`` pad at the     3.5 ns
+                                                           slow corner
+``scripts/flat_timing.tcl``        ``flat-timing``         Clock skew over every flip-flop and SRAM        0.6 ns
+                                                           clock pin of both levels, at both corners
+``scripts/flat_timing.tcl``        ``flat-timing``         Hold cells of both final netlists against       Under 10%
+                                                           their standard-cell area
+``scripts/flat_timing.tcl``        ``flat-timing``         Clock arrival at each SRAM port against the     Reported only
+                                                           flip-flops that launch into it and capture
+                                                           from it (hand-off table)
+``scripts/check_targets.py``       ``signoff-scripts``     Insertion, skew and hold cells from the         3.5 ns, 0.6 ns,
+                                                           flow's own reports of the top                   under 10%
+``scripts/check_tm2.py``           ``signoff-scripts``     TopMetal2 space beside lines wider than 5 um    5 um over a run
+                                                           in the top's final GDS (the kit's TM2.bR)       of 50 um
+``scripts/check_floorplan.tcl``    ``check``               Utilization, macros, halos, pads, pins,         52% and 55%, the
+                                                           routing layers and scan chains of each          settings of each
+                                                           placed level                                    level
+``tests/reset_x``                  ``reset-x``             No control output unknown after reset, on the   No failure
+                                                           RTL with the kit's models
+``tests/scan_shift``               ``scan-shift``          Shift through every chain of the final          No mismatch, every
+                                                           netlists                                        flip-flop chained
+``scripts/checks.mk``              ``clock-slew-limit``    Whether the constraints limit the slew on       None set
+                                                           clock paths
+=================================  ======================  ==============================================  ===================
+
+8.2 Flat timing
+---------------
+
+``flat-timing`` runs one session for each corner and mode, six in all, at
+the same time by default (``FLAT_SESSIONS``). A session takes about half a
+minute and 0.5 GB. It reads the Liberty of one corner for the cells, the
+SRAMs and the pads, the top's final netlist and the partition's, and links
+them with the hierarchy kept. The partition's instance is the one cell of
+the top's netlist whose master is ``ldpc_dec`` (``u_core.u_ldpc``). The
+parasitics are those that the sign-off command extracted for the corner in
+its whole runs of both levels. The top's SPEF is read for the top and the
+partition's with ``-path`` for that instance. The flow's own extraction
+(``FLAT_PARASITICS=flow``) puts about 1.6 pF on the net of each bond pad,
+most of it on the I/O cell's pad pin, where sign-off's timing takes the pins'
+capacitance alone (0.23 pF). Every pad then takes about 1.5 ns longer, and
+the flat timing with the flow's files missed setup by 2.45 ns on paths that
+sign-off passes with 0.57 ns. The top's constraints are read in each mode, which they take from
+``SIGNOFF_MODE``. Clocks are propagated, and 5% on-chip variation applies to
+cells and nets, early and late.
+
+The nets at the partition's ports appear in both SPEF files, and their two
+parts are summed. Every driven net must carry parasitics. A driver whose
+output drives nothing has no net and is counted apart, and so are the 48 nets
+from the chip's ports through the bond pads to the I/O cells, which the
+sign-off extraction leaves to the pins' capacitance. The script then
+reports the worst slack and the total negative slack of setup and of hold,
+and fails where either worst slack is negative. The worst slack of the paths
+through the partition's ports, which neither level times alone, is printed
+for information. The worst paths go to ``build/madras_rx/flat/CORNER_MODE.paths``.
+
+8.3 Clock figures
+-----------------
+
+The clock figures come from the func sessions. Every arrival is the latest
+arrival of the rising ``clk`` edge, with the late derate. Insertion is
+counted from the input of the ``clk`` pad cell to the latest flip-flop or
+SRAM clock pin. Skew is the latest less the earliest arrival over the
+flip-flops of both levels and the 28 SRAM clock pins (port and BIST clock of
+each port). The hold cells are those that hold repair names ``hold``, at the
+clock tree and again at global routing, counted on both final netlists.
+
+The per-macro table is written for each corner to
+``build/madras_rx/flat/sram_clock_CORNER.csv`` and ``.txt``. It has one row
+for each port of each of the 12 SRAMs (14 rows). A row gives the arrival at
+the port's clock pin and at its BIST clock pin, the number and the earliest
+and latest arrival of the flip-flops that launch into the port's inputs and
+capture from its outputs, and each of these less the clock pin's arrival.
+The check fails if an SRAM has no launching or no capturing flip-flop. The
+lead of the clock pin over its latest flip-flop is reported against the
+0.15 ns that the clock tree was planned for. That figure is a design budget
+and no target of the requirements, so it is not judged.
+
+8.4 Clock-path slew
+-------------------
+
+The constraints of both levels set no slew limit on clock paths
+(``set_max_transition -clock_path``), so no script measures the slew at the
+clock tree's pins. ``clock-slew-limit`` fails if such a limit is added, until
+a script measures it.
+
+8.5 Results
+-----------
+
+The figures below come from ``make signoff-checks`` on the layout of run 004,
+with the parasitics of the whole sign-off runs 005 (``ldpc_dec``) and 006
+(``madras_rx``). The timing figures are given in the table below.
+
+======  =====  ================  ============  ===============  ===========
+Corner  Mode   Setup WNS (ns)    Setup TNS     Hold WNS (ns)    Hold TNS
+======  =====  ================  ============  ===============  ===========
+slow    func   +0.263            0.000         +0.083           0.000
+slow    shift  +14.063           0.000         +0.083           0.000
+slow    mbist  +0.263            0.000         +0.083           0.000
+fast    func   +3.136            0.000         +0.025           0.000
+fast    shift  +19.798           0.000         +0.025           0.000
+fast    mbist  +3.136            0.000         +0.025           0.000
+======  =====  ================  ============  ===============  ===========
+
+The paths through the partition's ports keep 2.455 ns of setup and 0.714 ns
+of hold at the slow corner, and 6.146 ns and 0.225 ns at the fast corner.
+
+The clock and area figures are given in the table below.
+
+=========================================  ==============  ==============  ============
+Figure                                     Slow            Fast            Limit
+=========================================  ==============  ==============  ============
+Insertion from the ``clk`` pad             2.236 ns        0.967 ns        3.5 ns
+Skew over flip-flops and SRAM clock pins   0.262 ns        0.121 ns        0.6 ns
+Top's flip-flops (6,120)                   2.271 to        0.967 to        n/a
+                                           2.534 ns        1.088 ns
+Partition's flip-flops (5,959)             2.415 to        1.024 to        n/a
+                                           2.501 ns        1.061 ns
+SRAM clock pins (28)                       2.363 to        0.975 to        n/a
+                                           2.463 ns        1.066 ns
+Largest lead of an SRAM clock pin          0.144 ns        0.104 ns        0.15 ns
+                                           (``u_fb_b1``)   (``u_fb_b1``)   (plan)
+Hold cells of both levels                  1,208 cells, 15,898 um2,        Under 10%
+                                           1.05% of 1,515,847 um2
+=========================================  ==============================  ============
+
+The per-macro table of the slow corner is given below. The launch and
+capture columns give the earliest and latest arrival at the flip-flops, with
+their number in parentheses, and the lead is the latest of them less the
+clock pin's arrival.
+
+==============================  ======  =========  ====================  ====================  =======
+SRAM                            Port    Pin (ns)   Launch (ns)           Capture (ns)          Lead
+==============================  ======  =========  ====================  ====================  =======
+``u_est_mem``                   A       2.429      2.349 to 2.471 (89)   2.344 to 2.459 (64)   0.042
+``u_fb_a0``                     A       2.395      2.375 to 2.507 (91)   2.393 to 2.483 (64)   0.112
+``u_fb_a1``                     A       2.387      2.367 to 2.507 (91)   2.395 to 2.483 (64)   0.120
+``u_fb_b0``                     A       2.395      2.375 to 2.507 (91)   2.368 to 2.494 (64)   0.112
+``u_fb_b1``                     A       2.363      2.375 to 2.507 (91)   2.369 to 2.488 (64)   0.144
+``u_fb_c0``                     A       2.423      2.375 to 2.507 (91)   2.401 to 2.513 (64)   0.091
+``u_fb_c1``                     A       2.463      2.375 to 2.507 (91)   2.401 to 2.532 (64)   0.069
+``u_fft_buf``                   A       2.429      2.372 to 2.531 (91)   2.387 to 2.470 (64)   0.103
+``u_ldpc/u_llr0``               A       2.416      2.457 to 2.484 (25)   2.450 to 2.492 (32)   0.076
+``u_ldpc/u_llr0``               B       2.417      2.449 to 2.501 (57)   2.449 to 2.479 (32)   0.084
+``u_ldpc/u_llr1``               A       2.429      2.449 to 2.493 (25)   2.454 to 2.494 (32)   0.066
+``u_ldpc/u_llr1``               B       2.431      2.451 to 2.501 (57)   2.453 to 2.494 (32)   0.070
+``u_ldpc/u_msg0``               A       2.416      2.425 to 2.485 (91)   2.426 to 2.481 (64)   0.069
+``u_ldpc/u_msg1``               A       2.402      2.431 to 2.478 (91)   2.451 to 2.494 (64)   0.092
+==============================  ======  =========  ====================  ====================  =======
+
+The flow's own report gives 2.200 ns of insertion and 0.304 ns of skew at the
+slow corner, because it adds the span of the partition's flip-flops from the
+partition's own build to the arrival at the partition's clock pin. Its
+hold-cell figure (636 cells, 0.97%) counts only the cells that the clock-tree
+stage added at the top. The flat figures are the measured ones.
+
+The other scripts gave the results of the table below on the same layout.
+
+=================================  ============================================================  ========
+Script                             Result                                                        Verdict
+=================================  ============================================================  ========
+``scripts/check_targets.py``       Insertion 2.200 ns and 0.999 ns, skew 0.304 ns and 0.176 ns,  PASS
+                                   636 hold cells (0.97%)
+``scripts/check_tm2.py``           22,009 TopMetal2 polygons, 190 of them wider than 5 um,       PASS
+                                   no space under 5 um beside them
+``scripts/check_floorplan.tcl``    ``ldpc_dec`` 55.6% and every item met. ``madras_rx`` 52.5%,   PASS
+                                   chains of 3,105, 3,104, 3,105 and 3,104, spread 0.0%
+``reset-x``                        ``ldpc_dec`` 5,200 checks and ``madras_rx`` 3,608 checks,     PASS
+                                   no failure
+``scan-shift``                     ``ldpc_dec`` chains of 1,490, 1,490, 1,489 and 1,490, and     PASS
+                                   ``madras_rx`` of 3,105, 3,104, 3,105 and 3,104, no mismatch,
+                                   every flip-flop on a chain
+``clock-slew-limit``               No clock-path slew limit in the constraints                   n/a
+=================================  ============================================================  ========
+
+The floorplan check first traced the partition's segments of the top's
+chains 1 and 3 to no end. It followed an inverter only where a second
+inverter drove on directly, and in those segments buffers and delay cells
+stand between the two. It now follows buffers, delay cells and inverters
+alike.
+
+8.6 Runs on bad inputs
+----------------------
+
+Each script was run once on a bad input to see it fail. The runs used copies
+of the current build in a scratch folder. The table below gives the input,
+the command and the lines that it printed. Every run exited with a non-zero
+status.
+
+=================================  ===============================================  ==========================================================
+Script                             Bad input and command                            Output
+=================================  ===============================================  ==========================================================
+``scripts/flat_timing.tcl``        Limits lowered by the environment,               ``FAIL insertion/slow: 2.130 ns ... at most 1.0``,
+                                   ``SKEW_LIMIT_NS=0.1 INSERTION_LIMIT_NS=1.0``     ``FAIL skew/slow: 0.235 ns ... at most 0.1``,
+                                   ``HOLD_LIMIT_PCT=0.5 make flat-timing``          ``FAIL skew/fast: 0.108 ns ... at most 0.1``,
+                                                                                    ``FAIL hold_cells: 1208 hold cells ... under 0.5%``
+``scripts/flat_timing.tcl``        The partition's SPEF cut off after 26 MB,        ``FAIL parasitics/slow/func: SPEF not read``, then
+                                   ``make flat-timing``                             ``FAIL session/slow_func: no setup result`` and the like
+                                                                                    for every item of every session
+``scripts/flat_timing.tcl``        The partition's SPEF with half of its nets       ``FAIL parasitics/slow/func: 17074 driven nets without
+                                   removed, ``make flat-timing``                    parasitics``, and hold then fails at both corners
+                                                                                    (-0.662 ns slow, -0.278 ns fast)
+``scripts/flat_timing.tcl``        No partition SPEF                                ``FAIL inputs/slow/shift: .../ldpc_dec.spef is missing or
+                                                                                    empty``
+``flow/scripts/spef.tcl``          No final database, ``make ldpc_dec-spef``        The database is not found and the rule stops with the
+                                                                                    log's last lines
+``scripts/check_targets.py``       Clock report cut after 700 bytes                 ``FAIL clock_report: 0 corners in clock_tree_cut.rpt``
+``scripts/check_targets.py``       No hold-cell report                              The script stops on the missing file
+``scripts/check_tm2.py``           Two TopMetal2 lines 6 um wide, 3 um apart over   ``3.000 um apart over 80.0 um at (0.0, 6.0) to
+                                   80 um, in a GDS of their own                     (80.0, 9.0)``, ``FAIL tm2_spacing: 1 places under
+                                                                                    5.0 um beside a line wider than 5.0 um over 50 um``
+``scripts/check_floorplan.tcl``    No placed DEF, ``make ldpc_dec-check``           The DEF is not found and the check stops
+``reset-x``                        RTL list without ``rtl/lib/reset_sync.sv``,      The simulation does not compile, and the target fails
+                                   ``make reset-x-ldpc_dec``
+``scan-shift``                     ``scan_chains.txt`` giving chain 0 one           ``scan-shift ldpc_dec chain 0: length 1491, delay 1490,
+                                   flip-flop more, ``make scan-shift-ldpc_dec``     140 mismatches, FAIL``, ``scan-shift ldpc_dec: 1 of 4
+                                                                                    chains failed``
+=================================  ===============================================  ==========================================================
+
+The TopMetal2 run first passed the two lines. The script measured the
+separation between the metal and its own wide parts, which finds nothing
+because the two layers overlap. It now measures the space between any two
+lines and keeps the places where one side is a wide part. The top's final
+GDS passes the mended check.
