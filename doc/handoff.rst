@@ -124,7 +124,10 @@ signed off (the README gives its status). Their limits are as follows.
   the table above. They hold no power data.
 - The parasitics come from the layout tool's extraction with the kit's
   extraction rules of the open flow, one set for all corners, not from a
-  sign-off extractor.
+  sign-off extractor. That extraction puts about 1.6 pF on the net of each
+  bond pad, most of it on the I/O cell's pad pin, where the sign-off timing
+  takes the pins' capacitance alone (0.23 pF), so timing with these files
+  makes every pad about 1.5 ns slower than sign-off finds it.
 - The LEF abstract blocks every metal layer over the die. Its pins are the
   70 um bond pads on TopMetal2, and the supplies ``VDD``, ``VSS``, ``IOVDD``
   and ``IOVSS`` have one pin shape per supply pad.

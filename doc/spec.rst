@@ -138,3 +138,23 @@ negative LLR is 1 and of a positive one 0. An LLR of zero is undecided.
 .. include:: units/model.rst
 
 .. include:: units/physical.rst
+
+11 RTL freeze
+=============
+
+The RTL is frozen. The files that ``designs/ldpc_dec.json`` and
+``designs/madras_rx.json`` list are those of the design that the sign-off
+runs judge, and a later change to the function is made as an ECO on the
+routed databases, with its RTL change as a patch in ``eco/`` that the build
+applies to a copy. The outlines are frozen with the RTL. They are given in
+the table below and derived in section 10.2, with the utilization that the
+floorplan check measures at the first placement.
+
+=============  =======================  =========================  ==============
+Level          Die or outline (um)      Core (um)                  Utilization  
+=============  =======================  =========================  ==============
+``madras_rx``  3,200 by 3,200           2,479.68 by 2,475.90       52.5% (flat)
+``ldpc_dec``   1,100 by 2,040           1,092.00 by 2,029.86       55.6%
+=============  =======================  =========================  ==============
+
+The die area is 10,240,000 um2 (10.24 mm2).
