@@ -46,8 +46,8 @@ LIBS_TYP      := $(CELL_LIB_TYP) $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m
                  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
 # Layouts of the kit's cells, and its layer map
-CELL_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-               $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+CELL_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds
+SRAM_GDS    := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 BONDPAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 LAYER_MAP   := $(KLAYOUT_TECH)/tech/sg13g2.map
@@ -243,23 +243,33 @@ $(PARTITION)-views: $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION).gds
 # gets its seal ring and metal fill
 # ----------------------------------------------------------------------------
 
-CELL_GDS_$(PARTITION) := $(CELL_GDS)
-CELL_GDS_$(TOP)       := $(CELL_GDS) $(BONDPAD_GDS) $(VIEW_DIR)/$(PARTITION).gds
+CELL_GDS_$(PARTITION)  := $(CELL_GDS)
+CELL_GDS_$(TOP)        := $(CELL_GDS) $(BONDPAD_GDS)
+MACRO_GDS_$(PARTITION) := $(SRAM_GDS)
+MACRO_GDS_$(TOP)       := $(SRAM_GDS) $(VIEW_DIR)/$(PARTITION).gds
 GDS_STREAM_$(PARTITION) := $(VIEW_DIR)/$(PARTITION).gds
 GDS_STREAM_$(TOP)       := $(BUILD)/$(TOP)/final/$(TOP)_streamed.gds
+GDS_CELLS_OUT            = $(BUILD)/$(1)/final/$(1)_cells.gds
 
 gds_env = $(call stage_env,$(1),gds) IN=$(BUILD)/$(1)/final/final.odb OUT=$(BUILD)/$(1)/final/gds \
-          LAYER_TECH=$(LAYER_TECH) LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS_$(1))" GDS_OUT=$(GDS_STREAM_$(1))
+          LAYER_TECH=$(LAYER_TECH) LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS_$(1))" GDS_OUT=$(GDS_CELLS_OUT)
 
 define GDS_RULES
 $(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/final.odb flow/scripts/gds.tcl flow/scripts/load.tcl $(CELL_GDS_$(1)) \
                              flow/$(1)/config.tcl tools/tools.mk FORCE
 	$$(call update_sum,$(TOOL_VERSIONS) $(call gds_env,$(1)))
 
-$(GDS_STREAM_$(1)): $(BUILD)/$(1)/final/gds.sum
+$(GDS_CELLS_OUT): $(BUILD)/$(1)/final/gds.sum
 	@echo "stream of $(1)"
 	@env $(call gds_env,$(1)) $$(call pnr_run,flow/scripts/gds.tcl,$(BUILD)/$(1)/logs/gds.log) \
 	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@test -s $$@
+
+$(GDS_STREAM_$(1)): $(GDS_CELLS_OUT) $(MACRO_GDS_$(1)) flow/scripts/gds_merge.py flow/$(1)/config.tcl
+	@echo "macro layouts into $(1)"
+	@$$(call klayout_run,flow/scripts/gds_merge.py,-rd input=$(GDS_CELLS_OUT) -rd output=$$@ \
+	    -rd macros="$(MACRO_GDS_$(1))" -rd config=flow/$(1)/config.tcl,$(BUILD)/$(1)/logs/gds_merge.log)
+	@grep '^MERGE' $(BUILD)/$(1)/logs/gds_merge.log | tail -1
 	@test -s $$@
 endef
 

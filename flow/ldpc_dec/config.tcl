@@ -104,3 +104,4 @@ set flow(filler_cells)       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 
 # GDS: cells of the kit that have no layout of their own
 set flow(gds_allow_empty)    {RM_IHPSG13_[12]P_BITKIT_.*}
+set flow(gds_macro_cells)    {RM_IHPSG13_.*}
