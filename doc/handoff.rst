@@ -133,8 +133,10 @@ signed off (the README gives its status). Their limits are as follows.
   and ``IOVSS`` have one pin shape per supply pad.
 - The netlists hold the physical cells too: fill cells, I/O fillers, corner
   cells and bond pads.
-- The kit's SRAM layouts hold their bit cells as empty cells, so the GDS holds
-  them empty too.
+- The kit's SRAM layouts leave 16 cells of their bit-cell kit (corners,
+  edges and taps) without layout, so the GDS holds them empty too. Each
+  macro's subcells are its own, and a subcell whose name another macro
+  already uses carries a ``$N`` suffix.
 
 3 Package
 =========
