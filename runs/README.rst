@@ -19,4 +19,5 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 002    madras_rx   final          -2.673   -1958     +0.077  0         0      n/a
 003    ldpc_dec    final          +0.415   0         +0.076  0         0      639,534
 004    madras_rx   final          -2.803   -2556.7   +0.021  1         0      n/a
+006    madras_rx   sign-off       +0.310   0         +0.035  n/a       n/a    n/a
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
