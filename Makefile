@@ -93,10 +93,11 @@ LEVEL_INPUTS_$(TOP)     := $(if $(filter abstract,$(PARTITION_VIEW)),$(ABSTRACT_
 
 # A stage runs again only when the content of an input changes. Its sum file
 # holds the sums of its inputs and settings, and is rewritten only when they
-# differ, so that its date moves with content alone.
+# differ, so that its date moves with content alone. The thread count is left
+# out: builds at 2, 4 and 8 threads gave the same databases.
 define update_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(strip $(1))' | sha256sum; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(strip $(filter-out THREADS=%,$(1)))' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -147,6 +148,7 @@ checkpoint_final        = $(BUILD)/$(1)/route_detail.odb
 # Scripts that a stage sources beside load.tcl and scan_lib.tcl
 STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl flow/scripts/port_buffers.tcl
 STAGE_LIBS_cts          := flow/scripts/clock_report.tcl
+STAGE_LIBS_route_global := flow/scripts/partition_diodes.tcl
 STAGE_LIBS_final        := flow/scripts/clock_report.tcl
 
 stage_env = THREADS=$(THREADS) LEVEL=$(1) STAGE=$(2) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
@@ -402,16 +404,18 @@ include scripts/checks.mk
 
 # The partition first, since the top's levels check reads its whole run. Each
 # step runs whatever came before, and the target fails if any step failed or
-# any verdict is other than SIGNOFF PASS.
-SIGNOFF_CMD   ?= signoff
-SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?=
+# any verdict is other than SIGNOFF PASS. SIGNOFF_LEVELS=madras_rx runs the
+# top alone against the partition's last whole run.
+SIGNOFF_CMD    ?= signoff
+SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LEVELS ?= $(LEVELS)
 
 .PHONY: signoff
 signoff: all
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    $(SIGNOFF_CMD) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level \
 	        > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
 	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \

@@ -6,6 +6,11 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 set_routing_layers -signal [join $flow(signal_layers) -]
 
+if {[info exists flow(partition)]} {
+    source $::env(FLOW_DIR)/scripts/partition_diodes.tcl
+    detailed_placement
+}
+
 # Capacity kept back on each layer: Metal2 holds the pin access of the cells
 # and SRAMs, and crowding it slows detailed routing most
 foreach {layer share} $flow(route_adjustments) {
