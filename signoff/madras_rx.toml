@@ -142,9 +142,9 @@ input_pct = [0.0, 40.0]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_core.u_ldpc/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the stitch rewires the partition's scan inputs from the top's chains"
 
 # ----------------------------------------------------------------------------
 # Crossings
