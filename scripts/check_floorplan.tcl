@@ -269,22 +269,36 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 lassign $flow(signal_layers) lowest highest
 result [expr {$lowest in $signal_layers && $highest eq "Metal5"}] layers/setting "signals $lowest to $highest"
 
+# Routed layers of each signal net, read from the DEF's NETS section
 set high_signals {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+set channel [open $::env(DEF)]
+set in_nets 0
+set current ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] ni $signal_layers} {
-                lappend high_signals [$net getName]
-                break
+    if {!$in_nets} {
+        continue
+    }
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set current $name
+    }
+    foreach {whole layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        if {$layer ni $signal_layers && [lsearch -exact $high_signals $current] < 0} {
+            set net [$block findNet $current]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                lappend high_signals $current
             }
         }
     }
 }
+close $channel
+
 # Ports of the top are bond connections of their pads, which may use any layer
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -438,6 +452,10 @@ proc partition_segments {file} {
                 set current $name
             }
             foreach {whole inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $line] {
+                # Points of routed wires look alike
+                if {$inst eq "*" || [string is integer -strict $inst]} {
+                    continue
+                }
                 dict lappend pins_of_net $current [list $inst $pin]
                 dict set net_of_pin "$inst/$pin" $current
             }

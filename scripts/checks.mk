@@ -103,9 +103,16 @@ clock-slew-limit:
 	fi
 	@echo "INFO clock_slew: the constraints set no slew limit on clock paths, so none is measured"
 
+# The floorplan check again on the routed databases, where it also stands in
+# for sign-off's top-layer check: no signal wire above Metal5, the bond pads'
+# own TopMetal2 apart
+.PHONY: check-final
+check-final:
+	@$(MAKE) --no-print-directory CHECK_STAGE=final check
+
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.
-SIGNOFF_CHECKS      := clock-slew-limit check signoff-scripts reset-x scan-shift flat-timing
+SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing
 CHECKS_MAKE_OPTIONS ?=
 
 .PHONY: signoff-checks
