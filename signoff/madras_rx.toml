@@ -141,10 +141,10 @@ input_pct = [0.0, 40.0]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_core.u_ldpc/scan_in*"]
+hold   = { scan_en = 0, "u_core.u_ldpc/scan_in[0]" = 0, "u_core.u_ldpc/scan_in[1]" = 0, "u_core.u_ldpc/scan_in[2]" = 0, "u_core.u_ldpc/scan_in[3]" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the stitch rewires the partition's scan inputs from the top's chains"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the stitch drives the partition's scan inputs from the top's chains, and the partition reads them only while scan_en is high"
 
 # ----------------------------------------------------------------------------
 # Crossings
