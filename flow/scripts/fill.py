@@ -199,4 +199,5 @@ for (name, (cell, footprint), keep, outlines, space, fills), placed in zip(jobs,
 print("FILL done in %.0f s" % (time.time() - start))
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)

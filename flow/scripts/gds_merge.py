@@ -55,4 +55,7 @@ if len(layout.top_cells()) != 1:
 
 renamed = sum(1 for name in names if "$" in name)
 print("MERGE %s: %d cells, %d of them renamed macro subcells" % (top.name, len(names), renamed))
-layout.write(output)
+# No time stamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
