@@ -869,6 +869,9 @@ Script                             Target                  Measures             
 ``scripts/check_floorplan.tcl``    ``check``               Utilization, macros, halos, pads, pins,         52% and 55%, the
                                                            routing layers and scan chains of each          settings of each
                                                            placed level                                    level
+``scripts/check_floorplan.tcl``    ``check-final``         The same on the routed databases, where it      No signal wire
+                                                           also stands in for the sign-off command's       above Metal5
+                                                           top-layer item (``signoff/pending``)
 ``tests/reset_x``                  ``reset-x``             No control output unknown after reset, on the   No failure
                                                            RTL with the kit's models
 ``tests/scan_shift``               ``scan-shift``          Shift through every chain of the final          No mismatch, every
@@ -1018,6 +1021,8 @@ Script                             Result                                       
                                    no space under 5 um beside them
 ``scripts/check_floorplan.tcl``    ``ldpc_dec`` 55.6% and every item met. ``madras_rx`` 52.5%,   PASS
                                    chains of 3,105, 3,104, 3,105 and 3,104, spread 0.0%
+``check-final``                    Routed databases: no signal wire above Metal5 at either       PASS
+                                   level, ``madras_rx`` 53.3% after routing, chains as placed
 ``reset-x``                        ``ldpc_dec`` 5,200 checks and ``madras_rx`` 3,608 checks,     PASS
                                    no failure
 ``scan-shift``                     ``ldpc_dec`` chains of 1,490, 1,490, 1,489 and 1,490, and     PASS
@@ -1025,6 +1030,10 @@ Script                             Result                                       
                                    every flip-flop on a chain
 ``clock-slew-limit``               No clock-path slew limit in the constraints                   n/a
 =================================  ============================================================  ========
+
+The floorplan check of the routed databases was seen to fail on a copy of
+the top's DEF with one Metal3 segment moved to TopMetal1 (``FAIL
+layers/signals: 1 signal nets or pins above Metal5``).
 
 The floorplan check first traced the partition's segments of the top's
 chains 1 and 3 to no end. It followed an inverter only where a second
