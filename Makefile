@@ -297,13 +297,19 @@ $(TOP_GDS): $(TOP_SEALED) flow/scripts/fill.py
 	@test -s $@
 
 # The project's own checks of the top's targets: clock insertion and skew and
-# the hold cells from the flow's reports, and TopMetal2 spacing in the GDS
+# the hold cells from the flow's reports, TopMetal2 spacing in the GDS, and the
+# minimum metal area over the whole flat GDS and the partition's cell against
+# its own GDS, which stand in for sign-off's DRC of the wires inside the
+# partition
 .PHONY: signoff-scripts
 signoff-scripts: $(BUILD)/$(TOP)/final.odb $(TOP_GDS)
 	@status=0; \
 	python3 scripts/check_targets.py $(BUILD)/$(TOP)/reports/final.clock_tree.rpt \
 	    $(BUILD)/$(TOP)/reports/cts.hold_cells.rpt || status=1; \
 	$(KLAYOUT_BIN) -b -r scripts/check_tm2.py -rd input=$(TOP_GDS) || status=1; \
+	$(KLAYOUT_BIN) -b -r scripts/check_min_area.py -rd input=$(TOP_GDS) || status=1; \
+	$(KLAYOUT_BIN) -b -r scripts/check_partition_gds.py -rd top=$(TOP_GDS) -rd partition=$(VIEW_DIR)/$(PARTITION).gds \
+	    || status=1; \
 	exit $$status
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-gds)
