@@ -1010,7 +1010,13 @@ partition's own build to the arrival at the partition's clock pin. Its
 hold-cell figure (636 cells, 0.97%) counts only the cells that the clock-tree
 stage added at the top. The flat figures are the measured ones.
 
-The other scripts gave the results of the table below on the same layout.
+On the layout of run 008, with the antenna diodes beside the partition's
+inputs and the parasitics of runs 007 and 008, every session passed again:
+setup +0.231 ns and hold +0.071 ns at the slow corner, setup +3.101 ns and
+hold +0.016 ns at the fast corner, insertion 2.259 ns, skew 0.272 ns and
+0.129 ns, 1,200 hold cells (1.03%), and a largest SRAM lead of 0.127 ns.
+
+The other scripts gave the results of the table below on the run-004 layout.
 
 =================================  ============================================================  ========
 Script                             Result                                                        Verdict
@@ -1030,6 +1036,18 @@ Script                             Result                                       
                                    every flip-flop on a chain
 ``clock-slew-limit``               No clock-path slew limit in the constraints                   n/a
 =================================  ============================================================  ========
+
+Two more scripts stand in for DRC items of the top that the sign-off command
+judges on a black-box copy of the partition without its via cells (run 008).
+``scripts/check_min_area.py`` merges Metal1 to Metal5 over the whole flat GDS
+and fails on any polygon under the kit's minimum area (M1.d to M5.d). On the
+top's GDS of run 008 it found none among 2,845,398, 770,584, 174,829, 49,036
+and 24,162 polygons. On the command's copy, its bad input, it found the same
+149, 26, 41 and 2 areas as the kit's deck. ``scripts/check_partition_gds.py``
+compares the partition's cell in the top's GDS with the partition's own GDS
+by a digest of their shapes and instances, and passed. Against the
+partition's stream before the SRAM layouts are merged it failed. Both run in
+``signoff-scripts``.
 
 The floorplan check of the routed databases was seen to fail on a copy of
 the top's DEF with one Metal3 segment moved to TopMetal1 (``FAIL

@@ -20,4 +20,6 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 003    ldpc_dec    final          +0.415   0         +0.076  0         0      639,534
 004    madras_rx   final          -2.803   -2556.7   +0.021  1         0      n/a
 006    madras_rx   sign-off       +0.310   0         +0.035  n/a       n/a    n/a
+007    ldpc_dec    sign-off       +0.432   0         +0.069  1         0      639,534
+008    madras_rx   sign-off       +0.285   0         +0.027  4         0      n/a
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========

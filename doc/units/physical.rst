@@ -76,24 +76,25 @@ and to the partition's clock pin, which it drives early by the partition's own
 insertion of 1.15 ns. Leaves are clusters of at most 8 sinks, because the
 kit's fanout limit of 8 binds clock nets too, and the skew is bounded at
 0.25 ns per level. Each SRAM's clock pin hangs on the leaf of the flops at its
-pin edge. The table below gives the final figures of the run-004 layout,
+pin edge. The table below gives the final figures of the run-008 layout,
 measured flat across both levels by the flat timing script with the sign-off
-parasitics of runs 005 and 006. The flow's own report gave 2.200 ns and
+parasitics of runs 007 and 008. The flow's own report gave 2.200 ns and
 0.304 ns at the slow corner, because it adds the partition's span from the
 partition's own build.
 
 ======================================  ====================  ====================  =======
 Figure                                  Slow                  Fast                  Limit
 ======================================  ====================  ====================  =======
-Insertion from the ``clk`` pad          2.236 ns              0.967 ns              3.5 ns
-Skew over flops and SRAM clock pins     0.262 ns              0.121 ns              0.6 ns
-Lead of an SRAM clock pin over its      0.144 ns              0.104 ns              0.15 ns
+Insertion from the ``clk`` pad          2.259 ns              0.979 ns              3.5 ns
+Skew over flops and SRAM clock pins     0.272 ns              0.129 ns              0.6 ns
+Lead of an SRAM clock pin over its      0.127 ns              0.100 ns              0.15 ns
 latest flop                                                                         (plan)
-Hold cells of both levels               1.05% of cell area    n/a                   10%
+Hold cells of both levels               1.03% of cell area    n/a                   10%
 ======================================  ====================  ====================  =======
 
 The per-macro table of clock arrival against the flops that launch to and
-capture from each macro is given in the verification plan, section 8.5.
+capture from each macro is written by ``make flat-timing``. The verification
+plan, section 8.5, gives it for the run-004 layout.
 
 10.6 Power grid
 ---------------

@@ -1,0 +1,91 @@
+.. ============================================================================
+.. 008-top-signoff.rst : the top's whole sign-off on the partition of run 007
+.. ============================================================================
+
+Run 008: the top's whole sign-off
+=================================
+
+The top was built in the clone of run 007 with the antenna diodes beside the
+partition's inputs and the GDS merge that shares equal subcells, keeping the
+partition's GDS that run 007 judged (``make -o`` on it). ``make signoff
+SIGNOFF_LEVELS=madras_rx SIGNOFF_FLAGS=--record`` then ran the top's whole
+sign-off. Every check but the routing's top-layer item and the DRC passed::
+
+    PASS  bench        14 of 14 items passed, 51 s
+    PASS  antenna      1 of 1 items passed, 217 s
+    PASS  crossings    13 of 13 items passed, 302 s
+    PASS  slack        72 of 72 items passed, 352 s
+    PASS  equiv        6 of 6 items passed, 498 s
+    PASS  clocks       27 of 27 items passed, 622 s
+    OPEN  routing      5 of 6 items passed, 1437 s
+    PASS  gatesim      18 of 18 items passed, 1530 s
+    PASS  power        5 of 5 items passed, 1603 s
+    PASS  ir           2 of 2 items passed, 1757 s
+    PASS  mutants      2 of 2 items passed, 2275 s
+    PASS  rtl          7 of 7 items passed, 2544 s
+    PASS  lvs          26 of 26 items passed, 2855 s
+
+Timing
+------
+
+The top alone, with the partition's timing views, and the flat timing of both
+levels with the run's parasitics gave the worst slacks of the table below
+(ns).
+
+======  =====  ===========  ==========  ===========  ==========
+Mode    Corner Setup, top   Hold, top   Setup, flat  Hold, flat
+======  =====  ===========  ==========  ===========  ==========
+func    slow   +0.285       +0.089      +0.231       +0.071
+func    fast   +3.121       +0.027      +3.101       +0.016
+mbist   slow   +0.285       +0.089      +0.231       +0.071
+mbist   fast   +3.121       +0.027      +3.101       +0.016
+shift   slow   +17.051      +0.089      +13.924      +0.071
+shift   fast   +21.177      +0.027      +19.750      +0.016
+======  =====  ===========  ==========  ===========  ==========
+
+The flat timing gave 2.259 ns of insertion from the ``clk`` pad and 0.272 ns
+of skew over 12,079 flip-flops and 28 SRAM clock pins at the slow corner
+(0.129 ns at the fast corner), and 1,200 hold cells, 1.03% of the cell area.
+The static drop is 0.76% on VDD and 0.55% on VSS, within the top's 2%.
+
+Fixes before this run
+---------------------
+
+A first pass of the run on the layout before the diodes failed three checks.
+
+- antenna: ``net11706`` into ``u_core.u_ldpc/scan_in[3]`` had a Metal4 ratio
+  of 878 against 200. The router's own repair had judged it clean. Every
+  input of the partition now has a diode beside it (122 cells).
+- equiv: the partition's four scan inputs differed from the synthesized
+  netlist, where no chain drives them. The check now holds them at 0 with
+  ``scan_en``.
+- routing: the top-layer item counts the 48 bond pads' TopMetal2 port shapes
+  as signal nets above Metal5. It stands in ``signoff/pending`` as a fault of
+  the command.
+
+The first DRC of that pass also found 218 areas under the minimum inside the
+partition. The merge had renamed the partition's via cells, and the command's
+copy of the GDS had lost them. The merge now shares equal subcells.
+
+DRC
+---
+
+The DRC still finds the same 218 areas (M2.d 149, M3.d 26, M4.d 41, M5.d 2)
+and five notches (M2.a 2, M2.b 3), all inside the partition. The command
+checks a black-box copy of the partition, in which its own wires stay and its
+via cells are dropped, so a wire end loses its via pad. At 2301.655,
+2142.32 the Metal2 shape holds 0.1396 um2 in that copy and 0.1492 um2 in the
+GDS. ``scripts/check_min_area.py`` finds none of these on the whole flat GDS
+and the same 149, 26, 41 and 2 in the command's copy, and
+``scripts/check_partition_gds.py`` finds the partition's cell in the top's
+GDS equal to the GDS that passed the full deck in run 007. These items stand
+in ``signoff/pending`` with reasons that start with ``tool:``.
+
+The density rules fail for a reason of the design. The global Metal1 density
+is 34.88% and the Metal2 density 25.23% against the kit's 35%, and 26, 15, 12
+and 12 windows of 800 um miss the Metal2 to Metal5 fill coverage. The fill
+leaves the partition's area, the standard-cell rows and the SRAMs unfilled,
+and its Metal2 tiles cover 7.2% of the die. A denser fill that also covers
+the partition is the next work. The other densities are met (Activ 37.03%,
+GatPoly 15.90%, Metal3 to Metal5 40.1 to 41.5%, TopMetal1 43.8%, TopMetal2
+39.4%).
