@@ -299,7 +299,7 @@ $(TOP_GDS): $(TOP_SEALED) flow/scripts/fill.py
 # The project's own checks of the top's targets: clock insertion and skew and
 # the hold cells from the flow's reports, TopMetal2 spacing in the GDS, and the
 # minimum metal area over the whole flat GDS and the partition's cell against
-# its own GDS, which stand in for sign-off's DRC of the wires inside the
+# its own GDS, since sign-off's DRC of the top does not look inside the
 # partition
 .PHONY: signoff-scripts
 signoff-scripts: $(BUILD)/$(TOP)/final.odb $(TOP_GDS)

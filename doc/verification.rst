@@ -1037,8 +1037,10 @@ Script                             Result                                       
 ``clock-slew-limit``               No clock-path slew limit in the constraints                   n/a
 =================================  ============================================================  ========
 
-Two more scripts stand in for DRC items of the top that the sign-off command
-judges on a black-box copy of the partition without its via cells (run 008).
+Two more scripts cover the partition's inside in the top's GDS, which the
+sign-off command's DRC of the top takes as a black box. Its copy keeps the
+partition's wires and drops their via cells, and it does not count the 218
+markers that this leaves inside (run 008).
 ``scripts/check_min_area.py`` merges Metal1 to Metal5 over the whole flat GDS
 and fails on any polygon under the kit's minimum area (M1.d to M5.d). On the
 top's GDS of run 008 it found none among 2,845,398, 770,584, 174,829, 49,036

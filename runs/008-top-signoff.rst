@@ -9,7 +9,8 @@ The top was built in the clone of run 007 with the antenna diodes beside the
 partition's inputs and the GDS merge that shares equal subcells, keeping the
 partition's GDS that run 007 judged (``make -o`` on it). ``make signoff
 SIGNOFF_LEVELS=madras_rx SIGNOFF_FLAGS=--record`` then ran the top's whole
-sign-off. Every check but the routing's top-layer item and the DRC passed::
+sign-off. It gave SIGNOFF FAIL: 27 checks passed, the routing's top-layer
+item is open, and the DRC failed on the kit's density rules alone::
 
     PASS  bench        14 of 14 items passed, 51 s
     PASS  antenna      1 of 1 items passed, 217 s
@@ -24,6 +25,15 @@ sign-off. Every check but the routing's top-layer item and the DRC passed::
     PASS  mutants      2 of 2 items passed, 2275 s
     PASS  rtl          7 of 7 items passed, 2544 s
     PASS  lvs          26 of 26 items passed, 2855 s
+    FAIL  drc          3 of 9 items passed, 5486 s
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+            fail rule/M2Fil.h: 26 of '... coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+            fail rule/M3Fil.h: 15, rule/M4Fil.h: 12, rule/M5Fil.h: 12
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_frame_latency=1.0364e+05 synth_cells=48266 die_area_um2=1.024e+07 power_mw=108.74
+             setup_slack_ns=0.28463 hold_slack_ns=0.026801 timed_endpoints=68627
+    SIGNOFF FAIL madras_rx (not signed off): 27 passed; failed: drc; open: routing
 
 Timing
 ------
@@ -63,23 +73,25 @@ A first pass of the run on the layout before the diodes failed three checks.
   as signal nets above Metal5. It stands in ``signoff/pending`` as a fault of
   the command.
 
-The first DRC of that pass also found 218 areas under the minimum inside the
-partition. The merge had renamed the partition's via cells, and the command's
-copy of the GDS had lost them. The merge now shares equal subcells.
+The DRC of that pass also marked 218 areas under the minimum inside the
+partition. The merge had renamed the partition's via cells, which seemed the
+cause, so it now shares equal subcells. The markers stayed the same in this
+run, and their cause is the command's black box (below).
 
 DRC
 ---
 
-The DRC still finds the same 218 areas (M2.d 149, M3.d 26, M4.d 41, M5.d 2)
-and five notches (M2.a 2, M2.b 3), all inside the partition. The command
-checks a black-box copy of the partition, in which its own wires stay and its
-via cells are dropped, so a wire end loses its via pad. At 2301.655,
-2142.32 the Metal2 shape holds 0.1396 um2 in that copy and 0.1492 um2 in the
-GDS. ``scripts/check_min_area.py`` finds none of these on the whole flat GDS
-and the same 149, 26, 41 and 2 in the command's copy, and
-``scripts/check_partition_gds.py`` finds the partition's cell in the top's
-GDS equal to the GDS that passed the full deck in run 007. These items stand
-in ``signoff/pending`` with reasons that start with ``tool:``.
+The command takes the partition as a black box at the top. Its copy of the
+GDS keeps the partition's wires and drops their via cells, so the kit's deck
+marks 218 areas under the minimum (M2.d 149, M3.d 26, M4.d 41, M5.d 2) and
+five notches (M2.a 2, M2.b 3) inside it, at wire ends that lost their via
+pads. At 2301.655, 2142.32 the Metal2 shape holds 0.1396 um2 in that copy and
+0.1492 um2 in the GDS. The command does not count these markers, and the
+project's own checks cover the partition's inside. ``scripts/check_min_area.py``
+finds no area under the limits on the whole flat GDS, and the same 149, 26,
+41 and 2 in the command's copy. ``scripts/check_partition_gds.py`` finds the
+partition's cell in the top's GDS equal to the GDS that passed the full deck
+in run 007.
 
 The density rules fail for a reason of the design. The global Metal1 density
 is 34.88% and the Metal2 density 25.23% against the kit's 35%, and 26, 15, 12

@@ -2,9 +2,9 @@
 # check_min_area.py : minimum metal area over the whole flat GDS
 # ----------------------------------------------------------------------------
 
-# Stands in for the kit's M1.d to M5.d where the sign-off command judges the
-# top with the partition as a black box: it keeps the partition's own wires
-# but drops their via cells, so wire ends lose their via pads.
+# The sign-off command's DRC of the top takes the partition as a black box:
+# its copy keeps the partition's wires, drops their via cells, and does not
+# count the markers inside. This check judges the whole flat GDS.
 
 import sys
 

@@ -2,10 +2,10 @@
 # check_partition_gds.py : the top's partition cell against its own GDS
 # ----------------------------------------------------------------------------
 
-# Stands in for sign-off's DRC inside the partition at the top, which judges
-# a black-box copy of it: the partition's cell in the top's GDS must hold
-# exactly the shapes and instances of the partition's GDS, which its own
-# whole run checked with the full deck.
+# The sign-off command's DRC of the top does not look inside the partition,
+# so the partition's cell in the top's GDS must hold exactly the shapes and
+# instances of the partition's GDS, which its own whole run checked with the
+# full deck.
 
 import hashlib
 import sys
