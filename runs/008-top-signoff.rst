@@ -101,3 +101,14 @@ and its Metal2 tiles cover 7.2% of the die. A denser fill that also covers
 the partition is the next work. The other densities are met (Activ 37.03%,
 GatPoly 15.90%, Metal3 to Metal5 40.1 to 41.5%, TopMetal1 43.8%, TopMetal2
 39.4%).
+
+Own checks
+----------
+
+``make signoff`` then ran ``make signoff-checks`` in the same clone, which
+ended with ``SIGNOFF CHECKS PASS``: flat timing in every mode at both
+corners, the floorplan checks of both levels at placement and after routing,
+the flow's clock report and hold cells, TopMetal2 spacing, the four-state
+reset and the scan shift through every chain. The minimum-area and
+partition-cell checks joined ``signoff-scripts`` after that run, and were run
+by hand on the same GDS with the results given above.
