@@ -17,6 +17,10 @@ WEIGHT_USED = 128
 QUARTER_WAVE = [0, 1, 2, 2, 3, 4, 5, 5, 6, 7, 8, 8, 9, 10, 10, 11, 11,
                 12, 12, 13, 13, 14, 14, 14, 15, 15, 15, 16, 16, 16, 16, 16, 16]
 
+# round(1024 / n) for n = 1 to 28, the refinement's reciprocals
+RECIPROCAL = [None, 1024, 512, 341, 256, 205, 171, 146, 128, 114, 102, 93, 85, 79, 73,
+              68, 64, 60, 57, 54, 51, 49, 47, 45, 43, 41, 39, 38, 37]
+
 
 def sat(value, low, high):
     return max(low, min(high, value))
@@ -157,6 +161,11 @@ def threshold(h, e, f):
     return min(1023, (((81 * g) >> 8) * (4 + f)) >> (e + 2))
 
 
+def exponent_and_step(v):
+    e = v.bit_length() - 1
+    return e, 3 - ((v >> (e - 2)) % 4)
+
+
 def preamble_estimate(symbols):
     preamble = ofdm.lfsr_bits(ofdm.CARRIERS)
     h = []
@@ -172,8 +181,7 @@ def preamble_estimate(symbols):
     for c in range(ofdm.CARRIERS):
         g = h[c][0] * h[c][0] + h[c][1] * h[c][1]
         v = max((noise[c] + mean) >> 1, g >> 10, 16)
-        e = v.bit_length() - 1
-        f = 3 - ((v >> (e - 2)) % 4)
+        e, f = exponent_and_step(v)
         estimates.append(Estimate(h[c], e, f, threshold(h[c], e, f)))
     return estimates
 
@@ -272,7 +280,7 @@ def refine(settings, symbols, estimates, k, posterior):
     for t in range(0, min(n, len(symbol)), m):
         s, c = int(symbol[t]), int(carrier[t])
         data = symbols[ofdm.PREAMBLE_SYMBOLS + s]
-        total = sums.setdefault(c, [0, 0, 0, 0, 0])
+        total = sums.setdefault(c, [0, 0, 0, 0, 0, 0])
         if data.weight < WEIGHT_USED:
             continue
         point = soft_point(posterior[t:t + m], settings.modulation)
@@ -288,6 +296,7 @@ def refine(settings, symbols, estimates, k, posterior):
         total[2] += (e[0] * cosine + e[1] * sine) >> 4
         total[3] += (e[1] * cosine - e[0] * sine) >> 4
         total[4] += 1
+        total[5] += e[0] * e[0] + e[1] * e[1]
     for c, total in sums.items():
         count = total[4]
         if count == 0:
@@ -296,6 +305,13 @@ def refine(settings, symbols, estimates, k, posterior):
         estimate = estimates[c]
         estimate.h = tuple(sat(estimate.h[n] + (total[n] >> (j + 7)), -2047, 2047) for n in range(2))
         estimate.j = tuple(sat(estimate.j[n] + (total[2 + n] >> (j + 1)), -1023, 1023) for n in range(2))
+
+        # Noise variance: only lowered, toward the mean residual power
+        residual = (total[5] * RECIPROCAL[count]) >> 10
+        variance = (15 - 2 * estimate.f) << (estimate.e - 3)
+        if residual < variance:
+            g = estimate.h[0] * estimate.h[0] + estimate.h[1] * estimate.h[1]
+            estimate.e, estimate.f = exponent_and_step(max((residual + variance) >> 1, g >> 10, 16))
         estimate.a = threshold(estimate.h, estimate.e, estimate.f)
 
 

@@ -73,7 +73,7 @@ Bits      Field       Meaning
 11:0      ``H_I``     Channel estimate, I, signed, FFT units per unit symbol
 23:12     ``H_Q``     Channel estimate, Q, signed
 28:24     ``E``       Noise exponent, the noise variance lies in
-                      ``[2^E, 2^(E+1))``
+                      ``[2^E, 2^(E+1))`` (sections 6.3 and 6.6)
 30:29     ``F``       Inverse noise variance step, 0 to 3
 31        none        0
 41:32     ``A``       16-QAM decision threshold, unsigned (section 6.3)
@@ -242,30 +242,67 @@ independent bits, and a codeword of undecided LLRs gives soft points of 0.
 ``rf_start`` refines the estimates of phase ``n`` from the posterior LLRs of
 codeword ``k``. The refinement walks the same stream as the demapper, pair by
 pair, and stops at ``192 W`` stream bits. Pairs beyond the codeword's stream
-keep their estimates. For a carrier with estimate ``(H, J)`` and, on each of
-its codeword's data symbols ``s``, value ``Y``, weight ``w``, soft point ``S``
-and phasor ``T = T(m)`` of section 6.4, it computes:
+keep their estimates. For a carrier with estimate ``(H, E, F, J)`` and, on
+each of its codeword's data symbols ``s``, value ``Y``, weight ``w``, soft
+point ``S`` and phasor ``T = T(m)`` of section 6.4, it computes:
 
 1. ``e = sat(Y - ((J T) >>> 4) - ((H S) >>> 6), -2048, 2047)``, the residual,
    with both complex products exact before their parts are shifted.
-2. ``d = e conj(S)`` and ``f = (e conj(T)) >>> 4``, the residual turned back
-   to the phase of data symbol 0.
-3. The sums of ``d`` and ``f`` and the count ``n`` over the symbols with
-   ``w >= 128``.
-4. For ``n > 0``, with ``j = ceil(log2 n)``,
+2. ``d = e conj(S)``, ``f = (e conj(T)) >>> 4``, the residual turned back
+   to the phase of data symbol 0, and ``p = e_I^2 + e_Q^2``, the residual
+   power.
+3. The sums of ``d``, ``f`` and ``p`` and the count ``n`` over the symbols
+   with ``w >= 128``. For ``n = 0`` the word is kept as it is.
+4. With ``j = ceil(log2 n)``,
    ``H' = sat(H + (sum(d) >>> (j + 7)), -2047, 2047)`` and
-   ``J' = sat(J + (sum(f) >>> (j + 1)), -1023, 1023)``, for I and Q. For
-   ``n = 0`` both are kept.
-5. ``A`` is recomputed from ``H'`` with the carrier's ``E`` and ``F`` as in
-   step 6 of section 6.3, and the word is written back.
+   ``J' = sat(J + (sum(f) >>> (j + 1)), -1023, 1023)``, for I and Q.
+5. ``R = (sum(p) K[n]) >> 10``, the mean residual power, with
+   ``K[n] = round(1024 / n)`` from the table below, and
+   ``V = (15 - 2 F) 2^(E-3)``, the middle of the range of noise variance that
+   ``E`` and ``F`` stand for.
+6. If ``R < V``, ``V' = max((R + V) >> 1, G' >> 10, 16)`` with
+   ``G' = H'_I^2 + H'_Q^2``, and ``E`` and ``F`` are taken from ``V'`` as in
+   step 5 of section 6.3. Otherwise ``E`` and ``F`` are kept.
+7. ``A`` is recomputed from ``H'`` with the new ``E`` and ``F`` as in step 6
+   of section 6.3, and the word is written back.
+
+The reciprocals ``K[n]`` for ``n`` from 1 to 28 are listed below.
+
+::
+
+    1024 512 341 256 205 171 146 128 114 102  93  85  79  73
+      68  64  60  57  54  51  49  47  45  43  41  39  38  37
 
 Step 4 moves ``H`` a quarter to a half of the way toward the least-squares
 estimate ``sum(Y conj S) / sum(|S|^2)`` without a divider, and sets the
 interference estimate to the mean of its previous value and the mean turned-back
 residual. An interferer exactly on the carrier's bin gives the same turned-back
 value in every symbol, so ``J`` converges to it and carries over from one
-codeword to the next. The noise variance is kept, so a carrier whose preamble
-held the interferer keeps the larger noise of the preamble and its small LLRs.
+codeword to the next.
+
+Steps 5 and 6 replace the preamble's noise variance where the codeword's own
+symbols show less noise. A carrier whose preamble held an interferer has a
+large ``V`` and small LLRs, and once ``J`` cancels the interferer its residual
+falls below ``V``. ``n`` is 1 to 28 and rarely a power of two (7 for a
+full-size 16-QAM codeword), so the mean uses the table rather than a shift by
+``j``, which would read it up to 47% low (``n = 17``) and raise the LLRs of
+every refined carrier. ``K[n]`` lies within 1.2% of ``1024 / n``. The sum of
+``p`` is below ``2^28``.
+
+Every refinement follows a pass whose codeword did not converge. Where its
+posterior LLRs are small, the soft points shrink toward 0 (section 6.5) and
+``e`` keeps the part of the signal that they miss, so ``R`` then measures
+signal rather than noise. The variance is therefore only lowered, and by about
+half at most in one refinement, so a codeword of undecided LLRs leaves it as
+it is and a chance low residual over a few symbols costs little. The residual
+is taken with ``H`` and ``J`` from before the update, because ``H'`` and
+``J'`` are known only after the last symbol and a second walk would double the
+refinement's time. It still holds the channel and interference error that this
+refinement removes, so it errs toward a larger variance, and a carrier whose
+interferer is first estimated in one refinement gets most of its lower
+variance from the next. The floor ``G' >> 10`` can give ``V'`` above ``V``
+where ``H'`` has grown.
+
 The estimate carries over to the next codeword of the frame, and the next
 frame's preamble replaces it.
 
