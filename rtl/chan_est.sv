@@ -624,7 +624,7 @@ module chan_est (
     end
   end
 
-  // stage 3: e conj(S) and the de-rotated residual e conj(T) / 16
+  // stage 3: e conj(S), the de-rotated residual e conj(T) / 16 and |e|^2
   logic               r3_valid;
   logic               r3_odd;
   logic               r3_first;
@@ -635,6 +635,7 @@ module chan_est (
   logic signed [20:0] r3_d_im;
   logic signed [12:0] r3_f_re;
   logic signed [12:0] r3_f_im;
+  logic [23:0]        r3_power;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -648,6 +649,7 @@ module chan_est (
       r3_d_im    <= 21'sd0;
       r3_f_re    <= 13'sd0;
       r3_f_im    <= 13'sd0;
+      r3_power   <= 24'd0;
     end else begin
       r3_valid   <= r2_valid;
       r3_odd     <= r2_odd;
@@ -659,6 +661,7 @@ module chan_est (
       r3_d_im    <= 21'(r2_e_im * r2_s_re) - 21'(r2_e_re * r2_s_im);
       r3_f_re    <= 13'((17'(r2_e_re * r2_cos) + 17'(r2_e_im * r2_sin)) >>> 4);
       r3_f_im    <= 13'((17'(r2_e_im * r2_cos) - 17'(r2_e_re * r2_sin)) >>> 4);
+      r3_power   <= 24'(r2_e_re * r2_e_re) + 24'(r2_e_im * r2_e_im);
     end
   end
 
@@ -667,6 +670,7 @@ module chan_est (
   logic signed [17:0] sum_f_im [2];
   logic signed [25:0] sum_d_re [2];
   logic signed [25:0] sum_d_im [2];
+  logic [27:0]        sum_power [2];
   logic [4:0]         sum_count [2];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -676,6 +680,7 @@ module chan_est (
         sum_f_im[index]  <= 18'sd0;
         sum_d_re[index]  <= 26'sd0;
         sum_d_im[index]  <= 26'sd0;
+        sum_power[index] <= 28'd0;
         sum_count[index] <= 5'd0;
       end
     end else if (r3_valid) begin
@@ -684,12 +689,14 @@ module chan_est (
         sum_f_im[r3_odd]  <= r3_include ? 18'(r3_f_im) : 18'sd0;
         sum_d_re[r3_odd]  <= r3_include ? 26'(r3_d_re) : 26'sd0;
         sum_d_im[r3_odd]  <= r3_include ? 26'(r3_d_im) : 26'sd0;
+        sum_power[r3_odd] <= r3_include ? {4'd0, r3_power} : 28'd0;
         sum_count[r3_odd] <= {4'd0, r3_include};
       end else if (r3_include) begin
         sum_f_re[r3_odd]  <= sum_f_re[r3_odd] + 18'(r3_f_re);
         sum_f_im[r3_odd]  <= sum_f_im[r3_odd] + 18'(r3_f_im);
         sum_d_re[r3_odd]  <= sum_d_re[r3_odd] + 26'(r3_d_re);
         sum_d_im[r3_odd]  <= sum_d_im[r3_odd] + 26'(r3_d_im);
+        sum_power[r3_odd] <= sum_power[r3_odd] + {4'd0, r3_power};
         sum_count[r3_odd] <= sum_count[r3_odd] + 5'd1;
       end
     end
@@ -746,6 +753,8 @@ module chan_est (
   logic signed [12:0] w0_d_im;
   logic [21:0]        w0_interference;
   logic [6:0]         w0_variance;
+  logic [27:0]        w0_power_sum;
+  logic [10:0]        w0_reciprocal;
 
   logic signed [12:0] square_in_re;
   logic signed [12:0] square_in_im;
@@ -777,6 +786,8 @@ module chan_est (
       w0_d_im         <= 13'sd0;
       w0_interference <= 22'd0;
       w0_variance     <= 7'd0;
+      w0_power_sum    <= 28'd0;
+      w0_reciprocal   <= 11'd0;
     end else begin
       w0_second <= w0_valid && state == ESTIMATE;
       if (!job_refine) begin
@@ -790,6 +801,8 @@ module chan_est (
           w0_d_im         <= 13'(signed'(c0_a[23:12])) - 13'(signed'(c0_b[23:12]));
           w0_interference <= 22'd0;
           w0_variance     <= 7'd0;
+          w0_power_sum    <= 28'd0;
+          w0_reciprocal   <= 11'd0;
         end
       end else begin
         w0_valid    <= update_valid;
@@ -800,6 +813,8 @@ module chan_est (
           w0_h_im         <= h_new_im;
           w0_interference <= {i_new_im, i_new_re};
           w0_variance     <= update_estimate[30:24];
+          w0_power_sum    <= sum_power[update_odd];
+          w0_reciprocal   <= reciprocal(sum_count[update_odd]);
         end
       end
     end
@@ -824,7 +839,7 @@ module chan_est (
     end
   end
 
-  // stage 1: |H|^2 arrives from the squarer
+  // stage 1: |H|^2 arrives from the squarer, mean residual power
   logic               w1_valid;
   logic               w1_preamble;
   logic [7:0]         w1_addr;
@@ -832,6 +847,8 @@ module chan_est (
   logic signed [11:0] w1_h_im;
   logic [21:0]        w1_interference;
   logic [6:0]         w1_variance;
+  logic               w1_counted;
+  logic [23:0]        w1_residual;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -842,6 +859,8 @@ module chan_est (
       w1_h_im         <= 12'sd0;
       w1_interference <= 22'd0;
       w1_variance     <= 7'd0;
+      w1_counted      <= 1'b0;
+      w1_residual     <= 24'd0;
     end else begin
       w1_valid        <= w0_valid && state != NOISE;
       w1_preamble     <= w0_preamble;
@@ -850,6 +869,8 @@ module chan_est (
       w1_h_im         <= w0_h_im;
       w1_interference <= w0_interference;
       w1_variance     <= w0_variance;
+      w1_counted      <= w0_reciprocal != 11'd0;
+      w1_residual     <= 24'(({11'd0, w0_power_sum} * {28'd0, w0_reciprocal}) >> 10);
     end
   end
 
@@ -877,7 +898,8 @@ module chan_est (
     end
   end
 
-  // stage 2: |H|^2 registered, N[c] follows from the squarer a cycle later
+  // stage 2: |H|^2 registered, N[c] follows from the squarer a cycle later;
+  // the refinement's stored variance against its residual
   logic               w2_valid;
   logic               w2_preamble;
   logic [7:0]         w2_addr;
@@ -886,6 +908,11 @@ module chan_est (
   logic [21:0]        w2_interference;
   logic [6:0]         w2_variance;
   logic [22:0]        w2_power;
+  logic               w2_lower;
+  logic [24:0]        w2_refine_blend;
+  logic [24:0]        w1_middle;
+
+  assign w1_middle = stored_variance(w1_variance);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -897,6 +924,8 @@ module chan_est (
       w2_interference <= 22'd0;
       w2_variance     <= 7'd0;
       w2_power        <= 23'd0;
+      w2_lower        <= 1'b0;
+      w2_refine_blend <= 25'd0;
     end else begin
       w2_valid        <= w1_valid;
       w2_preamble     <= w1_preamble;
@@ -906,6 +935,8 @@ module chan_est (
       w2_interference <= w1_interference;
       w2_variance     <= w1_variance;
       w2_power        <= square_sum[22:0];
+      w2_lower        <= w1_counted && {1'b0, w1_residual} < w1_middle;
+      w2_refine_blend <= 25'(({2'd0, w1_residual} + {1'b0, w1_middle}) >> 1);
     end
   end
 
@@ -925,7 +956,7 @@ module chan_est (
   logic [4:0]         w2_exponent;
   logic [1:0]         w2_step;
 
-  assign w2_blend = ({1'b0, square_sum[24:1]} + {1'b0, noise_mean}) >> 1;
+  assign w2_blend = w2_preamble ? ({1'b0, square_sum[24:1]} + {1'b0, noise_mean}) >> 1 : w2_refine_blend;
   assign w2_floor = (w2_power[22:10] > 13'd16) ? {12'd0, w2_power[22:10]} : 25'd16;
   assign w2_noise = (w2_blend > w2_floor) ? w2_blend : w2_floor;
 
@@ -956,8 +987,8 @@ module chan_est (
       w3_h_re         <= w2_h_re;
       w3_h_im         <= w2_h_im;
       w3_interference <= w2_interference;
-      w3_exponent     <= w2_preamble ? w2_exponent : w2_variance[4:0];
-      w3_step         <= w2_preamble ? w2_step : w2_variance[6:5];
+      w3_exponent     <= (w2_preamble || w2_lower) ? w2_exponent : w2_variance[4:0];
+      w3_step         <= (w2_preamble || w2_lower) ? w2_step : w2_variance[6:5];
       w3_scaled_power <= 23'(({7'd0, w2_power} * 30'd81) >> 8);
     end
   end
@@ -1142,6 +1173,49 @@ module chan_est (
       return 3'd4;
     end
     return 3'd5;
+  endfunction
+
+  // round(1024 / n) for 1 to 28, 0 for no symbol
+  function automatic logic [10:0] reciprocal(input logic [4:0] count);
+    case (count)
+      5'd0:    return 11'd0;
+      5'd1:    return 11'd1024;
+      5'd2:    return 11'd512;
+      5'd3:    return 11'd341;
+      5'd4:    return 11'd256;
+      5'd5:    return 11'd205;
+      5'd6:    return 11'd171;
+      5'd7:    return 11'd146;
+      5'd8:    return 11'd128;
+      5'd9:    return 11'd114;
+      5'd10:   return 11'd102;
+      5'd11:   return 11'd93;
+      5'd12:   return 11'd85;
+      5'd13:   return 11'd79;
+      5'd14:   return 11'd73;
+      5'd15:   return 11'd68;
+      5'd16:   return 11'd64;
+      5'd17:   return 11'd60;
+      5'd18:   return 11'd57;
+      5'd19:   return 11'd54;
+      5'd20:   return 11'd51;
+      5'd21:   return 11'd49;
+      5'd22:   return 11'd47;
+      5'd23:   return 11'd45;
+      5'd24:   return 11'd43;
+      5'd25:   return 11'd41;
+      5'd26:   return 11'd39;
+      5'd27:   return 11'd38;
+      default: return 11'd37;
+    endcase
+  endfunction
+
+  // (15 - 2 F) 2^(E-3), the middle of the stored range. Every word that the
+  // chip writes has E of 24 at most, which 28 bits hold before the shift.
+  function automatic logic [24:0] stored_variance(input logic [6:0] variance);
+    logic [27:0] value;
+    value = {24'd0, 4'd15 - {1'b0, variance[6:5], 1'b0}} << variance[4:0];
+    return value[27:3];
   endfunction
 
   // H + sum(e conj S) 2^-(j+7), saturated

@@ -310,8 +310,10 @@ frame's preamble replaces it.
 ----------------
 
 The table below gives the cycles from a start pulse to its done pulse,
-measured in the unit testbench with the frame-buffer and estimate ports free.
-A full-size codeword has ``W = 10``.
+measured in a simulation of ``estimator_path`` alone on a stored frame of
+random carriers, with the posterior words returned 5 cycles after their
+request and the frame-buffer and estimate ports free. A full-size codeword
+has ``W = 10``.
 
 ==========  ========  =======  ===========  ===========
 Modulation  Symbols   ``NCW``  Demapping    Refinement
@@ -325,5 +327,7 @@ Demapping takes one cycle a frame word and one a zero-filled word, plus 11
 cycles of pipeline. A pair of one or two symbols costs one or two cycles more
 for its estimate reads. A refinement takes one cycle a carrier symbol, plus
 about 80 cycles at 16-QAM and 21 at QPSK and BPSK for its estimate reads and
-pipeline. A preamble estimate takes 237 cycles and delays a demapping that
-runs beside it by up to 72 cycles.
+pipeline. The residual power is summed beside ``d`` and ``f``, and the noise
+variance of steps 5 and 6 of section 6.6 is formed in the stages that compute
+``A``, so it adds no cycle. A preamble estimate takes 237 cycles and delays a
+demapping that runs beside it by up to 72 cycles.
