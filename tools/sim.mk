@@ -68,3 +68,9 @@ $(SCAN_SHIFT_TARGETS): scan-shift-%:
 	    if [ "$$cells" -eq "$$stitched" ]; then result=PASS; else result=FAIL; fi; \
 	    printf '\n%s: %s\n' "$$line" $$result | tee -a $(BUILD)/$*/reports/scan_shift.rpt; \
 	    test $$result = PASS
+
+# ----------------------------------------------------------------------------
+# Testbench run: $(call sim_bench,FILE_LISTS,SOURCES,TOP,PLUSARGS,LOG)
+# ----------------------------------------------------------------------------
+
+sim_bench = $(sim_run) $(addprefix -f ,$(1)) $(2) --top $(3) $(4) > $(5) 2>&1
