@@ -449,3 +449,5 @@ ci-tools:
 	@status=0; for command in $(TOOL_COMMANDS); do \
 	    command -v $$command > /dev/null || { echo "CI FAIL: $$command is not installed on this machine"; status=1; }; \
 	done; exit $$status
+
+include tests/bist_faults/bist_faults.mk
