@@ -264,15 +264,110 @@ phase 3 bytes or a missing ``ctl_done``, and a refused posterior read as
 later makes the run fail against the present RTL, so the check holds the
 boundary to the cycle.
 
-2.5 What the BIST run leaves unchecked
---------------------------------------
+2.5 Memory BIST fault runs
+--------------------------
 
-The bench cannot inject a fault into a macro from the ports. A read against
-the wrong background stands for a failing cell and proves that every collar
-compares and reports through ``bist_fail``. It cannot show that a March run
-detects a real stuck or coupling fault, that a collar compares every bit of
-the word (a comparator blind to some bits passes both tests), or which macro
-a single-macro fault would name. These rest on the collars' own review.
+The benches cannot inject a fault into a macro from the ports. A read against
+the wrong background stands for a failing cell and shows that every collar
+compares and reports through ``bist_fail``, but not that a March run detects
+a real stuck or coupling fault, that a collar compares every bit of the word,
+or which macro a single-macro fault names. The fault runs of
+``tests/bist_faults/`` cover these on the chip's RTL. ``make bist-faults``
+runs them all, four at a time on one thread each (``BIST_FAULTS_JOBS``), and
+fails if any run fails or leaves no result.
+
+The runs replace the kit's models of the three macros with behavioural
+models of the same names. They keep the kit's functional behaviour (BIST
+multiplexer, bit-masked write, write-through and registered read) and add one
+fault, given by plusarg, in each BIST session of a run. Fault ``K`` is
+present from the rise of the macro's ``A_BIST_EN`` that starts session ``K``
+(counted from 0) until the next rise. The selector is an instance name
+(``u_fb_a0``), which matches that macro alone, or a macro name, which matches
+every instance of it. The two kinds of fault are listed in the table below.
+
+============  ===================================================  ==========================================
+Fault         Plusarg                                              Effect
+============  ===================================================  ==========================================
+Stuck-at      ``+faultK=stuck:SELECTOR:ADDRESS:BIT:VALUE``         The cell reads ``VALUE`` and keeps it
+                                                                   through every write.
+Coupling      ``+faultK=coupling:SELECTOR:AGGRESSOR_ADDRESS:``     A write that takes the aggressor cell from
+              ``AGGRESSOR_BIT:VICTIM_ADDRESS:VICTIM_BIT:KIND``     0 to 1 (``up0``, ``up1``, ``upinv``) or from
+                                                                   1 to 0 (``down0``, ``down1``, ``downinv``)
+                                                                   sets the victim cell to 0 or 1 or inverts
+                                                                   it, on the same clock edge. Aggressor and
+                                                                   victim lie in different words.
+============  ===================================================  ==========================================
+
+With no fault the models were checked against the kit's. Built once with
+each, the chip bench's nine runs printed the same lines on both in the
+simulator (seed 1), with the same check counts, byte comparisons and
+``FIGURE frame_latency`` (103,638).
+
+The fault bench (``tests/bist_faults/bist_faults_tb.sv``) drives the chip at
+its pins as the chip bench's ``bist`` run does. It sets ``CTRL.soft_reset``
+over SPI, and for each session writes ``BIST_CTRL`` and reads
+``BIST_STATUS`` 20,568 cycles later. The value must have no unknown bit,
+busy 0, pass and fail as expected and the failing-macro field equal to the
+session's list exactly, in the order of the interface specification.
+``STATUS`` bits 5 and 4 must read 0 and 1, and are then cleared. The model's
+counters must show that the fault was placed in as many macros as the session
+names and that it changed at least one write. A run passes when it ends with
+``BENCH PASS`` after every session of its list (``tests/bist_faults/runs.txt``).
+
+The runs are listed in the table below. Every stuck-at fault is given by
+instance except in ``est_mem``, where half of them and of its coupling faults
+name the macro. Each run ends with a session without a fault, which must pass.
+
+=============  ========  ===============================================================
+Run            Sessions  Faults
+=============  ========  ===============================================================
+``control``    1         None. BIST must pass.
+``fb_a0`` to   19 each   16 stuck-at faults, one at 0 and one at 1 in each byte at
+``fb_c1``,                different bits and addresses, and two coupling faults
+``fft_buf``,
+``msg0``,
+``msg1``
+``est_mem``    23        16 stuck-at faults as above, and one coupling fault of each of
+                         the six kinds
+``llr0``       20        16 stuck-at faults, two at 0 and two at 1 in each byte, and
+                         three coupling faults (``up0``, ``up1``, ``down0``)
+``llr1``       21        As ``llr0`` on the other 16 bits, with ``down1``, ``upinv`` and
+                         ``downinv``, and one stuck-at fault given by the macro name,
+                         which must name ``u_llr0`` and ``u_llr1`` together
+``chip-bist``  n/a       The chip bench's ``bist`` run on the fault models without a
+                         fault, which also decodes ``top_impulse`` through every macro
+=============  ========  ===============================================================
+
+The set holds 193 stuck-at faults (96 at 0 and 97 at 1) and 30 coupling
+faults. Each of the six coupling kinds occurs five times, three times in the
+512x64 macros and once in each of the other two. In each macro type the
+aggressor lies below the victim in some faults and above it in others. Over
+the ten 64-bit macros the stuck-at bits reach all 64 bit positions of the
+64-bit collar, and the two 512x32 macros all 32 of the 32-bit one. Every
+macro has a stuck-at fault in its first and in its last word.
+
+In ``make bist-faults`` with ``BUILD`` in a scratch folder, every one of the
+14 runs passed (236 BIST sessions). The runs took 27 s and the target 50 s
+in all, most of the rest in reading the Makefile, on a machine running
+other jobs (load average 15 on 15 cores).
+
+The check was seen to fail on bad inputs. With ``fb_a0``'s 18 fault
+sessions expecting ``u_fb_a1``, that run failed with ``session 0: failing
+macros u_fb_a0, expected u_fb_a1`` and 17 more such lines, and the target
+exited with an error. A selector that matches no macro failed on the pass
+and on ``macros that took the fault is 0x0, expected 0x1``, a bit beyond
+the word stopped the simulation with a fatal message, a session expecting a
+pass with a fault failed, and a macro-name selector on the 512x64 macro
+named nine macros where one was expected. A copy of the collar that ignores
+bit 15 in its compare failed ``fb_a0``, ``fb_c0``, ``est_mem``, ``msg0`` and
+``llr0`` (``failing macros none, expected u_fb_a0``), while the chip bench's
+``bist`` run passed on it.
+
+The runs leave the following unchecked: coupling between cells of one word,
+address decoder and transition faults, two faults at once, and faults during
+functional traffic. Each macro has stuck-at faults at 16 of its bits, so a
+fault in the comparison of one collar instance alone can escape at the other
+bits of that macro.
 
 3 Chip bench
 ============
@@ -878,7 +973,13 @@ Script                             Target                  Measures             
                                                            netlists                                        flip-flop chained
 ``scripts/checks.mk``              ``clock-slew-limit``    Whether the constraints limit the slew on       None set
                                                            clock paths
+``tests/bist_faults``              ``bist-faults``         Memory BIST of the RTL on SRAM models with      Every session as
+                                                           injected stuck-at and coupling faults, and      listed
+                                                           the failing macros that it reports
 =================================  ======================  ==============================================  ===================
+
+``bist-faults`` runs on the RTL alone, outside ``make signoff-checks``.
+Section 2.5 describes its runs.
 
 8.2 Flat timing
 ---------------
@@ -1097,6 +1198,9 @@ Script                             Bad input and command                        
 ``scan-shift``                     ``scan_chains.txt`` giving chain 0 one           ``scan-shift ldpc_dec chain 0: length 1491, delay 1490,
                                    flip-flop more, ``make scan-shift-ldpc_dec``     140 mismatches, FAIL``, ``scan-shift ldpc_dec: 1 of 4
                                                                                     chains failed``
+``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
+                                   ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
+                                   ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``
 =================================  ===============================================  ==========================================================
 
 The TopMetal2 run first passed the two lines. The script measured the
