@@ -149,7 +149,7 @@ checkpoint_final        = $(BUILD)/$(1)/route_detail.odb
 STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl flow/scripts/port_buffers.tcl
 STAGE_LIBS_cts          := flow/scripts/clock_report.tcl
 STAGE_LIBS_route_global := flow/scripts/partition_diodes.tcl
-STAGE_LIBS_final        := flow/scripts/clock_report.tcl
+STAGE_LIBS_final        := flow/scripts/clock_report.tcl flow/scripts/extract.tcl
 
 stage_env = THREADS=$(THREADS) LEVEL=$(1) STAGE=$(2) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
             BUILD_DIR=$(BUILD)/$(1) IN=$(call checkpoint_$(2),$(1)) OUT=$(BUILD)/$(1)/$(2) \
@@ -222,7 +222,7 @@ $(VIEW_DIR)/views.sdc: $(call sdc_of,$(PARTITION)) $(BUILD)/$(PARTITION)/final.o
 	@sed -e '/^ *set_driving_cell/d' $< > $@
 
 $(VIEW_DIR)/views.sum: $(BUILD)/$(PARTITION)/final.odb $(VIEW_DIR)/views.sdc flow/scripts/views.tcl flow/scripts/load.tcl \
-                       flow/$(PARTITION)/config.tcl tools/tools.mk FORCE
+                       flow/scripts/extract.tcl flow/$(PARTITION)/config.tcl tools/tools.mk FORCE
 	$(call update_sum,$(TOOL_VERSIONS) $(views_env))
 
 $(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/views.sum

@@ -104,7 +104,7 @@ timing_handoff_env = $(call handoff_env,$(TOP)) OUT=$(HANDOFF_DIR)/$(TOP) SDC=$(
 
 define HANDOFF_TIMING_RULES
 $(HANDOFF_WORK)/timing_$(1).sum: $(TOP_FINAL) $(HANDOFF_WORK)/views.sdc flow/scripts/handoff_timing.tcl \
-                                 flow/scripts/load.tcl flow/$(TOP)/config.tcl tools/tools.mk FORCE
+                                 flow/scripts/load.tcl flow/scripts/extract.tcl flow/$(TOP)/config.tcl tools/tools.mk FORCE
 	$$(call update_sum,$(TOOL_VERSIONS) $(call timing_handoff_env,$(1)))
 
 $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_WORK)/timing_$(1).sum

@@ -6,15 +6,17 @@
 CHECKS_OUT ?= $(BUILD)
 
 # ----------------------------------------------------------------------------
-# Parasitics of each level's final database
+# Parasitics of each level's final database: the nominal file, and one a
+# corner with its capacitance scaled
 # ----------------------------------------------------------------------------
 
-spef_file = $(CHECKS_OUT)/$(1)/final/$(1).spef
-spef_env  = $(call stage_env,$(1),spef) IN=$(BUILD)/$(1)/final/final.odb SPEF=$(call spef_file,$(1))
+spef_file   = $(CHECKS_OUT)/$(1)/final/$(1).spef
+spef_corner = $(CHECKS_OUT)/$(1)/final/$(1)_$(2).spef
+spef_env    = $(call stage_env,$(1),spef) IN=$(BUILD)/$(1)/final/final.odb SPEF=$(call spef_file,$(1))
 
 define SPEF_RULES
-$(CHECKS_OUT)/$(1)/final/spef.sum: $(BUILD)/$(1)/final.odb flow/scripts/spef.tcl flow/scripts/load.tcl $(RCX_RULES) \
-                                   flow/$(1)/config.tcl tools/tools.mk FORCE
+$(CHECKS_OUT)/$(1)/final/spef.sum: $(BUILD)/$(1)/final.odb flow/scripts/spef.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
+                                   $(RCX_RULES) flow/$(1)/config.tcl tools/tools.mk FORCE
 	$$(call update_sum,$(TOOL_VERSIONS) $(call spef_env,$(1)))
 
 $(call spef_file,$(1)): $(CHECKS_OUT)/$(1)/final/spef.sum
@@ -22,6 +24,9 @@ $(call spef_file,$(1)): $(CHECKS_OUT)/$(1)/final/spef.sum
 	@echo "parasitics of $(1)"
 	@env $(call spef_env,$(1)) $$(call pnr_run,flow/scripts/spef.tcl,$(CHECKS_OUT)/$(1)/logs/spef.log) \
 	    || { tail -20 $(CHECKS_OUT)/$(1)/logs/spef.log; exit 1; }
+	@test -s $$@
+
+$(foreach corner,slow fast,$(call spef_corner,$(1),$(corner))): $(call spef_file,$(1))
 	@test -s $$@
 
 .PHONY: $(1)-spef
@@ -44,15 +49,14 @@ FLAT_RUNS     := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$
 FLAT_REPORTS  := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
 # Parasitics: by default those of the sign-off command's whole runs of both
-# levels, one file a corner. The flow's own extraction puts about 1.6 pF on
-# each bond pad's net, where sign-off's puts 0.23 pF, which slows every pad by
-# about 1.5 ns. FLAT_PARASITICS=flow takes the flow's files instead.
+# levels, one file a corner. FLAT_PARASITICS=flow takes the flow's files of
+# each corner instead.
 SIGNOFF_DIR     ?= $(BUILD)/signoff
 FLAT_PARASITICS ?= signoff
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 rparen := )
-flat_spef = $(if $(filter flow,$(FLAT_PARASITICS)),$(call spef_file,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
+flat_spef = $(if $(filter flow,$(FLAT_PARASITICS)),$(call spef_corner,$(1),$(2)),$(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
 
 FLAT_INPUTS   := $(BUILD)/$(TOP)/final/$(TOP).v $(VIEW_DIR)/$(PARTITION).v \
                  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(PARTITION),$(corner))) \

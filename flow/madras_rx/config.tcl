@@ -154,6 +154,12 @@ set flow(antenna_cell)       sg13g2_antennanp
 set flow(antenna_margin)     10
 set flow(filler_cells)       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Extraction: wire capacitance by corner, as sign-off scales its one nominal
+# extraction (max at slow, min at fast), and the sign-off modes that the
+# timing reports give
+set flow(rc_scale)           {slow 1.12 typ 1.0 fast 0.88}
+set flow(report_modes)       {func mbist shift}
+
 # GDS: cells of the kit that have no layout of their own
 set flow(gds_allow_empty)    {RM_IHPSG13_[12]P_BITKIT_.*}
 set flow(gds_macro_cells)    {RM_IHPSG13_.*|ldpc_dec}

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
+source $::env(FLOW_DIR)/scripts/extract.tcl
 
 # Plain filler cells only: the kit's decap cells break rule M1.b
 filler_placement $flow(filler_cells)
@@ -22,7 +23,8 @@ write_db  $final_dir/final.odb
 write_def $final_dir/final.def
 write_verilog $final_dir/$::env(LEVEL).v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+define_report_modes $flow(report_modes)
+extract_routed $final_dir/$::env(LEVEL)_final.spef
 report_clock_arrivals $flow(clock) $::env(REPORTS)/final.clock_tree.rpt $::env(BUILD_DIR)/clock_tree_final.txt
-report_stage_timing final
+report_mode_timing final
 report_design_area

@@ -3,6 +3,6 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/extract.tcl
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF)
+extract_routed $::env(SPEF)

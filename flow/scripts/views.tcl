@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/extract.tcl
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_routed [file dirname $::env(OUT)]/views_$::env(CORNER).spef
 
 if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT).lef
