@@ -11,8 +11,8 @@ SDC_FALLBACK ?= $(BUILD)/flow
 PARTITION    := ldpc_dec
 TOP          := madras_rx
 LEVELS       := $(PARTITION) $(TOP)
-STAGES       := floorplan scan_replace pdn place_global scan_stitch place_detail cts route_global route_detail final
-TREE_STAGES  := route_global route_detail final views
+STAGES       := floorplan scan_replace pdn place_global scan_stitch place_detail cts route_global route_detail final eco
+TREE_STAGES  := route_global route_detail final eco views
 
 .DEFAULT_GOAL := all
 
@@ -144,12 +144,14 @@ checkpoint_cts          = $(BUILD)/$(1)/place_detail.odb
 checkpoint_route_global = $(BUILD)/$(1)/cts.odb
 checkpoint_route_detail = $(BUILD)/$(1)/route_global.odb
 checkpoint_final        = $(BUILD)/$(1)/route_detail.odb
+checkpoint_eco          = $(BUILD)/$(1)/final.odb
 
 # Scripts that a stage sources beside load.tcl and scan_lib.tcl
 STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl flow/scripts/port_buffers.tcl
 STAGE_LIBS_cts          := flow/scripts/clock_report.tcl
 STAGE_LIBS_route_global := flow/scripts/partition_diodes.tcl
 STAGE_LIBS_final        := flow/scripts/clock_report.tcl flow/scripts/extract.tcl
+STAGE_LIBS_eco          := flow/scripts/extract.tcl
 
 stage_env = THREADS=$(THREADS) LEVEL=$(1) STAGE=$(2) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
             BUILD_DIR=$(BUILD)/$(1) IN=$(call checkpoint_$(2),$(1)) OUT=$(BUILD)/$(1)/$(2) \
@@ -183,6 +185,14 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call STAGE_RULES,$(
 $(BUILD)/$(PARTITION)/scan_chains.txt: $(BUILD)/$(PARTITION)/scan_stitch.odb
 	@test -s $@
 
+# The netlist that each level's ECO writes beside its database
+define ECO_NETLIST_RULES
+$(BUILD)/$(1)/eco/$(1).v: $(BUILD)/$(1)/eco.odb
+	@test -s $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ECO_NETLIST_RULES,$(level))))
+
 # ----------------------------------------------------------------------------
 # Partition abstract: LEF and one timing view a corner, each in its own session
 # ----------------------------------------------------------------------------
@@ -210,18 +220,18 @@ $(ABSTRACT_DIR)/$(PARTITION)_slow.lib $(ABSTRACT_DIR)/$(PARTITION)_fast.lib: $(A
 $(PARTITION)-abstract: $(ABSTRACT_DIR)/$(PARTITION).lef
 
 # ----------------------------------------------------------------------------
-# Partition views after routing: LEF, and one timing view a corner, each in a
+# Partition views after the ECO: LEF, and one timing view a corner, each in a
 # session of its own from constraints without the board's driving cells
 # ----------------------------------------------------------------------------
 
-views_env = $(call stage_env,$(PARTITION),views) IN=$(BUILD)/$(PARTITION)/final/final.odb \
+views_env = $(call stage_env,$(PARTITION),views) IN=$(BUILD)/$(PARTITION)/eco.odb \
             OUT=$(VIEW_DIR)/$(PARTITION) SDC=$(VIEW_DIR)/views.sdc
 
-$(VIEW_DIR)/views.sdc: $(call sdc_of,$(PARTITION)) $(BUILD)/$(PARTITION)/final.odb
+$(VIEW_DIR)/views.sdc: $(call sdc_of,$(PARTITION)) $(BUILD)/$(PARTITION)/eco.odb
 	@mkdir -p $(@D)
 	@sed -e '/^ *set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/views.sum: $(BUILD)/$(PARTITION)/final.odb $(VIEW_DIR)/views.sdc flow/scripts/views.tcl flow/scripts/load.tcl \
+$(VIEW_DIR)/views.sum: $(BUILD)/$(PARTITION)/eco.odb $(VIEW_DIR)/views.sdc flow/scripts/views.tcl flow/scripts/load.tcl \
                        flow/scripts/extract.tcl flow/$(PARTITION)/config.tcl tools/tools.mk FORCE
 	$(call update_sum,$(TOOL_VERSIONS) $(views_env))
 
@@ -253,11 +263,11 @@ GDS_STREAM_$(PARTITION) := $(VIEW_DIR)/$(PARTITION).gds
 GDS_STREAM_$(TOP)       := $(BUILD)/$(TOP)/final/$(TOP)_streamed.gds
 GDS_CELLS_OUT            = $(BUILD)/$(1)/final/$(1)_cells.gds
 
-gds_env = $(call stage_env,$(1),gds) IN=$(BUILD)/$(1)/final/final.odb OUT=$(BUILD)/$(1)/final/gds \
+gds_env = $(call stage_env,$(1),gds) IN=$(BUILD)/$(1)/eco.odb OUT=$(BUILD)/$(1)/final/gds \
           LAYER_TECH=$(LAYER_TECH) LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS_$(1))" GDS_OUT=$(GDS_CELLS_OUT)
 
 define GDS_RULES
-$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/final.odb flow/scripts/gds.tcl flow/scripts/load.tcl $(CELL_GDS_$(1)) \
+$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/eco.odb flow/scripts/gds.tcl flow/scripts/load.tcl $(CELL_GDS_$(1)) \
                              flow/$(1)/config.tcl tools/tools.mk FORCE
 	$$(call update_sum,$(TOOL_VERSIONS) $(call gds_env,$(1)))
 

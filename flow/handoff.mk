@@ -12,9 +12,9 @@ HANDOFF_MODES          := func shift mbist
 # The timing model is of the functional mode
 HANDOFF_MODEL_MODE ?= func
 
-TOP_FINAL       := $(BUILD)/$(TOP)/final.odb
-PARTITION_FINAL := $(BUILD)/$(PARTITION)/final.odb
-FINAL_DEF       := $(BUILD)/$(TOP)/final/final.def
+TOP_FINAL       := $(BUILD)/$(TOP)/eco.odb
+PARTITION_FINAL := $(BUILD)/$(PARTITION)/eco.odb
+FINAL_DEF       := $(BUILD)/$(TOP)/eco.def
 PAD_LEFS        := $(IO_LEF) $(BONDPAD_LEF)
 PAD_LIST_ARGS    = --def $(FINAL_DEF) --lef $(PAD_LEFS) --interface doc/interface.rst
 BONDING_ARGS     = -rd def_file=$(FINAL_DEF) -rd lefs="$(PAD_LEFS)" -rd interface=doc/interface.rst
@@ -39,7 +39,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(TOP_GDS)
 # The chip's netlist holds the partition's module ahead of the top's
 $(HANDOFF_DIR)/$(TOP).v: $(TOP_FINAL) $(PARTITION_FINAL)
 	@mkdir -p $(@D)
-	@cat $(VIEW_DIR)/$(PARTITION).v $(BUILD)/$(TOP)/final/$(TOP).v > $@
+	@cat $(BUILD)/$(PARTITION)/eco/$(PARTITION).v $(BUILD)/$(TOP)/eco/$(TOP).v > $@
 
 # The top's parasitics, and the partition's for its instance
 $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_SPEF)
@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/$(PARTITION).spef: $(HANDOFF_PARTITION_SPEF)
 # Views written from the final databases, each kind in its own session
 # ----------------------------------------------------------------------------
 
-handoff_env = $(call stage_env,$(1),handoff) IN=$(BUILD)/$(1)/final/final.odb REPORTS=$(HANDOFF_WORK)
+handoff_env = $(call stage_env,$(1),handoff) IN=$(BUILD)/$(1)/eco.odb REPORTS=$(HANDOFF_WORK)
 
 # Netlists with supply connections, the partition's ahead of the top's, and
 # the constraints of every mode

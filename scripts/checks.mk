@@ -6,16 +6,16 @@
 CHECKS_OUT ?= $(BUILD)
 
 # ----------------------------------------------------------------------------
-# Parasitics of each level's final database: the nominal file, and one a
-# corner with its capacitance scaled
+# Parasitics of each level's database after the ECO: the nominal file, and
+# one a corner with its capacitance scaled
 # ----------------------------------------------------------------------------
 
 spef_file   = $(CHECKS_OUT)/$(1)/final/$(1).spef
 spef_corner = $(CHECKS_OUT)/$(1)/final/$(1)_$(2).spef
-spef_env    = $(call stage_env,$(1),spef) IN=$(BUILD)/$(1)/final/final.odb SPEF=$(call spef_file,$(1))
+spef_env    = $(call stage_env,$(1),spef) IN=$(BUILD)/$(1)/eco.odb SPEF=$(call spef_file,$(1))
 
 define SPEF_RULES
-$(CHECKS_OUT)/$(1)/final/spef.sum: $(BUILD)/$(1)/final.odb flow/scripts/spef.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
+$(CHECKS_OUT)/$(1)/final/spef.sum: $(BUILD)/$(1)/eco.odb flow/scripts/spef.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
                                    $(RCX_RULES) flow/$(1)/config.tcl tools/tools.mk FORCE
 	$$(call update_sum,$(TOOL_VERSIONS) $(call spef_env,$(1)))
 
@@ -58,12 +58,12 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 rparen := )
 flat_spef = $(if $(filter flow,$(FLAT_PARASITICS)),$(call spef_corner,$(1),$(2)),$(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
 
-FLAT_INPUTS   := $(BUILD)/$(TOP)/final/$(TOP).v $(VIEW_DIR)/$(PARTITION).v \
+FLAT_INPUTS   := $(BUILD)/$(TOP)/eco/$(TOP).v $(BUILD)/$(PARTITION)/eco/$(PARTITION).v \
                  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(PARTITION),$(corner))) \
                  constraints/$(TOP).sdc scripts/flat_timing.tcl flow/$(TOP)/config.tcl
 
 flat_env = THREADS=$(THREADS) CORNER=$(1) MODE=$(2) FLOW_CONFIG=flow/$(TOP)/config.tcl TOP=$(TOP) PARTITION=$(PARTITION) \
-           TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v PARTITION_NETLIST=$(VIEW_DIR)/$(PARTITION).v \
+           TOP_NETLIST=$(BUILD)/$(TOP)/eco/$(TOP).v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/eco/$(PARTITION).v \
            TOP_SPEF=$${top_spef} PARTITION_SPEF=$${partition_spef} \
            LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" SDC=constraints/$(TOP).sdc \
            REPORT=$(FLAT_DIR)/$(1)_$(2).rpt SRAM_TABLE=$(FLAT_DIR)/sram_clock_$(1)
@@ -107,12 +107,12 @@ clock-slew-limit:
 	fi
 	@echo "INFO clock_slew: the constraints set no slew limit on clock paths, so none is measured"
 
-# The floorplan check again on the routed databases, where it also stands in
-# for sign-off's top-layer check: no signal wire above Metal5, the bond pads'
-# own TopMetal2 apart
+# The floorplan check again on the routed databases after the ECO, where it
+# also stands in for sign-off's top-layer check: no signal wire above Metal5,
+# the bond pads' own TopMetal2 apart
 .PHONY: check-final
 check-final:
-	@$(MAKE) --no-print-directory CHECK_STAGE=final check
+	@$(MAKE) --no-print-directory CHECK_STAGE=eco check
 
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.

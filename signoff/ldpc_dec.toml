@@ -5,7 +5,7 @@ design  = "designs/ldpc_dec.json"
 
 [files]
 synth = "build/ldpc_dec/synth/ldpc_dec.v"
-def   = "build/ldpc_dec/final/final.def"
+def   = "build/ldpc_dec/eco.def"
 gds   = "build/ldpc_dec/final/ldpc_dec.gds"
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@ design  = "designs/madras_rx.json"
 
 [files]
 synth = "build/madras_rx/synth/madras_rx.v"
-def   = "build/madras_rx/final/final.def"
+def   = "build/madras_rx/eco.def"
 gds   = "build/madras_rx/final/madras_rx.gds"
 
 # ----------------------------------------------------------------------------

@@ -160,6 +160,14 @@ set flow(filler_cells)       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 set flow(rc_scale)           {slow 1.12 typ 1.0 fast 0.88}
 set flow(report_modes)       {func mbist shift}
 
+# ECO on the extracted final layout: rounds of repair and routing, and the
+# margins of the repairs
+set flow(eco_rounds)         2
+set flow(eco_setup_margin)   0.05
+set flow(eco_hold_margin)    0.02
+set flow(eco_slew_margin)    10
+set flow(eco_cap_margin)     10
+
 # GDS: cells of the kit that have no layout of their own
 set flow(gds_allow_empty)    {RM_IHPSG13_[12]P_BITKIT_.*}
 set flow(gds_macro_cells)    {RM_IHPSG13_.*|ldpc_dec}

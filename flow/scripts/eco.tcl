@@ -1,0 +1,265 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repairs on the extracted final layout
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/extract.tcl
+
+set block [ord::get_db_block]
+set eco_dir $::env(BUILD_DIR)/eco
+file mkdir $eco_dir
+set_routing_layers -signal [join $flow(signal_layers) -]
+
+# ----------------------------------------------------------------------------
+# Reports and limits
+# ----------------------------------------------------------------------------
+
+define_report_modes $flow(report_modes)
+
+# The board's load on an output pad is beyond the pad's own Liberty limits,
+# and nothing inside the die changes it, so pins of pad cells are not counted
+# and their nets are kept from the repairs
+proc on_pad_cell {pin_name} {
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    expr {$inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]]}
+}
+
+# Slew, capacitance and fanout violations: kind, pin and slack
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set found {}
+    set kind {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line - kind]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(\S+)\s+\(VIOLATED\)} $line - pin slack] && ![on_pad_cell $pin]} {
+            lappend found [list $kind $pin $slack]
+        }
+    }
+    return $found
+}
+
+# Worst slack over every scene
+proc worst_of {side} {
+    set worst 1e30
+    foreach {scene mode corner} [timing_scenes] {
+        set worst [expr {min($worst, [worst_slack $side -scene $scene])}]
+    }
+    return $worst
+}
+
+# Instance masters, by name
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        dict set masters [$inst getName] [$master getName]
+    }
+    return $masters
+}
+
+# Setup and hold over every scene, and the limits: a line each, and whether
+# any of them fails
+proc findings {when} {
+    set ::setup_wns  [worst_of -max]
+    set ::hold_wns   [worst_of -min]
+    set ::violations [limit_violations]
+    puts [format "ECO %s %s: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
+              $::env(LEVEL) $when $::setup_wns $::hold_wns [llength $::violations]]
+    foreach violation [lrange $::violations 0 19] {
+        puts "ECO $::env(LEVEL) limit: [join $violation { }]"
+    }
+    if {[llength $::violations] > 20} {
+        puts "ECO $::env(LEVEL) limit: [expr {[llength $::violations] - 20}] more"
+    }
+    expr {$::setup_wns < 0.0 || $::hold_wns < 0.0 || [llength $::violations] > 0}
+}
+
+# Changes between two sets of masters, a line each to the log and to the
+# report's channel where one is given
+proc list_changes {before after round channel} {
+    set counts {resized 0 inserted 0 removed 0}
+    set lines {}
+    dict for {name master} $after {
+        if {![dict exists $before $name]} {
+            lappend lines "ECO $::env(LEVEL) round $round inserted $name $master"
+            dict incr counts inserted
+        } elseif {[dict get $before $name] ne $master} {
+            lappend lines "ECO $::env(LEVEL) round $round resized $name [dict get $before $name] -> $master"
+            dict incr counts resized
+        }
+    }
+    dict for {name master} $before {
+        if {![dict exists $after $name]} {
+            lappend lines "ECO $::env(LEVEL) round $round removed $name $master"
+            dict incr counts removed
+        }
+    }
+    if {$channel ne ""} {
+        foreach line $lines {
+            puts $channel $line
+            puts $line
+        }
+    }
+    return $counts
+}
+
+proc write_unchanged {} {
+    file copy -force $::env(IN) $::env(OUT).odb
+    file copy -force [file rootname $::env(IN)].def $::env(OUT).def
+    write_verilog $::env(BUILD_DIR)/eco/$::env(LEVEL).v
+}
+
+# ----------------------------------------------------------------------------
+# Findings on the final layout
+# ----------------------------------------------------------------------------
+
+extract_routed $eco_dir/final.spef
+report_mode_timing eco_final
+set changes [open $::env(REPORTS)/eco.changes.rpt w]
+
+if {![findings found]} {
+    set line "ECO $::env(LEVEL): nothing to repair, the database is written unchanged"
+    puts $changes $line
+    close $changes
+    puts $line
+    write_unchanged
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Rounds of repair, routing and extraction
+# ----------------------------------------------------------------------------
+
+# The pads' nets are kept from the repairs
+set pad_nets {}
+foreach inst [$block getInsts] {
+    if {[string match PAD* [[$inst getMaster] getType]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+                lappend pad_nets $net
+                $net setDoNotTouch 1
+            }
+        }
+    }
+}
+foreach {layer share} $flow(route_adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+set first [instance_masters]
+set round 0
+set remaining 1
+while {$remaining && $round < $flow(eco_rounds)} {
+    incr round
+    set before [instance_masters]
+
+    # Limits, setup, then hold
+    remove_fillers
+    global_route -start_incremental
+    if {[llength $violations] > 0} {
+        repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
+    }
+    if {$setup_wns < 0.0} {
+        repair_timing -setup -setup_margin $flow(eco_setup_margin)
+    }
+    if {$hold_wns < 0.0} {
+        set_dont_use $flow(hold_dont_use)
+        repair_timing -hold -hold_margin $flow(eco_hold_margin)
+        unset_dont_use $flow(hold_dont_use)
+    }
+
+    # Only new and resized cells move in legalization
+    set after [instance_masters]
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set counts [list_changes $before $after $round $changes]
+    set touched [dict create]
+    dict for {name master} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $master} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts [format "ECO %s round %d: %d resized, %d inserted, %d removed, %d nets to route again" $::env(LEVEL) $round \
+              [dict get $counts resized] [dict get $counts inserted] [dict get $counts removed] [dict size $touched]]
+
+    # The router keeps a net's old wire unless it is taken away
+    dict for {name net} $touched {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    if {[dict size $touched] > 0} {
+        detailed_route -output_drc $::env(REPORTS)/eco.drc.rpt -droute_time_limit $flow(route_time_limit) -verbose 1
+    }
+    filler_placement $flow(filler_cells)
+    global_connect
+    if {[dict size $touched] == 0} {
+        puts "ECO $::env(LEVEL) round $round: the repairs changed nothing"
+        break
+    }
+
+    extract_routed $eco_dir/round_$round.spef
+    set remaining [findings "after round $round"]
+}
+
+foreach net $pad_nets {
+    $net setDoNotTouch 0
+}
+
+set counts [list_changes $first [instance_masters] all ""]
+set summary [format "ECO %s: %d resized, %d inserted, %d removed in %d rounds" $::env(LEVEL) \
+                 [dict get $counts resized] [dict get $counts inserted] [dict get $counts removed] $round]
+puts $changes $summary
+close $changes
+puts $summary
+
+if {[dict get $counts resized] + [dict get $counts inserted] + [dict get $counts removed] == 0} {
+    puts "ECO $::env(LEVEL): the repairs changed nothing, the database is written unchanged"
+    write_unchanged
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Checks and outputs
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $::env(REPORTS)/eco.drc.rpt
+set channel [open $::env(REPORTS)/eco.drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "ROUTE $::env(LEVEL) eco: $markers router markers"
+check_placement -verbose
+set antennas [check_antennas -report_file $::env(REPORTS)/eco.antenna.rpt]
+puts "ANTENNA $::env(LEVEL) eco: $antennas nets over the rules"
+
+write_checkpoint_files
+write_verilog $eco_dir/$::env(LEVEL).v
+
+report_mode_timing eco
+report_design_area
