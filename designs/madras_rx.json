@@ -81,7 +81,8 @@
       "+test=spi",
       "+test=resets",
       "+test=bist",
-      "+test=passes"
+      "+test=passes",
+      "+test=interferer"
     ]
   },
   "spec": "doc/spec.rst",

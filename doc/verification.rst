@@ -58,6 +58,8 @@ Case                 Bench           Runs
                                      ``reset``, ``bist``, ``busy``
 ``top_workload``     Chip            ``workload``
 ``top_passes``       Chip            ``passes``
+``top_interferer*``  Chip            ``interferer`` (the case and its copies
+                                     limited to one and two passes)
 ``top_modes_*``      Chip            ``modes`` (BPSK, QPSK and 16-QAM;
                                      the rate-5/6 case is not played)
 ``top_impulse``      Chip            ``bist``
@@ -393,8 +395,9 @@ cycles after the rising edge of ``host_clk``, inside the 15 ns that the board
 allows, except in the directed check of the ``aligned`` run. Every byte is
 compared with the case's ``expect.hex`` in order, and a byte beyond the list
 fails. The data is compared only where the error flag is clear, except in the
-``workload`` and ``passes`` runs, whose cases take every byte from the
-integer model of section 3.6 and so give the data of failed codewords too.
+``workload``, ``passes`` and ``interferer`` runs, whose cases take every byte
+from the integer model of section 3.6 and so give the data of failed codewords
+too.
 
 The configuration of a case (``cfg.hex``) is written over SPI before its
 first sample, between a write that sets ``CTRL.soft_reset`` and one that
@@ -410,7 +413,7 @@ case is not played.
 3.2 Runs
 --------
 
-The chip bench has the nine runs listed in the table below.
+The chip bench has the ten runs listed in the table below.
 
 ================  ===========================================================
 Run               What it does and checks
@@ -470,6 +473,13 @@ Run               What it does and checks
                   passes and its second converges on the second pass, after
                   a refinement. Every byte is compared with the integer
                   model, the data of the failed codeword included.
+``interferer``    The samples of ``top_interferer`` (section 3.6) three times,
+                  with ``DEC_CFG`` allowing one, two and three passes. Its
+                  codeword must end with ``host_error`` after one and two
+                  passes and decode after three. Every byte is compared with
+                  the integer model, and after each play ``FAILS``,
+                  ``FRAMES`` and ``STATUS`` bits 0 and 6 are checked, then
+                  the two bits are cleared.
 ================  ===========================================================
 
 3.3 Frame latency
@@ -594,7 +604,8 @@ rises in the other.
 3.6 Integer model
 -----------------
 
-The expected bytes of ``top_workload`` and ``top_passes`` come from
+The expected bytes of ``top_workload``, ``top_passes`` and the
+``top_interferer`` cases come from
 ``model/chip.py``, which computes the chip's receive path with the integer
 arithmetic of the specification: the impulse detection and framing of the
 front end, the FFT with its rounding, the erasure weights, the preamble
@@ -621,6 +632,27 @@ together with most of preamble symbol 0, and every failed codeword would
 change. The ``workload`` run therefore puts phase 0 samples on the pins on
 the ``afe_clk`` edges before ``rst_n`` falls and on the two edges after it
 rises, none of which the interface specification lets the chip take.
+
+``top_interferer`` is one 16-QAM frame of one rate-3/4 codeword (``W`` = 3,
+four data symbols) at a carrier SNR of 14 dB, with on-bin interferers 4 dB
+below the carrier power on carriers 31 and 14 from the first sample on. Their
+bins turn by close to half a turn from one symbol to the next (phase index 64
+and 65 of 128), so the two preamble symbols differ by almost twice the
+interferer. The preamble's noise variance on carrier 31 is then 16 times that
+of the same frame without the interferers, and through the mean noise the
+median over the other carriers is 1.4 times as large. By the integer model
+the codeword fails passes 1 and 2 with eight iterations each and decodes in
+three iterations of pass 3. With the interference estimate held at 0 after
+each refinement it fails all three passes, and without the interferers it
+decodes on pass 1. The generator asserts these three results and fails
+otherwise, and ``model/selftest.py`` computes them again from the case files.
+The copies ``top_interferer_pass1`` and ``top_interferer_pass2`` hold the
+same samples with ``DEC_CFG`` allowing one and two passes, so their expected
+bytes carry the error flag and the model's data of the codeword's last,
+failed pass. With one bit of byte 10 of ``top_interferer.expect.hex`` changed
+in a copy of the cases, the ``interferer`` run failed on that byte
+(``byte 10: 02f, expected 02e``), and with one data bit of a failed byte of
+``top_interferer_pass1`` changed it failed on byte 4.
 
 4 Port assertions
 =================
@@ -789,7 +821,9 @@ added, above the 40 s that the sign-off command asks for, which measured
 a lightly loaded machine. The
 chip runs took 43.0 s on the same machine before the checks of section 3.5
 were added, so the excess comes from the cases' length, not from those
-checks.
+checks. The ``interferer`` run was timed in the sign-off command's bench check
+with eight cores at a load average of about 16. That check passed all ten
+runs in 45 s, and its runs took 51 s in all.
 
 ==============================  ======  ========  =================================================
 Run                             Result  Time (s)  Figures
@@ -811,6 +845,8 @@ Chip ``spi``                    Pass    0.7       ``irq`` on the 5th ``clk`` edg
 Chip ``resets``                 Pass    6.4
 Chip ``bist``                   Pass    3.6
 Chip ``passes``                 Pass    2.0
+Chip ``interferer``             Pass    8.4       Last byte 5,300, 9,030 and 10,919 cycles after
+                                                  the last sample at one, two and three passes
 ==============================  ======  ========  =================================================
 
 7.1 Mutants

@@ -177,12 +177,17 @@ class Burst:
     every frame sample into a full-scale impulse of random sign. dropped
     lists the frames that the chip must drop with an overrun. A burst
     without reference is judged by the integer model alone. A quiet
-    lead-in is silent up to its last sample, a full-scale impulse.
+    lead-in is silent up to its last sample, a full-scale impulse. tones
+    lists further interferers as (carrier, SIR in dB), each a cosine on
+    the carrier's bin that is added at the receiver as the channel adds
+    its own.
     """
 
     def __init__(self, phase, start, frames, link, lead_in=0, lead_rms=0.0,
-                 erase=False, dropped=(), must_fail=False, reference=True, quiet_lead=False):
+                 erase=False, dropped=(), must_fail=False, reference=True, quiet_lead=False,
+                 tones=()):
         self.phase = phase
+        self.tones = list(tones)
         self.quiet_lead = quiet_lead
         self.reference = reference
         self.must_fail = must_fail or erase
@@ -203,6 +208,8 @@ class Burst:
         lead = self.lead_rms * rng.standard_normal(self.lead_in)
         signal = np.concatenate([lead] + [f.samples for f in self.frames])
         counts = link.apply(signal)
+        if self.tones:
+            counts = ofdm.to_counts(counts + tone_samples(link.seed, self.tones, len(counts)))
         if self.quiet_lead:
             counts[:self.lead_in] = 0
             counts[self.lead_in - 1] = ofdm.SAMPLE_MAX
@@ -221,6 +228,19 @@ class Burst:
 
     def end(self):
         return self.start + len(self.counts)
+
+
+def tone_samples(seed, tones, length):
+    """On-bin cosines of random phase, scaled as channel.Channel scales its interferer."""
+    rng = np.random.default_rng(seed + 104729)
+    carrier_amplitude = ofdm.RMS_COUNTS / np.sqrt(2 * ofdm.CARRIERS)
+    n = np.arange(length)
+    out = np.zeros(length)
+    for carrier, sir_db in tones:
+        amplitude = 2.0 * carrier_amplitude / np.sqrt(10.0 ** (sir_db / 10.0))
+        frequency = (ofdm.FIRST_BIN + carrier) / ofdm.FFT_SIZE
+        out += amplitude * np.cos(2 * np.pi * frequency * n + rng.uniform(0, 2 * np.pi))
+    return out
 
 
 class TopCase:
@@ -327,6 +347,7 @@ def make_top_case(out, case):
                     + f", carrier SNR {link.snr_db:.1f} dB, {link.taps} echo taps"
                     + (f", interferer on carrier {link.interferer} at SIR {link.sir_db:.1f} dB"
                        if link.interferer is not None else "")
+                    + (f", on-bin interferers (carrier, SIR dB) {b.tones}" if b.tones else "")
                     + (f", impulses (sample, length) {[(i.position, i.length) for i in link.impulses]}"
                        if link.impulses else "")
                     + (", every frame sample a full-scale impulse" if b.erase else "")
@@ -523,9 +544,100 @@ def top_passes():
         s, [burst], exact=True)
 
 
+def outcomes_without_cancellation(settings, samples, start):
+    """chip.receive with the interference estimate held at 0 after every refinement."""
+    values, erased = chip.impulse_detect(samples, settings.impulse_k)
+    symbols = chip.frame_symbols(values, erased, start, settings.nsym)
+    estimates = chip.preamble_estimate(symbols)
+    outcomes = []
+    for k in range(settings.ncw):
+        for number in range(1, settings.passes + 1):
+            llrs = chip.demap(settings, symbols, estimates, k, number > 1)
+            result = ldpc.decode(llrs, settings.rate, settings.w, settings.max_iter)
+            if result.converged or number == settings.passes:
+                break
+            chip.refine(settings, symbols, estimates, k, result.posterior)
+            for estimate in estimates:
+                estimate.j = (0, 0)
+        outcomes.append(chip.CodewordOutcome(result.data, result.converged, number, None))
+    return outcomes
+
+
+INTERFERER_SEED = 11
+INTERFERER_SNR_DB = 14.0
+INTERFERER_TONES = [(31, 4.0), (14, 4.0)]
+
+
+def top_interferer():
+    """One frame that needs the cancellation of later passes, at 3, 1 and 2 passes.
+
+    The interferers sit on carriers whose bin turns by close to half a
+    turn from one symbol to the next, so the difference of the two
+    preamble symbols holds nearly twice the interferer and the preamble's
+    noise variance is pessimistic on every carrier.
+    """
+    s = ofdm.Settings(2, 2, 3, 4, 1)
+    link = channel.Channel(INTERFERER_SEED, INTERFERER_SNR_DB, taps=3)
+    burst = Burst(0, 0, frames_for(s, 401), link, tones=INTERFERER_TONES, reference=False)
+    frame = burst.frames[0]
+
+    # Without the interferers the same noise decodes on pass 1
+    clean = Burst(0, 0, frames_for(s, 401), channel.Channel(INTERFERER_SEED, INTERFERER_SNR_DB, taps=3),
+                  reference=False)
+    if any(o.passes > 1 or not o.converged for o in chip.receive(s, clean.counts, 0)):
+        raise RuntimeError("top_interferer: the frame fails pass 1 without the interferers")
+
+    # The properties that the case exists for, from the integer model
+    outcomes = chip.receive(s, burst.counts, burst.frame_start(0))
+    plain = outcomes_without_cancellation(s, burst.counts, burst.frame_start(0))
+    rescued = [k for k, o in enumerate(outcomes)
+               if o.passes > 1 and o.converged and np.array_equal(o.data, frame.data[k])]
+    if not rescued:
+        raise RuntimeError("top_interferer: no codeword fails pass 1 and decodes on a later pass")
+    needed = [k for k in rescued if not plain[k].converged]
+    if not needed:
+        raise RuntimeError("top_interferer: every rescued codeword also decodes without cancellation")
+    failed_first = [k for k, o in enumerate(outcomes) if o.passes > 1]
+    notes = [f"Pass 1 fails codeword {k}, which "
+             + (f"decodes on pass {outcomes[k].passes}." if outcomes[k].converged
+                else f"still fails on pass {outcomes[k].passes}.")
+             for k in failed_first]
+    notes += [f"With the interference estimate held at 0 the integer model fails codeword {k} "
+              f"on all {s.passes} passes." for k in needed]
+    notes.append("Without the interferers the integer model decodes every codeword on pass 1.")
+    last = max(outcomes[k].passes for k in needed)
+    words = {1: "one", 2: "two", 3: "three"}
+    carriers = " and ".join(str(c) for c, _ in INTERFERER_TONES)
+    cases = [TopCase(
+        "top_interferer",
+        f"A 16-QAM rate-3/4 frame at a carrier SNR of {INTERFERER_SNR_DB:.0f} dB with on-bin "
+        f"interferers {INTERFERER_TONES[0][1]:.0f} dB below the carrier power on carriers "
+        f"{carriers}, in the preamble too. By the integer model its codeword fails pass 1 "
+        f"and decodes on pass {last}, after {words[last - 1]} refinement"
+        f"{'s' if last > 2 else ''} that estimate and cancel the interferers. It fails all "
+        f"{words[s.passes]} passes when the interference estimate is held at 0, and decodes on "
+        "pass 1 without the interferers. Every byte comes from the integer model.",
+        s, [burst], exact=True, notes=notes)]
+
+    # The same samples with fewer passes show the pass count on the error flags
+    for passes in range(1, last):
+        limited = ofdm.Settings(s.modulation, s.rate, s.w, s.nsym, s.ncw, s.max_iter, passes,
+                                s.impulse_k)
+        short = chip.receive(limited, burst.counts, burst.frame_start(0))
+        if any(short[k].converged for k in needed):
+            raise RuntimeError(f"top_interferer: decodes within {passes} passes")
+        cases.append(TopCase(
+            f"top_interferer_pass{passes}",
+            f"The samples of ``top_interferer`` with at most {words[passes]} "
+            f"pass{'es' if passes > 1 else ''}, so its codeword, which needs pass {last}, "
+            "ends with error set. Every byte comes from the integer model.",
+            limited, [burst], exact=True))
+    return cases
+
+
 def all_top_cases():
     return [top_workload()] + top_modes() + [top_impulse(), top_erased(), top_aligned(),
-                                             top_backtoback(), top_passes()]
+                                             top_backtoback(), top_passes()] + top_interferer()
 
 
 def llr_purpose(name, words):
@@ -549,7 +661,7 @@ def write_readme(out, llr_summary, top_cases):
              "specification. The data of an expected byte whose error flag is set is",
              "written as 0 and is not compared, except in the cases whose bytes all come",
              "from ``model/chip.py``, the integer model of the chip's receive path",
-             "(``top_workload`` and ``top_passes``).", "",
+             "(``top_workload``, ``top_passes`` and the ``top_interferer`` cases).", "",
              "The partition cases are listed in the table below.", ""]
     table = [(f"``{name}``", llr_purpose(name, words)) for name, words in llr_summary.items()]
     lines += rst_table(("Case", "Contents"), table)

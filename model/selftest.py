@@ -12,6 +12,7 @@ import numpy as np
 
 import chip
 import ldpc
+import make_cases
 import ofdm
 import receiver
 
@@ -219,6 +220,43 @@ def check_top_case(prefix):
     expect(f"Expected host bytes: {len(expected)} " in info, f"{name}: info byte count")
 
 
+def check_interferer(cases):
+    """top_interferer needs a later pass, and its pass-limited copies fail."""
+    prefix = os.path.join(cases, "top_interferer")
+    settings = settings_from_cfg(read_hex(prefix + ".cfg.hex", 6))
+    lines = read_hex(prefix + ".afe.hex", 4)
+    samples, _groups, starts = phase_streams(lines)[0]
+    expect(len(starts) == 1, "top_interferer: not one frame on phase 0")
+    samples = np.array(samples)
+    outcomes = chip.receive(settings, samples, starts[0])
+    plain = make_cases.outcomes_without_cancellation(settings, samples, starts[0])
+    with open(prefix + ".info.txt") as f:
+        info = f.read()
+
+    rescued = [k for k, o in enumerate(outcomes) if o.passes > 1 and o.converged]
+    expect(rescued, "top_interferer: no codeword fails pass 1 and decodes later")
+    for k, o in enumerate(outcomes):
+        if o.passes > 1:
+            verdict = f"decodes on pass {o.passes}." if o.converged else f"still fails on pass {o.passes}."
+            expect(f"Pass 1 fails codeword {k}, which {verdict}" in info,
+                   f"top_interferer: info does not give codeword {k} as the model does")
+    expect(any(not plain[k].converged for k in rescued),
+           "top_interferer: decodes without cancellation too")
+
+    last = max(outcomes[k].passes for k in rescued)
+    for passes in range(1, last):
+        name = f"top_interferer_pass{passes}"
+        limited = settings_from_cfg(read_hex(os.path.join(cases, name + ".cfg.hex"), 6))
+        expect(limited.passes == passes, f"{name}: DEC_CFG passes {limited.passes}")
+        expect(read_hex(os.path.join(cases, name + ".afe.hex"), 4) == lines,
+               f"{name}: samples differ from top_interferer")
+        expected = read_hex(os.path.join(cases, name + ".expect.hex"), 3)[:-1]
+        size = settings.info_bytes()
+        for k in rescued:
+            expect(all(e >> 11 for e in expected[k * size:(k + 1) * size]),
+                   f"{name}: codeword {k} without error set")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=DEFAULT_CASES)
@@ -238,6 +276,7 @@ def main():
         checks.append((os.path.basename(path), lambda path=path: check_llr_file(path)))
     for prefix in top_prefixes:
         checks.append((os.path.basename(prefix), lambda prefix=prefix: check_top_case(prefix)))
+    checks.append(("top_interferer passes", lambda: check_interferer(args.cases)))
 
     passed = failed = 0
     for label, check in checks:

@@ -182,6 +182,8 @@ module madras_rx_tb;
   int          expect_count;
   int          config_count;
   string       case_name;
+  string       interferer_cases [3] = '{"top_interferer_pass1", "top_interferer_pass2",
+                                        "top_interferer"};
 
   task automatic read_case(input string name);
     case_name = name;
@@ -780,6 +782,36 @@ module madras_rx_tb;
     compare_failed_data = 1'b0;
   endtask
 
+  // By the integer model the frame's codeword fails passes 1 and 2 and
+  // decodes on pass 3, once the refinements have estimated the
+  // interferers. The same samples are played with DEC_CFG allowing one, two
+  // and three passes, so the error flags show the pass that decodes.
+  task automatic run_interferer();
+    logic [15:0] value;
+    int          failed;
+    int          failed_total;
+    compare_failed_data = 1'b1;
+    failed_total        = 0;
+    foreach (interferer_cases[n]) begin
+      error_bytes = 0;
+      run_case(interferer_cases[n]);
+      failed = 0;
+      for (int i = 0; i < expect_count; i += codeword_bytes())
+        if (expect_memory[i][11]) failed++;
+      expect_equal($sformatf("failed codewords of %s", interferer_cases[n]), failed, n < 2 ? 1 : 0);
+      failed_total += failed;
+      spi_read(REG_FAILS, value);
+      expect_equal($sformatf("FAILS after %s", interferer_cases[n]), value, failed_total);
+      spi_read(REG_FRAMES, value);
+      expect_equal($sformatf("FRAMES after %s", interferer_cases[n]), value, n + 1);
+      spi_read(REG_STATUS, value);
+      expect_equal($sformatf("STATUS frame decoded and codeword failed after %s", interferer_cases[n]),
+                   value & 16'h0041, failed > 0 ? 16'h0041 : 16'h0001);
+      spi_write(REG_STATUS, 16'h0041);
+    end
+    compare_failed_data = 1'b0;
+  endtask
+
   // The rate-5/6 case is left out to keep the chip runs within 40 s; the
   // partition bench decodes that rate
   task automatic run_modes();
@@ -1265,6 +1297,7 @@ module madras_rx_tb;
       "resets":       run_resets();
       "bist":         run_bist();
       "passes":       run_passes();
+      "interferer":   run_interferer();
       default:        fail({"unknown test ", test_name});
     endcase
 
