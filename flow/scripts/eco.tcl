@@ -108,9 +108,14 @@ proc list_changes {before after round channel} {
     return $counts
 }
 
+# The copies take the time of writing, since file copy keeps the final
+# database's own, which would leave them older than the stage's input sum
 proc write_unchanged {} {
+    set now [clock seconds]
     file copy -force $::env(IN) $::env(OUT).odb
     file copy -force [file rootname $::env(IN)].def $::env(OUT).def
+    file mtime $::env(OUT).odb $now
+    file mtime $::env(OUT).def $now
     write_verilog $::env(BUILD_DIR)/eco/$::env(LEVEL).v
 }
 
