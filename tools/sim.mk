@@ -33,7 +33,7 @@ $(RESET_X_TARGETS): reset-x-%:
 	    exit $$status
 
 # ----------------------------------------------------------------------------
-# Scan shift through every chain of the final netlists
+# Scan shift through every chain of the netlists after the ECO
 # ----------------------------------------------------------------------------
 
 # The top runs on its own netlist and the partition's. SCAN_FROM names the
@@ -41,8 +41,8 @@ $(RESET_X_TARGETS): reset-x-%:
 SCAN_FROM           ?= $(BUILD)
 SCAN_MARGIN         ?= 256
 SCAN_SHIFT_TARGETS  := $(addprefix scan-shift-,$(SIM_LEVELS))
-scan_netlists_ldpc_dec  = $(SCAN_FROM)/ldpc_dec/final/ldpc_dec.v
-scan_netlists_madras_rx = $(SCAN_FROM)/madras_rx/final/madras_rx.v $(SCAN_FROM)/ldpc_dec/final/ldpc_dec.v
+scan_netlists_ldpc_dec  = $(SCAN_FROM)/ldpc_dec/eco/ldpc_dec.v
+scan_netlists_madras_rx = $(SCAN_FROM)/madras_rx/eco/madras_rx.v $(SCAN_FROM)/ldpc_dec/eco/ldpc_dec.v
 
 .PHONY: scan-shift $(SCAN_SHIFT_TARGETS)
 scan-shift: $(SCAN_SHIFT_TARGETS)
