@@ -44,3 +44,8 @@ max    = 1100
 [[goal]]
 figure = "bench_loop_excess"
 max    = 9
+
+# Outline frozen at RTL freeze: 1,100 by 2,040 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2244000
