@@ -150,11 +150,18 @@ them with their outcome on the design.
        refinement averages each residual turned back by the bin's advance of
        ``2 pi (33 + c) 30 s / 256`` for data symbol ``s``, and passes 2 and 3
        subtract the estimate turned forward by the same angle, from a
-       33-entry quarter-wave table. The noise variance is not refined, so
-       the cleaned carrier keeps the small LLRs of its preamble estimate.
-     - A unit test of the estimator path removed 10 dB of the interferer's
-       power on pass 2 and 14 dB on pass 3. No chip case needs the
-       cancellation to decode, so no chip run shows it.
+       33-entry quarter-wave table. The refinement also lowers the noise
+       variance toward the mean residual power after channel and
+       interference removal (specification, section 6.6), so a cleaned
+       carrier regains its LLRs.
+     - Chip bench run ``interferer``: two on-bin interferers 4 dB below the
+       carrier power on phase 0, present in the preamble. The codeword fails
+       passes 1 and 2 and decodes on pass 3, bytes checked, and fails every
+       pass in the model with the interference estimate held at zero. A
+       search of 1,440 model frames found such a frame 6 times, against 66
+       frames that decode on a later pass only with the estimate held at
+       zero, so the cancellation more often costs than gains (verification
+       plan, section 3.6).
    * - DR-15
      - The decoder's BIST collars held in reset by the soft reset would
        report a pass for a macro with a stuck bit.

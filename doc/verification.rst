@@ -654,6 +654,17 @@ in a copy of the cases, the ``interferer`` run failed on that byte
 (``byte 10: 02f, expected 02e``), and with one data bit of a failed byte of
 ``top_interferer_pass1`` changed it failed on byte 4.
 
+Such frames are rare. In a search of 1,440 model frames (16-QAM, rate 3/4,
+``W`` = 3, four data symbols, one to three on-bin interferers 0 to 4 dB below
+the carrier power, carrier SNR 13 to 16 dB, 40 seeds), 912 decoded on pass 1,
+223 failed every pass and 233 decoded on a later pass both with and without
+the cancellation. Six decoded on a later pass only with the cancellation, and
+66 only with the interference estimate held at 0. The refinement estimates
+an interference term on every carrier from the residual of a failed pass,
+which adds error on the clean carriers, and an interferer more than about 9
+dB above the carrier exceeds the estimate's range of 1,023. This is listed
+as a weakness of the refinement of section 6.6 of the specification.
+
 4 Port assertions
 =================
 
