@@ -95,6 +95,57 @@ flat-timing: $(FLAT_INPUTS)
 	@! grep -q '^FAIL' $(FLAT_DIR)/summary.rpt
 
 # ----------------------------------------------------------------------------
+# Clock arrival and slack at every SRAM in the functional mode, one session
+# for each corner on the inputs of the flat timing. The text report and the
+# RST tables of the integration notes name the run in their header.
+# ----------------------------------------------------------------------------
+
+MACRO_CLOCK_DIR   ?= $(FLAT_DIR)
+MACRO_CLOCK_TABLE := $(MACRO_CLOCK_DIR)/macro_clock
+MACRO_CLOCK_DOC   := doc/macro_clock.rst
+MACRO_CLOCK_RUN   ?= build $(BUILD), ECO databases of $(shell date -r $(BUILD)/$(TOP)/eco.odb '+%Y-%m-%d %H:%M' 2>/dev/null), $(FLAT_PARASITICS) parasitics
+checkout_id        = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with local changes')
+
+macro_clock_env = $(call flat_env,$(1),func) REPORT=$(MACRO_CLOCK_TABLE)_$(1).rpt MACRO_TABLE=$(MACRO_CLOCK_TABLE)_$(1)
+
+.PHONY: macro-clock-table macro-clock-doc
+macro-clock-table: $(FLAT_INPUTS) scripts/macro_clock_table.tcl
+	@mkdir -p $(MACRO_CLOCK_DIR)
+	@rm -f $(foreach c,$(FLAT_CORNERS),$(MACRO_CLOCK_TABLE)_$(c).rpt $(MACRO_CLOCK_TABLE)_$(c).txt $(MACRO_CLOCK_TABLE)_$(c).rst) \
+	    $(MACRO_CLOCK_TABLE).txt $(MACRO_CLOCK_TABLE).rst
+	@echo "clock table of the SRAMs of $(TOP), corners $(FLAT_CORNERS)"
+	@for corner in $(FLAT_CORNERS); do \
+	    case $$corner in $(foreach c,$(FLAT_CORNERS),$(c)$(rparen) top_spef=$(call flat_spef,$(TOP),$(c)); \
+	        partition_spef=$(call flat_spef,$(PARTITION),$(c));;) esac; \
+	    { env $(call macro_clock_env,$${corner}) \
+	          $(call pnr_run,scripts/macro_clock_table.tcl,$(MACRO_CLOCK_TABLE)_$${corner}.log) \
+	      || grep -qs "^FAIL" $(MACRO_CLOCK_TABLE)_$${corner}.rpt \
+	      || echo "FAIL session/$${corner}: stopped, see $(MACRO_CLOCK_TABLE)_$${corner}.log" >> $(MACRO_CLOCK_TABLE)_$${corner}.rpt; } & \
+	done; wait
+	@for corner in $(FLAT_CORNERS); do \
+	    grep -E '^(PASS|FAIL)' $(MACRO_CLOCK_TABLE)_$$corner.rpt; \
+	    grep -qs "^PASS macro_clock/$$corner:" $(MACRO_CLOCK_TABLE)_$$corner.rpt || echo "FAIL session/$$corner: no complete table"; \
+	done | tee $(MACRO_CLOCK_TABLE).rpt
+	@{ echo "Clock arrival and slack at the SRAMs of $(TOP), written by scripts/macro_clock_table.tcl (make macro-clock-table)"; \
+	   echo "Run: $(MACRO_CLOCK_RUN), checkout $(checkout_id)"; \
+	   for corner in $(FLAT_CORNERS); do echo; cat $(MACRO_CLOCK_TABLE)_$$corner.txt 2>/dev/null; done; } > $(MACRO_CLOCK_TABLE).txt
+	@! grep -q '^FAIL' $(MACRO_CLOCK_TABLE).rpt
+	@{ echo ".. $$(printf '=%.0s' $$(seq 76))"; \
+	   echo ".. macro_clock.rst : clock arrival and slack at every SRAM"; \
+	   echo ".. $$(printf '=%.0s' $$(seq 76))"; \
+	   echo ".."; \
+	   echo ".. Written by scripts/macro_clock_table.tcl (make macro-clock-table) from the"; \
+	   echo ".. run: $(MACRO_CLOCK_RUN),"; \
+	   echo ".. checkout $(checkout_id). Edit the script or the layout, not this file."; \
+	   for corner in $(FLAT_CORNERS); do echo; cat $(MACRO_CLOCK_TABLE)_$$corner.rst; done; } > $(MACRO_CLOCK_TABLE).rst
+	@echo "tables in $(MACRO_CLOCK_TABLE).txt and $(MACRO_CLOCK_TABLE).rst"
+
+# The committed tables of the integration notes, written again
+macro-clock-doc: macro-clock-table
+	@cp $(MACRO_CLOCK_TABLE).rst $(MACRO_CLOCK_DOC)
+	@echo "$(MACRO_CLOCK_DOC) from $(MACRO_CLOCK_TABLE).rst"
+
+# ----------------------------------------------------------------------------
 # All of the project's own sign-off checks
 # ----------------------------------------------------------------------------
 
@@ -116,7 +167,7 @@ check-final:
 
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.
-SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing
+SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing macro-clock-table
 CHECKS_MAKE_OPTIONS ?=
 
 .PHONY: signoff-checks
