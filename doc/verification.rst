@@ -1004,6 +1004,11 @@ Script                             Target                  Measures             
 ``scripts/flat_timing.tcl``        ``flat-timing``         Clock arrival at each SRAM port against the     Reported only
                                                            flip-flops that launch into it and capture
                                                            from it (hand-off table)
+``scripts/macro_clock_table.tcl``  ``macro-clock-table``   Clock arrival at each SRAM port from the        12 SRAMs, every
+                                                           ``clk`` pad against the flip-flops that         figure found
+                                                           launch into it and capture from it, and the
+                                                           worst slack at its pins, func mode, both
+                                                           corners (hand-off table)
 ``scripts/check_targets.py``       ``signoff-scripts``     Insertion, skew and hold cells from the         3.5 ns, 0.6 ns,
                                                            flow's own reports of the top                   under 10%
 ``scripts/check_tm2.py``           ``signoff-scripts``     TopMetal2 space beside lines wider than 5 um    5 um over a run
@@ -1079,6 +1084,19 @@ The check fails if an SRAM has no launching or no capturing flip-flop. The
 lead of the clock pin over its latest flip-flop is reported against the
 0.15 ns that the clock tree was planned for. That figure is a design budget
 and no target of the requirements, so it is not judged.
+
+``macro-clock-table`` writes the table of the integration notes from the same
+netlists and parasitics, one session for each corner in the func mode
+(``scripts/macro_clock_table.tcl``). Arrivals are counted from the input of
+the ``clk`` pad cell. The launching flip-flops are those of the port's own
+inputs, without its BIST inputs, and the capturing ones are all that read its
+data output. The setup and hold slacks are the worst at any pin of the port,
+BIST inputs included. The script fails if the netlists hold other than 12
+SRAMs, if a port has no launching or no capturing flip-flop, or if any figure
+of a row is missing, such as an arrival or a constrained path into or out of
+the port. ``make macro-clock-doc`` copies the RST tables into the notes. It
+does not check the parasitic annotation, which ``flat-timing`` checks on the
+same files.
 
 8.4 Clock-path slew
 -------------------
@@ -1245,6 +1263,11 @@ Script                             Bad input and command                        
 ``scan-shift``                     ``scan_chains.txt`` giving chain 0 one           ``scan-shift ldpc_dec chain 0: length 1491, delay 1490,
                                    flip-flop more, ``make scan-shift-ldpc_dec``     140 mismatches, FAIL``, ``scan-shift ldpc_dec: 1 of 4
                                                                                     chains failed``
+``scripts/macro_clock_table.tcl``  The top's netlist with ``A_CLK`` of ``u_fb_a1``  ``FAIL macro_clock/slow: u_core...u_fb_a1.u_sram/A_CLK:
+                                   left unconnected, in a scratch build,            no arrival of clk``, ``... port A: no constrained setup
+                                   ``make macro-clock-table``                       path from it`` and the same for hold, the same three at
+                                                                                    the fast corner, ``FAIL session/slow: no complete
+                                                                                    table`` and ``FAIL session/fast``
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``
