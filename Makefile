@@ -12,7 +12,7 @@ PARTITION    := ldpc_dec
 TOP          := madras_rx
 LEVELS       := $(PARTITION) $(TOP)
 STAGES       := floorplan scan_replace pdn place_global scan_stitch place_detail cts route_global route_detail final eco
-TREE_STAGES  := route_global route_detail final eco views
+TREE_STAGES  := route_global route_detail final eco views fill_timing
 
 .DEFAULT_GOAL := all
 
@@ -251,15 +251,15 @@ $(VIEW_DIR)/$(PARTITION)_slow.lib $(VIEW_DIR)/$(PARTITION)_typ.lib $(VIEW_DIR)/$
 $(PARTITION)-views: $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION).gds
 
 # ----------------------------------------------------------------------------
-# GDS: the final database streamed with its cells' layouts; the top's then
-# gets its seal ring and metal fill
+# GDS: the final database streamed with its cells' layouts and filled at its
+# own level; the top also gets its seal ring
 # ----------------------------------------------------------------------------
 
 CELL_GDS_$(PARTITION)  := $(CELL_GDS)
 CELL_GDS_$(TOP)        := $(CELL_GDS) $(BONDPAD_GDS)
 MACRO_GDS_$(PARTITION) := $(SRAM_GDS)
 MACRO_GDS_$(TOP)       := $(SRAM_GDS) $(VIEW_DIR)/$(PARTITION).gds
-GDS_STREAM_$(PARTITION) := $(VIEW_DIR)/$(PARTITION).gds
+GDS_STREAM_$(PARTITION) := $(BUILD)/$(PARTITION)/final/$(PARTITION)_streamed.gds
 GDS_STREAM_$(TOP)       := $(BUILD)/$(TOP)/final/$(TOP)_streamed.gds
 GDS_CELLS_OUT            = $(BUILD)/$(1)/final/$(1)_cells.gds
 
@@ -288,11 +288,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call GDS_RULES,$(level))))
 
 # The top's seal ring from the kit's script, then fill in tiles of every
-# density layer round the cells (the kit's own fill scripts take far too long
-# on a die of this size)
+# density layer round the cells at each level (the kit's own fill scripts take
+# far too long on a die of this size). The partition fills the front end and
+# Metal1 to Metal5 inside its outline, and the top keeps those layers clear of
+# it and fills the two top metals over it.
 TOP_GDS      := $(BUILD)/$(TOP)/final/$(TOP).gds
 TOP_SEALED   := $(BUILD)/$(TOP)/final/$(TOP)_sealed.gds
 die_size      = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/$(TOP)/final/final.def)
+FILL_THREADS ?= $(THREADS)
+fill_boxes    = $(BUILD)/$(1)/final/$(1)_fill_boxes.txt
+FILL_OPTIONS_$(PARTITION) := -rd layers="front_end 8/22 10/22 30/22 50/22 67/22" \
+                             -rd dense_layers="8/22 10/22 30/22 50/22 67/22" -rd bars_alone=""
+FILL_OPTIONS_$(TOP)       := -rd keep_cells=$(PARTITION)
 
 $(TOP_SEALED): $(GDS_STREAM_$(TOP))
 	@echo "seal ring of $(TOP)"
@@ -300,11 +307,35 @@ $(TOP_SEALED): $(GDS_STREAM_$(TOP))
 	    -rd height=$(word 2,$(die_size)) -rd input=$< -rd output=$@,$(BUILD)/$(TOP)/logs/sealring.log)
 	@test -s $@
 
-$(TOP_GDS): $(TOP_SEALED) flow/scripts/fill.py
-	@echo "fill of $(TOP)"
-	@$(call klayout_run,flow/scripts/fill.py,-rd input=$< -rd output=$@,$(BUILD)/$(TOP)/logs/fill.log)
-	@grep FILL $(BUILD)/$(TOP)/logs/fill.log
-	@test -s $@
+# $(call FILL_RULES,LEVEL,INPUT,OUTPUT)
+define FILL_RULES
+$(3): $(2) flow/scripts/fill.py
+	@echo "fill of $(1)"
+	@$$(call klayout_run,flow/scripts/fill.py,-rd input=$(2) -rd output=$$@ -rd level=$(1) \
+	    -rd threads=$(FILL_THREADS) -rd boxes=$(call fill_boxes,$(1)) $(FILL_OPTIONS_$(1)),$(BUILD)/$(1)/logs/fill.log)
+	@grep FILL $(BUILD)/$(1)/logs/fill.log
+	@test -s $$@
+
+$(call fill_boxes,$(1)): $(3)
+	@test -s $$@
+
+# Timing with and without the fill, each extracted from the ECO's database;
+# fails where the fill leaves a negative slack
+$(BUILD)/$(1)/fill/fill_timing.txt: $(BUILD)/$(1)/eco.odb $(call fill_boxes,$(1)) flow/scripts/fill_timing.tcl \
+                                    flow/scripts/extract.tcl flow/scripts/load.tcl flow/$(1)/config.tcl $(call sdc_of,$(1))
+	@mkdir -p $$(@D)
+	@echo "timing of $(1) with its fill"
+	@env $(call stage_env,$(1),fill_timing) IN=$(BUILD)/$(1)/eco.odb FILL_BOXES=$(call fill_boxes,$(1)) \
+	    $$(call pnr_run,flow/scripts/fill_timing.tcl,$(BUILD)/$(1)/logs/fill_timing.log) \
+	    || { tail -20 $(BUILD)/$(1)/logs/fill_timing.log; exit 1; }
+	@python3 scripts/fill_timing.py $(BUILD)/$(1)/logs/fill_timing.log | tee $$@.new && mv $$@.new $$@
+endef
+
+$(eval $(call FILL_RULES,$(PARTITION),$(GDS_STREAM_$(PARTITION)),$(VIEW_DIR)/$(PARTITION).gds))
+$(eval $(call FILL_RULES,$(TOP),$(TOP_SEALED),$(TOP_GDS)))
+
+.PHONY: fill-timing
+fill-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/fill/fill_timing.txt)
 
 # The project's own checks of the top's targets: clock insertion and skew and
 # the hold cells from the flow's reports, TopMetal2 spacing in the GDS, and the
@@ -312,7 +343,7 @@ $(TOP_GDS): $(TOP_SEALED) flow/scripts/fill.py
 # its own GDS, since sign-off's DRC of the top does not look inside the
 # partition
 .PHONY: signoff-scripts
-signoff-scripts: $(BUILD)/$(TOP)/final.odb $(TOP_GDS)
+signoff-scripts: $(BUILD)/$(TOP)/eco.odb $(TOP_GDS)
 	@status=0; \
 	python3 scripts/check_targets.py $(BUILD)/$(TOP)/reports/final.clock_tree.rpt \
 	    $(BUILD)/$(TOP)/reports/cts.hold_cells.rpt || status=1; \
@@ -418,26 +449,38 @@ include scripts/checks.mk
 # Sign-off of every level from a clean build
 # ----------------------------------------------------------------------------
 
-# The partition first, since the top's levels check reads its whole run. Each
-# step runs whatever came before, and the target fails if any step failed or
-# any verdict is other than SIGNOFF PASS. SIGNOFF_LEVELS=madras_rx runs the
-# top alone against the partition's last whole run.
+# The partition's run starts as soon as its layout is built, beside the
+# top's flow, and the top's run once its own layout and the partition's run
+# are done, since the top's levels check reads that run. A run that fails
+# does not stop the other, and the target fails if any verdict is other than
+# SIGNOFF PASS or the own checks fail. SIGNOFF_LEVELS=madras_rx runs the top
+# alone against the partition's last whole run.
 SIGNOFF_CMD    ?= signoff
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LEVELS ?= $(LEVELS)
+SIGNOFF_JOBS   ?= 2
+
+signoff_layout_$(PARTITION) := $(PARTITION)-views $(PARTITION)-gds
+signoff_layout_$(TOP)       := $(TOP)-eco $(TOP)-gds $(if $(filter $(PARTITION),$(SIGNOFF_LEVELS)),signoff-run-$(PARTITION))
+
+.PHONY: $(foreach level,$(LEVELS),signoff-run-$(level))
+$(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: $$(signoff_layout_$$*)
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "sign-off of $*"
+	@$(SIGNOFF_CMD) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* \
+	    > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -1); \
+	echo "$*: $${verdict:-no verdict}" | tee $(SIGNOFF_DIR)/$*.verdict
 
 .PHONY: signoff
-signoff: all
-	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; : > $(SIGNOFF_DIR)/summary.txt; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    $(SIGNOFF_CMD) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level \
-	        > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
-	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$level.log | tail -1); \
-	    echo "$$level: $${verdict:-no verdict}" | tee -a $(SIGNOFF_DIR)/summary.txt; \
-	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	done; \
+signoff:
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).verdict)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(THREADS) \
+	    $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)) all; \
+	status=$$?; \
+	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).verdict) > $(SIGNOFF_DIR)/summary.txt || status=1; \
+	grep -q -v ': SIGNOFF PASS' $(SIGNOFF_DIR)/summary.txt && status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-checks > $(SIGNOFF_DIR)/checks.log 2>&1 \
 	    && echo "own checks: PASS" | tee -a $(SIGNOFF_DIR)/summary.txt \
 	    || { echo "own checks: FAIL" | tee -a $(SIGNOFF_DIR)/summary.txt; status=1; }; \

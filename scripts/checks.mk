@@ -167,7 +167,8 @@ check-final:
 
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.
-SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing macro-clock-table
+SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing macro-clock-table \
+                       fill-timing
 CHECKS_MAKE_OPTIONS ?=
 
 .PHONY: signoff-checks

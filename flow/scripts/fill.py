@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# fill.py : density fill of the top, one fill cell a layer
+# fill.py : density fill of a level, one fill cell a pattern
 # ----------------------------------------------------------------------------
 
 import os
@@ -10,6 +10,10 @@ import klayout.db as db
 
 EDGE_SEAL = (39, 0)
 THREADS = int(globals().get("threads", 8))
+LEVEL = globals().get("level", "chip")
+KEEP_CELLS = globals().get("keep_cells", "").split()
+LAYERS = globals().get("layers", "").split()
+BOXES = globals().get("boxes", "")
 
 # Front-end fill: one tile holds a 4.0 um Activ square and a GatPoly bar
 # below the next square, each 1.1 um from the other (AFil.c, GFil.d);
@@ -22,25 +26,68 @@ FRONT_END_TILE = {
 FRONT_END_KEEP = [(1, 0), (5, 0), (6, 0), (31, 0), (26, 0), (46, 21), (7, 21), (28, 0), (14, 0)]
 FRONT_END_SPACE = 1.1
 
-# Metal fill: 5.0 by 2.0 um bars 1.2 um apart, as the kit's own pattern, 1.0
-# um from the layer's wires (MFil.c asks 0.42); top metals 5.0 by 10.0 um,
-# 3.0 um apart and from their wires (TM1Fil.c)
+# Metal fill in passes. The first lays bars of 5.0 by 2.0 um on the level's
+# grid, the kit's own shape; the next fill what the bars leave, each polygon
+# on its own grid: 1.0 um wide slots up to 4.6 um long along the layer's
+# routing direction, which fit the gaps of five tracks or more between
+# routes, then 1.0 um squares. Fill keeps 0.45 um from the layer's wires
+# (MFil.c asks 0.42) and 1.0 um from device markers (MFil.d), and shapes are
+# 0.45 um apart (MFil.b). Layers named in dense_layers take the bars 0.6 um
+# apart, the others 1.2 um apart with no slots; the top's Metal3 to Metal5
+# stay sparse, because the pad ring already brings them near the 75% window
+# maximum there, and its Metal5 takes the bars alone. Top metals: 5.0 by 10.0
+# um, 3.0 um apart and from their wires (TM1Fil.c).
+DENSE_BAR = ((5.6, 2.6), (5.0, 2.0))
+SPARSE_BAR = ((6.2, 3.2), (5.0, 2.0))
+SLOT = {"v": ((1.45, 5.05), (1.0, 4.6)), "h": ((5.05, 1.45), (4.6, 1.0))}
+SQUARE = ((1.45, 1.45), (1.0, 1.0))
+TOP_METAL_BAR = ((8.0, 13.0), (5.0, 10.0))
+DENSE_LAYERS = globals().get("dense_layers", "8/22 10/22").split()
+BARS_ALONE = globals().get("bars_alone", "67/22").split()
 METALS = [
-    # drawing, pin, fill, tile, bar, space to wires
-    ((8, 0),   (8, 2),   (8, 22),   (6.2, 3.2),  (5.0, 2.0),  1.0),
-    ((10, 0),  (10, 2),  (10, 22),  (6.2, 3.2),  (5.0, 2.0),  1.0),
-    ((30, 0),  (30, 2),  (30, 22),  (6.2, 3.2),  (5.0, 2.0),  1.0),
-    ((50, 0),  (50, 2),  (50, 22),  (6.2, 3.2),  (5.0, 2.0),  1.0),
-    ((67, 0),  (67, 2),  (67, 22),  (6.2, 3.2),  (5.0, 2.0),  1.0),
-    ((126, 0), (126, 2), (126, 22), (8.0, 13.0), (5.0, 10.0), 3.0),
-    ((134, 0), (134, 2), (134, 22), (8.0, 13.0), (5.0, 10.0), 3.0),
+    # drawing, pin, fill, routing direction, space to wires
+    ((8, 0),   (8, 2),   (8, 22),   "h", 0.45),
+    ((10, 0),  (10, 2),  (10, 22),  "v", 0.45),
+    ((30, 0),  (30, 2),  (30, 22),  "h", 0.45),
+    ((50, 0),  (50, 2),  (50, 22),  "v", 0.45),
+    ((67, 0),  (67, 2),  (67, 22),  "h", 0.45),
+    ((126, 0), (126, 2), (126, 22), None, 3.0),
+    ((134, 0), (134, 2), (134, 22), None, 3.0),
 ]
 
+
+def patterns_of(filler, direction):
+    name = "%d/%d" % filler
+    if direction is None:
+        return [TOP_METAL_BAR]
+    if name in DENSE_LAYERS:
+        return [DENSE_BAR, SLOT[direction], SQUARE]
+    if name in BARS_ALONE:
+        return [SPARSE_BAR]
+    return [SPARSE_BAR, SQUARE]
+
+
+DEVICE_MARK = (26, 0)
+ROUTING_NAMES = {(8, 22): "Metal1", (10, 22): "Metal2", (30, 22): "Metal3", (50, 22): "Metal4",
+                 (67, 22): "Metal5", (126, 22): "TopMetal1", (134, 22): "TopMetal2"}
+
 # The kit's SRAMs hold their bit cells as empty cells, though the memories
-# block Metal1 to Metal4: no fill there over any SRAM, the partition's too
+# block Metal1 to Metal4: no fill there over any SRAM
 SRAM_METALS = [(8, 22), (10, 22), (30, 22), (50, 22)]
 SRAM_PREFIX = "RM_IHPSG13_"
 PAD_PREFIXES = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+
+# The I/O cells carry next to no Metal2 (0 to 31%), and their ring is a fifth
+# of the die: Metal2 fill goes into them too, clear of their own Metal2, and
+# stays out of the bond pads alone
+PAD_METALS = [(10, 22)]
+BOND_PREFIXES = ("bondpad",)
+
+# A partition fills Metal1 to Metal5 and the front end itself; the top keeps
+# those layers 1.0 um clear of the partition and fills the top metals over it
+PARTITION_LAYERS = [(1, 22), (5, 22), (8, 22), (10, 22), (30, 22), (50, 22), (67, 22)]
+PARTITION_SPACE = 1.0
+EDGE_SPACE = 1.0
 
 # Keep-outs and free area are worked out in windows of about this size, in
 # parallel processes, so that no layer is ever held flat whole
@@ -57,7 +104,7 @@ dbu = layout.dbu
 keep_layout = db.Layout()
 keep_layout.read(input)
 for cell in keep_layout.each_cell():
-    if cell.name.startswith("RM_IHPSG13_"):
+    if cell.name.startswith(SRAM_PREFIX):
         cell.clear()
 keep_top = keep_layout.cell(top.name)
 
@@ -66,15 +113,15 @@ def um(value):
     return int(round(value / dbu))
 
 
-def boxes_of(prefix, cell, transform, found, depth):
-    """Outlines of the instances of cells named with prefix, at any level"""
+def boxes_of(prefixes, cell, transform, found, depth):
+    """Outlines of the instances of cells named with a prefix, at any level"""
     for instance in cell.each_inst():
         child = instance.cell
         total = transform * instance.cplx_trans
-        if child.name.startswith(prefix):
+        if child.name.startswith(prefixes):
             found.insert(child.bbox().transformed(total))
         elif depth > 0 and not child.name.startswith(("VIA", "via")):
-            boxes_of(prefix, child, total, found, depth - 1)
+            boxes_of(prefixes, child, total, found, depth - 1)
 
 
 def make_fill_cell(name, fill_shapes, size):
@@ -84,24 +131,11 @@ def make_fill_cell(name, fill_shapes, size):
     return cell, db.Box(0, 0, um(size[0]), um(size[1]))
 
 
-def window_fill(job, window):
-    """Arrays of fill tiles of one job in one window: corner, steps, counts"""
-    name, (cell, footprint), keep, outlines, space, _ = job
-    reach = window.enlarged(um(space + 1.0), um(space + 1.0))
-    blocked = db.Region()
-    for spec in keep:
-        blocked.insert(keep_top.begin_shapes_rec_touching(keep_layout.layer(*spec), reach))
-    if outlines == "cells":
-        for instance in top.each_overlapping_inst(reach):
-            if not instance.cell.name.startswith(("VIA", "via", "fill_", "sealring")):
-                blocked.insert(instance.bbox())
-    else:
-        blocked += outlines & db.Region(reach)
-    free = (inside & db.Region(window)) - blocked.merged().sized(um(space))
-    if free.is_empty():
-        return []
+def tile_arrays(cell, footprint, region, grid):
+    """Fill one region on the level's grid, or on each polygon's own where
+    grid is None, and hand back its tile arrays"""
     scratch = layout.create_cell("fill_scratch")
-    scratch.fill_region(free, cell.cell_index(), footprint, origin)
+    scratch.fill_region(region, cell.cell_index(), footprint, grid)
     arrays = []
     for instance in scratch.each_inst():
         corner = instance.trans.disp
@@ -114,8 +148,45 @@ def window_fill(job, window):
     return arrays
 
 
+def covered(arrays, footprint):
+    """Footprints of placed tile arrays, as one region"""
+    region = db.Region()
+    for x, y, ax, ay, bx, by, na, nb in arrays:
+        right = x + footprint.width() + ax * (na - 1) + bx * (nb - 1)
+        top_edge = y + footprint.height() + ay * (na - 1) + by * (nb - 1)
+        region.insert(db.Box(x, y, right, top_edge))
+    return region
+
+
+def window_fill(job, window):
+    """Tile arrays of each pattern of one job in one window"""
+    name, patterns, keep, outlines, space, _ = job
+    reach = window.enlarged(um(space + 1.0), um(space + 1.0))
+    blocked = db.Region()
+    for spec in keep:
+        blocked.insert(keep_top.begin_shapes_rec_touching(keep_layout.layer(*spec), reach))
+    if outlines == "cells":
+        for instance in top.each_overlapping_inst(reach):
+            if not instance.cell.name.startswith(("VIA", "via", "fill_", "sealring", LEVEL + "_fill_")):
+                blocked.insert(instance.bbox())
+    else:
+        blocked += outlines & db.Region(reach)
+    free = (inside & db.Region(window)) - blocked.merged().sized(um(space))
+    marks = db.Region(keep_top.begin_shapes_rec_touching(keep_layout.layer(*DEVICE_MARK), reach))
+    if outlines != "cells" and not marks.is_empty():
+        free -= marks.sized(um(1.0 if space < 3.0 else 4.9))
+    found = []
+    for index, (cell, footprint) in enumerate(patterns):
+        if free.is_empty():
+            break
+        arrays = tile_arrays(cell, footprint, free, origin if index == 0 else None)
+        found.append((index, arrays))
+        free -= covered(arrays, footprint)
+    return found
+
+
 def windows_of(footprint):
-    """Windows on the fill grid of one job, so that no tile straddles two"""
+    """Windows on the first pattern's grid, so that no tile straddles two"""
     step_x = footprint.width() * max(1, int(um(WINDOW) / footprint.width()))
     step_y = footprint.height() * max(1, int(um(WINDOW) / footprint.height()))
     found = []
@@ -130,36 +201,72 @@ def windows_of(footprint):
 
 
 start = time.time()
+
+# Area to fill: inside the seal ring at the top, inside the outline less an
+# edge margin in a partition, whose neighbours' wires meet its pins there
 seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
-inside = seal.merged().holes()
-if inside.is_empty():
-    raise SystemExit("fill.py: no seal ring (39/0) in " + input)
+if not seal.is_empty():
+    inside = seal.merged().holes()
+    if inside.is_empty():
+        raise SystemExit("fill.py: the seal ring (39/0) of %s encloses nothing" % input)
+else:
+    inside = db.Region(top.bbox()).sized(-um(EDGE_SPACE))
 bounds = inside.bbox()
 origin = db.Point(bounds.left, bounds.bottom)
 
-# Outlines: the pad ring, and every SRAM at either level
+# Outlines: the pad ring, every SRAM at either level, and the partitions that
+# fill themselves
 pads = db.Region()
-for instance in top.each_inst():
-    if instance.cell.name.startswith(PAD_PREFIXES):
-        pads.insert(instance.bbox())
+boxes_of(PAD_PREFIXES, top, db.ICplxTrans(), pads, 0)
 srams = db.Region()
 boxes_of(SRAM_PREFIX, top, db.ICplxTrans(), srams, 2)
+partitions = db.Region()
+if KEEP_CELLS:
+    boxes_of(tuple(KEEP_CELLS), top, db.ICplxTrans(), partitions, 0)
+    if partitions.is_empty():
+        raise SystemExit("fill.py: no instance of %s in %s" % (" ".join(KEEP_CELLS), input))
+bond_pads = db.Region()
+boxes_of(BOND_PREFIXES, top, db.ICplxTrans(), bond_pads, 0)
 pads.merge()
+bond_pads.merge()
 srams.merge()
+partitions = partitions.merged().sized(um(PARTITION_SPACE))
+
+
+def outlines_of(filler):
+    found = bond_pads.dup() if filler in PAD_METALS else pads.dup()
+    if filler in SRAM_METALS:
+        found += srams
+    if filler in PARTITION_LAYERS:
+        found += partitions
+    return found
+
 
 # Front-end fill keeps out of every cell's outline; metal fill out of the
 # pads, and out of the SRAMs on Metal1 to Metal4
-jobs = [("front_end", make_fill_cell("fill_front_end", FRONT_END_TILE["shapes"], FRONT_END_TILE["size"]),
-         FRONT_END_KEEP, "cells", FRONT_END_SPACE, list(FRONT_END_TILE["shapes"]))]
-for drawing, pin, filler, size, bar, space in METALS:
-    fill_shapes = {filler: ((size[0] - bar[0]) / 2, (size[1] - bar[1]) / 2,
-                            (size[0] + bar[0]) / 2, (size[1] + bar[1]) / 2)}
-    outlines = pads + srams if filler in SRAM_METALS else pads
-    jobs.append(("%d/%d" % filler, make_fill_cell("fill_%d_%d" % filler, fill_shapes, size),
-                 [drawing, pin], outlines, space, [filler]))
+def wanted(name):
+    return not LAYERS or name in LAYERS
 
-work = [(index, window) for index, job in enumerate(jobs) for window in windows_of(job[1][1])]
-print("FILL %d windows in %d processes, set up in %.0f s" % (len(work), THREADS, time.time() - start))
+
+unknown = set(LAYERS + DENSE_LAYERS + BARS_ALONE) - {"front_end"} - {"%d/%d" % metal[2] for metal in METALS}
+if unknown:
+    raise SystemExit("fill.py: unknown layers " + " ".join(sorted(unknown)))
+jobs = []
+if wanted("front_end"):
+    front_end = make_fill_cell(LEVEL + "_fill_front_end", FRONT_END_TILE["shapes"], FRONT_END_TILE["size"])
+    jobs.append(("front_end", [front_end], FRONT_END_KEEP, "cells", FRONT_END_SPACE, list(FRONT_END_TILE["shapes"])))
+for drawing, pin, filler, direction, space in METALS:
+    if not wanted("%d/%d" % filler):
+        continue
+    cells = []
+    for number, (size, bar) in enumerate(patterns_of(filler, direction)):
+        fill_shapes = {filler: ((size[0] - bar[0]) / 2, (size[1] - bar[1]) / 2,
+                                (size[0] + bar[0]) / 2, (size[1] + bar[1]) / 2)}
+        cells.append(make_fill_cell("%s_fill_%d_%d_%d" % (LEVEL, filler[0], filler[1], number), fill_shapes, size))
+    jobs.append(("%d/%d" % filler, cells, [drawing, pin], outlines_of(filler), space, [filler]))
+
+work = [(index, window) for index, job in enumerate(jobs) for window in windows_of(job[1][0][1])]
+print("FILL %s: %d windows in %d processes, set up in %.0f s" % (LEVEL, len(work), THREADS, time.time() - start))
 
 # Each process takes every n-th window and hands back its tile arrays
 children = []
@@ -183,18 +290,36 @@ for pid, read_end in children:
     if status != 0:
         raise SystemExit("fill.py: a fill process failed")
 
-# One fill cell a layer, placed in the top cell as arrays
-counts = [0] * len(jobs)
-for index, arrays in results:
-    cell = jobs[index][1][0]
-    for x, y, ax, ay, bx, by, na, nb in arrays:
-        top.insert(db.CellInstArray(cell.cell_index(), db.Trans(x, y), db.Vector(ax, ay), db.Vector(bx, by), na, nb))
-        counts[index] += na * nb
+# Fill cells placed in the level's own cell as arrays. The metal tiles are
+# also listed, an array a line with its shape, for the extraction that bounds
+# the fill's effect on timing.
+counts = {}
+listing = open(BOXES, "w") if BOXES else None
+for index, per_pattern in results:
+    for number, arrays in per_pattern:
+        cell = jobs[index][1][number][0]
+        shapes = [(ROUTING_NAMES[spec], cell.bbox_per_layer(layout.layer(*spec))) for spec in jobs[index][5]
+                  if spec in ROUTING_NAMES]
+        for x, y, ax, ay, bx, by, na, nb in arrays:
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans(x, y), db.Vector(ax, ay), db.Vector(bx, by),
+                                        na, nb))
+            counts[(index, number)] = counts.get((index, number), 0) + na * nb
+            for name, box in shapes if listing else []:
+                listing.write("%s %d %d %d %d %d %d %d %d %d %d %d %d\n" % (name, x, y, ax, ay, bx, by, na, nb,
+                                                                           box.left, box.bottom, box.right, box.top))
+if listing:
+    listing.close()
 
-die_area = inside.area() * dbu * dbu
-for (name, (cell, footprint), keep, outlines, space, fills), placed in zip(jobs, counts):
-    shape_area = sum(cell.bbox_per_layer(layout.layer(*spec)).area() for spec in fills) * dbu * dbu
-    print("FILL %-9s %7d tiles, %5.1f%% of the area inside the seal ring" % (name, placed, 100.0 * placed * shape_area / die_area))
+fill_area = inside.area() * dbu * dbu
+for index, (name, patterns, keep, outlines, space, fills) in enumerate(jobs):
+    total = 0.0
+    tiles = 0
+    for number, (cell, footprint) in enumerate(patterns):
+        placed = counts.get((index, number), 0)
+        shape_area = sum(cell.bbox_per_layer(layout.layer(*spec)).area() for spec in fills) * dbu * dbu
+        total += placed * shape_area
+        tiles += placed
+    print("FILL %-9s %8d tiles, %5.1f%% of the area filled" % (name, tiles, 100.0 * total / fill_area))
 
 print("FILL done in %.0f s" % (time.time() - start))
 options = db.SaveLayoutOptions()
