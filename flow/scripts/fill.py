@@ -293,13 +293,24 @@ for pid, read_end in children:
 # Fill cells placed in the level's own cell as arrays. The metal tiles are
 # also listed, an array a line with its shape, for the extraction that bounds
 # the fill's effect on timing.
+# The tile shapes are looked up before any insertion: a layer lookup updates
+# the whole layout, which grows with every array inserted.
+tile_shapes = {}
+for index, job in enumerate(jobs):
+    for number, (cell, footprint) in enumerate(job[1]):
+        tile_shapes[(index, number)] = [(ROUTING_NAMES[spec], cell.bbox_per_layer(layout.layer(*spec)))
+                                        for spec in job[5] if spec in ROUTING_NAMES]
+shape_areas = {}
+for index, job in enumerate(jobs):
+    for number, (cell, footprint) in enumerate(job[1]):
+        shape_areas[(index, number)] = sum(cell.bbox_per_layer(layout.layer(*spec)).area() for spec in job[5])
+
 counts = {}
 listing = open(BOXES, "w") if BOXES else None
 for index, per_pattern in results:
     for number, arrays in per_pattern:
         cell = jobs[index][1][number][0]
-        shapes = [(ROUTING_NAMES[spec], cell.bbox_per_layer(layout.layer(*spec))) for spec in jobs[index][5]
-                  if spec in ROUTING_NAMES]
+        shapes = tile_shapes[(index, number)]
         for x, y, ax, ay, bx, by, na, nb in arrays:
             top.insert(db.CellInstArray(cell.cell_index(), db.Trans(x, y), db.Vector(ax, ay), db.Vector(bx, by),
                                         na, nb))
@@ -316,8 +327,7 @@ for index, (name, patterns, keep, outlines, space, fills) in enumerate(jobs):
     tiles = 0
     for number, (cell, footprint) in enumerate(patterns):
         placed = counts.get((index, number), 0)
-        shape_area = sum(cell.bbox_per_layer(layout.layer(*spec)).area() for spec in fills) * dbu * dbu
-        total += placed * shape_area
+        total += placed * shape_areas[(index, number)] * dbu * dbu
         tiles += placed
     print("FILL %-9s %8d tiles, %5.1f%% of the area filled" % (name, tiles, 100.0 * total / fill_area))
 
