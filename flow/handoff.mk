@@ -4,8 +4,6 @@
 
 HANDOFF_DIR            ?= $(BUILD)/handoff
 HANDOFF_WORK           ?= $(BUILD)/$(TOP)/handoff
-HANDOFF_SPEF           ?= $(call spef_file,$(TOP))
-HANDOFF_PARTITION_SPEF ?= $(call spef_file,$(PARTITION))
 HANDOFF_CORNERS        := slow typ fast
 HANDOFF_MODES          := func shift mbist
 
@@ -20,7 +18,10 @@ PAD_LIST_ARGS    = --def $(FINAL_DEF) --lef $(PAD_LEFS) --interface doc/interfac
 BONDING_ARGS     = -rd def_file=$(FINAL_DEF) -rd lefs="$(PAD_LEFS)" -rd interface=doc/interface.rst
 
 HANDOFF_FILES := $(TOP).gds $(TOP).v $(TOP).pg.v $(TOP).lef $(foreach c,$(HANDOFF_CORNERS),$(TOP)_$(c).lib) \
-                 $(TOP).spef $(PARTITION).spef $(foreach m,$(HANDOFF_MODES),$(TOP)_$(m).sdc) \
+                 $(PARTITION).v $(PARTITION).pg.v $(PARTITION).lef \
+                 $(foreach c,$(HANDOFF_CORNERS),$(PARTITION)_$(c).lib) \
+                 $(foreach level,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(level)_$(c).spef)) \
+                 $(foreach level,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(level)_$(m).sdc)) \
                  $(TOP)_pads.csv $(TOP)_bonding.png
 
 .PHONY: handoff padlist-doc bonding-doc
@@ -41,12 +42,28 @@ $(HANDOFF_DIR)/$(TOP).v: $(TOP_FINAL) $(PARTITION_FINAL)
 	@mkdir -p $(@D)
 	@cat $(BUILD)/$(PARTITION)/eco/$(PARTITION).v $(BUILD)/$(TOP)/eco/$(TOP).v > $@
 
-# The top's parasitics, and the partition's for its instance
-$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_SPEF)
+$(HANDOFF_DIR)/$(PARTITION).v: $(PARTITION_FINAL)
+	@mkdir -p $(@D)
+	@cp $(BUILD)/$(PARTITION)/eco/$(PARTITION).v $@
+
+# The partition's abstract and timing views, one corner a session
+$(HANDOFF_DIR)/$(PARTITION).lef: $(VIEW_DIR)/$(PARTITION).lef
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF_DIR)/$(PARTITION).spef: $(HANDOFF_PARTITION_SPEF)
+$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(PARTITION)_$(c).lib): $(HANDOFF_DIR)/%.lib: $(VIEW_DIR)/%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Parasitics of each level at each RC corner: the final extraction's nominal
+# file is the typical corner, and the slow and fast files scale its
+# capacitance by the level's flow(rc_scale)
+$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)_typ.spef): $(HANDOFF_DIR)/%_typ.spef: $$(call spef_file,$$*)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(foreach c,slow fast,$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)_$(c).spef)): $(HANDOFF_DIR)/%.spef: \
+        $(CHECKS_OUT)/$$(subst _slow,,$$(subst _fast,,$$*))/final/%.spef
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -59,7 +76,7 @@ handoff_env = $(call stage_env,$(1),handoff) IN=$(BUILD)/$(1)/eco.odb REPORTS=$(
 # Netlists with supply connections, the partition's ahead of the top's, and
 # the constraints of every mode
 netlist_env = $(call handoff_env,$(TOP)) OUT=$(HANDOFF_WORK)/$(TOP) MODES="$(HANDOFF_MODES)"
-partition_netlist_env = $(call handoff_env,$(PARTITION)) OUT=$(HANDOFF_WORK)/$(PARTITION) MODES=
+partition_netlist_env = $(call handoff_env,$(PARTITION)) OUT=$(HANDOFF_WORK)/$(PARTITION) MODES="$(HANDOFF_MODES)"
 
 $(HANDOFF_WORK)/netlist.sum: $(TOP_FINAL) $(PARTITION_FINAL) flow/scripts/handoff_netlist.tcl flow/scripts/load.tcl \
                              flow/$(TOP)/config.tcl flow/$(PARTITION)/config.tcl $(call sdc_of,$(TOP)) \
@@ -74,9 +91,12 @@ $(HANDOFF_DIR)/$(TOP).pg.v: $(HANDOFF_WORK)/netlist.sum
 	@env $(netlist_env) $(call pnr_run,flow/scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_$(TOP).log) \
 	    || { tail -20 $(HANDOFF_WORK)/netlist_$(TOP).log; exit 1; }
 	@cat $(HANDOFF_WORK)/$(PARTITION).pg.v $(HANDOFF_WORK)/$(TOP).pg.v > $@
-	@for mode in $(HANDOFF_MODES); do cp $(HANDOFF_WORK)/$(TOP)_$$mode.sdc $(@D)/; done
+	@cp $(HANDOFF_WORK)/$(PARTITION).pg.v $(@D)/$(PARTITION).pg.v
+	@for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do \
+	    cp $(HANDOFF_WORK)/$${level}_$$mode.sdc $(@D)/; done; done
 
-$(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(m).sdc): $(HANDOFF_DIR)/$(TOP).pg.v
+$(HANDOFF_DIR)/$(PARTITION).pg.v $(foreach level,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(m).sdc)): \
+        $(HANDOFF_DIR)/$(TOP).pg.v
 	@test -s $@
 
 # LEF abstract of the whole die
