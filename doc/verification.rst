@@ -1017,8 +1017,13 @@ Script                             Target                  Measures             
                                                            routing layers and scan chains of each          settings of each
                                                            placed level                                    level
 ``scripts/check_floorplan.tcl``    ``check-final``         The same on the routed databases, where it      No signal wire
-                                                           also stands in for the sign-off command's       above Metal5
-                                                           top-layer item (``signoff/pending``)
+                                                           measures the rule that signals route on         above Metal5
+                                                           Metal1 to Metal5 at the top, whose limits
+                                                           hold no top-layer item
+``scripts/fill_timing.py``         ``fill-timing``         Setup and hold of each level extracted with     Slack of 0 ns
+                                                           its metal fill as a grounded net, against       or more with
+                                                           the same extraction without it, every mode      the fill
+                                                           and both corners
 ``tests/reset_x``                  ``reset-x``             No control output unknown after reset, on the   No failure
                                                            RTL with the kit's models
 ``tests/scan_shift``               ``scan-shift``          Shift through every chain of the final          No mismatch, every
@@ -1268,6 +1273,9 @@ Script                             Bad input and command                        
                                    ``make macro-clock-table``                       path from it`` and the same for hold, the same three at
                                                                                     the fast corner, ``FAIL session/slow: no complete
                                                                                     table`` and ``FAIL session/fast``
+``scripts/fill_timing.py``         A log with one setup slack of -0.010 ns with     ``FAIL fill_timing/x: func slow setup slack -0.010 ns
+                                   fill, and a log with no timing or shape count    with fill``; ``FAIL fill_timing/None: the log gives no
+                                                                                    count of fill shapes`` and ``... gives no timing``
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``

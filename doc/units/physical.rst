@@ -107,3 +107,47 @@ pins are, and the top reaches them from TopMetal2. The static drop budget is
 rail. TopMetal2 lines wider than 5 um keep 5 um from their neighbours wherever
 they run side by side over 50 um, which ``scripts/check_tm2.py`` measures on
 the final GDS.
+
+10.7 Metal fill
+---------------
+
+The kit's deck asks for a global density of 35% to 60% on Metal1 to Metal5
+(rules Mn.j and Mn.k), 25% to 70% on the two top metals, 35% to 55% of Activ
+and at least 15% of GatPoly, and a coverage of 25% to 75% on Metal1 to Metal5
+in every window of 800 by 800 um, stepped by 400 um. Fill shapes are 1.0 to
+5.0 um wide and keep 0.42 um from wires and from each other. Run 008 measured
+the densities of the first column of the table below, short on Metal1 and
+Metal2 and in 26, 15, 12 and 12 windows on Metal2 to Metal5.
+
+Each level fills itself, the partition inside its outline on the front end
+and Metal1 to Metal5, the top elsewhere and on the top metals over the
+partition. The partition covers 22% of the die, so a window of the top can
+lie wholly inside it, and the partition works to 30% in each of its own
+windows on every metal. The pad ring covers 40% of the die. Its cells hold
+72% to 81% of Metal3 to TopMetal1 but almost no Metal2, so Metal2 also fills
+the I/O cells, and the top's Metal3 to Metal5 are filled sparsely to keep the
+ring's windows below 75%. The targets in the table keep five points inside
+each global limit.
+
+==========  ============  ==============  =============================
+Layer       Run 008       Global target   Window target
+==========  ============  ==============  =============================
+Activ       37.03%        35% to 50%      25% to 65% (unchanged)
+GatPoly     15.90%        15% or more     none
+Metal1      34.88%        40% to 55%      30% to 70%
+Metal2      25.23%        40% to 55%      30% to 70%
+Metal3      40.11%        40% to 55%      30% to 70%
+Metal4      40.72%        40% to 55%      30% to 70%
+Metal5      41.54%        40% to 55%      30% to 70%
+TopMetal1   43.82%        30% to 65%      none
+TopMetal2   39.37%        30% to 65%      none
+==========  ============  ==============  =============================
+
+``flow/scripts/fill.py`` lays 5.0 by 2.0 um bars on the level's grid, then
+1.0 um slots up to 4.6 um long along each layer's routing direction and 1.0
+um squares in what the bars leave, each polygon on its own grid, 0.45 um from
+wires and 1.0 um from device markers. Bars stand 0.6 um apart on the layers
+that need the most fill (the partition's Metal1 to Metal5, the top's Metal1
+and Metal2) and 1.2 um apart elsewhere. The fill's effect on timing is
+bounded by ``make fill-timing``, which extracts each level's ECO database
+with the fill tied to ground (verification plan, section 8).
