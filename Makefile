@@ -487,6 +487,24 @@ signoff:
 	grep -hE '^(PASS|FAIL)' $(SIGNOFF_DIR)/checks.log | sed 's/^/    /' | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	exit $$status
 
+# Release runs of each level on the layouts that make signoff judged, which
+# admit nothing open, each in a folder of its own so that the whole runs
+# stay beside them
+RELEASE_DIR ?= $(BUILD)/release
+
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE_DIR)
+	@status=0; : > $(RELEASE_DIR)/summary.txt; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF_CMD) run signoff/$$level.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/$$level \
+	        > $(RELEASE_DIR)/$$level.log 2>&1; \
+	    verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_DIR)/$$level.log | tail -1); \
+	    echo "$$level: $${verdict:-no verdict}" | tee -a $(RELEASE_DIR)/summary.txt; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
