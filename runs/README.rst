@@ -22,4 +22,8 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 006    madras_rx   sign-off       +0.310   0         +0.035  n/a       n/a    n/a
 007    ldpc_dec    sign-off       +0.432   0         +0.069  1         0      639,534
 008    madras_rx   sign-off       +0.285   0         +0.027  4         0      n/a
+009    ldpc_dec    eco            +0.395   0         +0.061  n/a       0      n/a
+009    madras_rx   eco            +0.176   0         +0.048  n/a       0      n/a
+010    ldpc_dec    fill           +0.378   0         +0.085  n/a       n/a    n/a
+010    madras_rx   fill           +0.004   0         +0.092  n/a       n/a    n/a
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
