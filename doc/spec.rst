@@ -159,8 +159,12 @@ Level          Die or outline (um)      Core (um)                  Utilization
 
 The die area is 10,240,000 um2 (10.24 mm2).
 
-After the freeze the RTL of ``chan_est`` was changed so that the refinement
-also lowers the noise variance toward the residual power (section 6.6). With
+One change to the function was made in the RTL after the freeze rather than
+as an ECO, ahead of the first clean sign-off of both levels, because the
+whole layout was built again from the RTL for that run anyway and the
+outlines did not change. The RTL of ``chan_est`` was changed so that the
+refinement also lowers the noise variance toward the residual power (section
+6.6). With
 the preamble's variance kept, a carrier whose preamble held an interferer kept
 its small LLRs after the interferer was cancelled. The change adds no cycle,
 and the frame latency of the chip testbench's workload run stays 103,638
