@@ -50,13 +50,14 @@ FLAT_REPORTS  := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
 # Parasitics: by default those of the sign-off command's whole runs of both
 # levels, one file a corner. FLAT_PARASITICS=flow takes the flow's files of
-# each corner instead.
+# each corner instead, and FLAT_PARASITICS=fill those that make fill-timing
+# extracts with each level's metal fill tied to ground.
 SIGNOFF_DIR     ?= $(BUILD)/signoff
 FLAT_PARASITICS ?= signoff
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 rparen := )
-flat_spef = $(if $(filter flow,$(FLAT_PARASITICS)),$(call spef_corner,$(1),$(2)),$(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
+flat_spef = $(if $(filter flow,$(FLAT_PARASITICS)),$(call spef_corner,$(1),$(2)),$(if $(filter fill,$(FLAT_PARASITICS)),$(BUILD)/$(1)/fill/$(1)_fill_$(2).spef,$(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef))
 
 FLAT_INPUTS   := $(BUILD)/$(TOP)/eco/$(TOP).v $(BUILD)/$(PARTITION)/eco/$(PARTITION).v \
                  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(PARTITION),$(corner))) \
