@@ -12,8 +12,11 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-.. figures of the release run: run number, commit and date of the ECO
-.. databases from which the hand-off folder was built
+The figures of these notes come from the release build, run 011, unless a
+figure names another run. Run 011 is a clean build of commit 6694322 by
+``make signoff``, and its ECO databases are those of 25 December 2026, 14:46
+for the partition and 14:51 for the top. The hand-off folder of section 8
+was built from them.
 
 1 Package and pads
 ==================
@@ -56,13 +59,11 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the final layout of the build of
-25 December 2026 (final database of 06:38). X and Y give the centre of the
-bond pad in um from the die's lower left corner. ``make padlist-doc`` writes
-it again from the final layout.
-
-.. figures of the release run: make padlist-doc on the release build, and
-.. the build's date here
+The table below is the lead list of the layout after the ECO of run 011
+(commit 6694322, ECO database of 25 December 2026, 14:51), which
+``make padlist-doc`` wrote on that build. The script passed on it with all
+80 leads. X and Y give the centre of the bond pad in um from the die's lower
+left corner.
 
 .. include:: padlist.rst
 
@@ -82,15 +83,15 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the final layout of the build of
-25 December 2026.
+The table below gives the result on the layout of run 011 (commit
+6694322).
 
 =======================================  ============================
 Figure                                   Value
 =======================================  ============================
-Longest wire                             1,300 um (leads at the ends
-                                         of each side)
-Largest angle from the pad's normal      31.8 degrees (same leads)
+Longest wire                             1,300 um (lead 41, at the
+                                         south end of the east side)
+Largest angle from the pad's normal      31.8 degrees (lead 41)
 Bond pad pitch                           128 um
 =======================================  ============================
 
@@ -155,18 +156,18 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 ``clk`` in every mode.
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
-flop and SRAM clock pin of both levels. The flat timing of both levels on the
-layout of run 008, with the sign-off parasitics of runs 007 and 008, gave the
-figures of the table below.
+flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
+of run 011 (commit 6694322), with the parasitics of that run's sign-off of
+both levels, gave the figures of the table below. The tree reaches 12,249
+flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
+SRAMs.
 
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.259 ns    0.979 ns    3.5 ns
-Skew over flops and SRAM clock pins     0.272 ns    0.129 ns    0.6 ns
+Insertion from the ``clk`` pad          2.499 ns    1.071 ns    3.5 ns
+Skew over flops and SRAM clock pins     0.275 ns    0.150 ns    0.6 ns
 ======================================  ==========  ==========  =======
-
-.. figures of the release run: insertion and skew of make flat-timing
 
 4 Reset
 =======
@@ -263,12 +264,47 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The sign-off of run 008 passed its timing checks with these budgets in
-every mode at the slow and fast corners, and the flat timing of both levels
-on that layout kept +0.231 ns of setup (slow) and +0.016 ns of hold (fast).
+The flat timing of both levels on the layout of run 011 (commit 6694322)
+kept +0.143 ns of setup (slow) and +0.062 ns of hold (fast) over every path
+of the chip. The release run's sign-off of the top timed the same layout
+with these budgets in every mode at the slow, typical and fast corners. The
+table below gives the slack at the ports, in ns, as that run's timing lists
+it: the least slack of the paths that are the worst into an endpoint and
+start at an input of the group, or end at one of its outputs. A port whose
+paths are the worst into no endpoint has no figure of its own, so a group's
+figure can leave some of its ports out, and a dash marks a group with no
+figure. Recovery and removal count as setup and hold, n/a marks a check that
+the budget tables above leave out, and ``test_mode`` is held at a constant in
+every mode.
 
-.. figures of the release run: worst setup and hold slack of each port
-.. group from the release run's sign-off, by mode and corner
+==========================  ===========  ========  ========  ========  ========
+Ports                       Modes        Setup     Setup     Hold      Hold
+                                         slow      fast      slow      fast
+==========================  ===========  ========  ========  ========  ========
+West inputs                 func, mbist  +57.656   +58.485   +4.034    +4.584
+West inputs                 shift        +23.535   +23.774   +13.877   +15.080
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.513    +4.653    +0.698    +0.260
+``spi_cs_n``, ``spi_mosi``  shift        +22.682   +23.341   +15.394   +15.711
+``host_ready``              func, mbist  +1.877    +6.537    --        --
+``host_ready``              shift        --        --        --        --
+``rst_n``                   func, mbist  +5.206    +7.081    n/a       n/a
+``rst_n``                   shift        +17.827   +21.385   +13.998   +15.139
+``scan_in``                 func, mbist  +0.178    +2.998    +0.668    +0.331
+``scan_in``                 shift        +19.949   +22.274   +0.668    +0.304
+``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
+``scan_en``                 shift        +19.466   +21.962   +0.683    +0.268
+East outputs                func, mbist  +10.253   +10.529   +4.677    +5.469
+East outputs                shift        +105.254  +105.530  +36.344   +37.136
+``spi_miso``                func, mbist  +21.840   +26.527   +56.387   +52.397
+``spi_miso``                shift        +15.121   +20.188   +7.042    +2.706
+``irq``                     func, mbist  +2.679    +5.985    +6.791    +2.608
+``irq``                     shift        +15.499   +20.319   +6.791    +2.608
+``scan_out``                func, mbist  n/a       n/a       n/a       n/a
+``scan_out``                shift        +14.084   +19.856   +7.516    +2.815
+==========================  ===========  ========  ========  ========  ========
+
+The least port slack, +0.178 ns, is that of ``scan_in[1]`` into the first
+flop of its chain, against the 3.333 ns budget of the ``func`` mode.
 
 6 Board load
 ============
@@ -295,12 +331,14 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the run-004 layout the chains held 3,105, 3,104,
-3,105 and 3,104 flops, and a simulation of the final netlists shifted
-through every chain without a mismatch (verification plan, section 8.5).
+pins must be held at 0. On the layout of run 011 (commit 6694322) every
+chain holds 3,147 flops, 1,657 at the top and 1,490 in the partition, except
+chain 2 with 1,658 and 1,489. In run 008 a simulation of the final
+netlists shifted through every chain without a mismatch (verification plan,
+section 8.5).
 
-.. figures of the release run: chain lengths and the scan shift result of
-.. make scan-shift on the release build
+.. figures of the release run: the scan shift result of make scan-shift on
+.. the release build
 
 7.2 Memory BIST
 ---------------
@@ -340,39 +378,77 @@ from the ECO stage's databases of both levels (``eco.odb``). It runs the
 layout flow first where a database is out of date, so on a clean checkout it
 rebuilds the whole chip. The folder holds the files of the table below.
 
-=========================  ==========================================================
-File                       Content
-=========================  ==========================================================
-``madras_rx.gds``          Layout of the die with seal ring and fill
-``madras_rx.v``            Final netlist, the partition ``ldpc_dec`` ahead of the top
-``madras_rx.pg.v``         The same netlist with the supply connections of every cell
-``madras_rx.lef``          Abstract of the die, pins at the bond pads
-``madras_rx_slow.lib``     Timing model at the slow corner
-``madras_rx_typ.lib``      Timing model at the typical corner
-``madras_rx_fast.lib``     Timing model at the fast corner
-``madras_rx.spef``         Parasitics of the top's nets, typical corner
-``ldpc_dec.spef``          Parasitics of the partition, typical corner, for instance
-                           ``u_core.u_ldpc``
-``madras_rx_func.sdc``     Constraints of the functional mode
-``madras_rx_shift.sdc``    Constraints of the scan shift mode
-``madras_rx_mbist.sdc``    Constraints of the memory BIST mode
-``madras_rx_pads.csv``     Lead list (section 1.2)
-``madras_rx_bonding.png``  Bonding diagram (section 1.3)
-``madras_rx.sha256``       SHA-256 sum of every file above
-=========================  ==========================================================
+==============================  ============================================================
+File                            Content
+==============================  ============================================================
+``madras_rx.gds``               Layout of the die with seal ring and fill
+``madras_rx.v``                 Final netlist, the partition ``ldpc_dec`` ahead of the top
+``madras_rx.pg.v``              The same netlist with the supply connections of every cell
+``madras_rx.lef``               Abstract of the die, pins at the bond pads
+``madras_rx_CORNER.lib``        Timing model of the die at each corner
+``ldpc_dec.v``                  Final netlist of the partition alone
+``ldpc_dec.pg.v``               The same netlist with the supply connections of every cell
+``ldpc_dec.lef``                Abstract of the partition, on which the top was built
+``ldpc_dec_CORNER.lib``         Timing model of the partition at each corner
+``madras_rx_CORNER.spef``       Parasitics of the top's nets at each RC corner
+``ldpc_dec_CORNER.spef``        Parasitics of the partition at each RC corner, for instance
+                                ``u_core.u_ldpc``
+``madras_rx_MODE.sdc``          Constraints of the top in each mode
+``ldpc_dec_MODE.sdc``           Constraints of the partition in each mode
+``madras_rx_pads.csv``          Lead list (section 1.2)
+``madras_rx_bonding.png``       Bonding diagram (section 1.3)
+``madras_rx.sha256``            SHA-256 sum of every file above
+==============================  ============================================================
 
-The sums are checked with ``sha256sum -c madras_rx.sha256`` in the folder.
-``HANDOFF_DIR`` names another folder, and ``HANDOFF_WORK`` the folder of the
-logs and intermediate files (``build/madras_rx/handoff`` by default). The
-GDS, the final netlists and the parasitics are copies of what the flow wrote.
-Every other view is written by the layout tool from the ECO database, one
-kind of view per session: ``flow/scripts/handoff_netlist.tcl`` writes the
-netlists with supplies and the constraints of each mode,
-``flow/scripts/handoff_abstract.tcl`` the LEF abstract, and
-``flow/scripts/handoff_timing.tcl`` the timing model of one corner, once for
-each corner.
+CORNER is ``slow``, ``typ`` or ``fast``, and MODE is ``func``, ``shift`` or
+``mbist``. The sums are checked with ``sha256sum -c madras_rx.sha256`` in the
+folder. ``HANDOFF_DIR`` names another folder, and ``HANDOFF_WORK`` the
+folder of the logs and intermediate files (``build/madras_rx/handoff`` by
+default). The GDS, the netlists without supplies, the parasitics and the
+partition's LEF and timing models are copies of what the flow wrote. Every
+other view is written by the layout tool from the ECO database of its level,
+one kind of view per session: ``flow/scripts/handoff_netlist.tcl`` writes
+the netlists with supplies and the constraints of each mode for each level,
+``flow/scripts/handoff_abstract.tcl`` the LEF abstract of the die, and
+``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
+once for each corner.
 
-.. figures of the release run: the sizes and sums of the hand-off folder
+The folder of run 011 (commit 6694322) holds the files of the table below,
+with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
+on it, and the sum of ``madras_rx.sha256`` itself is
+9d9b562506b0985c410ab6df4700b031081470d968ba8aef3f7f1b518e996751.
+
+=========================  ===========  ================================================================
+File                             Bytes  SHA-256
+=========================  ===========  ================================================================
+``madras_rx.gds``          191,973,396  27bf82856f91b8c38a10e646e5ad7231752d4fd96ed2fb377e32d8bcf89e0799
+``madras_rx.v``             20,811,111  c6aab0dfea754c94337cf01cdb3ae5b6944d74db301427653bfc8d139ca8a9b2
+``madras_rx.pg.v``          28,931,465  3747947066ede5a78a9ddd6b3465944cbd69b1c1de976b746ba2399f14ee9165
+``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
+``madras_rx_slow.lib``         112,015  de3732a403b10340622e334c2d7fb1d47616b0927ed2186d9823190a4103940a
+``madras_rx_typ.lib``          111,863  6d433019182d38413a7c68af396d26ebf3ad5db2ad288a4825603cd1d518de95
+``madras_rx_fast.lib``         112,013  71fa6b6808ac0fc990f2702b57e52b35ae14b35d44d3a1c5944ea259ac2c9e03
+``ldpc_dec.v``               7,366,555  988c4aae4383428d14203ef33abb5a322e9049ca864227dae33d05c25dd6f047
+``ldpc_dec.pg.v``           10,337,745  acb3a13339cb99ca592681f6847368893f4bdf3f05894e235b610fe63d8c5966
+``ldpc_dec.lef``                91,025  7acca18514b788ed59a7898e0f4ef1e5e7abd1fb2431f8879af20662bf15829c
+``ldpc_dec_slow.lib``          696,157  02bdbd56c899661a3ebf5081c574430fad6103908222ce7bc752966cd3629fbe
+``ldpc_dec_typ.lib``           692,509  0c62f91bf74d9e23e1519d64a1b48c6088a1a4aa85a5293f0014a8f4bc62346e
+``ldpc_dec_fast.lib``          700,371  46fea22e31fde638f21d23429fda0ba42b37288264856e5a3aba23b6c33c30f7
+``ldpc_dec_slow.spef``      53,210,563  e9c3982b3dd02c9604d7d1c937321dbe18f32aa5bf31991002941b3985c067e7
+``ldpc_dec_typ.spef``       53,210,560  a5c6760a6264fa2c42516699246d95b6150c84610baaadfbdb5e081d2c3ead60
+``ldpc_dec_fast.spef``      53,210,563  eed80b0818bb5f0ac23c9284120c11027fc575c4d96c6101d34050ab1f5e133a
+``madras_rx_slow.spef``     86,065,222  71d13aa9b9733c4c342acda8a3eae4cf90b9d022283dcef9fc9b98d2018d3ba0
+``madras_rx_typ.spef``      86,065,219  7d695d4333b9b7e413612d47553f72a4cd910950b631d94a6f7ac855825bc4c7
+``madras_rx_fast.spef``     86,065,222  39a2ff3c01e571d80d524eae330bf104938463d04c8c10dce4e3baedd60e3913
+``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
+``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
+``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
+``madras_rx_func.sdc``          19,040  9a75eecf98662309c64c805733d55102cf8844d5b0031af126cecc06bcbde28d
+``madras_rx_shift.sdc``         16,105  cbf4d7fea54a4ab56316b1908d645bf267c2860faa329aba70b9d070fca6fede
+``madras_rx_mbist.sdc``         19,040  9a75eecf98662309c64c805733d55102cf8844d5b0031af126cecc06bcbde28d
+``madras_rx_pads.csv``           5,214  79f44c0966157a1f17e69d8989c86a647ed5fa2a6c41bc4e8a604037483ee472
+``madras_rx_bonding.png``       73,355  21c997939e69f0039d9f85f11c99a66aa35cf9c7c7987d3277c72d0f822ec015
+=========================  ===========  ================================================================
 
 8.2 Corners and modes
 ---------------------
@@ -392,12 +468,32 @@ with the kit's extraction rules and the kit's via resistance. It writes the
 nets that have routed wires, once at nominal capacitance, which is the
 typical corner, and once a corner with the capacitance scaled by the RC
 scale of the table (``build/LEVEL/final/LEVEL_slow.spef`` and
-``LEVEL_fast.spef``). The nets from a bond pad to its I/O cell have no wire
-and are timed on their pins' capacitance, as sign-off does.
+``LEVEL_fast.spef``). These are the files of the hand-off folder. The nets
+from a bond pad to its I/O cell have no wire and are timed on their pins'
+capacitance, as sign-off does.
 
-.. figures of the release run: difference between the flat timing on the
-.. flow's parasitics and on sign-off's (make flat-timing with
-.. FLAT_PARASITICS=flow and with the default), setup and hold at both corners
+The flat timing of run 011 (commit 6694322) was run on the same netlists
+with sign-off's parasitics, which is the default, and with the flow's
+(``make flat-timing FLAT_PARASITICS=flow``). The table below compares the
+two. Slacks are the worst over the three modes, and the difference is the
+flow's figure less sign-off's.
+
+=======================================  ==========  ==========  ==========
+Figure                                   Sign-off    Flow        Difference
+=======================================  ==========  ==========  ==========
+Setup slack, slow                        +0.143 ns   +0.149 ns   +0.006 ns
+Setup slack, fast                        +2.978 ns   +2.995 ns   +0.017 ns
+Hold slack, slow                         +0.200 ns   +0.206 ns   +0.006 ns
+Hold slack, fast                         +0.062 ns   +0.061 ns   -0.001 ns
+Insertion from the ``clk`` pad, slow     2.499 ns    2.461 ns    -0.038 ns
+Insertion from the ``clk`` pad, fast     1.071 ns    0.987 ns    -0.084 ns
+Skew, slow                               0.275 ns    0.277 ns    +0.002 ns
+Skew, fast                               0.150 ns    0.114 ns    -0.036 ns
+=======================================  ==========  ==========  ==========
+
+Both runs passed every item of the flat timing. The flow's parasitics give
+up to 0.017 ns more setup slack and 0.001 ns less hold slack, and an
+insertion up to 0.084 ns shorter.
 
 The views cover the corners and modes of the table below.
 
@@ -406,9 +502,7 @@ View                 Corners                Modes
 ===================  =====================  =====================================
 GDS, netlists, LEF   All                    All
 Timing models        slow, typ, fast        ``func``
-Parasitics           typ in the folder,     All
-                     slow and fast beside
-                     it in the build
+Parasitics           slow, typ, fast        All
 Constraints          All                    ``func``, ``shift``, ``mbist``
 ===================  =====================  =====================================
 
@@ -440,8 +534,9 @@ The views have the following limits.
   scan is held off in that mode. The models give the core voltage in the
   ``voltage_map`` of ``IOVDD``, whereas the I/O cells run at the I/O supply of
   the table above. They hold no power data.
-- The hand-off folder holds the typical parasitics only. The slow and fast
-  files stay in the build.
+- The slow and fast parasitics are the typical extraction with its
+  capacitance scaled by the RC scale of section 8.2, not extractions of
+  their own.
 - The LEF abstract blocks every metal layer over the die. Its pins are the
   70 um bond pads on TopMetal2, and the supplies ``VDD``, ``VSS``, ``IOVDD``
   and ``IOVSS`` have one pin shape per supply pad.
@@ -502,16 +597,12 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below come from a run of ``make macro-clock-table`` on a development build
-of 25 December 2026 (ECO databases of 13:31) with the flow's parasitics, as
-their header names it. At the slow corner the clock
-reaches an SRAM's clock pin between 0.160 ns earlier and 0.024 ns later than
-the flops around it, and the least hold slack at a macro is +0.048 ns at the
-fast corner (``u_fb_b0``).
-
-.. figures of the release run: make macro-clock-doc
-.. MACRO_CLOCK_RUN="run NNN, ..." on the release build writes the tables
-.. below again, and the two sentences above take its figures
+below were written by ``make macro-clock-doc`` on run 011 (commit 6694322)
+with the parasitics of that run's sign-off, and their header names the run.
+At the slow corner the clock reaches an SRAM's clock pin between 0.140 ns
+earlier (``u_fb_c1``) and 0.061 ns later (``u_fb_b0``) than the flops around
+it, and the least hold slack at a macro is +0.062 ns at the fast corner
+(``u_ldpc/u_msg0``).
 
 .. include:: macro_clock.rst
 

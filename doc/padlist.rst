@@ -2,7 +2,7 @@
 .. padlist.rst : lead list of the 80-lead package
 .. ============================================================================
 ..
-.. Written by scripts/pad_list.py from build/madras_rx/final/final.def (make padlist-doc).
+.. Written by scripts/pad_list.py from build/madras_rx/eco.def (make padlist-doc).
 .. Edit the script or the layout, not this file.
 
 ====  =====  ======================  ===================  =================  ======  ======  =========
