@@ -86,5 +86,19 @@ madras_rx   shift  slow    +14.060       +13.699       +0.268       +0.279
 madras_rx   shift  fast    +19.859       +19.743       +0.081       +0.092
 ==========  =====  ======  ============  ============  ===========  ===========
 
-Not checked here: the partition's timing views were not written again with
-its fill, so the top's figures take the partition's interface without it.
+The top's figures above take the partition's timing views, which were not
+written again with its fill. Flat timing across both levels on the fill
+extractions (``make flat-timing FLAT_PARASITICS=fill`` on run 011's build)
+gave the worst slacks of the table below (ns), against +0.143 ns of setup and
++0.062 ns of hold on sign-off's parasitics without fill.
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ==========
+func   slow    +0.004      +0.279
+func   fast    +2.960      +0.085
+shift  slow    +13.550     +0.279
+shift  fast    +19.691     +0.085
+mbist  slow    +0.004      +0.279
+mbist  fast    +2.960      +0.085
+=====  ======  ==========  ==========
