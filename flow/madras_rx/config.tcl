@@ -167,6 +167,8 @@ set flow(eco_setup_margin)   0.05
 set flow(eco_hold_margin)    0.02
 set flow(eco_slew_margin)    10
 set flow(eco_cap_margin)     10
+set flow(case_ports)         {test_mode}
+set flow(pad_reach)          300.0
 
 # GDS: cells of the kit that have no layout of their own
 set flow(gds_allow_empty)    {RM_IHPSG13_[12]P_BITKIT_.*}

@@ -17,11 +17,13 @@ set_routing_layers -signal [join $flow(signal_layers) -]
 define_report_modes $flow(report_modes)
 
 # The board's load on an output pad is beyond the pad's own Liberty limits,
-# and nothing inside the die changes it, so pins of pad cells are not counted
-# and their nets are kept from the repairs
+# and nothing inside the die changes it, so the pad cells' board-side pins are
+# not counted and their nets are kept from the repairs. Their core-side pins
+# are counted: an input pad's output drives the core's own nets.
 proc on_pad_cell {pin_name} {
     set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    expr {$inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]]}
+    expr {$inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]]
+          && [string range $pin_name [expr {[string last / $pin_name] + 1}] end] eq "pad"}
 }
 
 # Slew, capacitance and fanout violations: kind, pin and slack
@@ -37,7 +39,73 @@ proc limit_violations {} {
             lappend found [list $kind $pin $slack]
         }
     }
+    foreach entry [far_pad_nets] {
+        lassign $entry pad net reach
+        lappend found [list reach $pad/p2c [format "%.0f um" $reach]]
+    }
     return $found
+}
+
+# The timer computes no slew on a net that case analysis holds constant in
+# every mode, as it holds the ports of flow(case_ports), though sign-off
+# judges it. Such a port's core net whose loads lie farther from its pad than
+# flow(pad_reach) um is listed, to be driven by a buffer beside the pad.
+proc far_pad_nets {} {
+    if {![info exists ::flow(pad_reach)] || ![info exists ::flow(case_ports)]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set found {}
+    foreach port $::flow(case_ports) {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "flow(case_ports): no port $port"
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![string match PAD* [[$inst getMaster] getType]] || [$block findInst [$inst getName]_drive] ne "NULL"} {
+                continue
+            }
+            set driver [$inst findITerm p2c]
+            if {$driver eq "NULL" || [set net [$driver getNet]] eq "NULL"} {
+                continue
+            }
+            lassign [$driver getAvgXY] - x y
+            set reach 0.0
+            foreach load [$net getITerms] {
+                if {$load eq $driver} {
+                    continue
+                }
+                lassign [$load getAvgXY] - load_x load_y
+                set reach [expr {max($reach, (abs($load_x - $x) + abs($load_y - $y)) / 1000.0)}]
+            }
+            if {$reach > $::flow(pad_reach)} {
+                lappend found [list [$inst getName] $net $reach]
+            }
+        }
+    }
+    return $found
+}
+
+# A buffer beside the pad takes over the net's loads
+proc drive_far_pad_nets {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::flow(tree_cell)]
+    foreach entry [far_pad_nets] {
+        lassign $entry pad net reach
+        set driver [[$block findInst $pad] findITerm p2c]
+        set inst [odb::dbInst_create $block $master ${pad}_drive]
+        set pad_net [odb::dbNet_create $block ${pad}_drive_in]
+        $driver disconnect
+        $driver connect $pad_net
+        [$inst findITerm A] connect $pad_net
+        [$inst findITerm X] connect $net
+        lassign [$driver getAvgXY] - x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "ECO %s: %s drives %s from beside %s, whose loads reached %.0f um" \
+                  $::env(LEVEL) [$inst getName] [$net getName] $pad $reach]
+    }
 }
 
 # Worst slack over every scene
@@ -140,11 +208,14 @@ if {![findings found]} {
 # Rounds of repair, routing and extraction
 # ----------------------------------------------------------------------------
 
-# The pads' nets are kept from the repairs
+# The nets of the pads' board-side pins are kept from the repairs
 set pad_nets {}
 foreach inst [$block getInsts] {
     if {[string match PAD* [[$inst getMaster] getType]]} {
         foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ne "pad"} {
+                continue
+            }
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
                 lappend pad_nets $net
@@ -167,6 +238,7 @@ while {$remaining && $round < $flow(eco_rounds)} {
     # Limits, setup, then hold
     remove_fillers
     global_route -start_incremental
+    drive_far_pad_nets
     if {[llength $violations] > 0} {
         repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
     }
