@@ -17,7 +17,15 @@ The partition passed::
     figures: ... cell_area_um2=6.3953e+05 ... power_mw=61.741 period_ns=8.333
              setup_slack_ns=0.43157 hold_slack_ns=0.069234 timed_endpoints=61630
 
-The top failed one check::
+The top failed one check of 29 and passed the rest, the kit's DRC deck with
+its density and extra rules among them::
+
+    PASS  drc          3 of 3 items passed, 5804 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_frame_latency=1.0364e+05 synth_cells=51094 die_area_um2=1.024e+07 ...
+             power_mw=109.89 period_ns=8.333 setup_slack_ns=0.17809 hold_slack_ns=0.075195
+    SIGNOFF FAIL madras_rx (not signed off): 28 passed; failed: electrical; ...
 
     FAIL  electrical   25 of 28 items passed, 315 s
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pad_test_mode/p2c 1.245 ns (at most 1.2)
@@ -55,8 +63,8 @@ Other results
 Every other check of the top passed (design, size, structure, bench with 15
 runs, placement, antenna, grid, crossings, equivalence, parasitics, slack in
 every mode and corner, corners, coverage, macros, clocks, exceptions,
-constraints, SDC, routing, power, gate-level simulation, IR drop, LVS, RTL
-and mutants). The flat timing of both levels on this run's parasitics gave
+constraints, SDC, routing, power, gate-level simulation, IR drop, LVS, RTL,
+mutants, DRC, levels and goals). The flat timing of both levels on this run's parasitics gave
 +0.143 ns of setup at the slow corner and +0.062 ns of hold at the fast one,
 2.499 ns of insertion from the ``clk`` pad, 0.275 ns of skew (0.150 ns fast)
 and 1,315 hold cells (1.08% of the cell area). The kit's density deck on
