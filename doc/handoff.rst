@@ -267,15 +267,15 @@ outside ``shift`` and has no meaning then.
 The flat timing of both levels on the layout of run 011 (commit 6694322)
 kept +0.143 ns of setup (slow) and +0.062 ns of hold (fast) over every path
 of the chip. The release run's sign-off of the top timed the same layout
-with these budgets in every mode at the slow, typical and fast corners. The
-table below gives the slack at the ports, in ns, as that run's timing lists
-it: the least slack of the paths that are the worst into an endpoint and
-start at an input of the group, or end at one of its outputs. A port whose
-paths are the worst into no endpoint has no figure of its own, so a group's
-figure can leave some of its ports out, and a dash marks a group with no
-figure. Recovery and removal count as setup and hold, n/a marks a check that
-the budget tables above leave out, and ``test_mode`` is held at a constant in
-every mode.
+with these budgets in every mode at the slow, typical and fast corners, and
+its slack check passed all 72 items. The table below gives the slack at the
+ports, in ns, as that run's timing lists it: the least slack of the paths
+that are the worst into an endpoint and start at an input of the group, or
+end at one of its outputs. A port whose paths are the worst into no endpoint
+has no figure of its own, so a group's figure can leave some of its ports
+out, and a dash marks a group with no figure. Recovery and removal count as
+setup and hold, n/a marks a check that the budget tables above leave out,
+and ``test_mode`` is held at a constant in every mode.
 
 ==========================  ===========  ========  ========  ========  ========
 Ports                       Modes        Setup     Setup     Hold      Hold
@@ -333,12 +333,10 @@ which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
 pins must be held at 0. On the layout of run 011 (commit 6694322) every
 chain holds 3,147 flops, 1,657 at the top and 1,490 in the partition, except
-chain 2 with 1,658 and 1,489. In run 008 a simulation of the final
-netlists shifted through every chain without a mismatch (verification plan,
-section 8.5).
-
-.. figures of the release run: the scan shift result of make scan-shift on
-.. the release build
+chain 2 with 1,658 and 1,489. In the same run ``make scan-shift`` simulated
+the netlists after the ECO of both levels and shifted through each of the
+four chains of the chip and of the partition without a mismatch
+(verification plan, section 8.5).
 
 7.2 Memory BIST
 ---------------
@@ -609,27 +607,25 @@ it, and the least hold slack at a macro is +0.062 ns at the fast corner
 11 Open items
 =============
 
-The design is not signed off. The partition gave SIGNOFF PASS (run 007). The
-top's whole run gave SIGNOFF FAIL (run 008), and the open items that concern
+The design is not signed off. In run 011 (commit 6694322) the partition
+gave SIGNOFF PASS in its whole run and in its release run. The top's whole
+run gave SIGNOFF FAIL, with 28 checks passed and the electrical check
+failed. ``signoff/pending`` holds no entry at that commit, so the failure is
+not listed there. The kit's DRC deck passed at both levels, with its
+density rules at the top. The project's own checks of the same run
+(``make signoff-checks``) passed, among them the check of the routed layout,
+which found no signal net or pin above Metal5. The open items that concern
 an integrator are listed in the table below.
+
+.. figures of the release run: sign-off verdict of the top's release run
 
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
-The kit's density rules at the top         Global Metal1 (34.88%) and Metal2 (25.23%)
-                                           density under 35%, and 800 um windows under
-                                           the fill coverage of Metal2 to Metal5 (run
-                                           008), listed in ``signoff/pending``
-Sign-off's top-layer item                  Counts the bond pads as signal nets above
-                                           Metal5, a fault of the command; the
-                                           project's own check of the routed layout
-                                           finds no signal wire above Metal5
+Slew at the ``test_mode`` pad              1.245 ns at the pad cell's core-side output
+                                           (``u_pad_test_mode/p2c``) at the slow corner
+                                           in every mode, over the limit of 1.2 ns
+                                           (run 011)
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
-Parasitics in the hand-off folder          Typical only (section 8.3)
-Release run                                Its figures replace those marked in this
-                                           document
 =========================================  =============================================
-
-.. figures of the release run: sign-off verdict of each level and the
-.. remaining entries of signoff/pending
