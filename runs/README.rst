@@ -26,4 +26,8 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 009    madras_rx   eco            +0.176   0         +0.048  n/a       0      n/a
 010    ldpc_dec    fill           +0.378   0         +0.085  n/a       n/a    n/a
 010    madras_rx   fill           +0.004   0         +0.092  n/a       n/a    n/a
+011    ldpc_dec    sign-off       +0.432   0         +0.069  n/a       0      639,534
+011    madras_rx   sign-off       +0.178   0         +0.075  n/a       0      918,990
+012    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
+012    madras_rx   release        +0.178   0         +0.075  n/a       0      919,342
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
