@@ -67,8 +67,7 @@ static drop at the top is 0.763% on VDD and 0.549% on VSS (at most 2%), and
 53.2% utilization of the top at the first placement (53.8% routed) and 56.0%
 in the partition. Power is 109.9 mW for the chip with the partition's 61.7 mW.
 
-The top's mutant check passed with four survivors, listed in the run's
-report: the host interface's count bit 4 stuck at 0, a BIST element bit
-inverted, the FFT buffer wrapper's read data never reset and an estimate
-memory wrapper's read-pending term stuck at 1. They stand as weaknesses of
-the chip bench.
+The top's mutant check passed with the survivors 12, 15, 25 and 28 of its
+draw over all modules, the same as before the noise-variance change; section
+7.1 of the verification plan gives for each why no specified behaviour at the
+ports differs.
