@@ -12,11 +12,11 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the release build, run 011, unless a
-figure names another run. Run 011 is a clean build of commit 6694322 by
-``make signoff``, and its ECO databases are those of 25 December 2026, 14:46
-for the partition and 14:51 for the top. The hand-off folder of section 8
-was built from them.
+The figures of these notes come from the release build, run 012, unless a
+figure names another run. Run 012 is a build of commit e04fb92 by
+``make signoff`` in a clean clone, and its ECO databases are those of 25
+December 2026, 16:17 for the partition and 16:23 for the top. The hand-off
+folder of section 8 was built from them.
 
 1 Package and pads
 ==================
@@ -59,11 +59,11 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the layout after the ECO of run 011
-(commit 6694322, ECO database of 25 December 2026, 14:51), which
-``make padlist-doc`` wrote on that build. The script passed on it with all
-80 leads. X and Y give the centre of the bond pad in um from the die's lower
-left corner.
+The table below is the lead list of the layout after the ECO of run 012
+(commit e04fb92, ECO database of 25 December 2026, 16:23).
+``make padlist-doc`` wrote it again on that build without a change, and the
+script passed on it with all 80 leads. X and Y give the centre of the bond
+pad in um from the die's lower left corner.
 
 .. include:: padlist.rst
 
@@ -83,8 +83,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 011 (commit
-6694322).
+The table below gives the result on the layout of run 012 (commit
+e04fb92).
 
 =======================================  ============================
 Figure                                   Value
@@ -129,8 +129,8 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs found 0.76% on ``VDD`` and 0.55% on ``VSS`` at the top
-(run 008) and 0.148% in the partition (run 007).
+The sign-off runs of run 012 found 0.763% on ``VDD`` and 0.549% on ``VSS``
+at the top, and 0.091% on ``VDD`` and 0.148% on ``VSS`` in the partition.
 
 3 Clocks
 ========
@@ -157,7 +157,7 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 011 (commit 6694322), with the parasitics of that run's sign-off of
+of run 012 (commit e04fb92), with the parasitics of that run's sign-off of
 both levels, gave the figures of the table below. The tree reaches 12,249
 flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
@@ -165,7 +165,7 @@ SRAMs.
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.499 ns    1.071 ns    3.5 ns
+Insertion from the ``clk`` pad          2.500 ns    1.071 ns    3.5 ns
 Skew over flops and SRAM clock pins     0.275 ns    0.150 ns    0.6 ns
 ======================================  ==========  ==========  =======
 
@@ -264,7 +264,7 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 011 (commit 6694322)
+The flat timing of both levels on the layout of run 012 (commit e04fb92)
 kept +0.143 ns of setup (slow) and +0.062 ns of hold (fast) over every path
 of the chip. The release run's sign-off of the top timed the same layout
 with these budgets in every mode at the slow, typical and fast corners, and
@@ -281,23 +281,23 @@ and ``test_mode`` is held at a constant in every mode.
 Ports                       Modes        Setup     Setup     Hold      Hold
                                          slow      fast      slow      fast
 ==========================  ===========  ========  ========  ========  ========
-West inputs                 func, mbist  +57.656   +58.485   +4.034    +4.584
-West inputs                 shift        +23.535   +23.774   +13.877   +15.080
-``spi_cs_n``, ``spi_mosi``  func, mbist  +4.513    +4.653    +0.698    +0.260
-``spi_cs_n``, ``spi_mosi``  shift        +22.682   +23.341   +15.394   +15.711
+West inputs                 func, mbist  +57.656   +58.485   +4.043    +4.585
+West inputs                 shift        +23.535   +23.774   +13.886   +15.080
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.544    +4.666    +0.698    +0.260
+``spi_cs_n``, ``spi_mosi``  shift        +22.683   +23.341   +15.394   +15.711
 ``host_ready``              func, mbist  +1.877    +6.537    --        --
 ``host_ready``              shift        --        --        --        --
-``rst_n``                   func, mbist  +5.206    +7.081    n/a       n/a
-``rst_n``                   shift        +17.827   +21.385   +13.998   +15.139
-``scan_in``                 func, mbist  +0.178    +2.998    +0.668    +0.331
-``scan_in``                 shift        +19.949   +22.274   +0.668    +0.304
+``rst_n``                   func, mbist  +5.266    +7.108    n/a       n/a
+``rst_n``                   shift        +17.965   +21.438   +13.998   +15.139
+``scan_in``                 func, mbist  +0.178    +2.998    +0.669    +0.331
+``scan_in``                 shift        +19.948   +22.274   +0.669    +0.305
 ``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
-``scan_en``                 shift        +19.466   +21.962   +0.683    +0.268
+``scan_en``                 shift        +19.467   +21.962   +0.682    +0.268
 East outputs                func, mbist  +10.253   +10.529   +4.677    +5.469
 East outputs                shift        +105.254  +105.530  +36.344   +37.136
-``spi_miso``                func, mbist  +21.840   +26.527   +56.387   +52.397
+``spi_miso``                func, mbist  +21.840   +26.526   +56.388   +52.397
 ``spi_miso``                shift        +15.121   +20.188   +7.042    +2.706
-``irq``                     func, mbist  +2.679    +5.985    +6.791    +2.608
+``irq``                     func, mbist  +2.679    +5.984    +6.791    +2.608
 ``irq``                     shift        +15.499   +20.319   +6.791    +2.608
 ``scan_out``                func, mbist  n/a       n/a       n/a       n/a
 ``scan_out``                shift        +14.084   +19.856   +7.516    +2.815
@@ -331,7 +331,7 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 011 (commit 6694322) every
+pins must be held at 0. On the layout of run 012 (commit e04fb92) every
 chain holds 3,147 flops, 1,657 at the top and 1,490 in the partition, except
 chain 2 with 1,658 and 1,489. In the same run ``make scan-shift`` simulated
 the netlists after the ECO of both levels and shifted through each of the
@@ -411,21 +411,21 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 011 (commit 6694322) holds the files of the table below,
+The folder of run 012 (commit e04fb92) holds the files of the table below,
 with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
 on it, and the sum of ``madras_rx.sha256`` itself is
-9d9b562506b0985c410ab6df4700b031081470d968ba8aef3f7f1b518e996751.
+c57b3ee8d7cfec67b5b4f17594c6fedd90cf5c12b28244dec25e66bb7a7c844c.
 
 =========================  ===========  ================================================================
 File                             Bytes  SHA-256
 =========================  ===========  ================================================================
-``madras_rx.gds``          191,973,396  27bf82856f91b8c38a10e646e5ad7231752d4fd96ed2fb377e32d8bcf89e0799
-``madras_rx.v``             20,811,111  c6aab0dfea754c94337cf01cdb3ae5b6944d74db301427653bfc8d139ca8a9b2
-``madras_rx.pg.v``          28,931,465  3747947066ede5a78a9ddd6b3465944cbd69b1c1de976b746ba2399f14ee9165
+``madras_rx.gds``          191,988,538  ea9b652788d46174474631ad9a42b1cb909ae05d178c0ed895b671d88bac9dbd
+``madras_rx.v``             20,812,304  cc856d031fd381b2e20e188e4b7f4cc0cbe914987a2739f9be2f3e402eae114c
+``madras_rx.pg.v``          28,933,018  3ab589b2e415153aa48a51cf08ce2f1366ecfa611f27a7ccdf9c6f75ff129267
 ``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
-``madras_rx_slow.lib``         112,015  de3732a403b10340622e334c2d7fb1d47616b0927ed2186d9823190a4103940a
-``madras_rx_typ.lib``          111,863  6d433019182d38413a7c68af396d26ebf3ad5db2ad288a4825603cd1d518de95
-``madras_rx_fast.lib``         112,013  71fa6b6808ac0fc990f2702b57e52b35ae14b35d44d3a1c5944ea259ac2c9e03
+``madras_rx_slow.lib``         111,987  3900980fbb506fbc0f6eda4a19781d061099434bab2eeac58901fcfeedac8580
+``madras_rx_typ.lib``          111,881  19c2dde724b2239f416bf92cf4c4ac2822daaf169b8d4616641d4e8e0339f0fc
+``madras_rx_fast.lib``         112,048  32794e78cb665066745cd8dabe568937810de8ba88e3d19a5db261db1289e4c6
 ``ldpc_dec.v``               7,366,555  988c4aae4383428d14203ef33abb5a322e9049ca864227dae33d05c25dd6f047
 ``ldpc_dec.pg.v``           10,337,745  acb3a13339cb99ca592681f6847368893f4bdf3f05894e235b610fe63d8c5966
 ``ldpc_dec.lef``                91,025  7acca18514b788ed59a7898e0f4ef1e5e7abd1fb2431f8879af20662bf15829c
@@ -435,9 +435,9 @@ File                             Bytes  SHA-256
 ``ldpc_dec_slow.spef``      53,210,563  e9c3982b3dd02c9604d7d1c937321dbe18f32aa5bf31991002941b3985c067e7
 ``ldpc_dec_typ.spef``       53,210,560  a5c6760a6264fa2c42516699246d95b6150c84610baaadfbdb5e081d2c3ead60
 ``ldpc_dec_fast.spef``      53,210,563  eed80b0818bb5f0ac23c9284120c11027fc575c4d96c6101d34050ab1f5e133a
-``madras_rx_slow.spef``     86,065,222  71d13aa9b9733c4c342acda8a3eae4cf90b9d022283dcef9fc9b98d2018d3ba0
-``madras_rx_typ.spef``      86,065,219  7d695d4333b9b7e413612d47553f72a4cd910950b631d94a6f7ac855825bc4c7
-``madras_rx_fast.spef``     86,065,222  39a2ff3c01e571d80d524eae330bf104938463d04c8c10dce4e3baedd60e3913
+``madras_rx_slow.spef``     86,082,844  a29c169037320bd72188335ac174180694138f0296725a041f323404e8c78b7d
+``madras_rx_typ.spef``      86,082,841  181505a4f573557d9a45c62a072bf7b9408e6ffaed49cac6d1765477c588a8b9
+``madras_rx_fast.spef``     86,082,844  71bdf95127220bd4f02067a7ea87d868c63c26e3183c1736fe3c00667de7cecc
 ``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
 ``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
 ``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
@@ -470,7 +470,7 @@ scale of the table (``build/LEVEL/final/LEVEL_slow.spef`` and
 from a bond pad to its I/O cell have no wire and are timed on their pins'
 capacitance, as sign-off does.
 
-The flat timing of run 011 (commit 6694322) was run on the same netlists
+The flat timing of run 012 (commit e04fb92) was run on the same netlists
 with sign-off's parasitics, which is the default, and with the flow's
 (``make flat-timing FLAT_PARASITICS=flow``). The table below compares the
 two. Slacks are the worst over the three modes, and the difference is the
@@ -483,7 +483,7 @@ Setup slack, slow                        +0.143 ns   +0.149 ns   +0.006 ns
 Setup slack, fast                        +2.978 ns   +2.995 ns   +0.017 ns
 Hold slack, slow                         +0.200 ns   +0.206 ns   +0.006 ns
 Hold slack, fast                         +0.062 ns   +0.061 ns   -0.001 ns
-Insertion from the ``clk`` pad, slow     2.499 ns    2.461 ns    -0.038 ns
+Insertion from the ``clk`` pad, slow     2.500 ns    2.461 ns    -0.039 ns
 Insertion from the ``clk`` pad, fast     1.071 ns    0.987 ns    -0.084 ns
 Skew, slow                               0.275 ns    0.277 ns    +0.002 ns
 Skew, fast                               0.150 ns    0.114 ns    -0.036 ns
@@ -558,8 +558,8 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 008: +0.285 ns setup,
-                                            +0.027 ns hold)
+                                            its routed layout (run 012: +0.178 ns setup,
+                                            +0.075 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
                                             judge
@@ -595,7 +595,7 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below were written by ``make macro-clock-doc`` on run 011 (commit 6694322)
+below were written by ``make macro-clock-doc`` on run 012 (commit e04fb92)
 with the parasitics of that run's sign-off, and their header names the run.
 At the slow corner the clock reaches an SRAM's clock pin between 0.140 ns
 earlier (``u_fb_c1``) and 0.061 ns later (``u_fb_b0``) than the flops around
@@ -607,25 +607,26 @@ it, and the least hold slack at a macro is +0.062 ns at the fast corner
 11 Open items
 =============
 
-The design is not signed off. In run 011 (commit 6694322) the partition
-gave SIGNOFF PASS in its whole run and in its release run. The top's whole
-run gave SIGNOFF FAIL, with 28 checks passed and the electrical check
-failed. ``signoff/pending`` holds no entry at that commit, so the failure is
-not listed there. The kit's DRC deck passed at both levels, with its
-density rules at the top. The project's own checks of the same run
+The design is signed off. In run 012 (commit e04fb92) the partition and the
+top gave SIGNOFF PASS in their whole runs, with 29 and 30 checks passed, and
+in their release runs, with 30 and 31 checks passed. Every one of these runs
+passed the lock check on the limits. ``signoff/pending`` is empty at that
+commit. The kit's DRC deck passed at both levels, with its density rules at
+the top, and the release runs leave out the kit's extra rules, which the
+whole runs include. The project's own checks of the same run
 (``make signoff-checks``) passed, among them the check of the routed layout,
-which found no signal net or pin above Metal5. The open items that concern
-an integrator are listed in the table below.
-
-.. figures of the release run: sign-off verdict of the top's release run
+which found no signal net or pin above Metal5. The items that remain open for an
+integrator are listed in the table below.
 
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
-Slew at the ``test_mode`` pad              1.245 ns at the pad cell's core-side output
-                                           (``u_pad_test_mode/p2c``) at the slow corner
-                                           in every mode, over the limit of 1.2 ns
-                                           (run 011)
+Metal fill in the timing                   Sign-off's extraction leaves the fill out.
+                                           With each level's fill tied to ground, the
+                                           flat timing kept +0.004 ns of setup at the
+                                           slow corner and +0.085 ns of hold at the
+                                           fast corner (run 012), which bounds the
+                                           effect of floating fill
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
 =========================================  =============================================
