@@ -327,11 +327,15 @@ class CodewordOutcome:
         self.iterations = iterations
 
 
-def receive(settings, samples, start):
+def receive(settings, samples, start, refinement=None, hold_interference=False):
     """Every codeword of the frame whose strobe is sample start of the phase.
 
     samples are all of the phase's samples since the datapath left reset.
+    refinement replaces the specified refine() and hold_interference sets
+    every interference estimate back to 0 after each refinement, both for
+    the search of model/search.py.
     """
+    refinement = refinement or refine
     values, erased = impulse_detect(samples, settings.impulse_k)
     symbols = frame_symbols(values, erased, start, settings.nsym)
     estimates = preamble_estimate(symbols)
@@ -345,6 +349,9 @@ def receive(settings, samples, start):
             iterations.append(result.iterations)
             if result.converged or number == passes:
                 break
-            refine(settings, symbols, estimates, k, result.posterior)
+            refinement(settings, symbols, estimates, k, result.posterior)
+            if hold_interference:
+                for estimate in estimates:
+                    estimate.j = (0, 0)
         outcomes.append(CodewordOutcome(result.data, result.converged, number, iterations))
     return outcomes
