@@ -17,6 +17,16 @@ WEIGHT_USED = 128
 QUARTER_WAVE = [0, 1, 2, 2, 3, 4, 5, 5, 6, 7, 8, 8, 9, 10, 10, 11, 11,
                 12, 12, 13, 13, 14, 14, 14, 15, 15, 15, 16, 16, 16, 16, 16, 16]
 
+# Coherence test of the interference estimate at a false-alarm rate of 0.1%:
+# 256 n (1 - 0.001^(1 / (n - 1))) for n symbols, rounded down
+MIN_COHERENT = 3
+FALSE_ALARM = 0.001
+COHERENCE = [0, 0, 0] + [int(256 * n * (1 - FALSE_ALARM ** (1 / (n - 1)))) for n in range(3, 29)]
+
+# round(1024 (n + 1) / (n (n - 1))): the noise of n symbols about their mean,
+# plus the error of the mean itself, per symbol
+LEFT_OVER = [0, 0] + [round(1024 * (n + 1) / (n * (n - 1))) for n in range(2, 29)]
+
 # round(1024 / n) for n = 1 to 28, the refinement's reciprocals
 RECIPROCAL = [None, 1024, 512, 341, 256, 205, 171, 146, 128, 114, 102, 93, 85, 79, 73,
               68, 64, 60, 57, 54, 51, 49, 47, 45, 43, 41, 39, 38, 37]
@@ -304,14 +314,35 @@ def refine(settings, symbols, estimates, k, posterior):
         j = math.ceil(math.log2(count))
         estimate = estimates[c]
         estimate.h = tuple(sat(estimate.h[n] + (total[n] >> (j + 7)), -2047, 2047) for n in range(2))
-        estimate.j = tuple(sat(estimate.j[n] + (total[2 + n] >> (j + 1)), -1023, 1023) for n in range(2))
-
-        # Noise variance: only lowered, toward the mean residual power
-        residual = (total[5] * RECIPROCAL[count]) >> 10
         variance = (15 - 2 * estimate.f) << (estimate.e - 3)
-        if residual < variance:
-            g = estimate.h[0] * estimate.h[0] + estimate.h[1] * estimate.h[1]
-            estimate.e, estimate.f = exponent_and_step(max((residual + variance) >> 1, g >> 10, 16))
+        g = estimate.h[0] * estimate.h[0] + estimate.h[1] * estimate.h[1]
+
+        # Interference: kept where count J + sum(f) is coherent over the
+        # symbols, against COHERENCE[count] / 256 times the residual power
+        # sum(p), and cleared where it is not. Below MIN_COHERENT symbols J
+        # stays as it is.
+        coherent = False
+        if count >= MIN_COHERENT:
+            u = tuple(count * estimate.j[n] + total[2 + n] for n in range(2))
+            coherent = ((u[0] * u[0] + u[1] * u[1]) << 8) > COHERENCE[count] * total[5]
+            if coherent:
+                estimate.j = tuple(2 * sat((u[n] * RECIPROCAL[count]) >> 11, -1023, 1023) for n in range(2))
+            else:
+                estimate.j = (0, 0)
+
+        # Noise variance. A carrier with an interferer takes the residual
+        # power that is left once the new estimate is cancelled, up or down.
+        # Every other carrier's variance is only lowered, toward the mean
+        # residual power.
+        if coherent:
+            spread = total[2] * total[2] + total[3] * total[3]
+            around = max(0, total[5] - ((spread * RECIPROCAL[count]) >> 10))
+            left = (around * LEFT_OVER[count]) >> 10
+            estimate.e, estimate.f = exponent_and_step(max(left, g >> 10, 16))
+        else:
+            residual = (total[5] * RECIPROCAL[count]) >> 10
+            if residual < variance:
+                estimate.e, estimate.f = exponent_and_step(max((residual + variance) >> 1, g >> 10, 16))
         estimate.a = threshold(estimate.h, estimate.e, estimate.f)
 
 

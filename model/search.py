@@ -12,12 +12,18 @@ each set and refinement, the frames decoded on pass 1, the later-pass
 decodes with and without the cancellation, and the acceptance figures of
 the verification plan (section 3.6).
 
-    search.py [--sets design,fresh,clean,fullsize] [--jobs N] [--quick]
+    search.py [--sets design,fresh,clean,fullsize,twobin] [--jobs N] [--quick]
+
+The two-bin test receives a full-size frame with one interferer 12 dB
+above the carrier on carrier 31 (close to half a turn a symbol) and on
+carrier 44 (close to a whole turn), and needs |J| within 1 dB of the
+interferer after the frame's second refinement, and a decode.
 
 --quick runs every eighth frame of each set, for a short check only.
 """
 
 import argparse
+import math
 import os
 import sys
 import time
@@ -156,15 +162,79 @@ def report(set_name, title, results):
     return all(ok for ok, _ in verdicts)
 
 
+# ==============================================================================
+# Two-bin test
+# ==============================================================================
+
+TWO_BIN_CARRIERS = (31, 44)
+TWO_BIN_SNR = 16.0
+TWO_BIN_SEED = 3001
+
+
+def interferer_on_carrier(settings, tones, seed, length, carrier):
+    """The interferer alone, turned back to data symbol 0 and averaged."""
+    counts = ofdm.to_counts(mc.tone_samples(seed, tones, length))
+    symbols = chip.frame_symbols(list(counts), [0] * len(counts), 0, settings.nsym)
+    values = []
+    for s in range(settings.nsym):
+        y = symbols[ofdm.PREAMBLE_SYMBOLS + s].carriers[carrier]
+        cosine, sine = chip.phasor(carrier, s)
+        values.append(complex(y[0] * cosine + y[1] * sine, y[1] * cosine - y[0] * sine) / 16)
+    return sum(values) / len(values)
+
+
+def two_bin_frame(carrier):
+    settings = ofdm.Settings(*FULL)
+    tones = [(carrier, -12.0)]
+    link = channel.Channel(TWO_BIN_SEED, TWO_BIN_SNR, taps=3)
+    burst = mc.Burst(0, 0, mc.frames_for(settings, 9000 + TWO_BIN_SEED), link, tones=tones,
+                     reference=False)
+    found = []
+
+    def refinement(settings_, symbols, estimates, k, posterior):
+        chip.refine(settings_, symbols, estimates, k, posterior)
+        found.append(complex(*estimates[carrier].j))
+
+    outcomes = chip.receive(settings, burst.counts, 0, refinement=refinement)
+    injected = interferer_on_carrier(settings, tones, TWO_BIN_SEED, len(burst.counts), carrier)
+    decoded = all(o.converged for o in outcomes)
+    return injected, found, decoded, outcomes
+
+
+def two_bin():
+    print(f"\nTwo-bin test: one interferer 12 dB above the carrier, 16-QAM rate 3/4 "
+          f"four codewords, SNR {TWO_BIN_SNR:.0f} dB, seed {TWO_BIN_SEED}")
+    met = True
+    for carrier in TWO_BIN_CARRIERS:
+        injected, found, decoded, outcomes = two_bin_frame(carrier)
+        passes = " ".join(f"{o.passes}{'+' if o.converged else '-'}" for o in outcomes)
+        if len(found) >= 2 and abs(found[1]) > 0:
+            error = 20 * math.log10(abs(found[1]) / abs(injected))
+            close = abs(error) <= 1.0
+            estimate = f"|J| {abs(found[1]):.0f} against {abs(injected):.0f}, {error:+.1f} dB"
+        else:
+            close = False
+            estimate = (f"|J| 0 against {abs(injected):.0f} after the second refinement" if len(found) >= 2
+                        else f"{len(found)} refinement(s) only")
+        ok = close and decoded
+        met &= ok
+        print(f"  {'MET ' if ok else 'MISS'} carrier {carrier}: {estimate}; passes {passes}, "
+              f"{'decoded' if decoded else 'not decoded'}")
+    return met
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--sets", default=",".join(SETS))
+    parser.add_argument("--sets", default=",".join(list(SETS) + ["twobin"]))
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--quick", action="store_true")
     args = parser.parse_args()
 
     met = True
     for set_name in args.sets.split(","):
+        if set_name == "twobin":
+            met &= two_bin()
+            continue
         title, build = SETS[set_name]
         jobs = build()
         if args.quick:
