@@ -528,7 +528,7 @@ def top_backtoback():
 def top_passes():
     s = ofdm.Settings(2, 0, 3, 4, 2, impulse_k=6)
     impulses = [channel.Impulse(p, n) for p, n in ((400, 4), (900, 3), (1500, 5))]
-    link = channel.Channel(201, 11.0, taps=3, interferer=20, sir_db=0.0, impulses=impulses)
+    link = channel.Channel(202, 11.0, taps=3, interferer=20, sir_db=0.0, impulses=impulses)
     burst = Burst(0, 0, frames_for(s, 301), link, lead_in=100, lead_rms=ofdm.RMS_COUNTS,
                   reference=False)
     outcomes = chip.receive(s, burst.counts, burst.frame_start(0))
@@ -563,7 +563,7 @@ def outcomes_without_cancellation(settings, samples, start):
     return outcomes
 
 
-INTERFERER_SEED = 11
+INTERFERER_SEED = 18
 INTERFERER_SNR_DB = 14.0
 INTERFERER_TONES = [(31, 4.0), (14, 4.0)]
 

@@ -529,8 +529,8 @@ module chan_est (
   logic signed [7:0]  r1_s_im;
   logic signed [5:0]  r1_cos;
   logic signed [5:0]  r1_sin;
-  logic signed [11:0] r1_interf_re;
-  logic signed [11:0] r1_interf_im;
+  logic signed [12:0] r1_interf_re;
+  logic signed [12:0] r1_interf_im;
   logic signed [12:0] r1_hs_re;
   logic signed [12:0] r1_hs_im;
   logic [23:0]        c0_estimate;
@@ -554,8 +554,8 @@ module chan_est (
       r1_s_im      <= 8'sd0;
       r1_cos       <= 6'sd0;
       r1_sin       <= 6'sd0;
-      r1_interf_re <= 12'sd0;
-      r1_interf_im <= 12'sd0;
+      r1_interf_re <= 13'sd0;
+      r1_interf_im <= 13'sd0;
       r1_hs_re     <= 13'sd0;
       r1_hs_im     <= 13'sd0;
     end else begin
@@ -710,8 +710,10 @@ module chan_est (
   logic [2:0]         update_shift;
   logic signed [11:0] h_new_re;
   logic signed [11:0] h_new_im;
-  logic signed [10:0] i_new_re;
-  logic signed [10:0] i_new_im;
+  logic [4:0]         update_count;
+  logic signed [18:0] u_re;
+  logic signed [18:0] u_im;
+  logic [36:0]        spread;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -729,8 +731,11 @@ module chan_est (
   assign update_shift    = count_log2(sum_count[update_odd]);
   assign h_new_re        = refined(update_estimate[11:0], sum_d_re[update_odd], update_shift, sum_count[update_odd]);
   assign h_new_im        = refined(update_estimate[23:12], sum_d_im[update_odd], update_shift, sum_count[update_odd]);
-  assign i_new_re        = blended(update_estimate[41:31], sum_f_re[update_odd], update_shift, sum_count[update_odd]);
-  assign i_new_im        = blended(update_estimate[52:42], sum_f_im[update_odd], update_shift, sum_count[update_odd]);
+  assign update_count    = sum_count[update_odd];
+  assign u_re            = coherent_sum(update_count, update_estimate[41:31], sum_f_re[update_odd]);
+  assign u_im            = coherent_sum(update_count, update_estimate[52:42], sum_f_im[update_odd]);
+  assign spread          = 37'(36'(sum_f_re[update_odd] * sum_f_re[update_odd]))
+                         + 37'(36'(sum_f_im[update_odd] * sum_f_im[update_odd]));
   assign slot_free_valid = update_valid && update_odd;
   assign slot_free_index = update_slot;
 
@@ -755,6 +760,10 @@ module chan_est (
   logic [6:0]         w0_variance;
   logic [27:0]        w0_power_sum;
   logic [10:0]        w0_reciprocal;
+  logic [4:0]         w0_count;
+  logic signed [18:0] w0_u_re;
+  logic signed [18:0] w0_u_im;
+  logic [36:0]        w0_spread;
 
   logic signed [12:0] square_in_re;
   logic signed [12:0] square_in_im;
@@ -788,6 +797,10 @@ module chan_est (
       w0_variance     <= 7'd0;
       w0_power_sum    <= 28'd0;
       w0_reciprocal   <= 11'd0;
+      w0_count        <= 5'd0;
+      w0_u_re         <= 19'sd0;
+      w0_u_im         <= 19'sd0;
+      w0_spread       <= 37'd0;
     end else begin
       w0_second <= w0_valid && state == ESTIMATE;
       if (!job_refine) begin
@@ -803,6 +816,10 @@ module chan_est (
           w0_variance     <= 7'd0;
           w0_power_sum    <= 28'd0;
           w0_reciprocal   <= 11'd0;
+          w0_count        <= 5'd0;
+          w0_u_re         <= 19'sd0;
+          w0_u_im         <= 19'sd0;
+          w0_spread       <= 37'd0;
         end
       end else begin
         w0_valid    <= update_valid;
@@ -811,10 +828,14 @@ module chan_est (
           w0_addr         <= 8'd72 * {6'd0, job_phase} + {1'b0, slot_pair[update_slot], update_odd};
           w0_h_re         <= h_new_re;
           w0_h_im         <= h_new_im;
-          w0_interference <= {i_new_im, i_new_re};
+          w0_interference <= update_estimate[52:31];
           w0_variance     <= update_estimate[30:24];
           w0_power_sum    <= sum_power[update_odd];
-          w0_reciprocal   <= reciprocal(sum_count[update_odd]);
+          w0_reciprocal   <= reciprocal(update_count);
+          w0_count        <= update_count;
+          w0_u_re         <= u_re;
+          w0_u_im         <= u_im;
+          w0_spread       <= spread;
         end
       end
     end
@@ -849,6 +870,15 @@ module chan_est (
   logic [6:0]         w1_variance;
   logic               w1_counted;
   logic [23:0]        w1_residual;
+  logic [4:0]         w1_count;
+  logic [37:0]        w1_u_square;
+  logic [38:0]        w1_coherence_power;
+  logic signed [29:0] w1_product_re;
+  logic signed [29:0] w1_product_im;
+  logic [27:0]        w1_around;
+  logic [47:0]        w0_spread_scaled;
+
+  assign w0_spread_scaled = {11'd0, w0_spread} * {37'd0, w0_reciprocal};
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -861,6 +891,12 @@ module chan_est (
       w1_variance     <= 7'd0;
       w1_counted      <= 1'b0;
       w1_residual     <= 24'd0;
+      w1_count        <= 5'd0;
+      w1_u_square     <= 38'd0;
+      w1_coherence_power <= 39'd0;
+      w1_product_re   <= 30'sd0;
+      w1_product_im   <= 30'sd0;
+      w1_around       <= 28'd0;
     end else begin
       w1_valid        <= w0_valid && state != NOISE;
       w1_preamble     <= w0_preamble;
@@ -871,6 +907,13 @@ module chan_est (
       w1_variance     <= w0_variance;
       w1_counted      <= w0_reciprocal != 11'd0;
       w1_residual     <= 24'(({11'd0, w0_power_sum} * {28'd0, w0_reciprocal}) >> 10);
+      w1_count        <= w0_count;
+      w1_u_square     <= 38'(37'(w0_u_re * w0_u_re)) + 38'(37'(w0_u_im * w0_u_im));
+      w1_coherence_power <= {28'd0, coherence(w0_count)} * {11'd0, w0_power_sum};
+      w1_product_re   <= 30'(w0_u_re) * 30'(signed'({1'b0, w0_reciprocal}));
+      w1_product_im   <= 30'(w0_u_im) * 30'(signed'({1'b0, w0_reciprocal}));
+      w1_around       <= ({10'd0, w0_power_sum} > w0_spread_scaled[47:10])
+                         ? 28'({10'd0, w0_power_sum} - w0_spread_scaled[47:10]) : 28'd0;
     end
   end
 
@@ -911,6 +954,16 @@ module chan_est (
   logic               w2_lower;
   logic [24:0]        w2_refine_blend;
   logic [24:0]        w1_middle;
+  logic               w1_coherent;
+  logic               w2_coherent;
+  logic [4:0]         w2_count;
+  logic [27:0]        w2_around;
+  logic [37:0]        w2_left_scaled;
+  logic [24:0]        w2_left;
+
+  // Coherent where |u|^2 256 exceeds T[n] sum(p); J is cleared otherwise,
+  // and kept below three symbols
+  assign w1_coherent = w1_count >= 5'd3 && {w1_u_square, 8'd0} > {7'd0, w1_coherence_power};
 
   assign w1_middle = stored_variance(w1_variance);
 
@@ -926,13 +979,21 @@ module chan_est (
       w2_power        <= 23'd0;
       w2_lower        <= 1'b0;
       w2_refine_blend <= 25'd0;
+      w2_coherent     <= 1'b0;
+      w2_count        <= 5'd0;
+      w2_around       <= 28'd0;
     end else begin
       w2_valid        <= w1_valid;
       w2_preamble     <= w1_preamble;
       w2_addr         <= w1_addr;
       w2_h_re         <= w1_h_re;
       w2_h_im         <= w1_h_im;
-      w2_interference <= w1_interference;
+      w2_interference <= (w1_count < 5'd3) ? w1_interference
+                       : w1_coherent ? {saturated_step(w1_product_im), saturated_step(w1_product_re)}
+                       : 22'd0;
+      w2_coherent     <= w1_coherent;
+      w2_count        <= w1_count;
+      w2_around       <= w1_around;
       w2_variance     <= w1_variance;
       w2_power        <= square_sum[22:0];
       w2_lower        <= w1_counted && {1'b0, w1_residual} < w1_middle;
@@ -956,7 +1017,10 @@ module chan_est (
   logic [4:0]         w2_exponent;
   logic [1:0]         w2_step;
 
-  assign w2_blend = w2_preamble ? ({1'b0, square_sum[24:1]} + {1'b0, noise_mean}) >> 1 : w2_refine_blend;
+  assign w2_left_scaled = {10'd0, w2_around} * {28'd0, left_over(w2_count)};
+  assign w2_left        = 25'(w2_left_scaled[37:10]);
+  assign w2_blend       = w2_preamble ? ({1'b0, square_sum[24:1]} + {1'b0, noise_mean}) >> 1
+                        : w2_coherent ? w2_left : w2_refine_blend;
   assign w2_floor = (w2_power[22:10] > 13'd16) ? {12'd0, w2_power[22:10]} : 25'd16;
   assign w2_noise = (w2_blend > w2_floor) ? w2_blend : w2_floor;
 
@@ -987,8 +1051,8 @@ module chan_est (
       w3_h_re         <= w2_h_re;
       w3_h_im         <= w2_h_im;
       w3_interference <= w2_interference;
-      w3_exponent     <= (w2_preamble || w2_lower) ? w2_exponent : w2_variance[4:0];
-      w3_step         <= (w2_preamble || w2_lower) ? w2_step : w2_variance[6:5];
+      w3_exponent     <= (w2_preamble || w2_lower || w2_coherent) ? w2_exponent : w2_variance[4:0];
+      w3_step         <= (w2_preamble || w2_lower || w2_coherent) ? w2_step : w2_variance[6:5];
       w3_scaled_power <= 23'(({7'd0, w2_power} * 30'd81) >> 8);
     end
   end
@@ -1115,17 +1179,18 @@ module chan_est (
   endfunction
 
   // (a c + b s) / 16, floor; the real part of J T takes b = J_Q, s = -sin
-  function automatic logic signed [11:0] rotated(input logic signed [10:0] first,
+  // J counts in steps of 2: (2 a c + 2 b s) / 16, floor
+  function automatic logic signed [12:0] rotated(input logic signed [10:0] first,
                                                  input logic signed [10:0] second,
                                                  input logic signed [5:0]  cosine,
                                                  input logic signed [5:0]  sine);
     logic signed [16:0] sum;
     sum = 17'(first * cosine) + 17'(second * sine);
-    return 12'(sum >>> 4);
+    return 13'(sum >>> 3);
   endfunction
 
   function automatic logic signed [11:0] residual(input logic signed [11:0] sample,
-                                                  input logic signed [11:0] interference,
+                                                  input logic signed [12:0] interference,
                                                   input logic signed [12:0] reconstructed);
     logic signed [14:0] value;
     value = 15'(sample) - 15'(interference) - 15'(reconstructed);
@@ -1239,25 +1304,92 @@ module chan_est (
     return 12'(value);
   endfunction
 
-  // J + sum(e conj T / 16) 2^-(j+1), saturated
-  function automatic logic signed [10:0] blended(input logic [10:0]        estimate,
-                                                 input logic signed [17:0] sum,
-                                                 input logic [2:0]         shift,
-                                                 input logic [4:0]         count);
-    logic signed [17:0] step;
-    logic signed [17:0] value;
-    step  = sum >>> ({2'd0, shift} + 5'd1);
-    value = 18'(signed'(estimate)) + step;
-    if (count == 5'd0) begin
-      return estimate;
-    end
-    if (value > 18'sd1023) begin
+  // u = 2 n J + sum(f), the updated estimate times n in FFT units
+  function automatic logic signed [18:0] coherent_sum(input logic [4:0]         count,
+                                                      input logic [10:0]        estimate,
+                                                      input logic signed [17:0] sum);
+    logic signed [18:0] scaled;
+    scaled = 19'(signed'({1'b0, count})) * 19'(signed'({estimate, 1'b0}));
+    return scaled + 19'(sum);
+  endfunction
+
+  // (u K[n]) >>> 11, the new J in steps of 2, saturated to the field
+  function automatic logic signed [10:0] saturated_step(input logic signed [29:0] product);
+    logic signed [29:0] value;
+    value = product >>> 11;
+    if (value > 30'sd1023) begin
       return 11'sd1023;
     end
-    if (value < -18'sd1023) begin
+    if (value < -30'sd1023) begin
       return -11'sd1023;
     end
     return 11'(value);
+  endfunction
+
+  // T[n] = floor(256 n (1 - 0.001^(1 / (n - 1)))), 0 below three symbols
+  function automatic logic [10:0] coherence(input logic [4:0] count);
+    case (count)
+      5'd3:    return 11'd743;
+      5'd4:    return 11'd921;
+      5'd5:    return 11'd1052;
+      5'd6:    return 11'd1150;
+      5'd7:    return 11'd1225;
+      5'd8:    return 11'd1284;
+      5'd9:    return 11'd1332;
+      5'd10:   return 11'd1371;
+      5'd11:   return 11'd1404;
+      5'd12:   return 11'd1432;
+      5'd13:   return 11'd1456;
+      5'd14:   return 11'd1477;
+      5'd15:   return 11'd1495;
+      5'd16:   return 11'd1511;
+      5'd17:   return 11'd1525;
+      5'd18:   return 11'd1538;
+      5'd19:   return 11'd1550;
+      5'd20:   return 11'd1560;
+      5'd21:   return 11'd1570;
+      5'd22:   return 11'd1578;
+      5'd23:   return 11'd1586;
+      5'd24:   return 11'd1593;
+      5'd25:   return 11'd1600;
+      5'd26:   return 11'd1606;
+      5'd27:   return 11'd1612;
+      5'd28:   return 11'd1618;
+      default: return 11'd0;
+    endcase
+  endfunction
+
+  // L[n] = round(1024 (n + 1) / (n (n - 1))), 0 below three symbols
+  function automatic logic [9:0] left_over(input logic [4:0] count);
+    case (count)
+      5'd3:    return 10'd683;
+      5'd4:    return 10'd427;
+      5'd5:    return 10'd307;
+      5'd6:    return 10'd239;
+      5'd7:    return 10'd195;
+      5'd8:    return 10'd165;
+      5'd9:    return 10'd142;
+      5'd10:   return 10'd125;
+      5'd11:   return 10'd112;
+      5'd12:   return 10'd101;
+      5'd13:   return 10'd92;
+      5'd14:   return 10'd84;
+      5'd15:   return 10'd78;
+      5'd16:   return 10'd73;
+      5'd17:   return 10'd68;
+      5'd18:   return 10'd64;
+      5'd19:   return 10'd60;
+      5'd20:   return 10'd57;
+      5'd21:   return 10'd54;
+      5'd22:   return 10'd51;
+      5'd23:   return 10'd49;
+      5'd24:   return 10'd46;
+      5'd25:   return 10'd44;
+      5'd26:   return 10'd43;
+      5'd27:   return 10'd41;
+      5'd28:   return 10'd39;
+      default: return 10'd0;
+    endcase
   endfunction
 
 endmodule

@@ -326,8 +326,8 @@ module demapper (
 
   logic signed [11:0] d1_sample_re [2];
   logic signed [11:0] d1_sample_im [2];
-  logic signed [11:0] d1_interf_re [2];
-  logic signed [11:0] d1_interf_im [2];
+  logic signed [12:0] d1_interf_re [2];
+  logic signed [12:0] d1_interf_im [2];
   logic signed [9:0]  d1_gain_re   [2];
   logic signed [9:0]  d1_gain_im   [2];
   logic [9:0]         d1_threshold [2];
@@ -394,10 +394,10 @@ module demapper (
         d1_sample_im[carrier] <= fb_rdata[32*carrier+12 +: 12];
         d1_interf_re[carrier] <= subtract ? rotated(sel_interf_re[carrier], sel_interf_im[carrier],
                                                     phasor_cos[FB_LATENCY-2][carrier],
-                                                    -phasor_sin[FB_LATENCY-2][carrier]) : 12'sd0;
+                                                    -phasor_sin[FB_LATENCY-2][carrier]) : 13'sd0;
         d1_interf_im[carrier] <= subtract ? rotated(sel_interf_im[carrier], sel_interf_re[carrier],
                                                     phasor_cos[FB_LATENCY-2][carrier],
-                                                    phasor_sin[FB_LATENCY-2][carrier]) : 12'sd0;
+                                                    phasor_sin[FB_LATENCY-2][carrier]) : 13'sd0;
         d1_gain_re[carrier]   <= weighted_gain(sel_gain_re[carrier], weight[carrier]);
         d1_gain_im[carrier]   <= weighted_gain(sel_gain_im[carrier], weight[carrier]);
         d1_threshold[carrier] <= 10'(({5'd0, sel_threshold[carrier]} * {10'd0, weight[carrier]}) >> 4);
@@ -616,24 +616,25 @@ module demapper (
     return unit_sin(angle + 7'd32);
   endfunction
 
-  // (a c + b s) / 16, floor; the real part of J T takes b = J_Q, s = -sin
-  function automatic logic signed [11:0] rotated(input logic signed [10:0] first,
+  // J counts in steps of 2: (2 a c + 2 b s) / 16, floor; the real part of
+  // J T takes b = J_Q, s = -sin
+  function automatic logic signed [12:0] rotated(input logic signed [10:0] first,
                                                  input logic signed [10:0] second,
                                                  input logic signed [5:0]  cosine,
                                                  input logic signed [5:0]  sine);
     logic signed [16:0] sum;
     sum = 17'(first * cosine) + 17'(second * sine);
-    return 12'(sum >>> 4);
+    return 13'(sum >>> 3);
   endfunction
 
   function automatic logic signed [11:0] saturated_difference(input logic signed [11:0] sample,
-                                                              input logic signed [11:0] interference);
-    logic signed [12:0] value;
-    value = 13'(sample) - 13'(interference);
-    if (value > 13'sd2047) begin
+                                                              input logic signed [12:0] interference);
+    logic signed [13:0] value;
+    value = 14'(sample) - 14'(interference);
+    if (value > 14'sd2047) begin
       return 12'sd2047;
     end
-    if (value < -13'sd2048) begin
+    if (value < -14'sd2048) begin
       return -12'sd2048;
     end
     return 12'(value);
