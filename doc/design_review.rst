@@ -150,18 +150,21 @@ them with their outcome on the design.
        refinement averages each residual turned back by the bin's advance of
        ``2 pi (33 + c) 30 s / 256`` for data symbol ``s``, and passes 2 and 3
        subtract the estimate turned forward by the same angle, from a
-       33-entry quarter-wave table. The refinement also lowers the noise
-       variance toward the mean residual power after channel and
-       interference removal (specification, section 6.6), so a cleaned
-       carrier regains its LLRs.
+       33-entry quarter-wave table. The refinement keeps the updated
+       estimate only where it is coherent over the codeword's symbols at a
+       false-alarm rate of 0.1%, and clears it elsewhere. A coherent carrier
+       takes the residual power left about the new estimate as its noise
+       variance, so a cleaned carrier regains its LLRs, and every other
+       carrier's variance is only lowered (specification, section 6.6).
      - Chip bench run ``interferer``: two on-bin interferers 4 dB below the
        carrier power on phase 0, present in the preamble. The codeword fails
        passes 1 and 2 and decodes on pass 3, bytes checked, and fails every
-       pass in the model with the interference estimate held at zero. A
-       search of 1,440 model frames found such a frame 6 times, against 66
-       frames that decode on a later pass only with the estimate held at
-       zero, so the cancellation more often costs than gains (verification
-       plan, section 3.6).
+       pass in the model with the interference estimate held at zero. The
+       search of ``model/search.py`` counts the frames that decode on a
+       later pass only with the cancellation against those that decode only
+       with the estimate held at zero: 13 against 11 of the 1,440 design
+       frames, where release 1.0's refinement gave 6 against 66
+       (verification plan, section 3.6).
    * - DR-15
      - The decoder's BIST collars held in reset by the soft reset would
        report a pass for a macro with a stuck bit.
@@ -192,3 +195,82 @@ them with their outcome on the design.
      - The datapath stays in reset while BIST runs and for two cycles after
        the BIST enable falls.
      - Chip bench run ``bist``.
+
+3 Release 1.1 review
+====================
+
+The plan's section on release 1.1 (the interference estimate, spare cells
+and fill-aware repairs) was reviewed with the requirements, the plan and the
+project as released in 1.0. The table below lists the findings. The search
+results cited are those of the verification plan, section 3.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - A test of the residual ``sum(f)`` alone clears a converged ``J``,
+       because a correct ``J`` leaves only noise in the residual. In a
+       full-size frame (``n`` = 7) with an interferer 10 dB above the noise,
+       the coherent part falls to about 2.3 by the fourth refinement against
+       a threshold of about 4.6, so ``J`` is cleared three times in four as
+       it converges and does not carry over between codewords.
+     - Serious
+     - The test is on the updated estimate ``n J + sum(f)`` (specification,
+       section 6.6).
+     - The two-bin test of ``model/search.py`` and its set 4 of full-size
+       four-codeword frames. On carrier 31 ``J`` stays coherent in all seven
+       refinements and lies 0.2 dB from the interferer after the second,
+       but the test is missed, because two codewords fail every pass. Set 4
+       meets its criteria (10 frames gained, 1 lost).
+   * - RR-2
+     - The stored noise variance is the wrong scale for the test. After a
+       failed pass the soft points miss part of the signal, so a clean
+       carrier at 14 dB can show a residual of six times its variance and
+       passes a 1% test about half the time. The preamble's variance on
+       carrier 31 of release 1.0's ``top_interferer`` is 16 times the clean
+       value, so its interferer is found only at an 8% false-alarm rate.
+       With ``n`` = 1 every residual looks coherent.
+     - Serious
+     - The test is normalized by the residual power ``sum(p)`` of the same
+       refinement, and ``J`` is kept as it is below three symbols.
+     - Sets 1 to 3 of ``model/search.py`` and chip bench run
+       ``interferer``.
+   * - RR-3
+     - The acceptance figures could pass with the change broken. An
+       unsaturated ``J`` holds for a cleared ``J``, and both 1,440-frame sets
+       had one format with interferers below the carrier, so the +12 dB
+       range, carry-over, full-size frames and frames without interferers
+       went untested.
+     - Serious
+     - A two-bin test with ``|J|`` within 1 dB, a set without interferers
+       that may not lose later-pass decodes against release 1.0, and a set
+       of full-size four-codeword frames with interferers up to 12 dB above
+       the carrier.
+     - The table printed by ``model/search.py``.
+   * - RR-4
+     - Fill laid before the ``eco`` stage collides with its repairs. The
+       stage removes fillers, legalizes new cells and reroutes nets, which
+       would land under fill placed 0.45 µm from the routed wires and short
+       to it.
+     - Serious
+     - The fill stays after the ``eco`` stage. The stage repairs against an
+       extraction of a scratch copy with a trial fill, and the final fill is
+       timed again as a failing check.
+     - The fill-aware ``eco`` stage, and the release run's DRC and flat
+       timing with fill, run 013.
+   * - RR-5
+     - Aligning the flow's Liberty with the sign-off command's revision
+       re-synthesizes both levels, because the Liberty files enter every
+       stage's inputs. The partition, whose logic release 1.1 leaves alone,
+       would change, and setting it for the top alone would leave paths
+       through the partition on the old revision.
+     - Minor
+     - The alignment waits for a later release and stays an open item.
+     - None in release 1.1. The record of run 013 compares the partition's
+       figures and GDS checksum with release 1.0's.

@@ -68,6 +68,16 @@ Case                 Bench           Runs
 ``top_backtoback``   Chip            ``backtoback``
 ===================  ==============  ==========================================
 
+Release 1.1 regenerated every case from the model, and the files of
+``top_workload``, ``top_passes`` and the ``top_interferer`` cases changed.
+The expected bytes of ``top_workload`` changed in its failed
+codewords, whose data follow the refinement. ``top_passes`` and the
+``top_interferer`` cases take new channel seeds (202 for 201 and 18 for 11),
+because their frames no longer gave the pass results that the runs need
+(section 3.6). Their samples changed, and so did the expected bytes of
+``top_passes`` and of the one- and two-pass copies, while ``top_interferer``
+decodes to the same bytes as before.
+
 Only all-zero LLR words are made by the partition bench itself, because their
 outcome follows from the specification without a model: they never converge,
 every iteration runs and every byte is 0 with its error flag set.
@@ -469,9 +479,9 @@ Run               What it does and checks
                   played again, a BIST start while its bytes leave must be
                   refused with ``STATUS`` bit 5, and every byte must match.
 ``passes``        ``top_passes``: one short 16-QAM frame at 11 dB with an
-                  interferer and impulses. Its first codeword fails all three
-                  passes and its second converges on the second pass, after
-                  a refinement. Every byte is compared with the integer
+                  interferer and impulses (channel seed 202). Its first
+                  codeword fails all three passes and its second converges
+                  on the second pass, after a refinement. Every byte is compared with the integer
                   model, the data of the failed codeword included.
 ``interferer``    The samples of ``top_interferer`` (section 3.6) three times,
                   with ``DEC_CFG`` allowing one, two and three passes. Its
@@ -634,36 +644,149 @@ the ``afe_clk`` edges before ``rst_n`` falls and on the two edges after it
 rises, none of which the interface specification lets the chip take.
 
 ``top_interferer`` is one 16-QAM frame of one rate-3/4 codeword (``W`` = 3,
-four data symbols) at a carrier SNR of 14 dB, with on-bin interferers 4 dB
-below the carrier power on carriers 31 and 14 from the first sample on. Their
-bins turn by close to half a turn from one symbol to the next (phase index 64
-and 65 of 128), so the two preamble symbols differ by almost twice the
-interferer. The preamble's noise variance on carrier 31 is then 16 times that
-of the same frame without the interferers, and through the mean noise the
-median over the other carriers is 1.4 times as large. By the integer model
-the codeword fails passes 1 and 2 with eight iterations each and decodes in
-three iterations of pass 3. With the interference estimate held at 0 after
-each refinement it fails all three passes, and without the interferers it
-decodes on pass 1. The generator asserts these three results and fails
+four data symbols) at a carrier SNR of 14 dB, from channel seed 18, with
+on-bin interferers 4 dB below the carrier power on carriers 31 and 14 from
+the first sample on. Their bins turn by close to half a turn from one symbol
+to the next (phase index 64 and 65 of 128), so the two preamble symbols
+differ by almost twice the interferer. The stored noise variance of the
+preamble is then 12 times that of the same frame without the interferers on
+carrier 31 and 8 times on carrier 14, and the mean noise is 1.5 times as
+large, which raises the median over the other 70 carriers 1.2 times. By the
+integer model the codeword fails passes 1 and 2 with eight iterations each
+and decodes in five iterations of pass 3. Each refined carrier has four
+symbols, so the coherence test of the refinement compares
+``|u|^2 / sum(p)`` with ``T[4] / 256 = 3.60``. It finds the interferer of
+carrier 14 in both refinements (3.85 and 17.4) and that of carrier 31 in
+neither (3.05 and 2.78). With the interference estimate held at 0 after each
+refinement the codeword fails all three passes, and without the interferers
+it decodes on pass 1. The generator asserts these three results and fails
 otherwise, and ``model/selftest.py`` computes them again from the case files.
 The copies ``top_interferer_pass1`` and ``top_interferer_pass2`` hold the
 same samples with ``DEC_CFG`` allowing one and two passes, so their expected
 bytes carry the error flag and the model's data of the codeword's last,
-failed pass. With one bit of byte 10 of ``top_interferer.expect.hex`` changed
-in a copy of the cases, the ``interferer`` run failed on that byte
-(``byte 10: 02f, expected 02e``), and with one data bit of a failed byte of
-``top_interferer_pass1`` changed it failed on byte 4.
+failed pass. On the cases of release 1.0 (channel seed 11), with one bit of
+byte 10 of ``top_interferer.expect.hex`` changed in a copy of the cases, the
+``interferer`` run failed on that byte (``byte 10: 02f, expected 02e``), and
+with one data bit of a failed byte of ``top_interferer_pass1`` changed it
+failed on byte 4. These two runs were not repeated on the cases of seed 18.
 
-Such frames are rare. In a search of 1,440 model frames (16-QAM, rate 3/4,
-``W`` = 3, four data symbols, one to three on-bin interferers 0 to 4 dB below
-the carrier power, carrier SNR 13 to 16 dB, 40 seeds), 912 decoded on pass 1,
-223 failed every pass and 233 decoded on a later pass both with and without
-the cancellation. Six decoded on a later pass only with the cancellation, and
-66 only with the interference estimate held at 0. The refinement estimates
-an interference term on every carrier from the residual of a failed pass,
-which adds error on the clean carriers, and an interferer more than about 9
-dB above the carrier exceeds the estimate's range of 1,023. This is listed
-as a weakness of the refinement of section 6.6 of the specification.
+Release 1.0's case used channel seed 11. With the refinement of release 1.1
+that frame finds no coherent interferer (3.20 and 3.25 on carrier 31, 1.89
+and 2.94 on carrier 14) and fails all three passes, so the case now uses
+seed 18, the first from 12 upward that gives the three results above.
+Release 1.0's refinement decodes the frame of seed 18 on pass 2, with the
+interference estimate kept and with it held at 0. The case therefore shows
+that the cancellation of release 1.1 works on the chip, and the search below
+shows what it gains over release 1.0. ``top_passes`` moved from channel seed
+201 to 202 for the same reason, because with the new refinement the second
+codeword of seed 201 needs pass 3. Seed 202 again fails the first codeword
+on all three passes and decodes the second on pass 2.
+
+The cancellation is judged by ``model/search.py``. It receives every frame of
+four sets with the refinement of release 1.0 (``model/release_1_0.py``) and
+with that of the specification, each with the interference estimate kept and
+held at 0, and prints a table for each set. A frame counts as decoded when
+every codeword converges within three passes. The sets are listed below.
+
+1. Design: the 1,440 frames with which the refinement was designed (16-QAM,
+   rate 3/4, ``W`` = 3, four data symbols, one codeword), with one to three
+   on-bin interferers 0, 2 or 4 dB below the carrier power on carriers 31,
+   14 and 22, at a carrier SNR of 13 to 16 dB and channel seeds 1 to 40.
+2. Fresh: 1,440 frames of the same kind from channel seeds 1001 to 1040,
+   which were not used while the refinement was designed. This set was run
+   once, with the design that was kept.
+3. Clean: 1,440 frames of the same format without an interferer, at a
+   carrier SNR of 12 to 15 dB, where pass 1 starts to fail (seeds 2001 to
+   2360).
+4. Full-size: 360 frames of four 16-QAM rate-3/4 codewords (``W`` = 10, 28
+   data symbols) with one on-bin interferer 0, 3, 6, 9 or 12 dB above the
+   carrier power on a carrier that follows the seed, at a carrier SNR of 14
+   to 16 dB (seeds 3001 to 3024), so that ``J`` carries over between
+   codewords.
+
+A refined carrier has four symbols in sets 1 to 3 and seven in set 4. On
+sets 1, 2 and 4 the frames decoded only with the cancellation must outnumber
+those decoded only with the estimate held at 0, and the latter must be at
+most 1% of the set. On set 3 release 1.1 must decode on a later pass at least
+as many frames as release 1.0. The script also runs a two-bin test: one
+full-size frame (carrier SNR 16 dB, seed 3001) with an interferer 12 dB above
+the carrier on carrier 31, whose bin turns by close to half a turn a symbol,
+and on carrier 44, close to a whole turn (phase index 3 of 128). ``|J|`` must
+lie within 1 dB of the injected interferer after the frame's second
+refinement, and every codeword must decode.
+
+The baseline was taken at commit 185437a (``python3 model/search.py --jobs
+14``), where the specified refinement was still that of release 1.0, so its
+two rows agreed on every set: cancel only 6, 4 and 3 against held only 66,
+61 and 9 on sets 1, 2 and 4, and 160 later-pass decodes on set 3. The table
+below gives the run of commit 3872424 (``python3 model/search.py --jobs
+12``), whose release 1.0 rows equal the baseline. "Both" counts the frames
+decoded on a later pass with the estimate kept and held, "cancel only" and
+"held only" those decoded with one of them alone, and "later pass" all
+later-pass decodes with the estimate kept.
+
+=========  ==========  ======  ====  ======  ====  =======  =====
+Set        Refinement  Pass 1  Both  Cancel  Held  Neither  Later
+                                     only    only           pass
+=========  ==========  ======  ====  ======  ====  =======  =====
+Design     1.0         912     233   6       66    223      239
+Design     1.1         912     273   13      11    231      286
+Fresh      1.0         783     216   4       61    376      220
+Fresh      1.1         783     263   9       6     379      272
+Clean      1.0         933     155   5       37    310      160
+Clean      1.1         933     191   1       0     315      192
+Full-size  1.0         175     84    3       9     89       87
+Full-size  1.1         175     77    10      1     97       87
+=========  ==========  ======  ====  ======  ====  =======  =====
+
+Release 1.1 meets the set criteria: cancel only 13, 9 and 10 against held
+only 11, 6 and 1 (limits 14.4, 14.4 and 3.6), and 192 later-pass decodes
+against 160 on set 3. On carriers without an interferer the coherence test
+passed in 30 of 29,001 refinements of set 1 (0.10%), 46 of 31,644 of set 3
+(0.15%) and 94 of 47,772 of set 4 (0.20%), counted in a separate model run
+with the same frames.
+
+Three designs were judged on sets 1 and 4 before set 2 was run. Their
+figures, cancel only against held only, are given in the table below.
+
+============================================  ==========  ==========
+Design                                        Set 1       Set 4
+============================================  ==========  ==========
+Test at 1%, variance rule of release 1.0      1 / 30      5 / 2
+Test at 1%, left-over variance                17 / 31     10 / 1
+Test at 0.1%, left-over variance (kept)       13 / 11     10 / 1
+============================================  ==========  ==========
+
+The acceptance is missed in the points listed below, and the script ends
+with ``ACCEPTANCE MISSED``.
+
+a. The two-bin test fails on both carriers. On carrier 31 ``|J|`` after the
+   second refinement is 1,635 against an injected 1,595 (+0.2 dB), but
+   codewords 0 and 1 fail every pass (codewords 2 and 3 decode on passes 3
+   and 2). On carrier 44 no coherent estimate forms (``|J|`` is 0 against
+   1,599) and codewords 0 to 2 fail every pass. Release 1.0's refinement
+   fails codewords 0 and 1 on both carriers. The causes lie in the preamble
+   estimate, not in the refinement, and were checked with the model. On
+   carrier 31 the preamble symbols differ by almost twice the interferer,
+   which raises the mean noise 16.6 times and the stored variance of the
+   other carriers by a median of 9.6 times, so every carrier's LLRs stay
+   small. The test finds the interferer in all seven refinements (5.9 to
+   268 against 4.79), and with the other carriers' variance formed from the
+   mean noise of the same frame without the interferer all four codewords
+   decode on pass 1. On carrier 44 the interferer turns by 3/128 of a turn a
+   symbol, so it stands in the sum of the preamble symbols, and the
+   preamble's channel estimate absorbs it: ``H`` differs from that of the
+   frame without the interferer by 1,586 FFT units, against a channel of 415
+   and an interferer of 1,599. The residual then holds the interferer times
+   the data symbol, which is not coherent (2.2 to 3.5 against 4.79 in all six
+   refinements). With the estimate word of the frame without the interferer
+   on carrier 44, the frame decodes (codeword 0 on pass 2, the others on
+   pass 1). Neither cause is addressed in release 1.1.
+b. The frame of release 1.0's ``top_interferer`` (seed 11) fails all three
+   passes with the new refinement, so the case uses seed 18, as given above.
+c. On set 4 release 1.1 decodes on a later pass exactly as many frames as
+   release 1.0 (87). It changes which frames decode, and 98 frames fail
+   with the estimate kept under either refinement.
 
 4 Port assertions
 =================

@@ -77,12 +77,15 @@ Bits      Field       Meaning
 30:29     ``F``       Inverse noise variance step, 0 to 3
 31        none        0
 41:32     ``A``       16-QAM decision threshold, unsigned (section 6.3)
-52:42     ``J_I``     Interference estimate, I, signed, FFT units,
-                      at the phase of data symbol 0 (section 6.6)
-63:53     ``J_Q``     Interference estimate, Q, signed
+52:42     ``J_I``     Interference estimate, I, signed, at the phase of
+                      data symbol 0, in steps of 2 FFT units: the field
+                      holds ``J_I / 2`` (section 6.6)
+63:53     ``J_Q``     Interference estimate, Q, signed, as ``J_I``
 ========  ==========  =======================================================
 
-The inverse noise variance is ``v = (4 + F) 2^-(E+3)``. The single port is
+The inverse noise variance is ``v = (4 + F) 2^-(E+3)``. ``J_I`` and ``J_Q``
+are even and reach -2,046 to +2,046 FFT units, and every formula below uses
+them in FFT units. The single port is
 shared in the fixed order below. Requests are granted in their own cycle, the
 command is registered at the macro, and read data arrive in the third cycle
 after the grant.
@@ -254,54 +257,122 @@ point ``S`` and phasor ``T = T(m)`` of section 6.4, it computes:
 3. The sums of ``d``, ``f`` and ``p`` and the count ``n`` over the symbols
    with ``w >= 128``. For ``n = 0`` the word is kept as it is.
 4. With ``j = ceil(log2 n)``,
-   ``H' = sat(H + (sum(d) >>> (j + 7)), -2047, 2047)`` and
-   ``J' = sat(J + (sum(f) >>> (j + 1)), -1023, 1023)``, for I and Q.
-5. ``R = (sum(p) K[n]) >> 10``, the mean residual power, with
-   ``K[n] = round(1024 / n)`` from the table below, and
-   ``V = (15 - 2 F) 2^(E-3)``, the middle of the range of noise variance that
-   ``E`` and ``F`` stand for.
-6. If ``R < V``, ``V' = max((R + V) >> 1, G' >> 10, 16)`` with
-   ``G' = H'_I^2 + H'_Q^2``, and ``E`` and ``F`` are taken from ``V'`` as in
-   step 5 of section 6.3. Otherwise ``E`` and ``F`` are kept.
-7. ``A`` is recomputed from ``H'`` with the new ``E`` and ``F`` as in step 6
-   of section 6.3, and the word is written back.
+   ``H' = sat(H + (sum(d) >>> (j + 7)), -2047, 2047)`` for I and Q, and
+   ``G' = H'_I^2 + H'_Q^2``.
+5. For ``n >= 3``, ``u = n J + sum(f)`` for I and Q. The carrier is
+   coherent if ``(u_I^2 + u_Q^2) 256 > T[n] sum(p)``, and then
+   ``J' = 2 sat((u K[n]) >>> 11, -1023, 1023)`` for I and Q. Otherwise
+   ``J' = 0``. For ``n`` of 1 or 2 the carrier is not coherent and
+   ``J' = J``.
+6. A coherent carrier takes the noise variance
+   ``V' = max(((max(0, sum(p) - ((|sum(f)|^2 K[n]) >> 10))) L[n]) >> 10, G' >> 10, 16)``,
+   with ``|sum(f)|^2 = sum(f)_I^2 + sum(f)_Q^2``, and ``E`` and ``F`` are
+   taken from ``V'`` as in step 5 of section 6.3, whether ``V'`` is above or
+   below the stored variance.
+7. For any other carrier, ``R = (sum(p) K[n]) >> 10`` is the mean residual
+   power and ``V = (15 - 2 F) 2^(E-3)`` the middle of the range of noise
+   variance that ``E`` and ``F`` stand for. If ``R < V``,
+   ``V' = max((R + V) >> 1, G' >> 10, 16)`` and ``E`` and ``F`` are taken
+   from ``V'``. Otherwise ``E`` and ``F`` are kept.
+8. ``A`` is recomputed from ``H'`` with the new ``E`` and ``F`` as in step 6
+   of section 6.3, and the word is written back with ``H'`` and ``J'``.
 
-The reciprocals ``K[n]`` for ``n`` from 1 to 28 are listed below.
+The reciprocals ``K[n] = round(1024 / n)`` for ``n`` from 1 to 28 are listed
+below.
 
 ::
 
     1024 512 341 256 205 171 146 128 114 102  93  85  79  73
       68  64  60  57  54  51  49  47  45  43  41  39  38  37
 
+The thresholds ``T[n] = floor(256 n (1 - a^(1/(n-1))))`` at a false-alarm
+rate ``a`` of 0.001 are listed below for ``n`` from 3 to 28.
+
+::
+
+     743  921 1052 1150 1225 1284 1332 1371 1404 1432 1456 1477 1495
+    1511 1525 1538 1550 1560 1570 1578 1586 1593 1600 1606 1612 1618
+
+The left-over factors ``L[n] = round(1024 (n + 1) / (n (n - 1)))`` are listed
+below for ``n`` from 3 to 28.
+
+::
+
+     683  427  307  239  195  165  142  125  112  101   92   84   78
+      73   68   64   60   57   54   51   49   46   44   43   41   39
+
 Step 4 moves ``H`` a quarter to a half of the way toward the least-squares
-estimate ``sum(Y conj S) / sum(|S|^2)`` without a divider, and sets the
-interference estimate to the mean of its previous value and the mean turned-back
-residual. An interferer exactly on the carrier's bin gives the same turned-back
-value in every symbol, so ``J`` converges to it and carries over from one
-codeword to the next.
+estimate ``sum(Y conj S) / sum(|S|^2)`` without a divider.
 
-Steps 5 and 6 replace the preamble's noise variance where the codeword's own
-symbols show less noise. A carrier whose preamble held an interferer has a
-large ``V`` and small LLRs, and once ``J`` cancels the interferer its residual
-falls below ``V``. ``n`` is 1 to 28 and rarely a power of two (7 for a
-full-size 16-QAM codeword), so the mean uses the table rather than a shift by
-``j``, which would read it up to 47% low (``n = 17``) and raise the LLRs of
-every refined carrier. ``K[n]`` lies within 1.2% of ``1024 / n``. The sum of
-``p`` is below ``2^28``.
+In step 5, ``u / n`` is the interference estimate updated by the mean
+turned-back residual. An interferer exactly on the carrier's bin gives the
+same turned-back value in every symbol, so ``|u|`` grows with ``n``, while
+noise and the error of the soft symbols add only in power. ``f`` has the
+magnitude of ``e`` within the phasor's rounding, so ``sum(p)`` is also the
+power of the turned-back residuals. For ``n`` independent complex Gaussian
+residuals ``r`` of equal variance, ``|sum r|^2 / (n sum |r|^2)`` follows a
+Beta(1, n - 1) law, so ``|sum r|^2 / sum |r|^2`` exceeds ``t`` with
+probability ``(1 - t / n)^(n-1)``. ``T[n] / 256`` is the ``t`` at which this
+probability is ``a``, so a carrier without an interferer passes the test in
+about 0.1% of refinements. The verification plan (section 3.6) gives the
+rates measured in the model.
 
-Every refinement follows a pass whose codeword did not converge. Where its
+``(u K[n]) >>> 11`` is ``u / (2 n)`` rounded down, so ``J'`` is the updated
+estimate in steps of 2 FFT units, up to ±2,046. That range holds an on-bin
+interferer 12 dB above the carrier power at the level of the verification
+plan's frames, about 1,600 FFT units at an ``|H|`` of about 420.
+``(J T) >>> 4`` in step 1 here and in step 1 of section 6.4 then reaches
+±4,092 and is formed on 13 bits ahead of the subtraction.
+
+The test is on the updated estimate and not on ``sum(f)`` alone, because a
+``J`` that has converged leaves a residual of noise only. A test of
+``sum(f)`` would then clear ``J`` most of the time just as it becomes right,
+and the estimate would no longer carry over from one codeword to the next.
+The test is normalized by ``sum(p)``, measured in the same refinement, and
+not by the stored variance. ``sum(p)`` holds the noise, the soft symbols'
+error and the interference not yet cancelled, so the false-alarm rate holds
+whatever the previous pass left. The stored variance comes from the preamble,
+which holds the interferer on a carrier whose bin turns by about half a turn
+a symbol (the test would then miss it), and after a failed pass the soft
+points miss part of the signal, which the stored variance does not hold (a
+clean carrier would then pass). Below three symbols no test is made, because
+one or two residuals cannot show coherence (with ``n = 1`` and ``J = 0``,
+``|u|^2`` is ``sum(p)`` within the phasor's rounding), so ``J`` is kept as
+it is.
+
+Once the new estimate is cancelled, the residuals of a coherent carrier leave
+``sum(p) - |sum(f)|^2 / n`` of power about their mean, over ``n - 1``
+degrees of freedom. A later symbol carries that noise and the error of the
+mean, a further ``1 / n`` of it, so step 6 scales the power by
+``(n + 1) / (n (n - 1))``, which is ``L[n] / 1024``. The variance can rise or
+fall. A carrier whose preamble held the interferer has a large stored
+variance and small LLRs, and gets its lower variance in the refinement that
+first finds the interferer. A carrier whose interference the estimate does not
+follow, for example one that changes within the codeword, gets a larger
+variance and smaller LLRs.
+
+Only carriers that pass the test change their weight through it, up or down.
+A carrier without an interferer passes only through a false alarm, in about
+0.1% of refinements, and only then can the refinement lower its LLRs. Every other
+carrier keeps the rule of step 7, which only lowers the variance. Every
+refinement follows a pass whose codeword did not converge. Where its
 posterior LLRs are small, the soft points shrink toward 0 (section 6.5) and
 ``e`` keeps the part of the signal that they miss, so ``R`` then measures
-signal rather than noise. The variance is therefore only lowered, and by about
-half at most in one refinement, so a codeword of undecided LLRs leaves it as
-it is and a chance low residual over a few symbols costs little. The residual
-is taken with ``H`` and ``J`` from before the update, because ``H'`` and
-``J'`` are known only after the last symbol and a second walk would double the
-refinement's time. It still holds the channel and interference error that this
-refinement removes, so it errs toward a larger variance, and a carrier whose
-interferer is first estimated in one refinement gets most of its lower
-variance from the next. The floor ``G' >> 10`` can give ``V'`` above ``V``
-where ``H'`` has grown.
+signal rather than noise. Step 7 therefore lowers the variance by about half
+at most in one refinement, so a codeword of undecided LLRs leaves it as it is
+and a chance low residual over a few symbols costs little. The floor
+``G' >> 10`` can give ``V'`` above ``V`` where ``H'`` has grown.
+
+The residual is taken with ``H`` and ``J`` from before the update, because
+``H'`` and ``J'`` are known only after the last symbol and a second walk
+would double the refinement's time. Step 6 removes the change of ``J`` to
+within its step of 2 but keeps the channel error that this refinement
+removes, and ``R`` keeps both, so either errs toward a larger variance.
+``n`` is 1 to 28 and rarely a power of two (7 for a full-size 16-QAM
+codeword), so the means use ``K[n]`` rather than a shift by ``j``, which would
+read them up to 47% low (``n = 17``) and raise the LLRs of every refined
+carrier. ``K[n]`` lies within 1.2% of ``1024 / n``. The sum of ``p`` is below
+``2^28``.
 
 The estimate carries over to the next codeword of the frame, and the next
 frame's preamble replaces it.
@@ -327,7 +398,8 @@ Demapping takes one cycle a frame word and one a zero-filled word, plus 11
 cycles of pipeline. A pair of one or two symbols costs one or two cycles more
 for its estimate reads. A refinement takes one cycle a carrier symbol, plus
 about 80 cycles at 16-QAM and 21 at QPSK and BPSK for its estimate reads and
-pipeline. The residual power is summed beside ``d`` and ``f``, and the noise
-variance of steps 5 and 6 of section 6.6 is formed in the stages that compute
-``A``, so it adds no cycle. A preamble estimate takes 237 cycles and delays a
+pipeline. The residual power is summed beside ``d`` and ``f``. The coherence
+test, ``J'`` and the noise variance of steps 5 to 7 of section 6.6 are formed
+in the stages that compute ``A``, so they add no cycle, and the table, which
+was measured with the refinement of release 1.0, still applies. A preamble estimate takes 237 cycles and delays a
 demapping that runs beside it by up to 72 cycles.
