@@ -17,15 +17,44 @@ WEIGHT_USED = 128
 QUARTER_WAVE = [0, 1, 2, 2, 3, 4, 5, 5, 6, 7, 8, 8, 9, 10, 10, 11, 11,
                 12, 12, 13, 13, 14, 14, 14, 15, 15, 15, 16, 16, 16, 16, 16, 16]
 
-# Coherence test of the interference estimate at a false-alarm rate of 0.1%:
-# 256 n (1 - 0.001^(1 / (n - 1))) for n symbols, rounded down
+# Coherence test of the interference estimate at a false-alarm rate a of
+# 0.1%. |sum(w)|^2 / sum(|w|^2) of n complex Gaussian residuals exceeds
+# n t with probability (1 - t)^(n - 1), so the mean's power exceeds t times
+# the mean power with probability a for t = 1 - a^(1 / (n - 1)). t is
+# taken as three powers of two with signs, (sign, shift), within 2%.
 MIN_COHERENT = 3
-FALSE_ALARM = 0.001
-COHERENCE = [0, 0, 0] + [int(256 * n * (1 - FALSE_ALARM ** (1 / (n - 1)))) for n in range(3, 29)]
+COHERENCE = [None, None, None,
+             ((1, 0), (-1, 5), (-1, 11)), ((1, 0), (-1, 3), (1, 5)), ((1, 0), (-1, 2), (1, 4)),
+             ((1, 0), (-1, 2), (-1, 10)), ((1, 0), (-1, 2), (-1, 4)), ((1, 1), (1, 3), (1, 9)),
+             ((1, 1), (1, 4), (1, 6)), ((1, 1), (1, 5), (1, 8)), ((1, 0), (-1, 1), (-1, 10)),
+             ((1, 1), (-1, 5), (-1, 9)), ((1, 0), (-1, 1), (-1, 4)), ((1, 1), (-1, 3), (1, 5)),
+             ((1, 1), (-1, 3), (1, 6)), ((1, 1), (-1, 3), (-1, 7)), ((1, 1), (-1, 3), (-1, 5)),
+             ((1, 2), (1, 4), (1, 6)), ((1, 2), (1, 4), (1, 7)), ((1, 2), (1, 4), (-1, 7)),
+             ((1, 2), (1, 5), (1, 7)), ((1, 2), (1, 5), (-1, 10)), ((1, 2), (1, 6), (1, 8)),
+             ((1, 2), (1, 7), (1, 9)), ((1, 0), (-1, 1), (-1, 2)), ((1, 2), (-1, 7), (-1, 10)),
+             ((1, 2), (-1, 6), (-1, 10)), ((1, 2), (-1, 5), (1, 7))]
 
-# round(1024 (n + 1) / (n (n - 1))): the noise of n symbols about their mean,
-# plus the error of the mean itself, per symbol
-LEFT_OVER = [0, 0] + [round(1024 * (n + 1) / (n * (n - 1))) for n in range(2, 29)]
+# round(256 / n), the mean of the turned-back residuals
+MEAN = [0] + [round(256 / n) for n in range(1, 29)]
+
+# (n + 1) / (n - 1) as 1 and two powers of two with signs, within 8%: the
+# noise of n symbols about their mean, plus the error of the mean itself
+LEFT_OVER = [None, None, None,
+             ((1, 0), (1, 0), (1, 10)), ((1, 0), (1, 1), (1, 3)), ((1, 0), (1, 0), (-1, 1)),
+             ((1, 0), (1, 1), (-1, 3)), ((1, 0), (1, 2), (1, 4)), ((1, 0), (1, 2), (1, 5)),
+             ((1, 0), (1, 1), (-1, 2)), ((1, 0), (1, 2), (-1, 5)), ((1, 0), (1, 2), (-1, 4)),
+             ((1, 0), (1, 2), (-1, 4)), ((1, 0), (1, 3), (1, 5)), ((1, 0), (1, 3), (1, 5)),
+             ((1, 0), (1, 3), (1, 6)), ((1, 0), (1, 3), (1, 7)), ((1, 0), (1, 2), (-1, 3)),
+             ((1, 0), (1, 3), (-1, 7)), ((1, 0), (1, 3), (-1, 6)), ((1, 0), (1, 3), (-1, 6)),
+             ((1, 0), (1, 3), (-1, 5)), ((1, 0), (1, 3), (-1, 5)), ((1, 0), (1, 3), (-1, 5)),
+             ((1, 0), (1, 3), (-1, 5)), ((1, 0), (1, 4), (1, 6)), ((1, 0), (1, 4), (1, 6)),
+             ((1, 0), (1, 4), (1, 6)), ((1, 0), (1, 4), (1, 7))]
+
+
+def shifted(value, terms):
+    """The sum of value's shifted copies, each (sign, shift)."""
+    return sum(sign * (value >> shift) for sign, shift in terms)
+
 
 # round(1024 / n) for n = 1 to 28, the refinement's reciprocals
 RECIPROCAL = [None, 1024, 512, 341, 256, 205, 171, 146, 128, 114, 102, 93, 85, 79, 73,
@@ -317,32 +346,34 @@ def refine(settings, symbols, estimates, k, posterior):
         variance = (15 - 2 * estimate.f) << (estimate.e - 3)
         g = estimate.h[0] * estimate.h[0] + estimate.h[1] * estimate.h[1]
 
-        # Interference: kept where count J + sum(f) is coherent over the
-        # symbols, against COHERENCE[count] / 256 times the residual power
-        # sum(p), and cleared where it is not. Below MIN_COHERENT symbols J
-        # stays as it is.
+        # Interference: the updated estimate J + mean(f) is kept where it is
+        # coherent over the symbols, |J + mean(f)|^2 above the share
+        # COHERENCE[count] of the mean residual power, and cleared where it is
+        # not. Below MIN_COHERENT symbols J stays as it is.
+        residual = (total[5] * RECIPROCAL[count]) >> 10
+        mean = tuple((total[2 + n] * MEAN[count]) >> 8 for n in range(2))
         coherent = False
+        first = estimate.j == (0, 0)
         if count >= MIN_COHERENT:
-            u = tuple(count * estimate.j[n] + total[2 + n] for n in range(2))
-            coherent = ((u[0] * u[0] + u[1] * u[1]) << 8) > COHERENCE[count] * total[5]
+            updated = tuple(sat(estimate.j[n] + mean[n], -2047, 2047) for n in range(2))
+            power = updated[0] * updated[0] + updated[1] * updated[1]
+            coherent = power > shifted(residual, COHERENCE[count])
             if coherent:
-                estimate.j = tuple(2 * sat((u[n] * RECIPROCAL[count]) >> 11, -1023, 1023) for n in range(2))
+                estimate.j = tuple(2 * sat((estimate.j[n] + mean[n]) >> 1, -1023, 1023) for n in range(2))
             else:
                 estimate.j = (0, 0)
 
         # Noise variance. A carrier with an interferer takes the residual
         # power that is left once the new estimate is cancelled, up or down.
-        # Every other carrier's variance is only lowered, toward the mean
-        # residual power.
+        # Where J was 0 the mean residual power less that of the new estimate
+        # is the power about the mean; where J was already estimated, the
+        # mean residual power itself stands for it. Every other carrier's
+        # variance is only lowered, toward the mean residual power.
         if coherent:
-            spread = total[2] * total[2] + total[3] * total[3]
-            around = max(0, total[5] - ((spread * RECIPROCAL[count]) >> 10))
-            left = (around * LEFT_OVER[count]) >> 10
-            estimate.e, estimate.f = exponent_and_step(max(left, g >> 10, 16))
-        else:
-            residual = (total[5] * RECIPROCAL[count]) >> 10
-            if residual < variance:
-                estimate.e, estimate.f = exponent_and_step(max((residual + variance) >> 1, g >> 10, 16))
+            around = max(0, residual - power) if first else residual
+            estimate.e, estimate.f = exponent_and_step(max(shifted(around, LEFT_OVER[count]), g >> 10, 16))
+        elif residual < variance:
+            estimate.e, estimate.f = exponent_and_step(max((residual + variance) >> 1, g >> 10, 16))
         estimate.a = threshold(estimate.h, estimate.e, estimate.f)
 
 
