@@ -711,9 +711,6 @@ module chan_est (
   logic signed [11:0] h_new_re;
   logic signed [11:0] h_new_im;
   logic [4:0]         update_count;
-  logic signed [18:0] u_re;
-  logic signed [18:0] u_im;
-  logic [36:0]        spread;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -732,10 +729,6 @@ module chan_est (
   assign h_new_re        = refined(update_estimate[11:0], sum_d_re[update_odd], update_shift, sum_count[update_odd]);
   assign h_new_im        = refined(update_estimate[23:12], sum_d_im[update_odd], update_shift, sum_count[update_odd]);
   assign update_count    = sum_count[update_odd];
-  assign u_re            = coherent_sum(update_count, update_estimate[41:31], sum_f_re[update_odd]);
-  assign u_im            = coherent_sum(update_count, update_estimate[52:42], sum_f_im[update_odd]);
-  assign spread          = 37'(36'(sum_f_re[update_odd] * sum_f_re[update_odd]))
-                         + 37'(36'(sum_f_im[update_odd] * sum_f_im[update_odd]));
   assign slot_free_valid = update_valid && update_odd;
   assign slot_free_index = update_slot;
 
@@ -761,9 +754,8 @@ module chan_est (
   logic [27:0]        w0_power_sum;
   logic [10:0]        w0_reciprocal;
   logic [4:0]         w0_count;
-  logic signed [18:0] w0_u_re;
-  logic signed [18:0] w0_u_im;
-  logic [36:0]        w0_spread;
+  logic signed [17:0] w0_sum_f_re;
+  logic signed [17:0] w0_sum_f_im;
 
   logic signed [12:0] square_in_re;
   logic signed [12:0] square_in_im;
@@ -798,9 +790,8 @@ module chan_est (
       w0_power_sum    <= 28'd0;
       w0_reciprocal   <= 11'd0;
       w0_count        <= 5'd0;
-      w0_u_re         <= 19'sd0;
-      w0_u_im         <= 19'sd0;
-      w0_spread       <= 37'd0;
+      w0_sum_f_re     <= 18'sd0;
+      w0_sum_f_im     <= 18'sd0;
     end else begin
       w0_second <= w0_valid && state == ESTIMATE;
       if (!job_refine) begin
@@ -817,9 +808,8 @@ module chan_est (
           w0_power_sum    <= 28'd0;
           w0_reciprocal   <= 11'd0;
           w0_count        <= 5'd0;
-          w0_u_re         <= 19'sd0;
-          w0_u_im         <= 19'sd0;
-          w0_spread       <= 37'd0;
+          w0_sum_f_re     <= 18'sd0;
+          w0_sum_f_im     <= 18'sd0;
         end
       end else begin
         w0_valid    <= update_valid;
@@ -833,9 +823,8 @@ module chan_est (
           w0_power_sum    <= sum_power[update_odd];
           w0_reciprocal   <= reciprocal(update_count);
           w0_count        <= update_count;
-          w0_u_re         <= u_re;
-          w0_u_im         <= u_im;
-          w0_spread       <= spread;
+          w0_sum_f_re     <= sum_f_re[update_odd];
+          w0_sum_f_im     <= sum_f_im[update_odd];
         end
       end
     end
@@ -871,14 +860,8 @@ module chan_est (
   logic               w1_counted;
   logic [23:0]        w1_residual;
   logic [4:0]         w1_count;
-  logic [37:0]        w1_u_square;
-  logic [38:0]        w1_coherence_power;
-  logic signed [29:0] w1_product_re;
-  logic signed [29:0] w1_product_im;
-  logic [27:0]        w1_around;
-  logic [47:0]        w0_spread_scaled;
-
-  assign w0_spread_scaled = {11'd0, w0_spread} * {37'd0, w0_reciprocal};
+  logic signed [16:0] w1_mean_re;
+  logic signed [16:0] w1_mean_im;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -892,11 +875,8 @@ module chan_est (
       w1_counted      <= 1'b0;
       w1_residual     <= 24'd0;
       w1_count        <= 5'd0;
-      w1_u_square     <= 38'd0;
-      w1_coherence_power <= 39'd0;
-      w1_product_re   <= 30'sd0;
-      w1_product_im   <= 30'sd0;
-      w1_around       <= 28'd0;
+      w1_mean_re      <= 17'sd0;
+      w1_mean_im      <= 17'sd0;
     end else begin
       w1_valid        <= w0_valid && state != NOISE;
       w1_preamble     <= w0_preamble;
@@ -908,12 +888,8 @@ module chan_est (
       w1_counted      <= w0_reciprocal != 11'd0;
       w1_residual     <= 24'(({11'd0, w0_power_sum} * {28'd0, w0_reciprocal}) >> 10);
       w1_count        <= w0_count;
-      w1_u_square     <= 38'(37'(w0_u_re * w0_u_re)) + 38'(37'(w0_u_im * w0_u_im));
-      w1_coherence_power <= {28'd0, coherence(w0_count)} * {11'd0, w0_power_sum};
-      w1_product_re   <= 30'(w0_u_re) * 30'(signed'({1'b0, w0_reciprocal}));
-      w1_product_im   <= 30'(w0_u_im) * 30'(signed'({1'b0, w0_reciprocal}));
-      w1_around       <= ({10'd0, w0_power_sum} > w0_spread_scaled[47:10])
-                         ? 28'({10'd0, w0_power_sum} - w0_spread_scaled[47:10]) : 28'd0;
+      w1_mean_re      <= mean_of(w0_sum_f_re, w0_count);
+      w1_mean_im      <= mean_of(w0_sum_f_im, w0_count);
     end
   end
 
@@ -954,16 +930,27 @@ module chan_est (
   logic               w2_lower;
   logic [24:0]        w2_refine_blend;
   logic [24:0]        w1_middle;
-  logic               w1_coherent;
   logic               w2_coherent;
   logic [4:0]         w2_count;
-  logic [27:0]        w2_around;
-  logic [37:0]        w2_left_scaled;
+  logic [23:0]        w2_around;
   logic [24:0]        w2_left;
 
-  // Coherent where |u|^2 256 exceeds T[n] sum(p); J is cleared otherwise,
-  // and kept below three symbols
-  assign w1_coherent = w1_count >= 5'd3 && {w1_u_square, 8'd0} > {7'd0, w1_coherence_power};
+  // Updated estimate 2 J + mean(f) in FFT units, coherent where its power
+  // exceeds the share t[n] of the mean residual power. J is cleared
+  // otherwise, and kept below three symbols.
+  logic signed [17:0] w1_updated_re;
+  logic signed [17:0] w1_updated_im;
+  logic [23:0]        w1_updated_power;
+  logic [24:0]        w1_coherence_power;
+  logic               w1_coherent;
+  logic               w1_first;
+
+  assign w1_updated_re      = 18'(signed'({w1_interference[10:0], 1'b0})) + 18'(w1_mean_re);
+  assign w1_updated_im      = 18'(signed'({w1_interference[21:11], 1'b0})) + 18'(w1_mean_im);
+  assign w1_updated_power   = power_of(clamped(w1_updated_re), clamped(w1_updated_im));
+  assign w1_coherence_power = coherence_share(w1_residual, w1_count);
+  assign w1_coherent        = w1_count >= 5'd3 && {1'b0, w1_updated_power} > w1_coherence_power;
+  assign w1_first           = w1_interference == 22'd0;
 
   assign w1_middle = stored_variance(w1_variance);
 
@@ -981,7 +968,7 @@ module chan_est (
       w2_refine_blend <= 25'd0;
       w2_coherent     <= 1'b0;
       w2_count        <= 5'd0;
-      w2_around       <= 28'd0;
+      w2_around       <= 24'd0;
     end else begin
       w2_valid        <= w1_valid;
       w2_preamble     <= w1_preamble;
@@ -989,11 +976,12 @@ module chan_est (
       w2_h_re         <= w1_h_re;
       w2_h_im         <= w1_h_im;
       w2_interference <= (w1_count < 5'd3) ? w1_interference
-                       : w1_coherent ? {saturated_step(w1_product_im), saturated_step(w1_product_re)}
+                       : w1_coherent ? {saturated_step(w1_updated_im), saturated_step(w1_updated_re)}
                        : 22'd0;
       w2_coherent     <= w1_coherent;
       w2_count        <= w1_count;
-      w2_around       <= w1_around;
+      w2_around       <= !w1_first ? w1_residual
+                       : (w1_residual > w1_updated_power) ? w1_residual - w1_updated_power : 24'd0;
       w2_variance     <= w1_variance;
       w2_power        <= square_sum[22:0];
       w2_lower        <= w1_counted && {1'b0, w1_residual} < w1_middle;
@@ -1017,8 +1005,7 @@ module chan_est (
   logic [4:0]         w2_exponent;
   logic [1:0]         w2_step;
 
-  assign w2_left_scaled = {10'd0, w2_around} * {28'd0, left_over(w2_count)};
-  assign w2_left        = 25'(w2_left_scaled[37:10]);
+  assign w2_left        = left_over(w2_around, w2_count);
   assign w2_blend       = w2_preamble ? ({1'b0, square_sum[24:1]} + {1'b0, noise_mean}) >> 1
                         : w2_coherent ? w2_left : w2_refine_blend;
   assign w2_floor = (w2_power[22:10] > 13'd16) ? {12'd0, w2_power[22:10]} : 25'd16;
@@ -1304,92 +1291,158 @@ module chan_est (
     return 12'(value);
   endfunction
 
-  // u = 2 n J + sum(f), the updated estimate times n in FFT units
-  function automatic logic signed [18:0] coherent_sum(input logic [4:0]         count,
-                                                      input logic [10:0]        estimate,
-                                                      input logic signed [17:0] sum);
-    logic signed [18:0] scaled;
-    scaled = 19'(signed'({1'b0, count})) * 19'(signed'({estimate, 1'b0}));
-    return scaled + 19'(sum);
+  // mean(f) = (sum(f) M[n]) >>> 8 with M[n] = round(256 / n)
+  function automatic logic signed [16:0] mean_of(input logic signed [17:0] sum,
+                                                 input logic [4:0]         count);
+    logic signed [25:0] product;
+    product = 26'(sum) * 26'(signed'({1'b0, mean_step(count)}));
+    return 17'(product >>> 8);
   endfunction
 
-  // (u K[n]) >>> 11, the new J in steps of 2, saturated to the field
-  function automatic logic signed [10:0] saturated_step(input logic signed [29:0] product);
-    logic signed [29:0] value;
-    value = product >>> 11;
-    if (value > 30'sd1023) begin
+  function automatic logic signed [11:0] clamped(input logic signed [17:0] value);
+    if (value > 18'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -18'sd2047) begin
+      return -12'sd2047;
+    end
+    return 12'(value);
+  endfunction
+
+  function automatic logic [23:0] power_of(input logic signed [11:0] re,
+                                           input logic signed [11:0] im);
+    return 24'(23'(re * re)) + 24'(23'(im * im));
+  endfunction
+
+  // (2 J + mean(f)) >>> 1, the new J field in steps of 2, saturated
+  function automatic logic signed [10:0] saturated_step(input logic signed [17:0] updated);
+    logic signed [17:0] value;
+    value = updated >>> 1;
+    if (value > 18'sd1023) begin
       return 11'sd1023;
     end
-    if (value < -30'sd1023) begin
+    if (value < -18'sd1023) begin
       return -11'sd1023;
     end
     return 11'(value);
   endfunction
 
-  // T[n] = floor(256 n (1 - 0.001^(1 / (n - 1)))), 0 below three symbols
-  function automatic logic [10:0] coherence(input logic [4:0] count);
+  // M[n] = round(256 / n)
+  function automatic logic [6:0] mean_step(input logic [4:0] count);
     case (count)
-      5'd3:    return 11'd743;
-      5'd4:    return 11'd921;
-      5'd5:    return 11'd1052;
-      5'd6:    return 11'd1150;
-      5'd7:    return 11'd1225;
-      5'd8:    return 11'd1284;
-      5'd9:    return 11'd1332;
-      5'd10:   return 11'd1371;
-      5'd11:   return 11'd1404;
-      5'd12:   return 11'd1432;
-      5'd13:   return 11'd1456;
-      5'd14:   return 11'd1477;
-      5'd15:   return 11'd1495;
-      5'd16:   return 11'd1511;
-      5'd17:   return 11'd1525;
-      5'd18:   return 11'd1538;
-      5'd19:   return 11'd1550;
-      5'd20:   return 11'd1560;
-      5'd21:   return 11'd1570;
-      5'd22:   return 11'd1578;
-      5'd23:   return 11'd1586;
-      5'd24:   return 11'd1593;
-      5'd25:   return 11'd1600;
-      5'd26:   return 11'd1606;
-      5'd27:   return 11'd1612;
-      5'd28:   return 11'd1618;
-      default: return 11'd0;
+      5'd3:    return 7'd85;
+      5'd4:    return 7'd64;
+      5'd5:    return 7'd51;
+      5'd6:    return 7'd43;
+      5'd7:    return 7'd37;
+      5'd8:    return 7'd32;
+      5'd9:    return 7'd28;
+      5'd10:   return 7'd26;
+      5'd11:   return 7'd23;
+      5'd12:   return 7'd21;
+      5'd13:   return 7'd20;
+      5'd14:   return 7'd18;
+      5'd15:   return 7'd17;
+      5'd16:   return 7'd16;
+      5'd17:   return 7'd15;
+      5'd18:   return 7'd14;
+      5'd19:   return 7'd13;
+      5'd20:   return 7'd13;
+      5'd21:   return 7'd12;
+      5'd22:   return 7'd12;
+      5'd23:   return 7'd11;
+      5'd24:   return 7'd11;
+      5'd25:   return 7'd10;
+      5'd26:   return 7'd10;
+      5'd27:   return 7'd9;
+      5'd28:   return 7'd9;
+      default: return 7'd0;
     endcase
   endfunction
 
-  // L[n] = round(1024 (n + 1) / (n (n - 1))), 0 below three symbols
-  function automatic logic [9:0] left_over(input logic [4:0] count);
+  // t[n] R as R >> a + or - R >> b + or - R >> c, with t[n] = 1 - 0.001^(1 / (n - 1))
+  // within 2%
+  function automatic logic [24:0] coherence_share(input logic [23:0] mean_power,
+                                                  input logic [4:0]  count);
+    logic [1:0]         first_shift;
+    logic               second_negative;
+    logic [3:0]         second_shift;
+    logic               third_negative;
+    logic [3:0]         third_shift;
+    logic signed [26:0] share;
     case (count)
-      5'd3:    return 10'd683;
-      5'd4:    return 10'd427;
-      5'd5:    return 10'd307;
-      5'd6:    return 10'd239;
-      5'd7:    return 10'd195;
-      5'd8:    return 10'd165;
-      5'd9:    return 10'd142;
-      5'd10:   return 10'd125;
-      5'd11:   return 10'd112;
-      5'd12:   return 10'd101;
-      5'd13:   return 10'd92;
-      5'd14:   return 10'd84;
-      5'd15:   return 10'd78;
-      5'd16:   return 10'd73;
-      5'd17:   return 10'd68;
-      5'd18:   return 10'd64;
-      5'd19:   return 10'd60;
-      5'd20:   return 10'd57;
-      5'd21:   return 10'd54;
-      5'd22:   return 10'd51;
-      5'd23:   return 10'd49;
-      5'd24:   return 10'd46;
-      5'd25:   return 10'd44;
-      5'd26:   return 10'd43;
-      5'd27:   return 10'd41;
-      5'd28:   return 10'd39;
-      default: return 10'd0;
+      5'd3:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd5,  1'b1, 4'd11};
+      5'd4:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd3,  1'b0, 4'd5};
+      5'd5:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd2,  1'b0, 4'd4};
+      5'd6:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd2,  1'b1, 4'd10};
+      5'd7:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd2,  1'b1, 4'd4};
+      5'd8:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b0, 4'd3,  1'b0, 4'd9};
+      5'd9:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b0, 4'd4,  1'b0, 4'd6};
+      5'd10:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b0, 4'd5,  1'b0, 4'd8};
+      5'd11:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd1,  1'b1, 4'd10};
+      5'd12:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd5,  1'b1, 4'd9};
+      5'd13:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd1,  1'b1, 4'd4};
+      5'd14:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b0, 4'd5};
+      5'd15:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b0, 4'd6};
+      5'd16:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b1, 4'd7};
+      5'd17:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b1, 4'd5};
+      5'd18:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd4,  1'b0, 4'd6};
+      5'd19:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd4,  1'b0, 4'd7};
+      5'd20:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd4,  1'b1, 4'd7};
+      5'd21:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd5,  1'b0, 4'd7};
+      5'd22:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd5,  1'b1, 4'd10};
+      5'd23:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd6,  1'b0, 4'd8};
+      5'd24:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd7,  1'b0, 4'd9};
+      5'd25:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd1,  1'b1, 4'd2};
+      5'd26:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b1, 4'd7,  1'b1, 4'd10};
+      5'd27:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b1, 4'd6,  1'b1, 4'd10};
+      default: {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b1, 4'd5,  1'b0, 4'd7};
     endcase
+    share = 27'({3'd0, mean_power} >> first_shift)
+          + (second_negative ? -27'({3'd0, mean_power} >> second_shift) : 27'({3'd0, mean_power} >> second_shift))
+          + (third_negative ? -27'({3'd0, mean_power} >> third_shift) : 27'({3'd0, mean_power} >> third_shift));
+    return 25'(share);
+  endfunction
+
+  // (n + 1) / (n - 1) times the power about the mean, as V + V >> a + or - V >> b
+  // within 8%
+  function automatic logic [24:0] left_over(input logic [23:0] around,
+                                            input logic [4:0]  count);
+    logic [2:0]         first_shift;
+    logic               second_negative;
+    logic [3:0]         second_shift;
+    logic signed [26:0] left;
+    case (count)
+      5'd3:    {first_shift, second_negative, second_shift} = {3'd0, 1'b0, 4'd10};
+      5'd4:    {first_shift, second_negative, second_shift} = {3'd1, 1'b0, 4'd3};
+      5'd5:    {first_shift, second_negative, second_shift} = {3'd0, 1'b1, 4'd1};
+      5'd6:    {first_shift, second_negative, second_shift} = {3'd1, 1'b1, 4'd3};
+      5'd7:    {first_shift, second_negative, second_shift} = {3'd2, 1'b0, 4'd4};
+      5'd8:    {first_shift, second_negative, second_shift} = {3'd2, 1'b0, 4'd5};
+      5'd9:    {first_shift, second_negative, second_shift} = {3'd1, 1'b1, 4'd2};
+      5'd10:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd5};
+      5'd11:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd4};
+      5'd12:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd4};
+      5'd13:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd5};
+      5'd14:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd5};
+      5'd15:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd6};
+      5'd16:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd7};
+      5'd17:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd3};
+      5'd18:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd7};
+      5'd19:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd6};
+      5'd20:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd6};
+      5'd21:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
+      5'd22:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
+      5'd23:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
+      5'd24:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
+      5'd25:   {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd6};
+      5'd26:   {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd6};
+      5'd27:   {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd6};
+      default: {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd7};
+    endcase
+    left = 27'({3'd0, around}) + 27'({3'd0, around} >> first_shift)
+         + (second_negative ? -27'({3'd0, around} >> second_shift) : 27'({3'd0, around} >> second_shift));
+    return 25'(left);
   endfunction
 
 endmodule
