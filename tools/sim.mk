@@ -47,6 +47,9 @@ scan_netlists_madras_rx = $(SCAN_FROM)/madras_rx/eco/madras_rx.v $(SCAN_FROM)/ld
 .PHONY: scan-shift $(SCAN_SHIFT_TARGETS)
 scan-shift: $(SCAN_SHIFT_TARGETS)
 
+# Spare flip-flops of a level stand outside its chains and are counted apart
+spare_prefix_of = $(shell sed -n 's/^set flow(spare_prefix) *//p' flow/$(1)/config.tcl)
+
 # Cell models without timing: the chains are checked for order and length
 $(SCAN_SHIFT_TARGETS): scan-shift-%:
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -62,9 +65,14 @@ $(SCAN_SHIFT_TARGETS): scan-shift-%:
 	    grep -iE 'error|^scan-shift' $(BUILD)/$*/logs/scan_shift.log | head -40; \
 	    grep -q '^scan-shift $*: 0 of [1-9][0-9]* chains failed$$' $(BUILD)/$*/logs/scan_shift.log || status=1; \
 	    exit $$status
-	@cells=$$(grep -cE '^ *sg13g2_(s?df[a-z]*|dl[hl][a-z]*)_[0-9]+ ' $(firstword $(scan_netlists_$*))); \
+	@netlist=$(firstword $(scan_netlists_$*)); \
+	    storage='^ *sg13g2_(s?df[a-z]*|dl[hl][a-z]*)_[0-9]+ '; \
+	    spare='$(call spare_prefix_of,$*)'; \
+	    spares=0; \
+	    if [ -n "$$spare" ]; then spares=$$(grep -E "$$storage" $$netlist | grep -cE "^ *[^ ]+ +$${spare}_[0-9]+_"); fi; \
+	    cells=$$(($$(grep -cE "$$storage" $$netlist) - spares)); \
 	    stitched=$$(awk '/^chain/ {sum += $$4} END {print sum + 0}' $(SCAN_FROM)/$*/scan_chains.txt); \
-	    line="$$cells flip-flops and latches in the netlist of $*, $$stitched on its chains"; \
+	    line="$$cells flip-flops and latches in the netlist of $*, $$stitched on its chains, $$spares spares apart"; \
 	    if [ "$$cells" -eq "$$stitched" ]; then result=PASS; else result=FAIL; fi; \
 	    printf '\n%s: %s\n' "$$line" $$result | tee -a $(BUILD)/$*/reports/scan_shift.rpt; \
 	    test $$result = PASS
