@@ -139,19 +139,24 @@ checkpoint_scan_replace = $(BUILD)/$(1)/floorplan.odb
 checkpoint_pdn          = $(BUILD)/$(1)/scan_replace.odb
 checkpoint_place_global = $(BUILD)/$(1)/pdn.odb
 checkpoint_scan_stitch  = $(BUILD)/$(1)/place_global.odb
-checkpoint_place_detail = $(BUILD)/$(1)/scan_stitch.odb
+checkpoint_spares       = $(BUILD)/$(1)/scan_stitch.odb
+checkpoint_place_detail = $(BUILD)/$(1)/$(if $(filter $(1),$(SPARE_LEVELS)),spares,scan_stitch).odb
 checkpoint_cts          = $(BUILD)/$(1)/place_detail.odb
 checkpoint_route_global = $(BUILD)/$(1)/cts.odb
 checkpoint_route_detail = $(BUILD)/$(1)/route_global.odb
 checkpoint_final        = $(BUILD)/$(1)/route_detail.odb
 checkpoint_eco          = $(BUILD)/$(1)/final.odb
 
+# Spare cells go in between the scan stitch and the detailed placement, at
+# the levels whose settings ask for them
+SPARE_LEVELS := $(strip $(foreach level,$(LEVELS),$(if $(shell grep -s '^set flow(spare_regions)' flow/$(level)/config.tcl),$(level))))
+
 # Scripts that a stage sources beside load.tcl and scan_lib.tcl
 STAGE_LIBS_place_detail := flow/scripts/fanout_tree.tcl flow/scripts/port_buffers.tcl
 STAGE_LIBS_cts          := flow/scripts/clock_report.tcl
 STAGE_LIBS_route_global := flow/scripts/partition_diodes.tcl
 STAGE_LIBS_final        := flow/scripts/clock_report.tcl flow/scripts/extract.tcl
-STAGE_LIBS_eco          := flow/scripts/extract.tcl
+STAGE_LIBS_eco          := flow/scripts/extract.tcl flow/scripts/fill_net.tcl
 
 stage_env = THREADS=$(THREADS) LEVEL=$(1) STAGE=$(2) FLOW_DIR=flow FLOW_CONFIG=flow/$(1)/config.tcl \
             BUILD_DIR=$(BUILD)/$(1) IN=$(call checkpoint_$(2),$(1)) OUT=$(BUILD)/$(1)/$(2) \
@@ -180,6 +185,7 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call STAGE_RULES,$(level),$(stage)))))
+$(foreach level,$(SPARE_LEVELS),$(eval $(call STAGE_RULES,$(level),spares)))
 
 # The partition's scan segments, which the top's chains balance against
 $(BUILD)/$(PARTITION)/scan_chains.txt: $(BUILD)/$(PARTITION)/scan_stitch.odb
@@ -251,41 +257,48 @@ $(VIEW_DIR)/$(PARTITION)_slow.lib $(VIEW_DIR)/$(PARTITION)_typ.lib $(VIEW_DIR)/$
 $(PARTITION)-views: $(VIEW_DIR)/$(PARTITION).lef $(VIEW_DIR)/$(PARTITION).gds
 
 # ----------------------------------------------------------------------------
-# GDS: the final database streamed with its cells' layouts and filled at its
-# own level; the top also gets its seal ring
+# GDS: the ECO's database streamed with its cells' layouts and filled at its
+# own level; the top also gets its seal ring. The eco stage's trial fill is
+# made the same way from the final database, in a folder of its own.
 # ----------------------------------------------------------------------------
 
 CELL_GDS_$(PARTITION)  := $(CELL_GDS)
 CELL_GDS_$(TOP)        := $(CELL_GDS) $(BONDPAD_GDS)
 MACRO_GDS_$(PARTITION) := $(SRAM_GDS)
 MACRO_GDS_$(TOP)       := $(SRAM_GDS) $(VIEW_DIR)/$(PARTITION).gds
-GDS_STREAM_$(PARTITION) := $(BUILD)/$(PARTITION)/final/$(PARTITION)_streamed.gds
-GDS_STREAM_$(TOP)       := $(BUILD)/$(TOP)/final/$(TOP)_streamed.gds
-GDS_CELLS_OUT            = $(BUILD)/$(1)/final/$(1)_cells.gds
 
-gds_env = $(call stage_env,$(1),gds) IN=$(BUILD)/$(1)/eco.odb OUT=$(BUILD)/$(1)/final/gds \
-          LAYER_TECH=$(LAYER_TECH) LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS_$(1))" GDS_OUT=$(GDS_CELLS_OUT)
+# $(call gds_dir,LEVEL,KIND) and the like, KIND final or trial
+gds_dir  = $(BUILD)/$(1)/$(if $(filter trial,$(2)),trial_fill,final)
+gds_odb  = $(BUILD)/$(1)/$(if $(filter trial,$(2)),final,eco).odb
+gds_logs = $(if $(filter trial,$(2)),$(BUILD)/$(1)/trial_fill,$(BUILD)/$(1)/logs)
+gds_what = $(1)$(if $(filter trial,$(2)), for the eco stage's trial fill)
 
+gds_env = $(call stage_env,$(1),gds) IN=$(call gds_odb,$(1),$(2)) OUT=$(call gds_dir,$(1),$(2))/gds \
+          LAYER_TECH=$(LAYER_TECH) LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS_$(1))" \
+          GDS_OUT=$(call gds_dir,$(1),$(2))/$(1)_cells.gds
+
+# $(call GDS_RULES,LEVEL,KIND)
 define GDS_RULES
-$(BUILD)/$(1)/final/gds.sum: $(BUILD)/$(1)/eco.odb flow/scripts/gds.tcl flow/scripts/load.tcl $(CELL_GDS_$(1)) \
-                             flow/$(1)/config.tcl tools/tools.mk FORCE
-	$$(call update_sum,$(TOOL_VERSIONS) $(call gds_env,$(1)))
+$(call gds_dir,$(1),$(2))/gds.sum: $(call gds_odb,$(1),$(2)) flow/scripts/gds.tcl flow/scripts/load.tcl $(CELL_GDS_$(1)) \
+                                   flow/$(1)/config.tcl tools/tools.mk FORCE
+	$$(call update_sum,$(TOOL_VERSIONS) $(call gds_env,$(1),$(2)))
 
-$(GDS_CELLS_OUT): $(BUILD)/$(1)/final/gds.sum
-	@echo "stream of $(1)"
-	@env $(call gds_env,$(1)) $$(call pnr_run,flow/scripts/gds.tcl,$(BUILD)/$(1)/logs/gds.log) \
-	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+$(call gds_dir,$(1),$(2))/$(1)_cells.gds: $(call gds_dir,$(1),$(2))/gds.sum
+	@echo "stream of $(call gds_what,$(1),$(2))"
+	@env $(call gds_env,$(1),$(2)) $$(call pnr_run,flow/scripts/gds.tcl,$(call gds_logs,$(1),$(2))/gds.log) \
+	    || { tail -20 $(call gds_logs,$(1),$(2))/gds.log; exit 1; }
 	@test -s $$@
 
-$(GDS_STREAM_$(1)): $(GDS_CELLS_OUT) $(MACRO_GDS_$(1)) flow/scripts/gds_merge.py flow/$(1)/config.tcl
-	@echo "macro layouts into $(1)"
-	@$$(call klayout_run,flow/scripts/gds_merge.py,-rd input=$(GDS_CELLS_OUT) -rd output=$$@ \
-	    -rd macros="$(MACRO_GDS_$(1))" -rd config=flow/$(1)/config.tcl,$(BUILD)/$(1)/logs/gds_merge.log)
-	@grep '^MERGE' $(BUILD)/$(1)/logs/gds_merge.log | tail -1
+$(call gds_dir,$(1),$(2))/$(1)_streamed.gds: $(call gds_dir,$(1),$(2))/$(1)_cells.gds $(MACRO_GDS_$(1)) \
+                                             flow/scripts/gds_merge.py flow/$(1)/config.tcl
+	@echo "macro layouts into $(call gds_what,$(1),$(2))"
+	@$$(call klayout_run,flow/scripts/gds_merge.py,-rd input=$$< -rd output=$$@ \
+	    -rd macros="$(MACRO_GDS_$(1))" -rd config=flow/$(1)/config.tcl,$(call gds_logs,$(1),$(2))/gds_merge.log)
+	@grep '^MERGE' $(call gds_logs,$(1),$(2))/gds_merge.log | tail -1
 	@test -s $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call GDS_RULES,$(level))))
+$(foreach level,$(LEVELS),$(foreach kind,final trial,$(eval $(call GDS_RULES,$(level),$(kind)))))
 
 # The top's seal ring from the kit's script, then fill in tiles of every
 # density layer round the cells at each level (the kit's own fill scripts take
@@ -293,46 +306,85 @@ $(foreach level,$(LEVELS),$(eval $(call GDS_RULES,$(level))))
 # Metal1 to Metal5 inside its outline, and the top keeps those layers clear of
 # it and fills the two top metals over it.
 TOP_GDS      := $(BUILD)/$(TOP)/final/$(TOP).gds
-TOP_SEALED   := $(BUILD)/$(TOP)/final/$(TOP)_sealed.gds
+SEAL_RING    := $(KLAYOUT_TECH)/tech/scripts/sealring.py
 die_size      = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/$(TOP)/final/final.def)
 FILL_THREADS ?= $(THREADS)
-fill_boxes    = $(BUILD)/$(1)/final/$(1)_fill_boxes.txt
+fill_input    = $(call gds_dir,$(1),$(2))/$(1)_$(if $(filter $(TOP),$(1)),sealed,streamed).gds
+fill_boxes    = $(call gds_dir,$(1),$(2))/$(1)_fill_boxes.txt
 FILL_OPTIONS_$(PARTITION) := -rd layers="front_end 8/22 10/22 30/22 50/22 67/22" \
                              -rd dense_layers="8/22 10/22 30/22 50/22 67/22" -rd bars_alone=""
 FILL_OPTIONS_$(TOP)       := -rd keep_cells=$(PARTITION)
 
-$(TOP_SEALED): $(GDS_STREAM_$(TOP))
-	@echo "seal ring of $(TOP)"
-	@$(call klayout_run,$(KLAYOUT_TECH)/tech/scripts/sealring.py,-rd width=$(word 1,$(die_size)) \
-	    -rd height=$(word 2,$(die_size)) -rd input=$< -rd output=$@,$(BUILD)/$(TOP)/logs/sealring.log)
-	@test -s $@
+# $(call SEAL_RULES,KIND)
+define SEAL_RULES
+$(call gds_dir,$(TOP),$(1))/$(TOP)_sealed.gds: $(call gds_dir,$(TOP),$(1))/$(TOP)_streamed.gds $(SEAL_RING)
+	@echo "seal ring of $(call gds_what,$(TOP),$(1))"
+	@$$(call klayout_run,$(SEAL_RING),-rd width=$$(word 1,$$(die_size)) \
+	    -rd height=$$(word 2,$$(die_size)) -rd input=$$< -rd output=$$@,$(call gds_logs,$(TOP),$(1))/sealring.log)
+	@test -s $$@
+endef
 
-# $(call FILL_RULES,LEVEL,INPUT,OUTPUT)
+$(foreach kind,final trial,$(eval $(call SEAL_RULES,$(kind))))
+
+# The fill's own sum holds its script, its input and the level's options, so
+# that a change of options fills again and redoes the eco stage. The thread
+# count is left out: it changes the order of the listed boxes alone.
+# $(call FILL_RULES,LEVEL,KIND)
 define FILL_RULES
-$(3): $(2) flow/scripts/fill.py
-	@echo "fill of $(1)"
-	@$$(call klayout_run,flow/scripts/fill.py,-rd input=$(2) -rd output=$$@ -rd level=$(1) \
-	    -rd threads=$(FILL_THREADS) -rd boxes=$(call fill_boxes,$(1)) $(FILL_OPTIONS_$(1)),$(BUILD)/$(1)/logs/fill.log)
-	@grep FILL $(BUILD)/$(1)/logs/fill.log
+$(call gds_dir,$(1),$(2))/fill.sum: $(call fill_input,$(1),$(2)) flow/scripts/fill.py FORCE
+	$$(call update_sum,level=$(1) $(FILL_OPTIONS_$(1)))
+
+$(call gds_dir,$(1),$(2))/$(1).gds: $(call gds_dir,$(1),$(2))/fill.sum
+	@echo "fill of $(call gds_what,$(1),$(2))"
+	@$$(call klayout_run,flow/scripts/fill.py,-rd input=$(call fill_input,$(1),$(2)) -rd output=$$@ -rd level=$(1) \
+	    -rd threads=$(FILL_THREADS) -rd boxes=$(call fill_boxes,$(1),$(2)) $(FILL_OPTIONS_$(1)),$(call gds_logs,$(1),$(2))/fill.log)
+	@grep FILL $(call gds_logs,$(1),$(2))/fill.log
 	@test -s $$@
 
-$(call fill_boxes,$(1)): $(3)
+$(call fill_boxes,$(1),$(2)): $(call gds_dir,$(1),$(2))/$(1).gds
 	@test -s $$@
+endef
 
-# Timing with and without the fill, each extracted from the ECO's database;
-# fails where the fill leaves a negative slack
-$(BUILD)/$(1)/fill/fill_timing.txt: $(BUILD)/$(1)/eco.odb $(call fill_boxes,$(1)) flow/scripts/fill_timing.tcl \
-                                    flow/scripts/extract.tcl flow/scripts/load.tcl flow/$(1)/config.tcl $(call sdc_of,$(1))
+$(foreach level,$(LEVELS),$(foreach kind,final trial,$(eval $(call FILL_RULES,$(level),$(kind)))))
+
+# The eco stage times its repairs with the trial fill of its level, whose
+# boxes it reads from TRIAL_FILL_BOXES. The sums of the trial's stream and
+# fill join the stage's own; the boxes are only ordered before it, since their
+# order follows the fill's thread count.
+define ECO_TRIAL_RULES
+$(BUILD)/$(1)/eco.sum: $(call gds_dir,$(1),trial)/gds.sum $(call gds_dir,$(1),trial)/fill.sum flow/scripts/gds.tcl \
+                       flow/scripts/gds_merge.py flow/scripts/fill.py $(if $(filter $(TOP),$(1)),$(SEAL_RING)) \
+                       | $(call fill_boxes,$(1),trial)
+
+$(BUILD)/$(1)/eco.odb: export TRIAL_FILL_BOXES = $(call fill_boxes,$(1),trial)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ECO_TRIAL_RULES,$(level))))
+
+# Timing with and without the fill, each extracted from the ECO's database.
+# The parasitics with fill also serve the flat timing, and the verdict fails
+# where the fill leaves a negative slack.
+fill_spef = $(BUILD)/$(1)/fill/$(1)_fill$(if $(2),_$(2)).spef
+
+define FILL_TIMING_RULES
+$(call fill_spef,$(1)): $(BUILD)/$(1)/eco.odb $(call fill_boxes,$(1),final) flow/scripts/fill_timing.tcl \
+                        flow/scripts/fill_net.tcl flow/scripts/extract.tcl flow/scripts/load.tcl flow/$(1)/config.tcl \
+                        $(call sdc_of,$(1))
 	@mkdir -p $$(@D)
 	@echo "timing of $(1) with its fill"
-	@env $(call stage_env,$(1),fill_timing) IN=$(BUILD)/$(1)/eco.odb FILL_BOXES=$(call fill_boxes,$(1)) \
+	@env $(call stage_env,$(1),fill_timing) IN=$(BUILD)/$(1)/eco.odb FILL_BOXES=$(call fill_boxes,$(1),final) \
 	    $$(call pnr_run,flow/scripts/fill_timing.tcl,$(BUILD)/$(1)/logs/fill_timing.log) \
 	    || { tail -20 $(BUILD)/$(1)/logs/fill_timing.log; exit 1; }
+	@test -s $$@
+
+$(call fill_spef,$(1),slow) $(call fill_spef,$(1),fast): $(call fill_spef,$(1))
+	@test -s $$@
+
+$(BUILD)/$(1)/fill/fill_timing.txt: $(call fill_spef,$(1)) scripts/fill_timing.py
 	@python3 scripts/fill_timing.py $(BUILD)/$(1)/logs/fill_timing.log | tee $$@.new && mv $$@.new $$@
 endef
 
-$(eval $(call FILL_RULES,$(PARTITION),$(GDS_STREAM_$(PARTITION)),$(VIEW_DIR)/$(PARTITION).gds))
-$(eval $(call FILL_RULES,$(TOP),$(TOP_SEALED),$(TOP_GDS)))
+$(foreach level,$(LEVELS),$(eval $(call FILL_TIMING_RULES,$(level))))
 
 .PHONY: fill-timing
 fill-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/fill/fill_timing.txt)
@@ -366,7 +418,7 @@ all: $(PARTITION)-views $(TOP)-final $(TOP)-gds
 
 CHECK_STAGE ?= place_detail
 
-check_env = THREADS=$(THREADS) LEVEL=$(1) FLOW_CONFIG=flow/$(1)/config.tcl DEF=$(BUILD)/$(1)/$(CHECK_STAGE).def \
+check_env = THREADS=$(THREADS) LEVEL=$(1) STAGE=$(CHECK_STAGE) FLOW_CONFIG=flow/$(1)/config.tcl DEF=$(BUILD)/$(1)/$(CHECK_STAGE).def \
             TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) IO_LEF=$(IO_LEF) BONDPAD_LEF=$(BONDPAD_LEF) \
             MACRO_LEFS="$(MACRO_LEFS_$(1))" PARTITION_DEF=$(BUILD)/$(PARTITION)/$(CHECK_STAGE).def \
             PARTITION_CONFIG=flow/$(PARTITION)/config.tcl PARTITION_CHAINS=$(BUILD)/$(PARTITION)/scan_chains.txt
@@ -405,6 +457,33 @@ $(foreach level,$(LEVELS),$(IMAGE_DIR)/$(level)_congestion.png): $(IMAGE_DIR)/%_
 .PHONY: images
 images: $(foreach level,$(LEVELS),$(foreach stage,$(IMAGE_STAGES),$(if $(wildcard $(BUILD)/$(level)/$(stage).def),$(IMAGE_DIR)/$(level)_$(stage).png))) \
         $(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/route_global.def),$(IMAGE_DIR)/$(level)_congestion.png))
+
+# ----------------------------------------------------------------------------
+# Spare cells of the top after the ECO: a listing, and the RST table of the
+# integration notes; fails where a cluster is not whole or a spare is not
+# tied as placed
+# ----------------------------------------------------------------------------
+
+SPARE_TABLE := $(BUILD)/$(TOP)/reports/spare_cells
+SPARE_DOC   := doc/spare_cells.rst
+SPARE_RUN   ?= build $(BUILD), ECO database of $(shell date -r $(BUILD)/$(TOP)/eco.odb '+%Y-%m-%d %H:%M' 2>/dev/null)
+
+spare_table_env = THREADS=$(THREADS) LEVEL=$(TOP) FLOW_CONFIG=flow/$(TOP)/config.tcl IN=$(BUILD)/$(TOP)/eco.odb \
+                  TABLE=$(SPARE_TABLE) RUN="$(SPARE_RUN), checkout $(checkout_id)"
+
+.PHONY: spare-table spare-doc
+spare-table: $(BUILD)/$(TOP)/eco.odb scripts/spare_table.tcl flow/$(TOP)/config.tcl
+	@mkdir -p $(BUILD)/$(TOP)/logs $(BUILD)/$(TOP)/reports
+	@rm -f $(SPARE_TABLE).txt $(SPARE_TABLE).rst
+	@env $(spare_table_env) $(call pnr_run,scripts/spare_table.tcl,$(BUILD)/$(TOP)/logs/spare_table.log); \
+	    status=$$?; grep -E '^(PASS|FAIL|tables)' $(BUILD)/$(TOP)/logs/spare_table.log || tail -5 $(BUILD)/$(TOP)/logs/spare_table.log; \
+	    grep -q '^PASS spares:' $(BUILD)/$(TOP)/logs/spare_table.log || status=1; \
+	    exit $$status
+
+# The committed table of the integration notes, written again
+spare-doc: spare-table
+	@cp $(SPARE_TABLE).rst $(SPARE_DOC)
+	@echo "$(SPARE_DOC) from $(SPARE_TABLE).rst"
 
 .PHONY: clean-%
 clean-%:

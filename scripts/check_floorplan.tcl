@@ -101,11 +101,17 @@ if {$partition ne "NULL"} {
     set macro_area [expr {$macro_area + $partition_macros}]
 }
 
+# The starting utilization is the first placement's; later stages add the
+# clock tree and the repairs' cells, so their figure is reported only
 lassign $flow(utilization) target tolerance
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {abs($utilization - $target) <= $tolerance}] utilization \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.0f" \
-         [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target}] [expr {100 * $tolerance}]]
+set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.0f" \
+                [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target}] [expr {100 * $tolerance}]]
+if {$::env(STAGE) eq "place_detail"} {
+    result [expr {abs($utilization - $target) <= $tolerance}] utilization $detail
+} else {
+    puts "INFO utilization: $detail, at $::env(STAGE); judged at the first placement (place_detail)"
+}
 
 # ----------------------------------------------------------------------------
 # Macros: orientation, halo, keep-out and spacing

@@ -95,6 +95,14 @@ flat-timing: $(FLAT_INPUTS)
 	done | tee $(FLAT_DIR)/summary.rpt
 	@! grep -q '^FAIL' $(FLAT_DIR)/summary.rpt
 
+# The same flat timing on the extractions with each level's metal fill tied
+# to ground, which make fill-timing writes, in a folder of its own
+FLAT_FILL_DIR ?= $(CHECKS_OUT)/$(TOP)/flat_fill
+
+.PHONY: flat-timing-fill
+flat-timing-fill:
+	@$(MAKE) --no-print-directory $(CHECKS_MAKE_OPTIONS) FLAT_PARASITICS=fill FLAT_DIR=$(FLAT_FILL_DIR) flat-timing
+
 # ----------------------------------------------------------------------------
 # Clock arrival and slack at every SRAM in the functional mode, one session
 # for each corner on the inputs of the flat timing. The text report and the
@@ -169,7 +177,7 @@ check-final:
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.
 SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing macro-clock-table \
-                       fill-timing
+                       fill-timing flat-timing-fill
 CHECKS_MAKE_OPTIONS ?=
 
 .PHONY: signoff-checks

@@ -118,6 +118,33 @@ set flow(tree_leaf_cell)     sg13g2_buf_4
 set flow(tree_cell)          sg13g2_buf_8
 set flow(place_setup_margin) 0.0
 
+# Spares for metal-only ECOs, placed after the scan stitch: 42 clusters of 14
+# cells, about 1% of the top's cells, spread over the modules that they serve.
+# A tie cell holds at most the Liberty's fanout limit of inputs.
+set flow(spare_prefix)    spare
+set flow(spare_tie)       sg13g2_tielo
+set flow(spare_tie_loads) 8
+set flow(spare_rounds)    20
+set flow(spare_cluster) {
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1  2
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_a22oi_1 1
+    sg13g2_mux2_1  1
+    sg13g2_xor2_1  1
+    sg13g2_dfrbp_1 1
+    sg13g2_buf_2   1
+    sg13g2_buf_4   1
+    sg13g2_inv_1   1
+    sg13g2_inv_4   1
+}
+set flow(spare_regions) {
+    estimator {u_core.u_estimator_path}              24
+    control   {u_core.u_frame_ctrl u_core.u_spi_regs} 10
+    host      {u_core.u_host_if}                      8
+}
+
 # Clock tree: leaves within the fanout limit, skew bounded within the
 # level's share of the chip's budget
 set flow(clock)            clk

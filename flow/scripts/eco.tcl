@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/extract.tcl
+source $::env(FLOW_DIR)/scripts/fill_net.tcl
 
 set block [ord::get_db_block]
 set eco_dir $::env(BUILD_DIR)/eco
@@ -130,21 +131,149 @@ proc instance_masters {} {
     return $masters
 }
 
-# Setup and hold over every scene, and the limits: a line each, and whether
-# any of them fails
+# Master, place and orientation of every instance but the fillers
+proc instance_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# A digest of each routed net's wire, from its encoded path
+proc wire_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set entries [$wire length]
+        set digest 0
+        for {set i 0} {$i < $entries} {incr i} {
+            set digest [expr {($digest * 31 + [$wire getData $i] * 7 + [$wire getOpcode $i]) % 2147483647}]
+        }
+        dict set signatures [$net getName] [list $entries $digest]
+    }
+    return $signatures
+}
+
+# Routing layers that a master draws its pins and obstructions on
+proc master_layers {master} {
+    if {[dict exists $::master_layer_cache [$master getName]]} {
+        return [dict get $::master_layer_cache [$master getName]]
+    }
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    set layers {}
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend layers [$layer getName]
+        }
+    }
+    dict set ::master_layer_cache [$master getName] [lsort -unique $layers]
+    return [lsort -unique $layers]
+}
+set master_layer_cache [dict create]
+
+# Rectangles by layer of every wire and cell that differs from the final
+# layout, on which the trial fill was made
+proc changed_shapes {} {
+    set block [ord::get_db_block]
+    set clear [dict create]
+    set ::changed_nets 0
+    set ::changed_cells 0
+
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    dict for {name signature} [wire_signatures] {
+        if {[dict exists $::final_wires $name] && [dict get $::final_wires $name] eq $signature} {
+            continue
+        }
+        incr ::changed_nets
+        $iterator begin [[$block findNet $name] getWire]
+        while {[$iterator next $shape]} {
+            set box [$shape getBox]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                dict lappend clear $layer $rect
+            }
+        }
+    }
+
+    dict for {name place} [instance_places] {
+        if {[dict exists $::final_places $name] && [dict get $::final_places $name] eq $place} {
+            continue
+        }
+        incr ::changed_cells
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach layer [master_layers [$inst getMaster]] {
+            dict lappend clear $layer $rect
+        }
+    }
+    return $clear
+}
+
+# Timing of the layout as it stands, extracted without the trial fill, then
+# with it. The fill net is taken out again before any repair, and the timer
+# keeps the parasitics with fill for the findings and the repairs.
+proc time_layout {name} {
+    extract_routed $::eco_dir/$name.spef
+    report_mode_timing $name
+    set ::bare_setup [worst_of -max]
+    set ::bare_hold  [worst_of -min]
+
+    set clear [changed_shapes]
+    lassign [lay_fill_net $::env(TRIAL_FILL_BOXES) $clear] fill_net shapes dropped
+    puts [format "FILL %s %s: %d trial fill shapes, %d left out beside %d changed nets and %d changed cells" \
+              $::env(LEVEL) $name $shapes $dropped $::changed_nets $::changed_cells]
+    extract_routed $::eco_dir/${name}_fill.spef
+    report_mode_timing ${name}_fill
+    set ::fill_setup [worst_of -max]
+    set ::fill_hold  [worst_of -min]
+    odb::dbNet_destroy $fill_net
+}
+
+# Setup and hold over every scene, each the worse of the two extractions,
+# and the limits with the trial fill: a line each, and whether any of them
+# fails. Grounded fill slows data paths more than clocks, so hold with fill
+# alone would pass paths that sign-off, which times without fill, fails.
 proc findings {when} {
-    set ::setup_wns  [worst_of -max]
-    set ::hold_wns   [worst_of -min]
+    set ::setup_wns  [expr {min($::fill_setup, $::bare_setup)}]
+    set ::hold_wns   [expr {min($::fill_hold, $::bare_hold)}]
     set ::violations [limit_violations]
-    puts [format "ECO %s %s: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
-              $::env(LEVEL) $when $::setup_wns $::hold_wns [llength $::violations]]
+    set line [format "ECO %s %s: setup %.3f ns and hold %.3f ns with the trial fill, %.3f ns and %.3f ns without,\
+                      %d slew, capacitance or fanout violations" $::env(LEVEL) $when $::fill_setup $::fill_hold \
+                  $::bare_setup $::bare_hold [llength $::violations]]
+    puts $line
+    puts $::changes $line
     foreach violation [lrange $::violations 0 19] {
         puts "ECO $::env(LEVEL) limit: [join $violation { }]"
     }
     if {[llength $::violations] > 20} {
         puts "ECO $::env(LEVEL) limit: [expr {[llength $::violations] - 20}] more"
     }
-    expr {$::setup_wns < 0.0 || $::hold_wns < 0.0 || [llength $::violations] > 0}
+    expr {$::setup_wns < $::flow(eco_setup_margin) || $::hold_wns < 0.0 || [llength $::violations] > 0}
 }
 
 # Changes between two sets of masters, a line each to the log and to the
@@ -188,12 +317,13 @@ proc write_unchanged {} {
 }
 
 # ----------------------------------------------------------------------------
-# Findings on the final layout
+# Findings on the final layout with the trial fill
 # ----------------------------------------------------------------------------
 
-extract_routed $eco_dir/final.spef
-report_mode_timing eco_final
+set final_wires [wire_signatures]
+set final_places [instance_places]
 set changes [open $::env(REPORTS)/eco.changes.rpt w]
+time_layout eco_final
 
 if {![findings found]} {
     set line "ECO $::env(LEVEL): nothing to repair, the database is written unchanged"
@@ -242,12 +372,18 @@ while {$remaining && $round < $flow(eco_rounds)} {
     if {[llength $violations] > 0} {
         repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
     }
-    if {$setup_wns < 0.0} {
+    # Setup is repaired up to the margin with the trial fill, since the fill
+    # laid after the stage takes most of a thin slack
+    if {$setup_wns < $flow(eco_setup_margin)} {
         repair_timing -setup -setup_margin $flow(eco_setup_margin)
     }
+    # The timer holds the parasitics with fill, so the hold repair's margin
+    # grows by what the fill gave the worst hold slack
     if {$hold_wns < 0.0} {
+        set hold_margin [expr {$flow(eco_hold_margin) + max(0.0, $fill_hold - $bare_hold)}]
+        puts [format "ECO %s round %d: hold repaired to %.3f ns with the trial fill" $::env(LEVEL) $round $hold_margin]
         set_dont_use $flow(hold_dont_use)
-        repair_timing -hold -hold_margin $flow(eco_hold_margin)
+        repair_timing -hold -hold_margin $hold_margin
         unset_dont_use $flow(hold_dont_use)
     }
 
@@ -301,7 +437,7 @@ while {$remaining && $round < $flow(eco_rounds)} {
         break
     }
 
-    extract_routed $eco_dir/round_$round.spef
+    time_layout eco_round_$round
     set remaining [findings "after round $round"]
 }
 
@@ -337,6 +473,4 @@ puts "ANTENNA $::env(LEVEL) eco: $antennas nets over the rules"
 
 write_checkpoint_files
 write_verilog $eco_dir/$::env(LEVEL).v
-
-report_mode_timing eco
 report_design_area
