@@ -151,18 +151,19 @@ them with their outcome on the design.
        ``2 pi (33 + c) 30 s / 256`` for data symbol ``s``, and passes 2 and 3
        subtract the estimate turned forward by the same angle, from a
        33-entry quarter-wave table. The refinement keeps the updated
-       estimate only where it is coherent over the codeword's symbols at a
-       false-alarm rate of 0.1%, and clears it elsewhere. A coherent carrier
-       takes the residual power left about the new estimate as its noise
-       variance, so a cleaned carrier regains its LLRs, and every other
-       carrier's variance is only lowered (specification, section 6.6).
+       estimate ``J + mean(f)`` only where its power exceeds a share of the
+       mean residual power set for a false-alarm rate of 0.1%, and clears
+       it elsewhere. A coherent carrier takes the residual power that the
+       new estimate leaves as its noise variance, so a cleaned carrier
+       regains its LLRs, and every other carrier's variance is only lowered
+       (specification, section 6.6).
      - Chip bench run ``interferer``: two on-bin interferers 4 dB below the
        carrier power on phase 0, present in the preamble. The codeword fails
        passes 1 and 2 and decodes on pass 3, bytes checked, and fails every
        pass in the model with the interference estimate held at zero. The
        search of ``model/search.py`` counts the frames that decode on a
        later pass only with the cancellation against those that decode only
-       with the estimate held at zero: 13 against 11 of the 1,440 design
+       with the estimate held at zero: 16 against 8 of the 1,440 design
        frames, where release 1.0's refinement gave 6 against 66
        (verification plan, section 3.6).
    * - DR-15
@@ -221,13 +222,13 @@ results cited are those of the verification plan, section 3.6.
        a threshold of about 4.6, so ``J`` is cleared three times in four as
        it converges and does not carry over between codewords.
      - Serious
-     - The test is on the updated estimate ``n J + sum(f)`` (specification,
+     - The test is on the updated estimate ``J + mean(f)`` (specification,
        section 6.6).
      - The two-bin test of ``model/search.py`` and its set 4 of full-size
-       four-codeword frames. On carrier 31 ``J`` stays coherent in all seven
-       refinements and lies 0.2 dB from the interferer after the second,
+       four-codeword frames. On carrier 31 ``J`` stays coherent in all six
+       refinements and lies 0.3 dB from the interferer after the second,
        but the test is missed, because two codewords fail every pass. Set 4
-       meets its criteria (10 frames gained, 1 lost).
+       meets its criteria (14 frames gained, 1 lost).
    * - RR-2
      - The stored noise variance is the wrong scale for the test. After a
        failed pass the soft points miss part of the signal, so a clean
@@ -237,10 +238,11 @@ results cited are those of the verification plan, section 3.6.
        value, so its interferer is found only at an 8% false-alarm rate.
        With ``n`` = 1 every residual looks coherent.
      - Serious
-     - The test is normalized by the residual power ``sum(p)`` of the same
+     - The test is normalized by the mean residual power ``R`` of the same
        refinement, and ``J`` is kept as it is below three symbols.
      - Sets 1 to 3 of ``model/search.py`` and chip bench run
-       ``interferer``.
+       ``interferer``. Carriers without an interferer pass the test in
+       0.09% of the refinements of set 1 and 0.14% of set 3.
    * - RR-3
      - The acceptance figures could pass with the change broken. An
        unsaturated ``J`` holds for a cleared ``J``, and both 1,440-frame sets
@@ -263,7 +265,11 @@ results cited are those of the verification plan, section 3.6.
        extraction of a scratch copy with a trial fill, and the final fill is
        timed again as a failing check.
      - The fill-aware ``eco`` stage, and the release run's DRC and flat
-       timing with fill, run 013.
+       timing with fill (``make flat-timing-fill``, which fails on a
+       negative slack), run 013. On the databases of run 012 the repairs
+       against the trial fill raised the top's setup slack with fill from
+       +0.010 to +0.014 ns and the flat setup slack with the final fill from
+       +0.004 to +0.068 ns.
    * - RR-5
      - Aligning the flow's Liberty with the sign-off command's revision
        re-synthesizes both levels, because the Liberty files enter every

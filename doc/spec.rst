@@ -169,3 +169,11 @@ the preamble's variance kept, a carrier whose preamble held an interferer kept
 its small LLRs after the interferer was cancelled. The change adds no cycle,
 and the frame latency of the chip testbench's workload run stays 103,638
 cycles.
+
+Release 1.1 changes the RTL of ``chan_est`` and ``demapper`` (the
+interference estimate, section 6.6), as the plan's section on release 1.1
+requires. The change is made in the RTL and not as an ECO, because the whole
+layout is built again from the RTL on the die, pad ring, macro placement and
+power grid of release 1.0, so the outlines in the table above do not change.
+The utilization given there is that of release 1.0. The floorplan check on
+the new RTL with the spare cells measures 54.0% at the first placement.

@@ -76,7 +76,10 @@ codewords, whose data follow the refinement. ``top_passes`` and the
 because their frames no longer gave the pass results that the runs need
 (section 3.6). Their samples changed, and so did the expected bytes of
 ``top_passes`` and of the one- and two-pass copies, while ``top_interferer``
-decodes to the same bytes as before.
+decodes to the same bytes as before. When the refinement's arithmetic took
+its final form (section 3.6) the cases were generated again, and only the
+description of ``top_interferer`` changed, because its pass 3 now takes four
+iterations.
 
 Only all-zero LLR words are made by the partition bench itself, because their
 outcome follows from the specification without a model: they never converge,
@@ -645,34 +648,34 @@ rises, none of which the interface specification lets the chip take.
 
 ``top_interferer`` is one 16-QAM frame of one rate-3/4 codeword (``W`` = 3,
 four data symbols) at a carrier SNR of 14 dB, from channel seed 18, with
-on-bin interferers 4 dB below the carrier power on carriers 31 and 14 from
-the first sample on. Their bins turn by close to half a turn from one symbol
-to the next (phase index 64 and 65 of 128), so the two preamble symbols
-differ by almost twice the interferer. The stored noise variance of the
-preamble is then 12 times that of the same frame without the interferers on
-carrier 31 and 8 times on carrier 14, and the mean noise is 1.5 times as
-large, which raises the median over the other 70 carriers 1.2 times. By the
-integer model the codeword fails passes 1 and 2 with eight iterations each
-and decodes in five iterations of pass 3. Each refined carrier has four
-symbols, so the coherence test of the refinement compares
-``|u|^2 / sum(p)`` with ``T[4] / 256 = 3.60``. It finds the interferer of
-carrier 14 in both refinements (3.85 and 17.4) and that of carrier 31 in
-neither (3.05 and 2.78). With the interference estimate held at 0 after each
-refinement the codeword fails all three passes, and without the interferers
-it decodes on pass 1. The generator asserts these three results and fails
-otherwise, and ``model/selftest.py`` computes them again from the case files.
-The copies ``top_interferer_pass1`` and ``top_interferer_pass2`` hold the
-same samples with ``DEC_CFG`` allowing one and two passes, so their expected
-bytes carry the error flag and the model's data of the codeword's last,
-failed pass. On the cases of release 1.0 (channel seed 11), with one bit of
-byte 10 of ``top_interferer.expect.hex`` changed in a copy of the cases, the
+on-bin interferers 4 dB below the carrier power on carriers 31 and 14 from the
+first sample on. Their bins turn by close to half a turn from one symbol to
+the next (phase index 64 and 65 of 128), so the two preamble symbols differ by
+almost twice the interferer. The stored noise variance of the preamble is then
+12 times that of the same frame without the interferers on carrier 31 and 8
+times on carrier 14, and the mean noise is 1.5 times as large, which raises
+the median over the other 70 carriers 1.2 times. By the integer model the
+codeword fails passes 1 and 2 with eight iterations each and decodes in four
+iterations of pass 3. Each refined carrier has four symbols, so the coherence
+test of the refinement compares ``P / R`` with ``t[4] = 0.906``
+(specification, section 6.6). It finds the interferer of carrier 14 in both
+refinements (0.96 and 4.36) and that of carrier 31 in neither (0.77 and 0.70).
+With the interference estimate held at 0 after each refinement the codeword
+fails all three passes, and without the interferers it decodes on pass 1. The
+generator asserts these three results and fails otherwise, and
+``model/selftest.py`` computes them again from the case files. The copies
+``top_interferer_pass1`` and ``top_interferer_pass2`` hold the same samples
+with ``DEC_CFG`` allowing one and two passes, so their expected bytes carry
+the error flag and the model's data of the codeword's last, failed pass. On
+the cases of release 1.0 (channel seed 11), with one bit of byte 10 of
+``top_interferer.expect.hex`` changed in a copy of the cases, the
 ``interferer`` run failed on that byte (``byte 10: 02f, expected 02e``), and
 with one data bit of a failed byte of ``top_interferer_pass1`` changed it
 failed on byte 4. These two runs were not repeated on the cases of seed 18.
 
 Release 1.0's case used channel seed 11. With the refinement of release 1.1
-that frame finds no coherent interferer (3.20 and 3.25 on carrier 31, 1.89
-and 2.94 on carrier 14) and fails all three passes, so the case now uses
+that frame finds no coherent interferer (0.80 and 0.82 on carrier 31, 0.47
+and 0.73 on carrier 14) and fails all three passes, so the case now uses
 seed 18, the first from 12 upward that gives the three results above.
 Release 1.0's refinement decodes the frame of seed 18 on pass 2, with the
 interference estimate kept and with it held at 0. The case therefore shows
@@ -693,8 +696,8 @@ every codeword converges within three passes. The sets are listed below.
    on-bin interferers 0, 2 or 4 dB below the carrier power on carriers 31,
    14 and 22, at a carrier SNR of 13 to 16 dB and channel seeds 1 to 40.
 2. Fresh: 1,440 frames of the same kind from channel seeds 1001 to 1040,
-   which were not used while the refinement was designed. This set was run
-   once, with the design that was kept.
+   which were not used while the refinement was designed. It was run once
+   for each arithmetic form of the kept design, as given below.
 3. Clean: 1,440 frames of the same format without an interferer, at a
    carrier SNR of 12 to 15 dB, where pass 1 starts to fail (seeds 2001 to
    2360).
@@ -719,35 +722,38 @@ The baseline was taken at commit 185437a (``python3 model/search.py --jobs
 14``), where the specified refinement was still that of release 1.0, so its
 two rows agreed on every set: cancel only 6, 4 and 3 against held only 66,
 61 and 9 on sets 1, 2 and 4, and 160 later-pass decodes on set 3. The table
-below gives the run of commit 3872424 (``python3 model/search.py --jobs
-12``), whose release 1.0 rows equal the baseline. "Both" counts the frames
-decoded on a later pass with the estimate kept and held, "cancel only" and
-"held only" those decoded with one of them alone, and "later pass" all
-later-pass decodes with the estimate kept.
+below gives the run of commit e3c741c (``python3 model/search.py --jobs
+14``), which holds the refinement of the specification, and its release 1.0
+rows equal the baseline. "Both" counts the frames decoded on a later pass
+with the estimate kept and held, "cancel only" and "held only" those decoded
+with one of them alone, and "later pass" all later-pass decodes with the
+estimate kept.
 
 =========  ==========  ======  ====  ======  ====  =======  =====
 Set        Refinement  Pass 1  Both  Cancel  Held  Neither  Later
                                      only    only           pass
 =========  ==========  ======  ====  ======  ====  =======  =====
 Design     1.0         912     233   6       66    223      239
-Design     1.1         912     273   13      11    231      286
+Design     1.1         912     276   16      8     228      292
 Fresh      1.0         783     216   4       61    376      220
-Fresh      1.1         783     263   9       6     379      272
+Fresh      1.1         783     266   9       4     378      275
 Clean      1.0         933     155   5       37    310      160
 Clean      1.1         933     191   1       0     315      192
 Full-size  1.0         175     84    3       9     89       87
-Full-size  1.1         175     77    10      1     97       87
+Full-size  1.1         175     74    14      1     96       88
 =========  ==========  ======  ====  ======  ====  =======  =====
 
-Release 1.1 meets the set criteria: cancel only 13, 9 and 10 against held
-only 11, 6 and 1 (limits 14.4, 14.4 and 3.6), and 192 later-pass decodes
+Release 1.1 meets the set criteria: cancel only 16, 9 and 14 against held
+only 8, 4 and 1 (limits 14.4, 14.4 and 3.6), and 192 later-pass decodes
 against 160 on set 3. On carriers without an interferer the coherence test
-passed in 30 of 29,001 refinements of set 1 (0.10%), 46 of 31,644 of set 3
-(0.15%) and 94 of 47,772 of set 4 (0.20%), counted in a separate model run
-with the same frames.
+passed in 27 of 29,002 refinements of set 1 (0.09%), 43 of 31,644 of set 3
+(0.14%) and 119 of 46,901 of set 4 (0.25%), counted in a separate model run
+with the same frames. In set 4, 36 of the 119 were on carriers that still
+held a ``J`` from an earlier false alarm in the same frame.
 
-Three designs were judged on sets 1 and 4 before set 2 was run. Their
-figures, cancel only against held only, are given in the table below.
+Three designs were judged on sets 1 and 4 before set 2 was run, with the
+exact arithmetic of commit 3872424. Their figures, cancel only against held
+only, are given in the table below.
 
 ============================================  ==========  ==========
 Design                                        Set 1       Set 4
@@ -757,36 +763,66 @@ Test at 1%, left-over variance                17 / 31     10 / 1
 Test at 0.1%, left-over variance (kept)       13 / 11     10 / 1
 ============================================  ==========  ==========
 
+At 1%, 11 of the 24 losses of the second design came from clean carriers that
+took a false ``J``. The design was fixed before set 2 was first run. The kept
+design was then computed in three arithmetic forms, and set 2 was run once for
+each. The later forms were made for the floorplan's area, not for the search.
+The exact form took about 124,000 um2 of cells in ``chan_est`` and gave a
+first placement at 55.2% against the floorplan check's limit of 54% (52% and
+its tolerance of 2%). The second form took the mean of ``f`` with the
+reciprocal ``M[n] = round(256 / n)`` and kept the exact products. The final
+form, that of the specification, also builds the threshold and the left-over
+variance from shifted copies of ``R``, and its first placement is at 54.0%.
+The figures of each form, cancel only against held only, are given in the
+table below. The second form was not committed, and no placement of it was
+recorded.
+
+======================================  =======  =======  =======  ============
+Form                                    Set 1    Set 2    Set 4    First
+                                                                   placement
+======================================  =======  =======  =======  ============
+Exact (commit 3872424)                  13 / 11  9 / 6    10 / 1   55.2%
+8-bit mean, exact products              15 / 11  7 / 7    13 / 1   not recorded
+Shifts (commit e3c741c, specified)      16 / 8   9 / 4    14 / 1   54.0%
+======================================  =======  =======  =======  ============
+
+On set 2 the second form missed its criterion (7 against 7), and the exact
+and the final forms met it (9 against 6, and 9 against 4).
+
 The acceptance is missed in the points listed below, and the script ends
-with ``ACCEPTANCE MISSED``.
+with ``ACCEPTANCE MISSED``. The causes were checked again with the final
+model.
 
 a. The two-bin test fails on both carriers. On carrier 31 ``|J|`` after the
-   second refinement is 1,635 against an injected 1,595 (+0.2 dB), but
-   codewords 0 and 1 fail every pass (codewords 2 and 3 decode on passes 3
-   and 2). On carrier 44 no coherent estimate forms (``|J|`` is 0 against
-   1,599) and codewords 0 to 2 fail every pass. Release 1.0's refinement
-   fails codewords 0 and 1 on both carriers. The causes lie in the preamble
-   estimate, not in the refinement, and were checked with the model. On
-   carrier 31 the preamble symbols differ by almost twice the interferer,
-   which raises the mean noise 16.6 times and the stored variance of the
-   other carriers by a median of 9.6 times, so every carrier's LLRs stay
-   small. The test finds the interferer in all seven refinements (5.9 to
-   268 against 4.79), and with the other carriers' variance formed from the
+   second refinement is 1,654 against an injected 1,595 (+0.3 dB), but
+   codewords 0 and 1 fail every pass (codewords 2 and 3 decode on pass 2).
+   On carrier 44 no coherent estimate forms (``|J|`` is 0 against 1,599)
+   and codewords 0 to 2 fail every pass. Release 1.0's refinement fails
+   codewords 0 and 1 on both carriers. The causes lie in the preamble
+   estimate, not in the refinement. On carrier 31 the preamble symbols
+   differ by almost twice the interferer, which raises the mean noise 16.6
+   times and the stored variance of the other carriers by a median of 9.6
+   times, so every carrier's LLRs stay small. The test finds the interferer
+   in all six refinements (``P / R`` from 0.95 to 36.9 against
+   ``t[7] = 0.688``), and with the other carriers' variance formed from the
    mean noise of the same frame without the interferer all four codewords
    decode on pass 1. On carrier 44 the interferer turns by 3/128 of a turn a
    symbol, so it stands in the sum of the preamble symbols, and the
    preamble's channel estimate absorbs it: ``H`` differs from that of the
    frame without the interferer by 1,586 FFT units, against a channel of 415
    and an interferer of 1,599. The residual then holds the interferer times
-   the data symbol, which is not coherent (2.2 to 3.5 against 4.79 in all six
-   refinements). With the estimate word of the frame without the interferer
-   on carrier 44, the frame decodes (codeword 0 on pass 2, the others on
-   pass 1). Neither cause is addressed in release 1.1.
+   the data symbol, which is not coherent (``P / R`` from 0.33 to 0.52
+   against 0.688 in all six refinements). With the estimate word of the
+   frame without the interferer on carrier 44, the frame decodes (codeword 0
+   on pass 2, the others on pass 1). Neither cause is addressed in release
+   1.1.
 b. The frame of release 1.0's ``top_interferer`` (seed 11) fails all three
    passes with the new refinement, so the case uses seed 18, as given above.
-c. On set 4 release 1.1 decodes on a later pass exactly as many frames as
-   release 1.0 (87). It changes which frames decode, and 98 frames fail
-   with the estimate kept under either refinement.
+c. On set 4 release 1.1 decodes 88 frames on a later pass, against 87 with
+   release 1.0. It mostly changes which frames decode. With the estimate
+   kept, 9 frames decode only with the new refinement and 8 only with
+   release 1.0's, and 89 fail under both (97 fail with release 1.1 and 98
+   with release 1.0).
 
 4 Port assertions
 =================
@@ -1140,13 +1176,23 @@ Script                             Target                  Measures             
                                                            routing layers and scan chains of each          settings of each
                                                            placed level                                    level
 ``scripts/check_floorplan.tcl``    ``check-final``         The same on the routed databases, where it      No signal wire
-                                                           measures the rule that signals route on         above Metal5
+                                                           reports utilization without judging it and      above Metal5
+                                                           measures the rule that signals route on
                                                            Metal1 to Metal5 at the top, whose limits
                                                            hold no top-layer item
 ``scripts/fill_timing.py``         ``fill-timing``         Setup and hold of each level extracted with     Slack of 0 ns
                                                            its metal fill as a grounded net, against       or more with
                                                            the same extraction without it, every mode      the fill
                                                            and both corners
+``scripts/flat_timing.tcl``        ``flat-timing-fill``    Setup and hold of the chip as ``flat-timing``,  Slack of 0 ns
+                                                           on the extractions of both levels with their    or more
+                                                           metal fill as a grounded net
+                                                           (``FLAT_PARASITICS=fill``)
+``scripts/spare_table.tcl``        ``spare-table``         The top's spare cells in the ECO database:      42 clusters of
+                                                           every cluster whole and placed, its gates       14 cells, as the
+                                                           held from the repairs, every input on a tie     settings give
+                                                           cell and every output open. It writes the
+                                                           listing and the integration notes' table
 ``tests/reset_x``                  ``reset-x``             No control output unknown after reset, on the   No failure
                                                            RTL with the kit's models
 ``tests/scan_shift``               ``scan-shift``          Shift through every chain of the final          No mismatch, every
@@ -1159,7 +1205,16 @@ Script                             Target                  Measures             
 =================================  ======================  ==============================================  ===================
 
 ``bist-faults`` runs on the RTL alone, outside ``make signoff-checks``.
-Section 2.5 describes its runs.
+Section 2.5 describes its runs. ``spare-table`` also runs outside
+``make signoff-checks``, on the top's ECO database.
+
+The floorplan check judges utilization only at the first placement
+(``check``), against the level's target and tolerance. At later stages
+(``check-final``) it reports the figure and does not judge it. The
+requirements and the plan define the starting utilization at the first
+placement. The clock tree and the repairs add cells after it, so the figure
+of a later stage measures those cells and not the floorplan, and judging it
+against the starting target could fail a floorplan that meets it.
 
 8.2 Flat timing
 ---------------
@@ -1399,6 +1454,11 @@ Script                             Bad input and command                        
 ``scripts/fill_timing.py``         A log with one setup slack of -0.010 ns with     ``FAIL fill_timing/x: func slow setup slack -0.010 ns
                                    fill, and a log with no timing or shape count    with fill``; ``FAIL fill_timing/None: the log gives no
                                                                                     count of fill shapes`` and ``... gives no timing``
+``flat-timing-fill``               A fill SPEF with ``*C_UNIT`` raised from 1.12    ``FAIL setup/slow/func: worst slack -0.703 ns ...``,
+                                   to 1.4 pF (25% more capacitance),                and make exited with status 2
+                                   ``make flat-timing-fill``
+``scripts/spare_table.tcl``        Release 1.0's ECO database, which has no         ``FAIL spares: cluster 0 is missing``, and the same
+                                   spares, ``make spare-table``                     for the other clusters
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``

@@ -259,23 +259,31 @@ point ``S`` and phasor ``T = T(m)`` of section 6.4, it computes:
 4. With ``j = ceil(log2 n)``,
    ``H' = sat(H + (sum(d) >>> (j + 7)), -2047, 2047)`` for I and Q, and
    ``G' = H'_I^2 + H'_Q^2``.
-5. For ``n >= 3``, ``u = n J + sum(f)`` for I and Q. The carrier is
-   coherent if ``(u_I^2 + u_Q^2) 256 > T[n] sum(p)``, and then
-   ``J' = 2 sat((u K[n]) >>> 11, -1023, 1023)`` for I and Q. Otherwise
+5. ``R = (sum(p) K[n]) >> 10`` is the mean residual power, and
+   ``mean(f) = (sum(f) M[n]) >>> 8`` for I and Q the mean turned-back
+   residual.
+6. For ``n >= 3``, the updated estimate is
+   ``U = sat(J + mean(f), -2047, 2047)`` for I and Q, with the power
+   ``P = U_I^2 + U_Q^2``. The carrier is coherent if ``P > t[n] R``, and then
+   ``J' = 2 sat((J + mean(f)) >>> 1, -1023, 1023)`` for I and Q. Otherwise
    ``J' = 0``. For ``n`` of 1 or 2 the carrier is not coherent and
    ``J' = J``.
-6. A coherent carrier takes the noise variance
-   ``V' = max(((max(0, sum(p) - ((|sum(f)|^2 K[n]) >> 10))) L[n]) >> 10, G' >> 10, 16)``,
-   with ``|sum(f)|^2 = sum(f)_I^2 + sum(f)_Q^2``, and ``E`` and ``F`` are
-   taken from ``V'`` as in step 5 of section 6.3, whether ``V'`` is above or
-   below the stored variance.
-7. For any other carrier, ``R = (sum(p) K[n]) >> 10`` is the mean residual
-   power and ``V = (15 - 2 F) 2^(E-3)`` the middle of the range of noise
-   variance that ``E`` and ``F`` stand for. If ``R < V``,
+7. A coherent carrier takes ``W = max(0, R - P)`` where both parts of
+   ``J`` were 0 and ``W = R`` otherwise, and the noise variance
+   ``V' = max(L[n] W, G' >> 10, 16)``. ``E`` and ``F`` are taken from ``V'``
+   as in step 5 of section 6.3, whether ``V'`` is above or below the stored
+   variance.
+8. For any other carrier, ``V = (15 - 2 F) 2^(E-3)`` is the middle of the
+   range of noise variance that ``E`` and ``F`` stand for. If ``R < V``,
    ``V' = max((R + V) >> 1, G' >> 10, 16)`` and ``E`` and ``F`` are taken
    from ``V'``. Otherwise ``E`` and ``F`` are kept.
-8. ``A`` is recomputed from ``H'`` with the new ``E`` and ``F`` as in step 6
+9. ``A`` is recomputed from ``H'`` with the new ``E`` and ``F`` as in step 6
    of section 6.3, and the word is written back with ``H'`` and ``J'``.
+
+``t[n] R`` and ``L[n] W`` contain no multiplier. Each is the sum of three
+copies of its operand, each shifted right and added or subtracted as the
+terms of the tables below give, where a term ``1/2^s`` stands for the operand
+shifted right by ``s`` before the sum.
 
 The reciprocals ``K[n] = round(1024 / n)`` for ``n`` from 1 to 28 are listed
 below.
@@ -285,94 +293,163 @@ below.
     1024 512 341 256 205 171 146 128 114 102  93  85  79  73
       68  64  60  57  54  51  49  47  45  43  41  39  38  37
 
-The thresholds ``T[n] = floor(256 n (1 - a^(1/(n-1))))`` at a false-alarm
-rate ``a`` of 0.001 are listed below for ``n`` from 3 to 28.
+The reciprocals ``M[n] = round(256 / n)`` for ``n`` from 3 to 28 are listed
+below.
 
 ::
 
-     743  921 1052 1150 1225 1284 1332 1371 1404 1432 1456 1477 1495
-    1511 1525 1538 1550 1560 1570 1578 1586 1593 1600 1606 1612 1618
+      85  64  51  43  37  32  28  26  23  21  20  18  17  16
+      15  14  13  13  12  12  11  11  10  10   9   9
 
-The left-over factors ``L[n] = round(1024 (n + 1) / (n (n - 1)))`` are listed
-below for ``n`` from 3 to 28.
+The coherence shares ``t[n]`` are listed in the table below with the exact
+share ``t(n) = 1 - a^(1/(n-1))`` at a false-alarm rate ``a`` of 0.001 and the
+rate ``(1 - t[n])^(n-1)`` that the terms give.
 
-::
+====  ========  ======================  ========  ==========
+n     t(n)      Terms of t[n]           t[n]      Rate (%)
+====  ========  ======================  ========  ==========
+3     0.9684    1 - 1/32 - 1/2048       0.9683    0.101
+4     0.9000    1 - 1/8 + 1/32          0.9062    0.082
+5     0.8222    1 - 1/4 + 1/16          0.8125    0.124
+6     0.7488    1 - 1/4 - 1/1024        0.7490    0.100
+7     0.6838    1 - 1/4 - 1/16          0.6875    0.093
+8     0.6272    1/2 + 1/8 + 1/512       0.6270    0.101
+9     0.5783    1/2 + 1/16 + 1/64       0.5781    0.100
+10    0.5358    1/2 + 1/32 + 1/256      0.5352    0.101
+11    0.4988    1 - 1/2 - 1/1024        0.4990    0.100
+12    0.4663    1/2 - 1/32 - 1/512      0.4668    0.099
+13    0.4377    1 - 1/2 - 1/16          0.4375    0.100
+14    0.4122    1/2 - 1/8 + 1/32        0.4062    0.114
+15    0.3895    1/2 - 1/8 + 1/64        0.3906    0.097
+16    0.3690    1/2 - 1/8 - 1/128       0.3672    0.105
+17    0.3506    1/2 - 1/8 - 1/32        0.3438    0.118
+18    0.3339    1/4 + 1/16 + 1/64       0.3281    0.116
+19    0.3187    1/4 + 1/16 + 1/128      0.3203    0.096
+20    0.3048    1/4 + 1/16 - 1/128      0.3047    0.100
+21    0.2921    1/4 + 1/32 + 1/128      0.2891    0.109
+22    0.2803    1/4 + 1/32 - 1/1024     0.2803    0.100
+23    0.2695    1/4 + 1/64 + 1/256      0.2695    0.100
+24    0.2594    1/4 + 1/128 + 1/512     0.2598    0.099
+25    0.2501    1 - 1/2 - 1/4           0.2500    0.100
+26    0.2414    1/4 - 1/128 - 1/1024    0.2412    0.101
+27    0.2333    1/4 - 1/64 - 1/1024     0.2334    0.100
+28    0.2257    1/4 - 1/32 + 1/128      0.2266    0.097
+====  ========  ======================  ========  ==========
 
-     683  427  307  239  195  165  142  125  112  101   92   84   78
-      73   68   64   60   57   54   51   49   46   44   43   41   39
+The left-over factors ``L[n]`` approximate ``(n + 1) / (n - 1)`` as 1 and two
+further terms. They are listed in the table below with their error.
+
+====  ===========  ====================  ========  =========
+n     (n+1)/(n-1)  Terms of L[n]         L[n]      Error (%)
+====  ===========  ====================  ========  =========
+3     2.0000       1 + 1 + 1/1024        2.0010    0.0
+4     1.6667       1 + 1/2 + 1/8         1.6250    -2.5
+5     1.5000       1 + 1 - 1/2           1.5000    0.0
+6     1.4000       1 + 1/2 - 1/8         1.3750    -1.8
+7     1.3333       1 + 1/4 + 1/16        1.3125    -1.6
+8     1.2857       1 + 1/4 + 1/32        1.2812    -0.3
+9     1.2500       1 + 1/2 - 1/4         1.2500    0.0
+10    1.2222       1 + 1/4 - 1/32        1.2188    -0.3
+11    1.2000       1 + 1/4 - 1/16        1.1875    -1.0
+12    1.1818       1 + 1/4 - 1/16        1.1875    +0.5
+13    1.1667       1 + 1/8 + 1/32        1.1562    -0.9
+14    1.1538       1 + 1/8 + 1/32        1.1562    +0.2
+15    1.1429       1 + 1/8 + 1/64        1.1406    -0.2
+16    1.1333       1 + 1/8 + 1/128       1.1328    0.0
+17    1.1250       1 + 1/4 - 1/8         1.1250    0.0
+18    1.1176       1 + 1/8 - 1/128       1.1172    0.0
+19    1.1111       1 + 1/8 - 1/64        1.1094    -0.2
+20    1.1053       1 + 1/8 - 1/64        1.1094    +0.4
+21    1.1000       1 + 1/8 - 1/32        1.0938    -0.6
+22    1.0952       1 + 1/8 - 1/32        1.0938    -0.1
+23    1.0909       1 + 1/8 - 1/32        1.0938    +0.3
+24    1.0870       1 + 1/8 - 1/32        1.0938    +0.6
+25    1.0833       1 + 1/16 + 1/64       1.0781    -0.5
+26    1.0800       1 + 1/16 + 1/64       1.0781    -0.2
+27    1.0769       1 + 1/16 + 1/64       1.0781    +0.1
+28    1.0741       1 + 1/16 + 1/128      1.0703    -0.4
+====  ===========  ====================  ========  =========
 
 Step 4 moves ``H`` a quarter to a half of the way toward the least-squares
 estimate ``sum(Y conj S) / sum(|S|^2)`` without a divider.
 
-In step 5, ``u / n`` is the interference estimate updated by the mean
+In step 6, ``J + mean(f)`` is the interference estimate updated by the mean
 turned-back residual. An interferer exactly on the carrier's bin gives the
-same turned-back value in every symbol, so ``|u|`` grows with ``n``, while
-noise and the error of the soft symbols add only in power. ``f`` has the
-magnitude of ``e`` within the phasor's rounding, so ``sum(p)`` is also the
-power of the turned-back residuals. For ``n`` independent complex Gaussian
-residuals ``r`` of equal variance, ``|sum r|^2 / (n sum |r|^2)`` follows a
-Beta(1, n - 1) law, so ``|sum r|^2 / sum |r|^2`` exceeds ``t`` with
-probability ``(1 - t / n)^(n-1)``. ``T[n] / 256`` is the ``t`` at which this
-probability is ``a``, so a carrier without an interferer passes the test in
-about 0.1% of refinements. The verification plan (section 3.6) gives the
-rates measured in the model.
+same turned-back value in every symbol, so it stands in full in the mean,
+while noise and the error of the soft symbols add only in power and their
+mean shrinks as ``n`` grows. ``f`` has the magnitude of ``e`` within the
+phasor's rounding, so ``R`` is also the mean power of the turned-back
+residuals. For ``n`` independent complex Gaussian residuals ``r`` of equal
+variance, ``|sum r|^2 / (n sum |r|^2)`` follows a Beta(1, n - 1) law. This
+ratio is the power of their mean over their mean power, and it exceeds a
+share ``t`` with probability ``(1 - t)^(n-1)``. Setting that probability to
+``a`` gives ``t(n) = 1 - a^(1/(n-1))``. The terms take ``t(n)`` within 2%,
+and the false-alarm rate of a carrier without an interferer then lies between
+0.082% (``n = 4``) and 0.124% (``n = 5``). The verification plan (section
+3.6) gives the rates measured in the model.
 
-``(u K[n]) >>> 11`` is ``u / (2 n)`` rounded down, so ``J'`` is the updated
-estimate in steps of 2 FFT units, up to ±2,046. That range holds an on-bin
+``J'`` is the updated estimate in steps of 2 FFT units, rounded down, up to
+±2,046. It is taken from ``J + mean(f)`` before the saturation of ``U``,
+which only bounds the squares at 12 bits. That range holds an on-bin
 interferer 12 dB above the carrier power at the level of the verification
 plan's frames, about 1,600 FFT units at an ``|H|`` of about 420.
 ``(J T) >>> 4`` in step 1 here and in step 1 of section 6.4 then reaches
 ±4,092 and is formed on 13 bits ahead of the subtraction.
 
-The test is on the updated estimate and not on ``sum(f)`` alone, because a
+The test is on the updated estimate and not on ``mean(f)`` alone, because a
 ``J`` that has converged leaves a residual of noise only. A test of
-``sum(f)`` would then clear ``J`` most of the time just as it becomes right,
+``mean(f)`` would then clear ``J`` most of the time just as it becomes right,
 and the estimate would no longer carry over from one codeword to the next.
-The test is normalized by ``sum(p)``, measured in the same refinement, and
-not by the stored variance. ``sum(p)`` holds the noise, the soft symbols'
-error and the interference not yet cancelled, so the false-alarm rate holds
-whatever the previous pass left. The stored variance comes from the preamble,
-which holds the interferer on a carrier whose bin turns by about half a turn
-a symbol (the test would then miss it), and after a failed pass the soft
-points miss part of the signal, which the stored variance does not hold (a
-clean carrier would then pass). Below three symbols no test is made, because
-one or two residuals cannot show coherence (with ``n = 1`` and ``J = 0``,
-``|u|^2`` is ``sum(p)`` within the phasor's rounding), so ``J`` is kept as
-it is.
+The test is normalized by ``R``, measured in the same refinement, and not by
+the stored variance. ``R`` holds the noise, the soft symbols' error and the
+interference not yet cancelled, so the false-alarm rate holds whatever the
+previous pass left. The stored variance comes from the preamble, which holds
+the interferer on a carrier whose bin turns by about half a turn a symbol
+(the test would then miss it), and after a failed pass the soft points miss
+part of the signal, which the stored variance does not hold (a clean carrier
+would then pass). Below three symbols no test is made, because one or two
+residuals cannot show coherence (with ``n = 1`` and ``J = 0``, ``P`` is ``R``
+within the phasor's rounding), so ``J`` is kept as it is.
 
-Once the new estimate is cancelled, the residuals of a coherent carrier leave
-``sum(p) - |sum(f)|^2 / n`` of power about their mean, over ``n - 1``
+A coherent carrier is weighted from the residual power that the new
+estimate leaves. Where ``J`` was 0, ``P`` is the power of the mean, and the
+residuals keep ``n (R - P)`` of power about their mean, over ``n - 1``
 degrees of freedom. A later symbol carries that noise and the error of the
-mean, a further ``1 / n`` of it, so step 6 scales the power by
-``(n + 1) / (n (n - 1))``, which is ``L[n] / 1024``. The variance can rise or
-fall. A carrier whose preamble held the interferer has a large stored
-variance and small LLRs, and gets its lower variance in the refinement that
-first finds the interferer. A carrier whose interference the estimate does not
-follow, for example one that changes within the codeword, gets a larger
-variance and smaller LLRs.
+mean, a further ``1 / n`` of it, so step 7 scales ``R - P`` by
+``(n + 1) / (n - 1)``, which ``L[n]`` approximates within 2.5%. Where ``J``
+was already estimated, ``P`` holds ``J`` as well, and ``R`` stands for the
+power about the new estimate. It is larger by the power of ``mean(f)``,
+which is small once ``J`` has converged, and it needs no second pair of
+squares. The variance can rise or fall. A carrier whose preamble held the
+interferer has a large stored variance and small LLRs, and gets its lower
+variance in the refinement that first finds the interferer. A carrier whose
+interference the estimate does not follow, for example one that changes
+within the codeword, gets a larger variance and smaller LLRs. This rule was
+chosen over release 1.0's rule for coherent carriers from the model search
+of the verification plan (section 3.6).
 
 Only carriers that pass the test change their weight through it, up or down.
 A carrier without an interferer passes only through a false alarm, in about
-0.1% of refinements, and only then can the refinement lower its LLRs. Every other
-carrier keeps the rule of step 7, which only lowers the variance. Every
+0.1% of refinements, and only then can the refinement lower its LLRs. Every
+other carrier keeps the rule of step 8, which only lowers the variance. Every
 refinement follows a pass whose codeword did not converge. Where its
 posterior LLRs are small, the soft points shrink toward 0 (section 6.5) and
 ``e`` keeps the part of the signal that they miss, so ``R`` then measures
-signal rather than noise. Step 7 therefore lowers the variance by about half
+signal rather than noise. Step 8 therefore lowers the variance by about half
 at most in one refinement, so a codeword of undecided LLRs leaves it as it is
 and a chance low residual over a few symbols costs little. The floor
 ``G' >> 10`` can give ``V'`` above ``V`` where ``H'`` has grown.
 
 The residual is taken with ``H`` and ``J`` from before the update, because
 ``H'`` and ``J'`` are known only after the last symbol and a second walk
-would double the refinement's time. Step 6 removes the change of ``J`` to
-within its step of 2 but keeps the channel error that this refinement
-removes, and ``R`` keeps both, so either errs toward a larger variance.
-``n`` is 1 to 28 and rarely a power of two (7 for a full-size 16-QAM
-codeword), so the means use ``K[n]`` rather than a shift by ``j``, which would
-read them up to 47% low (``n = 17``) and raise the LLRs of every refined
-carrier. ``K[n]`` lies within 1.2% of ``1024 / n``. The sum of ``p`` is below
-``2^28``.
+would double the refinement's time. Step 7 keeps the channel error that this
+refinement removes, and so does ``R`` in step 8, so either errs toward a
+larger variance. ``n`` is 1 to 28 and rarely a power of two (7 for a
+full-size 16-QAM codeword), so the means use ``K[n]`` and ``M[n]`` rather
+than a shift by ``j``, which would read them up to 47% low (``n = 17``) and
+raise the LLRs of every refined carrier. ``K[n]`` lies within 1.2% of
+``1024 / n`` and ``M[n]`` within 5.1% of ``256 / n`` (``n = 27``). The sum of
+``p`` is below ``2^28``.
 
 The estimate carries over to the next codeword of the frame, and the next
 frame's preamble replaces it.
@@ -384,7 +461,8 @@ The table below gives the cycles from a start pulse to its done pulse,
 measured in a simulation of ``estimator_path`` alone on a stored frame of
 random carriers, with the posterior words returned 5 cycles after their
 request and the frame-buffer and estimate ports free. A full-size codeword
-has ``W = 10``.
+has ``W = 10``. The table was measured with the refinement of release 1.0
+and was not measured again for release 1.1.
 
 ==========  ========  =======  ===========  ===========
 Modulation  Symbols   ``NCW``  Demapping    Refinement
@@ -398,8 +476,12 @@ Demapping takes one cycle a frame word and one a zero-filled word, plus 11
 cycles of pipeline. A pair of one or two symbols costs one or two cycles more
 for its estimate reads. A refinement takes one cycle a carrier symbol, plus
 about 80 cycles at 16-QAM and 21 at QPSK and BPSK for its estimate reads and
-pipeline. The residual power is summed beside ``d`` and ``f``. The coherence
-test, ``J'`` and the noise variance of steps 5 to 7 of section 6.6 are formed
-in the stages that compute ``A``, so they add no cycle, and the table, which
-was measured with the refinement of release 1.0, still applies. A preamble estimate takes 237 cycles and delays a
+pipeline. The residual power is summed beside ``d`` and ``f``.
+
+Release 1.1 adds no cycle to the refinement. Steps 5 to 8 of section 6.6 are
+formed in the three stages that compute ``A`` after a carrier's last symbol:
+``R`` and ``mean(f)`` in the first, beside ``G'`` from the squarer,
+the test and ``J'`` in the second, and the noise variance with ``E`` and
+``F`` in the third. The refinement's pipeline keeps the depth of release 1.0,
+so the table is expected to hold. A preamble estimate takes 237 cycles and delays a
 demapping that runs beside it by up to 72 cycles.
