@@ -604,7 +604,104 @@ it, and the least hold slack at a macro is +0.062 ns at the fast corner
 
 .. include:: macro_clock.rst
 
-11 Open items
+11 Spare cells
+==============
+
+The top carries 588 spare cells for changes made after release in the metal
+layers alone (specification, section 10.8). They stand in 42 clusters, each
+of two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, a MUX2, an XOR2, a
+flip-flop with reset (``sg13g2_dfrbp_1``), two buffers and two inverters.
+Every input is tied low by one of the cluster's four tie cells, and every
+output is open. Clusters 0 to 23 lie over the estimator, 24 to 33 over the
+control and 34 to 41 over the host interface. The spares are outside the
+scan chains and the clock tree.
+
+11.1 Names
+----------
+
+The spare cells, their tie cells and the tie nets are named as in the table
+below, with NN the cluster in two digits.
+
+======================  ==============================================================
+Name                    Object
+======================  ==============================================================
+``spare_NN_CELL_K``     Copy K, from 0, of the kit's cell ``sg13g2_CELL`` (for example
+                        ``spare_07_nand2_1_1``)
+``spare_NN_tie_K``      Tie cell K of the cluster, 0 to 3
+``spare_NN_low_K``      Net of tie cell K, which holds at most 8 spare inputs
+======================  ==============================================================
+
+A spare cell is free while each of its inputs is on a ``spare_NN_low_K`` net
+of its cluster and its outputs drive nothing.
+
+11.2 Metal-only change
+----------------------
+
+A change is made as a script on the top's ECO database of the release build
+(``build/madras_rx/eco.odb``), in the following steps.
+
+1. Take from the tables of section 11.3 the nearest cluster that has a free
+   cell of the function needed.
+2. Clear the cell's dont_touch (``$inst setDoNotTouch 0``), because the
+   database refuses to connect or disconnect a pin of a dont_touch
+   instance. The tie cells keep theirs.
+3. Start incremental global routing (``global_route -start_incremental``),
+   move each input that the change uses from its tie net to its functional
+   net, and connect the output. Inputs that the change does not use stay
+   tied.
+4. Destroy the wire of every net that changed, the tie nets that lost a load
+   included (``odb::dbWire_destroy``), since the router otherwise keeps the
+   old wire. Then route with ``global_route -end_incremental`` and
+   ``detailed_route``.
+5. Extract and time every mode at the slow and fast corners, and run DRC and
+   LVS as for the release.
+6. Lay the metal fill on the changed database, and time with it as section
+   12 describes.
+
+No cell moves, so the base layers keep their place. The front-end fill
+depends on the cells and the base layers alone and should come out as
+released, which a comparison of Activ and GatPoly between the new and the
+released GDS confirms.
+
+A spare flip-flop that is put to use takes its clock from a leaf net of the
+clock tree near it that drives fewer than 8 sinks, since the kit's fanout
+limit of 8 binds the clock nets too. Its reset comes from the reset of the
+clock domain that it joins (interface specification, section 4). The tree
+was balanced without it, so its hold and its skew against the flops that it
+exchanges data with must be checked. It stays off the scan chains and must
+keep its name, because the scan shift check counts the flip-flops named
+``spare_NN_`` apart from the chains. ``scripts/spare_table.tcl`` run on the
+changed database reports the cells that the change used as failures, and
+must report no other.
+
+11.3 Cluster and cell tables
+----------------------------
+
+The tables below are written by ``make spare-doc`` from the top's ECO
+database of the release build, and their header names the build.
+
+.. include:: spare_cells.rst
+
+12 Repairs and metal fill
+=========================
+
+The ECO stage of each level repairs setup, hold, slew, capacitance and
+fanout on the extracted routed layout. It times without fill and with a
+trial fill laid on a scratch copy, and judges setup and hold on the worse of
+the two (specification, section 10.9). The fill of the released GDS is laid
+after these repairs, on the ECO database, so no repaired cell or wire lies
+under it.
+
+Sign-off's extraction leaves the fill out. The timing with fill is therefore
+measured by the project's own checks, ``make fill-timing`` for each level
+and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
+which bounds the effect of the floating fill in the GDS. Both fail on a
+negative slack. Their figures for the release are given in the record of the
+release run. A change made after release must lay the fill again on its own
+database and pass both checks, because moved or new wires would otherwise
+meet the released fill.
+
+13 Open items
 =============
 
 The design is signed off. In run 012 (commit e04fb92) the partition and the
