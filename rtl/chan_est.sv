@@ -1370,38 +1370,43 @@ module chan_est (
     logic               third_negative;
     logic [3:0]         third_shift;
     logic signed [26:0] share;
-    case (count)
-      5'd3:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd5,  1'b1, 4'd11};
-      5'd4:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd3,  1'b0, 4'd5};
-      5'd5:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd2,  1'b0, 4'd4};
-      5'd6:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd2,  1'b1, 4'd10};
-      5'd7:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd2,  1'b1, 4'd4};
-      5'd8:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b0, 4'd3,  1'b0, 4'd9};
-      5'd9:    {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b0, 4'd4,  1'b0, 4'd6};
-      5'd10:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b0, 4'd5,  1'b0, 4'd8};
-      5'd11:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd1,  1'b1, 4'd10};
-      5'd12:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd5,  1'b1, 4'd9};
-      5'd13:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd1,  1'b1, 4'd4};
-      5'd14:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b0, 4'd5};
-      5'd15:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b0, 4'd6};
-      5'd16:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b1, 4'd7};
-      5'd17:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd1, 1'b1, 4'd3,  1'b1, 4'd5};
-      5'd18:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd4,  1'b0, 4'd6};
-      5'd19:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd4,  1'b0, 4'd7};
-      5'd20:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd4,  1'b1, 4'd7};
-      5'd21:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd5,  1'b0, 4'd7};
-      5'd22:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd5,  1'b1, 4'd10};
-      5'd23:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd6,  1'b0, 4'd8};
-      5'd24:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b0, 4'd7,  1'b0, 4'd9};
-      5'd25:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd0, 1'b1, 4'd1,  1'b1, 4'd2};
-      5'd26:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b1, 4'd7,  1'b1, 4'd10};
-      5'd27:   {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b1, 4'd6,  1'b1, 4'd10};
-      default: {first_shift, second_negative, second_shift, third_negative, third_shift} = {2'd2, 1'b1, 4'd5,  1'b0, 4'd7};
-    endcase
+    {first_shift, second_negative, second_shift, third_negative, third_shift} = coherence_terms(count);
     share = 27'({3'd0, mean_power} >> first_shift)
           + (second_negative ? -27'({3'd0, mean_power} >> second_shift) : 27'({3'd0, mean_power} >> second_shift))
           + (third_negative ? -27'({3'd0, mean_power} >> third_shift) : 27'({3'd0, mean_power} >> third_shift));
     return 25'(share);
+  endfunction
+
+  // Terms of t[n]: a, then sign and shift of b and of c
+  function automatic logic [11:0] coherence_terms(input logic [4:0] count);
+    case (count)
+      5'd3:    return {2'd0, 1'b1, 4'd5,  1'b1, 4'd11};
+      5'd4:    return {2'd0, 1'b1, 4'd3,  1'b0, 4'd5};
+      5'd5:    return {2'd0, 1'b1, 4'd2,  1'b0, 4'd4};
+      5'd6:    return {2'd0, 1'b1, 4'd2,  1'b1, 4'd10};
+      5'd7:    return {2'd0, 1'b1, 4'd2,  1'b1, 4'd4};
+      5'd8:    return {2'd1, 1'b0, 4'd3,  1'b0, 4'd9};
+      5'd9:    return {2'd1, 1'b0, 4'd4,  1'b0, 4'd6};
+      5'd10:   return {2'd1, 1'b0, 4'd5,  1'b0, 4'd8};
+      5'd11:   return {2'd0, 1'b1, 4'd1,  1'b1, 4'd10};
+      5'd12:   return {2'd1, 1'b1, 4'd5,  1'b1, 4'd9};
+      5'd13:   return {2'd0, 1'b1, 4'd1,  1'b1, 4'd4};
+      5'd14:   return {2'd1, 1'b1, 4'd3,  1'b0, 4'd5};
+      5'd15:   return {2'd1, 1'b1, 4'd3,  1'b0, 4'd6};
+      5'd16:   return {2'd1, 1'b1, 4'd3,  1'b1, 4'd7};
+      5'd17:   return {2'd1, 1'b1, 4'd3,  1'b1, 4'd5};
+      5'd18:   return {2'd2, 1'b0, 4'd4,  1'b0, 4'd6};
+      5'd19:   return {2'd2, 1'b0, 4'd4,  1'b0, 4'd7};
+      5'd20:   return {2'd2, 1'b0, 4'd4,  1'b1, 4'd7};
+      5'd21:   return {2'd2, 1'b0, 4'd5,  1'b0, 4'd7};
+      5'd22:   return {2'd2, 1'b0, 4'd5,  1'b1, 4'd10};
+      5'd23:   return {2'd2, 1'b0, 4'd6,  1'b0, 4'd8};
+      5'd24:   return {2'd2, 1'b0, 4'd7,  1'b0, 4'd9};
+      5'd25:   return {2'd0, 1'b1, 4'd1,  1'b1, 4'd2};
+      5'd26:   return {2'd2, 1'b1, 4'd7,  1'b1, 4'd10};
+      5'd27:   return {2'd2, 1'b1, 4'd6,  1'b1, 4'd10};
+      default: return {2'd2, 1'b1, 4'd5,  1'b0, 4'd7};
+    endcase
   endfunction
 
   // (n + 1) / (n - 1) times the power about the mean, as V + V >> a + or - V >> b
@@ -1412,37 +1417,42 @@ module chan_est (
     logic               second_negative;
     logic [3:0]         second_shift;
     logic signed [26:0] left;
-    case (count)
-      5'd3:    {first_shift, second_negative, second_shift} = {3'd0, 1'b0, 4'd10};
-      5'd4:    {first_shift, second_negative, second_shift} = {3'd1, 1'b0, 4'd3};
-      5'd5:    {first_shift, second_negative, second_shift} = {3'd0, 1'b1, 4'd1};
-      5'd6:    {first_shift, second_negative, second_shift} = {3'd1, 1'b1, 4'd3};
-      5'd7:    {first_shift, second_negative, second_shift} = {3'd2, 1'b0, 4'd4};
-      5'd8:    {first_shift, second_negative, second_shift} = {3'd2, 1'b0, 4'd5};
-      5'd9:    {first_shift, second_negative, second_shift} = {3'd1, 1'b1, 4'd2};
-      5'd10:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd5};
-      5'd11:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd4};
-      5'd12:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd4};
-      5'd13:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd5};
-      5'd14:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd5};
-      5'd15:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd6};
-      5'd16:   {first_shift, second_negative, second_shift} = {3'd3, 1'b0, 4'd7};
-      5'd17:   {first_shift, second_negative, second_shift} = {3'd2, 1'b1, 4'd3};
-      5'd18:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd7};
-      5'd19:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd6};
-      5'd20:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd6};
-      5'd21:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
-      5'd22:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
-      5'd23:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
-      5'd24:   {first_shift, second_negative, second_shift} = {3'd3, 1'b1, 4'd5};
-      5'd25:   {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd6};
-      5'd26:   {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd6};
-      5'd27:   {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd6};
-      default: {first_shift, second_negative, second_shift} = {3'd4, 1'b0, 4'd7};
-    endcase
+    {first_shift, second_negative, second_shift} = left_over_terms(count);
     left = 27'({3'd0, around}) + 27'({3'd0, around} >> first_shift)
          + (second_negative ? -27'({3'd0, around} >> second_shift) : 27'({3'd0, around} >> second_shift));
     return 25'(left);
+  endfunction
+
+  // Terms of the left-over factor: a, then sign and shift of b
+  function automatic logic [7:0] left_over_terms(input logic [4:0] count);
+    case (count)
+      5'd3:    return {3'd0, 1'b0, 4'd10};
+      5'd4:    return {3'd1, 1'b0, 4'd3};
+      5'd5:    return {3'd0, 1'b1, 4'd1};
+      5'd6:    return {3'd1, 1'b1, 4'd3};
+      5'd7:    return {3'd2, 1'b0, 4'd4};
+      5'd8:    return {3'd2, 1'b0, 4'd5};
+      5'd9:    return {3'd1, 1'b1, 4'd2};
+      5'd10:   return {3'd2, 1'b1, 4'd5};
+      5'd11:   return {3'd2, 1'b1, 4'd4};
+      5'd12:   return {3'd2, 1'b1, 4'd4};
+      5'd13:   return {3'd3, 1'b0, 4'd5};
+      5'd14:   return {3'd3, 1'b0, 4'd5};
+      5'd15:   return {3'd3, 1'b0, 4'd6};
+      5'd16:   return {3'd3, 1'b0, 4'd7};
+      5'd17:   return {3'd2, 1'b1, 4'd3};
+      5'd18:   return {3'd3, 1'b1, 4'd7};
+      5'd19:   return {3'd3, 1'b1, 4'd6};
+      5'd20:   return {3'd3, 1'b1, 4'd6};
+      5'd21:   return {3'd3, 1'b1, 4'd5};
+      5'd22:   return {3'd3, 1'b1, 4'd5};
+      5'd23:   return {3'd3, 1'b1, 4'd5};
+      5'd24:   return {3'd3, 1'b1, 4'd5};
+      5'd25:   return {3'd4, 1'b0, 4'd6};
+      5'd26:   return {3'd4, 1'b0, 4'd6};
+      5'd27:   return {3'd4, 1'b0, 4'd6};
+      default: return {3'd4, 1'b0, 4'd7};
+    endcase
   endfunction
 
 endmodule
