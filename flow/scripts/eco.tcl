@@ -273,7 +273,8 @@ proc findings {when} {
     if {[llength $::violations] > 20} {
         puts "ECO $::env(LEVEL) limit: [expr {[llength $::violations] - 20}] more"
     }
-    expr {$::setup_wns < $::flow(eco_setup_margin) || $::hold_wns < 0.0 || [llength $::violations] > 0}
+    expr {$::setup_wns < $::flow(eco_setup_margin) || $::hold_wns < $::flow(eco_hold_margin)
+          || [llength $::violations] > 0}
 }
 
 # Changes between two sets of masters, a line each to the log and to the
@@ -377,9 +378,11 @@ while {$remaining && $round < $flow(eco_rounds)} {
     if {$setup_wns < $flow(eco_setup_margin)} {
         repair_timing -setup -setup_margin $flow(eco_setup_margin)
     }
-    # The timer holds the parasitics with fill, so the hold repair's margin
-    # grows by what the fill gave the worst hold slack
-    if {$hold_wns < 0.0} {
+    # Hold is repaired up to its margin too, since sign-off's extraction
+    # reads a few picoseconds less slack than the flow's. The timer holds the
+    # parasitics with fill, so the margin grows by what the fill gave the
+    # worst hold slack.
+    if {$hold_wns < $flow(eco_hold_margin)} {
         set hold_margin [expr {$flow(eco_hold_margin) + max(0.0, $fill_hold - $bare_hold)}]
         puts [format "ECO %s round %d: hold repaired to %.3f ns with the trial fill" $::env(LEVEL) $round $hold_margin]
         set_dont_use $flow(hold_dont_use)
