@@ -1118,7 +1118,17 @@ C-105       FFT write queue: one bit of entry 1        Entry 1 takes the bit of 
 C-106       Partition ``zw`` register loaded in        The chip's ``W`` comes from ``FRAME_CFG``,
             every cycle but the start                  which may change only in soft reset, and the
                                                        soft reset also resets the partition.
+C-6         FFT write queue entry addresses not        ``head_addr`` reaches the FFT buffer only while
+            reset (draw of release 1.1, run 013)       ``head_valid`` is high, and every entry that a
+                                                       valid head reads was pushed after the reset.
+                                                       ``make mutant-proofs`` proves it on the queue.
 ==========  =========================================  ================================================
+
+In release 1.1's draw the top catches 25 of 30 mutants, one fewer than the
+command's bar of 26, and C-6 is the fifth survivor. The command's proof of
+C-6 stays undecided, also with its patience raised to 4, and a testbench may
+not reach inside the design, so the item is a tool row of
+``signoff/pending`` and ``make mutant-proofs`` stands in for it (section 8).
 
 The checks added before these are those of sections 2.2 (``reset`` on the
 last byte, every rate at ``W`` = 8 to 10), 3.5 and 4 (outputs at rest). They
@@ -1188,6 +1198,11 @@ Script                             Target                  Measures             
                                                            on the extractions of both levels with their    or more
                                                            metal fill as a grounded net
                                                            (``FLAT_PARASITICS=fill``)
+``tests/proofs/write_queue.sby``   ``mutant-proofs``       The FFT write queue against a copy without      Proof passes
+                                                           the reset of its entry addresses (mutant C-6):
+                                                           the same valid flag and data, and the same
+                                                           address whenever the head is valid, from a
+                                                           common reset, by PDR
 ``scripts/spare_table.tcl``        ``spare-table``         The top's spare cells in the ECO database:      42 clusters of
                                                            every cluster whole and placed, its gates       14 cells, as the
                                                            held from the repairs, every input on a tie     settings give
@@ -1457,6 +1472,8 @@ Script                             Bad input and command                        
 ``flat-timing-fill``               A fill SPEF with ``*C_UNIT`` raised from 1.12    ``FAIL setup/slow/func: worst slack -0.703 ns ...``,
                                    to 1.4 pF (25% more capacitance),                and make exited with status 2
                                    ``make flat-timing-fill``
+``mutant-proofs``                  The copy without the reset of the entries'       ``engine_0 (abc pdr) returned FAIL``, an assertion on the
+                                   data instead of their addresses                  head's data
 ``scripts/spare_table.tcl``        Release 1.0's ECO database, which has no         ``FAIL spares: cluster 0 is missing``, and the same
                                    spares, ``make spare-table``                     for the other clusters
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``

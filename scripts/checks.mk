@@ -155,6 +155,27 @@ macro-clock-doc: macro-clock-table
 	@echo "$(MACRO_CLOCK_DOC) from $(MACRO_CLOCK_TABLE).rst"
 
 # ----------------------------------------------------------------------------
+# Proofs that stand in where the sign-off command's mutant proof is
+# undecided. The FFT write queue without the reset of its entry addresses
+# must give the same head whenever the head is valid.
+# ----------------------------------------------------------------------------
+
+PROOF_DIR ?= $(BUILD)/proofs
+
+.PHONY: mutant-proofs
+mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv tests/proofs/write_queue.sby
+	@rm -rf $(PROOF_DIR)/write_queue && mkdir -p $(PROOF_DIR)/write_queue
+	@cp rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv tests/proofs/write_queue.sby $(PROOF_DIR)/write_queue/
+	@sed -e 's/^module fft_write_queue (/module fft_write_queue_changed (/' -e "/entry_addr\[i\] <= '0;/d" \
+	    rtl/frontend/fft_write_queue.sv > $(PROOF_DIR)/write_queue/fft_write_queue_changed.sv
+	@cmp -s rtl/frontend/fft_write_queue.sv $(PROOF_DIR)/write_queue/fft_write_queue_changed.sv \
+	    && { echo "FAIL proof/write_queue: the changed copy equals the RTL"; exit 1; } || true
+	@cd $(PROOF_DIR)/write_queue && sby -f write_queue.sby prove > sby.log 2>&1; \
+	    if grep -q 'DONE (PASS' $(PROOF_DIR)/write_queue/sby.log; then \
+	        echo "PASS proof/write_queue: the head is the same without the address reset whenever it is valid"; \
+	    else echo "FAIL proof/write_queue: see $(PROOF_DIR)/write_queue/sby.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # All of the project's own sign-off checks
 # ----------------------------------------------------------------------------
 
@@ -177,6 +198,7 @@ check-final:
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.
 SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing macro-clock-table \
+                       mutant-proofs \
                        fill-timing flat-timing-fill
 CHECKS_MAKE_OPTIONS ?=
 

@@ -85,6 +85,7 @@ top_flow() {
 # Four-state reset at both levels, on the simulator's four threads
 simulations() {
     step reset_x make BUILD="$BUILD" reset-x
+    step mutant_proofs make BUILD="$BUILD" mutant-proofs
 }
 
 # Memory BIST against faults in the macros' models, one thread a run
