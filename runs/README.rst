@@ -30,4 +30,6 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 011    madras_rx   sign-off       +0.178   0         +0.075  n/a       0      918,990
 012    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
 012    madras_rx   release        +0.178   0         +0.075  n/a       0      919,342
+013    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
+013    madras_rx   sign-off       +0.351   0         +0.012  n/a       0      972,105
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
