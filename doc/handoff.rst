@@ -12,11 +12,12 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the release build, run 012, unless a
-figure names another run. Run 012 is a build of commit e04fb92 by
-``make signoff`` in a clean clone, and its ECO databases are those of 25
-December 2026, 16:17 for the partition and 16:23 for the top. The hand-off
-folder of section 8 was built from them.
+The figures of these notes come from the build of release 1.1, run 013,
+unless a figure names another run. Run 013 is a build of commit a154769 by
+``make signoff`` in a clean clone, and its ECO databases are those of 26
+December 2026, 01:29 for the partition and 01:39 for the top. The hand-off
+folder of section 8 was built from them. The top is not signed off in that
+run (section 13).
 
 1 Package and pads
 ==================
@@ -59,11 +60,11 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the layout after the ECO of run 012
-(commit e04fb92, ECO database of 25 December 2026, 16:23).
-``make padlist-doc`` wrote it again on that build without a change, and the
-script passed on it with all 80 leads. X and Y give the centre of the bond
-pad in um from the die's lower left corner.
+The table below is the lead list of the layout after the ECO of run 013
+(commit a154769, ECO database of 26 December 2026, 01:39). The script wrote
+it again from that build without a change, and passed on it with all 80
+leads. X and Y give the centre of the bond pad in um from the die's lower
+left corner.
 
 .. include:: padlist.rst
 
@@ -83,8 +84,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 012 (commit
-e04fb92).
+The table below gives the result on the layout of run 013 (commit
+a154769).
 
 =======================================  ============================
 Figure                                   Value
@@ -129,7 +130,7 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs of run 012 found 0.763% on ``VDD`` and 0.549% on ``VSS``
+The sign-off runs of run 013 found 0.829% on ``VDD`` and 0.553% on ``VSS``
 at the top, and 0.091% on ``VDD`` and 0.148% on ``VSS`` in the partition.
 
 3 Clocks
@@ -157,16 +158,16 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 012 (commit e04fb92), with the parasitics of that run's sign-off of
-both levels, gave the figures of the table below. The tree reaches 12,249
+of run 013 (commit a154769), with the parasitics of that run's sign-off of
+both levels, gave the figures of the table below. The tree reaches 12,365
 flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
 
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.500 ns    1.071 ns    3.5 ns
-Skew over flops and SRAM clock pins     0.275 ns    0.150 ns    0.6 ns
+Insertion from the ``clk`` pad          2.221 ns    0.971 ns    3.5 ns
+Skew over flops and SRAM clock pins     0.205 ns    0.099 ns    0.6 ns
 ======================================  ==========  ==========  =======
 
 4 Reset
@@ -264,11 +265,12 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 012 (commit e04fb92)
-kept +0.143 ns of setup (slow) and +0.062 ns of hold (fast) over every path
-of the chip. The release run's sign-off of the top timed the same layout
-with these budgets in every mode at the slow, typical and fast corners, and
-its slack check passed all 72 items. The table below gives the slack at the
+The flat timing of both levels on the layout of run 013 (commit a154769)
+kept +0.255 ns of setup (slow) over every path of the chip. Its least hold
+slack (fast) was -0.000 ns, on one path into an SRAM's address pin (section
+13). The sign-off run of the top in run 013 timed the same layout with these
+budgets in every mode at the slow, typical and fast corners, and its slack
+check passed all 72 items. The table below gives the slack at the
 ports, in ns, as that run's timing lists it: the least slack of the paths
 that are the worst into an endpoint and start at an input of the group, or
 end at one of its outputs. A port whose paths are the worst into no endpoint
@@ -281,30 +283,30 @@ and ``test_mode`` is held at a constant in every mode.
 Ports                       Modes        Setup     Setup     Hold      Hold
                                          slow      fast      slow      fast
 ==========================  ===========  ========  ========  ========  ========
-West inputs                 func, mbist  +57.656   +58.485   +4.043    +4.585
-West inputs                 shift        +23.535   +23.774   +13.886   +15.080
-``spi_cs_n``, ``spi_mosi``  func, mbist  +4.544    +4.666    +0.698    +0.260
-``spi_cs_n``, ``spi_mosi``  shift        +22.683   +23.341   +15.394   +15.711
-``host_ready``              func, mbist  +1.877    +6.537    --        --
+West inputs                 func, mbist  +57.701   +58.502   +4.192    +4.632
+West inputs                 shift        +23.439   +23.742   +14.191   +15.182
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.287    +4.571    +0.625    +0.230
+``spi_cs_n``, ``spi_mosi``  shift        +22.717   +23.374   +15.442   +15.711
+``host_ready``              func, mbist  +1.844    +6.526    --        --
 ``host_ready``              shift        --        --        --        --
-``rst_n``                   func, mbist  +5.266    +7.108    n/a       n/a
-``rst_n``                   shift        +17.965   +21.438   +13.998   +15.139
-``scan_in``                 func, mbist  +0.178    +2.998    +0.669    +0.331
-``scan_in``                 shift        +19.948   +22.274   +0.669    +0.305
+``rst_n``                   func, mbist  +6.034    +7.412    n/a       n/a
+``rst_n``                   shift        +18.758   +21.858   +14.482   +15.310
+``scan_in``                 func, mbist  +0.462    +3.117    +0.554    +0.162
+``scan_in``                 shift        +20.914   +22.667   +0.554    +0.162
 ``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
-``scan_en``                 shift        +19.467   +21.962   +0.682    +0.268
-East outputs                func, mbist  +10.253   +10.529   +4.677    +5.469
-East outputs                shift        +105.254  +105.530  +36.344   +37.136
-``spi_miso``                func, mbist  +21.840   +26.526   +56.388   +52.397
-``spi_miso``                shift        +15.121   +20.188   +7.042    +2.706
-``irq``                     func, mbist  +2.679    +5.984    +6.791    +2.608
-``irq``                     shift        +15.499   +20.319   +6.791    +2.608
+``scan_en``                 shift        +19.549   +22.023   +0.658    +0.246
+East outputs                func, mbist  +10.376   +10.506   +4.619    +5.453
+East outputs                shift        +105.377  +105.507  +36.286   +37.120
+``spi_miso``                func, mbist  +22.461   +26.714   +56.058   +52.291
+``spi_miso``                shift        +15.980   +20.487   +6.496    +2.498
+``irq``                     func, mbist  +2.905    +6.052    +6.466    +2.501
+``irq``                     shift        +15.975   +20.470   +6.466    +2.501
 ``scan_out``                func, mbist  n/a       n/a       n/a       n/a
-``scan_out``                shift        +14.084   +19.856   +7.516    +2.815
+``scan_out``                shift        +14.168   +19.885   +7.465    +2.800
 ==========================  ===========  ========  ========  ========  ========
 
-The least port slack, +0.178 ns, is that of ``scan_in[1]`` into the first
-flop of its chain, against the 3.333 ns budget of the ``func`` mode.
+The least port slack, +0.162 ns, is the hold slack of ``scan_in[2]`` into
+the first flop of its chain at the fast corner, in every mode.
 
 6 Board load
 ============
@@ -331,12 +333,13 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 012 (commit e04fb92) every
-chain holds 3,147 flops, 1,657 at the top and 1,490 in the partition, except
-chain 2 with 1,658 and 1,489. In the same run ``make scan-shift`` simulated
+pins must be held at 0. On the layout of run 013 (commit a154769) every
+chain holds 3,176 flops, 1,686 at the top and 1,490 in the partition, except
+chain 2 with 1,687 and 1,489. In the same run ``make scan-shift`` simulated
 the netlists after the ECO of both levels and shifted through each of the
-four chains of the chip and of the partition without a mismatch
-(verification plan, section 8.5).
+four chains of the chip and of the partition without a mismatch, and counted
+the 42 spare flip-flops apart from the chains (verification plan, section
+8.5).
 
 7.2 Memory BIST
 ---------------
@@ -411,21 +414,21 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 012 (commit e04fb92) holds the files of the table below,
+The folder of run 013 (commit a154769) holds the files of the table below,
 with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
 on it, and the sum of ``madras_rx.sha256`` itself is
-c57b3ee8d7cfec67b5b4f17594c6fedd90cf5c12b28244dec25e66bb7a7c844c.
+e794a025dada9e74b57ec7d89775e85434387baf6cc7f5d298675ce5cd461aa0.
 
 =========================  ===========  ================================================================
 File                             Bytes  SHA-256
 =========================  ===========  ================================================================
-``madras_rx.gds``          191,988,538  ea9b652788d46174474631ad9a42b1cb909ae05d178c0ed895b671d88bac9dbd
-``madras_rx.v``             20,812,304  cc856d031fd381b2e20e188e4b7f4cc0cbe914987a2739f9be2f3e402eae114c
-``madras_rx.pg.v``          28,933,018  3ab589b2e415153aa48a51cf08ce2f1366ecfa611f27a7ccdf9c6f75ff129267
+``madras_rx.gds``          197,331,562  06737c050595a638ce69f4316a1f143d37adbf1687dfae35d1da14874eec09bb
+``madras_rx.v``             21,193,350  acb4ccb611b40ccdc9c712c6d312bd932fc3c46d59a54b91f810341c8ab6eba1
+``madras_rx.pg.v``          29,359,874  d1b58a81d705dc198bc208284d1c0caf337c58c6d24a5cf9fbb8b62d52b64009
 ``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
-``madras_rx_slow.lib``         111,987  3900980fbb506fbc0f6eda4a19781d061099434bab2eeac58901fcfeedac8580
-``madras_rx_typ.lib``          111,881  19c2dde724b2239f416bf92cf4c4ac2822daaf169b8d4616641d4e8e0339f0fc
-``madras_rx_fast.lib``         112,048  32794e78cb665066745cd8dabe568937810de8ba88e3d19a5db261db1289e4c6
+``madras_rx_slow.lib``         112,134  080155e2aad701532a1eda008c116c54fc0beb6dccadb657f8c439a37060f734
+``madras_rx_typ.lib``          112,003  0c1e1909ac3fd59e921dea43214e3675d22e9e7ba0f2b0826167879f885de29e
+``madras_rx_fast.lib``         112,332  750839989086149b40fa4a045ee2c6ea0f80eb76e8ee45d6e14fccacd9286b14
 ``ldpc_dec.v``               7,366,555  988c4aae4383428d14203ef33abb5a322e9049ca864227dae33d05c25dd6f047
 ``ldpc_dec.pg.v``           10,337,745  acb3a13339cb99ca592681f6847368893f4bdf3f05894e235b610fe63d8c5966
 ``ldpc_dec.lef``                91,025  7acca18514b788ed59a7898e0f4ef1e5e7abd1fb2431f8879af20662bf15829c
@@ -435,9 +438,9 @@ File                             Bytes  SHA-256
 ``ldpc_dec_slow.spef``      53,210,563  e9c3982b3dd02c9604d7d1c937321dbe18f32aa5bf31991002941b3985c067e7
 ``ldpc_dec_typ.spef``       53,210,560  a5c6760a6264fa2c42516699246d95b6150c84610baaadfbdb5e081d2c3ead60
 ``ldpc_dec_fast.spef``      53,210,563  eed80b0818bb5f0ac23c9284120c11027fc575c4d96c6101d34050ab1f5e133a
-``madras_rx_slow.spef``     86,082,844  a29c169037320bd72188335ac174180694138f0296725a041f323404e8c78b7d
-``madras_rx_typ.spef``      86,082,841  181505a4f573557d9a45c62a072bf7b9408e6ffaed49cac6d1765477c588a8b9
-``madras_rx_fast.spef``     86,082,844  71bdf95127220bd4f02067a7ea87d868c63c26e3183c1736fe3c00667de7cecc
+``madras_rx_slow.spef``     93,014,037  a0880a1ddb56f562aed574f388e3e277baf7beb67ba94585babd5517aaffc059
+``madras_rx_typ.spef``      93,014,034  b0b2a286f449d58baf536dcba566201b5f1113926a20e095dca9575ef3cf5ad9
+``madras_rx_fast.spef``     93,014,037  9e8a39de4a4cbb4a9d399c9cfff5783523fa43ff56cf6db6e025490df7cbb8b2
 ``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
 ``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
 ``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
@@ -470,7 +473,7 @@ scale of the table (``build/LEVEL/final/LEVEL_slow.spef`` and
 from a bond pad to its I/O cell have no wire and are timed on their pins'
 capacitance, as sign-off does.
 
-The flat timing of run 012 (commit e04fb92) was run on the same netlists
+The flat timing of run 013 (commit a154769) was run on the same netlists
 with sign-off's parasitics, which is the default, and with the flow's
 (``make flat-timing FLAT_PARASITICS=flow``). The table below compares the
 two. Slacks are the worst over the three modes, and the difference is the
@@ -479,19 +482,22 @@ flow's figure less sign-off's.
 =======================================  ==========  ==========  ==========
 Figure                                   Sign-off    Flow        Difference
 =======================================  ==========  ==========  ==========
-Setup slack, slow                        +0.143 ns   +0.149 ns   +0.006 ns
-Setup slack, fast                        +2.978 ns   +2.995 ns   +0.017 ns
-Hold slack, slow                         +0.200 ns   +0.206 ns   +0.006 ns
-Hold slack, fast                         +0.062 ns   +0.061 ns   -0.001 ns
-Insertion from the ``clk`` pad, slow     2.500 ns    2.461 ns    -0.039 ns
-Insertion from the ``clk`` pad, fast     1.071 ns    0.987 ns    -0.084 ns
-Skew, slow                               0.275 ns    0.277 ns    +0.002 ns
-Skew, fast                               0.150 ns    0.114 ns    -0.036 ns
+Setup slack, slow                        +0.255 ns   +0.270 ns   +0.015 ns
+Setup slack, fast                        +3.089 ns   +3.110 ns   +0.021 ns
+Hold slack, slow                         +0.200 ns   +0.188 ns   -0.012 ns
+Hold slack, fast                         -0.000 ns   +0.006 ns   +0.006 ns
+Insertion from the ``clk`` pad, slow     2.221 ns    2.168 ns    -0.053 ns
+Insertion from the ``clk`` pad, fast     0.971 ns    0.886 ns    -0.085 ns
+Skew, slow                               0.205 ns    0.205 ns    0.000 ns
+Skew, fast                               0.099 ns    0.083 ns    -0.016 ns
 =======================================  ==========  ==========  ==========
 
-Both runs passed every item of the flat timing. The flow's parasitics give
-up to 0.017 ns more setup slack and 0.001 ns less hold slack, and an
-insertion up to 0.084 ns shorter.
+The run on the flow's parasitics passed every item of the flat timing. The
+run on sign-off's failed the hold check at the fast corner with -0.000 ns,
+on the path of section 13, and passed every other item. The flow's
+parasitics give up to 0.021 ns more setup slack, 0.012 ns less hold slack at
+the slow corner and 0.006 ns more at the fast corner, and an insertion up to
+0.085 ns shorter.
 
 The views cover the corners and modes of the table below.
 
@@ -558,8 +564,8 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 012: +0.178 ns setup,
-                                            +0.075 ns hold)
+                                            its routed layout (run 013: +0.351 ns setup,
+                                            +0.012 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
                                             judge
@@ -595,12 +601,12 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below were written by ``make macro-clock-doc`` on run 012 (commit e04fb92)
+below were written by ``make macro-clock-doc`` on run 013 (commit a154769)
 with the parasitics of that run's sign-off, and their header names the run.
-At the slow corner the clock reaches an SRAM's clock pin between 0.140 ns
-earlier (``u_fb_c1``) and 0.061 ns later (``u_fb_b0``) than the flops around
-it, and the least hold slack at a macro is +0.062 ns at the fast corner
-(``u_ldpc/u_msg0``).
+At the slow corner the clock reaches an SRAM's clock pin between 0.133 ns
+earlier (``u_est_mem``) and 0.064 ns later (``u_fb_b1``) than the flops
+around it. The least hold slack at a macro is -0.000 ns at the fast corner,
+into the address of ``u_fb_a1`` (section 13).
 
 .. include:: macro_clock.rst
 
@@ -696,34 +702,68 @@ Sign-off's extraction leaves the fill out. The timing with fill is therefore
 measured by the project's own checks, ``make fill-timing`` for each level
 and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
 which bounds the effect of the floating fill in the GDS. Both fail on a
-negative slack. Their figures for the release are given in the record of the
-release run. A change made after release must lay the fill again on its own
+negative slack. Their figures for release 1.1 are given in the record of
+run 013 (flat with fill +0.146 ns setup and +0.029 ns hold). A change made after release must lay the fill again on its own
 database and pass both checks, because moved or new wires would otherwise
 meet the released fill.
 
 13 Open items
 =============
 
-The design is signed off. In run 012 (commit e04fb92) the partition and the
-top gave SIGNOFF PASS in their whole runs, with 29 and 30 checks passed, and
-in their release runs, with 30 and 31 checks passed. Every one of these runs
-passed the lock check on the limits. ``signoff/pending`` is empty at that
-commit. The kit's DRC deck passed at both levels, with its density rules at
-the top, and the release runs leave out the kit's extra rules, which the
-whole runs include. The project's own checks of the same run
-(``make signoff-checks``) passed, among them the check of the routed layout,
-which found no signal net or pin above Metal5. The items that remain open for an
-integrator are listed in the table below.
+Release 1.1 is not signed off. In run 013 (commit a154769) the partition
+gave SIGNOFF PASS in its whole run with 29 checks passed, and its release
+run on the same build passed with 30. The top's whole run gave SIGNOFF FAIL
+with 29 checks passed, because its mutant check caught 25 of 30 mutants,
+83.333% against at least 85%. No release run of the top was made. Both whole
+runs passed the lock check on the limits, and the kit's DRC deck passed at
+both levels, with its density rules at the top. ``signoff/pending`` was
+empty at that commit and now lists the top's mutant check with its reason.
+The project's own checks of the same run (``make signoff-checks``) failed on
+the starting utilization and on the hold of the flat timing at the fast
+corner. They passed the rest, among them the check of the routed layout,
+which found no signal net or pin above Metal5, the scan shift and the flat
+timing with fill. The items that remain open for an integrator are listed
+in the table below.
 
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
 Metal fill in the timing                   Sign-off's extraction leaves the fill out.
                                            With each level's fill tied to ground, the
-                                           flat timing kept +0.004 ns of setup at the
-                                           slow corner and +0.085 ns of hold at the
-                                           fast corner (run 012), which bounds the
+                                           flat timing kept +0.146 ns of setup at the
+                                           slow corner and +0.029 ns of hold at the
+                                           fast corner (run 013), which bounds the
                                            effect of floating fill
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
+Liberty revision of the standard cells     The flow synthesizes, places and repairs
+                                           with the kit's standard-cell Liberty of
+                                           revision 0.1.4, and sign-off times with
+                                           revision 0.1.3. The Liberty enters the
+                                           input sums of every stage at both levels,
+                                           so aligning it re-synthesizes both. It
+                                           stays open until a later release
+Starting utilization of the top            The floorplan check read 54.1% at the first
+                                           placement against 52% +- 2, 0.05 point
+                                           (about 3,200 um2) over, and 54.7% after
+                                           the eco stage. Release 1.1's estimator
+                                           logic adds 39,710 um2 of synthesized cells
+                                           (776,972 against 737,262 um2 in run 012)
+                                           and the 42 spare clusters 8,916 um2, on
+                                           the die of release 1.0, which the
+                                           specification keeps (section 11)
+Hold margin at the top                     The least hold slack is at the fast corner,
+                                           from ``macro_addr[1][6]`` of the frame
+                                           store to ``A_ADDR[6]`` of ``u_fb_a1``. It
+                                           is +0.012 ns in the top's sign-off run,
+                                           -0.000 ns in the flat timing, which fails
+                                           on it, +0.006 ns on the flow's parasitics
+                                           and +0.029 ns with fill. The margin is
+                                           thin. The eco stage of commit a154769
+                                           repairs hold only below 0 ns, and its
+                                           extraction read +0.006 ns, so it left the
+                                           path. The stage has since been changed to
+                                           repair hold below its margin (0.02 ns at
+                                           the top), and no whole run has been made
+                                           with that change
 =========================================  =============================================

@@ -176,4 +176,5 @@ requires. The change is made in the RTL and not as an ECO, because the whole
 layout is built again from the RTL on the die, pad ring, macro placement and
 power grid of release 1.0, so the outlines in the table above do not change.
 The utilization given there is that of release 1.0. The floorplan check on
-the new RTL with the spare cells measures 54.0% at the first placement.
+the new RTL with the spare cells measured 54.1% at the first placement in
+run 013, over the check's 52% +- 2 (README, open items).

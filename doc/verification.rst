@@ -772,7 +772,10 @@ first placement at 55.2% against the floorplan check's limit of 54% (52% and
 its tolerance of 2%). The second form took the mean of ``f`` with the
 reciprocal ``M[n] = round(256 / n)`` and kept the exact products. The final
 form, that of the specification, also builds the threshold and the left-over
-variance from shifted copies of ``R``, and its first placement is at 54.0%.
+variance from shifted copies of ``R``. Its first placement read 54.0% on a
+trial build of commit 10b470b and 54.1% in run 013 (commit a154769, the same
+logic with its tables in functions of constants), over the 54% that the
+floorplan check allows.
 The figures of each form, cancel only against held only, are given in the
 table below. The second form was not committed, and no placement of it was
 recorded.
@@ -783,7 +786,7 @@ Form                                    Set 1    Set 2    Set 4    First
 ======================================  =======  =======  =======  ============
 Exact (commit 3872424)                  13 / 11  9 / 6    10 / 1   55.2%
 8-bit mean, exact products              15 / 11  7 / 7    13 / 1   not recorded
-Shifts (commit e3c741c, specified)      16 / 8   9 / 4    14 / 1   54.0%
+Shifts (commit e3c741c, specified)      16 / 8   9 / 4    14 / 1   54.1%
 ======================================  =======  =======  =======  ============
 
 On set 2 the second form missed its criterion (7 against 7), and the exact

@@ -66,7 +66,7 @@ raised is recorded below.
 
 The project's own checks failed twice. The first placement's utilization
 is 54.1% against 52% +- 2, 0.05 point (about 3,200 um2) over: the new
-estimator logic adds about 41,000 um2 of synthesized cells and the spare
+estimator logic adds about 39,700 um2 of synthesized cells and the spare
 clusters 8,900 um2 on release 1.0's die. The estimator's arithmetic had
 already been cut for this from the exact form (55.2%). The flat timing of
 both levels on sign-off's parasitics read a hold slack of -0.000 ns at the
