@@ -171,7 +171,7 @@ mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv
 	@cmp -s rtl/frontend/fft_write_queue.sv $(PROOF_DIR)/write_queue/fft_write_queue_changed.sv \
 	    && { echo "FAIL proof/write_queue: the changed copy equals the RTL"; exit 1; } || true
 	@cd $(PROOF_DIR)/write_queue && sby -f write_queue.sby prove > sby.log 2>&1; \
-	    if grep -q 'DONE (PASS' $(PROOF_DIR)/write_queue/sby.log; then \
+	    if grep -q 'DONE (PASS' sby.log; then \
 	        echo "PASS proof/write_queue: the head is the same without the address reset whenever it is valid"; \
 	    else echo "FAIL proof/write_queue: see $(PROOF_DIR)/write_queue/sby.log"; exit 1; fi
 
