@@ -111,7 +111,8 @@ FORCE:
 synth_env = THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1)/synth \
             SYNTH_LIBS="$(LIBS_SLOW)" TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
             SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDES="$(call includes_of,$(1))" \
-            SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_FILES="$(call files_of,$(1))" SYNTH_SDC=$(call sdc_of,$(1))
+            SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_FILES="$(call files_of,$(1))" SYNTH_SDC=$(call sdc_of,$(1)) \
+            SYNTH_OPTIONS="$(SYNTH_OPTIONS_$(1))"
 
 define SYNTH_RULES
 $(BUILD)/$(1)/synth.sum: $(DESIGN_JSON_$(1)) $(call files_of,$(1)) $(call sdc_of,$(1)) $(SYNTH_SCRIPT) tools/tools.mk FORCE

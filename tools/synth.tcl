@@ -35,9 +35,10 @@ link_design $top
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-# The inner stages guide the equivalence check and leave the netlist as it is
+# The level's own effort and goal (tools.mk), then the inner stages, which
+# guide the equivalence check and leave the netlist as it is
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize {*}$::env(SYNTH_OPTIONS) -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 

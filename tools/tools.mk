@@ -12,6 +12,12 @@ TOOL_VERSIONS := $(shell $(SYNTH_BIN) --version 2>&1 | head -1) / $(shell $(PNR_
 # Synthesis: the script reads its settings from the environment
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_dfrbp_* sg13g2_sdfrbp* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate* sg13g2_antennanp
+# Effort and goal of each level's build. The partition keeps the default
+# build of its release; the top, which release 1.1's estimator logic took over
+# its starting utilization on release 1.0's die, is built at high effort for
+# area (771,000 um2 of cells against 777,000 at the default)
+SYNTH_OPTIONS_ldpc_dec  :=
+SYNTH_OPTIONS_madras_rx := -effort high -goal area
 synth_run       = SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) $(SYNTH_BIN) $(SYNTH_SCRIPT) > $(1) 2>&1
 
 # Constraints may source the sign-off command's SDC helper from here
