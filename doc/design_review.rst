@@ -264,9 +264,10 @@ results cited are those of the verification plan, section 3.6.
      - The fill stays after the ``eco`` stage. The stage repairs against an
        extraction of a scratch copy with a trial fill, and the final fill is
        timed again as a failing check.
-     - The fill-aware ``eco`` stage, and the release run's DRC and flat
-       timing with fill (``make flat-timing-fill``, which fails on a
-       negative slack), run 013. On the databases of run 012 the repairs
+     - The fill-aware ``eco`` stage, and the sign-off run's DRC and the
+       flat timing with fill (``make flat-timing-fill``, which fails on a
+       negative slack), runs 013 and 015 (run 015: +0.124 ns setup and
+       +0.061 ns hold with fill). On the databases of run 012 the repairs
        against the trial fill raised the top's setup slack with fill from
        +0.010 to +0.014 ns and the flat setup slack with the final fill from
        +0.004 to +0.068 ns.
@@ -278,5 +279,5 @@ results cited are those of the verification plan, section 3.6.
        through the partition on the old revision.
      - Minor
      - The alignment waits for a later release and stays an open item.
-     - None in release 1.1. The record of run 013 compares the partition's
-       figures and GDS checksum with release 1.0's.
+     - None in release 1.1. The records of runs 013 and 015 compare the
+       partition's figures and GDS checksum with release 1.0's.

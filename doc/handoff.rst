@@ -12,10 +12,10 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the build of release 1.1, run 013,
-unless a figure names another run. Run 013 is a build of commit a154769 by
+The figures of these notes come from the build of release 1.1, run 015,
+unless a figure names another run. Run 015 is a build of commit 45ee919 by
 ``make signoff`` in a clean clone, and its ECO databases are those of 26
-December 2026, 01:29 for the partition and 01:39 for the top. The hand-off
+December 2026, 05:09 for the partition and 05:19 for the top. The hand-off
 folder of section 8 was built from them. The top is not signed off in that
 run (section 13).
 
@@ -60,8 +60,8 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the layout after the ECO of run 013
-(commit a154769, ECO database of 26 December 2026, 01:39). The script wrote
+The table below is the lead list of the layout after the ECO of run 015
+(commit 45ee919, ECO database of 26 December 2026, 05:19). The script wrote
 it again from that build without a change, and passed on it with all 80
 leads. X and Y give the centre of the bond pad in um from the die's lower
 left corner.
@@ -84,8 +84,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 013 (commit
-a154769).
+The table below gives the result on the layout of run 015 (commit
+45ee919).
 
 =======================================  ============================
 Figure                                   Value
@@ -130,7 +130,7 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs of run 013 found 0.829% on ``VDD`` and 0.553% on ``VSS``
+The sign-off runs of run 015 found 0.918% on ``VDD`` and 0.651% on ``VSS``
 at the top, and 0.091% on ``VDD`` and 0.148% on ``VSS`` in the partition.
 
 3 Clocks
@@ -158,7 +158,7 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 013 (commit a154769), with the parasitics of that run's sign-off of
+of run 015 (commit 45ee919), with the parasitics of that run's sign-off of
 both levels, gave the figures of the table below. The tree reaches 12,365
 flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
@@ -166,8 +166,8 @@ SRAMs.
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.221 ns    0.971 ns    3.5 ns
-Skew over flops and SRAM clock pins     0.205 ns    0.099 ns    0.6 ns
+Insertion from the ``clk`` pad          2.045 ns    0.942 ns    3.5 ns
+Skew over flops and SRAM clock pins     0.189 ns    0.115 ns    0.6 ns
 ======================================  ==========  ==========  =======
 
 4 Reset
@@ -265,10 +265,10 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 013 (commit a154769)
-kept +0.255 ns of setup (slow) over every path of the chip. Its least hold
-slack (fast) was -0.000 ns, on one path into an SRAM's address pin (section
-13). The sign-off run of the top in run 013 timed the same layout with these
+The flat timing of both levels on the layout of run 015 (commit 45ee919)
+kept +0.220 ns of setup (slow) over every path of the chip. Its least hold
+slack (fast) was +0.021 ns, into the input pins of the SRAM ``u_fb_a0``
+(section 10). The sign-off run of the top in run 015 timed the same layout with these
 budgets in every mode at the slow, typical and fast corners, and its slack
 check passed all 72 items. The table below gives the slack at the
 ports, in ns, as that run's timing lists it: the least slack of the paths
@@ -283,30 +283,32 @@ and ``test_mode`` is held at a constant in every mode.
 Ports                       Modes        Setup     Setup     Hold      Hold
                                          slow      fast      slow      fast
 ==========================  ===========  ========  ========  ========  ========
-West inputs                 func, mbist  +57.701   +58.502   +4.192    +4.632
-West inputs                 shift        +23.439   +23.742   +14.191   +15.182
-``spi_cs_n``, ``spi_mosi``  func, mbist  +4.287    +4.571    +0.625    +0.230
-``spi_cs_n``, ``spi_mosi``  shift        +22.717   +23.374   +15.442   +15.711
-``host_ready``              func, mbist  +1.844    +6.526    --        --
+West inputs                 func, mbist  +57.911   +58.563   +4.137    +4.622
+West inputs                 shift        +23.467   +23.758   +14.338   +15.222
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.162    +4.520    +0.665    +0.272
+``spi_cs_n``, ``spi_mosi``  shift        +22.163   +23.152   +15.802   +15.860
+``host_ready``              func, mbist  +1.801    +6.511    --        --
 ``host_ready``              shift        --        --        --        --
-``rst_n``                   func, mbist  +6.034    +7.412    n/a       n/a
-``rst_n``                   shift        +18.758   +21.858   +14.482   +15.310
-``scan_in``                 func, mbist  +0.462    +3.117    +0.554    +0.162
-``scan_in``                 shift        +20.914   +22.667   +0.554    +0.162
+``rst_n``                   func, mbist  +6.023    +7.413    n/a       n/a
+``rst_n``                   shift        +17.626   +21.391   +14.550   +15.322
+``scan_in``                 func, mbist  +0.444    +3.120    +0.833    +0.237
+``scan_in``                 shift        +20.817   +22.721   +0.833    +0.237
 ``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
-``scan_en``                 shift        +19.549   +22.023   +0.658    +0.246
-East outputs                func, mbist  +10.376   +10.506   +4.619    +5.453
-East outputs                shift        +105.377  +105.507  +36.286   +37.120
-``spi_miso``                func, mbist  +22.461   +26.714   +56.058   +52.291
-``spi_miso``                shift        +15.980   +20.487   +6.496    +2.498
-``irq``                     func, mbist  +2.905    +6.052    +6.466    +2.501
-``irq``                     shift        +15.975   +20.470   +6.466    +2.501
+``scan_en``                 shift        +19.528   +22.027   +0.525    +0.172
+East outputs                func, mbist  +10.118   +10.463   +4.572    +5.435
+East outputs                shift        +105.119  +105.464  +36.239   +37.102
+``spi_miso``                func, mbist  +22.280   +26.653   +56.180   +52.335
+``spi_miso``                shift        +16.061   +20.502   +6.382    +2.473
+``irq``                     func, mbist  +2.841    +6.033    +6.359    +2.480
+``irq``                     shift        +16.061   +20.484   +6.359    +2.480
 ``scan_out``                func, mbist  n/a       n/a       n/a       n/a
-``scan_out``                shift        +14.168   +19.885   +7.465    +2.800
+``scan_out``                shift        +14.390   +19.947   +7.117    +2.694
 ==========================  ===========  ========  ========  ========  ========
 
-The least port slack, +0.162 ns, is the hold slack of ``scan_in[2]`` into
-the first flop of its chain at the fast corner, in every mode.
+The least port slack, +0.172 ns, is the hold slack of ``scan_en`` into the
+scan enable of ``u_spi_regs.read_address[3]`` at the fast corner, in the
+``shift`` mode. ``scripts/port_slack.py`` writes this table from the top's
+sign-off run (``python3 scripts/port_slack.py build/signoff/madras_rx``).
 
 6 Board load
 ============
@@ -333,7 +335,7 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 013 (commit a154769) every
+pins must be held at 0. On the layout of run 015 (commit 45ee919) every
 chain holds 3,176 flops, 1,686 at the top and 1,490 in the partition, except
 chain 2 with 1,687 and 1,489. In the same run ``make scan-shift`` simulated
 the netlists after the ECO of both levels and shifted through each of the
@@ -414,21 +416,21 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 013 (commit a154769) holds the files of the table below,
+The folder of run 015 (commit 45ee919) holds the files of the table below,
 with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
 on it, and the sum of ``madras_rx.sha256`` itself is
-e794a025dada9e74b57ec7d89775e85434387baf6cc7f5d298675ce5cd461aa0.
+ff9653072f2d4176bd0307c3e75843236ab9681d8e98800ef8c0db87dbb30a7a.
 
 =========================  ===========  ================================================================
 File                             Bytes  SHA-256
 =========================  ===========  ================================================================
-``madras_rx.gds``          197,331,562  06737c050595a638ce69f4316a1f143d37adbf1687dfae35d1da14874eec09bb
-``madras_rx.v``             21,193,350  acb4ccb611b40ccdc9c712c6d312bd932fc3c46d59a54b91f810341c8ab6eba1
-``madras_rx.pg.v``          29,359,874  d1b58a81d705dc198bc208284d1c0caf337c58c6d24a5cf9fbb8b62d52b64009
+``madras_rx.gds``          196,776,406  7e39a90085f6c588e8da14aecf051de27bac395b0a3757fde844f7f40cc5c967
+``madras_rx.v``             21,114,431  f16fc039c939888ff1c35020cc8f88ddbb7e99e365eb97b4e16e74aa1d9d9c92
+``madras_rx.pg.v``          29,251,297  402c28793a60e04f471f5b96b0b8036f09846dbd2378e8c8b186587f07863de9
 ``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
-``madras_rx_slow.lib``         112,134  080155e2aad701532a1eda008c116c54fc0beb6dccadb657f8c439a37060f734
-``madras_rx_typ.lib``          112,003  0c1e1909ac3fd59e921dea43214e3675d22e9e7ba0f2b0826167879f885de29e
-``madras_rx_fast.lib``         112,332  750839989086149b40fa4a045ee2c6ea0f80eb76e8ee45d6e14fccacd9286b14
+``madras_rx_slow.lib``         112,190  4bf81fae8c68cb286213b151517dabc3fca6feac630dc80634606fc50133d9b9
+``madras_rx_typ.lib``          111,774  78329486f4b66a7e7c022b79f532c1260193d7b813db2450915d066ec7b9167b
+``madras_rx_fast.lib``         112,284  3a07a410abc1e433fad85859ce3ed64fda09c95ee43e261bf278d88b4520c96f
 ``ldpc_dec.v``               7,366,555  988c4aae4383428d14203ef33abb5a322e9049ca864227dae33d05c25dd6f047
 ``ldpc_dec.pg.v``           10,337,745  acb3a13339cb99ca592681f6847368893f4bdf3f05894e235b610fe63d8c5966
 ``ldpc_dec.lef``                91,025  7acca18514b788ed59a7898e0f4ef1e5e7abd1fb2431f8879af20662bf15829c
@@ -438,9 +440,9 @@ File                             Bytes  SHA-256
 ``ldpc_dec_slow.spef``      53,210,563  e9c3982b3dd02c9604d7d1c937321dbe18f32aa5bf31991002941b3985c067e7
 ``ldpc_dec_typ.spef``       53,210,560  a5c6760a6264fa2c42516699246d95b6150c84610baaadfbdb5e081d2c3ead60
 ``ldpc_dec_fast.spef``      53,210,563  eed80b0818bb5f0ac23c9284120c11027fc575c4d96c6101d34050ab1f5e133a
-``madras_rx_slow.spef``     93,014,037  a0880a1ddb56f562aed574f388e3e277baf7beb67ba94585babd5517aaffc059
-``madras_rx_typ.spef``      93,014,034  b0b2a286f449d58baf536dcba566201b5f1113926a20e095dca9575ef3cf5ad9
-``madras_rx_fast.spef``     93,014,037  9e8a39de4a4cbb4a9d399c9cfff5783523fa43ff56cf6db6e025490df7cbb8b2
+``madras_rx_slow.spef``     92,721,641  1d321496fca0811a7da702c2744badfec9a32cc26a2f6a21fffa2624a4a5d48b
+``madras_rx_typ.spef``      92,721,638  2340e98e57068e0b162d3e3fadfbe299e74c687c3170e40689ad1e062a78e082
+``madras_rx_fast.spef``     92,721,641  7960096e4eead4d512d04add955dabba17c25e624909205591fb7eaf98f1645e
 ``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
 ``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
 ``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
@@ -473,7 +475,7 @@ scale of the table (``build/LEVEL/final/LEVEL_slow.spef`` and
 from a bond pad to its I/O cell have no wire and are timed on their pins'
 capacitance, as sign-off does.
 
-The flat timing of run 013 (commit a154769) was run on the same netlists
+The flat timing of run 015 (commit 45ee919) was run on the same netlists
 with sign-off's parasitics, which is the default, and with the flow's
 (``make flat-timing FLAT_PARASITICS=flow``). The table below compares the
 two. Slacks are the worst over the three modes, and the difference is the
@@ -482,22 +484,20 @@ flow's figure less sign-off's.
 =======================================  ==========  ==========  ==========
 Figure                                   Sign-off    Flow        Difference
 =======================================  ==========  ==========  ==========
-Setup slack, slow                        +0.255 ns   +0.270 ns   +0.015 ns
-Setup slack, fast                        +3.089 ns   +3.110 ns   +0.021 ns
-Hold slack, slow                         +0.200 ns   +0.188 ns   -0.012 ns
-Hold slack, fast                         -0.000 ns   +0.006 ns   +0.006 ns
-Insertion from the ``clk`` pad, slow     2.221 ns    2.168 ns    -0.053 ns
-Insertion from the ``clk`` pad, fast     0.971 ns    0.886 ns    -0.085 ns
-Skew, slow                               0.205 ns    0.205 ns    0.000 ns
-Skew, fast                               0.099 ns    0.083 ns    -0.016 ns
+Setup slack, slow                        +0.220 ns   +0.243 ns   +0.023 ns
+Setup slack, fast                        +3.100 ns   +3.109 ns   +0.009 ns
+Hold slack, slow                         +0.179 ns   +0.192 ns   +0.013 ns
+Hold slack, fast                         +0.021 ns   +0.042 ns   +0.021 ns
+Insertion from the ``clk`` pad, slow     2.045 ns    2.002 ns    -0.043 ns
+Insertion from the ``clk`` pad, fast     0.942 ns    0.842 ns    -0.100 ns
+Skew, slow                               0.189 ns    0.211 ns    +0.022 ns
+Skew, fast                               0.115 ns    0.068 ns    -0.047 ns
 =======================================  ==========  ==========  ==========
 
-The run on the flow's parasitics passed every item of the flat timing. The
-run on sign-off's failed the hold check at the fast corner with -0.000 ns,
-on the path of section 13, and passed every other item. The flow's
-parasitics give up to 0.021 ns more setup slack, 0.012 ns less hold slack at
-the slow corner and 0.006 ns more at the fast corner, and an insertion up to
-0.085 ns shorter.
+Both runs passed every item of the flat timing. The flow's parasitics give
+up to 0.023 ns more setup slack and up to 0.021 ns more hold slack, an
+insertion up to 0.100 ns shorter, and a skew 0.022 ns larger at the slow
+corner and 0.047 ns smaller at the fast corner.
 
 The views cover the corners and modes of the table below.
 
@@ -564,8 +564,8 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 013: +0.351 ns setup,
-                                            +0.012 ns hold)
+                                            its routed layout (run 015: +0.246 ns setup,
+                                            +0.030 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
                                             judge
@@ -601,12 +601,12 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below were written by ``make macro-clock-doc`` on run 013 (commit a154769)
+below were written by ``make macro-clock-doc`` on run 015 (commit 45ee919)
 with the parasitics of that run's sign-off, and their header names the run.
-At the slow corner the clock reaches an SRAM's clock pin between 0.133 ns
-earlier (``u_est_mem``) and 0.064 ns later (``u_fb_b1``) than the flops
-around it. The least hold slack at a macro is -0.000 ns at the fast corner,
-into the address of ``u_fb_a1`` (section 13).
+At the slow corner the clock reaches an SRAM's clock pin between 0.103 ns
+earlier (``u_fb_b0``) and 0.086 ns later (``u_fft_buf``) than the flops
+around it. The least hold slack at a macro is +0.021 ns at the fast corner,
+into ``u_fb_a0``, which is also the least hold slack of the flat timing.
 
 .. include:: macro_clock.rst
 
@@ -703,36 +703,42 @@ measured by the project's own checks, ``make fill-timing`` for each level
 and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
 which bounds the effect of the floating fill in the GDS. Both fail on a
 negative slack. Their figures for release 1.1 are given in the record of
-run 013 (flat with fill +0.146 ns setup and +0.029 ns hold). A change made after release must lay the fill again on its own
+run 015 (flat with fill +0.124 ns setup and +0.061 ns hold). A change made
+after release must lay the fill again on its own
 database and pass both checks, because moved or new wires would otherwise
 meet the released fill.
 
 13 Open items
 =============
 
-Release 1.1 is not signed off. In run 013 (commit a154769) the partition
+Release 1.1 is not signed off. In run 015 (commit 45ee919) the partition
 gave SIGNOFF PASS in its whole run with 29 checks passed, and its release
-run on the same build passed with 30. The top's whole run gave SIGNOFF FAIL
-with 29 checks passed, because its mutant check caught 25 of 30 mutants,
-83.333% against at least 85%. No release run of the top was made. Both whole
-runs passed the lock check on the limits, and the kit's DRC deck passed at
-both levels, with its density rules at the top. ``signoff/pending`` was
-empty at that commit and now lists the top's mutant check with its reason.
-The project's own checks of the same run (``make signoff-checks``) failed on
-the starting utilization and on the hold of the flat timing at the fast
-corner. They passed the rest, among them the check of the routed layout,
-which found no signal net or pin above Metal5, the scan shift and the flat
-timing with fill. The items that remain open for an integrator are listed
-in the table below.
+run on the same build passed with 30. The top's whole run gave SIGNOFF OPEN
+with 29 checks passed: its mutant check caught 25 of 30 mutants, 83.333%
+against at least 85%, and the one survivor that no test can reach, the
+reset of the FFT write queue's entry addresses removed, is a tool row of
+``signoff/pending`` because the command's proof of it stays undecided. A
+release run admits nothing open. Both whole runs passed the lock check on
+the limits, and the kit's DRC deck passed at both levels, with its density
+rules at the top. The project's own checks of the same run (``make
+signoff-checks``) passed every item, among them the starting utilization
+(53.99% at the first placement, against 52% +- 2), the check of the routed
+layout, which found no signal net or pin above Metal5, the scan shift, the
+flat timing and the flat timing with fill. The items that remain open for
+an integrator are listed in the table below.
 
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
+Mutant check of the top                    25 of 30 caught against a bar of 26; the
+                                           sixth survivor changes no output, which
+                                           ``make mutant-proofs`` proves on the queue
+                                           (verification plan, section 7.1)
 Metal fill in the timing                   Sign-off's extraction leaves the fill out.
                                            With each level's fill tied to ground, the
-                                           flat timing kept +0.146 ns of setup at the
-                                           slow corner and +0.029 ns of hold at the
-                                           fast corner (run 013), which bounds the
+                                           flat timing kept +0.124 ns of setup at the
+                                           slow corner and +0.061 ns of hold at the
+                                           fast corner (run 015), which bounds the
                                            effect of floating fill
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
@@ -743,27 +749,18 @@ Liberty revision of the standard cells     The flow synthesizes, places and repa
                                            input sums of every stage at both levels,
                                            so aligning it re-synthesizes both. It
                                            stays open until a later release
-Starting utilization of the top            The floorplan check read 54.1% at the first
-                                           placement against 52% +- 2, 0.05 point
-                                           (about 3,200 um2) over, and 54.7% after
-                                           the eco stage. Release 1.1's estimator
-                                           logic adds 39,710 um2 of synthesized cells
-                                           (776,972 against 737,262 um2 in run 012)
-                                           and the 42 spare clusters 8,916 um2, on
-                                           the die of release 1.0, which the
-                                           specification keeps (section 11)
+Starting utilization of the top            53.99% at the first placement, 985 um2
+                                           under the band's edge of 54%, with the
+                                           top synthesized with more effort and for
+                                           area (runs 014 and 015). A change that
+                                           adds cells to the top before its first
+                                           placement must be measured against it
 Hold margin at the top                     The least hold slack is at the fast corner,
-                                           from ``macro_addr[1][6]`` of the frame
-                                           store to ``A_ADDR[6]`` of ``u_fb_a1``. It
-                                           is +0.012 ns in the top's sign-off run,
-                                           -0.000 ns in the flat timing, which fails
-                                           on it, +0.006 ns on the flow's parasitics
-                                           and +0.029 ns with fill. The margin is
-                                           thin. The eco stage of commit a154769
-                                           repairs hold only below 0 ns, and its
-                                           extraction read +0.006 ns, so it left the
-                                           path. The stage has since been changed to
-                                           repair hold below its margin (0.02 ns at
-                                           the top), and no whole run has been made
-                                           with that change
+                                           into the SRAM ``u_fb_a0``: +0.030 ns in
+                                           the top's sign-off run, +0.021 ns in the
+                                           flat timing, +0.042 ns on the flow's
+                                           parasitics and +0.061 ns with fill. The
+                                           eco stage repairs hold below its margin
+                                           (0.02 ns at the top) on the flow's
+                                           extraction
 =========================================  =============================================

@@ -177,4 +177,6 @@ layout is built again from the RTL on the die, pad ring, macro placement and
 power grid of release 1.0, so the outlines in the table above do not change.
 The utilization given there is that of release 1.0. The floorplan check on
 the new RTL with the spare cells measured 54.1% at the first placement in
-run 013, over the check's 52% +- 2 (README, open items).
+run 013, over the check's 52% +- 2. With the top synthesized with more
+effort and for area it measures 53.99% (runs 014 and 015), within the band
+by 985 um2.

@@ -789,6 +789,10 @@ Exact (commit 3872424)                  13 / 11  9 / 6    10 / 1   55.2%
 Shifts (commit e3c741c, specified)      16 / 8   9 / 4    14 / 1   54.1%
 ======================================  =======  =======  =======  ============
 
+The first placement of the specified form read 53.99% once the top was
+synthesized with more effort and for area (run 014, commit e6e9a67, and run
+015); the RTL is the same.
+
 On set 2 the second form missed its criterion (7 against 7), and the exact
 and the final forms met it (9 against 6, and 9 against 4).
 
@@ -1129,9 +1133,10 @@ C-6         FFT write queue entry addresses not        ``head_addr`` reaches the
 
 In release 1.1's draw the top catches 25 of 30 mutants, one fewer than the
 command's bar of 26, and C-6 is the fifth survivor. The command's proof of
-C-6 stays undecided, also with its patience raised to 4, and a testbench may
-not reach inside the design, so the item is a tool row of
-``signoff/pending`` and ``make mutant-proofs`` stands in for it (section 8).
+C-6 stays undecided, also with its patience raised to 4, in a retry of the
+check alone and in run 015, and a testbench may not reach inside the
+design, so the item is a tool row of ``signoff/pending`` and ``make
+mutant-proofs`` stands in for it (section 8).
 
 The checks added before these are those of sections 2.2 (``reset`` on the
 last byte, every rate at ``W`` = 8 to 10), 3.5 and 4 (outputs at rest). They

@@ -32,4 +32,7 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 012    madras_rx   release        +0.178   0         +0.075  n/a       0      919,342
 013    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
 013    madras_rx   sign-off       +0.351   0         +0.012  n/a       0      972,105
+014    madras_rx   eco            +0.243   0         +0.042  n/a       0      967,008
+015    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
+015    madras_rx   sign-off       +0.246   0         +0.030  n/a       0      967,008
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========

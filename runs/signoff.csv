@@ -16,17 +16,17 @@ ldpc_dec,synth_cells,28093
 ldpc_dec,timed_endpoints,61630
 ldpc_dec,wire_length_um,2.47652e+06
 madras_rx,bench_frame_latency,103638
-madras_rx,cell_area_um2,972105
+madras_rx,cell_area_um2,967008
 madras_rx,core_area_um2,6.13944e+06
 madras_rx,die_area_um2,1.024e+07
 madras_rx,excepted_endpoints,682
 madras_rx,exceptions,21
-madras_rx,hold_slack_ns,0.011545
+madras_rx,hold_slack_ns,0.030351
 madras_rx,max_delays_ns,8.333
 madras_rx,multicycles,8
 madras_rx,period_ns,8.333
-madras_rx,power_mw,110.698
-madras_rx,setup_slack_ns,0.351061
-madras_rx,synth_cells,54783
+madras_rx,power_mw,110.522
+madras_rx,setup_slack_ns,0.245716
+madras_rx,synth_cells,53759
 madras_rx,timed_endpoints,71487
-madras_rx,wire_length_um,4.51975e+06
+madras_rx,wire_length_um,4.48583e+06
