@@ -718,7 +718,8 @@ with 29 checks passed: its mutant check caught 25 of 30 mutants, 83.333%
 against at least 85%, and the one survivor that no test can reach, the
 reset of the FFT write queue's entry addresses removed, is a tool row of
 ``signoff/pending`` because the command's proof of it stays undecided. A
-release run admits nothing open. Both whole runs passed the lock check on
+release run admits nothing open: the top's release run on the same build
+passed its 30 other checks and failed on the mutant check. Both whole runs passed the lock check on
 the limits, and the kit's DRC deck passed at both levels, with its density
 rules at the top. The project's own checks of the same run (``make
 signoff-checks``) passed every item, among them the starting utilization

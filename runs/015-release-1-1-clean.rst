@@ -18,7 +18,12 @@ hold margin, in 156 minutes::
 The partition's release run (``make release SIGNOFF_LEVELS=ldpc_dec``) on
 the same build passed, ``SIGNOFF PASS ldpc_dec: 30 passed``. The top's
 mutant check is the one item open, with the tool row of ``signoff/pending``;
-its result is given below. The top's release run is recorded at the end.
+its result is given below. The top's release run (``make release
+SIGNOFF_LEVELS=madras_rx``, 6 cores) on the same build passed every other
+check, the record's 17 figures among them, and failed on the mutant check,
+which a release run does not admit as open::
+
+    madras_rx: SIGNOFF FAIL madras_rx (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
 Partition
 ---------
