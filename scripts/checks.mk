@@ -191,7 +191,9 @@ ANTENNA_DIR      ?= $(CHECKS_OUT)/$(TOP)/antenna
 KIT_ANTENNA_DECK := $(KLAYOUT_TECH)/tech/drc/rule_decks/antenna.drc
 STRICT_DECK      := $(ANTENNA_DIR)/strict_antenna.drc
 ANTENNA_REPORT   := $(ANTENNA_DIR)/$(TOP)_strict.lyrdb
-antenna_run       = $(KLAYOUT_BIN) -b -r $(1) -rd input=$(2) -rd topcell=$(3) -rd report=$(4) -rd threads=$(THREADS)
+# The deck writes its report relative to the input's folder: both go absolute
+antenna_run       = $(KLAYOUT_BIN) -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) \
+                    -rd threads=$(THREADS)
 
 $(ANTENNA_DIR)/deck.sum: $(KIT_ANTENNA_DECK) scripts/strict_antenna_deck.py FORCE
 	$(call update_sum,strict antenna deck)
