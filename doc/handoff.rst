@@ -721,7 +721,10 @@ reset of the FFT write queue's entry addresses removed, is a tool row of
 release run admits nothing open: the top's release run on the same build
 passed its 30 other checks and failed on the mutant check. Both whole runs passed the lock check on
 the limits, and the kit's DRC deck passed at both levels, with its density
-rules at the top. The project's own checks of the same run (``make
+rules at the top. The kit's antenna deck, made strict so that a driver
+joined only through a higher metal protects no wire below it, found no gate
+over its ratios in the top's whole GDS of run 015, the partition's inside
+and the 227 gate inputs that the partition drives included (run 016). The project's own checks of the same run (``make
 signoff-checks``) passed every item, among them the starting utilization
 (53.99% at the first placement, against 52% +- 2), the check of the routed
 layout, which found no signal net or pin above Metal5, the scan shift, the

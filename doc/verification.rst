@@ -1133,8 +1133,10 @@ C-6         FFT write queue entry addresses not        ``head_addr`` reaches the
 
 In release 1.1's draw the top catches 25 of 30 mutants, one fewer than the
 command's bar of 26, and C-6 is the fifth survivor. The command's proof of
-C-6 stays undecided, also with its patience raised to 4, in a retry of the
-check alone and in run 015, and a testbench may not reach inside the
+C-6 stays undecided in run 013, in a retry of the check alone, in run 015
+and in run 016. Its patience setting does not help: with it at 40 the
+command still gave each survivor's equivalence proof 20 s of CPU and its
+idle-pin analysis 37 s (run 016). A testbench may not reach inside the
 design, so the item is a tool row of ``signoff/pending`` and ``make
 mutant-proofs`` stands in for it (section 8).
 
@@ -1211,6 +1213,18 @@ Script                             Target                  Measures             
                                                            the same valid flag and data, and the same
                                                            address whenever the head is valid, from a
                                                            common reset, by PDR
+``scripts/antenna_report.py``      ``antenna-strict``      Antenna ratios in the top's whole GDS, the      No item
+                                                           partition's inside included, with the kit's
+                                                           antenna deck made strict by
+                                                           ``scripts/strict_antenna_deck.py``: a layer's
+                                                           ratio counts only the diffusion joined up to
+                                                           that layer, so a gate whose only driver joins
+                                                           it through a higher metal is unprotected
+                                                           below that metal
+``tests/cases/antenna``            ``antenna-strict-bad``  The strict deck and the kit's own on a          Strict: both
+                                                           generated GDS with a floating long Metal1       wires; kit's: the
+                                                           wire on one inverter input and one that a       floating one
+                                                           driver joins through Metal2 on another
 ``scripts/spare_table.tcl``        ``spare-table``         The top's spare cells in the ECO database:      42 clusters of
                                                            every cluster whole and placed, its gates       14 cells, as the
                                                            held from the repairs, every input on a tie     settings give
@@ -1226,6 +1240,20 @@ Script                             Target                  Measures             
                                                            injected stuck-at and coupling faults, and      listed
                                                            the failing macros that it reports
 =================================  ======================  ==============================================  ===================
+
+The sign-off command's antenna check reads the top's database, in which the
+partition is an abstract that shows neither the wires inside it nor the
+diffusion of the drivers behind its output pins, and the kit's deck passes
+every gate of a net that holds a driver's diffusion at any layer. The 93
+outputs of the partition drive 227 gate inputs at the top, and the
+partition's drivers reach its pins on Metal2 and Metal3. ``antenna-strict``
+covers both: it runs a copy of the kit's deck, written into the build folder
+at each run by ``scripts/strict_antenna_deck.py``, that clears a layer's
+ratio only where a diffusion of more than 0.16 um2 is joined at that layer,
+over the top's whole GDS. It takes about 90 minutes on one core, so ``make
+signoff`` starts it beside the top's sign-off run, and its report is redone
+only when the GDS or the kit's deck changes. The copy keeps the kit's limits;
+no ratio above them is allowed.
 
 ``bist-faults`` runs on the RTL alone, outside ``make signoff-checks``.
 Section 2.5 describes its runs. ``spare-table`` also runs outside
@@ -1484,10 +1512,24 @@ Script                             Bad input and command                        
                                    data instead of their addresses                  head's data
 ``scripts/spare_table.tcl``        Release 1.0's ECO database, which has no         ``FAIL spares: cluster 0 is missing``, and the same
                                    spares, ``make spare-table``                     for the other clusters
+``antenna-strict-bad``             A generated GDS (``tests/cases/antenna``): a     Strict deck: ``FAIL antenna-strict/bad/strict: 28
+                                   1,000 um Metal1 wire on an inverter input with   items`` (Ant.b_Metal1 to Ant.b_TopMetal2, 4 each,
+                                   no driver, and one whose driver joins it         ratio 1368); kit's deck: ``... 14 items`` (2 each, the
+                                   through Metal2, ``make antenna-strict-bad``      floating wire only). The target passes only on that
+                                                                                    pair of results
+``scripts/antenna_report.py``      A report that does not exist; a log that stops   ``FAIL x: no readable report``; ``FAIL x: the deck did
+                                   before the deck's last rule                      not reach its last rule``; exit 2 both
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``
 =================================  ===============================================  ==========================================================
+
+The first CI run of ``antenna-strict-bad``, with a relative build folder,
+failed: the deck writes its report relative to the input's folder, could not
+save it there and still exited with status 0, and
+``scripts/antenna_report.py`` failed the missing report (``FAIL
+antenna-strict/bad/strict: no readable report``). The target now gives the
+deck absolute paths.
 
 The TopMetal2 run first passed the two lines. The script measured the
 separation between the metal and its own wide parts, which finds nothing

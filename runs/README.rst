@@ -35,4 +35,8 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 014    madras_rx   eco            +0.243   0         +0.042  n/a       0      967,008
 015    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
 015    madras_rx   sign-off       +0.246   0         +0.030  n/a       0      967,008
+016    madras_rx   antenna        n/a      n/a       n/a     n/a       n/a    n/a
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
+
+Run 016 built nothing: it ran the strict antenna check on run 015's GDS and
+the top's mutant check again.
