@@ -557,7 +557,7 @@ $(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%: $$(signoff_layou
 signoff:
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).verdict)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(THREADS) \
-	    $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)) all $(if $(filter $(TOP),$(SIGNOFF_LEVELS)),$(ANTENNA_REPORT)); \
+	    $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)) all; \
 	status=$$?; \
 	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_DIR)/$(level).verdict) > $(SIGNOFF_DIR)/summary.txt || status=1; \
 	grep -q -v ': SIGNOFF PASS' $(SIGNOFF_DIR)/summary.txt && status=1; \

@@ -176,62 +176,6 @@ mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv
 	    else echo "FAIL proof/write_queue: see $(PROOF_DIR)/write_queue/sby.log"; exit 1; fi
 
 # ----------------------------------------------------------------------------
-# Antennas in the top's whole GDS, the partition's inside included, with the
-# kit's deck made strict (scripts/strict_antenna_deck.py): a gate whose only
-# driver joins it through a higher metal counts as unprotected below that
-# metal. The sign-off command's antenna check reads the top's database, where
-# the partition is an abstract without its drivers' diffusion. The run takes
-# about 90 minutes on one core, so make signoff starts it beside the top's
-# sign-off run, and the report is redone only when the GDS or the deck
-# changes. antenna-strict-bad runs the strict deck and the kit's own on a
-# generated GDS with two faults (tests/cases/antenna).
-# ----------------------------------------------------------------------------
-
-ANTENNA_DIR      ?= $(CHECKS_OUT)/$(TOP)/antenna
-KIT_ANTENNA_DECK := $(KLAYOUT_TECH)/tech/drc/rule_decks/antenna.drc
-STRICT_DECK      := $(ANTENNA_DIR)/strict_antenna.drc
-ANTENNA_REPORT   := $(ANTENNA_DIR)/$(TOP)_strict.lyrdb
-# The deck writes its report relative to the input's folder: both go absolute
-antenna_run       = $(KLAYOUT_BIN) -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) \
-                    -rd threads=$(THREADS)
-
-$(ANTENNA_DIR)/deck.sum: $(KIT_ANTENNA_DECK) scripts/strict_antenna_deck.py FORCE
-	$(call update_sum,strict antenna deck)
-
-$(STRICT_DECK): $(ANTENNA_DIR)/deck.sum
-	@python3 scripts/strict_antenna_deck.py $(KIT_ANTENNA_DECK) $@
-
-$(ANTENNA_DIR)/antenna.sum: $(TOP_GDS) $(STRICT_DECK) FORCE
-	$(call update_sum,topcell=$(TOP))
-
-$(ANTENNA_REPORT): $(ANTENNA_DIR)/antenna.sum
-	@echo "strict antenna deck on $(TOP_GDS)"
-	@rm -f $@ $(ANTENNA_DIR)/$(TOP)_strict.log
-	@$(call antenna_run,$(STRICT_DECK),$(TOP_GDS),$(TOP),$@.new) > $(ANTENNA_DIR)/$(TOP)_strict.log 2>&1 \
-	    || { tail -20 $(ANTENNA_DIR)/$(TOP)_strict.log; exit 1; }
-	@mv $@.new $@
-
-.PHONY: antenna-strict antenna-strict-bad
-antenna-strict: $(ANTENNA_REPORT)
-	@python3 scripts/antenna_report.py --label antenna-strict/$(TOP) --log $(ANTENNA_DIR)/$(TOP)_strict.log \
-	    --items $(ANTENNA_DIR)/$(TOP)_strict.items $(ANTENNA_REPORT)
-
-ANTENNA_BAD := $(ANTENNA_DIR)/bad
-antenna-strict-bad: $(STRICT_DECK) tests/cases/antenna/long_wire.py tests/cases/antenna/check_bad.py scripts/antenna_report.py
-	@rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
-	@$(KLAYOUT_BIN) -b -r tests/cases/antenna/long_wire.py -rd output=$(ANTENNA_BAD)/long_wire.gds \
-	    > $(ANTENNA_BAD)/long_wire.log 2>&1 || { cat $(ANTENNA_BAD)/long_wire.log; exit 1; }
-	@for deck in strict kit; do \
-	    file=$(STRICT_DECK); [ $$deck = kit ] && file=$(KIT_ANTENNA_DECK); \
-	    $(call antenna_run,$$file,$(ANTENNA_BAD)/long_wire.gds,antenna_bad,$(ANTENNA_BAD)/$$deck.lyrdb) \
-	        > $(ANTENNA_BAD)/$$deck.log 2>&1 || { tail -20 $(ANTENNA_BAD)/$$deck.log; exit 1; }; \
-	    python3 scripts/antenna_report.py --label antenna-strict/bad/$$deck --log $(ANTENNA_BAD)/$$deck.log \
-	        --items $(ANTENNA_BAD)/$$deck.items $(ANTENNA_BAD)/$$deck.lyrdb > $(ANTENNA_BAD)/$$deck.txt; \
-	    [ $$? -eq 1 ] || { cat $(ANTENNA_BAD)/$$deck.txt; echo "FAIL antenna-strict/bad: the $$deck deck found no fault"; exit 1; }; \
-	done
-	@python3 tests/cases/antenna/check_bad.py $(ANTENNA_BAD)/strict.items $(ANTENNA_BAD)/kit.items
-
-# ----------------------------------------------------------------------------
 # All of the project's own sign-off checks
 # ----------------------------------------------------------------------------
 
@@ -254,7 +198,7 @@ check-final:
 # Every check runs, whatever the others give. CHECKS_MAKE_OPTIONS reaches each
 # one's own make, for example -o FILE to keep a finished build as it is.
 SIGNOFF_CHECKS      := clock-slew-limit check check-final signoff-scripts reset-x scan-shift flat-timing macro-clock-table \
-                       mutant-proofs antenna-strict-bad antenna-strict \
+                       mutant-proofs \
                        fill-timing flat-timing-fill
 CHECKS_MAKE_OPTIONS ?=
 

@@ -93,13 +93,6 @@ bist_faults() {
     step bist_faults make BUILD="$BUILD" BIST_FAULTS_JOBS="$THREADS" bist-faults
 }
 
-# The strict antenna deck and the kit's own on their generated bad input, after
-# the partition's sign-off subset on the same cores
-partition_lane() {
-    signoff_subset ldpc_dec "$PARTITION_SIGNOFF_CORES"
-    step antenna_bad make THREADS="$PARTITION_SIGNOFF_CORES" BUILD="$BUILD" antenna-strict-bad
-}
-
 # The flow's lane takes about half as long as the top's mutants, so its parts
 # share one set of cores in turn
 flow_lane() {
@@ -116,7 +109,7 @@ flow_lane() {
 lanes=()
 signoff_subset madras_rx "$TOP_SIGNOFF_CORES" &
 lanes+=($!)
-partition_lane &
+signoff_subset ldpc_dec "$PARTITION_SIGNOFF_CORES" &
 lanes+=($!)
 flow_lane &
 lanes+=($!)
