@@ -798,7 +798,12 @@ and the final forms met it (9 against 6, and 9 against 4).
 
 The acceptance is missed in the points listed below, and the script ends
 with ``ACCEPTANCE MISSED``. The causes were checked again with the final
-model.
+model. Points a and b are listed misses: ``model/search.py`` runs the two-bin
+test on every run, whatever ``--sets`` names, and ``model/selftest.py``
+reports both as ``MISS`` lines with their figures on every run, counts them
+apart from its passes, and then exits with status 3 (1 when a check fails).
+The figures below are those of ``python3 model/selftest.py`` at the commit
+that made the seed-11 check.
 
 a. The two-bin test fails on both carriers. On carrier 31 ``|J|`` after the
    second refinement is 1,654 against an injected 1,595 (+0.3 dB), but
@@ -818,13 +823,26 @@ a. The two-bin test fails on both carriers. On carrier 31 ``|J|`` after the
    preamble's channel estimate absorbs it: ``H`` differs from that of the
    frame without the interferer by 1,586 FFT units, against a channel of 415
    and an interferer of 1,599. The residual then holds the interferer times
-   the data symbol, which is not coherent (``P / R`` from 0.33 to 0.52
+   the data symbol, which is not coherent (``P / R`` from 0.33 to 0.51
    against 0.688 in all six refinements). With the estimate word of the
    frame without the interferer on carrier 44, the frame decodes (codeword 0
    on pass 2, the others on pass 1). Neither cause is addressed in release
    1.1.
-b. The frame of release 1.0's ``top_interferer`` (seed 11) fails all three
-   passes with the new refinement, so the case uses seed 18, as given above.
+b. The frame of release 1.0's ``top_interferer`` (channel seed 11) fails
+   all three passes with the new refinement, so the case uses seed 18, as
+   given above. The model check that release 1.0's case made is kept for the
+   seed-11 frame: with the interference estimate kept, a codeword fails pass
+   1 and decodes on pass 2 or 3, and with it held at 0 it does not decode.
+   ``model/selftest.py`` reports it as missed on every run::
+
+       MISS release 1.0's top_interferer frame: seed 11: codeword 0 fails pass 3;
+            P / R carrier 31 0.80, 0.82; carrier 14 0.47, 0.73 against t[4] = 0.906;
+            no codeword fails pass 1 and decodes on pass 2 or 3
+
+   The coherence test finds neither interferer in either refinement. The
+   same check with release 1.0's refinement is met (the codeword decodes on
+   pass 3) and is reported as a pass, which shows that the check can pass.
+   The seed-18 case stays as it is.
 c. On set 4 release 1.1 decodes 88 frames on a later pass, against 87 with
    release 1.0. It mostly changes which frames decode. With the estimate
    kept, 9 frames decode only with the new refinement and 8 only with

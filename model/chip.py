@@ -311,7 +311,13 @@ def soft_point(bits, modulation):
     return tuple(sign_of(u[n]) * ((81 * abs(u[n]) * (64 - u[n + 1])) >> 12) for n in (0, 2))
 
 
-def refine(settings, symbols, estimates, k, posterior):
+def refine(settings, symbols, estimates, k, posterior, trace=None):
+    """The specified refinement of codeword k's carriers from its posterior.
+
+    trace, if a list, receives (carrier, symbols, P, R) for each carrier
+    that the coherence test judges: P the power of the updated estimate
+    and R the mean residual power, which the test compares as P > t[n] R.
+    """
     symbol, carrier, _bit = ofdm.stream_positions(settings, k)
     n = ldpc.codeword_bits(settings.w)
     m = settings.bits
@@ -358,6 +364,8 @@ def refine(settings, symbols, estimates, k, posterior):
             updated = tuple(sat(estimate.j[n] + mean[n], -2047, 2047) for n in range(2))
             power = updated[0] * updated[0] + updated[1] * updated[1]
             coherent = power > shifted(residual, COHERENCE[count])
+            if trace is not None:
+                trace.append((c, count, power, residual))
             if coherent:
                 estimate.j = tuple(2 * sat((estimate.j[n] + mean[n]) >> 1, -1023, 1023) for n in range(2))
             else:

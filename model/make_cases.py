@@ -568,6 +568,16 @@ INTERFERER_SNR_DB = 14.0
 INTERFERER_TONES = [(31, 4.0), (14, 4.0)]
 
 
+def interferer_burst(seed):
+    """top_interferer's frame from channel seed seed: its settings and burst.
+
+    Release 1.0's case used seed 11, this release's uses INTERFERER_SEED.
+    """
+    s = ofdm.Settings(2, 2, 3, 4, 1)
+    link = channel.Channel(seed, INTERFERER_SNR_DB, taps=3)
+    return s, Burst(0, 0, frames_for(s, 401), link, tones=INTERFERER_TONES, reference=False)
+
+
 def top_interferer():
     """One frame that needs the cancellation of later passes, at 3, 1 and 2 passes.
 
@@ -576,9 +586,7 @@ def top_interferer():
     preamble symbols holds nearly twice the interferer and the preamble's
     noise variance is pessimistic on every carrier.
     """
-    s = ofdm.Settings(2, 2, 3, 4, 1)
-    link = channel.Channel(INTERFERER_SEED, INTERFERER_SNR_DB, taps=3)
-    burst = Burst(0, 0, frames_for(s, 401), link, tones=INTERFERER_TONES, reference=False)
+    s, burst = interferer_burst(INTERFERER_SEED)
     frame = burst.frames[0]
 
     # Without the interferers the same noise decodes on pass 1

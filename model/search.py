@@ -12,12 +12,13 @@ each set and refinement, the frames decoded on pass 1, the later-pass
 decodes with and without the cancellation, and the acceptance figures of
 the verification plan (section 3.6).
 
-    search.py [--sets design,fresh,clean,fullsize,twobin] [--jobs N] [--quick]
+    search.py [--sets design,fresh,clean,fullsize] [--jobs N] [--quick]
 
 The two-bin test receives a full-size frame with one interferer 12 dB
 above the carrier on carrier 31 (close to half a turn a symbol) and on
 carrier 44 (close to a whole turn), and needs |J| within 1 dB of the
-interferer after the frame's second refinement, and a decode.
+interferer after the frame's second refinement, and a decode. It runs on
+every run, whatever --sets names, and so does model/selftest.py.
 
 --quick runs every eighth frame of each set, for a short check only.
 """
@@ -183,6 +184,11 @@ def interferer_on_carrier(settings, tones, seed, length, carrier):
     return sum(values) / len(values)
 
 
+def coherence_threshold(count):
+    """t[n] of the specification as a number, from chip.COHERENCE."""
+    return sum(sign * 2.0 ** -shift for sign, shift in chip.COHERENCE[count])
+
+
 def two_bin_frame(carrier):
     settings = ofdm.Settings(*FULL)
     tones = [(carrier, -12.0)]
@@ -190,23 +196,24 @@ def two_bin_frame(carrier):
     burst = mc.Burst(0, 0, mc.frames_for(settings, 9000 + TWO_BIN_SEED), link, tones=tones,
                      reference=False)
     found = []
+    trace = []
 
     def refinement(settings_, symbols, estimates, k, posterior):
-        chip.refine(settings_, symbols, estimates, k, posterior)
+        chip.refine(settings_, symbols, estimates, k, posterior, trace=trace)
         found.append(complex(*estimates[carrier].j))
 
     outcomes = chip.receive(settings, burst.counts, 0, refinement=refinement)
     injected = interferer_on_carrier(settings, tones, TWO_BIN_SEED, len(burst.counts), carrier)
     decoded = all(o.converged for o in outcomes)
-    return injected, found, decoded, outcomes
+    tests = [(count, power / residual) for c, count, power, residual in trace if c == carrier and residual > 0]
+    return injected, found, decoded, outcomes, tests
 
 
-def two_bin():
-    print(f"\nTwo-bin test: one interferer 12 dB above the carrier, 16-QAM rate 3/4 "
-          f"four codewords, SNR {TWO_BIN_SNR:.0f} dB, seed {TWO_BIN_SEED}")
-    met = True
+def two_bin_verdicts():
+    """(met, text) for each carrier of the two-bin test."""
+    verdicts = []
     for carrier in TWO_BIN_CARRIERS:
-        injected, found, decoded, outcomes = two_bin_frame(carrier)
+        injected, found, decoded, outcomes, tests = two_bin_frame(carrier)
         passes = " ".join(f"{o.passes}{'+' if o.converged else '-'}" for o in outcomes)
         if len(found) >= 2 and abs(found[1]) > 0:
             error = 20 * math.log10(abs(found[1]) / abs(injected))
@@ -216,25 +223,35 @@ def two_bin():
             close = False
             estimate = (f"|J| 0 against {abs(injected):.0f} after the second refinement" if len(found) >= 2
                         else f"{len(found)} refinement(s) only")
-        ok = close and decoded
+        counts = sorted({count for count, _ in tests})
+        ratios = ", ".join(f"{ratio:.2f}" for _, ratio in tests)
+        against = ", ".join(f"t[{n}] = {coherence_threshold(n):.3f}" for n in counts)
+        verdicts.append((close and decoded,
+                         f"carrier {carrier}: {estimate}; passes {passes}, "
+                         f"{'decoded' if decoded else 'not decoded'}; P / R {ratios or 'not tested'}"
+                         + (f" against {against}" if against else "")))
+    return verdicts
+
+
+def two_bin():
+    print(f"\nTwo-bin test: one interferer 12 dB above the carrier, 16-QAM rate 3/4 "
+          f"four codewords, SNR {TWO_BIN_SNR:.0f} dB, seed {TWO_BIN_SEED}")
+    met = True
+    for ok, text in two_bin_verdicts():
         met &= ok
-        print(f"  {'MET ' if ok else 'MISS'} carrier {carrier}: {estimate}; passes {passes}, "
-              f"{'decoded' if decoded else 'not decoded'}")
+        print(f"  {'MET ' if ok else 'MISS'} {text}")
     return met
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--sets", default=",".join(list(SETS) + ["twobin"]))
+    parser.add_argument("--sets", default=",".join(SETS))
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--quick", action="store_true")
     args = parser.parse_args()
 
     met = True
     for set_name in args.sets.split(","):
-        if set_name == "twobin":
-            met &= two_bin()
-            continue
         title, build = SETS[set_name]
         jobs = build()
         if args.quick:
@@ -244,6 +261,8 @@ def main():
             results = pool.map(receive_frame, jobs, chunksize=4)
         met &= report(set_name, title, results)
         print(f"  ({time.time() - started:.0f} s)", flush=True)
+    # The two-bin test runs on every run, whatever the sets
+    met &= two_bin()
     print("\nACCEPTANCE " + ("MET" if met else "MISSED"))
     return 0 if met else 1
 

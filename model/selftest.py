@@ -15,6 +15,8 @@ import ldpc
 import make_cases
 import ofdm
 import receiver
+import release_1_0
+import search
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_CASES = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
@@ -22,6 +24,10 @@ DEFAULT_CASES = os.path.normpath(os.path.join(HERE, "..", "tests", "cases"))
 
 class Failure(Exception):
     pass
+
+
+class Miss(Exception):
+    """A listed miss of the verification plan: reported, never a pass."""
 
 
 def expect(condition, message):
@@ -257,6 +263,76 @@ def check_interferer(cases):
                    f"{name}: codeword {k} without error set")
 
 
+# Listed misses: each check states what the plan asks and raises Miss with
+# its figures while the model does not give it
+
+RELEASE_1_0_INTERFERER_SEED = 11
+
+
+def interferer_frame(seed, refinement):
+    """Whether top_interferer's frame of channel seed seed fails pass 1 and
+    decodes on a later pass with the interference estimate kept, and not
+    with it held at 0, under refinement; and the figures. refinement takes
+    chip.refine's arguments and trace, a list for the coherence tests."""
+    settings, burst = make_cases.interferer_burst(seed)
+    frame = burst.frames[0]
+    start = burst.frame_start(0)
+    trace = []
+
+    def traced(settings_, symbols, estimates, k, posterior):
+        refinement(settings_, symbols, estimates, k, posterior, trace)
+
+    def untraced(settings_, symbols, estimates, k, posterior):
+        refinement(settings_, symbols, estimates, k, posterior, None)
+
+    # The figures are those of the receive with the estimate kept
+    outcomes = chip.receive(settings, burst.counts, start, refinement=traced)
+    held = chip.receive(settings, burst.counts, start, refinement=untraced, hold_interference=True)
+    rescued = [k for k, o in enumerate(outcomes)
+               if o.passes > 1 and o.converged and np.array_equal(o.data, frame.data[k])]
+    needed = [k for k in rescued if not held[k].converged]
+    passes = "; ".join(f"codeword {k} {'decodes on' if o.converged else 'fails'} pass {o.passes}"
+                       for k, o in enumerate(outcomes))
+    carriers = [c for c, _sir in make_cases.INTERFERER_TONES]
+    counts = sorted({count for c, count, _p, _r in trace if c in carriers})
+    ratios = "; ".join(f"carrier {c} "
+                       + ", ".join(f"{p / r:.2f}" for cc, _n, p, r in trace if cc == c and r > 0)
+                       for c in carriers)
+    against = ", ".join(f"t[{n}] = {search.coherence_threshold(n):.3f}" for n in counts)
+    figures = f"seed {seed}: {passes}" + (f"; P / R {ratios} against {against}" if against else "")
+    if not rescued:
+        return False, f"{figures}; no codeword fails pass 1 and decodes on pass 2 or 3"
+    if not needed:
+        return False, f"{figures}; every rescued codeword decodes with the estimate held at 0 too"
+    return True, figures
+
+
+def check_release_1_0_interferer():
+    """Release 1.0's frame under this release's refinement: a listed miss."""
+    met, figures = interferer_frame(RELEASE_1_0_INTERFERER_SEED,
+                                    lambda *args: chip.refine(*args[:5], trace=args[5]))
+    if not met:
+        raise Miss(figures)
+    return figures
+
+
+def check_release_1_0_interferer_old():
+    """The same check on the same frame under release 1.0's refinement, which
+    its case was made for, is met: the check above can pass."""
+    met, figures = interferer_frame(RELEASE_1_0_INTERFERER_SEED, lambda *args: release_1_0.refine(*args[:5]))
+    expect(met, f"release 1.0's refinement: {figures}")
+    return f"release 1.0's refinement: {figures}"
+
+
+def check_two_bin():
+    """The two-bin test of model/search.py on both carriers."""
+    verdicts = search.two_bin_verdicts()
+    text = " | ".join(("met " if ok else "missed ") + text for ok, text in verdicts)
+    if not all(ok for ok, _ in verdicts):
+        raise Miss(text)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=DEFAULT_CASES)
@@ -277,13 +353,19 @@ def main():
     for prefix in top_prefixes:
         checks.append((os.path.basename(prefix), lambda prefix=prefix: check_top_case(prefix)))
     checks.append(("top_interferer passes", lambda: check_interferer(args.cases)))
+    checks.append(("release 1.0's top_interferer frame", check_release_1_0_interferer))
+    checks.append(("release 1.0's top_interferer frame, old refinement", check_release_1_0_interferer_old))
+    checks.append(("two-bin test", check_two_bin))
 
-    passed = failed = 0
+    passed = failed = missed = 0
     for label, check in checks:
         try:
-            check()
+            figures = check()
             passed += 1
-            print(f"PASS {label}")
+            print(f"PASS {label}" + (f": {figures}" if figures else ""))
+        except Miss as miss:
+            missed += 1
+            print(f"MISS {label}: {miss}")
         except Failure as error:
             failed += 1
             print(f"FAIL {label}: {error}")
@@ -291,8 +373,9 @@ def main():
             failed += 1
             print(f"FAIL {label}")
             traceback.print_exc()
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    print(f"{passed} passed, {failed} failed, {missed} missed (listed in the verification plan, section 3.6)")
+    # 1 for a failure; 3 when the listed misses alone stand, which is no pass
+    return 1 if failed else 3 if missed else 0
 
 
 if __name__ == "__main__":

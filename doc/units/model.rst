@@ -36,8 +36,18 @@ File                Function
 ``python3 model/make_cases.py`` rewrites the cases, and the output is the same
 on every run. ``python3 model/selftest.py`` checks the encoder (every rate and
 ``W``), the decoder, the receiver, and every case file, which it decodes again
-and compares with its expected results. It exits with a non-zero status when a
-check fails.
+and compares with its expected results. It exits with status 1 when a check
+fails. On every run it also reports the two listed misses of the verification
+plan (section 3.6) as ``MISS`` lines with their figures, never counted as
+passes: release 1.0's ``top_interferer`` frame (channel seed 11), which under
+this release's refinement does not fail pass 1 and decode on pass 2 or 3, with
+``P / R`` of the coherence tests on carriers 31 and 14 against ``t[4]``; and
+the two-bin test of ``model/search.py``, on carriers 31 and 44. It exits with
+status 3 when only those misses stand, so no run with a miss exits with 0. The
+same seed-11 check under release 1.0's refinement is met and reported as
+``PASS``, which shows that the check can pass. ``chip.refine`` takes an
+optional list, ``trace``, for the figures of its coherence tests; the model's
+arithmetic is the same with it.
 
 9.2 Decoder details
 -------------------
