@@ -12,12 +12,15 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the build of release 1.1, run 015,
-unless a figure names another run. Run 015 is a build of commit 45ee919 by
-``make signoff`` in a clean clone, and its ECO databases are those of 26
-December 2026, 05:09 for the partition and 05:19 for the top. The hand-off
-folder of section 8 was built from them. The top is not signed off in that
-run (section 13).
+The figures of these notes come from the build of release 1.1, run 017,
+unless a figure names another run. Run 017 is a build of commit da588d2 by
+``make signoff`` in a fresh clone with an empty build folder, followed by
+``make release`` of each level and ``make handoff`` on the same build. Its
+databases, GDS files and hand-off folder are byte for byte those of run 015
+(commit 45ee919), and its sign-off and own-check figures are the same, so a
+figure that names run 015 holds for run 017 too. Release 1.1 is released
+from that run with the top not signed off by the sign-off command, for the
+one reason given in section 13.
 
 1 Package and pads
 ==================
@@ -84,8 +87,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 015 (commit
-45ee919).
+The table below gives the result on the layout of run 017 (commit
+da588d2).
 
 =======================================  ============================
 Figure                                   Value
@@ -130,7 +133,7 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs of run 015 found 0.918% on ``VDD`` and 0.651% on ``VSS``
+The sign-off runs of run 017 found 0.918% on ``VDD`` and 0.651% on ``VSS``
 at the top, and 0.091% on ``VDD`` and 0.148% on ``VSS`` in the partition.
 
 3 Clocks
@@ -158,7 +161,7 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 015 (commit 45ee919), with the parasitics of that run's sign-off of
+of run 017 (commit da588d2), with the parasitics of that run's sign-off of
 both levels, gave the figures of the table below. The tree reaches 12,365
 flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
@@ -265,10 +268,10 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 015 (commit 45ee919)
+The flat timing of both levels on the layout of run 017 (commit da588d2)
 kept +0.220 ns of setup (slow) over every path of the chip. Its least hold
 slack (fast) was +0.021 ns, into the input pins of the SRAM ``u_fb_a0``
-(section 10). The sign-off run of the top in run 015 timed the same layout with these
+(section 10). The sign-off run of the top in run 017 timed the same layout with these
 budgets in every mode at the slow, typical and fast corners, and its slack
 check passed all 72 items. The table below gives the slack at the
 ports, in ns, as that run's timing lists it: the least slack of the paths
@@ -335,7 +338,7 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 015 (commit 45ee919) every
+pins must be held at 0. On the layout of run 017 (commit da588d2) every
 chain holds 3,176 flops, 1,686 at the top and 1,490 in the partition, except
 chain 2 with 1,687 and 1,489. In the same run ``make scan-shift`` simulated
 the netlists after the ECO of both levels and shifted through each of the
@@ -416,8 +419,8 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 015 (commit 45ee919) holds the files of the table below,
-with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
+The folder of run 017 (commit da588d2) holds the files of the table below,
+with their sizes and SHA-256 sums, the same as run 015's. ``sha256sum -c madras_rx.sha256`` passed
 on it, and the sum of ``madras_rx.sha256`` itself is
 ff9653072f2d4176bd0307c3e75843236ab9681d8e98800ef8c0db87dbb30a7a.
 
@@ -564,7 +567,7 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 015: +0.246 ns setup,
+                                            its routed layout (run 017: +0.246 ns setup,
                                             +0.030 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
@@ -703,7 +706,7 @@ measured by the project's own checks, ``make fill-timing`` for each level
 and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
 which bounds the effect of the floating fill in the GDS. Both fail on a
 negative slack. Their figures for release 1.1 are given in the record of
-run 015 (flat with fill +0.124 ns setup and +0.061 ns hold). A change made
+run 017 (flat with fill +0.124 ns setup and +0.061 ns hold). A change made
 after release must lay the fill again on its own
 database and pass both checks, because moved or new wires would otherwise
 meet the released fill.
@@ -711,38 +714,73 @@ meet the released fill.
 13 Open items
 =============
 
-Release 1.1 is not signed off. In run 015 (commit 45ee919) the partition
-gave SIGNOFF PASS in its whole run with 29 checks passed, and its release
-run on the same build passed with 30. The top's whole run gave SIGNOFF OPEN
-with 29 checks passed: its mutant check caught 25 of 30 mutants, 83.333%
-against at least 85%, and the one survivor that no test can reach, the
-reset of the FFT write queue's entry addresses removed, is a tool row of
-``signoff/pending`` because the command's proof of it stays undecided. A
-release run admits nothing open: the top's release run on the same build
-passed its 30 other checks and failed on the mutant check. Both whole runs passed the lock check on
-the limits, and the kit's DRC deck passed at both levels, with its density
-rules at the top. The kit's antenna deck, made strict so that a driver
-joined only through a higher metal protects no wire below it, found no gate
-over its ratios in the top's whole GDS of run 015, the partition's inside
-and the 227 gate inputs that the partition drives included (run 016). The project's own checks of the same run (``make
-signoff-checks``) passed every item, among them the starting utilization
-(53.99% at the first placement, against 52% +- 2), the check of the routed
-layout, which found no signal net or pin above Metal5, the scan shift, the
-flat timing and the flat timing with fill. The items that remain open for
-an integrator are listed in the table below.
+Release 1.1 is released from run 017 (commit da588d2) with the top not
+signed off by the sign-off command. In that run the partition gave SIGNOFF
+PASS in its whole run with 29 checks passed, and its release run on the same
+build passed with 30. The top's whole run gave SIGNOFF OPEN with 29 checks
+passed: its mutant check caught 25 of 30 mutants, 83.333% against at least
+85%, and the one survivor that no test can reach, the reset of the FFT write
+queue's entry addresses removed, is a tool row of ``signoff/pending`` because
+the command's proof of it ends undecided. ``make mutant-proofs`` stands in
+for it. A release run admits nothing open: the top's release run on the same
+build passed its 30 other checks and failed on the mutant check alone. Both
+whole runs passed the lock check on the limits, and the kit's DRC deck passed
+at both levels, with its density rules at the top. The antenna sign-off of
+both levels is the command's. The project's own checks of the same run
+(``make signoff-checks``) passed every item, among them the starting
+utilization (53.99% at the first placement, against 52% +- 2), the check of
+the routed layout, which found no signal net or pin above Metal5, the scan
+shift, the flat timing and the flat timing with fill. Release 1.0 (commit
+e04fb92, run 012) is the last release signed off at both levels.
+
+Antennas across the partition's edge are a weakness found by reasoning. The
+top is built and signed off with the partition as its LEF abstract, so the
+wires from the partition's drivers to the top's gates are judged with the
+drivers' diffusion given only by the abstract, not by the partition's own
+layout. The partition's 93 outputs, on Metal3 (80) and Metal2 (13), drive
+227 gate inputs at the top, none of them with a diode; 121 of its 122
+inputs other than ``clk`` have the diode that the ``route_global`` stage places
+beside each, and the net into ``scan_en`` has none. The one look at those
+wires in the whole GDS is run 016: a copy of the kit's antenna deck, made
+strict so that a driver joined only through a higher metal protects no wire
+below it, found no gate over its ratios in run 015's top GDS, which is run
+017's byte for byte. That check was taken out of the project (the project
+writes no copy of the command's checks) and is not repeated.
+
+The partition's LEF (``ldpc_dec.lef`` of section 8.1) carries the antenna
+figures of its pins, which an integrator's tools read: each of its 123
+inputs, ``clk`` included, has ``ANTENNAGATEAREA`` (0.109 to 1.451 um2), ``ANTENNAMODEL OXIDE1``
+and the partial and maximum area ratios of the wires inside, and each of its
+93 outputs has ``ANTENNADIFFAREA`` 0.7068 um2 on its pin layer with the
+partial metal and side areas of the wire inside. The supply pins carry none.
+
+The items that remain open for an integrator are listed in the table below.
 
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
-Mutant check of the top                    25 of 30 caught against a bar of 26; the
-                                           sixth survivor changes no output, which
-                                           ``make mutant-proofs`` proves on the queue
-                                           (verification plan, section 7.1)
+Mutant check of the top                    25 of 30 caught against a bar of 26 (run
+                                           017); survivor 6 changes no output, which
+                                           ``make mutant-proofs`` proves on the queue,
+                                           and the command's proof of it ends
+                                           undecided: a tool row of
+                                           ``signoff/pending`` (verification plan,
+                                           section 7.1). The top is not signed off
+                                           by the command
+Antennas across the partition's edge       Judged at the top with the partition as its
+                                           LEF abstract; run 016's one look at the
+                                           whole GDS found no item (see above)
+Model misses                               The two-bin test, and release 1.0's
+                                           ``top_interferer`` frame (channel seed
+                                           11), which fails all three passes under
+                                           this release's refinement; both reported
+                                           as misses by ``model/selftest.py``
+                                           (verification plan, section 3.6)
 Metal fill in the timing                   Sign-off's extraction leaves the fill out.
                                            With each level's fill tied to ground, the
                                            flat timing kept +0.124 ns of setup at the
                                            slow corner and +0.061 ns of hold at the
-                                           fast corner (run 015), which bounds the
+                                           fast corner (run 017), which bounds the
                                            effect of floating fill
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
@@ -756,7 +794,7 @@ Liberty revision of the standard cells     The flow synthesizes, places and repa
 Starting utilization of the top            53.99% at the first placement, 985 um2
                                            under the band's edge of 54%, with the
                                            top synthesized with more effort and for
-                                           area (runs 014 and 015). A change that
+                                           area (runs 014, 015 and 017). A change that
                                            adds cells to the top before its first
                                            placement must be measured against it
 Hold margin at the top                     The least hold slack is at the fast corner,

@@ -1006,6 +1006,12 @@ pair                                   stream are used. This happens in
 7 Results
 =========
 
+The listed misses of this plan are the two of section 3.6: the two-bin test
+(point a) and release 1.0's ``top_interferer`` frame, channel seed 11
+(point b). ``model/selftest.py`` reports both as ``MISS`` with their figures
+on every run and never counts them as passes, and ``model/search.py``
+reports the two-bin test on every run.
+
 The table below gives the result of each run on the present RTL, built by
 Verilator (``--binary --timing``) as the sign-off command builds it, with the
 simulation's wall time on one core. The runs were timed one after another on
@@ -1049,14 +1055,20 @@ Chip ``interferer``             Pass    8.4       Last byte 5,300, 9,030 and 10,
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 more in control logic, and runs both benches on each. The table below
-gives the figures with the benches of this plan.
+gives the figures of run 017 (commit da588d2, release 1.1) with the benches
+of this plan. The partition's figures and the top's control draw are those
+of release 1.0; the top's draw over all modules adds survivor 6 to release
+1.0's four and catches one mutant fewer (release 1.0: 26 of 30). In run
+017's whole run mutant 1 of the top (a reset synchronizer stage inverted) ended as hung on
+``aligned``, which the command counts as caught; in run 015 ``passes``
+caught it.
 
 =============  ========  ========  ====  ==========================================
 Level          Draw      Caught    Bar   Survivors
 =============  ========  ========  ====  ==========================================
 ``ldpc_dec``   All       26 of 30  26    9, 14, 17, 27
 ``ldpc_dec``   Control   18 of 20  14    98, 100
-``madras_rx``  All       26 of 30  26    12, 15, 25, 28
+``madras_rx``  All       25 of 30  26    6, 12, 15, 25, 28
 ``madras_rx``  Control   17 of 20  14    94, 105, 106
 =============  ========  ========  ====  ==========================================
 
@@ -1151,8 +1163,8 @@ C-6         FFT write queue entry addresses not        ``head_addr`` reaches the
 
 In release 1.1's draw the top catches 25 of 30 mutants, one fewer than the
 command's bar of 26, and C-6 is the fifth survivor. The command's proof of
-C-6 stays undecided in run 013, in a retry of the check alone, in run 015
-and in run 016. Its patience setting does not help: with it at 40 the
+C-6 stays undecided in run 013, in a retry of the check alone, in runs 015
+and 016, and in run 017, the run that release 1.1 is cut from. Its patience setting does not help: with it at 40 the
 command still gave each survivor's equivalence proof 20 s of CPU and its
 idle-pin analysis 37 s (run 016). A testbench may not reach inside the
 design, so the item is a tool row of ``signoff/pending`` and ``make
@@ -1231,18 +1243,6 @@ Script                             Target                  Measures             
                                                            the same valid flag and data, and the same
                                                            address whenever the head is valid, from a
                                                            common reset, by PDR
-``scripts/antenna_report.py``      ``antenna-strict``      Antenna ratios in the top's whole GDS, the      No item
-                                                           partition's inside included, with the kit's
-                                                           antenna deck made strict by
-                                                           ``scripts/strict_antenna_deck.py``: a layer's
-                                                           ratio counts only the diffusion joined up to
-                                                           that layer, so a gate whose only driver joins
-                                                           it through a higher metal is unprotected
-                                                           below that metal
-``tests/cases/antenna``            ``antenna-strict-bad``  The strict deck and the kit's own on a          Strict: both
-                                                           generated GDS with a floating long Metal1       wires; kit's: the
-                                                           wire on one inverter input and one that a       floating one
-                                                           driver joins through Metal2 on another
 ``scripts/spare_table.tcl``        ``spare-table``         The top's spare cells in the ECO database:      42 clusters of
                                                            every cluster whole and placed, its gates       14 cells, as the
                                                            held from the repairs, every input on a tie     settings give
@@ -1259,19 +1259,18 @@ Script                             Target                  Measures             
                                                            the failing macros that it reports
 =================================  ======================  ==============================================  ===================
 
-The sign-off command's antenna check reads the top's database, in which the
-partition is an abstract that shows neither the wires inside it nor the
-diffusion of the drivers behind its output pins, and the kit's deck passes
-every gate of a net that holds a driver's diffusion at any layer. The 93
-outputs of the partition drive 227 gate inputs at the top, and the
-partition's drivers reach its pins on Metal2 and Metal3. ``antenna-strict``
-covers both: it runs a copy of the kit's deck, written into the build folder
-at each run by ``scripts/strict_antenna_deck.py``, that clears a layer's
-ratio only where a diffusion of more than 0.16 um2 is joined at that layer,
-over the top's whole GDS. It takes about 90 minutes on one core, so ``make
-signoff`` starts it beside the top's sign-off run, and its report is redone
-only when the GDS or the kit's deck changes. The copy keeps the kit's limits;
-no ratio above them is allowed.
+Run 016 also ran an own check of antennas, ``antenna-strict``: a copy of
+the kit's antenna deck, edited at run time so that a driver joined only
+through a higher metal protects no wire below it, over the top's whole GDS.
+It found no item in run 015's layout. The check was taken out in commit
+da588d2, because the requirements let the project write no copy, wrapper or
+test of the sign-off command's checks, antennas among them, and use the
+kit's files only as the kit has them. The antenna sign-off of both levels is
+the command's. The concern behind it stays listed as a weakness found by
+reasoning (integration notes, section 13): the top reads the partition as
+its LEF abstract, so the wires from the partition's drivers to the top's
+gates are judged with the drivers' diffusion given only as the LEF's
+``ANTENNADIFFAREA``, and run 016 was the one look at them in the whole GDS.
 
 ``bist-faults`` runs on the RTL alone, outside ``make signoff-checks``.
 Section 2.5 describes its runs. ``spare-table`` also runs outside
@@ -1530,24 +1529,15 @@ Script                             Bad input and command                        
                                    data instead of their addresses                  head's data
 ``scripts/spare_table.tcl``        Release 1.0's ECO database, which has no         ``FAIL spares: cluster 0 is missing``, and the same
                                    spares, ``make spare-table``                     for the other clusters
-``antenna-strict-bad``             A generated GDS (``tests/cases/antenna``): a     Strict deck: ``FAIL antenna-strict/bad/strict: 28
-                                   1,000 um Metal1 wire on an inverter input with   items`` (Ant.b_Metal1 to Ant.b_TopMetal2, 4 each,
-                                   no driver, and one whose driver joins it         ratio 1368); kit's deck: ``... 14 items`` (2 each, the
-                                   through Metal2, ``make antenna-strict-bad``      floating wire only). The target passes only on that
-                                                                                    pair of results
-``scripts/antenna_report.py``      A report that does not exist; a log that stops   ``FAIL x: no readable report``; ``FAIL x: the deck did
-                                   before the deck's last rule                      not reach its last rule``; exit 2 both
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``
 =================================  ===============================================  ==========================================================
 
-The first CI run of ``antenna-strict-bad``, with a relative build folder,
-failed: the deck writes its report relative to the input's folder, could not
-save it there and still exited with status 0, and
-``scripts/antenna_report.py`` failed the missing report (``FAIL
-antenna-strict/bad/strict: no readable report``). The target now gives the
-deck absolute paths.
+The runs of ``antenna-strict-bad`` and ``scripts/antenna_report.py`` on bad
+inputs, and the first CI run of that target, which failed on a report saved
+beside the input, are recorded in run 016; both were taken out with the
+check.
 
 The TopMetal2 run first passed the two lines. The script measured the
 separation between the metal and its own wide parts, which finds nothing

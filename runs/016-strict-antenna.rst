@@ -10,6 +10,16 @@ adds an own check of antennas across the partition's edge, which neither the
 sign-off command nor the kit's deck judges, and tries the top's open mutant
 check again.
 
+The check was taken out again in commit da588d2, before run 017: it ran an
+edited copy of the kit's antenna deck, and the requirements let the project
+write no copy, wrapper or test of the sign-off command's checks, antennas
+among them, and use the kit's files only as the kit has them. The antenna
+sign-off of both levels is the command's. This record stays as the account
+of what was run and found. One statement below was also wrong: the
+partition's final LEF, which the top's flow and sign-off run read, does carry
+antenna figures on its pins (integration notes, section 13); what the top
+does not hold is the partition's own layout behind them.
+
 Antennas across the partition's edge
 ------------------------------------
 

@@ -36,7 +36,12 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 015    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
 015    madras_rx   sign-off       +0.246   0         +0.030  n/a       0      967,008
 016    madras_rx   antenna        n/a      n/a       n/a     n/a       n/a    n/a
+017    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
+017    madras_rx   sign-off       +0.246   0         +0.030  n/a       0      967,008
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
 
 Run 016 built nothing: it ran the strict antenna check on run 015's GDS and
-the top's mutant check again.
+the top's mutant check again; that check was taken out before run 017. Run
+017 cut release 1.1 from a clean clone of commit da588d2: its layouts are run
+015's byte for byte, the partition is signed off, and the top is open on its
+mutant check alone.
