@@ -108,9 +108,10 @@ name       = "scan_out*"
 modes      = ["shift"]
 output_pct = [0.0, 40.0]
 
-# Throughput: last sample of a four-codeword frame to its last byte out
+# Acknowledgment deadline: last sample of a four-codeword frame to its last
+# byte out, at every code rate, so the largest figure over the runs
 [[goal]]
-figure = "bench_frame_latency"
+figure = "bench_max_frame_latency"
 max    = 120000
 
 # Outline frozen at RTL freeze: 3,200 um square for 52% flat utilization
