@@ -74,6 +74,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=latency34",
+      "+test=latency56",
       "+test=modes",
       "+test=erased",
       "+test=aligned",
@@ -101,7 +103,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_frame_latency",
+    "figure": "bench_max_frame_latency",
     "claimed": null
   },
   "lineage": {

@@ -57,6 +57,8 @@ Case                 Bench           Runs
 ``ldpc_rates``       Partition       ``rates``, ``zero``, ``backpressure``,
                                      ``reset``, ``bist``, ``busy``
 ``top_workload``     Chip            ``workload``
+``top_latency34``    Chip            ``latency34``
+``top_latency56``    Chip            ``latency56``
 ``top_passes``       Chip            ``passes``
 ``top_interferer*``  Chip            ``interferer`` (the case and its copies
                                      limited to one and two passes)
@@ -408,9 +410,9 @@ cycles after the rising edge of ``host_clk``, inside the 15 ns that the board
 allows, except in the directed check of the ``aligned`` run. Every byte is
 compared with the case's ``expect.hex`` in order, and a byte beyond the list
 fails. The data is compared only where the error flag is clear, except in the
-``workload``, ``passes`` and ``interferer`` runs, whose cases take every byte
-from the integer model of section 3.6 and so give the data of failed codewords
-too.
+``workload``, ``latency34``, ``latency56``, ``passes`` and ``interferer`` runs,
+whose cases take every byte from the integer model of section 3.6 and so give
+the data of failed codewords too.
 
 The configuration of a case (``cfg.hex``) is written over SPI before its
 first sample, between a write that sets ``CTRL.soft_reset`` and one that
@@ -426,7 +428,7 @@ case is not played.
 3.2 Runs
 --------
 
-The chip bench has the ten runs listed in the table below.
+The chip bench has the twelve runs listed in the table below.
 
 ================  ===========================================================
 Run               What it does and checks
@@ -440,6 +442,8 @@ Run               What it does and checks
                   measured frame (phase 0, the first frame out) gives
                   ``FIGURE frame_latency``. ``FAILS``, ``FRAMES`` and
                   ``STATUS`` bits 0 and 6 are checked.
+``latency34``     As ``workload``, with ``top_latency34`` at rate 3/4.
+``latency56``     As ``workload``, with ``top_latency56`` at rate 5/6.
 ``modes``         Three ``top_modes_*`` cases in turn: BPSK at rate 1/2 and
                   ``W`` = 1, QPSK at 2/3 and ``W`` = 2, 16-QAM at 3/4 and
                   ``W`` = 3.
@@ -503,10 +507,11 @@ edge that carries the last sample of the measured frame to the rising
 ``host_clk`` edge that transfers its last byte. The bench finds that sample
 itself: it counts each phase's samples from its ``afe_frame`` strobe and takes
 the sample numbered ``(2 + NSYM) 286``, with ``NSYM`` from the ``FRAME_LEN``
-value written. The measured frame of ``top_workload`` is phase 0, whose
-frames of phases 1 and 2 are still arriving when it ends, so it is the first
-frame out. The run fails if another phase comes out first. The latency of
-every other frame is printed for information.
+value written. The measured frame of ``top_workload`` and of the
+``top_latency`` cases is phase 0, whose frames of phases 1 and 2 are still
+arriving when it ends, so it is the first frame out. The run fails if another
+phase comes out first. The latency of every other frame is printed for
+information.
 
 3.4 Resets tested
 -----------------

@@ -404,8 +404,14 @@ def frames_for(settings, seed, count=1):
     return [ofdm.random_frame(settings, rng) for _n in range(count)]
 
 
-def top_workload():
-    s = ofdm.Settings(2, 0, 10, 28, 4)
+def full_frames(name, rate, seed, purpose, offset_db=0.0):
+    """Full-size 16-QAM frames on all three phases, phase 0 measured and too noisy to decode.
+
+    Phase n takes frame seed seed + n and channel seed seed + 10 + n.
+    Phases 1 and 2 are received offset_db higher at the higher code rates,
+    which need it to decode with the margin that check_frame asks for.
+    """
+    s = ofdm.Settings(2, rate, 10, 28, 4)
     size = s.frame_samples()
     lead0 = 64
     last0 = lead0 + size - 1
@@ -417,26 +423,44 @@ def top_workload():
     impulses1 = [channel.Impulse(p, n) for p, n in ((900, 2), (5000, 1))]
 
     # The measured frame is too noisy to decode, so every pass runs all its iterations
+    link0 = channel.Channel(seed + 10, WORST_SNR_DB, taps=6, impulses=impulses0)
+    link1 = channel.Channel(seed + 11, 14.0 + offset_db, taps=4, interferer=40, sir_db=3.0,
+                            impulses=impulses1)
+    link2 = channel.Channel(seed + 12, 15.0 + offset_db, taps=8)
     bursts = [
-        Burst(0, 0, frames_for(s, 11), channel.Channel(21, WORST_SNR_DB, taps=6,
-                                                       impulses=impulses0),
-              lead_in=lead0, quiet_lead=True, must_fail=True),
-        Burst(1, start1, frames_for(s, 12), channel.Channel(22, 14.0, taps=4, interferer=40,
-                                                            sir_db=3.0, impulses=impulses1)),
-        Burst(2, start2, frames_for(s, 13), channel.Channel(23, 15.0, taps=8)),
+        Burst(0, 0, frames_for(s, seed), link0, lead_in=lead0, quiet_lead=True, must_fail=True),
+        Burst(1, start1, frames_for(s, seed + 1), link1),
+        Burst(2, start2, frames_for(s, seed + 2), link2),
     ]
-    return TopCase(
-        "top_workload",
+    return TopCase(name, purpose, s, bursts, max_pass=2, exact=True,
+                   notes=[f"Measured frame: phase 0, last sample index {last0} of the phase, "
+                          f"afe.hex line {last0 * SLOTS}."])
+
+
+def top_workload():
+    return full_frames(
+        "top_workload", 0, 11,
         "Sustained full-size 16-QAM frames on all three phases. Phase 0 is the measured "
         "frame, phases 1 and 2 end a symbol two and one groups before its last sample. "
         "Phase 0 is received at a carrier SNR too low to decode, so each of its codewords "
         "takes three passes of eight iterations, the worst case of the latency budget. "
         "Phase 0 starts with 63 silent samples and a full-scale impulse, the last sample "
         "that the impulse detector averages before it judges, so that a sample taken "
-        "before the case changes the erasures. Every byte comes from the integer model.",
-        s, bursts, max_pass=2, exact=True,
-        notes=[f"Measured frame: phase 0, last sample index {last0} of the phase, "
-               f"afe.hex line {last0 * SLOTS}."])
+        "before the case changes the erasures. Every byte comes from the integer model.")
+
+
+# The slowest code rates per iteration, for the frame latency
+def top_latency():
+    cases = []
+    for name, rate, seed, offset_db in (("top_latency34", 2, 14, 2.0), ("top_latency56", 3, 17, 3.0)):
+        purpose = (f"Full-size 16-QAM frames of rate {ldpc.ldpc_codes.RATES[rate]['name']} on all "
+                   "three phases, placed and received as in ``top_workload`` except that "
+                   f"phases 1 and 2 are {offset_db:.0f} dB stronger so that they decode. "
+                   "Every codeword of the measured frame on phase 0 takes three "
+                   "passes of eight iterations, the worst case of the latency at this rate. "
+                   "Every byte comes from the integer model.")
+        cases.append(full_frames(name, rate, seed, purpose, offset_db))
+    return cases
 
 
 def top_modes():
@@ -644,8 +668,9 @@ def top_interferer():
 
 
 def all_top_cases():
-    return [top_workload()] + top_modes() + [top_impulse(), top_erased(), top_aligned(),
-                                             top_backtoback(), top_passes()] + top_interferer()
+    return ([top_workload()] + top_latency() + top_modes()
+            + [top_impulse(), top_erased(), top_aligned(), top_backtoback(), top_passes()]
+            + top_interferer())
 
 
 def llr_purpose(name, words):
@@ -669,7 +694,8 @@ def write_readme(out, llr_summary, top_cases):
              "specification. The data of an expected byte whose error flag is set is",
              "written as 0 and is not compared, except in the cases whose bytes all come",
              "from ``model/chip.py``, the integer model of the chip's receive path",
-             "(``top_workload``, ``top_passes`` and the ``top_interferer`` cases).", "",
+             "(``top_workload``, the ``top_latency`` cases, ``top_passes`` and the",
+             "``top_interferer`` cases).", "",
              "The partition cases are listed in the table below.", ""]
     table = [(f"``{name}``", llr_purpose(name, words)) for name, words in llr_summary.items()]
     lines += rst_table(("Case", "Contents"), table)

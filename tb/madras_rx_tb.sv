@@ -708,28 +708,31 @@ module madras_rx_tb;
   // Runs
   // ==========================================================================
 
-  // The case's settings are the reset values, so it can start right after
-  // a chip reset. The clk domain leaves reset on the 2nd rising clk edge
-  // and the afe_clk side on the 2nd afe_clk edge after that, each plus one
-  // for a metastable first stage, and its first frame strobe comes on the
-  // afe_clk edge after that one. rst_n falls and rises 5 ns after afe_clk
-  // edges, so that the clk domain leaves reset before the next one. Phase 0
-  // samples come on the edges before the fall and on the two edges after
-  // the rise, which the west port must not take. Phase 0 of the case starts
-  // with 63 silent samples and a full-scale impulse, the last sample that
-  // the impulse detector averages without judging it, so a sample taken
-  // before the case would erase the impulse and change the failed
-  // codewords, whose bytes the model gives exactly.
-  task automatic run_workload();
+  // The workload's settings are the reset values, so its case can start
+  // right after a chip reset. The clk domain leaves reset on the 2nd rising
+  // clk edge and the afe_clk side on the 2nd afe_clk edge after that, each
+  // plus one for a metastable first stage, and its first frame strobe comes
+  // on the afe_clk edge after that one. rst_n falls and rises 5 ns after
+  // afe_clk edges, so that the clk domain leaves reset before the next one.
+  // Phase 0 samples come on the edges before the fall and on the two edges
+  // after the rise, which the west port must not take. Phase 0 of the case
+  // starts with 63 silent samples and a full-scale impulse, the last sample
+  // that the impulse detector averages without judging it, so a sample
+  // taken before the case would erase the impulse and change the failed
+  // codewords, whose bytes the model gives exactly. The latency cases differ
+  // from the workload in FRAME_CFG alone (frame_cfg), so their registers are
+  // written in a soft reset after the chip reset, and their first sample
+  // follows its release.
+  task automatic run_frame_latency(input string name, input logic [15:0] frame_cfg);
     logic [15:0] value;
-    read_case("top_workload");
+    read_case(name);
     for (int i = 0; i < config_count; i++)
       case (config_memory[i][22:16])
-        REG_FRAME_CFG: expect_equal("workload FRAME_CFG against its reset value", config_memory[i][15:0], 16'h00a2);
-        REG_FRAME_LEN: expect_equal("workload FRAME_LEN against its reset value", config_memory[i][15:0], 16'h009c);
-        REG_DEC_CFG:   expect_equal("workload DEC_CFG against its reset value", config_memory[i][15:0], 16'h0038);
-        REG_IMPULSE:   expect_equal("workload IMPULSE against its reset value", config_memory[i][15:0], 16'h0008);
-        default:       fail("workload case writes a register that the bench does not expect");
+        REG_FRAME_CFG: expect_equal({name, " FRAME_CFG"}, config_memory[i][15:0], frame_cfg);
+        REG_FRAME_LEN: expect_equal({name, " FRAME_LEN against its reset value"}, config_memory[i][15:0], 16'h009c);
+        REG_DEC_CFG:   expect_equal({name, " DEC_CFG against its reset value"}, config_memory[i][15:0], 16'h0038);
+        REG_IMPULSE:   expect_equal({name, " IMPULSE against its reset value"}, config_memory[i][15:0], 16'h0008);
+        default:       fail({name, " writes a register that the bench does not expect"});
       endcase
     open_receiver();
     compare_failed_data = 1'b1;
@@ -752,6 +755,7 @@ module madras_rx_tb;
         filler_lines = 2;
         repeat (CLK_DOMAIN_EDGES) @(posedge clk);
         repeat (AFE_SIDE_EDGES) @(posedge afe_clk);
+        if (frame_cfg != 16'h00a2) configure();
         play(0, afe_count, $realtime);
       end
     join
@@ -1288,7 +1292,9 @@ module madras_rx_tb;
     #(200.0);
 
     case (test_name)
-      "workload":     run_workload();
+      "workload":     run_frame_latency("top_workload", 16'h00a2);
+      "latency34":    run_frame_latency("top_latency34", 16'h00aa);
+      "latency56":    run_frame_latency("top_latency56", 16'h00ae);
       "modes":        run_modes();
       "erased":       run_erased();
       "aligned":      run_aligned();
