@@ -7,6 +7,7 @@ import functools
 import numpy as np
 
 import ldpc_codes
+import ldpc_rom_order
 
 COLUMNS = ldpc_codes.COLUMNS
 LANES = ldpc_codes.LANES
@@ -67,17 +68,30 @@ def bits_to_bytes(bits):
 
 # Parity-check structure
 
+def rom_order(rate):
+    """Per block row: the row offset and the block columns in the ROM's order."""
+    return tuple((offset, tuple(cols)) for offset, cols in ldpc_rom_order.ORDER[rate])
+
+
+def base_order(rate):
+    """Per block row: no offset and the block columns in increasing order."""
+    return tuple((0, tuple(c for c in range(COLUMNS) if row[c] >= 0)) for row in base_matrix(rate))
+
+
 @functools.lru_cache(maxsize=None)
-def layers(rate, w):
-    """Per block row: the (Z, d) array of matrix columns met by each row."""
+def layers(rate, w, order=None):
+    """Per block row: the (Z, d) array of matrix columns met by each row.
+
+    Rows and edges come in the decoder's ROM order unless another order is
+    given. Row r of a block row with offset k is the base matrix's row r + k.
+    """
     z = LANES * w
     rows = np.arange(z)
     out = []
-    for row in base_matrix(rate):
-        cols = [c for c in range(COLUMNS) if row[c] >= 0]
+    for row, (offset, cols) in zip(base_matrix(rate), order or rom_order(rate)):
         index = np.empty((z, len(cols)), dtype=np.int64)
         for e, c in enumerate(cols):
-            s = ldpc_codes.shift_for(row[c], z)
+            s = ldpc_codes.shift_for(row[c] + offset, z)
             index[:, e] = c * z + (rows + s) % z
         out.append(index)
     return tuple(out)
@@ -155,7 +169,7 @@ class DecodeResult:
         self.posterior = posterior
 
 
-def decode(channel, rate, w, max_iter):
+def decode(channel, rate, w, max_iter, order=None):
     """Layered normalized min-sum on stream-order channel LLRs."""
     channel = np.asarray(channel, dtype=np.int64)
     if channel.size != codeword_bits(w):
@@ -163,7 +177,7 @@ def decode(channel, rate, w, max_iter):
     if np.any(np.abs(channel) > LLR_MAX):
         raise ValueError("channel LLRs must lie in -127..127")
     posterior = to_matrix(channel, w)
-    structure = layers(rate, w)
+    structure = layers(rate, w, order)
     messages = [np.zeros(index.shape, dtype=np.int64) for index in structure]
     converged = False
     iterations = 0

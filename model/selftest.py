@@ -12,6 +12,8 @@ import numpy as np
 
 import chip
 import ldpc
+import ldpc_codes
+import ldpc_schedule
 import make_cases
 import ofdm
 import receiver
@@ -86,6 +88,64 @@ def check_decoder():
     zero = ldpc.decode(np.zeros(ldpc.codeword_bits(3), dtype=np.int64), 0, 3, 5)
     expect(not zero.converged and zero.iterations == 5, "all-zero LLRs converged")
     expect(not zero.data.any(), "all-zero LLRs gave set bits")
+
+
+def same_decode(first, second):
+    return (first.converged == second.converged and first.iterations == second.iterations
+            and np.array_equal(first.posterior, second.posterior)
+            and np.array_equal(first.data, second.data))
+
+
+def rom_order_words(rng):
+    """Codewords that converge late or never, at every rate and several W."""
+    for rate in range(4):
+        for w in (1, 3, 7, 10):
+            for sigma in (0.6, 0.9, 1.4):
+                bits = ldpc.encode(rng.integers(0, 256, ldpc.info_bytes(rate, w)), rate, w)
+                yield rate, w, ldpc.quantize(12 * ((1 - 2 * bits) + sigma * rng.standard_normal(bits.size)))
+
+
+def check_rom_order():
+    """The ROM's row offsets and column order change no posterior LLR."""
+    for rate in range(4):
+        ldpc_schedule.check_order(rate, ldpc.rom_order(rate))
+    compared = 0
+    for rate, w, llrs in rom_order_words(np.random.default_rng(5)):
+        rom = ldpc.decode(llrs, rate, w, 8)
+        base = ldpc.decode(llrs, rate, w, 8, order=ldpc.base_order(rate))
+        expect(same_decode(rom, base), f"rate {rate} W {w}: the ROM order changes the decode")
+        compared += 1
+
+    # The comparison sees a one-step change of a single LLR
+    rate, w, llrs = next(rom_order_words(np.random.default_rng(5)))
+    moved = llrs.copy()
+    moved[7] += 1 if moved[7] < ldpc.LLR_MAX else -1
+    expect(not same_decode(ldpc.decode(llrs, rate, w, 8), ldpc.decode(moved, rate, w, 8)),
+           "a changed LLR goes unseen by the comparison")
+    return f"{compared} decodes equal in both orders"
+
+
+def check_rom_file():
+    """The committed ROM is the one that the committed order writes."""
+    path = os.path.join(os.environ.get("TMPDIR", "/tmp"), f"ldpc_base_rom.{os.getpid()}.sv")
+    try:
+        ldpc_codes.write_rom(path, ldpc_codes.all_matrices(), ldpc_schedule.load_table(),
+                             "model/ldpc_schedule.py --write")
+        with open(path) as f:
+            written = f.read()
+    finally:
+        if os.path.exists(path):
+            os.remove(path)
+    with open(ldpc_schedule.ROM_PATH) as f:
+        expect(f.read() == written, "rtl/ldpc/ldpc_base_rom.sv differs from the committed order")
+
+
+def check_schedule_model():
+    """The start rules give release 1.1's measured cycles on the base order."""
+    measured = {(0, 10): 805, (1, 10): 747, (2, 10): 994, (3, 10): 966, (0, 1): 248, (0, 3): 304}
+    for (rate, w), cycles in measured.items():
+        model = ldpc_schedule.iteration_cycles(ldpc_schedule.base_layers(rate), w)
+        expect(model == cycles, f"rate {rate} W {w}: the start rules give {model}, measured {cycles}")
 
 
 def check_receiver():
@@ -342,6 +402,9 @@ def main():
         ("encoder", check_encoder),
         ("permutation", check_permutation),
         ("decoder", check_decoder),
+        ("ROM order", check_rom_order),
+        ("ROM file", check_rom_file),
+        ("schedule model", check_schedule_model),
         ("receiver", check_receiver),
     ]
     llr_files = sorted(glob.glob(os.path.join(args.cases, "*.llr.hex")))

@@ -24,9 +24,10 @@ Rate    Rows    Info blocks  Non-zero blocks  Row degrees
 ======  ======  ===========  ===============  =================
 
 The base matrices are produced by ``model/ldpc_codes.py`` from a seeded search
-for matrices without four-cycles at ``Z = 80``, and the same script writes the
-decoder's ROM (``rtl/ldpc/ldpc_base_rom.sv``). ``python3 model/ldpc_codes.py
---rst`` prints them. The parity part of every matrix is a weight-3 column
+for matrices without four-cycles at ``Z = 80``, and ``python3
+model/ldpc_codes.py --rst`` prints them. The decoder's ROM
+(``rtl/ldpc/ldpc_base_rom.sv``) holds them in the order of section 3.10,
+written by ``model/ldpc_schedule.py``. The parity part of every matrix is a weight-3 column
 (shifts 7, 0 and 7 in the first, middle and last rows) followed by a dual
 diagonal of zero shifts, so that the encoder runs in linear time. The
 information bits of a codeword are its first ``(24 - rows) Z`` matrix columns.
@@ -36,7 +37,8 @@ information bits of a codeword are its first ``(24 - rows) Z`` matrix columns.
 
 The decoder has ``LANES = 8`` check-node lanes. Lane ``l`` handles the rows
 ``l W + i`` of a block row, for row group ``i`` = 0 to ``W - 1``. For a block
-of shift ``s = a W + b`` (``b < W``), the rows of row group ``i`` meet LLR word
+whose ROM shift ``s80 + k`` is ``s = a W + b`` modulo ``Z`` (``b < W``), the
+rows of row group ``i`` meet LLR word
 ``j W + ((i + b) mod W)``, and lane ``l`` takes that word's lane
 ``(l + a + c) mod 8``, where ``c`` is 1 when ``i + b >= W`` and 0 otherwise.
 Each edge cycle thus reads one word, rotates it down by ``a + c`` lanes, and
@@ -50,8 +52,11 @@ Channel LLRs, posterior LLRs ``L`` and variable-to-check messages ``Q`` are
 magnitudes are 7-bit. ``sat(x)`` below limits ``x`` to -127..+127.
 
 A layer is one block row. The layers run in order, and within a layer the row
-groups run from ``i = 0`` to ``W - 1``. For each row group and each of its
-``d`` edges ``e`` (in increasing block column order), in every lane:
+groups run from ``i = 0`` to ``W - 1``. The ROM gives each block row an
+offset ``k`` that is added to its shifts, and the order of its block columns
+(section 3.10), so that row group ``i`` holds the base matrix's rows
+``l W + i + k`` (modulo ``Z``). For each row group and each of its ``d``
+edges ``e`` (in the ROM's block column order), in every lane:
 
 1. ``Q_e = sat(L_e - R_e)``, where ``L_e`` is the stored posterior and
    ``R_e`` the row group's message from the previous iteration (0 in the first
@@ -293,12 +298,97 @@ the next with random LLRs, stalls included, and the write-back excess over
 Quantity                                            Cycles
 ==================================================  =======================
 ``ctl_start`` at the port to the first read         15
-Iteration, rate 1/2, ``W = 10`` (760 edges)         805
-Iteration, rate 2/3, ``W = 10`` (710 edges)         747
-Iteration, rate 3/4, ``W = 10`` (910 edges)         994
-Iteration, rate 5/6, ``W = 10`` (890 edges)         966
-Iteration, rate 1/2, ``W = 1`` and ``W = 3``        248 and 304
+Iteration, rate 1/2, ``W = 10`` (760 edges)         778
+Iteration, rate 2/3, ``W = 10`` (710 edges)         728
+Iteration, rate 3/4, ``W = 10`` (910 edges)         934
+Iteration, rate 5/6, ``W = 10`` (890 edges)         939
+Iteration, rate 1/2, ``W = 1`` and ``W = 3``        205 and 286
 Stop to ``ctl_done`` without bytes                  6
 Stop to the first byte, ``dec_ready`` high          9
 Last byte to ``ctl_done``                           1
 ==================================================  =======================
+
+3.10 ROM order
+--------------
+
+The ROM stores each block row's blocks in an order that keeps the first row
+groups of a layer off the words that the previous layer's last row groups
+write, so that a row group seldom waits at the start rule of section 3.9.
+Two freedoms are used, and neither changes a posterior LLR, a decoded byte,
+the iteration count or the convergence flag.
+
+1. Row offset. Every shift of block row ``r`` is stored as ``s80 + k_r``,
+   with ``k_r`` at most ``127 - max(s80)`` so that it fits the 7-bit field.
+   At every ``W`` the decoder then updates row ``l W + i`` of the block row
+   as the base matrix's row ``l W + i + k_r`` (modulo ``Z``). The rows of one
+   block row meet disjoint matrix columns, and each row is updated from the
+   posterior LLRs of its own columns and its own message, so the order in
+   which the rows of a layer are updated, and the lane that updates them,
+   change no value.
+2. Column order. A row's edges are combined by the smallest and second
+   smallest magnitude, the exclusive OR of the signs and a sum per edge, and
+   none of these depends on the order. The index of the first minimum does:
+   where two edges tie for the smallest magnitude, the one that comes first
+   is ``idx``. In that case ``min2 = min1`` and so ``n1 = n2``, and every
+   ``R'_e`` has the same magnitude whichever edge ``idx`` names. The stored
+   message differs in ``idx`` alone, and every ``L'_e`` and every later
+   ``R_e`` is unchanged.
+
+``model/ldpc_schedule.py --write`` chooses the order and writes the ROM and
+the model's table ``model/ldpc_rom_order.py``. It models the start rules of
+section 3.9, which give 805, 747, 994 and 966 cycles an iteration at
+``W = 10`` on the base order (increasing columns, no offsets), as measured
+on that order. Each row's columns are sorted by the row group of the next
+layer that reads the word that the row's last row group writes, with the
+columns that the next layer does not hold last. The offsets are then chosen
+block row by block row, until none improves, for the fewest cycles at
+``W = 10`` and after that the fewest over ``W`` = 1 to 9. The model's decoder
+runs in the ROM order, and its self-test decodes 48 codewords at every rate
+in both orders and finds them equal. The order is given in the table below.
+
+====  ===  ==  ==========================================================
+Rate  Row  k   Block columns in ROM order
+====  ===  ==  ==========================================================
+1/2   0    0   13 4 0 3 8 12
+      1    45  14 1 2 4 9 13
+      2    40  1 15 3 6 8 10 14
+      3    60  0 7 16 1 4 15
+      4    0   17 7 3 0 5 16
+      5    57  18 3 6 7 11 12 17
+      6    39  19 2 9 0 5 18
+      7    36  2 20 1 4 9 11 19
+      8    20  1 2 21 4 10 20
+      9    60  3 22 1 2 6 21
+      10   60  23 0 3 5 8 11 22
+      11   6   0 12 4 2 10 23
+2/3   0    0   1 4 17 0 6 8 11 15 16
+      1    54  9 4 18 1 2 5 13 14 17
+      2    0   19 0 1 4 6 9 11 18
+      3    24  20 15 10 2 5 7 13 16 19
+      4    0   0 3 21 1 6 10 11 15 20
+      5    45  0 12 22 3 1 7 9 14 21
+      6    0   0 12 8 23 2 3 10 13 22
+      7    0   0 1 8 16 5 7 12 14 23
+3/4   0    0   2 8 0 19 13 5 1 11 14 3 6 9 15 16 18
+      1    36  1 20 0 2 13 7 12 17 10 4 5 8 11 14 19
+      2    42  1 17 6 0 4 15 10 21 2 13 12 9 7 18 20
+      3    35  2 15 10 0 1 3 8 16 22 4 6 9 12 13 17 21
+      4    6   5 11 14 23 2 7 3 0 1 16 4 8 10 15 22
+      5    3   0 14 18 9 11 3 6 16 2 1 5 7 12 17 23
+5/6   0    0   7 9 20 15 17 5 6 10 11 2 21 0 12 4 19 1 8 14 16 18 3 13
+      1    5   4 17 5 11 7 15 12 6 9 22 2 16 0 14 1 10 19 13 18 3 8 20 21
+      2    0   3 17 1 2 4 6 7 14 18 8 16 23 9 12 13 0 5 11 19 10 15 22
+      3    4   1 7 12 13 15 17 20 5 9 11 2 19 6 8 0 3 4 10 18 14 16 23
+====  ===  ==  ==========================================================
+
+At ``W = 10`` the order removes every layer-boundary stall at rates 1/2, 2/3
+and 3/4. What remains is the restart of section 3.9 before the first row
+group of each iteration (``2 d + 8`` cycles after the last row group's start
+instead of ``d``) and, at rate 5/6, stalls of 10 and 8 cycles after layers 0
+and 1. At those two boundaries the word slot differences of the shared
+columns take every value modulo ``W``, so every row group of the next layer
+reads a word of the last row group, and the best order writes that word
+first. A few other sizes take longer than on the base order (rate 1/2 at
+``W = 7``, 583 against 561 cycles, and rate 3/4 at ``W = 8``, 807 against
+796), as ``python3 model/ldpc_schedule.py`` prints.
+

@@ -17,26 +17,34 @@ compares only decoded bytes and error flags.
 
 The model's files are listed in the table below.
 
-==================  ==========================================================
-File                Function
-==================  ==========================================================
-``ldpc_codes.py``   Base matrices and the decoder's ROM
-``ldpc.py``         Encoder, word permutation and bit-exact decoder
-``ofdm.py``         Transmitter of one phase: interleaver, constellations,
-                    preamble, IFFT and cyclic prefix
-``channel.py``      Echo response, Gaussian noise, one narrowband interferer
-                    and impulse bursts, all drawn from one seed
-``receiver.py``     Reference receiver of one frame
-``chip.py``         Integer model of the chip's receive path, with the
-                    arithmetic that this specification gives
-``make_cases.py``   Writes every case file of ``tests/cases/``
-``selftest.py``     Checks the model and reads every case file back
-==================  ==========================================================
+====================  ========================================================
+File                  Function
+====================  ========================================================
+``ldpc_codes.py``     Base matrices and the decoder's ROM format
+``ldpc_schedule.py``  Row offsets and block column order of the decoder's ROM
+                      (section 3.10), and the ROM itself
+``ldpc_rom_order.py`` That order as a table, written by ``ldpc_schedule.py``
+``ldpc.py``           Encoder, word permutation and bit-exact decoder, in the
+                      ROM's order
+``ofdm.py``           Transmitter of one phase: interleaver, constellations,
+                      preamble, IFFT and cyclic prefix
+``channel.py``        Echo response, Gaussian noise, one narrowband interferer
+                      and impulse bursts, all drawn from one seed
+``receiver.py``       Reference receiver of one frame
+``chip.py``           Integer model of the chip's receive path, with the
+                      arithmetic that this specification gives
+``make_cases.py``     Writes every case file of ``tests/cases/``
+``selftest.py``       Checks the model and reads every case file back
+====================  ========================================================
 
 ``python3 model/make_cases.py`` rewrites the cases, and the output is the same
 on every run. ``python3 model/selftest.py`` checks the encoder (every rate and
 ``W``), the decoder, the receiver, and every case file, which it decodes again
-and compares with its expected results. It exits with status 1 when a check
+and compares with its expected results. It also decodes 48 codewords in the
+ROM's order and in the base order and requires equal results, checks that
+the committed ROM is the one that the committed order writes, and that the
+start rules of ``ldpc_schedule.py`` give the cycles measured on the base
+order. It exits with status 1 when a check
 fails. On every run it also reports the two listed misses of the verification
 plan (section 3.6) as ``MISS`` lines with their figures, never counted as
 passes: release 1.0's ``top_interferer`` frame (channel seed 11), which under
