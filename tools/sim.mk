@@ -82,3 +82,28 @@ $(SCAN_SHIFT_TARGETS): scan-shift-%:
 # ----------------------------------------------------------------------------
 
 sim_bench = $(sim_run) $(addprefix -f ,$(1)) $(2) --top $(3) $(4) > $(5) 2>&1
+
+# ----------------------------------------------------------------------------
+# Cycle account of the measured frame: the chip testbench's latency runs with
+# tb/frame_account.sv bound into the testbench, side by side on one thread
+# each
+# ----------------------------------------------------------------------------
+
+FRAME_ACCOUNT_DIR   ?= $(BUILD)/frame_account
+FRAME_ACCOUNT_TESTS ?= workload
+
+.PHONY: frame-account
+frame-account: SIM_THREADS = 1
+frame-account:
+	@mkdir -p $(FRAME_ACCOUNT_DIR)
+	@printf '%s\n' $(call files_of,$(TOP)) > $(FRAME_ACCOUNT_DIR)/rtl.f
+	@pids=""; \
+	    for test in $(FRAME_ACCOUNT_TESTS); do \
+	        echo "frame account of $$test"; \
+	        rm -f $(FRAME_ACCOUNT_DIR)/$$test.log; \
+	        $(call sim_bench,tests/kit_models.f $(FRAME_ACCOUNT_DIR)/rtl.f,tb/madras_rx_tb.sv tb/frame_account.sv,madras_rx_tb,+test=$$test,$(FRAME_ACCOUNT_DIR)/$$test.log) & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    status=0; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    exit $$status
