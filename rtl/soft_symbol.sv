@@ -41,6 +41,7 @@ module soft_symbol (
   logic [2:0]  cursor;
   logic        head_done;
   logic        issue;
+  logic        streaming;
 
   assign width_words = (cfg_zw > 4'd10) ? 4'd10 : cfg_zw;
   assign words_total = 8'd24 * {4'd0, width_words};
@@ -67,17 +68,22 @@ module soft_symbol (
   // ==========================================================================
 
   // A read is issued only when its word has a free entry, because the
-  // decoder answers after a fixed latency and cannot be held off.
-  assign issue     = words_requested < words_total && ({1'b0, fifo_count} + {1'b0, in_flight}) < 4'(DEPTH);
+  // decoder answers after a fixed latency and cannot be held off. Reads wait
+  // for the first start after a reset: the decoder drops reads while its own
+  // datapath reset is still on, and an unanswered read would hold its entry.
+  assign issue     = streaming && words_requested < words_total
+                     && ({1'b0, fifo_count} + {1'b0, in_flight}) < 4'(DEPTH);
   assign head_done = ss_take && {1'b0, cursor} == carriers_per_word - 4'd1;
   assign ss_count  = 6'({2'd0, fifo_count} * carriers_per_word) - {3'd0, cursor};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      streaming       <= 1'b0;
       words_requested <= 8'd0;
       post_rd_en      <= 1'b0;
       post_rd_addr    <= 8'd0;
     end else if (ss_start) begin
+      streaming       <= 1'b1;
       words_requested <= 8'd0;
       post_rd_en      <= 1'b0;
     end else begin

@@ -221,7 +221,9 @@ by at most 1/32, which moves an LLR by at most one unit.
 
 ``soft_symbol`` reads the posterior words 0 to ``24 W - 1`` in order, keeps at
 most four of them, and gives the estimator one carrier at a time in stream
-order. It keeps each LLR ``L`` as its sign and ``min(|L|, 12)``. Each LLR
+order. It reads only after a refinement has started, so that no read is lost
+to the decoder's datapath reset, which ends a few cycles after the top's, and
+all four entries serve every refinement. It keeps each LLR ``L`` as its sign and ``min(|L|, 12)``. Each LLR
 gives a soft bit ``u = sgn(L) U(|L|)``, in units of 1/32, with ``U(x) = 6 x``
 for ``x <= 4``, ``20 + x`` for ``x`` from 5 to 11 and 32 from 12 on. The soft
 constellation point, in units of 1/64 of the preamble's unit amplitude, is
