@@ -281,3 +281,49 @@ results cited are those of the verification plan, section 3.6.
      - The alignment waits for a later release and stays an open item.
      - None in release 1.1. The records of runs 013 and 015 compare the
        partition's figures and GDS checksum with release 1.0's.
+
+4 Release 1.2 review
+====================
+
+The plan's section on release 1.2 (the acknowledgment deadline at every code
+rate, and sign-off on the kit's Liberty) was reviewed with the requirements,
+the plan and the project as released in 1.1. The table below lists the
+finding on the release's function. Section 12 of the specification gives the
+measured frame account that the fix follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-6
+     - The only latency run was rate 1/2 (103,638 cycles). A full-size
+       16-QAM frame of four rate-3/4 or rate-5/6 codewords is legal, its
+       iterations take 994 or 966 cycles against 805, and its codewords
+       carry more bytes. Release 1.1 takes 122,879 cycles at rate 3/4 and
+       120,575 at rate 5/6 (chip bench runs ``latency34`` and
+       ``latency56`` on its RTL), over the deadline of 120,000, and its
+       README called the rate-1/2 figure the worst case.
+     - Serious
+     - The locked goal reads the largest frame latency over the runs. The
+       decoder's ROM holds a row offset and a block column order that
+       remove the layer-boundary stalls at rates 1/2 to 3/4 without
+       changing a decoded bit (specification, section 3.10): 778, 728,
+       934 and 939 cycles an iteration. The frame account (specification,
+       section 12) then showed that each refinement waited 1,680 cycles
+       for posterior reads lost at reset, and ``soft_symbol`` now reads
+       only after a refinement's start (section 6.5). The frame latency is
+       88,132, 104,205 and 105,069 cycles at rates 1/2, 3/4 and 5/6.
+     - Chip bench runs ``workload``, ``latency34`` and ``latency56`` and
+       the goal ``bench_max_frame_latency``; the partition bench's
+       ``workload`` run against the cycle table; ``model/selftest.py``
+       (ROM order, ROM file, schedule model); ``make frame-account``;
+       run 019.
+
+RR-5 is closed in release 1.2. The flow already read the kit's Liberty, and
+the sign-off configurations now read it too; run 018 compares the sign-off
+figures of release 1.1's build on both revisions.

@@ -180,3 +180,5 @@ the new RTL with the spare cells measured 54.1% at the first placement in
 run 013, over the check's 52% +- 2. With the top synthesized with more
 effort and for area it measures 53.99% (runs 014 and 015), within the band
 by 985 um2.
+
+.. include:: units/schedule.rst
