@@ -179,6 +179,15 @@ The utilization given there is that of release 1.0. The floorplan check on
 the new RTL with the spare cells measured 54.1% at the first placement in
 run 013, over the check's 52% +- 2. With the top synthesized with more
 effort and for area it measures 53.99% (runs 014 and 015), within the band
-by 985 um2.
+by 858.6 um2: cells of both levels 1,569,037 um2 and macros 1,745,402 um2
+against 54% of the core's 6,139,440 um2. Run 014's record gave 985 um2, an
+arithmetic slip that later documents repeated.
+
+Release 1.2 changes the RTL of the decoder's ROM (section 3.10) and of
+``soft_symbol`` (section 6.5), both in the RTL for the same reason as release
+1.1. The partition is synthesized and laid out again on its released outline,
+pins and floorplan, and the top on its die. With the new partition the
+floorplan check measures 53.9% at the first placement (cells of both levels
+1,563,888 um2), within the band by 6,008 um2.
 
 .. include:: units/schedule.rst

@@ -33,7 +33,9 @@ failed check, with the cycle, and ends with ``BENCH FAIL``. A watchdog ends a
 run that stops making progress with ``BENCH FAIL``. The benches instantiate
 the device once as ``dut`` without parameter overrides, make no hierarchical
 reference into it, write no file and read the case files with ``$readmemh``
-only.
+only. The cycle monitor ``tb/frame_account.sv`` does look inside the chip, and
+so it is bound into the chip bench only by ``make frame-account`` (section
+8.1), never in the sign-off command's runs.
 
 1.2 Timing conventions
 ----------------------
@@ -82,6 +84,12 @@ decodes to the same bytes as before. When the refinement's arithmetic took
 its final form (section 3.6) the cases were generated again, and only the
 description of ``top_interferer`` changed, because its pass 3 now takes four
 iterations.
+
+Release 1.2 added ``top_latency34`` and ``top_latency56``, built as
+``top_workload`` at rates 3/4 and 5/6, with phases 1 and 2 made 2 and 3 dB
+stronger so that they decode. The ROM order of release 1.2 changes no decoded
+bit, and ``python3 model/make_cases.py`` writes every file of ``tests/cases/``
+again byte for byte.
 
 Only all-zero LLR words are made by the partition bench itself, because their
 outcome follows from the specification without a model: they never converge,
@@ -213,11 +221,19 @@ the ports.
 less the row degree. It cannot be seen at the ports, so the bench derives it
 from the iteration times at ``W`` = 1 and ``W`` = 10, where the stalls weigh
 differently. At ``W`` = 1 every block column is one LLR word and every layer
-boundary waits for the loop, so one cycle of excess adds about twelve cycles
-an iteration. At ``W`` = 10 it adds four to seven.
+boundary waits for the loop, so one cycle of excess adds twelve cycles to a
+rate-1/2 iteration. At ``W`` = 10 the ROM order leaves no layer-boundary
+stall at rate 1/2 (specification, section 3.10), and one cycle of excess adds
+one cycle, at the boundary between iterations.
 
 The bench holds a cycle model of the schedule of the specification's
-pipeline section, with the base matrices of all four rates. A row group's edges are read in
+pipeline section, with the base matrices of all four rates and the ROM order
+of the specification's section 3.10. ``ROM_OFFSET`` holds each block row's
+offset and ``ROM_COLUMNS`` its block columns in ROM order, both typed from
+the specification's table and equal to ``model/ldpc_rom_order.py``. Each
+shift is taken as the base matrix's shift plus the block row's offset, as
+the ROM stores it, and a row group's edges are read in the ROM's column
+order, which decides the order of their writes. A row group's edges are read in
 consecutive cycles, and each is written ``d + X`` cycles after its read,
 its update two cycles before the write. Edge 0 of a row group is read at the
 earliest cycle that meets every start condition: the previous row group's
@@ -234,7 +250,7 @@ and ``W`` = 10. Exactly one pair must fit, and its ``X`` is printed as
 ``loop_excess``. The same model with that pair must then give the measured
 ``W`` = 3 difference exactly, and the differences of every rate at
 ``W`` = 8, 9 and 10. At ``W`` = 10 the iteration of each rate must also
-equal the pipeline section's table (805, 747, 994 and 966 cycles). Every
+equal the pipeline section's table (778, 728, 934 and 939 cycles). Every
 pair in the search gives its own pair of iteration times, so a change of
 the hardware's write-back latency changes the figure, and a time that no
 pair explains fails the run. ``W`` = 8 to 10 use every word slot of a block
@@ -243,23 +259,38 @@ of another slot, moves the iteration of some rate there.
 
 The pipeline section alone does not predict the measured cycles. Read as
 written (``X`` = 8, the next iteration issued in the cycle after the last
-update, ``G`` = 2), the model gives 247, 303 and 804 cycles an iteration at
-``W`` = 1, 3 and 10, and the decoder takes 248, 304 and 805, which are also
+update, ``G`` = 2), the model gives 204, 285 and 777 cycles an iteration at
+``W`` = 1, 3 and 10, and the decoder takes 205, 286 and 778, which are also
 the figures of the specification's own table. The fit gives ``X`` = 8 and
 ``G`` = 3, one cycle more at each iteration boundary than the text says. The
-measured ``ctl_start`` to ``ctl_done`` time of a one-iteration decode at
-``W`` = 10 is likewise one cycle over the table's 15 + 6 cycles around the
+ROM order section gives the same boundary, a restart ``2 d + 8`` cycles after
+the start of an iteration's last row group. The measured ``ctl_start`` to
+``ctl_done`` time of a one-iteration decode at ``W`` = 10 (797 cycles) is
+likewise one cycle over the table's 15 cycles to the first read, the model's
+775 cycles from there to the last update and the table's 6 cycles after the
 stop, which fits a stopping check that ends one cycle after the update of the
-last edge. At ``W`` = 1 the first iteration is a further 10 cycles over the
-model. The section says only that the walk through the ROM can delay a
-layer's start at ``W`` = 1 by a few cycles, and the later iterations show no
-such delay, so the model leaves the walk out and the differences cancel it.
+last edge. At ``W`` = 1 (234 cycles, against 15 + 202 + 6) the first iteration
+is a further 10 cycles over the model. The section says only that the walk
+through the ROM can delay a layer's start at ``W`` = 1 by a few cycles, and
+the later iterations show no such delay, so the model leaves the walk out and
+the differences cancel it.
+
+The start rules of the bench's model are those of ``model/ldpc_schedule.py``,
+which chose the ROM order. On the base order (increasing block columns, no
+offsets) they give, with ``X`` = 8 and ``G`` = 3, 805, 747, 994 and 966
+cycles an iteration at ``W`` = 10 and 248 and 304 at ``W`` = 1 and 3, which
+are the times that release 1.1 measured on that order. The model thus
+explains the decoder's cycles on both orders. The ROM is the only file of the
+partition that release 1.2 changed, so its shorter iterations come from the
+order alone.
 
 The figure rests on these assumptions, which the ports cannot check: every
 edge has the same excess (the section says so), the update stage keeps its
 place two cycles before the write, and the ROM walk never delays an iteration
 after the first. A single edge with a longer write-back that changes no
-stall would not be seen.
+stall would not be seen. The model knows the ROM's order only from its copy
+of the specification's table. ``model/selftest.py`` holds the committed ROM
+to the model's table (section 2.6), and the bench's copy equals that table.
 
 2.4 Accesses after a reset
 --------------------------
@@ -315,10 +346,12 @@ Coupling      ``+faultK=coupling:SELECTOR:AGGRESSOR_ADDRESS:``     A write that 
                                                                    victim lie in different words.
 ============  ===================================================  ==========================================
 
-With no fault the models were checked against the kit's. Built once with
-each, the chip bench's nine runs printed the same lines on both in the
+With no fault the models were checked against the kit's once, on release
+1.0's RTL, when the fault runs were written. Built once with each, the chip
+bench's nine runs of that time printed the same lines on both in the
 simulator (seed 1), with the same check counts, byte comparisons and
-``FIGURE frame_latency`` (103,638).
+``FIGURE frame_latency`` (103,638 on that RTL). No comparison on the RTL of
+releases 1.1 and 1.2 is recorded.
 
 The fault bench (``tests/bist_faults/bist_faults_tb.sv``) drives the chip at
 its pins as the chip bench's ``bist`` run does. It sets ``CTRL.soft_reset``
@@ -386,6 +419,40 @@ functional traffic. Each macro has stuck-at faults at 16 of its bits, so a
 fault in the comparison of one collar instance alone can escape at the other
 bits of that macro.
 
+2.6 Model checks of the ROM order
+---------------------------------
+
+The ROM order of the specification's section 3.10 rests on the argument that
+neither of its freedoms changes a decoded value, and the cycle model of
+section 2.3 rests on the ROM holding the committed order. ``python3
+model/selftest.py`` checks both on every run with the three checks listed in
+the table below. On the present commit it printed ``26 passed, 0 failed, 2
+missed``, the misses being those of section 3.6. Each check was seen to fail
+once on the bad input given in the table, in a copy of the model and the ROM.
+
+==================  ================================================  ==========================================
+Check               What it shows                                     Seen to fail
+==================  ================================================  ==========================================
+``ROM order``       Each block row of every rate's order holds        Column 12 removed from row 0 of rate 1/2:
+                    exactly the row's blocks, and every shift plus    ``rate 0 row 0: columns ... are not the
+                    its offset fits the 7-bit field. The model's      row's blocks``. On every run the check
+                    decoder decodes 48 codewords (every rate at       also requires that a one-step change of
+                    ``W`` = 1, 3, 7 and 10, three noise levels) in    one channel LLR changes the compared
+                    eight iterations in the ROM order and in the      result, so the comparison can see a
+                    base order, with equal convergence flags,         change.
+                    iteration counts, posterior LLRs and bytes. 37
+                    of them do not converge in eight iterations,
+                    and 11 converge after 2 to 8.
+``ROM file``        The ROM that the committed order writes equals    The shift of one ROM entry raised by one:
+                    ``rtl/ldpc/ldpc_base_rom.sv``.                    ``rtl/ldpc/ldpc_base_rom.sv differs from
+                                                                      the committed order``.
+``schedule model``  The start rules of ``model/ldpc_schedule.py``     Write-back one cycle later: ``rate 0 W 10:
+                    give release 1.1's measured iterations on the     the start rules give 808, measured 805``.
+                    base order: 805, 747, 994 and 966 cycles at       Restart one cycle earlier: ``... give 804,
+                    ``W`` = 10, and 248 and 304 at ``W`` = 1 and 3    measured 805``.
+                    of rate 1/2.
+==================  ================================================  ==========================================
+
 3 Chip bench
 ============
 
@@ -420,10 +487,12 @@ clears it, since the settings may change only in soft reset. Registers that a
 run checks are read over SPI.
 
 Every case stream is played at the front end's real rate, so the chip bench's
-running time is set by the cases' lengths. To keep all runs within 40 s, host
+running time is set by the cases' lengths. To shorten the runs, host
 backpressure is applied in the ``aligned`` run, the impulse case is played
 in the ``bist`` run rather than in a run of its own, and the rate-5/6 mode
-case is not played.
+case is not played. Even so, the twelve runs take more than the 40 s that
+the sign-off command asks for, nearly half of it in the three full-size
+latency runs (section 7).
 
 3.2 Runs
 --------
@@ -512,6 +581,12 @@ value written. The measured frame of ``top_workload`` and of the
 arriving when it ends, so it is the first frame out. The run fails if another
 phase comes out first. The latency of every other frame is printed for
 information.
+
+The bench's ``clk`` runs at 8.334 ns, because its half period is rounded to
+the 1 ps precision, while the figure divides by 8.333 ns. With the fraction of
+a cycle before the first ``clk`` edge, the figure holds 10 cycles at rate 1/2
+and 12 at rates 3/4 and 5/6 that the chip does not spend (specification,
+section 12.2).
 
 3.4 Resets tested
 -----------------
@@ -622,8 +697,8 @@ rises in the other.
 3.6 Integer model
 -----------------
 
-The expected bytes of ``top_workload``, ``top_passes`` and the
-``top_interferer`` cases come from
+The expected bytes of ``top_workload``, the ``top_latency`` cases,
+``top_passes`` and the ``top_interferer`` cases come from
 ``model/chip.py``, which computes the chip's receive path with the integer
 arithmetic of the specification: the impulse detection and framing of the
 front end, the FFT with its rounding, the erasure weights, the preamble
@@ -900,7 +975,8 @@ byte, its three flags and ``host_valid`` with their values one cycle earlier,
 and counts each change as a check. A run that takes a host byte with no
 change counted fails. A bench variant that expects the change two cycles
 after the rise fails at the first change, so the assertion can fail. Every
-run but ``spi``, which moves no byte, sees between 99 and 1,435 changes.
+run but ``spi``, which moves no byte, sees between 74 (``passes``) and 2,356
+(``latency56``) changes.
 
 ``host_ready`` is sampled only three ``clk`` cycles after the edge that
 raises ``host_clk``. In the ``aligned`` run, with ``host_ready`` otherwise
@@ -927,7 +1003,8 @@ DR-2     Chip ``workload`` (``FIGURE frame_latency`` with phase 0 at three
          passes of eight iterations behind the other phases' FFTs) and
          partition ``workload`` (``FIGURE iteration_cycles``).
 DR-3     Chip ``workload`` through the frame latency only. The demapping and
-         refinement cycles cannot be seen at the pins.
+         refinement cycles cannot be seen at the pins. ``make
+         frame-account`` measures them inside the chip (section 8.1).
 DR-4     Chip ``resets``: soft reset in mid-frame with samples arriving
          through it, then the case from the first ``afe_clk`` edge after the
          release, and a soft reset in mid-output with codewords still in the
@@ -951,6 +1028,10 @@ DR-17    Every chip run checks the east output timing and the ``host_clk``
          waveform, ``resets`` across soft resets.
 DR-18    Chip ``bist``: soft reset cleared while BIST runs, no byte from the
          frame played meanwhile.
+RR-6     Chip ``workload``, ``latency34`` and ``latency56``: the worst-case
+         frame at rates 1/2, 3/4 and 5/6, each giving ``FIGURE
+         frame_latency``. Partition ``workload``: every rate's iteration
+         against the pipeline section's table.
 =======  ====================================================================
 
 6 Points the specification leaves open
@@ -993,7 +1074,10 @@ Partition after ``rst_n`` alone        No recovery is given. The top never
 Iteration boundary of the decoder      The next iteration is read three
                                        cycles after the last update, one more
                                        than the pipeline section says, as
-                                       fitted in section 2.3.
+                                       fitted in section 2.3. The ROM order
+                                       section's restart, ``2 d + 8`` cycles
+                                       after the last row group's start, is
+                                       the same boundary.
 Chip after a reset                     The earliest accesses of section 3.4,
                                        with one extra edge for a metastable
                                        first stage where the interface
@@ -1017,43 +1101,57 @@ The listed misses of this plan are the two of section 3.6: the two-bin test
 on every run and never counts them as passes, and ``model/search.py``
 reports the two-bin test on every run.
 
-The table below gives the result of each run on the present RTL, built by
-Verilator (``--binary --timing``) as the sign-off command builds it, with the
-simulation's wall time on one core. The runs were timed one after another on
-a machine running other jobs (load average 4 to 7 on 15 cores). The partition
-runs take 1.9 s in all. The chip runs took 43.3 s in all before the ``passes`` run was
-added, above the 40 s that the sign-off command asks for, which measured
-48 s under its own load. With ``passes`` its bench check took 35 s on
-a lightly loaded machine. The
-chip runs took 43.0 s on the same machine before the checks of section 3.5
-were added, so the excess comes from the cases' length, not from those
-checks. The ``interferer`` run was timed in the sign-off command's bench check
-with eight cores at a load average of about 16. That check passed all ten
-runs in 45 s, and its runs took 51 s in all.
+The table below gives the result of each run on the present RTL (commit
+96a043e), built by Verilator (``--binary --timing``) as the sign-off command
+builds it, with the simulation's wall time on one core. The sign-off
+command's bench check built both benches and passed every run, in 45 s for
+the partition with two jobs and in 84 s for the chip with three. Each run's
+binary was then timed alone with the check's own command line, one run after
+another, on a machine running other jobs (load average 13.5 to 14.9 on 15
+cores). The partition runs took 5.5 s in all and the chip runs 95.2 s. A
+second pass at a load average of 14.7 to 19.1 gave 4.6 s and 97.3 s, and
+single chip runs differed by up to 7 s between the passes (``workload``,
+17.1 s in the second). The chip runs are thus well over the 40 s that the
+sign-off command asks for, and the command's check notes 100 s for its runs.
+The ``workload``, ``latency34`` and ``latency56`` runs take 40 to 46 s of
+the total.
 
 ==============================  ======  ========  =================================================
 Run                             Result  Time (s)  Figures
 ==============================  ======  ========  =================================================
-Partition ``workload``          Pass    1.09      ``iteration_cycles`` 805, ``lanes`` 8,
-                                                  ``loop_excess`` 8
-Partition ``rates``             Pass    0.26
-Partition ``zero``              Pass    0.09
-Partition ``backpressure``      Pass    0.21
-Partition ``reset``             Pass    0.10
-Partition ``bist``              Pass    0.10
-Partition ``busy``              Pass    0.05
-Chip ``workload``               Pass    11.3      ``frame_latency`` 103,638
-Chip ``modes``                  Pass    11.5
-Chip ``erased``                 Pass    3.8
-Chip ``aligned``                Pass    1.9
-Chip ``backtoback``             Pass    4.2
-Chip ``spi``                    Pass    0.7       ``irq`` on the 5th ``clk`` edge after the write
-Chip ``resets``                 Pass    6.4
-Chip ``bist``                   Pass    3.6
-Chip ``passes``                 Pass    2.0
-Chip ``interferer``             Pass    8.4       Last byte 5,300, 9,030 and 10,919 cycles after
+Partition ``workload``          Pass    4.14      ``iteration_cycles`` 778, ``lanes`` 8,
+                                                  ``loop_excess`` 8. Iterations of 205 and 286
+                                                  cycles at ``W`` = 1 and 3
+Partition ``rates``             Pass    0.42
+Partition ``zero``              Pass    0.11
+Partition ``backpressure``      Pass    0.31
+Partition ``reset``             Pass    0.19
+Partition ``bist``              Pass    0.25
+Partition ``busy``              Pass    0.10
+Chip ``workload``               Pass    10.3      ``frame_latency`` 88,132
+Chip ``latency34``              Pass    15.3      ``frame_latency`` 104,205
+Chip ``latency56``              Pass    14.0      ``frame_latency`` 105,069
+Chip ``modes``                  Pass    14.0
+Chip ``erased``                 Pass    5.0
+Chip ``aligned``                Pass    2.7
+Chip ``backtoback``             Pass    5.9
+Chip ``spi``                    Pass    0.9       ``irq`` on the 5th ``clk`` edge after the write
+Chip ``resets``                 Pass    9.6
+Chip ``bist``                   Pass    4.6
+Chip ``passes``                 Pass    3.5
+Chip ``interferer``             Pass    9.4       Last byte 5,308, 8,597 and 10,403 cycles after
                                                   the last sample at one, two and three passes
 ==============================  ======  ========  =================================================
+
+Release 1.1's RTL gave a frame latency of 103,638, 122,879 and 120,575
+cycles at rates 1/2, 3/4 and 5/6, and every run passes against the same
+expected bytes as then. The specification's section 12 gives the cycle
+account of both releases. The ``interferer`` run's last bytes came 5,300,
+9,030 and 10,919 cycles after the last sample in release 1.1. Its codeword
+(rate 3/4, ``W`` = 3) takes one cycle more an iteration in the ROM order
+(370 against 369 by the model of section 2.3), so the one-pass frame ends 8
+cycles later. With two and three passes the posterior reads of release 1.2
+(specification, section 6.5) shorten the refinements by more than this.
 
 7.1 Mutants
 -----------
@@ -1262,6 +1360,11 @@ Script                             Target                  Measures             
 ``tests/bist_faults``              ``bist-faults``         Memory BIST of the RTL on SRAM models with      Every session as
                                                            injected stuck-at and coupling faults, and      listed
                                                            the failing macros that it reports
+``scripts/frame_account.py``       ``frame-account``       Every ``clk`` cycle of the measured frame of    The steps add up
+                                                           the chip bench's ``workload``, ``latency34``    to ``FIGURE
+                                                           and ``latency56`` runs, given to one step of    frame_latency``,
+                                                           the frame schedule by ``tb/frame_account.sv``   every run passes
+                                                           bound into the bench, on the RTL
 =================================  ======================  ==============================================  ===================
 
 Run 016 also ran an own check of antennas, ``antenna-strict``: a copy of
@@ -1280,6 +1383,19 @@ gates are judged with the drivers' diffusion given only as the LEF's
 ``bist-faults`` runs on the RTL alone, outside ``make signoff-checks``.
 Section 2.5 describes its runs. ``spare-table`` also runs outside
 ``make signoff-checks``, on the top's ECO database.
+
+``frame-account`` also runs on the RTL alone, outside ``make signoff-checks``.
+``python3 scripts/frame_account.py`` runs the three latency runs side by side
+on one thread each, writes the account by rate to
+``build/frame_account/account.rst`` and fails when a run fails, when a step of
+the monitor has no place in the schedule, or when a run's steps do not add up
+to its ``FIGURE frame_latency``. The monitor reads the units' state codes as
+constants of its own, and reports with ``$error`` a strobe that comes in
+another state than its code says, such as an edge issued outside the decoder's
+``RUN`` state. On the present RTL the 135 steps of each run added up to
+88,132, 104,205 and 105,069 cycles, the figures of section 7, and the target
+took 27 s. With a step left out (``--drop``) the script fails, as section 8.6
+gives. The specification's section 12 gives the account itself.
 
 The floorplan check judges utilization only at the first placement
 (``check``), against the level's target and tolerance. At later stages
@@ -1537,6 +1653,10 @@ Script                             Bad input and command                        
 ``tests/bist_faults``              The run list with the 18 fault sessions of       ``session 0: failing macros u_fb_a0, expected u_fb_a1``
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``
+``scripts/frame_account.py``       The FFT of the last symbol left out of the sum,  ``frame account of workload: FAIL, the steps add up to
+                                   ``--reuse --drop front.fft``                     86,140 cycles, FIGURE frame_latency is 88,132``, the
+                                                                                    same for the other two runs, ``frame account: FAIL,
+                                                                                    account.rst not written``
 =================================  ===============================================  ==========================================================
 
 The runs of ``antenna-strict-bad`` and ``scripts/antenna_report.py`` on bad
