@@ -784,13 +784,14 @@ Metal fill in the timing                   Sign-off's extraction leaves the fill
                                            effect of floating fill
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
-Liberty revision of the standard cells     The flow synthesizes, places and repairs
-                                           with the kit's standard-cell Liberty of
-                                           revision 0.1.4, and sign-off times with
-                                           revision 0.1.3. The Liberty enters the
-                                           input sums of every stage at both levels,
-                                           so aligning it re-synthesizes both. It
-                                           stays open until a later release
+Liberty revision of the standard cells     Closed. Sign-off now reads the kit's
+                                           Liberty, standard cells of revision 0.1.4
+                                           and every SRAM, which the flow builds
+                                           with. On release 1.1's build it takes
+                                           0.043 ns of setup at the partition and
+                                           0.018 ns at the top, and 0.007 and
+                                           0.009 ns of hold at the fast corner
+                                           (run 018)
 Starting utilization of the top            53.99% at the first placement, 985 um2
                                            under the band's edge of 54%, with the
                                            top synthesized with more effort and for

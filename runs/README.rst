@@ -38,6 +38,8 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 016    madras_rx   antenna        n/a      n/a       n/a     n/a       n/a    n/a
 017    ldpc_dec    release        +0.432   0         +0.069  n/a       0      639,534
 017    madras_rx   sign-off       +0.246   0         +0.030  n/a       0      967,008
+018    ldpc_dec    sign-off       +0.389   0         +0.062  n/a       n/a    n/a
+018    madras_rx   sign-off       +0.228   0         +0.021  n/a       n/a    n/a
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
 
 Run 016 built nothing: it ran the strict antenna check on run 015's GDS and

@@ -155,6 +155,58 @@ macro-clock-doc: macro-clock-table
 	@echo "$(MACRO_CLOCK_DOC) from $(MACRO_CLOCK_TABLE).rst"
 
 # ----------------------------------------------------------------------------
+# Endpoint slacks of each level's hand-off views on the flow package's
+# Liberty against the kit's: setup at the slow corner, hold at the fast
+# corner, in the functional mode. The views of another build are read with
+# LIBERTY_COMPARE_VIEWS=BUILD/handoff.
+# ----------------------------------------------------------------------------
+
+LIBERTY_COMPARE_DIR      ?= $(BUILD)/liberty_compare
+LIBERTY_COMPARE_VIEWS    ?= $(HANDOFF_DIR)
+LIBERTY_COMPARE_SESSIONS ?= 4
+STA_BIN                  ?= sta
+
+# The package holds no two-port SRAM, so both sets read the kit's
+PACKAGE_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+PACKAGE_SRAMS := $(filter RM_IHPSG13_1P_%,$(SRAMS))
+package_libs   = $(PACKAGE_LIB)/sg13g2_stdcell_$(1).lib $(foreach m,$(PACKAGE_SRAMS),$(PACKAGE_LIB)/$(m)_$(2).lib) \
+                 $(foreach m,$(filter-out $(PACKAGE_SRAMS),$(SRAMS)),$(KIT)/sg13g2_sram/lib/$(m)_$(2).lib)
+
+LIBERTY_package_slow ?= $(call package_libs,slow_1p08V_125C,slow_1p08V_125C) $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+LIBERTY_package_fast ?= $(call package_libs,fast_1p32V_m40C,fast_1p32V_m55C) $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+LIBERTY_kit_slow     ?= $(LIBS_SLOW)
+LIBERTY_kit_fast     ?= $(LIBS_FAST)
+
+LIBERTY_SESSIONS := $(foreach level,$(LEVELS),$(foreach set,package kit,$(foreach check,setup hold,$(level)/$(set)/$(check))))
+
+# $(call liberty_env,LEVEL,SET,CHECK,CORNER); the top reads the partition's
+# timing model
+liberty_env = LEVEL=$(1) CHECK=$(3) FLOW_CONFIG=flow/$(1)/config.tcl OUTPUT=$(LIBERTY_COMPARE_DIR)/$(1)_$(2)_$(3).tsv \
+              NETLIST=$(LIBERTY_COMPARE_VIEWS)/$(1).v SPEF=$(LIBERTY_COMPARE_VIEWS)/$(1)_$(4).spef \
+              SDC=$(LIBERTY_COMPARE_VIEWS)/$(1)_func.sdc PARTITION=$(if $(filter $(TOP),$(1)),$(PARTITION)) \
+              LIBS="$(LIBERTY_$(2)_$(4)) $(if $(filter $(TOP),$(1)),$(LIBERTY_COMPARE_VIEWS)/$(PARTITION)_$(4).lib)"
+
+define LIBERTY_SESSION_RULE
+.PHONY: liberty-session/$(1)/$(2)/$(3)
+liberty-session/$(1)/$(2)/$(3):
+	@mkdir -p $(LIBERTY_COMPARE_DIR)
+	@env $$(call liberty_env,$(1),$(2),$(3),$(if $(filter setup,$(3)),slow,fast)) \
+	    $(STA_BIN) -no_init -no_splash -threads 1 -exit scripts/liberty_compare.tcl > $(LIBERTY_COMPARE_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -5 $(LIBERTY_COMPARE_DIR)/$(1)_$(2)_$(3).log; echo "FAIL liberty_compare: session $(1) $(2) $(3)"; exit 1; }
+	@tail -1 $(LIBERTY_COMPARE_DIR)/$(1)_$(2)_$(3).log | sed 's/^/$(2): /'
+endef
+
+$(foreach session,$(LIBERTY_SESSIONS),$(eval $(call LIBERTY_SESSION_RULE,$(word 1,$(subst /, ,$(session))),$(word 2,$(subst /, ,$(session))),$(word 3,$(subst /, ,$(session))))))
+
+# Sessions of one thread each
+.PHONY: liberty-compare
+liberty-compare:
+	@rm -f $(LIBERTY_COMPARE_DIR)/*.tsv $(LIBERTY_COMPARE_DIR)/summary.txt
+	@echo "endpoint slacks on the package's and the kit's Liberty, views in $(LIBERTY_COMPARE_VIEWS)"
+	@$(MAKE) --no-print-directory -j $(LIBERTY_COMPARE_SESSIONS) $(addprefix liberty-session/,$(LIBERTY_SESSIONS))
+	@python3 scripts/liberty_compare.py $(LIBERTY_COMPARE_DIR) $(LEVELS)
+
+# ----------------------------------------------------------------------------
 # Proofs that stand in where the sign-off command's mutant proof is
 # undecided. The FFT write queue without the reset of its entry addresses
 # must give the same head whenever the head is valid.
