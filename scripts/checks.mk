@@ -209,13 +209,17 @@ liberty-compare:
 # ----------------------------------------------------------------------------
 # Proofs that stand in where the sign-off command's mutant proof is
 # undecided. The FFT write queue without the reset of its entry addresses
-# must give the same head whenever the head is valid.
+# must give the same head whenever the head is valid. The edge generator's
+# shift split, whose first payload register also loads while the split is
+# cleared, must give the same valid flags and shifts, and the same payload
+# whenever its output is valid.
 # ----------------------------------------------------------------------------
 
 PROOF_DIR ?= $(BUILD)/proofs
 
 .PHONY: mutant-proofs
-mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv tests/proofs/write_queue.sby
+mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv tests/proofs/write_queue.sby \
+               rtl/ldpc/ldpc_shift_split.sv tests/proofs/shift_split_miter.sv tests/proofs/shift_split.sby
 	@rm -rf $(PROOF_DIR)/write_queue && mkdir -p $(PROOF_DIR)/write_queue
 	@cp rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv tests/proofs/write_queue.sby $(PROOF_DIR)/write_queue/
 	@sed -e 's/^module fft_write_queue (/module fft_write_queue_changed (/' -e "/entry_addr\[i\] <= '0;/d" \
@@ -226,6 +230,17 @@ mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv
 	    if grep -q 'DONE (PASS' sby.log; then \
 	        echo "PASS proof/write_queue: the head is the same without the address reset whenever it is valid"; \
 	    else echo "FAIL proof/write_queue: see $(PROOF_DIR)/write_queue/sby.log"; exit 1; fi
+	@rm -rf $(PROOF_DIR)/shift_split && mkdir -p $(PROOF_DIR)/shift_split
+	@cp rtl/ldpc/ldpc_shift_split.sv tests/proofs/shift_split_miter.sv tests/proofs/shift_split.sby $(PROOF_DIR)/shift_split/
+	@sed -e 's/^module ldpc_shift_split #(/module ldpc_shift_split_changed #(/' \
+	    -e '0,/end else if (clear) begin/s//end else if (clear) begin\n      if (advance) payload_1 <= in_payload;/' \
+	    rtl/ldpc/ldpc_shift_split.sv > $(PROOF_DIR)/shift_split/ldpc_shift_split_changed.sv
+	@grep -q 'if (advance) payload_1 <= in_payload;' $(PROOF_DIR)/shift_split/ldpc_shift_split_changed.sv \
+	    || { echo "FAIL proof/shift_split: the changed copy lacks the payload load"; exit 1; }
+	@cd $(PROOF_DIR)/shift_split && sby -f shift_split.sby prove > sby.log 2>&1; \
+	    if grep -q 'DONE (PASS' sby.log; then \
+	        echo "PASS proof/shift_split: valid flags, shifts and every valid payload are the same with the payload loaded under clear"; \
+	    else echo "FAIL proof/shift_split: see $(PROOF_DIR)/shift_split/sby.log"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # All of the project's own sign-off checks
