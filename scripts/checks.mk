@@ -242,6 +242,26 @@ mutant-proofs: rtl/frontend/fft_write_queue.sv tests/proofs/write_queue_miter.sv
 	        echo "PASS proof/shift_split: valid flags, shifts and every valid payload are the same with the payload loaded under clear"; \
 	    else echo "FAIL proof/shift_split: see $(PROOF_DIR)/shift_split/sby.log"; exit 1; fi
 
+# The same change proved on the whole edge generator: its valid flag is the
+# same, and every field of a valid edge. About ten minutes on one core, so
+# it stays out of the sign-off checks.
+.PHONY: mutant-proof-edge-gen
+mutant-proof-edge-gen: rtl/ldpc/ldpc_edge_gen.sv rtl/ldpc/ldpc_shift_split.sv rtl/ldpc/ldpc_base_rom.sv \
+                       tests/proofs/edge_gen_miter.sv tests/proofs/edge_gen.sby
+	@rm -rf $(PROOF_DIR)/edge_gen && mkdir -p $(PROOF_DIR)/edge_gen
+	@cp $^ $(PROOF_DIR)/edge_gen/
+	@sed -e 's/^module ldpc_shift_split #(/module ldpc_shift_split_changed #(/' \
+	    -e '0,/end else if (clear) begin/s//end else if (clear) begin\n      if (advance) payload_1 <= in_payload;/' \
+	    rtl/ldpc/ldpc_shift_split.sv > $(PROOF_DIR)/edge_gen/ldpc_shift_split_changed.sv
+	@sed -e 's/^module ldpc_edge_gen (/module ldpc_edge_gen_changed (/' -e 's/^  ldpc_shift_split #(/  ldpc_shift_split_changed #(/' \
+	    rtl/ldpc/ldpc_edge_gen.sv > $(PROOF_DIR)/edge_gen/ldpc_edge_gen_changed.sv
+	@grep -q 'ldpc_shift_split_changed #(' $(PROOF_DIR)/edge_gen/ldpc_edge_gen_changed.sv \
+	    || { echo "FAIL proof/edge_gen: the changed copy does not use the changed split"; exit 1; }
+	@cd $(PROOF_DIR)/edge_gen && sby -f edge_gen.sby prove > sby.log 2>&1; \
+	    if grep -q 'DONE (PASS' sby.log; then \
+	        echo "PASS proof/edge_gen: every valid edge is the same with the split's payload loaded under clear"; \
+	    else echo "FAIL proof/edge_gen: see $(PROOF_DIR)/edge_gen/sby.log"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # All of the project's own sign-off checks
 # ----------------------------------------------------------------------------
