@@ -1158,20 +1158,20 @@ cycles later. With two and three passes the posterior reads of release 1.2
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 more in control logic, and runs both benches on each. The table below
-gives the figures of run 017 (commit da588d2, release 1.1) with the benches
-of this plan. The partition's figures and the top's control draw are those
-of release 1.0; the top's draw over all modules adds survivor 6 to release
-1.0's four and catches one mutant fewer (release 1.0: 26 of 30). In run
-017's whole run mutant 1 of the top (a reset synchronizer stage inverted) ended as hung on
-``aligned``, which the command counts as caught; in run 015 ``passes``
-caught it.
+gives the figures of run 019 (release 1.2) with the benches of this plan.
+Both levels' draws are the same mutants as in release 1.1 (run 017), at the
+same places of the RTL. The partition's verdicts are release 1.1's. At the
+top the command proved C-6 equivalent, which it had left undecided in every
+run of release 1.1, and left C-14 undecided, which it had proved equivalent
+in runs 015 and 017, so the top again catches 25 of 30. In run 019 mutants
+1 and 29 ended as hung on ``aligned``, which the command counts as caught.
 
 =============  ========  ========  ====  ==========================================
 Level          Draw      Caught    Bar   Survivors
 =============  ========  ========  ====  ==========================================
 ``ldpc_dec``   All       26 of 30  26    9, 14, 17, 27
 ``ldpc_dec``   Control   18 of 20  14    98, 100
-``madras_rx``  All       25 of 30  26    6, 12, 15, 25, 28
+``madras_rx``  All       25 of 30  26    12, 14, 15, 25, 28
 ``madras_rx``  Control   17 of 20  14    94, 105, 106
 =============  ========  ========  ====  ==========================================
 
@@ -1258,20 +1258,38 @@ C-105       FFT write queue: one bit of entry 1        Entry 1 takes the bit of 
 C-106       Partition ``zw`` register loaded in        The chip's ``W`` comes from ``FRAME_CFG``,
             every cycle but the start                  which may change only in soft reset, and the
                                                        soft reset also resets the partition.
-C-6         FFT write queue entry addresses not        ``head_addr`` reaches the FFT buffer only while
-            reset (draw of release 1.1, run 013)       ``head_valid`` is high, and every entry that a
-                                                       valid head reads was pushed after the reset.
-                                                       ``make mutant-proofs`` proves it on the queue.
+C-14        Edge generator's shift split: its first    The split's valid flag is cleared as before, so
+            payload register also loads while the      the payload loaded then belongs to no valid
+            split is cleared                           entry, and it leaves the split only inside
+                                                       entries that are not valid, which the edge
+                                                       generator passes on as not valid and the
+                                                       decoder never takes. ``make mutant-proofs``
+                                                       proves the split's valid flags, shifts and
+                                                       every valid payload the same, and ``make
+                                                       mutant-proof-edge-gen`` every valid edge of
+                                                       the whole generator.
 ==========  =========================================  ================================================
 
-In release 1.1's draw the top catches 25 of 30 mutants, one fewer than the
-command's bar of 26, and C-6 is the fifth survivor. The command's proof of
-C-6 stays undecided in run 013, in a retry of the check alone, in runs 015
-and 016, and in run 017, the run that release 1.1 is cut from. Its patience setting does not help: with it at 40 the
-command still gave each survivor's equivalence proof 20 s of CPU and its
-idle-pin analysis 37 s (run 016). A testbench may not reach inside the
-design, so the item is a tool row of ``signoff/pending`` and ``make
-mutant-proofs`` stands in for it (section 8).
+C-6, the FFT write queue's entry addresses not reset, is no longer a
+survivor: the command proved it equivalent in run 019. ``make
+mutant-proofs`` still proves it on the queue (section 8).
+
+In release 1.2's draw the top catches 25 of 30 mutants, one fewer than the
+command's bar of 26, and C-14 is the fifth survivor. The command's proof of
+C-14 ends undecided in run 019 and in a mutant check of the same RTL before
+it, where it was decided in runs 015 and 017 on the same split and edge
+generator with release 1.1's ROM. C-14 changes no output, so no test can
+catch it, and a testbench may not reach inside the design. The item is a
+tool row of ``signoff/pending``, and ``make mutant-proofs`` stands in for it
+(section 8). In release 1.1 the same row stood for C-6, whose proof ended
+undecided in runs 013, 015, 016 and 017 under CPU limits that the command's
+patience setting does not raise (run 016).
+
+P-27's reason rests on decodes of zeros timed on release 1.1's ROM order at
+every ``W``. On release 1.2's order the partition bench times every rate at
+``W`` = 8, 9 and 10 against its schedule model with the mutant in place (run
+019), and the times agree, so the flag decides no start there. Other sizes
+were not timed again.
 
 The checks added before these are those of sections 2.2 (``reset`` on the
 last byte, every rate at ``W`` = 8 to 10), 3.5 and 4 (outputs at rest). They
