@@ -12,15 +12,19 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the build of release 1.1, run 017,
-unless a figure names another run. Run 017 is a build of commit da588d2 by
+The figures of these notes come from the build of release 1.2, run 019,
+unless a figure names another run. Run 019 is a build of commit 96a043e by
 ``make signoff`` in a fresh clone with an empty build folder, followed by
-``make release`` of each level and ``make handoff`` on the same build. Its
-databases, GDS files and hand-off folder are byte for byte those of run 015
-(commit 45ee919), and its sign-off and own-check figures are the same, so a
-figure that names run 015 holds for run 017 too. Release 1.1 is released
-from that run with the top not signed off by the sign-off command, for the
-one reason given in section 13.
+``make release`` of each level and ``make handoff`` on the same build.
+Release 1.2 is released from that run with the top not signed off by the
+sign-off command, for the one reason given in section 13. The partition
+gave SIGNOFF PASS in its whole run and in its release run. The top's release run
+passed its 30 other checks and failed on the mutant check alone.
+
+Against release 1.1 the RTL differs in the decoder's ROM order and in
+``soft_symbol`` (section 14), and every level was laid out again. The die's
+LEF abstract, the constraint files, the lead list and the bonding diagram of
+the hand-off folder are byte for byte those of release 1.1.
 
 1 Package and pads
 ==================
@@ -63,8 +67,8 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the layout after the ECO of run 015
-(commit 45ee919, ECO database of 26 December 2026, 05:19). The script wrote
+The table below is the lead list of the layout after the ECO of run 019
+(commit 96a043e, ECO database of 26 December 2026, 19:54). The script wrote
 it again from that build without a change, and passed on it with all 80
 leads. X and Y give the centre of the bond pad in um from the die's lower
 left corner.
@@ -87,8 +91,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 017 (commit
-da588d2).
+The table below gives the result on the layout of run 019 (commit
+96a043e).
 
 =======================================  ============================
 Figure                                   Value
@@ -133,8 +137,8 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs of run 017 found 0.918% on ``VDD`` and 0.651% on ``VSS``
-at the top, and 0.091% on ``VDD`` and 0.148% on ``VSS`` in the partition.
+The sign-off runs of run 019 found 0.786% on ``VDD`` and 0.570% on ``VSS``
+at the top, and 0.073% on ``VDD`` and 0.100% on ``VSS`` in the partition.
 
 3 Clocks
 ========
@@ -161,16 +165,16 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 017 (commit da588d2), with the parasitics of that run's sign-off of
-both levels, gave the figures of the table below. The tree reaches 12,365
+of run 019 (commit 96a043e), with the parasitics of that run's sign-off of
+both levels, gave the figures of the table below. The tree reaches 12,366
 flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
 
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.045 ns    0.942 ns    3.5 ns
-Skew over flops and SRAM clock pins     0.189 ns    0.115 ns    0.6 ns
+Insertion from the ``clk`` pad          2.194 ns    0.988 ns    3.5 ns
+Skew over flops and SRAM clock pins     0.209 ns    0.101 ns    0.6 ns
 ======================================  ==========  ==========  =======
 
 4 Reset
@@ -268,12 +272,12 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 017 (commit da588d2)
-kept +0.220 ns of setup (slow) over every path of the chip. Its least hold
-slack (fast) was +0.021 ns, into the input pins of the SRAM ``u_fb_a0``
-(section 10). The sign-off run of the top in run 017 timed the same layout with these
-budgets in every mode at the slow, typical and fast corners, and its slack
-check passed all 72 items. The table below gives the slack at the
+The flat timing of both levels on the layout of run 019 (commit 96a043e)
+kept +0.238 ns of setup (slow) over every path of the chip. Its least hold
+slack (fast) was +0.048 ns, into the input pins of the SRAM ``u_fb_a1``
+(section 10). The sign-off run of the top in run 019 timed the same layout
+with these budgets in every mode at the slow, typical and fast corners, and
+its slack check passed all 72 items. The table below gives the slack at the
 ports, in ns, as that run's timing lists it: the least slack of the paths
 that are the worst into an endpoint and start at an input of the group, or
 end at one of its outputs. A port whose paths are the worst into no endpoint
@@ -286,31 +290,34 @@ and ``test_mode`` is held at a constant in every mode.
 Ports                       Modes        Setup     Setup     Hold      Hold
                                          slow      fast      slow      fast
 ==========================  ===========  ========  ========  ========  ========
-West inputs                 func, mbist  +57.911   +58.563   +4.137    +4.622
-West inputs                 shift        +23.467   +23.758   +14.338   +15.222
-``spi_cs_n``, ``spi_mosi``  func, mbist  +4.162    +4.520    +0.665    +0.272
-``spi_cs_n``, ``spi_mosi``  shift        +22.163   +23.152   +15.802   +15.860
-``host_ready``              func, mbist  +1.801    +6.511    --        --
+West inputs                 func, mbist  +57.607   +58.460   +4.148    +4.608
+West inputs                 shift        +23.300   +23.669   +14.169   +15.163
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.328    +4.587    +0.800    +0.305
+``spi_cs_n``, ``spi_mosi``  shift        +22.440   +23.266   +15.617   +15.751
+``host_ready``              func, mbist  +2.076    +6.601    --        --
 ``host_ready``              shift        --        --        --        --
-``rst_n``                   func, mbist  +6.023    +7.413    n/a       n/a
-``rst_n``                   shift        +17.626   +21.391   +14.550   +15.322
-``scan_in``                 func, mbist  +0.444    +3.120    +0.833    +0.237
-``scan_in``                 shift        +20.817   +22.721   +0.833    +0.237
+``rst_n``                   func, mbist  +5.264    +7.107    n/a       n/a
+``rst_n``                   shift        +18.399   +21.592   +14.312   +15.210
+``scan_in``                 func, mbist  +0.237    +3.000    +1.108    +0.384
+``scan_in``                 shift        +20.453   +22.556   +0.992    +0.332
 ``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
-``scan_en``                 shift        +19.528   +22.027   +0.525    +0.172
-East outputs                func, mbist  +10.118   +10.463   +4.572    +5.435
-East outputs                shift        +105.119  +105.464  +36.239   +37.102
-``spi_miso``                func, mbist  +22.280   +26.653   +56.180   +52.335
-``spi_miso``                shift        +16.061   +20.502   +6.382    +2.473
-``irq``                     func, mbist  +2.841    +6.033    +6.359    +2.480
-``irq``                     shift        +16.061   +20.484   +6.359    +2.480
+``scan_en``                 shift        +19.273   +21.899   +0.775    +0.288
+East outputs                func, mbist  +10.410   +10.481   +4.780    +5.499
+East outputs                shift        +105.411  +105.482  +36.447   +37.166
+``spi_miso``                func, mbist  +22.566   +26.746   +55.916   +52.239
+``spi_miso``                shift        +16.011   +20.469   +6.397    +2.467
+``irq``                     func, mbist  +2.635    +5.970    +6.581    +2.544
+``irq``                     shift        +15.644   +20.335   +6.581    +2.544
 ``scan_out``                func, mbist  n/a       n/a       n/a       n/a
-``scan_out``                shift        +14.390   +19.947   +7.117    +2.694
+``scan_out``                shift        +13.663   +19.638   +7.260    +2.778
 ==========================  ===========  ========  ========  ========  ========
 
-The least port slack, +0.172 ns, is the hold slack of ``scan_en`` into the
-scan enable of ``u_spi_regs.read_address[3]`` at the fast corner, in the
-``shift`` mode. ``scripts/port_slack.py`` writes this table from the top's
+The least port slack, +0.237 ns, is the setup slack of ``scan_in[1]`` into
+the scan data input of ``u_spi_regs.bit_count[0]``, a flop on ``spi_sclk``,
+at the slow corner in the ``func`` and ``mbist`` modes. The path is held to
+the one-period bound of the paths from ``clk`` to ``spi_sclk``, and it is
+also the least setup slack of the top's sign-off run and of the flat
+timing. ``scripts/port_slack.py`` writes this table from the top's
 sign-off run (``python3 scripts/port_slack.py build/signoff/madras_rx``).
 
 6 Board load
@@ -338,13 +345,22 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 017 (commit da588d2) every
-chain holds 3,176 flops, 1,686 at the top and 1,490 in the partition, except
-chain 2 with 1,687 and 1,489. In the same run ``make scan-shift`` simulated
-the netlists after the ECO of both levels and shifted through each of the
-four chains of the chip and of the partition without a mismatch, and counted
-the 42 spare flip-flops apart from the chains (verification plan, section
-8.5).
+pins must be held at 0. On the layout of run 019 (commit 96a043e) the
+chains hold the flops of the table below.
+
+=====  =====  =========  =====
+Chain  Top    Partition  Total
+=====  =====  =========  =====
+0      1,686  1,490      3,176
+1      1,687  1,490      3,177
+2      1,687  1,489      3,176
+3      1,686  1,490      3,176
+=====  =====  =========  =====
+
+In the same run ``make scan-shift`` simulated the netlists after the ECO of
+both levels and shifted through each of the four chains of the chip and of
+the partition without a mismatch, and counted the 42 spare flip-flops apart
+from the chains (verification plan, section 8.5).
 
 7.2 Memory BIST
 ---------------
@@ -419,33 +435,33 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 017 (commit da588d2) holds the files of the table below,
-with their sizes and SHA-256 sums, the same as run 015's. ``sha256sum -c madras_rx.sha256`` passed
+The folder of run 019 (commit 96a043e) holds the files of the table below,
+with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
 on it, and the sum of ``madras_rx.sha256`` itself is
-ff9653072f2d4176bd0307c3e75843236ab9681d8e98800ef8c0db87dbb30a7a.
+a0756e72464a441706adc834e3c7f5e4a0730cdb77e36b8307d95e5ae595f666.
 
 =========================  ===========  ================================================================
 File                             Bytes  SHA-256
 =========================  ===========  ================================================================
-``madras_rx.gds``          196,776,406  7e39a90085f6c588e8da14aecf051de27bac395b0a3757fde844f7f40cc5c967
-``madras_rx.v``             21,114,431  f16fc039c939888ff1c35020cc8f88ddbb7e99e365eb97b4e16e74aa1d9d9c92
-``madras_rx.pg.v``          29,251,297  402c28793a60e04f471f5b96b0b8036f09846dbd2378e8c8b186587f07863de9
+``madras_rx.gds``          196,517,780  8ef2c83cd31d58fd45a919abbbcbaf9aa041174376bea4fc14bcecb7d5d29323
+``madras_rx.v``             21,279,513  a119927c9f4714c54734fecb4fc3ea7c5ca103908e44d5a8878e97fe34d5f76d
+``madras_rx.pg.v``          29,478,185  edd6bf9e1a2b57c8bf0f6a2bcd272fb9fce1f82f91ba9386d7f6993f77f6c68f
 ``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
-``madras_rx_slow.lib``         112,190  4bf81fae8c68cb286213b151517dabc3fca6feac630dc80634606fc50133d9b9
-``madras_rx_typ.lib``          111,774  78329486f4b66a7e7c022b79f532c1260193d7b813db2450915d066ec7b9167b
-``madras_rx_fast.lib``         112,284  3a07a410abc1e433fad85859ce3ed64fda09c95ee43e261bf278d88b4520c96f
-``ldpc_dec.v``               7,366,555  988c4aae4383428d14203ef33abb5a322e9049ca864227dae33d05c25dd6f047
-``ldpc_dec.pg.v``           10,337,745  acb3a13339cb99ca592681f6847368893f4bdf3f05894e235b610fe63d8c5966
-``ldpc_dec.lef``                91,025  7acca18514b788ed59a7898e0f4ef1e5e7abd1fb2431f8879af20662bf15829c
-``ldpc_dec_slow.lib``          696,157  02bdbd56c899661a3ebf5081c574430fad6103908222ce7bc752966cd3629fbe
-``ldpc_dec_typ.lib``           692,509  0c62f91bf74d9e23e1519d64a1b48c6088a1a4aa85a5293f0014a8f4bc62346e
-``ldpc_dec_fast.lib``          700,371  46fea22e31fde638f21d23429fda0ba42b37288264856e5a3aba23b6c33c30f7
-``ldpc_dec_slow.spef``      53,210,563  e9c3982b3dd02c9604d7d1c937321dbe18f32aa5bf31991002941b3985c067e7
-``ldpc_dec_typ.spef``       53,210,560  a5c6760a6264fa2c42516699246d95b6150c84610baaadfbdb5e081d2c3ead60
-``ldpc_dec_fast.spef``      53,210,563  eed80b0818bb5f0ac23c9284120c11027fc575c4d96c6101d34050ab1f5e133a
-``madras_rx_slow.spef``     92,721,641  1d321496fca0811a7da702c2744badfec9a32cc26a2f6a21fffa2624a4a5d48b
-``madras_rx_typ.spef``      92,721,638  2340e98e57068e0b162d3e3fadfbe299e74c687c3170e40689ad1e062a78e082
-``madras_rx_fast.spef``     92,721,641  7960096e4eead4d512d04add955dabba17c25e624909205591fb7eaf98f1645e
+``madras_rx_slow.lib``         112,021  d651df791af2eb94740c60a12f3324c34477de66afaf5888643a8c6159796844
+``madras_rx_typ.lib``          111,743  5587b71baeb79b493d685f7096e0bb9363a88d89050b1f35a8c4d479f544a37a
+``madras_rx_fast.lib``         112,277  227069e0d34c82a6756878492c5edc0f22e07c88133ba55a25ece83eecf3e471
+``ldpc_dec.v``               7,452,511  cc0374db901f846a886ee4f25ed0589225d9eec1d830fadff3223cb06abf4844
+``ldpc_dec.pg.v``           10,450,161  ec344880c3758415840f0d34ab1e49704a8b9e0ebfc8e6b182f9d40b36ba058c
+``ldpc_dec.lef``                90,873  7cfead5bf464214d67978d92be00d8a9da9de9147e6d6beac43edd12e3f8d2df
+``ldpc_dec_slow.lib``          695,815  fafff4351426376f80195f7735becc126d394233d6e6e005be9e3d1d383bea79
+``ldpc_dec_typ.lib``           692,955  3353279cd3b5f28599a293da72fc0000a95c45e4f0a318279ef979ad572d2c02
+``ldpc_dec_fast.lib``          699,454  f47e995de77e5d8f1ee1d791f896178d23dad914c1b3b180cab31db0c4225817
+``ldpc_dec_slow.spef``      54,043,394  b3bf16383d661cd93790f6dc268b0c50aa495c1cc8c22fadf7778e8685d389da
+``ldpc_dec_typ.spef``       54,043,391  9e0df5e7e999fe7d4cb819902518094aedb5a964db19391fc61c71d2561c8e83
+``ldpc_dec_fast.spef``      54,043,394  eefb0a29a19dde306aff772f02667aefda4871c3aaffa52586e066afec563e53
+``madras_rx_slow.spef``     91,863,841  c086ef8a0d648aee7c3152bb4e04853950add088339ac526c205db3894a12414
+``madras_rx_typ.spef``      91,863,838  9c43de1b7ec309d7ee9df878136ea8af30c94af7f75989e6238e53b076443234
+``madras_rx_fast.spef``     91,863,841  545e66ac5d7e6004b2668f509da6263e6fecd52a7c22007eefe16d5addccec03
 ``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
 ``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
 ``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
@@ -478,29 +494,29 @@ scale of the table (``build/LEVEL/final/LEVEL_slow.spef`` and
 from a bond pad to its I/O cell have no wire and are timed on their pins'
 capacitance, as sign-off does.
 
-The flat timing of run 015 (commit 45ee919) was run on the same netlists
-with sign-off's parasitics, which is the default, and with the flow's
-(``make flat-timing FLAT_PARASITICS=flow``). The table below compares the
-two. Slacks are the worst over the three modes, and the difference is the
-flow's figure less sign-off's.
+The flat timing of run 019 (commit 96a043e) used sign-off's parasitics,
+which is the default. The same timing on the flow's parasitics
+(``FLAT_PARASITICS=flow``) was run afterwards on that build's netlists. The
+table below compares the two. Slacks are the worst over the three modes, and
+the difference is the flow's figure less sign-off's.
 
 =======================================  ==========  ==========  ==========
 Figure                                   Sign-off    Flow        Difference
 =======================================  ==========  ==========  ==========
-Setup slack, slow                        +0.220 ns   +0.243 ns   +0.023 ns
-Setup slack, fast                        +3.100 ns   +3.109 ns   +0.009 ns
-Hold slack, slow                         +0.179 ns   +0.192 ns   +0.013 ns
-Hold slack, fast                         +0.021 ns   +0.042 ns   +0.021 ns
-Insertion from the ``clk`` pad, slow     2.045 ns    2.002 ns    -0.043 ns
-Insertion from the ``clk`` pad, fast     0.942 ns    0.842 ns    -0.100 ns
-Skew, slow                               0.189 ns    0.211 ns    +0.022 ns
-Skew, fast                               0.115 ns    0.068 ns    -0.047 ns
+Setup slack, slow                        +0.238 ns   +0.264 ns   +0.026 ns
+Setup slack, fast                        +3.000 ns   +3.023 ns   +0.023 ns
+Hold slack, slow                         +0.218 ns   +0.226 ns   +0.008 ns
+Hold slack, fast                         +0.048 ns   +0.068 ns   +0.020 ns
+Insertion from the ``clk`` pad, slow     2.194 ns    2.143 ns    -0.051 ns
+Insertion from the ``clk`` pad, fast     0.988 ns    0.898 ns    -0.090 ns
+Skew, slow                               0.209 ns    0.236 ns    +0.027 ns
+Skew, fast                               0.101 ns    0.089 ns    -0.012 ns
 =======================================  ==========  ==========  ==========
 
 Both runs passed every item of the flat timing. The flow's parasitics give
-up to 0.023 ns more setup slack and up to 0.021 ns more hold slack, an
-insertion up to 0.100 ns shorter, and a skew 0.022 ns larger at the slow
-corner and 0.047 ns smaller at the fast corner.
+up to 0.026 ns more setup slack and up to 0.020 ns more hold slack, an
+insertion up to 0.090 ns shorter, and a skew 0.027 ns larger at the slow
+corner and 0.012 ns smaller at the fast corner.
 
 The views cover the corners and modes of the table below.
 
@@ -567,8 +583,8 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 017: +0.246 ns setup,
-                                            +0.030 ns hold)
+                                            its routed layout (run 019: +0.237 ns setup,
+                                            +0.048 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
                                             judge
@@ -604,12 +620,12 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below were written by ``make macro-clock-doc`` on run 015 (commit 45ee919)
+below were written by ``make macro-clock-table`` in run 019 (commit 96a043e)
 with the parasitics of that run's sign-off, and their header names the run.
-At the slow corner the clock reaches an SRAM's clock pin between 0.103 ns
-earlier (``u_fb_b0``) and 0.086 ns later (``u_fft_buf``) than the flops
-around it. The least hold slack at a macro is +0.021 ns at the fast corner,
-into ``u_fb_a0``, which is also the least hold slack of the flat timing.
+At the slow corner the clock reaches an SRAM's clock pin between 0.152 ns
+earlier (``u_ldpc/u_llr0``) and 0.089 ns later (``u_fb_a1``) than the flops
+around it. The least hold slack at a macro is +0.048 ns at the fast corner,
+into ``u_fb_a1``, which is also the least hold slack of the flat timing.
 
 .. include:: macro_clock.rst
 
@@ -687,7 +703,8 @@ must report no other.
 ----------------------------
 
 The tables below are written by ``make spare-doc`` from the top's ECO
-database of the release build, and their header names the build.
+database of the release build, here run 019's (commit 96a043e), and their
+header names the build.
 
 .. include:: spare_cells.rst
 
@@ -705,54 +722,63 @@ Sign-off's extraction leaves the fill out. The timing with fill is therefore
 measured by the project's own checks, ``make fill-timing`` for each level
 and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
 which bounds the effect of the floating fill in the GDS. Both fail on a
-negative slack. Their figures for release 1.1 are given in the record of
-run 017 (flat with fill +0.124 ns setup and +0.061 ns hold). A change made
-after release must lay the fill again on its own
-database and pass both checks, because moved or new wires would otherwise
-meet the released fill.
+negative slack. Both passed in run 019. With fill the flat timing kept
++0.135 ns of setup at the slow corner and +0.089 ns of hold at the fast
+corner. The fill took at most 0.164 ns of setup slack in the partition and
+0.279 ns at the top (in the ``shift`` mode), and it raised the hold slack of
+both levels, by up to 0.041 ns and 0.021 ns. A change made after release
+must lay the fill again on its own database and pass both checks, because
+moved or new wires would otherwise meet the released fill.
 
 13 Open items
 =============
 
-Release 1.1 is released from run 017 (commit da588d2) with the top not
+Release 1.2 is released from run 019 (commit 96a043e) with the top not
 signed off by the sign-off command. In that run the partition gave SIGNOFF
 PASS in its whole run with 29 checks passed, and its release run on the same
 build passed with 30. The top's whole run gave SIGNOFF OPEN with 29 checks
-passed: its mutant check caught 25 of 30 mutants, 83.333% against at least
-85%, and the one survivor that no test can reach, the reset of the FFT write
-queue's entry addresses removed, is a tool row of ``signoff/pending`` because
-the command's proof of it ends undecided. ``make mutant-proofs`` stands in
-for it. A release run admits nothing open: the top's release run on the same
-build passed its 30 other checks and failed on the mutant check alone. Both
-whole runs passed the lock check on the limits, and the kit's DRC deck passed
-at both levels, with its density rules at the top. The antenna sign-off of
-both levels is the command's. The project's own checks of the same run
-(``make signoff-checks``) passed every item, among them the starting
-utilization (53.99% at the first placement, against 52% +- 2), the check of
-the routed layout, which found no signal net or pin above Metal5, the scan
-shift, the flat timing and the flat timing with fill. Release 1.0 (commit
-e04fb92, run 012) is the last release signed off at both levels.
+passed. Its mutant check caught 25 of 30 mutants, 83.333% against at least
+85%. The fifth survivor, 14, is the edge generator's shift split loading its
+first payload register while the split is cleared. It changes no output, so
+no test can catch it, and the command's proof of it ends undecided, where it
+was decided in runs 015 and 017. It is a tool row of ``signoff/pending``,
+and ``make mutant-proofs`` and ``make mutant-proof-edge-gen`` stand in for
+it (verification plan, section 7.1). Both proofs of the split were added
+after the run, whose own checks proved the FFT write queue alone. Survivor
+6, the reset of that queue's entry addresses removed, which was release
+1.1's open item, was proved equivalent by the command in run 019. A release
+run admits nothing open. Both whole runs passed the lock check on the
+limits, and the kit's DRC deck passed at both levels, with its density rules
+at the top. The antenna sign-off of both levels is the command's. The
+project's own checks of the same run (``make signoff-checks``) passed every
+item, among them the starting utilization (53.9% at the first placement,
+against 52% +- 2), the check of the routed layout, which found no signal net
+or pin above Metal5, the scan shift, the flat timing and the flat timing
+with fill. Release 1.0 (commit e04fb92, run 012) is the last release signed
+off at both levels.
 
 Antennas across the partition's edge are a weakness found by reasoning. The
 top is built and signed off with the partition as its LEF abstract, so the
 wires from the partition's drivers to the top's gates are judged with the
 drivers' diffusion given only by the abstract, not by the partition's own
-layout. The partition's 93 outputs, on Metal3 (80) and Metal2 (13), drive
-227 gate inputs at the top, none of them with a diode; 121 of its 122
-inputs other than ``clk`` have the diode that the ``route_global`` stage places
-beside each, and the net into ``scan_en`` has none. The one look at those
-wires in the whole GDS is run 016: a copy of the kit's antenna deck, made
-strict so that a driver joined only through a higher metal protects no wire
-below it, found no gate over its ratios in run 015's top GDS, which is run
-017's byte for byte. That check was taken out of the project (the project
-writes no copy of the command's checks) and is not repeated.
+layout. In run 019 the partition's 93 outputs, on Metal3 (80) and Metal2
+(13), drive 230 gate inputs at the top, none of them with a diode. Each of
+its 122 inputs other than ``clk`` has on its net the diode that the
+``route_global`` stage places beside each input. The one look at those wires
+in a whole GDS is run 016, on release 1.1's top GDS: a copy of the kit's
+antenna deck, made strict so that a driver joined only through a higher
+metal protects no wire below it, found no gate over its ratios. That check
+was taken out of the project (the project writes no copy of the command's
+checks), so release 1.2's GDS has had no such look.
 
 The partition's LEF (``ldpc_dec.lef`` of section 8.1) carries the antenna
 figures of its pins, which an integrator's tools read: each of its 123
-inputs, ``clk`` included, has ``ANTENNAGATEAREA`` (0.109 to 1.451 um2), ``ANTENNAMODEL OXIDE1``
-and the partial and maximum area ratios of the wires inside, and each of its
-93 outputs has ``ANTENNADIFFAREA`` 0.7068 um2 on its pin layer with the
-partial metal and side areas of the wire inside. The supply pins carry none.
+inputs, ``clk`` included, has ``ANTENNAGATEAREA`` (0.109 to 1.451 um2),
+``ANTENNAMODEL OXIDE1`` and the partial and maximum area ratios of the wires
+inside, and each of its 93 outputs has ``ANTENNADIFFAREA`` 0.7068 um2 on its
+pin layer with the partial metal and side areas of the wire inside. The
+supply pins carry none. Run 019's LEF gives the same figures as release
+1.1's.
 
 The items that remain open for an integrator are listed in the table below.
 
@@ -760,16 +786,22 @@ The items that remain open for an integrator are listed in the table below.
 Item                                       State
 =========================================  =============================================
 Mutant check of the top                    25 of 30 caught against a bar of 26 (run
-                                           017); survivor 6 changes no output, which
-                                           ``make mutant-proofs`` proves on the queue,
-                                           and the command's proof of it ends
-                                           undecided: a tool row of
+                                           019). Survivor 14 changes no output,
+                                           which ``make mutant-proofs`` proves on
+                                           the shift split and ``make
+                                           mutant-proof-edge-gen`` on the whole edge
+                                           generator, and the command's proof of it
+                                           ends undecided: a tool row of
                                            ``signoff/pending`` (verification plan,
-                                           section 7.1). The top is not signed off
-                                           by the command
+                                           section 7.1). The command proved
+                                           release 1.1's survivor 6 equivalent in
+                                           run 019. The top is not signed off by
+                                           the command
 Antennas across the partition's edge       Judged at the top with the partition as its
-                                           LEF abstract; run 016's one look at the
-                                           whole GDS found no item (see above)
+                                           LEF abstract. Run 016's one look at
+                                           release 1.1's whole GDS found no item,
+                                           and release 1.2's GDS has had none (see
+                                           above)
 Model misses                               The two-bin test, and release 1.0's
                                            ``top_interferer`` frame (channel seed
                                            11), which fails all three passes under
@@ -778,32 +810,69 @@ Model misses                               The two-bin test, and release 1.0's
                                            (verification plan, section 3.6)
 Metal fill in the timing                   Sign-off's extraction leaves the fill out.
                                            With each level's fill tied to ground, the
-                                           flat timing kept +0.124 ns of setup at the
-                                           slow corner and +0.061 ns of hold at the
-                                           fast corner (run 017), which bounds the
-                                           effect of floating fill
+                                           flat timing kept +0.135 ns of setup at the
+                                           slow corner and +0.089 ns of hold at the
+                                           fast corner (run 019), which bounds the
+                                           effect of floating fill (section 12)
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
-Liberty revision of the standard cells     Closed. Sign-off now reads the kit's
+Liberty revision of the standard cells     Closed (run 018). Sign-off reads the kit's
                                            Liberty, standard cells of revision 0.1.4
                                            and every SRAM, which the flow builds
-                                           with. On release 1.1's build it takes
-                                           0.043 ns of setup at the partition and
-                                           0.018 ns at the top, and 0.007 and
-                                           0.009 ns of hold at the fast corner
-                                           (run 018)
-Starting utilization of the top            53.99% at the first placement, 985 um2
-                                           under the band's edge of 54%, with the
-                                           top synthesized with more effort and for
-                                           area (runs 014, 015 and 017). A change that
+                                           with
+Starting utilization of the top            53.9% at the first placement (run 019),
+                                           with cells of both levels of 1,563,888
+                                           um2 and macros of 1,745,402 um2 in a core
+                                           of 6,139,440 um2. That is 0.54 x
+                                           6,139,440 - (1,563,888 + 1,745,402) =
+                                           6,008 um2 under the band's edge of 54%.
+                                           Release 1.1 had 858.6 um2 (cells of
+                                           1,569,037 um2), not the 985 um2 that its
+                                           notes gave after an arithmetic slip. The
+                                           top is synthesized with more effort and
+                                           for area since run 014. A change that
                                            adds cells to the top before its first
                                            placement must be measured against it
 Hold margin at the top                     The least hold slack is at the fast corner,
-                                           into the SRAM ``u_fb_a0``: +0.030 ns in
-                                           the top's sign-off run, +0.021 ns in the
-                                           flat timing, +0.042 ns on the flow's
-                                           parasitics and +0.061 ns with fill. The
-                                           eco stage repairs hold below its margin
-                                           (0.02 ns at the top) on the flow's
-                                           extraction
+                                           into the SRAM ``u_fb_a1``: +0.048 ns in
+                                           the top's sign-off run and in the flat
+                                           timing, and +0.089 ns with fill. On the
+                                           flow's parasitics the flat timing gives
+                                           +0.068 ns, into ``u_fb_a0`` (run 019).
+                                           The eco stage repairs hold below its
+                                           margin (0.02 ns at the top) on the
+                                           flow's extraction
 =========================================  =============================================
+
+14 Frame latency
+================
+
+A frame of four codewords must be decoded within 120,000 ``clk`` cycles of
+its last sample, the acknowledgment deadline, at every code rate. The chip
+testbench measures the worst case at rates 1/2, 3/4 and 5/6: a full-size
+16-QAM frame (``NSYM`` = 28, ``W`` = 10) whose four codewords each run three
+passes of eight iterations, while the other two phases finish a symbol just
+before its last sample. The table below gives the measured latency from the
+last sample to the last byte at the host pins.
+
+=========  ==========  =============  =============  ========================
+Rate       Run         Release 1.1    Release 1.2    Against 120,000 (1.2)
+=========  ==========  =============  =============  ========================
+1/2        workload    103,638        88,132         31,868 to spare
+3/4        latency34   122,879        104,205        15,795 to spare
+5/6        latency56   120,575        105,069        14,931 to spare (12.4%)
+=========  ==========  =============  =============  ========================
+
+The README of releases 1.0 and 1.1 gave 103,638 cycles as the worst case.
+That was the rate-1/2 frame alone: on release 1.1's RTL the rate-3/4 frame
+took 122,879 cycles and the rate-5/6 frame 120,575, over the deadline.
+Release 1.0 has the same decoder and the same ``soft_symbol``, and its
+workload run gave the same 103,638 cycles; its rate-3/4 and rate-5/6 frames
+were not run. Release 1.2 meets the deadline at every rate with two changes
+that alter no decoded bit: the decoder's ROM order, which removes the stalls
+between layers (specification, section 3.10), and ``soft_symbol``, which no
+longer loses posterior reads to the decoder's datapath reset (specification,
+section 6.5). Rate 2/3 has no run, and its frame is derived at about 84,000
+cycles. A frame on phase 2 can wait behind two FFTs instead of one, about
+2,000 cycles more than the measured frames on phase 0 (specification,
+section 12.5), which no run measures.

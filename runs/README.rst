@@ -40,10 +40,15 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 017    madras_rx   sign-off       +0.246   0         +0.030  n/a       0      967,008
 018    ldpc_dec    sign-off       +0.389   0         +0.062  n/a       n/a    n/a
 018    madras_rx   sign-off       +0.228   0         +0.021  n/a       n/a    n/a
+019    ldpc_dec    release        +0.640   0         +0.081  n/a       0      650,281
+019    madras_rx   sign-off       +0.237   0         +0.048  n/a       0      965,107
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
 
 Run 016 built nothing: it ran the strict antenna check on run 015's GDS and
 the top's mutant check again; that check was taken out before run 017. Run
 017 cut release 1.1 from a clean clone of commit da588d2: its layouts are run
 015's byte for byte, the partition is signed off, and the top is open on its
-mutant check alone.
+mutant check alone. Run 018 built nothing: it timed release 1.1's build on both
+Liberty revisions. Run 019 cut release 1.2 from a clean clone of commit
+96a043e: the partition is signed off, and the top is open on its mutant
+check alone.
