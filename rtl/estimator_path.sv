@@ -10,8 +10,8 @@ module estimator_path (
   // configuration
   input  logic [1:0]  cfg_modulation,
   input  logic [3:0]  cfg_zw,
-  input  logic [4:0]  cfg_nsym,
-  input  logic [2:0]  cfg_ncw,
+  input  logic [4:0]  cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
+  input  logic [2:0]  cfg_ncw,   // 1 to 4
 
   // FFT output stream
   input  logic        fft_valid,

@@ -9,10 +9,10 @@ module frame_ctrl (
   // configuration
   input  logic [1:0] cfg_rate,
   input  logic [3:0] cfg_zw,
-  input  logic [4:0] cfg_nsym,
-  input  logic [2:0] cfg_ncw,
+  input  logic [4:0] cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
+  input  logic [2:0] cfg_ncw,   // 1 to 4
   input  logic [3:0] cfg_max_iter,
-  input  logic [1:0] cfg_passes,
+  input  logic [1:0] cfg_passes, // 1 to 3
 
   // framing events
   output logic [2:0] phase_locked,
@@ -225,8 +225,8 @@ module frame_ctrl (
             phase               <= queue[0];
             codeword            <= 2'd0;
             pass                <= 2'd1;
-            last_codeword       <= cfg_ncw == 3'd0 ? 2'd0 : cfg_ncw > 3'd4 ? 2'd3 : 2'(cfg_ncw - 3'd1);
-            last_pass           <= cfg_passes == 2'd0 ? 2'd1 : cfg_passes;
+            last_codeword       <= 2'(cfg_ncw - 3'd1);
+            last_pass           <= cfg_passes;
             frame_last_codeword <= cfg_ncw <= 3'd1;
             dm_start            <= 1'b1;
             dm_phase            <= queue[0];
