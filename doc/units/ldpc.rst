@@ -81,9 +81,16 @@ area after that.
 An iteration passes when, for every row group, the parity of the hard
 decisions of the ``L_e`` that it reads is even in every lane, no ``L'_e`` has a
 hard decision different from its ``L_e``, and no ``L'_e`` is zero. The decode
-stops after the first iteration that passes (``converged``) or after
-``max_iter`` iterations. In these checks the hard decision of an LLR is its
-sign bit, so an undecided LLR counts as 0. A codeword of zero LLRs never
+stops after the first iteration that passes (``converged``).
+
+When iteration ``max_iter`` does not pass, a check sweep follows. It issues
+every row group once more in the same order, reads each ``L_e`` and writes
+nothing, so it sees the hard decisions as they stand after the last
+iteration. It passes, and the decode is converged, when the parity of every
+row group's hard decisions is even in every lane and no ``L_e`` is zero.
+Otherwise the decode ends unconverged. The sweep's row groups wait for no
+write (section 3.9), so it takes ``d`` cycles a row group. In these checks
+the hard decision of an LLR is its sign bit. A codeword of zero LLRs never
 converges.
 
 3.5 Layered loop

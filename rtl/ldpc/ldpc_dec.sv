@@ -106,6 +106,7 @@ module ldpc_dec (
   logic [3:0]   iteration;
   logic         iteration_go;
   logic         iteration_fail;
+  logic         checking;
   logic         converged;
   logic [1:0]   flush_count;
   logic [23:0]  column_written;
@@ -173,6 +174,7 @@ module ldpc_dec (
   logic [63:0]  search_q;
   logic [7:0]   search_llr_sign;
   logic [7:0]   parity_fail;
+  logic [7:0]   zero_fail;
   logic [63:0]  new_llr;
   logic [7:0]   update_fail;
 
@@ -312,7 +314,7 @@ module ldpc_dec (
     case (state)
       IDLE:    if (start_q) state_next = INIT;
       INIT:    state_next = RUN;
-      RUN:     if (write_1_decide && (iteration_pass || iteration >= max_iter)) state_next = FLUSH;
+      RUN:     if (write_1_decide && (iteration_pass || checking)) state_next = FLUSH;
       FLUSH:   if (flush_count == 2'd3) state_next = converged || output_always ? OUTPUT : DONE;
       OUTPUT:  if (output_tag_3[1] && output_tag_3[0]) state_next = DONE;
       DONE:    state_next = IDLE;
@@ -320,7 +322,11 @@ module ldpc_dec (
     endcase
   end
 
-  assign iteration_pass = !(iteration_fail || update_fail != '0);
+  // An iteration passes as section 3.4 of the LDPC specification gives. After
+  // the last iteration that may run fails, a check sweep reads every edge's
+  // posterior once more without writing: it passes when the hard decisions
+  // meet every parity check and no posterior is zero.
+  assign iteration_pass = !(iteration_fail || (!checking && update_fail != '0));
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -335,6 +341,7 @@ module ldpc_dec (
       iteration      <= '0;
       iteration_go   <= 1'b0;
       iteration_fail <= 1'b0;
+      checking       <= 1'b0;
       converged      <= 1'b0;
       flush_count    <= '0;
     end else begin
@@ -363,6 +370,7 @@ module ldpc_dec (
         iteration      <= 4'd1;
         iteration_go   <= 1'b1;
         iteration_fail <= 1'b0;
+        checking       <= 1'b0;
         converged      <= 1'b0;
       end else if (state == RUN) begin
         if (issue && gen_iteration_first) begin
@@ -370,13 +378,17 @@ module ldpc_dec (
         end
         if (write_1_decide) begin
           iteration_fail <= 1'b0;
-          if (iteration_pass || iteration >= max_iter) begin
+          if (iteration_pass || checking) begin
             converged <= iteration_pass;
+          end else if (iteration >= max_iter) begin
+            checking     <= 1'b1;
+            iteration_go <= 1'b1;
           end else begin
             iteration    <= iteration + 4'd1;
             iteration_go <= 1'b1;
           end
-        end else if (parity_fail != '0 || (write_1_valid && update_fail != '0)) begin
+        end else if (parity_fail != '0
+                     || (checking ? zero_fail != '0 : write_1_valid && update_fail != '0)) begin
           iteration_fail <= 1'b1;
         end
       end
@@ -434,10 +446,11 @@ module ldpc_dec (
 
   // A group starts when its words are written back, the update stage will be
   // free for it, and, for the first group of an iteration, the previous
-  // iteration has passed its stopping check.
+  // iteration has passed its stopping check. The check sweep writes no word,
+  // so its groups wait for no write.
   assign issue = state == RUN && gen_valid
                  && (!gen_first
-                     || (hazard_start_ok
+                     || ((hazard_start_ok || checking)
                          && update_wait <= {1'b0, hazard_degree}
                          && (!gen_iteration_first || iteration_go)));
 
@@ -608,6 +621,7 @@ module ldpc_dec (
       .search_q        (search_q[8*lane +: 8]),
       .search_llr_sign (search_llr_sign[lane]),
       .parity_fail     (parity_fail[lane]),
+      .zero_fail       (zero_fail[lane]),
       .message         (lane_message[lane]),
       .update_valid    (update_valid),
       .update_edge     (update_edge),
@@ -724,7 +738,7 @@ module ldpc_dec (
 
       // port B
       if (write_1_valid) begin
-        llr_wr_en_m   <= 1'b1;
+        llr_wr_en_m   <= !checking;
         llr_wr_addr_m <= {1'b1, write_1_word};
         llr_wr_data_m <= new_llr_up;
       end else if (state == IDLE && llr_wr_en_q) begin

@@ -27,6 +27,7 @@ module ldpc_lane (
   output logic [7:0]  search_q,
   output logic        search_llr_sign,
   output logic        parity_fail,
+  output logic        zero_fail,
 
   // new message of the group
   output logic [47:0] message,
@@ -76,6 +77,7 @@ module ldpc_lane (
   logic        base_parity;
   logic [22:0] base_signs;
   logic        base_hard_parity;
+  logic        base_zero;
   logic [6:0]  running_min1;
   logic [6:0]  running_min2;
   logic [6:0]  running_n1;
@@ -84,6 +86,7 @@ module ldpc_lane (
   logic        running_parity;
   logic [22:0] running_signs;
   logic        running_hard_parity;
+  logic        running_zero;
   logic [6:0]  next_min1;
   logic [6:0]  next_min2;
   logic [6:0]  next_n1;
@@ -92,6 +95,8 @@ module ldpc_lane (
   logic        next_parity;
   logic [22:0] next_signs;
   logic        next_hard_parity;
+  logic        next_zero;
+  logic        search_llr_zero;
 
   logic [6:0]  final_n1;
   logic [6:0]  final_n2;
@@ -166,10 +171,12 @@ module ldpc_lane (
       search_q         <= '0;
       search_magnitude <= '0;
       search_llr_sign  <= 1'b0;
+      search_llr_zero  <= 1'b0;
     end else begin
       search_q         <= q_next;
       search_magnitude <= magnitude_next;
       search_llr_sign  <= subtract_llr[7];
+      search_llr_zero  <= subtract_llr == 8'd0;
     end
   end
 
@@ -187,6 +194,7 @@ module ldpc_lane (
       base_parity      = 1'b0;
       base_signs       = '0;
       base_hard_parity = 1'b0;
+      base_zero        = 1'b0;
     end else begin
       base_min1        = running_min1;
       base_min2        = running_min2;
@@ -196,6 +204,7 @@ module ldpc_lane (
       base_parity      = running_parity;
       base_signs       = running_signs;
       base_hard_parity = running_hard_parity;
+      base_zero        = running_zero;
     end
 
     next_min1  = base_min1;
@@ -218,6 +227,7 @@ module ldpc_lane (
     next_signs               = base_signs;
     next_signs[search_edge]  = search_q[7];
     next_hard_parity         = base_hard_parity ^ search_llr_sign;
+    next_zero                = base_zero | search_llr_zero;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,6 +240,7 @@ module ldpc_lane (
       running_parity      <= 1'b0;
       running_signs       <= '0;
       running_hard_parity <= 1'b0;
+      running_zero        <= 1'b0;
     end else if (search_valid) begin
       running_min1        <= next_min1;
       running_min2        <= next_min2;
@@ -239,6 +250,7 @@ module ldpc_lane (
       running_parity      <= next_parity;
       running_signs       <= next_signs;
       running_hard_parity <= next_hard_parity;
+      running_zero        <= next_zero;
     end
   end
 
@@ -251,8 +263,10 @@ module ldpc_lane (
       final_parity <= 1'b0;
       final_signs  <= '0;
       parity_fail  <= 1'b0;
+      zero_fail    <= 1'b0;
     end else begin
       parity_fail <= 1'b0;
+      zero_fail   <= 1'b0;
       if (search_valid && search_last) begin
         final_n1     <= next_n1;
         final_n2     <= next_n2;
@@ -260,6 +274,7 @@ module ldpc_lane (
         final_parity <= next_parity;
         final_signs  <= next_signs;
         parity_fail  <= next_hard_parity;
+        zero_fail    <= next_zero;
       end
     end
   end
