@@ -44,7 +44,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=bist",
-      "+test=busy"
+      "+test=busy",
+      "+test=syndrome"
     ]
   },
   "spec": "doc/spec.rst",

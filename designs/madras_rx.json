@@ -84,7 +84,9 @@
       "+test=resets",
       "+test=bist",
       "+test=passes",
-      "+test=interferer"
+      "+test=interferer",
+      "+test=ranges",
+      "+test=syndrome"
     ]
   },
   "spec": "doc/spec.rst",
