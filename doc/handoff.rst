@@ -191,7 +191,7 @@ The sequence at the pins is as follows.
    the table below.
 2. Release ``rst_n``. The ``clk`` domain leaves reset on the 2nd rising edge
    of ``clk`` after the release, the datapath on the 5th and the decoder on
-   the 7th, and the first rise of ``host_clk`` follows on the 5th.
+   the 9th, and the first rise of ``host_clk`` follows on the 5th.
 3. Start SPI transfers no earlier than 50 ns after the release (first rising
    edge of ``spi_sclk``). The SPI logic leaves reset at once.
 4. Send samples on ``afe_clk``. The west port takes them from the 3rd
@@ -373,8 +373,8 @@ follows (interface specification, section 5).
 2. Write 1 to ``BIST_CTRL[0]``. A start before those eight cycles, or while
    the decoder still reports a decode in progress, is refused with
    ``STATUS[5]``.
-3. Wait for ``STATUS[4]`` (or ``irq``, where enabled), 20,504 ``clk`` cycles
-   (171 us at 120 MHz) after the start.
+3. Wait for ``STATUS[4]`` (or ``irq``, where enabled), at the time that the
+   interface specification, section 5, gives.
 4. Read ``BIST_STATUS``. Bit 1 is pass, bit 2 is fail, and bits 15 to 4 name
    each failing macro.
 5. Write 0 to ``CTRL.soft_reset``. The macros' contents are lost.

@@ -127,8 +127,8 @@ Addr     Name              Access  Fields
 =======  ================  ======  ==========================================================
 0x00     ``ID``            RO      0x4D52
 0x01     ``CTRL``          RW      [0] ``soft_reset``, [1] ``irq_enable``
-0x02     ``FRAME_CFG``     RW      [1:0] modulation (0 BPSK, 1 QPSK, 2 16-QAM), [3:2] rate,
-                                   [7:4] ``W`` (1 to 10)
+0x02     ``FRAME_CFG``     RW      [1:0] modulation (0 BPSK, 1 QPSK, 2 16-QAM), [3:2] rate
+                                   (0 1/2, 1 2/3, 2 3/4, 3 5/6), [7:4] ``W`` (1 to 10)
 0x03     ``FRAME_LEN``     RW      [4:0] data symbols (1 to 28), [7:5] codewords (1 to 4)
 0x04     ``DEC_CFG``       RW      [3:0] iterations per pass (1 to 8), [5:4] passes (1 to 3)
 0x05     ``IMPULSE``       RW      [3:0] threshold multiple ``K`` (erase when ``|x| > K mean``),
@@ -160,8 +160,11 @@ changed only while ``CTRL.soft_reset`` is set. A frame that is in the chip
 while its settings change is decoded with a mix of old and new settings and
 will in general be reported as failed. A frame whose settings break the rule
 of the specification's section 2.2 is decoded as such a frame. Settings
-outside their ranges are taken as follows: 0 passes as 1, 0 codewords as 1
-and 5 to 7 codewords as 4.
+outside their ranges are taken as follows: 0 data symbols as 1 and 29 to 31
+as 28, 0 codewords as 1 and 5 to 7 codewords as 4, and 0 passes as 1. Every
+unit sees the value so taken, and the register reads back what was written.
+Other values of ``W``, the iteration count and the modulation must not be
+written.
 
 
 4 Resets
@@ -207,7 +210,7 @@ SPI logic                       At once
 ``clk`` domain, registers       2nd rising edge of ``clk``
 ``host_clk`` divider            2nd rising edge of ``clk``, first ``host_clk`` rise on the 5th
 Datapath (``dp_rst_n``)         5th rising edge of ``clk``
-Decoder datapath                7th rising edge of ``clk``
+Decoder datapath                9th rising edge of ``clk``
 West port pin registers         2nd rising edge of ``afe_clk`` after the ``clk`` domain
 ==============================  =========================================================
 
@@ -228,7 +231,7 @@ period. The first frame received is the first whose ``afe_frame`` is taken.
 Writing 1 to ``CTRL.soft_reset`` pulls ``dp_rst_n`` low one cycle after the
 write is applied, and the decoder partition follows two cycles later through
 its boundary registers. Writing 0 releases ``dp_rst_n`` on the third ``clk``
-edge after the write is applied, and the decoder two cycles after that. The
+edge after the write is applied, and the decoder four cycles after that. The
 soft reset has the following effects.
 
 - A frame being received or decoded is lost without a ``STATUS`` bit. The
@@ -340,8 +343,9 @@ The test is March C- (10 N operations) over every macro port at once, first
 with a solid and then with a checkerboard data background, first on port A
 of every macro and then on port B of the two two-port macros, while most
 single-port macros repeat their test. The 256-word
-macro skips addresses 256 and above. The test takes 20,504 ``clk`` cycles
-(171 us at 120 MHz) from the start to ``STATUS[4]``. While it runs,
+macro skips addresses 256 and above. ``STATUS[4]`` is set 20,506 ``clk``
+cycles (171 us at 120 MHz) after the ``BIST_CTRL`` write is applied, and
+``STATUS[5]`` two cycles after a refused one. While it runs,
 ``BIST_STATUS[0]`` is 1 and the datapath is held in reset. At the end
 ``BIST_STATUS`` holds the result, as listed below, until the next start. The
 macros' contents are lost.
@@ -358,7 +362,9 @@ Bits        Field
 ==========  =====================================================================
 
 The datapath leaves reset no earlier than two cycles after the BIST enable
-has fallen at every macro, and only if ``CTRL.soft_reset`` is 0 by then.
+has fallen at every macro, and only if ``CTRL.soft_reset`` is 0 by then. With
+``CTRL.soft_reset`` at 0, ``dp_rst_n`` is released (``T_r`` of section 4.3)
+on the second ``clk`` edge after the edge that sets ``STATUS[4]``.
 
 6 Interrupts
 ============
@@ -370,7 +376,8 @@ whose ``IRQ_MASK`` bit is 1. It follows ``STATUS`` and ``IRQ_MASK`` one
 =====  ======================================================================
 Bit    Set when
 =====  ======================================================================
-0      The last codeword of a frame has finished and its bytes were sent
+0      The last codeword of a frame has finished and its bytes have left the
+       decoder (the host may still have to take them from the byte FIFO)
 1-3    A frame starting on phase 0, 1 or 2 was dropped because the phase was
        locked
 4      Memory BIST has ended

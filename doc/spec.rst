@@ -109,7 +109,8 @@ four.
 A codeword needs ``72 m ceil((NSYM - k) / NCW) >= 24 Z`` carrier bits. Stream
 bits beyond ``24 Z`` carry the transmitter's padding and are ignored. The
 register interface refuses nothing: a frame whose settings break this rule is
-decoded with its missing LLRs at zero and is reported as failed.
+decoded with its missing LLRs at zero, and a codeword that does not converge
+is reported as failed.
 
 2.3 Constellations
 ------------------

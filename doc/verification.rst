@@ -681,10 +681,12 @@ bit set and ``CTRL.irq_enable`` on, a write that unmasks that bit must raise
 ``spi_sclk`` edge. The present RTL raises it on the 5th. A write that
 reached the register before crossing would raise it on the 1st.
 
-BIST ends 20,504 cycles after its start, which is applied after the last
-``spi_sclk`` edge of the ``BIST_CTRL`` write. The ``spi`` and ``bist`` runs
-each read ``BIST_STATUS`` with the command byte's last edge 40 cycles before
-that time. The value is taken within 5 cycles, so it must be busy
+The BIST controller ends 20,504 cycles after it takes the start, which is
+applied after the last ``spi_sclk`` edge of the ``BIST_CTRL`` write.
+``STATUS[4]`` follows at the time that the interface specification, section
+5, gives. The ``spi`` and ``bist`` runs each read ``BIST_STATUS`` with the
+command byte's last edge 40 cycles before the controller ends. The value is
+taken within 5 cycles, so it must be busy
 (``0x0001``), although its data bits leave on ``spi_miso`` about 60 cycles
 after BIST has ended. The next read, about 500 cycles later, must show the
 pass (``0x0002``). A chip whose read data followed the register while it

@@ -14,6 +14,8 @@ otherwise. All of them are in the ``clk`` domain.
 
 ``spi_regs`` drives the configuration fields of the registers (see the
 interface specification, section 3) to every unit, as listed below.
+``cfg_nsym``, ``cfg_ncw`` and ``cfg_passes`` are the fields taken into their
+ranges as that section gives.
 
 ====================  =====  ==========================================
 Signal                Bits   Register field

@@ -106,8 +106,8 @@ happens depends on ``phase_locked`` of its phase at that moment.
   not collected. A frame in progress on the phase, whose own data symbols
   locked it, goes on to its end.
 
-``NSYM`` is taken from ``FRAME_LEN[4:0]`` with the frame's first sample. A
-value of 0 is taken as 1 and a value above 28 as 28. After its last symbol a
+``NSYM`` is taken with the frame's first sample, in the range 1 to 28 to which
+the interface specification (section 3) takes ``FRAME_LEN[4:0]``. After its last symbol a
 phase ignores its samples until the next ``afe_frame``. ``evt_data_start``
 pulses with the phase when the first sample after the cyclic prefix of symbol 2
 is taken.

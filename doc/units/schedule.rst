@@ -177,7 +177,7 @@ words, less 5,802 cycles by which the other steps come in under the schedule.
 
 ``soft_symbol`` is reset with the datapath and, in release 1.1, asked for
 posterior words as soon as it left reset. The partition's input registers
-leave reset three cycles later, behind its own reset synchronizer, so the
+leave reset four cycles later, behind its own reset synchronizer, so the
 first three reads were dropped and never answered. ``in_flight`` kept counting
 them, the four-entry buffer then admitted one read at a time, and each
 posterior word took the round trip of 9 cycles. A refinement took 2,176
