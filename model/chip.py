@@ -409,15 +409,14 @@ def receive(settings, samples, start, refinement=None, hold_interference=False):
     values, erased = impulse_detect(samples, settings.impulse_k)
     symbols = frame_symbols(values, erased, start, settings.nsym)
     estimates = preamble_estimate(symbols)
-    passes = max(1, settings.passes)
     outcomes = []
     for k in range(settings.ncw):
         iterations = []
-        for number in range(1, passes + 1):
+        for number in range(1, settings.passes + 1):
             llrs = demap(settings, symbols, estimates, k, number > 1)
             result = ldpc.decode(llrs, settings.rate, settings.w, settings.max_iter)
             iterations.append(result.iterations)
-            if result.converged or number == passes:
+            if result.converged or number == settings.passes:
                 break
             refinement(settings, symbols, estimates, k, result.posterior)
             if hold_interference:

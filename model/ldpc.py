@@ -162,11 +162,12 @@ def _hard(x):
 
 
 class DecodeResult:
-    def __init__(self, data, converged, iterations, posterior):
+    def __init__(self, data, converged, iterations, posterior, swept):
         self.data = data
         self.converged = converged
         self.iterations = iterations
         self.posterior = posterior
+        self.swept = swept
 
 
 def decode(channel, rate, w, max_iter, order=None):
@@ -220,9 +221,14 @@ def decode(channel, rate, w, max_iter, order=None):
         if passed:
             converged = True
             break
+
+    # Check sweep after a failed last iteration
+    swept = not converged
+    if swept:
+        converged = not syndrome(_hard(posterior), rate, w).any() and not (posterior == 0).any()
     stream = to_stream(posterior, w)
     data = bits_to_bytes(_hard(stream[: info_bytes(rate, w) * LANES]))
-    return DecodeResult(data, converged, iterations, stream)
+    return DecodeResult(data, converged, iterations, stream, swept)
 
 
 # LLR words

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import functools
 import os
 import sys
 import textwrap
@@ -50,9 +51,11 @@ def search_codeword(rng, rate, w, max_iter, wanted, sigma_start, amplitude=24):
         converged = word.result.converged
         if wanted(converged, iterations, word):
             return word
-        if converged and iterations < 3:
+
+        # A word that needs the check sweep counts as too noisy
+        if converged and not word.result.swept and iterations < 3:
             sigma *= 1.03
-        elif not converged:
+        elif not converged or word.result.swept:
             sigma *= 0.99
     raise RuntimeError(f"no codeword found for rate {rate}, W {w}")
 
@@ -82,6 +85,7 @@ def write_llr_case(path, words):
 def converged_in(low, high):
     def wanted(converged, iterations, word):
         return (converged
+                and not word.result.swept
                 and low <= iterations <= high
                 and np.array_equal(word.result.data, word.data))
     return wanted
@@ -121,6 +125,42 @@ def ldpc_workload(rng):
     return words
 
 
+def sign_turned(word):
+    """Whether the last iteration of the word's decode turns a hard decision."""
+    before = ldpc.decode(word.llrs, word.rate, word.w, word.max_iter - 1).posterior
+    return bool(((before < 0) != (word.result.posterior < 0)).any())
+
+
+def converged_by_sweep(converged, _iterations, word):
+    return (converged
+            and word.result.swept
+            and sign_turned(word)
+            and np.array_equal(word.result.data, word.data))
+
+
+def ldpc_syndrome(rng):
+    words = []
+
+    # top_syndrome's codeword as the chip demaps it
+    settings, burst, llrs, _rms = syndrome_frame()
+    words.append(Codeword(settings.rate, settings.w, settings.max_iter, llrs, burst.frames[0].data[0]))
+
+    # Noisy words at other rates and limits
+    for rate, w, max_iter, sigma in ((0, 10, 8, 0.80), (1, 3, 1, 0.45), (2, 10, 3, 0.55), (3, 2, 2, 0.45)):
+        words.append(search_codeword(rng, rate, w, max_iter, converged_by_sweep, sigma))
+
+    # Hard decisions that meet every check, one posterior held at 0
+    data = rng.integers(0, 256, ldpc.info_bytes(0, 2))
+    bits = ldpc.encode(data, 0, 2)
+    llrs = np.where(bits == 1, -1, 1)
+    llrs[np.flatnonzero(bits == 0)[0]] = 0
+    word = Codeword(0, 2, 2, llrs, data)
+    if word.result.converged or not np.array_equal(word.result.data, data):
+        raise RuntimeError("ldpc_syndrome: the word with a zero posterior converges")
+    words.append(word)
+    return words
+
+
 def describe_llr_case(words):
     lines = []
     for n, word in enumerate(words):
@@ -138,6 +178,7 @@ def ldpc_rate_name(rate):
 LLR_CASES = {
     "ldpc_rates": (101, ldpc_rates),
     "ldpc_workload": (102, ldpc_workload),
+    "ldpc_syndrome": (103, ldpc_syndrome),
 }
 
 
@@ -180,13 +221,15 @@ class Burst:
     lead-in is silent up to its last sample, a full-scale impulse. tones
     lists further interferers as (carrier, SIR in dB), each a cosine on
     the carrier's bin that is added at the receiver as the channel adds
-    its own.
+    its own. gap puts that many samples of the channel's noise alone
+    between frames.
     """
 
     def __init__(self, phase, start, frames, link, lead_in=0, lead_rms=0.0,
                  erase=False, dropped=(), must_fail=False, reference=True, quiet_lead=False,
-                 tones=()):
+                 tones=(), gap=0):
         self.phase = phase
+        self.gap = gap
         self.tones = list(tones)
         self.quiet_lead = quiet_lead
         self.reference = reference
@@ -201,12 +244,15 @@ class Burst:
         self.counts = self._counts(link)
 
     def frame_start(self, n):
-        return self.lead_in + n * self.frames[0].settings.frame_samples()
+        return self.lead_in + n * (self.frames[0].settings.frame_samples() + self.gap)
 
     def _counts(self, link):
         rng = np.random.default_rng(link.seed + 7919)
         lead = self.lead_rms * rng.standard_normal(self.lead_in)
-        signal = np.concatenate([lead] + [f.samples for f in self.frames])
+        parts = [lead]
+        for n, frame in enumerate(self.frames):
+            parts += [np.zeros(self.gap if n else 0), frame.samples]
+        signal = np.concatenate(parts)
         counts = link.apply(signal)
         if self.tones:
             counts = ofdm.to_counts(counts + tone_samples(link.seed, self.tones, len(counts)))
@@ -291,7 +337,7 @@ def check_frame(case, burst, n):
     weaker = channel.Channel(burst.link.seed, burst.link.snr_db - MARGIN_DB, burst.link.taps,
                              burst.link.interferer, burst.link.sir_db, burst.link.impulses)
     weak_counts = Burst(burst.phase, burst.start, burst.frames, weaker, burst.lead_in,
-                        burst.lead_rms, quiet_lead=burst.quiet_lead).counts
+                        burst.lead_rms, quiet_lead=burst.quiet_lead, gap=burst.gap).counts
     if not decodes(receiver.Receiver(settings).receive(burst.frame_counts(n, weak_counts)), frame):
         raise RuntimeError(f"{case.name}: no margin of {MARGIN_DB} dB")
     lines.append(f"    still decodes with the SNR {MARGIN_DB:.0f} dB lower")
@@ -351,6 +397,7 @@ def make_top_case(out, case):
                     + (f", impulses (sample, length) {[(i.position, i.length) for i in link.impulses]}"
                        if link.impulses else "")
                     + (", every frame sample a full-scale impulse" if b.erase else "")
+                    + (f", {b.gap} samples without signal between frames" if b.gap else "")
                     + ".")
         for n in range(len(b.frames)):
             last = b.last_group(n)
@@ -667,10 +714,122 @@ def top_interferer():
     return cases
 
 
+# Register fields outside their ranges
+
+CLEAN_SNR_DB = 30.0
+
+
+def top_nsym0():
+    s = ofdm.Settings(2, 0, 1, 0, 1, max_iter=8, passes=1, impulse_k=0)
+    burst = Burst(0, 0, frames_for(s, 501, 2), channel.Channel(511, CLEAN_SNR_DB, taps=2),
+                  gap=4 * ofdm.SYMBOL)
+    return TopCase(
+        "top_nsym0",
+        "Two 16-QAM rate-1/2 frames at W 1 on phase 0, each of two preamble symbols and "
+        "one data symbol, with FRAME_LEN's symbol field at 0, which the chip takes as 1. "
+        "Four symbols without signal separate them, so the second frame shows that the "
+        "phase is free again after the first.",
+        s, [burst], max_pass=1, exact=True)
+
+
+def top_nsym29():
+    s = ofdm.Settings(2, 0, 10, 29, 4, max_iter=8, passes=3, impulse_k=0)
+    burst = Burst(1, 0, frames_for(s, 502, 2), channel.Channel(512, CLEAN_SNR_DB, taps=2),
+                  gap=12 * ofdm.SYMBOL)
+    return TopCase(
+        "top_nsym29",
+        "Two full-size 16-QAM rate-1/2 frames at W 10 on phase 1, each of 28 data symbols "
+        "in four codewords, with FRAME_LEN's symbol field at 29, which the chip takes as "
+        "28. Twelve symbols without signal separate them, far longer than the first "
+        "frame's decode, so the second frame shows that the phase is free again after "
+        "the first.",
+        s, [burst], max_pass=1, exact=True)
+
+
+def top_ncw6():
+    s = ofdm.Settings(2, 1, 1, 8, 6, max_iter=7, passes=1, impulse_k=0)
+    burst = Burst(2, 0, frames_for(s, 503), channel.Channel(513, CLEAN_SNR_DB, taps=2))
+    return TopCase(
+        "top_ncw6",
+        "One 16-QAM rate-2/3 frame at W 1 on phase 2 with eight data symbols and "
+        "FRAME_LEN's codeword field at 6, which the chip takes as 4. Codeword k is sent "
+        "on data symbols k and k + 4, and every codeword must decode.",
+        s, [burst], max_pass=1, exact=True)
+
+
+# Noise of the top_syndrome search, counts rms against the 300-count signal
+SYNDROME_SEED = 600
+SYNDROME_NOISE = (90, 100, 110, 120, 130, 140, 150)
+
+
+def snr_for_noise(rms):
+    """The carrier SNR in dB of white noise of rms counts, as channel.Channel scales it."""
+    carrier_power = (ofdm.FFT_SIZE * ofdm.RMS_COUNTS) ** 2 / (2 * ofdm.CARRIERS)
+    return 10.0 * np.log10(carrier_power / (ofdm.FFT_SIZE * rms * rms))
+
+
+def first_pass_llrs(settings, samples, start, k):
+    """Codeword k's channel LLRs of pass 1, as chip.receive demaps them."""
+    values, erased = chip.impulse_detect(samples, settings.impulse_k)
+    symbols = chip.frame_symbols(values, erased, start, settings.nsym)
+    estimates = chip.preamble_estimate(symbols)
+    return chip.demap(settings, symbols, estimates, k, False)
+
+
+@functools.lru_cache(maxsize=None)
+def syndrome_frame():
+    """The first frame of the search whose codeword converges on the check sweep.
+
+    Its two iterations both fail, the second turning a hard decision, and
+    the hard decisions after the second meet every parity check with no
+    posterior at zero. Returns the settings, the burst, the LLRs and the
+    noise in counts rms.
+    """
+    s = ofdm.Settings(2, 0, 5, 4, 1, max_iter=2, passes=1, impulse_k=0)
+    for seed in range(SYNDROME_SEED, SYNDROME_SEED + 100):
+        for rms in SYNDROME_NOISE:
+            link = channel.Channel(seed, snr_for_noise(rms))
+            burst = Burst(0, 0, frames_for(s, seed), link, reference=False)
+            frame = burst.frames[0]
+            llrs = first_pass_llrs(s, burst.counts, burst.frame_start(0), 0)
+            word = Codeword(s.rate, s.w, s.max_iter, llrs, frame.data[0])
+            if converged_by_sweep(word.result.converged, word.result.iterations, word):
+                return s, burst, llrs, rms
+    raise RuntimeError("top_syndrome: no frame converges on the check sweep")
+
+
+def top_syndrome():
+    s, burst, llrs, rms = syndrome_frame()
+    first = ldpc.decode(llrs, s.rate, s.w, s.max_iter - 1).posterior
+    last = ldpc.decode(llrs, s.rate, s.w, s.max_iter).posterior
+    turned = int(((first < 0) != (last < 0)).sum())
+    outcome = chip.receive(s, burst.counts, burst.frame_start(0))[0]
+    if not outcome.converged or not np.array_equal(outcome.data, burst.frames[0].data[0]):
+        raise RuntimeError("top_syndrome: the integer model does not decode the frame")
+    return TopCase(
+        "top_syndrome",
+        "One 16-QAM rate-1/2 frame at W 5 on phase 0, four data symbols in one codeword, "
+        "with at most two iterations and one pass. By the integer model both iterations "
+        "fail, and the hard decisions after the second meet every parity check, so the "
+        "check sweep ends the decode converged with the bytes sent. A decoder without "
+        "the check sweep reports the codeword failed. Every byte comes from the integer "
+        "model.",
+        s, [burst], exact=True,
+        notes=[f"White noise of {rms} counts rms on the 300-count signal, channel seed "
+               f"{burst.link.seed}, without echo taps. The first seed from {SYNDROME_SEED} "
+               f"upward, over noise of {SYNDROME_NOISE[0]} to {SYNDROME_NOISE[-1]} counts, "
+               "whose codeword converges on the check sweep.",
+               f"Iteration 2 turns the hard decision of {turned} posterior LLRs, so it fails "
+               "its stopping check. The hard decisions after it give a zero syndrome and no "
+               "posterior is zero. The decode reports 2 iterations.",
+               "The codeword's channel LLRs are codeword 0 of ``ldpc_syndrome``."])
+
+
 def all_top_cases():
     return ([top_workload()] + top_latency() + top_modes()
             + [top_impulse(), top_erased(), top_aligned(), top_backtoback(), top_passes()]
-            + top_interferer())
+            + top_interferer()
+            + [top_nsym0(), top_nsym29(), top_ncw6(), top_syndrome()])
 
 
 def llr_purpose(name, words):
@@ -678,6 +837,12 @@ def llr_purpose(name, words):
         counts = [str(w.result.iterations) for w in words]
         return (f"Four rate-1/2 words at W 10 that take {', '.join(counts[:-1])} "
                 f"and {counts[-1]} iterations.")
+    if name == "ldpc_syndrome":
+        return (f"{len(words) - 1} words whose last iteration fails with a turned hard "
+                "decision and whose check sweep then finds every parity check met, so they "
+                "converge with iterations equal to max_iter: ``top_syndrome``'s codeword and "
+                "one more at each rate. Last, a word whose hard decisions meet every check but "
+                "that keeps a zero posterior, so it does not converge.")
     return ("Every rate at W 10 and 3 after several iterations, a word stopped by "
             "max_iter, one-iteration words at W 1 and 2, two noisy words that fail "
             "and a word of zero LLRs.")
@@ -694,8 +859,9 @@ def write_readme(out, llr_summary, top_cases):
              "specification. The data of an expected byte whose error flag is set is",
              "written as 0 and is not compared, except in the cases whose bytes all come",
              "from ``model/chip.py``, the integer model of the chip's receive path",
-             "(``top_workload``, the ``top_latency`` cases, ``top_passes`` and the",
-             "``top_interferer`` cases).", "",
+             "(``top_workload``, the ``top_latency`` cases, ``top_passes``, the",
+             "``top_interferer`` cases, ``top_nsym0``, ``top_nsym29``, ``top_ncw6`` and",
+             "``top_syndrome``).", "",
              "The partition cases are listed in the table below.", ""]
     table = [(f"``{name}``", llr_purpose(name, words)) for name, words in llr_summary.items()]
     lines += rst_table(("Case", "Contents"), table)

@@ -24,16 +24,27 @@ NAMES = {0: "BPSK", 1: "QPSK", 2: "16-QAM"}
 GAIN = RMS_COUNTS * FFT_SIZE / np.sqrt(2 * CARRIERS)
 
 
+MAX_SYMBOLS = 28
+MAX_CODEWORDS = 4
+
+
 class Settings:
+    """Register fields of a frame, and the values that the chip takes from them."""
+
     def __init__(self, modulation, rate, w, nsym, ncw, max_iter=8, passes=3, impulse_k=8):
         self.modulation = modulation
         self.rate = rate
         self.w = w
-        self.nsym = nsym
-        self.ncw = ncw
         self.max_iter = max_iter
-        self.passes = passes
         self.impulse_k = impulse_k
+        self.nsym_field = nsym
+        self.ncw_field = ncw
+        self.passes_field = passes
+
+        # Out-of-range fields, taken as the interface specification gives
+        self.nsym = min(max(nsym, 1), MAX_SYMBOLS)
+        self.ncw = min(max(ncw, 1), MAX_CODEWORDS)
+        self.passes = max(passes, 1)
 
     @property
     def bits(self):
@@ -57,15 +68,20 @@ class Settings:
     def registers(self):
         return [
             (0x02, self.modulation | self.rate << 2 | self.w << 4),
-            (0x03, self.nsym | self.ncw << 5),
-            (0x04, self.max_iter | self.passes << 4),
+            (0x03, self.nsym_field | self.ncw_field << 5),
+            (0x04, self.max_iter | self.passes_field << 4),
             (0x05, self.impulse_k),
         ]
 
     def describe(self):
+        def taken(value, field):
+            return f"{value}" if value == field else f"{value} (field {field})"
+
         return (f"{NAMES[self.modulation]}, rate {ldpc.ldpc_codes.RATES[self.rate]['name']}, "
-                f"W {self.w}, NSYM {self.nsym}, NCW {self.ncw}, "
-                f"{self.max_iter} iterations x {self.passes} passes, impulse K {self.impulse_k}")
+                f"W {self.w}, NSYM {taken(self.nsym, self.nsym_field)}, "
+                f"NCW {taken(self.ncw, self.ncw_field)}, "
+                f"{self.max_iter} iterations x {taken(self.passes, self.passes_field)} passes, "
+                f"impulse K {self.impulse_k}")
 
 
 def lfsr_bits(count):

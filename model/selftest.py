@@ -170,11 +170,23 @@ def read_hex(path, digits):
     return [int(line, 16) for line in lines]
 
 
-def check_llr_file(path):
+class LlrWord:
+    def __init__(self, rate, w, max_iter, iterations, converged, llrs, data):
+        self.rate = rate
+        self.w = w
+        self.max_iter = max_iter
+        self.iterations = iterations
+        self.converged = converged
+        self.llrs = llrs
+        self.data = data
+
+
+def read_llr_file(path):
     values = read_hex(path, 16)
     count = values[0]
     position = 1
-    for n in range(count):
+    out = []
+    for _n in range(count):
         header = values[position]
         rate = header & 3
         w = (header >> 4) & 15
@@ -192,12 +204,18 @@ def check_llr_file(path):
         packed = values[position:position + lines]
         position += lines
         data = np.array([(packed[k // 8] >> (8 * (k % 8))) & 0xFF for k in range(size)])
-        result = ldpc.decode(llrs, rate, w, max_iter)
-        name = f"{os.path.basename(path)} codeword {n}"
-        expect(result.iterations == iterations, f"{name}: iterations {result.iterations}")
-        expect(int(result.converged) == converged, f"{name}: converged {result.converged}")
-        expect(np.array_equal(result.data, data), f"{name}: bytes differ")
+        out.append(LlrWord(rate, w, max_iter, iterations, converged, llrs, data))
     expect(position == len(values), f"{path}: {len(values) - position} extra lines")
+    return out
+
+
+def check_llr_file(path):
+    for n, word in enumerate(read_llr_file(path)):
+        result = ldpc.decode(word.llrs, word.rate, word.w, word.max_iter)
+        name = f"{os.path.basename(path)} codeword {n}"
+        expect(result.iterations == word.iterations, f"{name}: iterations {result.iterations}")
+        expect(int(result.converged) == word.converged, f"{name}: converged {result.converged}")
+        expect(np.array_equal(result.data, word.data), f"{name}: bytes differ")
 
 
 def settings_from_cfg(values):
@@ -323,6 +341,54 @@ def check_interferer(cases):
                    f"{name}: codeword {k} without error set")
 
 
+def check_sweep_rule(cases):
+    """top_syndrome's codeword and the ldpc_syndrome words converge only on the check sweep."""
+
+    # The rule without the sweep: converged only when an iteration up to
+    # max_iter passes, which is when one more iteration would stop earlier
+    def passes_within(llrs, rate, w, max_iter):
+        longer = ldpc.decode(llrs, rate, w, max_iter + 1)
+        return longer.converged and longer.iterations <= max_iter
+
+    def turned(llrs, rate, w, max_iter):
+        before = ldpc.decode(llrs, rate, w, max_iter - 1).posterior
+        after = ldpc.decode(llrs, rate, w, max_iter).posterior
+        return int(((before < 0) != (after < 0)).sum())
+
+    prefix = os.path.join(cases, "top_syndrome")
+    settings = settings_from_cfg(read_hex(prefix + ".cfg.hex", 6))
+    samples, _groups, starts = phase_streams(read_hex(prefix + ".afe.hex", 4))[0]
+    expect(len(starts) == 1, "top_syndrome: not one frame on phase 0")
+    llrs = make_cases.first_pass_llrs(settings, np.array(samples), starts[0], 0)
+    result = ldpc.decode(llrs, settings.rate, settings.w, settings.max_iter)
+    expect(result.converged and result.iterations == settings.max_iter,
+           f"top_syndrome: converged {int(result.converged)} after {result.iterations} iterations")
+    expect(not passes_within(llrs, settings.rate, settings.w, settings.max_iter),
+           "top_syndrome: an iteration passes, so the check sweep is not needed")
+    count = turned(llrs, settings.rate, settings.w, settings.max_iter)
+    expect(count > 0, "top_syndrome: the last iteration turns no hard decision")
+
+    words = read_llr_file(os.path.join(cases, "ldpc_syndrome.llr.hex"))
+    expect(np.array_equal(words[0].llrs, llrs), "ldpc_syndrome: codeword 0 is not top_syndrome's")
+    swept = 0
+    for n, word in enumerate(words):
+        expect(not passes_within(word.llrs, word.rate, word.w, word.max_iter),
+               f"ldpc_syndrome codeword {n}: an iteration passes")
+        result = ldpc.decode(word.llrs, word.rate, word.w, word.max_iter)
+        if result.converged:
+            swept += 1
+            continue
+
+        # The word that fails has only its zero posterior against it
+        matrix = ldpc.to_matrix(result.posterior, word.w)
+        expect(not ldpc.syndrome((matrix < 0).astype(np.int64), word.rate, word.w).any(),
+               f"ldpc_syndrome codeword {n}: a parity check fails")
+        expect((matrix == 0).any(), f"ldpc_syndrome codeword {n}: no posterior is zero")
+    expect(swept == len(words) - 1, f"ldpc_syndrome: {swept} of {len(words)} words converge")
+    return f"top_syndrome turns {count} hard decisions in iteration {settings.max_iter}; " \
+           f"{swept} ldpc_syndrome words converge on the sweep"
+
+
 # Listed misses: each check states what the plan asks and raises Miss with
 # its figures while the model does not give it
 
@@ -416,6 +482,7 @@ def main():
     for prefix in top_prefixes:
         checks.append((os.path.basename(prefix), lambda prefix=prefix: check_top_case(prefix)))
     checks.append(("top_interferer passes", lambda: check_interferer(args.cases)))
+    checks.append(("check sweep", lambda: check_sweep_rule(args.cases)))
     checks.append(("release 1.0's top_interferer frame", check_release_1_0_interferer))
     checks.append(("release 1.0's top_interferer frame, old refinement", check_release_1_0_interferer_old))
     checks.append(("two-bin test", check_two_bin))

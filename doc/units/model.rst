@@ -26,8 +26,9 @@ File                  Function
 ``ldpc_rom_order.py`` That order as a table, written by ``ldpc_schedule.py``
 ``ldpc.py``           Encoder, word permutation and bit-exact decoder, in the
                       ROM's order
-``ofdm.py``           Transmitter of one phase: interleaver, constellations,
-                      preamble, IFFT and cyclic prefix
+``ofdm.py``           Frame settings and the transmitter of one phase:
+                      interleaver, constellations, preamble, IFFT and cyclic
+                      prefix
 ``channel.py``        Echo response, Gaussian noise, one narrowband interferer
                       and impulse bursts, all drawn from one seed
 ``receiver.py``       Reference receiver of one frame
@@ -37,6 +38,11 @@ File                  Function
 ``selftest.py``       Checks the model and reads every case file back
 ====================  ========================================================
 
+The frame settings hold the register fields as written and the values that
+the chip takes from them. Fields outside their ranges are taken as the
+interface specification (section 3) gives, and every part of the model uses
+the values taken.
+
 ``python3 model/make_cases.py`` rewrites the cases, and the output is the same
 on every run. ``python3 model/selftest.py`` checks the encoder (every rate and
 ``W``), the decoder, the receiver, and every case file, which it decodes again
@@ -44,13 +50,15 @@ and compares with its expected results. It also decodes 48 codewords in the
 ROM's order and in the base order and requires equal results, checks that
 the committed ROM is the one that the committed order writes, and that the
 start rules of ``ldpc_schedule.py`` give the cycles measured on the base
-order. It exits with status 1 when a check
-fails. On every run it also reports the two listed misses of the verification
-plan (section 3.6) as ``MISS`` lines with their figures, never counted as
-passes: release 1.0's ``top_interferer`` frame (channel seed 11), which under
-this release's refinement does not fail pass 1 and decode on pass 2 or 3, with
-``P / R`` of the coherence tests on carriers 31 and 14 against ``t[4]``; and
-the two-bin test of ``model/search.py``, on carriers 31 and 44. It exits with
+order. It checks that the codeword of ``top_syndrome`` and every converging
+word of ``ldpc_syndrome`` converge on the check sweep and on no iteration, as
+their cases require. It exits with status 1 when a check fails. On every run
+it also reports the two listed misses of the verification plan (section 3.6)
+as ``MISS`` lines with their figures, never counted as passes: release
+1.0's ``top_interferer`` frame (channel seed 11), which under this release's
+refinement does not fail pass 1 and decode on pass 2 or 3, with ``P / R`` of
+the coherence tests on carriers 31 and 14 against ``t[4]``; and the two-bin
+test of ``model/search.py``, on carriers 31 and 44. It exits with
 status 3 when only those misses stand, so no run with a miss exits with 0. The
 same seed-11 check under release 1.0's refinement is met and reported as
 ``PASS``, which shows that the check can pass. ``chip.refine`` takes an
@@ -69,8 +77,13 @@ resolve them as follows.
 * When two edges share the smallest ``|Q_e|``, ``idx`` is the first of them in
   increasing block column order and ``min2`` equals ``min1``.
 * A message of magnitude 0 is 0 whatever its sign.
+* The decode stops after the first iteration that passes. When iteration
+  ``max_iter`` fails, the decode is converged when the sign bits of the
+  posteriors left by it give a zero syndrome and no posterior is zero, which
+  is the check sweep of section 3.4.
 * ``ctl_iterations`` counts the iterations run, the passing one included. It
-  equals ``max_iter`` when the decode does not converge.
+  equals ``max_iter`` when no iteration passes, whatever the check sweep
+  finds.
 * An iteration is judged over all its layers. Layers always run to the end of
   the iteration, even after a check has failed.
 
@@ -122,9 +135,11 @@ five variants of it (LLR scale 1 or 4, limit 20, one noise figure for all
 carriers, no refinement), and with the same noise 2 dB stronger. A frame that
 must fail has to fail with every variant.
 
-The cases ``top_workload`` and ``top_passes`` are exact. Their expected
-bytes come from the integer model of the chip, including the bytes of the
-codewords that do not decode, which the bench then compares too.
+The exact cases take their expected bytes from the integer model of the
+chip, including the bytes of the codewords that do not decode, which the
+bench then compares too. They are ``top_workload``, the ``top_latency``
+cases, ``top_passes``, the ``top_interferer`` cases, ``top_nsym0``,
+``top_nsym29``, ``top_ncw6`` and ``top_syndrome``.
 
 9.5 Case files
 --------------
