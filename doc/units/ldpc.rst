@@ -89,7 +89,9 @@ nothing, so it sees the hard decisions as they stand after the last
 iteration. It passes, and the decode is converged, when the parity of every
 row group's hard decisions is even in every lane and no ``L_e`` is zero.
 Otherwise the decode ends unconverged. The sweep's row groups wait for no
-write (section 3.9), so it takes ``d`` cycles a row group. In these checks
+write, only for the update stage (section 3.9, rule 2), so it takes ``d``
+cycles a row group and, where the degree falls from one layer to the next,
+the difference once. In these checks
 the hard decision of an LLR is its sign bit. A codeword of zero LLRs never
 converges.
 
