@@ -79,14 +79,12 @@
       "+test=modes",
       "+test=erased",
       "+test=aligned",
-      "+test=backtoback",
+      "+test=backtoback,ranges",
       "+test=spi",
       "+test=resets",
       "+test=bist",
-      "+test=passes",
-      "+test=interferer",
-      "+test=ranges",
-      "+test=syndrome"
+      "+test=passes,syndrome",
+      "+test=interferer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -846,6 +846,32 @@ module ldpc_dec_tb;
     return last_update;
   endfunction
 
+  function automatic int degree_of(input int rate, input int layer);
+    int count;
+    count = 0;
+    for (int e = 0; e < 24; e++)
+      if (ROM_COLUMNS[rate][layer][e] >= 0) count++;
+    return count;
+  endfunction
+
+  // Edges that one pass over every row group issues at W = 1
+  function automatic int edges_of(input int rate);
+    int count;
+    count = 0;
+    for (int layer = 0; layer < rows_of(rate); layer++) count += degree_of(rate, layer);
+    return count;
+  endfunction
+
+  // Cycles that the update stage rule adds to one pass over the layers
+  function automatic int degree_falls(input int rate);
+    int sum;
+    sum = 0;
+    for (int layer = 1; layer < rows_of(rate); layer++)
+      if (degree_of(rate, layer) < degree_of(rate, layer - 1))
+        sum += degree_of(rate, layer - 1) - degree_of(rate, layer);
+    return sum;
+  endfunction
+
   // Cycles that seven more iterations add to a decode, as the bench measures
   function automatic int schedule_difference(input int rate, input int w, input int excess,
                                             input int restart);
@@ -950,6 +976,84 @@ module ldpc_dec_tb;
         break;
       end
     end
+  endtask
+
+  // A codeword that converges on iteration k against zeros with max_iter k,
+  // which end on a check sweep. By the pipeline section's table the zeros
+  // reach ctl_done 6 cycles after the stop and the codeword 9 + bytes, so
+  // the rest of the difference is the sweep.
+  // The sweep starts 3 cycles after the last update as an iteration does,
+  // issues its E edges without waiting for a write, waits F cycles in all
+  // at the update stage rule where the degree falls, and takes its last
+  // check d + 5 cycles after its last read: E to E + F + d + 8 cycles.
+  task automatic measure_sweep(input int n);
+    int    done_before;
+    int    start_cycle;
+    bit    finished;
+    int    converged_cycles;
+    int    zero_cycles;
+    int    added;
+    int    edges;
+    int    limit;
+    int    rate;
+    int    w;
+    string label;
+    rate  = case_rate(n);
+    w     = case_w(n);
+    label = $sformatf("rates codeword %0d with max_iter 8", n);
+    load_codeword(n);
+    done_before = done_count;
+    start_decode(rate, w, 8, 1'b1, 0, start_cycle);
+    wait_done(done_before, decode_limit(w, 8), finished);
+    converged_cycles = done_cycle - start_cycle;
+    if (finished) check_decode(label, n, rate, w, 1'b1, 0, 1'b1, case_iterations(n));
+    decode_zeros($sformatf("zeros of rate %0d W %0d with max_iter %0d", rate, w, case_iterations(n)),
+                 rate, w, case_iterations(n), 1'b0, zero_cycles);
+    added = zero_cycles - converged_cycles + 3 + info_bytes(rate, w);
+    edges = edges_of(rate) * w;
+    limit = edges + degree_falls(rate) + degree_of(rate, rows_of(rate) - 1) + 8;
+    $display("INFO rate %0d W %0d: check sweep of %0d edges takes %0d cycles", rate, w, edges, added);
+    checks++;
+    if (added < edges || added > limit)
+      fail($sformatf("rate %0d W %0d: check sweep takes %0d cycles, expected %0d to %0d", rate, w,
+                     added, edges, limit));
+  endtask
+
+  task automatic run_syndrome();
+    int cycles;
+    int swept;
+    int measured;
+    read_case("ldpc_syndrome");
+
+    // Every codeword of the case runs max_iter iterations and a check sweep
+    swept = 0;
+    for (int n = 0; n < codeword_count; n++) begin
+      decode_case($sformatf("syndrome codeword %0d", n), n, 1'b1, n % 3, cycles);
+      if (case_converged(n) && case_iterations(n) == case_max_iter(n)) swept++;
+    end
+    checks++;
+    if (swept == 0) fail("case ldpc_syndrome has no codeword that converges on its check sweep");
+
+    // Converged on the sweep, so the bytes leave without ctl_output
+    for (int n = 0; n < codeword_count; n++) begin
+      if (case_converged(n) && case_iterations(n) == case_max_iter(n)) begin
+        decode_case($sformatf("syndrome codeword %0d, not last pass", n), n, 1'b0, 1, cycles);
+        break;
+      end
+    end
+
+    // Sweep length at W of 3 or less, where iterations stall at layer
+    // boundaries
+    read_case("ldpc_rates");
+    measured = 0;
+    for (int n = 0; n < codeword_count; n++) begin
+      if (case_converged(n) && case_iterations(n) < 8 && case_w(n) <= 3) begin
+        measure_sweep(n);
+        measured++;
+      end
+    end
+    checks++;
+    if (measured == 0) fail("case ldpc_rates has no converging codeword at W of 3 or less");
   endtask
 
   task automatic run_zero();
@@ -1336,6 +1440,7 @@ module ldpc_dec_tb;
       "reset":        run_reset();
       "bist":         run_bist();
       "busy":         run_busy();
+      "syndrome":     run_syndrome();
       default:        fail({"unknown test ", test_name});
     endcase
 

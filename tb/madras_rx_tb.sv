@@ -6,7 +6,7 @@
 
 module madras_rx_tb;
 
-  localparam int    AFE_LINES            = 131072;
+  localparam int    AFE_LINES            = 262144;
   localparam int    EXPECT_LINES         = 8192;
   localparam int    CONFIG_LINES         = 64;
   localparam real   AFE_PERIOD_NS        = 104.167;
@@ -224,8 +224,22 @@ module madras_rx_tb;
     return (24 - rows) * int'(shadow_frame_cfg[7:4]);
   endfunction
 
+  // Codewords as the chip takes FRAME_LEN[7:5]: 0 as 1, above 4 as 4
+  function automatic int frame_codewords();
+    int codewords;
+    codewords = int'(shadow_frame_len[7:5]);
+    if (codewords < 1) codewords = 1;
+    if (codewords > 4) codewords = 4;
+    return codewords;
+  endfunction
+
+  // Data symbols as the chip takes FRAME_LEN[4:0]: 0 as 1, above 28 as 28
   function automatic int frame_samples();
-    return (2 + int'(shadow_frame_len[4:0])) * SYMBOL_SAMPLES;
+    int symbols;
+    symbols = int'(shadow_frame_len[4:0]);
+    if (symbols < 1) symbols = 1;
+    if (symbols > 28) symbols = 28;
+    return (2 + symbols) * SYMBOL_SAMPLES;
   endfunction
 
   // ==========================================================================
@@ -816,6 +830,107 @@ module madras_rx_tb;
     compare_failed_data = 1'b0;
   endtask
 
+  // The case must write exactly the settings that the run is about
+  task automatic expect_settings(input logic [15:0] frame_cfg, input logic [15:0] frame_len,
+                                 input logic [15:0] dec_cfg);
+    bit seen [3];
+    seen = '{1'b0, 1'b0, 1'b0};
+    for (int i = 0; i < config_count; i++)
+      case (config_memory[i][22:16])
+        REG_FRAME_CFG: begin
+          expect_equal({case_name, " FRAME_CFG"}, config_memory[i][15:0], frame_cfg);
+          seen[0] = 1'b1;
+        end
+        REG_FRAME_LEN: begin
+          expect_equal({case_name, " FRAME_LEN"}, config_memory[i][15:0], frame_len);
+          seen[1] = 1'b1;
+        end
+        REG_DEC_CFG: begin
+          expect_equal({case_name, " DEC_CFG"}, config_memory[i][15:0], dec_cfg);
+          seen[2] = 1'b1;
+        end
+        REG_IMPULSE: ;
+        default: fail({case_name, " writes a register that the bench does not expect"});
+      endcase
+    checks++;
+    if (!(seen[0] && seen[1] && seen[2]))
+      fail({case_name, " leaves FRAME_CFG, FRAME_LEN or DEC_CFG at its reset value"});
+  endtask
+
+  // A case of the given frames whose every codeword must decode: every byte
+  // and its flags from the integer model, every frame delivered, none
+  // dropped with an overrun bit, FRAMES and FAILS stepped by the case alone
+  task automatic run_clean_case(input string name, input int frames, input logic [15:0] frame_cfg,
+                                input logic [15:0] frame_len, input logic [15:0] dec_cfg);
+    logic [15:0] value;
+    logic [15:0] frames_before;
+    logic [15:0] fails_before;
+    int          frames_expected;
+    int          failed_expected;
+    int          frames_started;
+    read_case(name);
+    expect_settings(frame_cfg, frame_len, dec_cfg);
+    frames_expected = 0;
+    failed_expected = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      if (expect_memory[i][10]) frames_expected++;
+      if (expect_memory[i][11]) failed_expected++;
+    end
+    expect_equal({name, " frames in the expected bytes"}, frames_expected, frames);
+    expect_equal({name, " expected bytes with error set"}, failed_expected, 0);
+
+    spi_read(REG_FRAMES, frames_before);
+    spi_read(REG_FAILS, fails_before);
+    spi_write(REG_STATUS, 16'h007f);
+    for (int p = 0; p < 3; p++) frames_received[p] = 0;
+    error_bytes         = 0;
+    compare_failed_data = 1'b1;
+    configure();
+    expect_equal({name, " expected bytes against frames and codewords"}, expect_count,
+                 frames * frame_codewords() * codeword_bytes());
+    open_receiver();
+    play(0, afe_count, 0.0);
+    wait_played();
+    wait_bytes(400000);
+    repeat (3000) @(negedge clk);
+    compare_failed_data = 1'b0;
+    $display("INFO case %s: %0d bytes checked", name, expect_index);
+
+    frames_started = 0;
+    for (int p = 0; p < 3; p++) begin
+      expect_equal($sformatf("%s frames delivered on phase %0d against frames started", name, p),
+                   frames_received[p], frame_starts[p]);
+      frames_started += frame_starts[p];
+    end
+    expect_equal({name, " frames started"}, frames_started, frames);
+    spi_read(REG_FRAMES, value);
+    expect_equal({name, " FRAMES stepped"}, 16'(value - frames_before), frames);
+    spi_read(REG_FAILS, value);
+    expect_equal({name, " FAILS stepped"}, 16'(value - fails_before), 0);
+    spi_read(REG_STATUS, value);
+    expect_equal({name, " STATUS frame decoded, overrun bits and codeword failed"},
+                 value & 16'h004f, 16'h0001);
+  endtask
+
+  // Settings outside their ranges, as the chip takes them: 0 data symbols
+  // as 1, 29 as 28, and 6 codewords as 4. Both symbol cases send a second
+  // frame on the phase once the first has been decoded.
+  task automatic run_ranges(input string which);
+    if (which == "ranges" || which == "nsym0")
+      run_clean_case("top_nsym0", 2, 16'h0012, 16'h0020, 16'h0018);
+    if (which == "ranges" || which == "nsym29")
+      run_clean_case("top_nsym29", 2, 16'h00a2, 16'h009d, 16'h0038);
+    if (which == "ranges" || which == "ncw6")
+      run_clean_case("top_ncw6", 1, 16'h0016, 16'h00c8, 16'h0017);
+  endtask
+
+  // Both iterations of the only pass fail, and the check sweep after the
+  // second finds a zero syndrome, so the codeword converges: its bytes
+  // leave once, without host_error, and FAILS and STATUS[6] stay clear
+  task automatic run_syndrome();
+    run_clean_case("top_syndrome", 1, 16'h0052, 16'h0024, 16'h0012);
+  endtask
+
   // The rate-5/6 case is left out to keep the chip runs within 40 s; the
   // partition bench decodes that rate
   task automatic run_modes();
@@ -1272,11 +1387,53 @@ module madras_rx_tb;
   // Main
   // ==========================================================================
 
+  task automatic run_test(input string name);
+    $display("INFO test %s", name);
+    case (name)
+      "workload":     run_frame_latency("top_workload", 16'h00a2);
+      "latency34":    run_frame_latency("top_latency34", 16'h00aa);
+      "latency56":    run_frame_latency("top_latency56", 16'h00ae);
+      "modes":        run_modes();
+      "erased":       run_erased();
+      "aligned":      run_aligned();
+      "backtoback":   run_backtoback();
+      "spi":          run_spi();
+      "resets":       run_resets();
+      "bist":         run_bist();
+      "passes":       run_passes();
+      "interferer":   run_interferer();
+      "syndrome":     run_syndrome();
+      "ranges", "nsym0", "nsym29", "ncw6": begin
+        // Two full-size frames in nsym29, and a time-out of each case on a
+        // chip that sends nothing
+        watchdog_cycles = cycle + 6000000;
+        run_ranges(name);
+      end
+      default:        fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // The next test of a list starts from a chip reset, as in a run of its own
+  task automatic restart_chip();
+    repeat (100) @(negedge clk);
+    receiver_open = 1'b0;
+    chip_reset(RESET_LENGTH_NS);
+    #(200.0);
+    for (int p = 0; p < 3; p++) frames_received[p] = 0;
+    error_bytes         = 0;
+    latency_first       = -1;
+    latency_phase       = -1;
+    compare_failed_data = 1'b0;
+    ready_mode          = 0;
+    host_ready          = 1'b1;
+  endtask
+
   // rst_n starts high and falls at 1 ns: a flop that starts at a random
   // value clears on that edge even where its clock is still. spi_cs_n also
   // resets the SPI transfer logic, which spi_sclk does not clock in reset,
   // so it starts low and rises only after that edge.
   initial begin
+    int first;
     rst_n            = 1'b1;
     spi_sclk         = 1'b0;
     spi_cs_n         = 1'b0;
@@ -1291,21 +1448,16 @@ module madras_rx_tb;
     rst_n = 1'b1;
     #(200.0);
 
-    case (test_name)
-      "workload":     run_frame_latency("top_workload", 16'h00a2);
-      "latency34":    run_frame_latency("top_latency34", 16'h00aa);
-      "latency56":    run_frame_latency("top_latency56", 16'h00ae);
-      "modes":        run_modes();
-      "erased":       run_erased();
-      "aligned":      run_aligned();
-      "backtoback":   run_backtoback();
-      "spi":          run_spi();
-      "resets":       run_resets();
-      "bist":         run_bist();
-      "passes":       run_passes();
-      "interferer":   run_interferer();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    // A list such as +test=backtoback,ranges runs its tests in turn
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        if (first > 0) restart_chip();
+        watchdog_cycles = cycle + 3000000;
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     expect_equal("bytes beyond the expected ones", extra_bytes, 0);
     $display("INFO %0d changes of the east outputs checked against the host_clk rise", east_changes);
