@@ -28,6 +28,7 @@ GROUPS = [
     ("Iterations, edge cycles", [r"codeword\d\.pass\d\.edges"]),
     ("Iterations, layer stalls", [r"codeword\d\.pass\d\.stall_(hazard|update|generator|other)"]),
     ("Iterations, stopping-check waits", [r"codeword\d\.pass\d\.stall_check"]),
+    ("Check sweeps", [r"codeword\d\.pass\d\.sweep"]),
     ("Decoder start and stop", [r"codeword\d\.pass\d\.decode_(start|stop)"]),
     ("Refinement, stream and pipeline", [r"codeword\d\.pass\d\.refine(_start|_drain|_wait_other)?"]),
     ("Refinement, posterior read waits", [r"codeword\d\.pass\d\.refine_wait_posterior"]),
@@ -50,7 +51,7 @@ PLANNED = [
     ("Demapping", ["Demapping"], 3120),
     ("Estimate refinement", ["Refinement, stream and pipeline", "Refinement, posterior read waits"], 6400),
     ("Output of a codeword", ["Bytes out of the decoder", "Last bytes through the host FIFO"], 2000),
-    ("Not in the schedule", ["Decoder start and stop", "Control handoffs", "Testbench time base"], 0),
+    ("Not in the schedule", ["Check sweeps", "Decoder start and stop", "Control handoffs", "Testbench time base"], 0),
 ]
 
 

@@ -66,6 +66,7 @@ module frame_account (
   input  logic [5:0] dec_update_wait,
   input  logic [4:0] dec_hazard_degree,
   input  logic       dec_iteration_go,
+  input  logic       dec_checking,
   input  logic       dec_output_read,
   input  logic       dec_ready_seen,
   input  logic       dec_output
@@ -179,6 +180,7 @@ module frame_account (
       DEC_IDLE:   return decode_ended || ctl_start ? "control" : "decode_start";
       DEC_INIT:   return "decode_start";
       DEC_RUN: begin
+        if (dec_checking) return "sweep";
         if (dec_issue) return "edges";
         if (!first_issue_seen) return "decode_start";
         if (!dec_gen_valid) return "stall_generator";
@@ -290,7 +292,7 @@ module frame_account (
         end
 
         FC_DECODE: begin
-          if (dec_issue && dec_gen_first && dec_gen_iteration_first) begin
+          if (dec_issue && dec_gen_first && dec_gen_iteration_first && !dec_checking) begin
             count({prefix, "iterations"}, 1);
             first_issue_seen = 1'b1;
           end
@@ -416,6 +418,7 @@ bind madras_rx_tb frame_account u_frame_account (
   .dec_update_wait         (dut.u_core.u_ldpc.update_wait),
   .dec_hazard_degree       (dut.u_core.u_ldpc.hazard_degree),
   .dec_iteration_go        (dut.u_core.u_ldpc.iteration_go),
+  .dec_checking            (dut.u_core.u_ldpc.checking),
   .dec_output_read         (dut.u_core.u_ldpc.output_tag_0[1]),
   .dec_ready_seen          (dut.u_core.u_ldpc.dec_ready_q),
   .dec_output              (dut.u_core.u_ldpc.output_always)

@@ -14,9 +14,10 @@ requirements, section Throughput). The worst case is a full-size 16-QAM frame
 passes of eight iterations, while the other two phases each finish a symbol
 just before its last sample. The chip testbench plays this case at rates 1/2,
 3/4 and 5/6 in its runs ``workload``, ``latency34`` and ``latency56``, each of
-which prints ``FIGURE frame_latency`` for its frame on phase 0. Release 1.2
-meets the bound at every rate with 12% to spare, against misses of 2,879 and
-575 cycles at rates 3/4 and 5/6 in release 1.1.
+which prints ``FIGURE frame_latency`` for its frame on phase 0. Each of its
+twelve decodes ends unconverged and so with a check sweep (section 3.4). The
+frame meets the bound at every rate, with 3,877 cycles (3.2%) to spare at
+rate 5/6, the closest.
 
 12.1 Steps
 ----------
@@ -37,6 +38,7 @@ FFT of the last symbol              1      Load, seven stages and output (sectio
 Demapping                           12     ``dm_start`` to ``dm_done``, one a pass
 Decoder start                       12     ``start_q`` to the first edge read
 Decoder iterations                  96     Eight a pass
+Check sweep                         12     After the eighth iteration of each pass
 Decoder stop                        12     Stop to ``ctl_done``
 Refinement                          8      ``rf_start`` to ``rf_done`` after passes 1
                                            and 2
@@ -71,8 +73,8 @@ Refinement               ``chan_est``: ``state``, ``stream_open``, ``refine_issu
                          ``in_flight``
 Decoder                  ``ldpc_dec``: ``state``, ``issue``, ``gen_valid``, ``gen_first``,
                          ``gen_iteration_first``, ``hazard_start_ok``, ``update_wait``,
-                         ``hazard_degree``, ``iteration_go``, ``output_tag_0[1]``,
-                         ``dec_ready_q`` and ``output_always``
+                         ``hazard_degree``, ``iteration_go``, ``checking``,
+                         ``output_tag_0[1]``, ``dec_ready_q`` and ``output_always``
 Last byte                ``host_clk``, ``host_valid``, ``host_last``, ``host_phase`` and
                          ``host_ready``
 =======================  =======================================================================
@@ -101,45 +103,47 @@ rates 3/4 and 5/6, which the chip does not spend.
 12.3 Measured account
 ---------------------
 
-The table below gives the measured account of the three runs on the RTL of
-release 1.1 and of release 1.2, which has the ROM order of section 3.10 and
-the posterior reads of section 6.5. ``python3 scripts/frame_account.py`` made
-every figure, on the commit of each release.
+The table below gives the measured account of the three runs.
+``python3 scripts/frame_account.py`` made every figure, at commit 89997fd.
 
-==================================  ========  ========  ========  ========  ========  ========
-\                                   Release 1.1                   Release 1.2
-----------------------------------  ----------------------------  ----------------------------
-Step                                Rate 1/2  Rate 3/4  Rate 5/6  Rate 1/2  Rate 3/4  Rate 5/6
-==================================  ========  ========  ========  ========  ========  ========
-Sample path                               32        32        32        32        32        32
-FFT wait behind phase 1                1,802     1,801     1,801     1,802     1,801     1,801
-FFT of the last symbol                 1,992     1,992     1,992     1,992     1,992     1,992
-Demapping                              3,036     3,036     3,036     3,036     3,036     3,036
-Iterations, edge cycles               72,960    87,360    85,440    72,960    87,360    85,440
-Iterations, layer stalls               2,976     5,856     4,416       384        96     1,824
-Iterations, stopping-check waits       1,344     2,208     2,880     1,344     2,208     2,880
-Decoder start and stop                   215       323       407       215       323       407
-Refinement, stream                     3,968     3,968     3,968     3,968     3,968     3,968
-Refinement, posterior waits           13,440    13,440    13,440       528       528       528
-Control                                   35        35        35        35        35        35
-Bytes out of the decoder               1,783     2,780     3,077     1,783     2,780     3,077
-Host FIFO                                 43        34        37        43        34        37
-Testbench time base                       12        14        14        10        12        12
-Frame latency                        103,638   122,879   120,575    88,132   104,205   105,069
-Of which iterations                   77,280    95,424    92,736    74,688    89,664    90,144
-Against 120,000                       16,362    -2,879      -575    31,868    15,795    14,931
-==================================  ========  ========  ========  ========  ========  ========
+==================================  ========  ========  ========
+Step                                Rate 1/2  Rate 3/4  Rate 5/6
+==================================  ========  ========  ========
+Sample path                               32        32        32
+FFT wait behind phase 1                1,802     1,801     1,801
+FFT of the last symbol                 1,992     1,992     1,992
+Demapping                              3,036     3,036     3,036
+Iterations, edge cycles               72,960    87,360    85,440
+Iterations, layer stalls                 384        96     1,824
+Iterations, stopping-check waits       1,344     2,208     2,880
+Check sweeps                           9,336    11,208    11,052
+Decoder start and stop                   215       323       407
+Refinement, stream                     3,968     3,968     3,968
+Refinement, posterior waits              528       528       528
+Control                                   35        35        35
+Bytes out of the decoder               1,783     2,780     3,077
+Host FIFO                                 43        34        37
+Testbench time base                       11        13        14
+Frame latency                         97,469   115,414   116,123
+Of which iterations                   74,688    89,664    90,144
+Against 120,000                       22,531     4,586     3,877
+==================================  ========  ========  ========
 
-The ROM order alone gives 101,046, 117,119 and 117,983 cycles, and the
-posterior reads take about 12,900 more off every rate. Every other step is
-the same in both releases. The steps other than iterations grow with the rate
-only through the decoder's start (13, 22 and 29 cycles a decode) and the
-bytes out (120, 180 and 200 bytes a codeword at the host port's four cycles a
-byte). Rate 2/3 has no run. Its iteration is the shortest (section 3.9), so it is
-not the worst case. Derived from the rate-1/2 run with 96 iterations of 728
-cycles instead of 778, 3 more cycles of start a decode (its degree of 9
-against 6) and 40 more bytes a codeword, its frame takes about 84,000 cycles
-in release 1.2 and about 98,700 in release 1.1.
+A check sweep takes 778, 934 and 921 cycles at rates 1/2, 3/4 and 5/6: one
+cycle an edge (760, 910 and 890), the degree's falls between layers (4, 1
+and 1) and the last row group's degree plus 8 to drain. Without the sweeps
+the frame takes the 88,132, 104,205 and 105,069 cycles of release 1.2, whose
+account differs in no other step. Release 1.1, before the ROM order of
+section 3.10 and the posterior reads of section 6.5, took 103,638, 122,879
+and 120,575 cycles. The steps other than iterations and sweeps grow with
+the rate only through the decoder's start (13, 22 and 29 cycles a decode)
+and the bytes out (120, 180 and 200 bytes a codeword at the host port's
+four cycles a byte). Rate 2/3 has no run. Its iteration and its sweep are
+the shortest (section 3.9), so it is not the worst case. Derived from the
+rate-1/2 run with 96 iterations of 728 cycles instead of 778, 12 sweeps of
+about 727 cycles (710 edges) instead of 778, 3 more cycles of start a
+decode (its degree of 9 against 6) and 40 more bytes a codeword, its frame
+takes about 92,700 cycles.
 
 12.4 Cycles beyond the schedule
 -------------------------------
@@ -185,8 +189,7 @@ cycles. Release 1.2 reads only after a refinement's start (section 6.5), and a
 refinement takes 562 cycles, of which 66 are still posterior waits, because
 four words in flight cover 8 of the 9 cycles of the round trip.
 
-The waits in the table below remain in release 1.2. No unit's work requires
-them, and none is needed to meet the bound.
+The waits in the table below remain. No unit's work requires them.
 
 ====================================  =======  =======  =======  ==============================================
 Wait                                  1/2      3/4      5/6      Signals
@@ -211,12 +214,12 @@ The measured frame is on phase 0, which the FFT engine serves first, so it
 waits behind the FFT in progress alone. A frame on phase 2 can wait behind
 that FFT and the FFT of the other phase that waits, about 2,000 cycles more,
 derived from the FFT's 1,992 cycles. No run measures a frame on phase 2. With
-it, rate 5/6 would take about 107,100 cycles.
+it, rate 5/6 would take about 118,100 cycles.
 
 12.6 Frame schedule
 -------------------
 
-The table below gives the frame schedule of release 1.2, derived from the
+The table below gives the frame schedule, derived from the
 measured counts of section 12.3, as the total of each step and, in
 parentheses, the cycles of one instance. The last decode of a frame has no
 control cycles after it and gives its ``DONE`` cycle to the host FIFO, so its
@@ -234,11 +237,12 @@ FFT of the last symbol              1      1,992            1,992            1,9
 Demapping                           12     3,036 (253)      3,036 (253)      3,036 (253)      3,036 (253)
 Decoder start                       12     156 (13)         about 192 (16)   264 (22)         348 (29)
 Decoder iterations                  96     74,688 (778)     69,888 (728)     89,664 (934)     90,144 (939)
+Check sweep                         12     9,336 (778)      about 8,724      11,208 (934)     11,052 (921)
 Decoder stop                        12     59 (5)           59 (5)           59 (5)           59 (5)
 Refinement                          8      4,496 (562)      4,496 (562)      4,496 (562)      4,496 (562)
 Bytes out of the decoder            4      1,783 (446)      about 2,423      2,780 (695)      3,077 (769)
 Host FIFO                           1      43               about 40         34               37
 Control                             12     35 (3)           35 (3)           35 (3)           35 (3)
-Testbench time base                 1      10               about 10         12               12
-Total                                      88,132           about 84,000     104,205          105,069
+Testbench time base                 1      11               about 11         13               14
+Total                                      97,469           about 92,700     115,414          116,123
 ==================================  =====  ===============  ===============  ===============  ===============
