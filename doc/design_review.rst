@@ -163,8 +163,8 @@ them with their outcome on the design.
        pass in the model with the interference estimate held at zero. The
        search of ``model/search.py`` counts the frames that decode on a
        later pass only with the cancellation against those that decode only
-       with the estimate held at zero: 16 against 8 of the 1,440 design
-       frames, where release 1.0's refinement gave 6 against 66
+       with the estimate held at zero: 12 against 8 of the 1,440 design
+       frames, where release 1.0's refinement gave 6 against 69
        (verification plan, section 3.6).
    * - DR-15
      - The decoder's BIST collars held in reset by the soft reset would
@@ -327,3 +327,43 @@ measured frame account that the fix follows.
 RR-5 is closed in release 1.2. The flow already read the kit's Liberty, and
 the sign-off configurations now read it too; run 018 compares the sign-off
 figures of release 1.1's build on both revisions.
+
+5 Area recovery review
+======================
+
+The same review applied two findings to the area recovery at the top, which
+the plan now places in a later release. Release 1.3 mends four decode faults
+instead and changes both levels, so neither finding has been acted on. They
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-7
+     - The area budget counted 132 collar registers and 130 SRAM wrapper
+       registers of the partition's instances as the top's, about
+       17,900 um2 at the first placement that the top cannot recover.
+       Those modules are in the partition's design file, so editing them
+       rebuilds the partition.
+     - Serious
+     - The area recovery freezes every file of the partition's design file,
+       counts the top's own instances only and makes a shared module's
+       saving in a module used only at the top.
+     - Open: no area recovery has been made. Release 1.3 changes the
+       partition's decoder, so its GDS differs from release 1.2's by design
+       (run 020).
+   * - RR-8
+     - With the benches locked, a new mutant survivor that a test could
+       catch would be met by a pending row instead of a test.
+     - Serious
+     - A catchable survivor is listed with its test, and the lock of the
+       benches is lifted for it.
+     - Open for the area recovery. The benches are not locked in release
+       1.3; its new runs are given in the verification plan, sections 2.2
+       and 3.2, and run 020 lists the mutant check's survivors.

@@ -143,7 +143,7 @@ in a fixed number of cycles, the same for every read of the run.
 2.2 Runs
 --------
 
-The partition bench has the seven runs listed in the table below.
+The partition bench has the eight runs listed in the table below.
 
 ================  ===========================================================
 Run               What it does and checks
@@ -203,6 +203,19 @@ Run               What it does and checks
                   ``ctl_done`` and return no posterior word. A posterior read
                   afterwards must decide the decoded bytes, and a second
                   decode without a new load must repeat the result.
+``syndrome``      Decodes the six codewords of ``ldpc_syndrome``. Five fail
+                  their last iteration and converge on the check sweep
+                  (LDPC specification, section 3.4) with ``ctl_iterations``
+                  equal to ``max_iter``, and one meets every parity check
+                  with a zero posterior and must not converge. A codeword
+                  that converges on the sweep must send its bytes with
+                  ``ctl_output`` low. Six converging ``ldpc_rates`` words at
+                  ``W`` of 3 or less are then decoded with ``max_iter`` 8
+                  against zero words of equal iteration count, which end on
+                  a sweep, and the sweep must take from ``E`` to
+                  ``E + F + d + 8`` cycles for ``E`` edges, ``F`` cycles of
+                  the update-stage rule where the degree falls, and the last
+                  layer's degree ``d``.
 ================  ===========================================================
 
 2.3 Figures
@@ -497,7 +510,9 @@ latency runs (section 7).
 3.2 Runs
 --------
 
-The chip bench has the twelve runs listed in the table below.
+The chip bench has the twelve runs listed in the table below. A run may
+name several tests, which run in turn with a chip reset between them, so
+that the list stays within the sign-off command's twelve runs.
 
 ================  ===========================================================
 Run               What it does and checks
@@ -527,11 +542,18 @@ Run               What it does and checks
                   ``host_clk`` cycles. Every byte and its phase are
                   compared, so no byte may be lost or repeated, and a byte not
                   taken must stay on the pins.
-``backtoback``    ``top_backtoback``: a second phase 0 frame starts while the
-                  first waits for the decoder. It must give no byte, set the
+``backtoback``,   ``top_backtoback``: a second phase 0 frame starts while the
+``ranges``        first waits for the decoder. It must give no byte, set the
                   phase 0 overrun bit alone and raise ``irq``. ``STATUS`` is
                   then cleared by writing 1 (writing 0 leaves it) and ``irq``
-                  must fall.
+                  must fall. Then ``top_nsym0``, ``top_nsym29`` and
+                  ``top_ncw6``, whose ``FRAME_LEN`` fields lie outside their
+                  ranges (0 and 29 data symbols, 6 codewords). Every byte and
+                  flag is compared, ``FRAMES`` must count every frame,
+                  ``FAILS`` none, and ``STATUS`` must show the frames decoded
+                  with no overrun and no failed codeword, so the second frame
+                  of ``top_nsym0`` and ``top_nsym29`` must be taken on the
+                  same phase.
 ``spi``           Register reset values, unlisted addresses, bits outside the
                   fields, read-back of every RW register with two values,
                   writes with ``spi_cs_n`` at its earliest, transfers cut
@@ -554,11 +576,19 @@ Run               What it does and checks
                   arriving, and no byte may appear. ``top_impulse`` is then
                   played again, a BIST start while its bytes leave must be
                   refused with ``STATUS`` bit 5, and every byte must match.
-``passes``        ``top_passes``: one short 16-QAM frame at 11 dB with an
-                  interferer and impulses (channel seed 202). Its first
+``passes``,       ``top_passes``: one short 16-QAM frame at 11 dB with an
+``syndrome``      interferer and impulses (channel seed 202). Its first
                   codeword fails all three passes and its second converges
-                  on the second pass, after a refinement. Every byte is compared with the integer
-                  model, the data of the failed codeword included.
+                  on the second pass, after a refinement. Every byte is
+                  compared with the integer model, the data of the failed
+                  codeword included. The third pass of the first codeword
+                  meets every parity check with one zero posterior, so the
+                  sweep's zero condition keeps it failed. Then
+                  ``top_syndrome``: one pass of two iterations whose hard
+                  decisions meet every parity check after the second
+                  iteration fails. The codeword must come out once without
+                  ``host_error``, with ``FAILS`` unchanged and ``STATUS``
+                  bit 6 clear.
 ``interferer``    The samples of ``top_interferer`` (section 3.6) three times,
                   with ``DEC_CFG`` allowing one, two and three passes. Its
                   codeword must end with ``host_error`` after one and two
@@ -804,9 +834,11 @@ The baseline was taken at commit 185437a (``python3 model/search.py --jobs
 14``), where the specified refinement was still that of release 1.0, so its
 two rows agreed on every set: cancel only 6, 4 and 3 against held only 66,
 61 and 9 on sets 1, 2 and 4, and 160 later-pass decodes on set 3. The table
-below gives the run of commit e3c741c (``python3 model/search.py --jobs
-14``), which holds the refinement of the specification, and its release 1.0
-rows equal the baseline. "Both" counts the frames decoded on a later pass
+below gives the run of commit 3065f88 (``python3 model/search.py --jobs
+5``), which holds the refinement of the specification and the check sweep of
+the LDPC specification (section 3.4). Its release 1.0 rows differ from the
+baseline by the check sweep alone, since the same script on the model before
+the sweep gave the baseline's rows again. "Both" counts the frames decoded on a later pass
 with the estimate kept and held, "cancel only" and "held only" those decoded
 with one of them alone, and "later pass" all later-pass decodes with the
 estimate kept.
@@ -815,20 +847,21 @@ estimate kept.
 Set        Refinement  Pass 1  Both  Cancel  Held  Neither  Later
                                      only    only           pass
 =========  ==========  ======  ====  ======  ====  =======  =====
-Design     1.0         912     233   6       66    223      239
-Design     1.1         912     276   16      8     228      292
-Fresh      1.0         783     216   4       61    376      220
-Fresh      1.1         783     266   9       4     378      275
-Clean      1.0         933     155   5       37    310      160
-Clean      1.1         933     191   1       0     315      192
-Full-size  1.0         175     84    3       9     89       87
-Full-size  1.1         175     74    14      1     96       88
+Design     1.0         920     227   6       69    218      233
+Design     1.1         920     275   12      8     225      287
+Fresh      1.0         795     215   2       55    373      217
+Fresh      1.1         795     261   6       4     374      267
+Clean      1.0         944     147   6       37    306      153
+Clean      1.1         944     183   1       0     312      184
+Full-size  1.0         181     78    3       9     89       81
+Full-size  1.1         181     69    14      1     95       83
 =========  ==========  ======  ====  ======  ====  =======  =====
 
-Release 1.1 meets the set criteria: cancel only 16, 9 and 14 against held
-only 8, 4 and 1 (limits 14.4, 14.4 and 3.6), and 192 later-pass decodes
-against 160 on set 3. On carriers without an interferer the coherence test
-passed in 27 of 29,002 refinements of set 1 (0.09%), 43 of 31,644 of set 3
+Release 1.1's refinement meets the set criteria: cancel only 12, 6 and 14
+against held only 8, 4 and 1 (limits 14.4, 14.4 and 3.6), and 184
+later-pass decodes against 153 on set 3. In a separate model run on the same
+frames, before the check sweep, on carriers without an interferer the
+coherence test passed in 27 of 29,002 refinements of set 1 (0.09%), 43 of 31,644 of set 3
 (0.14%) and 119 of 46,901 of set 4 (0.25%), counted in a separate model run
 with the same frames. In set 4, 36 of the 119 were on carriers that still
 held a ``J`` from an earlier false alarm in the same frame.
@@ -884,15 +917,15 @@ model. Points a and b are listed misses: ``model/search.py`` runs the two-bin
 test on every run, whatever ``--sets`` names, and ``model/selftest.py``
 reports both as ``MISS`` lines with their figures on every run, counts them
 apart from its passes, and then exits with status 3 (1 when a check fails).
-The figures below are those of ``python3 model/selftest.py`` at the commit
-that made the seed-11 check.
+The figures below are those of ``python3 model/selftest.py`` at commit
+3065f88.
 
 a. The two-bin test fails on both carriers. On carrier 31 ``|J|`` after the
    second refinement is 1,654 against an injected 1,595 (+0.3 dB), but
    codewords 0 and 1 fail every pass (codewords 2 and 3 decode on pass 2).
-   On carrier 44 no coherent estimate forms (``|J|`` is 0 against 1,599)
-   and codewords 0 to 2 fail every pass. Release 1.0's refinement fails
-   codewords 0 and 1 on both carriers. The causes lie in the preamble
+   On carrier 44 no coherent estimate forms (``|J|`` is 0 against 1,599),
+   codewords 0 and 1 fail every pass and codeword 2 decodes on pass 3.
+   Release 1.0's refinement fails codewords 0 and 1 on both carriers. The causes lie in the preamble
    estimate, not in the refinement. On carrier 31 the preamble symbols
    differ by almost twice the interferer, which raises the mean noise 16.6
    times and the stored variance of the other carriers by a median of 9.6
@@ -923,13 +956,13 @@ b. The frame of release 1.0's ``top_interferer`` (channel seed 11) fails
 
    The coherence test finds neither interferer in either refinement. The
    same check with release 1.0's refinement is met (the codeword decodes on
-   pass 3) and is reported as a pass, which shows that the check can pass.
+   pass 2) and is reported as a pass, which shows that the check can pass.
    The seed-18 case stays as it is.
-c. On set 4 release 1.1 decodes 88 frames on a later pass, against 87 with
-   release 1.0. It mostly changes which frames decode. With the estimate
-   kept, 9 frames decode only with the new refinement and 8 only with
-   release 1.0's, and 89 fail under both (97 fail with release 1.1 and 98
-   with release 1.0).
+c. On set 4 release 1.1's refinement decodes 83 frames on a later pass,
+   against 81 with release 1.0's (run of commit 3065f88). Before the check
+   sweep it was 88 against 87, and it mostly changed which frames decode:
+   with the estimate kept, 9 frames decoded only with the new refinement and
+   8 only with release 1.0's.
 
 4 Port assertions
 =================
