@@ -203,11 +203,13 @@ Run               What it does and checks
                   ``ctl_done`` and return no posterior word. A posterior read
                   afterwards must decide the decoded bytes, and a second
                   decode without a new load must repeat the result.
-``syndrome``      Decodes the six codewords of ``ldpc_syndrome``. Five fail
-                  their last iteration and converge on the check sweep
+``syndrome``      Decodes the fourteen codewords of ``ldpc_syndrome``. Five
+                  fail their last iteration and converge on the check sweep
                   (LDPC specification, section 3.4) with ``ctl_iterations``
-                  equal to ``max_iter``, and one meets every parity check
-                  with a zero posterior and must not converge. A codeword
+                  equal to ``max_iter``. Nine meet every parity check with a
+                  zero posterior and must not converge: in eight of them the
+                  zero is read by one lane alone, a different lane each, and
+                  never at a row group's last edge. A codeword
                   that converges on the sweep must send its bytes with
                   ``ctl_output`` low. Six converging ``ldpc_rates`` words at
                   ``W`` of 3 or less are then decoded with ``max_iter`` 8

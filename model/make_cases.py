@@ -4,6 +4,7 @@
 
 import argparse
 import functools
+import itertools
 import os
 import sys
 import textwrap
@@ -31,6 +32,8 @@ class Codeword:
         self.data = np.asarray(data, dtype=np.int64)
         result = ldpc.decode(self.llrs, rate, w, max_iter)
         self.result = result
+        self.zero_variable = None
+        self.zero_lane = None
 
 
 def noisy_llrs(rng, bits, amplitude, sigma):
@@ -138,6 +141,11 @@ def converged_by_sweep(converged, _iterations, word):
             and np.array_equal(word.result.data, word.data))
 
 
+# Rate and sizes of the zero-lane words, by lane
+ZERO_LANE_RATE = 1
+ZERO_LANE_W = (1, 2, 3, 9, 1, 2, 3, 9)
+
+
 def ldpc_syndrome(rng):
     words = []
 
@@ -158,16 +166,75 @@ def ldpc_syndrome(rng):
     if word.result.converged or not np.array_equal(word.result.data, data):
         raise RuntimeError("ldpc_syndrome: the word with a zero posterior converges")
     words.append(word)
+
+    # A zero posterior that one lane alone reads, a word for each lane
+    for lane in range(ldpc.LANES):
+        words.append(zero_lane_codeword(rng, lane, ZERO_LANE_W[lane]))
     return words
+
+
+def zero_reads(rate, w, posterior):
+    """Lane and last-edge flag of every check sweep read of a zero posterior."""
+    matrix = ldpc.to_matrix(posterior, w)
+    reads = set()
+    for index in ldpc.layers(rate, w):
+        rows, edges = np.nonzero(matrix[index] == 0)
+        reads |= {(int(r) // w, bool(e == index.shape[1] - 1)) for r, e in zip(rows, edges)}
+    return reads
+
+
+def lane_variables(rate, w, lane):
+    """Variables whose every row is in the lane, none of them at its last edge."""
+    rows_of = {}
+    for index in ldpc.layers(rate, w):
+        last = index.shape[1] - 1
+        for r, e in np.ndindex(index.shape):
+            rows_of.setdefault(int(index[r, e]), []).append((r // w == lane and e < last, index[r]))
+    return [(v, [row for _, row in rows]) for v, rows in sorted(rows_of.items())
+            if all(ok for ok, _ in rows)]
+
+
+def zero_lane_codeword(rng, lane, w):
+    """A word whose sweep finds every check met and one zero posterior.
+
+    Variable v has a channel LLR of 0, and so has one other variable of each
+    of v's rows, which keeps v at 0 through its updates. Each of these others
+    is taken from 0 by a later layer, so v alone ends at 0.
+    """
+    rate = ZERO_LANE_RATE
+    for v, rows in lane_variables(rate, w, lane):
+        while True:
+            data = rng.integers(0, 256, ldpc.info_bytes(rate, w))
+            bits = ldpc.to_matrix(ldpc.encode(data, rate, w), w)
+            if not bits[v]:
+                break
+        magnitude = rng.integers(20, 61, bits.size)
+        for others in itertools.product(*[[u for u in row if u != v] for row in rows]):
+            channel = np.where(bits == 1, -magnitude, magnitude)
+            channel[[v, *others]] = 0
+            word = Codeword(rate, w, 1, ldpc.to_stream(channel, w), data)
+            result = word.result
+            hard = (ldpc.to_matrix(result.posterior, w) < 0).astype(np.int64)
+            if (result.swept and not result.converged
+                    and not ldpc.syndrome(hard, rate, w).any()
+                    and zero_reads(rate, w, result.posterior) == {(lane, False)}
+                    and np.count_nonzero(result.posterior == 0) == 1):
+                word.zero_variable = v
+                word.zero_lane = lane
+                return word
+    raise RuntimeError(f"ldpc_syndrome: no word with a zero read by lane {lane} alone at W {w}")
 
 
 def describe_llr_case(words):
     lines = []
     for n, word in enumerate(words):
         result = word.result
-        lines.append(f"  codeword {n}: rate {ldpc_rate_name(word.rate)}, W {word.w}, "
-                     f"max_iter {word.max_iter}, iterations {result.iterations}, "
-                     f"converged {int(result.converged)}")
+        line = (f"  codeword {n}: rate {ldpc_rate_name(word.rate)}, W {word.w}, "
+                f"max_iter {word.max_iter}, iterations {result.iterations}, "
+                f"converged {int(result.converged)}")
+        if word.zero_lane is not None:
+            line += f", zero posterior at column {word.zero_variable} read by lane {word.zero_lane}"
+        lines.append(line)
     return lines
 
 
@@ -838,11 +905,19 @@ def llr_purpose(name, words):
         return (f"Four rate-1/2 words at W 10 that take {', '.join(counts[:-1])} "
                 f"and {counts[-1]} iterations.")
     if name == "ldpc_syndrome":
-        return (f"{len(words) - 1} words whose last iteration fails with a turned hard "
+        swept = sum(1 for word in words if word.result.converged)
+        lanes = [word for word in words if word.zero_lane is not None]
+        sizes = sorted({word.w for word in lanes})
+        return (f"{swept} words whose last iteration fails with a turned hard "
                 "decision and whose check sweep then finds every parity check met, so they "
                 "converge with iterations equal to max_iter: ``top_syndrome``'s codeword and "
-                "one more at each rate. Last, a word whose hard decisions meet every check but "
-                "that keeps a zero posterior, so it does not converge.")
+                "one more at each rate. Then a word whose hard decisions meet every check but "
+                "that keeps a zero posterior, so it does not converge. Last, "
+                f"{len(lanes)} such words of rate 2/3 with max_iter 1 at W "
+                f"{', '.join(str(w) for w in sizes[:-1])} and {sizes[-1]}, one for each lane "
+                "in lane order. The zero posterior of each is read by that lane alone and "
+                "never at the last edge of a row group, so a lane that misses a zero at an "
+                "earlier edge calls the word converged.")
     return ("Every rate at W 10 and 3 after several iterations, a word stopped by "
             "max_iter, one-iteration words at W 1 and 2, two noisy words that fail "
             "and a word of zero LLRs.")

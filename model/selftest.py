@@ -371,6 +371,7 @@ def check_sweep_rule(cases):
     words = read_llr_file(os.path.join(cases, "ldpc_syndrome.llr.hex"))
     expect(np.array_equal(words[0].llrs, llrs), "ldpc_syndrome: codeword 0 is not top_syndrome's")
     swept = 0
+    reads = []
     for n, word in enumerate(words):
         expect(not passes_within(word.llrs, word.rate, word.w, word.max_iter),
                f"ldpc_syndrome codeword {n}: an iteration passes")
@@ -379,14 +380,22 @@ def check_sweep_rule(cases):
             swept += 1
             continue
 
-        # The word that fails has only its zero posterior against it
+        # The words that fail have only their zero posteriors against them
         matrix = ldpc.to_matrix(result.posterior, word.w)
         expect(not ldpc.syndrome((matrix < 0).astype(np.int64), word.rate, word.w).any(),
                f"ldpc_syndrome codeword {n}: a parity check fails")
         expect((matrix == 0).any(), f"ldpc_syndrome codeword {n}: no posterior is zero")
-    expect(swept == len(words) - 1, f"ldpc_syndrome: {swept} of {len(words)} words converge")
+        reads.append(make_cases.zero_reads(word.rate, word.w, result.posterior))
+    expect(swept == len(words) - 1 - ldpc.LANES,
+           f"ldpc_syndrome: {swept} of {len(words)} words converge")
+
+    # The last words leave their zeros to one lane each, at no last edge
+    for lane, found in enumerate(reads[-ldpc.LANES:]):
+        expect(found == {(lane, False)},
+               f"ldpc_syndrome: zero-lane word {lane} has its zeros read at {sorted(found)}")
     return f"top_syndrome turns {count} hard decisions in iteration {settings.max_iter}; " \
-           f"{swept} ldpc_syndrome words converge on the sweep"
+           f"{swept} ldpc_syndrome words converge on the sweep, " \
+           f"{len(reads)} keep a zero posterior"
 
 
 # Listed misses: each check states what the plan asks and raises Miss with

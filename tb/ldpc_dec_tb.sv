@@ -1022,17 +1022,26 @@ module ldpc_dec_tb;
   task automatic run_syndrome();
     int cycles;
     int swept;
+    int kept;
     int measured;
     read_case("ldpc_syndrome");
 
-    // Every codeword of the case runs max_iter iterations and a check sweep
+    // Every codeword of the case runs max_iter iterations and a check sweep.
+    // The last ones keep a zero posterior that one lane alone reads, one
+    // codeword for each lane, so they must end unconverged.
     swept = 0;
+    kept  = 0;
     for (int n = 0; n < codeword_count; n++) begin
+      expect_equal($sformatf("case ldpc_syndrome codeword %0d iterations against max_iter", n),
+                   case_iterations(n), case_max_iter(n));
       decode_case($sformatf("syndrome codeword %0d", n), n, 1'b1, n % 3, cycles);
-      if (case_converged(n) && case_iterations(n) == case_max_iter(n)) swept++;
+      if (case_converged(n)) swept++;
+      else kept++;
     end
     checks++;
     if (swept == 0) fail("case ldpc_syndrome has no codeword that converges on its check sweep");
+    checks++;
+    if (kept < LANES) fail($sformatf("case ldpc_syndrome has %0d codewords that end unconverged, fewer than the lanes", kept));
 
     // Converged on the sweep, so the bytes leave without ctl_output
     for (int n = 0; n < codeword_count; n++) begin
