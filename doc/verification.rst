@@ -506,8 +506,9 @@ running time is set by the cases' lengths. To shorten the runs, host
 backpressure is applied in the ``aligned`` run, the impulse case is played
 in the ``bist`` run rather than in a run of its own, and the rate-5/6 mode
 case is not played. Even so, the twelve runs take more than the 40 s that
-the sign-off command asks for, nearly half of it in the three full-size
-latency runs (section 7).
+the sign-off command asks for, a third of it in the three full-size latency
+runs and as much again in the ``backtoback`` run joined with ``ranges``
+(section 7).
 
 3.2 Runs
 --------
@@ -1138,57 +1139,54 @@ The listed misses of this plan are the two of section 3.6: the two-bin test
 on every run and never counts them as passes, and ``model/search.py``
 reports the two-bin test on every run.
 
-The table below gives the result of each run on the present RTL (commit
-96a043e), built by Verilator (``--binary --timing``) as the sign-off command
-builds it, with the simulation's wall time on one core. The sign-off
-command's bench check built both benches and passed every run, in 45 s for
-the partition with two jobs and in 84 s for the chip with three. Each run's
-binary was then timed alone with the check's own command line, one run after
-another, on a machine running other jobs (load average 13.5 to 14.9 on 15
-cores). The partition runs took 5.5 s in all and the chip runs 95.2 s. A
-second pass at a load average of 14.7 to 19.1 gave 4.6 s and 97.3 s, and
-single chip runs differed by up to 7 s between the passes (``workload``,
-17.1 s in the second). The chip runs are thus well over the 40 s that the
-sign-off command asks for, and the command's check notes 100 s for its runs.
-The ``workload``, ``latency34`` and ``latency56`` runs take 40 to 46 s of
-the total.
+The table below gives the result of each run on release 1.3's RTL, built by
+Verilator (``--binary --timing``) as the sign-off command builds it, with the
+simulation's wall time on one core. The chip runs are at commit 89997fd and
+the partition runs at commit b2fdf16, which adds eight words to the
+partition's ``syndrome`` run. In the sign-off run at 89997fd the bench check
+built both benches and passed every run, in 51 s for the partition and in
+217 s for the chip, whose check notes that the runs took 191 s in all. The
+partition's check at b2fdf16 took 110 s in the release run. Each run's binary
+was then timed alone with the check's own command line, one run after
+another, in a single pass on a machine running other jobs (load average 8.2
+before and 8.9 after, on 15 cores). The partition runs took 4.9 s in all and
+the chip runs 148.4 s, well over the 40 s that the sign-off command asks
+for. The ``backtoback,ranges`` run takes 43.9 s of the total, and the
+``workload``, ``latency34`` and ``latency56`` runs take 49.7 s.
 
 ==============================  ======  ========  =================================================
 Run                             Result  Time (s)  Figures
 ==============================  ======  ========  =================================================
-Partition ``workload``          Pass    4.14      ``iteration_cycles`` 778, ``lanes`` 8,
+Partition ``workload``          Pass    3.04      ``iteration_cycles`` 778, ``lanes`` 8,
                                                   ``loop_excess`` 8. Iterations of 205 and 286
                                                   cycles at ``W`` = 1 and 3
-Partition ``rates``             Pass    0.42
-Partition ``zero``              Pass    0.11
-Partition ``backpressure``      Pass    0.31
-Partition ``reset``             Pass    0.19
-Partition ``bist``              Pass    0.25
-Partition ``busy``              Pass    0.10
-Chip ``workload``               Pass    10.3      ``frame_latency`` 88,132
-Chip ``latency34``              Pass    15.3      ``frame_latency`` 104,205
-Chip ``latency56``              Pass    14.0      ``frame_latency`` 105,069
-Chip ``modes``                  Pass    14.0
-Chip ``erased``                 Pass    5.0
-Chip ``aligned``                Pass    2.7
-Chip ``backtoback``             Pass    5.9
+Partition ``rates``             Pass    0.48
+Partition ``zero``              Pass    0.14
+Partition ``backpressure``      Pass    0.42
+Partition ``reset``             Pass    0.16
+Partition ``bist``              Pass    0.24
+Partition ``busy``              Pass    0.14
+Partition ``syndrome``          Pass    0.24
+Chip ``workload``               Pass    15.0      ``frame_latency`` 97,469
+Chip ``latency34``              Pass    15.7      ``frame_latency`` 115,414
+Chip ``latency56``              Pass    19.0      ``frame_latency`` 116,123
+Chip ``modes``                  Pass    18.0
+Chip ``erased``                 Pass    4.7
+Chip ``aligned``                Pass    2.9
+Chip ``backtoback,ranges``      Pass    43.9
 Chip ``spi``                    Pass    0.9       ``irq`` on the 5th ``clk`` edge after the write
 Chip ``resets``                 Pass    9.6
-Chip ``bist``                   Pass    4.6
-Chip ``passes``                 Pass    3.5
-Chip ``interferer``             Pass    9.4       Last byte 5,308, 8,597 and 10,403 cycles after
+Chip ``bist``                   Pass    4.9
+Chip ``passes,syndrome``        Pass    6.2
+Chip ``interferer``             Pass    7.6       Last byte 5,604, 9,191 and 10,997 cycles after
                                                   the last sample at one, two and three passes
 ==============================  ======  ========  =================================================
 
-Release 1.1's RTL gave a frame latency of 103,638, 122,879 and 120,575
-cycles at rates 1/2, 3/4 and 5/6, and every run passes against the same
-expected bytes as then. The specification's section 12 gives the cycle
-account of both releases. The ``interferer`` run's last bytes came 5,300,
-9,030 and 10,919 cycles after the last sample in release 1.1. Its codeword
-(rate 3/4, ``W`` = 3) takes one cycle more an iteration in the ROM order
-(370 against 369 by the model of section 2.3), so the one-pass frame ends 8
-cycles later. With two and three passes the posterior reads of release 1.2
-(specification, section 6.5) shorten the refinements by more than this.
+Release 1.3 gives a frame latency of 97,469, 115,414 and 116,123 cycles at
+rates 1/2, 3/4 and 5/6, against 88,132, 104,205 and 105,069 in release 1.2.
+The latencies differ by the check sweeps alone (specification, section
+12.3). Every run passes against expected bytes that the check sweep did not
+change.
 
 7.1 Mutants
 -----------
@@ -1447,9 +1445,9 @@ the monitor has no place in the schedule, or when a run's steps do not add up
 to its ``FIGURE frame_latency``. The monitor reads the units' state codes as
 constants of its own, and reports with ``$error`` a strobe that comes in
 another state than its code says, such as an edge issued outside the decoder's
-``RUN`` state. On the present RTL the 135 steps of each run added up to
-88,132, 104,205 and 105,069 cycles, the figures of section 7, and the target
-took 27 s. With a step left out (``--drop``) the script fails, as section 8.6
+``RUN`` state. At commit 89997fd the 147 steps of each run added up to
+97,469, 115,414 and 116,123 cycles, the figures of section 7, and the script
+took 25 s. With a step left out (``--drop``) the script fails, as section 8.6
 gives. The specification's section 12 gives the account itself.
 
 The floorplan check judges utilization only at the first placement
@@ -1709,7 +1707,7 @@ Script                             Bad input and command                        
                                    ``fb_a0`` expecting ``u_fb_a1``,                 and 17 more, ``fb_a0 19 FAIL``, ``bist-faults: 14 runs,
                                    ``make bist-faults BIST_FAULTS_LIST=FILE``       236 BIST sessions, 1 failed``
 ``scripts/frame_account.py``       The FFT of the last symbol left out of the sum,  ``frame account of workload: FAIL, the steps add up to
-                                   ``--reuse --drop front.fft``                     86,140 cycles, FIGURE frame_latency is 88,132``, the
+                                   ``--reuse --drop front.fft``                     95,477 cycles, FIGURE frame_latency is 97,469``, the
                                                                                     same for the other two runs, ``frame account: FAIL,
                                                                                     account.rst not written``
 =================================  ===============================================  ==========================================================

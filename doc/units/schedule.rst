@@ -132,8 +132,9 @@ Against 120,000                       22,531     4,586     3,877
 A check sweep takes 778, 934 and 921 cycles at rates 1/2, 3/4 and 5/6: one
 cycle an edge (760, 910 and 890), the degree's falls between layers (4, 1
 and 1) and the last row group's degree plus 8 to drain. Without the sweeps
-the frame takes the 88,132, 104,205 and 105,069 cycles of release 1.2, whose
-account differs in no other step. Release 1.1, before the ROM order of
+the frame would take 88,132, 104,205 and 105,069 cycles, those of release
+1.2, whose account differs in no other step but the testbench's time base (1
+or 2 cycles less). Release 1.1, before the ROM order of
 section 3.10 and the posterior reads of section 6.5, took 103,638, 122,879
 and 120,575 cycles. The steps other than iterations and sweeps grow with
 the rate only through the decoder's start (13, 22 and 29 cycles a decode)
