@@ -12,19 +12,24 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the build of release 1.2, run 019,
-unless a figure names another run. Run 019 is a build of commit 96a043e by
+The figures of these notes come from the build of release 1.3, run 020,
+unless a figure names another run. Run 020 is a build of commit 89997fd by
 ``make signoff`` in a fresh clone with an empty build folder, followed by
-``make release`` of each level and ``make handoff`` on the same build.
-Release 1.2 is released from that run with the top not signed off by the
-sign-off command, for the one reason given in section 13. The partition
-gave SIGNOFF PASS in its whole run and in its release run. The top's release run
-passed its 30 other checks and failed on the mutant check alone.
+``make handoff`` on the same build. Release 1.3 is released from that run
+with the top not signed off by the sign-off command. The partition gave
+SIGNOFF PASS in its whole run (29 checks passed) and in its release run (30
+passed). The release run used the same build from a clone of commit b2fdf16,
+which has the same RTL and layout and adds eight test words to the
+partition's testbench. The top's whole run gave SIGNOFF FAIL with 28 checks
+passed, its rtl check failed and its mutant check open (section 13). The
+top's release run was not made. The project's own checks passed every item.
 
-Against release 1.1 the RTL differs in the decoder's ROM order and in
-``soft_symbol`` (section 14), and every level was laid out again. The die's
-LEF abstract, the constraint files, the lead list and the bonding diagram of
-the hand-off folder are byte for byte those of release 1.1.
+Against release 1.2 the RTL differs in two places. ``spi_regs`` now takes
+the frame settings into range once, and ``cp_remove``, ``frame_ctrl``,
+``demapper`` and ``chan_est`` use them as given instead of clamping them each
+in their own way. ``ldpc_dec`` ends a decode whose last iteration fails with
+a check sweep (section 14). Both levels were laid out again on the same
+outlines, die, pads and power grids, and no ECO patch is applied.
 
 1 Package and pads
 ==================
@@ -67,11 +72,11 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the layout after the ECO of run 019
-(commit 96a043e, ECO database of 26 December 2026, 19:54). The script wrote
-it again from that build without a change, and passed on it with all 80
-leads. X and Y give the centre of the bond pad in um from the die's lower
-left corner.
+The table below is the lead list of the layout after the ECO. On run 020's
+layout (commit 89997fd, ECO database of 27 December 2026, 07:29) the script
+passed with all 80 leads, and the lead list that it wrote is byte for byte
+that of release 1.2, which the table gives. X and Y give the centre of the
+bond pad in um from the die's lower left corner.
 
 .. include:: padlist.rst
 
@@ -91,8 +96,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 019 (commit
-96a043e).
+The table below gives the result on the layout of run 020 (commit
+89997fd).
 
 =======================================  ============================
 Figure                                   Value
@@ -137,8 +142,8 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs of run 019 found 0.786% on ``VDD`` and 0.570% on ``VSS``
-at the top, and 0.073% on ``VDD`` and 0.100% on ``VSS`` in the partition.
+The sign-off runs of run 020 found 0.758% on ``VDD`` and 0.550% on ``VSS``
+at the top, and 0.230% on ``VDD`` and 0.171% on ``VSS`` in the partition.
 
 3 Clocks
 ========
@@ -165,16 +170,16 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 019 (commit 96a043e), with the parasitics of that run's sign-off of
-both levels, gave the figures of the table below. The tree reaches 12,366
-flops, 5,959 of them in the partition, and the 28 clock pins of the twelve
+of run 020 (commit 89997fd), with the parasitics of that run's sign-off of
+both levels, gave the figures of the table below. The tree reaches 12,391
+flops, 5,984 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
 
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.194 ns    0.988 ns    3.5 ns
-Skew over flops and SRAM clock pins     0.209 ns    0.101 ns    0.6 ns
+Insertion from the ``clk`` pad          2.324 ns    1.065 ns    3.5 ns
+Skew over flops and SRAM clock pins     0.282 ns    0.158 ns    0.6 ns
 ======================================  ==========  ==========  =======
 
 4 Reset
@@ -272,12 +277,12 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 019 (commit 96a043e)
-kept +0.238 ns of setup (slow) over every path of the chip. Its least hold
-slack (fast) was +0.048 ns, into the input pins of the SRAM ``u_fb_a1``
-(section 10). The sign-off run of the top in run 019 timed the same layout
-with these budgets in every mode at the slow, typical and fast corners, and
-its slack check passed all 72 items. The table below gives the slack at the
+The flat timing of both levels on the layout of run 020 (commit 89997fd)
+kept +0.178 ns of setup (slow) over every path of the chip. Its least hold
+slack (fast) was +0.062 ns, into the input pins of port B of the SRAM
+``u_ldpc/u_llr0`` (section 10). The sign-off run of the top in run 020 timed
+the same layout with these budgets in every mode at the slow, typical and
+fast corners, and its slack check passed all 72 items. The table below gives the slack at the
 ports, in ns, as that run's timing lists it: the least slack of the paths
 that are the worst into an endpoint and start at an input of the group, or
 end at one of its outputs. A port whose paths are the worst into no endpoint
@@ -290,35 +295,38 @@ and ``test_mode`` is held at a constant in every mode.
 Ports                       Modes        Setup     Setup     Hold      Hold
                                          slow      fast      slow      fast
 ==========================  ===========  ========  ========  ========  ========
-West inputs                 func, mbist  +57.607   +58.460   +4.148    +4.608
-West inputs                 shift        +23.300   +23.669   +14.169   +15.163
-``spi_cs_n``, ``spi_mosi``  func, mbist  +4.328    +4.587    +0.800    +0.305
-``spi_cs_n``, ``spi_mosi``  shift        +22.440   +23.266   +15.617   +15.751
-``host_ready``              func, mbist  +2.076    +6.601    --        --
+West inputs                 func, mbist  +57.779   +58.512   +4.074    +4.597
+West inputs                 shift        +23.529   +23.773   +14.026   +15.089
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.499    +4.644    +0.832    +0.297
+``spi_cs_n``, ``spi_mosi``  shift        +22.171   +23.162   +15.713   +15.799
+``host_ready``              func, mbist  +1.885    +6.536    --        --
 ``host_ready``              shift        --        --        --        --
-``rst_n``                   func, mbist  +5.264    +7.107    n/a       n/a
-``rst_n``                   shift        +18.399   +21.592   +14.312   +15.210
-``scan_in``                 func, mbist  +0.237    +3.000    +1.108    +0.384
-``scan_in``                 shift        +20.453   +22.556   +0.992    +0.332
+``rst_n``                   func, mbist  +5.782    +7.323    n/a       n/a
+``rst_n``                   shift        +17.630   +21.406   +14.377   +15.228
+``scan_in``                 func, mbist  +0.179    +3.032    +1.269    +0.385
+``scan_in``                 shift        +20.625   +22.630   +0.811    +0.217
 ``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
-``scan_en``                 shift        +19.273   +21.899   +0.775    +0.288
-East outputs                func, mbist  +10.410   +10.481   +4.780    +5.499
-East outputs                shift        +105.411  +105.482  +36.447   +37.166
-``spi_miso``                func, mbist  +22.566   +26.746   +55.916   +52.239
-``spi_miso``                shift        +16.011   +20.469   +6.397    +2.467
-``irq``                     func, mbist  +2.635    +5.970    +6.581    +2.544
-``irq``                     shift        +15.644   +20.335   +6.581    +2.544
+``scan_en``                 shift        +19.287   +21.892   +0.613    +0.147
+East outputs                func, mbist  +9.994    +10.442   +4.646    +5.453
+East outputs                shift        +104.995  +105.443  +36.313   +37.120
+``spi_miso``                func, mbist  +22.420   +26.697   +56.067   +52.292
+``spi_miso``                shift        +15.802   +20.391   +6.605    +2.541
+``irq``                     func, mbist  +2.325    +5.861    +7.031    +2.701
+``irq``                     shift        +15.215   +20.171   +7.031    +2.701
 ``scan_out``                func, mbist  n/a       n/a       n/a       n/a
-``scan_out``                shift        +13.663   +19.638   +7.260    +2.778
+``scan_out``                shift        +13.498   +19.572   +7.279    +2.767
 ==========================  ===========  ========  ========  ========  ========
 
-The least port slack, +0.237 ns, is the setup slack of ``scan_in[1]`` into
-the scan data input of ``u_spi_regs.bit_count[0]``, a flop on ``spi_sclk``,
-at the slow corner in the ``func`` and ``mbist`` modes. The path is held to
-the one-period bound of the paths from ``clk`` to ``spi_sclk``, and it is
-also the least setup slack of the top's sign-off run and of the flat
-timing. ``scripts/port_slack.py`` writes this table from the top's
-sign-off run (``python3 scripts/port_slack.py build/signoff/madras_rx``).
+The least port slack, +0.147 ns, is the hold slack of ``scan_en`` into the
+scan enable of ``u_estimator_path.u_frame_store.u_fb_b0.u_collar.macro_bist_en``
+at the fast corner in the ``shift`` mode. The least setup slack at a port,
++0.179 ns, is that of ``scan_in[1]`` into the scan data input of
+``u_spi_regs.write_data[7]``, a flop on ``spi_sclk``, at the slow corner in
+the ``func`` and ``mbist`` modes. That path is held to the one-period bound
+of the paths from ``clk`` to ``spi_sclk``, and it is also the least setup
+slack of the top's sign-off run. ``scripts/port_slack.py`` writes this table
+from the top's sign-off run (``python3 scripts/port_slack.py
+build/signoff/madras_rx``).
 
 6 Board load
 ============
@@ -345,16 +353,16 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 019 (commit 96a043e) the
+pins must be held at 0. On the layout of run 020 (commit 89997fd) the
 chains hold the flops of the table below.
 
 =====  =====  =========  =====
 Chain  Top    Partition  Total
 =====  =====  =========  =====
-0      1,686  1,490      3,176
-1      1,687  1,490      3,177
-2      1,687  1,489      3,176
-3      1,686  1,490      3,176
+0      1,687  1,496      3,183
+1      1,686  1,496      3,182
+2      1,687  1,496      3,183
+3      1,686  1,496      3,182
 =====  =====  =========  =====
 
 In the same run ``make scan-shift`` simulated the netlists after the ECO of
@@ -435,33 +443,35 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 019 (commit 96a043e) holds the files of the table below,
+The folder of run 020 (commit 89997fd) holds the files of the table below,
 with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
-on it, and the sum of ``madras_rx.sha256`` itself is
-a0756e72464a441706adc834e3c7f5e4a0730cdb77e36b8307d95e5ae595f666.
+on all 27 files, and the sum of ``madras_rx.sha256`` itself is
+2482656e446369344512eb34d5b9e190d83e668358d0048472dd090f90be4646. The die's
+LEF abstract, the six constraint files, the lead list and the bonding
+diagram are byte for byte those of release 1.2.
 
 =========================  ===========  ================================================================
 File                             Bytes  SHA-256
 =========================  ===========  ================================================================
-``madras_rx.gds``          196,517,780  8ef2c83cd31d58fd45a919abbbcbaf9aa041174376bea4fc14bcecb7d5d29323
-``madras_rx.v``             21,279,513  a119927c9f4714c54734fecb4fc3ea7c5ca103908e44d5a8878e97fe34d5f76d
-``madras_rx.pg.v``          29,478,185  edd6bf9e1a2b57c8bf0f6a2bcd272fb9fce1f82f91ba9386d7f6993f77f6c68f
+``madras_rx.gds``          196,097,354  0cc0bc88176584f1933f5d021e4258fb7ebb7d876463c58c7756247a4da86ee7
+``madras_rx.v``             21,235,004  0f2ca14a9510afd0d1adbb68cb2fc01b999b0626bade08328361cdfb1619eaef
+``madras_rx.pg.v``          29,395,732  11739ef09d0ebf0ffecab62cd2bb6e5e5c078a87b32ac09f658dd8441f0fb064
 ``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
-``madras_rx_slow.lib``         112,021  d651df791af2eb94740c60a12f3324c34477de66afaf5888643a8c6159796844
-``madras_rx_typ.lib``          111,743  5587b71baeb79b493d685f7096e0bb9363a88d89050b1f35a8c4d479f544a37a
-``madras_rx_fast.lib``         112,277  227069e0d34c82a6756878492c5edc0f22e07c88133ba55a25ece83eecf3e471
-``ldpc_dec.v``               7,452,511  cc0374db901f846a886ee4f25ed0589225d9eec1d830fadff3223cb06abf4844
-``ldpc_dec.pg.v``           10,450,161  ec344880c3758415840f0d34ab1e49704a8b9e0ebfc8e6b182f9d40b36ba058c
-``ldpc_dec.lef``                90,873  7cfead5bf464214d67978d92be00d8a9da9de9147e6d6beac43edd12e3f8d2df
-``ldpc_dec_slow.lib``          695,815  fafff4351426376f80195f7735becc126d394233d6e6e005be9e3d1d383bea79
-``ldpc_dec_typ.lib``           692,955  3353279cd3b5f28599a293da72fc0000a95c45e4f0a318279ef979ad572d2c02
-``ldpc_dec_fast.lib``          699,454  f47e995de77e5d8f1ee1d791f896178d23dad914c1b3b180cab31db0c4225817
-``ldpc_dec_slow.spef``      54,043,394  b3bf16383d661cd93790f6dc268b0c50aa495c1cc8c22fadf7778e8685d389da
-``ldpc_dec_typ.spef``       54,043,391  9e0df5e7e999fe7d4cb819902518094aedb5a964db19391fc61c71d2561c8e83
-``ldpc_dec_fast.spef``      54,043,394  eefb0a29a19dde306aff772f02667aefda4871c3aaffa52586e066afec563e53
-``madras_rx_slow.spef``     91,863,841  c086ef8a0d648aee7c3152bb4e04853950add088339ac526c205db3894a12414
-``madras_rx_typ.spef``      91,863,838  9c43de1b7ec309d7ee9df878136ea8af30c94af7f75989e6238e53b076443234
-``madras_rx_fast.spef``     91,863,841  545e66ac5d7e6004b2668f509da6263e6fecd52a7c22007eefe16d5addccec03
+``madras_rx_slow.lib``         114,794  9b63437531040fcee7252c6d7ccf44b6e8e514d7d0353a6372ccb340df3406f6
+``madras_rx_typ.lib``          112,075  510549270228211647ca5c23142c9504a9d795253b09c32dd02e493521d2e547
+``madras_rx_fast.lib``         112,286  f3b56703e6b97f2d078ac9985cfb10399b2ce10fc4e8e4adf21c47e002d4992f
+``ldpc_dec.v``               7,428,171  63d4862c666525f2c263eda225df8cc31a2ee61c70fb5735c11bbe0aa8703ad0
+``ldpc_dec.pg.v``           10,410,395  8309e7b64e4ffa0ec22d563d1aabb3ee87450203523eaf53e9abfd6d46caee7f
+``ldpc_dec.lef``                90,951  9ff6136d8b85f6d11cc2e486968f11d5d83e7771a71c7448148057bdd4e9d8cd
+``ldpc_dec_slow.lib``          705,186  3c7e95b3748c6d09687e53a28e539f2cc3c42c1ecf35c9db443380b5f3b0a603
+``ldpc_dec_typ.lib``           700,010  777499dccabf9f6390a005c36412d40f36df16c0f64f537757cceb92f292ec08
+``ldpc_dec_fast.lib``          704,932  29c15237c351ca6edc664ddbdba5ee8d6c5e416902b5515289ba6b97bcf78e05
+``ldpc_dec_slow.spef``      53,647,262  28202bb1ee19dbda7d798d1a7b72c1656b768d6213112d2ba615ca3527d5364f
+``ldpc_dec_typ.spef``       53,647,259  40e723e48c73484afd7087aac41ab621a42d1fe62f8040c2a168bf5ff9b72a15
+``ldpc_dec_fast.spef``      53,647,262  a84b059847d8910240efaff7505d7f6cb19266a34ca28fc799f1a98adec711c3
+``madras_rx_slow.spef``     91,903,406  95450ed37bdbb814a2526180f496fcb542078b9ae13d9b2d8a455ee47dcb3a83
+``madras_rx_typ.spef``      91,903,403  5c15d5d035dd3c929b1ddb6e28f7c2e274ca629e1c3b50b3509ebcf1a704fbc1
+``madras_rx_fast.spef``     91,903,406  aac7ddcf3e9b1f518afeac979f6144cc42c5b312433e3af0c4d1816dc4f41fde
 ``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
 ``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
 ``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
@@ -494,11 +504,11 @@ scale of the table (``build/LEVEL/final/LEVEL_slow.spef`` and
 from a bond pad to its I/O cell have no wire and are timed on their pins'
 capacitance, as sign-off does.
 
-The flat timing of run 019 (commit 96a043e) used sign-off's parasitics,
-which is the default. The same timing on the flow's parasitics
-(``FLAT_PARASITICS=flow``) was run afterwards on that build's netlists. The
-table below compares the two. Slacks are the worst over the three modes, and
-the difference is the flow's figure less sign-off's.
+The flat timing uses sign-off's parasitics by default. On the flow's
+parasitics (``FLAT_PARASITICS=flow``) it was last run on release 1.2's
+netlists, those of run 019 (commit 96a043e), and run 020 did not repeat it.
+The table below compares the two for run 019. Slacks are the worst over the
+three modes, and the difference is the flow's figure less sign-off's.
 
 =======================================  ==========  ==========  ==========
 Figure                                   Sign-off    Flow        Difference
@@ -513,7 +523,7 @@ Skew, slow                               0.209 ns    0.236 ns    +0.027 ns
 Skew, fast                               0.101 ns    0.089 ns    -0.012 ns
 =======================================  ==========  ==========  ==========
 
-Both runs passed every item of the flat timing. The flow's parasitics give
+Both passed every item of the flat timing. The flow's parasitics give
 up to 0.026 ns more setup slack and up to 0.020 ns more hold slack, an
 insertion up to 0.090 ns shorter, and a skew 0.027 ns larger at the slow
 corner and 0.012 ns smaller at the fast corner.
@@ -583,8 +593,8 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 019: +0.237 ns setup,
-                                            +0.048 ns hold)
+                                            its routed layout (run 020: +0.179 ns setup,
+                                            +0.084 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
                                             judge
@@ -620,12 +630,14 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below were written by ``make macro-clock-table`` in run 019 (commit 96a043e)
+below were written by ``make macro-clock-doc`` in run 020 (commit 89997fd)
 with the parasitics of that run's sign-off, and their header names the run.
-At the slow corner the clock reaches an SRAM's clock pin between 0.152 ns
-earlier (``u_ldpc/u_llr0``) and 0.089 ns later (``u_fb_a1``) than the flops
-around it. The least hold slack at a macro is +0.048 ns at the fast corner,
-into ``u_fb_a1``, which is also the least hold slack of the flat timing.
+At the slow corner the clock reaches an SRAM's clock pin between 0.181 ns
+earlier (``u_ldpc/u_llr0``) and 0.007 ns later (``u_fb_a1`` and ``u_fb_b0``)
+than the flops around it. The least hold slack at a macro is +0.062 ns at
+the fast corner, into port B of ``u_ldpc/u_llr0``, which is also the least
+hold slack of the flat timing. Among the top's own SRAMs it is +0.084 ns,
+into ``u_est_mem``.
 
 .. include:: macro_clock.rst
 
@@ -703,7 +715,7 @@ must report no other.
 ----------------------------
 
 The tables below are written by ``make spare-doc`` from the top's ECO
-database of the release build, here run 019's (commit 96a043e), and their
+database of the release build, here run 020's (commit 89997fd), and their
 header names the build.
 
 .. include:: spare_cells.rst
@@ -722,86 +734,104 @@ Sign-off's extraction leaves the fill out. The timing with fill is therefore
 measured by the project's own checks, ``make fill-timing`` for each level
 and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
 which bounds the effect of the floating fill in the GDS. Both fail on a
-negative slack. Both passed in run 019. With fill the flat timing kept
-+0.135 ns of setup at the slow corner and +0.089 ns of hold at the fast
-corner. The fill took at most 0.164 ns of setup slack in the partition and
-0.279 ns at the top (in the ``shift`` mode), and it raised the hold slack of
-both levels, by up to 0.041 ns and 0.021 ns. A change made after release
+negative slack. Both passed in run 020. With fill the flat timing kept
++0.124 ns of setup at the slow corner and +0.070 ns of hold at the fast
+corner. The fill took at most 0.157 ns of setup slack in the partition and
+0.425 ns at the top (both in the ``shift`` mode), and it raised the hold
+slack of both levels, by up to 0.060 ns and 0.021 ns. A change made after release
 must lay the fill again on its own database and pass both checks, because
 moved or new wires would otherwise meet the released fill.
 
 13 Open items
 =============
 
-Release 1.2 is released from run 019 (commit 96a043e) with the top not
+Release 1.3 is released from run 020 (commit 89997fd) with the top not
 signed off by the sign-off command. In that run the partition gave SIGNOFF
 PASS in its whole run with 29 checks passed, and its release run on the same
-build passed with 30. The top's whole run gave SIGNOFF OPEN with 29 checks
-passed. Its mutant check caught 25 of 30 mutants, 83.333% against at least
-85%. The fifth survivor, 14, is the edge generator's shift split loading its
-first payload register while the split is cleared. It changes no output, so
-no test can catch it, and the command's proof of it ends undecided, where it
-was decided in runs 015 and 017. It is a tool row of ``signoff/pending``,
-and ``make mutant-proofs`` and ``make mutant-proof-edge-gen`` stand in for
-it (verification plan, section 7.1). Both proofs of the split were added
-after the run, whose own checks proved the FFT write queue alone. Survivor
-6, the reset of that queue's entry addresses removed, which was release
-1.1's open item, was proved equivalent by the command in run 019. A release
-run admits nothing open. Both whole runs passed the lock check on the
-limits, and the kit's DRC deck passed at both levels, with its density rules
-at the top. The antenna sign-off of both levels is the command's. The
-project's own checks of the same run (``make signoff-checks``) passed every
-item, among them the starting utilization (53.9% at the first placement,
-against 52% +- 2), the check of the routed layout, which found no signal net
-or pin above Metal5, the scan shift, the flat timing and the flat timing
-with fill. Release 1.0 (commit e04fb92, run 012) is the last release signed
-off at both levels.
+build passed with 30. The top's whole run gave SIGNOFF FAIL with 28 checks
+passed, one failed (rtl) and one open (mutants). The top's release run was
+not made. A release run admits no failed or open item.
+
+The rtl check compares the RTL with the final netlist register by register.
+In the top's run its items on ports, outputs, clocks and resets passed, but
+the next states of 622 of 4,164 registers and 54 of 2,393 macro inputs
+differed from the RTL, and 2,534 registers of the RTL had no partner. A
+rerun of the check on the same build found 223 of 6,620 registers that
+differ, and a counterexample for one of them,
+``u_core.u_front_end.u_cp_remove.col_wr_addr[6]``. Release 1.2's RTL and
+layout, rebuilt on the same machine on the same day, pass the check (7 of 7
+items, 1,639 s). The cause is not established, so the top's final netlist
+of release 1.3 is not proved equal to its RTL. The partition's rtl check
+passed.
+
+The top's mutant check caught 25 of 30 mutants, 83.333% against at least
+85%, in the same draw as runs 017 and 019 and with the same survivors 12,
+14, 15, 25 and 28. Mutants 5, 6 and 23 were proved equivalent. Survivor 14
+is the edge generator's shift split loading its first payload register while
+the split is cleared. It changes no output, so no test can catch it, and the
+command's proof of it ends undecided, as in run 019. It is a tool row of
+``signoff/pending``, and ``make mutant-proofs`` and ``make
+mutant-proof-edge-gen`` stand in for it (verification plan, section 7.1).
+``make mutant-proofs`` passed in the own checks of run 020.
+
+Both whole runs passed the lock check on the limits, and the kit's DRC deck
+passed at both levels, with its density rules at the top. The antenna
+sign-off of both levels is the command's. The project's own checks of the
+same run (``make signoff-checks``) passed every item, among them the
+starting utilization (53.9% at the first placement, against 52% +- 2), the
+check of the routed layout, which found no signal net or pin above Metal5,
+the scan shift, the flat timing and the flat timing with fill. Release 1.0
+(commit e04fb92, run 012) is the last release signed off at both levels.
 
 Antennas across the partition's edge are a weakness found by reasoning. The
 top is built and signed off with the partition as its LEF abstract, so the
 wires from the partition's drivers to the top's gates are judged with the
 drivers' diffusion given only by the abstract, not by the partition's own
-layout. In run 019 the partition's 93 outputs, on Metal3 (80) and Metal2
-(13), drive 230 gate inputs at the top, none of them with a diode. Each of
-its 122 inputs other than ``clk`` has on its net the diode that the
-``route_global`` stage places beside each input. The one look at those wires
-in a whole GDS is run 016, on release 1.1's top GDS: a copy of the kit's
-antenna deck, made strict so that a driver joined only through a higher
-metal protects no wire below it, found no gate over its ratios. That check
-was taken out of the project (the project writes no copy of the command's
-checks), so release 1.2's GDS has had no such look.
+layout. In the final netlist of run 020 the partition's 93 outputs, on
+Metal3 (80) and Metal2 (13), drive 228 gate inputs at the top, none of them
+with a diode, and ``ctl_iterations[3:0]`` drive none. The ``route_global``
+stage places a diode beside each of its 122 inputs other than ``clk``, and
+121 of those pins still have it on their net. The pin of ``scan_en`` is
+reached through two hold buffers inserted after the diodes, the last of
+them (``hold19563``) by the eco stage, so the wire from that buffer to the
+pin has none. The one look at those wires in a whole GDS is run 016, on
+release 1.1's top GDS: a copy of the kit's antenna deck, made strict so that
+a driver joined only through a higher metal protects no wire below it, found
+no gate over its ratios. That check was taken out of the project, so the
+GDS of releases 1.2 and 1.3 has had no such look.
 
 The partition's LEF (``ldpc_dec.lef`` of section 8.1) carries the antenna
-figures of its pins, which an integrator's tools read: each of its 123
-inputs, ``clk`` included, has ``ANTENNAGATEAREA`` (0.109 to 1.451 um2),
+figures of its pins, which an integrator's tools read. Each of its 123
+inputs, ``clk`` included, has ``ANTENNAGATEAREA`` (0.109 to 0.725 um2),
 ``ANTENNAMODEL OXIDE1`` and the partial and maximum area ratios of the wires
-inside, and each of its 93 outputs has ``ANTENNADIFFAREA`` 0.7068 um2 on its
-pin layer with the partial metal and side areas of the wire inside. The
-supply pins carry none. Run 019's LEF gives the same figures as release
-1.1's.
+inside. Each of its 93 outputs has ``ANTENNADIFFAREA`` on its pin layer
+(0.7068 um2, or 0.6772 um2 on six of them) with the partial metal and side
+areas of the wire inside. The supply pins carry none.
 
 The items that remain open for an integrator are listed in the table below.
 
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
+RTL against the final netlist of the top   The command's rtl check failed in run 020
+                                           and in a rerun on the same build, while
+                                           release 1.2 passes it. The cause is not
+                                           established. The top is not signed off
+                                           by the command
 Mutant check of the top                    25 of 30 caught against a bar of 26 (run
-                                           019). Survivor 14 changes no output,
+                                           020). Survivor 14 changes no output,
                                            which ``make mutant-proofs`` proves on
                                            the shift split and ``make
                                            mutant-proof-edge-gen`` on the whole edge
                                            generator, and the command's proof of it
                                            ends undecided: a tool row of
                                            ``signoff/pending`` (verification plan,
-                                           section 7.1). The command proved
-                                           release 1.1's survivor 6 equivalent in
-                                           run 019. The top is not signed off by
-                                           the command
+                                           section 7.1)
 Antennas across the partition's edge       Judged at the top with the partition as its
                                            LEF abstract. Run 016's one look at
                                            release 1.1's whole GDS found no item,
-                                           and release 1.2's GDS has had none (see
-                                           above)
+                                           and the GDS of releases 1.2 and 1.3 has
+                                           had none (see above)
 Model misses                               The two-bin test, and release 1.0's
                                            ``top_interferer`` frame (channel seed
                                            11), which fails all three passes under
@@ -810,9 +840,9 @@ Model misses                               The two-bin test, and release 1.0's
                                            (verification plan, section 3.6)
 Metal fill in the timing                   Sign-off's extraction leaves the fill out.
                                            With each level's fill tied to ground, the
-                                           flat timing kept +0.135 ns of setup at the
-                                           slow corner and +0.089 ns of hold at the
-                                           fast corner (run 019), which bounds the
+                                           flat timing kept +0.124 ns of setup at the
+                                           slow corner and +0.070 ns of hold at the
+                                           fast corner (run 020), which bounds the
                                            effect of floating fill (section 12)
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
@@ -820,28 +850,26 @@ Liberty revision of the standard cells     Closed (run 018). Sign-off reads the 
                                            Liberty, standard cells of revision 0.1.4
                                            and every SRAM, which the flow builds
                                            with
-Starting utilization of the top            53.9% at the first placement (run 019),
-                                           with cells of both levels of 1,563,888
+Starting utilization of the top            53.9% at the first placement (run 020),
+                                           with cells of both levels of 1,561,661
                                            um2 and macros of 1,745,402 um2 in a core
                                            of 6,139,440 um2. That is 0.54 x
-                                           6,139,440 - (1,563,888 + 1,745,402) =
-                                           6,008 um2 under the band's edge of 54%.
-                                           Release 1.1 had 858.6 um2 (cells of
-                                           1,569,037 um2), not the 985 um2 that its
-                                           notes gave after an arithmetic slip. The
-                                           top is synthesized with more effort and
-                                           for area since run 014. A change that
-                                           adds cells to the top before its first
-                                           placement must be measured against it
-Hold margin at the top                     The least hold slack is at the fast corner,
-                                           into the SRAM ``u_fb_a1``: +0.048 ns in
-                                           the top's sign-off run and in the flat
-                                           timing, and +0.089 ns with fill. On the
-                                           flow's parasitics the flat timing gives
-                                           +0.068 ns, into ``u_fb_a0`` (run 019).
-                                           The eco stage repairs hold below its
-                                           margin (0.02 ns at the top) on the
-                                           flow's extraction
+                                           6,139,440 - (1,561,661 + 1,745,402) =
+                                           8,235 um2 under the band's edge of 54%.
+                                           The top is synthesized with more effort
+                                           and for area. A change that adds cells
+                                           to the top before its first placement
+                                           must be measured against it
+Hold margin                                The least hold slack is at the fast corner.
+                                           In the flat timing it is +0.062 ns, into
+                                           port B of the partition's SRAM
+                                           ``u_ldpc/u_llr0``, and +0.070 ns with
+                                           fill. At the top's own SRAMs it is
+                                           +0.084 ns, into ``u_est_mem``, in the
+                                           top's sign-off run and in the flat timing
+                                           (run 020). The eco stage repairs hold
+                                           below its margin (0.02 ns) on the flow's
+                                           extraction
 =========================================  =============================================
 
 14 Frame latency
@@ -851,28 +879,25 @@ A frame of four codewords must be decoded within 120,000 ``clk`` cycles of
 its last sample, the acknowledgment deadline, at every code rate. The chip
 testbench measures the worst case at rates 1/2, 3/4 and 5/6: a full-size
 16-QAM frame (``NSYM`` = 28, ``W`` = 10) whose four codewords each run three
-passes of eight iterations, while the other two phases finish a symbol just
-before its last sample. The table below gives the measured latency from the
-last sample to the last byte at the host pins.
+passes of eight iterations and end unconverged, while the other two phases
+finish a symbol just before its last sample. The table below gives the
+latency from the last sample to the last byte at the host pins, measured in
+run 020 for release 1.3 and in run 019 for release 1.2.
 
 =========  ==========  =============  =============  ========================
-Rate       Run         Release 1.1    Release 1.2    Against 120,000 (1.2)
+Rate       Run         Release 1.2    Release 1.3    Against 120,000 (1.3)
 =========  ==========  =============  =============  ========================
-1/2        workload    103,638        88,132         31,868 to spare
-3/4        latency34   122,879        104,205        15,795 to spare
-5/6        latency56   120,575        105,069        14,931 to spare (12.4%)
+1/2        workload    88,132         97,469         22,531 to spare
+3/4        latency34   104,205        115,414        4,586 to spare
+5/6        latency56   105,069        116,123        3,877 to spare (3.2%)
 =========  ==========  =============  =============  ========================
 
-The README of releases 1.0 and 1.1 gave 103,638 cycles as the worst case.
-That was the rate-1/2 frame alone: on release 1.1's RTL the rate-3/4 frame
-took 122,879 cycles and the rate-5/6 frame 120,575, over the deadline.
-Release 1.0 has the same decoder and the same ``soft_symbol``, and its
-workload run gave the same 103,638 cycles; its rate-3/4 and rate-5/6 frames
-were not run. Release 1.2 meets the deadline at every rate with two changes
-that alter no decoded bit: the decoder's ROM order, which removes the stalls
-between layers (specification, section 3.10), and ``soft_symbol``, which no
-longer loses posterior reads to the decoder's datapath reset (specification,
-section 6.5). Rate 2/3 has no run, and its frame is derived at about 84,000
-cycles. A frame on phase 2 can wait behind two FFTs instead of one, about
-2,000 cycles more than the measured frames on phase 0 (specification,
-section 12.5), which no run measures.
+Release 1.3 ends each decode whose last iteration fails with a check sweep
+(specification, section 3.4). Each of the 12 decodes of these frames ends
+unconverged, and each sweep adds 778, 934 and 921 cycles at the three rates.
+The other steps take the cycles of release 1.2 (specification, section
+12.3). Rate 2/3
+has no run, and its frame is derived at about 92,700 cycles. A frame on
+phase 2 can wait behind two FFTs instead of one, about 2,000 cycles more
+than the measured frames on phase 0, which no run measures. At rate 5/6 it
+would take about 118,100 cycles (specification, section 12.5).
