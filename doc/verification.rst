@@ -1193,19 +1193,22 @@ change.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 more in control logic, and runs both benches on each. The table below
-gives the figures of run 019 (release 1.2) with the benches of this plan.
-Both levels' draws are the same mutants as in release 1.1 (run 017), at the
-same places of the RTL. The partition's verdicts are release 1.1's. At the
-top the command proved C-6 equivalent, which it had left undecided in every
-run of release 1.1, and left C-14 undecided, which it had proved equivalent
-in runs 015 and 017, so the top again catches 25 of 30. In run 019 mutants
-1 and 29 ended as hung on ``aligned``, which the command counts as caught.
+gives the figures of run 020 (release 1.3) with the benches of this plan,
+the partition's from its release run with the bench of commit b2fdf16. The
+top's draws are the same mutants as in releases 1.1 and 1.2 (runs 017 and
+019), at the same places of the RTL, with the same verdicts: the command
+proves C-5, C-6 and C-23 equivalent and leaves C-14 undecided, so the top
+again catches 25 of 30. The partition's RTL changed, and its draw with it.
+In the sign-off run its control draw left P-98 alive, lane 4's running
+zero flag updated outside ``search_valid``, which the eight one-lane words
+of ``ldpc_syndrome`` now catch (section 2.2). With them the release run
+catches every control mutant but two.
 
 =============  ========  ========  ====  ==========================================
 Level          Draw      Caught    Bar   Survivors
 =============  ========  ========  ====  ==========================================
-``ldpc_dec``   All       26 of 30  26    9, 14, 17, 27
-``ldpc_dec``   Control   18 of 20  14    98, 100
+``ldpc_dec``   All       26 of 30  26    9, 14, 17, 26
+``ldpc_dec``   Control   18 of 20  14    99, 101
 ``madras_rx``  All       25 of 30  26    12, 14, 15, 25, 28
 ``madras_rx``  Control   17 of 20  14    94, 105, 106
 =============  ========  ========  ====  ==========================================
@@ -1253,17 +1256,18 @@ P-14        Edge generator running from reset          ``running`` is set by eve
 P-17        Message base bit 0 cleared by a start      The start also clears ``out_valid``, and the
                                                        base is reloaded in the next cycle, before it
                                                        is used.
-P-27        Pending flag of word slot 4 of block       The flag never decides a start. Decodes of
-            column 17 never set                        zeros at every rate and every ``W`` from 1 to
-                                                       10, with one and eight iterations, take the
-                                                       same cycles with and without it. The schedule
-                                                       depends on addresses only, so the read that the
-                                                       flag would hold waits anyway for another word
-                                                       of its row group, and no stale word is read.
-P-98        Edge buffer head reloaded every cycle      The head is used only in update cycles, each
+P-26        A comparison that sets the pending flags   Not shown. The command names the comparison
+            with bit 3 of the read's word slot         but not which flag it serves. Every bench run
+            inverted                                   passed with it, the timed decodes at every
+                                                       rate and ``W`` of 8 to 10 and the exact results
+                                                       at ``W`` of 1 to 3 and 10 among them. The same
+                                                       change made to the comparison of one word slot
+                                                       for every block column, for each slot from 0
+                                                       to 9, fails the bench every time.
+P-99        Edge buffer head reloaded every cycle      The head is used only in update cycles, each
                                                        one cycle after a fetch, where it holds the
                                                        fetched entry either way.
-P-100       ``u_msg1`` collar compares a read issued   The port table does not define ``bist_wen``
+P-101       ``u_msg1`` collar compares a read issued   The port table does not define ``bist_wen``
             with ``bist_wen`` high                     and ``bist_ren`` high together (section 6),
                                                        and the chip's controller never raises both.
 C-12        Bit 4 of the host FIFO count stuck at 0    ``dec_ready`` falls once 7 entries are taken,
@@ -1306,25 +1310,19 @@ C-14        Edge generator's shift split: its first    The split's valid flag is
 ==========  =========================================  ================================================
 
 C-6, the FFT write queue's entry addresses not reset, is no longer a
-survivor: the command proved it equivalent in run 019. ``make
+survivor: the command proves it equivalent since run 019. ``make
 mutant-proofs`` still proves it on the queue (section 8).
 
-In release 1.2's draw the top catches 25 of 30 mutants, one fewer than the
-command's bar of 26, and C-14 is the fifth survivor. The command's proof of
-C-14 ends undecided in run 019 and in a mutant check of the same RTL before
-it, where it was decided in runs 015 and 017 on the same split and edge
-generator with release 1.1's ROM. C-14 changes no output, so no test can
+The top catches 25 of 30 mutants, one fewer than the command's bar of 26,
+and C-14 is the fifth survivor. The command's proof of C-14 ends undecided
+in runs 019 and 020 and in the CI runs of their commits, where it was
+decided in runs 015 and 017 on the same split and edge generator with
+release 1.1's ROM. C-14 changes no output, so no test can
 catch it, and a testbench may not reach inside the design. The item is a
 tool row of ``signoff/pending``, and ``make mutant-proofs`` stands in for it
 (section 8). In release 1.1 the same row stood for C-6, whose proof ended
 undecided in runs 013, 015, 016 and 017 under CPU limits that the command's
 patience setting does not raise (run 016).
-
-P-27's reason rests on decodes of zeros timed on release 1.1's ROM order at
-every ``W``. On release 1.2's order the partition bench times every rate at
-``W`` = 8, 9 and 10 against its schedule model with the mutant in place (run
-019), and the times agree, so the flag decides no start there. Other sizes
-were not timed again.
 
 The checks added before these are those of sections 2.2 (``reset`` on the
 last byte, every rate at ``W`` = 8 to 10), 3.5 and 4 (outputs at rest). They
