@@ -317,12 +317,14 @@ measured frame account that the fix follows.
        section 12) then showed that each refinement waited 1,680 cycles
        for posterior reads lost at reset, and ``soft_symbol`` now reads
        only after a refinement's start (section 6.5). The frame latency is
-       88,132, 104,205 and 105,069 cycles at rates 1/2, 3/4 and 5/6.
+       97,469, 115,414 and 116,123 cycles at rates 1/2, 3/4 and 5/6 with
+       the check sweep of release 1.3 (88,132, 104,205 and 105,069 without
+       it).
      - Chip bench runs ``workload``, ``latency34`` and ``latency56`` and
        the goal ``bench_max_frame_latency``; the partition bench's
        ``workload`` run against the cycle table; ``model/selftest.py``
        (ROM order, ROM file, schedule model); ``make frame-account``;
-       run 019.
+       runs 019 and 020.
 
 RR-5 is closed in release 1.2. The flow already read the kit's Liberty, and
 the sign-off configurations now read it too; run 018 compares the sign-off

@@ -42,6 +42,8 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 018    madras_rx   sign-off       +0.228   0         +0.021  n/a       n/a    n/a
 019    ldpc_dec    release        +0.640   0         +0.081  n/a       0      650,281
 019    madras_rx   sign-off       +0.237   0         +0.048  n/a       0      965,107
+020    ldpc_dec    release        +0.582   0         +0.062  n/a       0      649,361
+020    madras_rx   sign-off       +0.179   0         +0.084  n/a       0      966,427
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
 
 Run 016 built nothing: it ran the strict antenna check on run 015's GDS and
@@ -51,4 +53,6 @@ the top's mutant check again; that check was taken out before run 017. Run
 mutant check alone. Run 018 built nothing: it timed release 1.1's build on both
 Liberty revisions. Run 019 cut release 1.2 from a clean clone of commit
 96a043e: the partition is signed off, and the top is open on its mutant
-check alone.
+check alone. Run 020 built release 1.3 from a clean clone of commit 89997fd:
+the partition is signed off, and the top fails its rtl check and is open on
+its mutant check.
