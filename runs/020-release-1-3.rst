@@ -78,6 +78,18 @@ equivalence tool was tried and did not reach a valid setup (it reported every
 compared point different, beginning with the partition's scan inputs). No pending row is
 written: the top is not signed off.
 
+A variant was then laid out from an empty build and checked the same way
+(``make all`` and ``signoff run --only bench,rtl``). It keeps release 1.2's
+``spi_regs``, ``cp_remove``, ``frame_ctrl``, ``demapper`` and ``chan_est``
+with three changes: ``demapper`` and ``chan_est`` take ``NSYM`` of 0 as 1 as
+well as above 28 as 28, and ``NCW`` above 4 as 4 as well as 0 as 1, and
+``frame_ctrl`` compares the finished symbol with the taken ``NSYM`` plus
+one. Its bench check passed (17 of 17 items, the range and syndrome runs
+among them) and its rtl check passed (7 of 7 items, 22,551 compare points,
+647 of them on the random runs, 1,128 s). So the failure follows the
+range-taking in ``spi_regs``, though why it does was not found. The variant
+was not signed off and is not in the tree's RTL.
+
 Mutants
 -------
 
