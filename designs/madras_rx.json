@@ -1,6 +1,7 @@
 {
   "top": "madras_rx",
   "files": [
+    "rtl/frame_range_pkg.sv",
     "rtl/lib/cdc_sync.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/clock_mux.sv",

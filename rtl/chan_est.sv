@@ -10,8 +10,8 @@ module chan_est (
   // configuration
   input  logic [1:0]        cfg_modulation,
   input  logic [3:0]        cfg_zw,
-  input  logic [4:0]        cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
-  input  logic [2:0]        cfg_ncw,   // 1 to 4
+  input  logic [4:0]        cfg_nsym,  // as written; taken into range below
+  input  logic [2:0]        cfg_ncw,   // as written; taken into range below
 
   // preamble stored in the frame buffer
   input  logic              pre_ready,
@@ -72,12 +72,16 @@ module chan_est (
 
   logic [2:0]  bits_per_carrier;
   logic [3:0]  width_words;
+  logic [4:0]  nsym_limit;
+  logic [2:0]  ncw_step;
   logic [10:0] bits_total;
   logic [8:0]  symbol_step;
 
   assign width_words = (cfg_zw > 4'd10) ? 4'd10 : cfg_zw;
+  assign nsym_limit  = frame_range_pkg::nsym_in_range(cfg_nsym);
+  assign ncw_step    = frame_range_pkg::ncw_in_range(cfg_ncw);
   assign bits_total  = 11'd192 * {7'd0, width_words};
-  assign symbol_step = 9'd36 * {6'd0, cfg_ncw};
+  assign symbol_step = 9'd36 * {6'd0, ncw_step};
 
   always_comb begin
     case (cfg_modulation)
@@ -164,9 +168,9 @@ module chan_est (
   logic        read_gap;
 
   assign stream_open  = state == REFINE && issue_pair < 6'd36 && bits_issued < bits_total
-                      && {3'd0, codeword} < cfg_nsym;
-  assign next_symbol  = issue_symbol + {2'd0, cfg_ncw};
-  assign issue_last   = next_symbol >= cfg_nsym
+                      && {3'd0, codeword} < nsym_limit;
+  assign next_symbol  = issue_symbol + {2'd0, ncw_step};
+  assign issue_last   = next_symbol >= nsym_limit
                       || bits_issued + {7'd0, bits_per_carrier, 1'b0} >= bits_total;
   assign refine_issue = stream_open && slot_ready[issue_pair[0]] && slot_pair[issue_pair[0]] == issue_pair
                       && !take_second && ss_count >= 6'd2;
@@ -195,7 +199,7 @@ module chan_est (
         issue_first  <= 1'b1;
       end else if (refine_issue && fb_grant) begin
         bits_issued <= bits_issued + {7'd0, bits_per_carrier, 1'b0};
-        if (next_symbol >= cfg_nsym) begin
+        if (next_symbol >= nsym_limit) begin
           issue_pair   <= issue_pair + 6'd1;
           issue_symbol <= {3'd0, codeword};
           issue_addr   <= 10'd36 * {8'd0, codeword} + {4'd0, issue_pair} + 10'd1;

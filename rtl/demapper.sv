@@ -9,8 +9,8 @@ module demapper (
   // configuration
   input  logic [1:0]  cfg_modulation,
   input  logic [3:0]  cfg_zw,
-  input  logic [4:0]  cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
-  input  logic [2:0]  cfg_ncw,   // 1 to 4
+  input  logic [4:0]  cfg_nsym,  // as written; taken into range below
+  input  logic [2:0]  cfg_ncw,   // as written; taken into range below
 
   // command
   input  logic        dm_start,
@@ -51,14 +51,18 @@ module demapper (
   logic [2:0]  bits_per_carrier;
   logic        is_qam16;
   logic [3:0]  width_words;
+  logic [4:0]  nsym_limit;
+  logic [2:0]  ncw_step;
   logic [10:0] bits_total;
   logic [7:0]  words_total;
   logic [8:0]  symbol_step;
 
   assign width_words = (cfg_zw > 4'd10) ? 4'd10 : cfg_zw;
+  assign nsym_limit  = frame_range_pkg::nsym_in_range(cfg_nsym);
+  assign ncw_step    = frame_range_pkg::ncw_in_range(cfg_ncw);
   assign bits_total  = 11'd192 * {7'd0, width_words};
   assign words_total = 8'd24 * {4'd0, width_words};
-  assign symbol_step = 9'd36 * {6'd0, cfg_ncw};
+  assign symbol_step = 9'd36 * {6'd0, ncw_step};
 
   always_comb begin
     case (cfg_modulation)
@@ -92,13 +96,13 @@ module demapper (
 
   assign est_ready   = fetch_pair > issue_pair;
   assign stream_open = active && issue_pair < 6'd36 && bits_issued < bits_total
-                     && {3'd0, codeword} < cfg_nsym;
+                     && {3'd0, codeword} < nsym_limit;
   assign fb_req      = stream_open && est_ready;
   assign fb_addr     = issue_addr;
 
   assign issue_first        = !pair_started;
-  assign next_symbol        = issue_symbol + {2'd0, cfg_ncw};
-  assign issue_last_of_pair = next_symbol >= cfg_nsym;
+  assign next_symbol        = issue_symbol + {2'd0, ncw_step};
+  assign issue_last_of_pair = next_symbol >= nsym_limit;
   assign pair_base          = 10'd36 * {8'd0, codeword} + {4'd0, issue_pair} + 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -10,8 +10,8 @@ module estimator_path (
   // configuration
   input  logic [1:0]  cfg_modulation,
   input  logic [3:0]  cfg_zw,
-  input  logic [4:0]  cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
-  input  logic [2:0]  cfg_ncw,   // 1 to 4
+  input  logic [4:0]  cfg_nsym,  // as written (0 to 31)
+  input  logic [2:0]  cfg_ncw,   // as written (0 to 7)
 
   // FFT output stream
   input  logic        fft_valid,

@@ -9,10 +9,10 @@ module frame_ctrl (
   // configuration
   input  logic [1:0] cfg_rate,
   input  logic [3:0] cfg_zw,
-  input  logic [4:0] cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
-  input  logic [2:0] cfg_ncw,   // 1 to 4
+  input  logic [4:0] cfg_nsym,   // as written; taken into range here
+  input  logic [2:0] cfg_ncw,    // as written; taken into range here
   input  logic [3:0] cfg_max_iter,
-  input  logic [1:0] cfg_passes, // 1 to 3
+  input  logic [1:0] cfg_passes, // as written; taken into range here
 
   // framing events
   output logic [2:0] phase_locked,
@@ -85,7 +85,7 @@ module frame_ctrl (
   // ==========================================================================
 
   // a frame is ready when its last data symbol is in the frame buffer
-  assign last_symbol = {1'b0, cfg_nsym} + 6'd1;
+  assign last_symbol = {1'b0, frame_range_pkg::nsym_in_range(cfg_nsym)} + 6'd1;
   assign frame_ready = fft_sym_done
                     && fft_done_phase != 2'd3
                     && {1'b0, fft_done_symbol} == last_symbol
@@ -225,9 +225,9 @@ module frame_ctrl (
             phase               <= queue[0];
             codeword            <= 2'd0;
             pass                <= 2'd1;
-            last_codeword       <= 2'(cfg_ncw - 3'd1);
-            last_pass           <= cfg_passes;
-            frame_last_codeword <= cfg_ncw <= 3'd1;
+            last_codeword       <= 2'(frame_range_pkg::ncw_in_range(cfg_ncw) - 3'd1);
+            last_pass           <= frame_range_pkg::passes_in_range(cfg_passes);
+            frame_last_codeword <= frame_range_pkg::ncw_in_range(cfg_ncw) == 3'd1;
             dm_start            <= 1'b1;
             dm_phase            <= queue[0];
             dm_codeword         <= 2'd0;

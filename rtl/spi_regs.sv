@@ -80,9 +80,6 @@ module spi_regs (
   logic [6:0]  irq_mask;
   logic [15:0] frames;
   logic [15:0] fails;
-  logic [4:0]  frame_nsym;
-  logic [2:0]  frame_ncw;
-  logic [1:0]  dec_passes;
   logic        write_ctrl;
   logic        write_frame_cfg;
   logic        write_frame_len;
@@ -198,10 +195,10 @@ module spi_regs (
       cfg_modulation <= 2'd2;
       cfg_rate       <= 2'd0;
       cfg_zw         <= 4'd10;
-      frame_nsym     <= 5'd28;
-      frame_ncw      <= 3'd4;
+      cfg_nsym       <= 5'd28;
+      cfg_ncw        <= 3'd4;
       cfg_max_iter   <= 4'd8;
-      dec_passes     <= 2'd3;
+      cfg_passes     <= 2'd3;
       cfg_impulse_k  <= 4'd8;
       irq_mask       <= 7'd0;
     end else begin
@@ -215,12 +212,12 @@ module spi_regs (
         cfg_zw         <= write_data[7:4];
       end
       if (write_frame_len) begin
-        frame_nsym <= write_data[4:0];
-        frame_ncw  <= write_data[7:5];
+        cfg_nsym <= write_data[4:0];
+        cfg_ncw  <= write_data[7:5];
       end
       if (write_dec_cfg) begin
         cfg_max_iter <= write_data[3:0];
-        dec_passes   <= write_data[5:4];
+        cfg_passes   <= write_data[5:4];
       end
       if (write_impulse) begin
         cfg_impulse_k <= write_data[3:0];
@@ -230,12 +227,6 @@ module spi_regs (
       end
     end
   end
-
-  // The fields read back as written. Every unit sees them taken into their
-  // ranges here, as the interface specification (section 3) gives.
-  assign cfg_nsym   = frame_nsym == 5'd0 ? 5'd1 : frame_nsym > 5'd28 ? 5'd28 : frame_nsym;
-  assign cfg_ncw    = frame_ncw == 3'd0 ? 3'd1 : frame_ncw > 3'd4 ? 3'd4 : frame_ncw;
-  assign cfg_passes = dec_passes == 2'd0 ? 2'd1 : dec_passes;
 
   // status, a hardware set wins over a clearing write in the same cycle
   assign status_set   = {codeword_failed, bist_refused, bist_done, overrun, frame_decoded};
@@ -288,8 +279,8 @@ module spi_regs (
       ADDR_ID:          read_value = CHIP_ID;
       ADDR_CTRL:        read_value = {14'd0, irq_enable, soft_reset};
       ADDR_FRAME_CFG:   read_value = {8'd0, cfg_zw, cfg_rate, cfg_modulation};
-      ADDR_FRAME_LEN:   read_value = {8'd0, frame_ncw, frame_nsym};
-      ADDR_DEC_CFG:     read_value = {10'd0, dec_passes, cfg_max_iter};
+      ADDR_FRAME_LEN:   read_value = {8'd0, cfg_ncw, cfg_nsym};
+      ADDR_DEC_CFG:     read_value = {10'd0, cfg_passes, cfg_max_iter};
       ADDR_IMPULSE:     read_value = {12'd0, cfg_impulse_k};
       ADDR_STATUS:      read_value = {9'd0, status};
       ADDR_IRQ_MASK:    read_value = {9'd0, irq_mask};

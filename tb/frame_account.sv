@@ -143,7 +143,7 @@ module frame_account (
     if (!sample_seen && afe_phase == 2'd0) begin
       if (afe_frame === 1'b1 && !frame_open) begin
         frame_open  = 1'b1;
-        last_symbol = int'(cfg_nsym) + 1;
+        last_symbol = int'(frame_range_pkg::nsym_in_range(cfg_nsym)) + 1;
       end
       if (frame_open) begin
         phase_samples++;

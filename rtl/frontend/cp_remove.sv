@@ -5,7 +5,7 @@
 module cp_remove (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [4:0]       cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
+  input  logic [4:0]       cfg_nsym,  // as written; taken into range below
   input  logic [2:0]       phase_locked,
 
   // from impulse detection
@@ -73,7 +73,10 @@ module cp_remove (
   logic        symbol_end;
   logic        frame_end;
   logic        bank;
+  logic [4:0]  nsym_clamped;
   logic [12:0] lane_value;
+
+  assign nsym_clamped = frame_range_pkg::nsym_in_range(cfg_nsym);
 
   // Phase 3 never arrives. It selects phase 2, so that synthesis and
   // simulation agree on every index.
@@ -153,7 +156,7 @@ module cp_remove (
       end
     end else if (in_valid) begin
       if (start) begin
-        last_symbol[phase] <= cfg_nsym + 5'd1;
+        last_symbol[phase] <= nsym_clamped + 5'd1;
       end
       if (active_now) begin
         active[phase]       <= !frame_end;

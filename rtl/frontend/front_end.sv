@@ -15,7 +15,7 @@ module front_end (
   input  logic        afe_frame,
 
   // configuration
-  input  logic [4:0]  cfg_nsym,  // 1 to 28 (spi_regs takes the field into range)
+  input  logic [4:0]  cfg_nsym,  // as written (0 to 31)
   input  logic [3:0]  cfg_impulse_k,
 
   // framing events
