@@ -15,7 +15,8 @@ decoder partition, and ``madras_rx`` puts the 80-lead pad ring around it.
 
 ``frame_ctrl`` locks a phase's frame buffer on ``evt_data_start`` of that
 phase and keeps it locked until the frame is decoded. A frame becomes ready
-on the ``fft_sym_done`` of its last data symbol, symbol ``NSYM + 1``, if its
+on the ``fft_sym_done`` of its last data symbol, symbol ``NSYM + 1`` with
+``NSYM`` taken into range (``frame_range_pkg::nsym_in_range``), if its
 phase is locked and not already queued. Ready frames wait in a three-entry
 queue and are served in the order of readiness. The FFT engine reports one
 symbol a cycle, so two frames never become ready together.

@@ -13,9 +13,12 @@ otherwise. All of them are in the ``clk`` domain.
 -----------------
 
 ``spi_regs`` drives the configuration fields of the registers (see the
-interface specification, section 3) to every unit, as listed below.
-``cfg_nsym``, ``cfg_ncw`` and ``cfg_passes`` are the fields taken into their
-ranges as that section gives.
+interface specification, section 3) to every unit, as listed below, as they
+were written. ``cfg_nsym``, ``cfg_ncw`` and ``cfg_passes`` may lie outside
+their ranges. Each unit that uses them takes them into range through the
+functions of ``frame_range_pkg`` (``nsym_in_range``, ``ncw_in_range`` and
+``passes_in_range``), which hold the rule of that section once, so that every
+unit sees the same value.
 
 ====================  =====  ==========================================
 Signal                Bits   Register field

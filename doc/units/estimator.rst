@@ -151,8 +151,10 @@ stream order. Word ``a`` is written at ``llr_wr_addr = a``. Reading stops when
 ``192 W`` stream bits have been produced. When the frame holds fewer, the last
 word is completed with zero lanes and the remaining words up to ``24 W - 1``
 are written as zero, so every demap writes exactly ``24 W`` words. ``W`` above
-10 is taken as 10. ``NSYM`` and ``NCW`` arrive in the ranges to which the
-interface specification (section 3) takes them.
+10 is taken as 10. ``demapper`` and ``chan_est`` take ``NSYM`` and ``NCW``
+into the ranges that the interface specification (section 3) gives, 0 symbols
+as 1, above 28 as 28, 0 codewords as 1 and 5 to 7 as 4, through the functions
+of ``frame_range_pkg`` that every unit uses.
 
 A narrowband interferer exactly on the bin ``b = 33 + c`` of carrier ``c``
 turns by ``2 pi b 30 / 256`` from one symbol to the next, because a symbol is

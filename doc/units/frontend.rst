@@ -107,7 +107,8 @@ happens depends on ``phase_locked`` of its phase at that moment.
   locked it, goes on to its end.
 
 ``NSYM`` is taken with the frame's first sample, in the range 1 to 28 to which
-the interface specification (section 3) takes ``FRAME_LEN[4:0]``. After its last symbol a
+the interface specification (section 3) takes ``FRAME_LEN[4:0]``
+(``frame_range_pkg::nsym_in_range``, the function that every unit uses). After its last symbol a
 phase ignores its samples until the next ``afe_frame``. ``evt_data_start``
 pulses with the phase when the first sample after the cyclic prefix of symbol 2
 is taken.
