@@ -778,6 +778,17 @@ def top_interferer():
             f"pass{'es' if passes > 1 else ''}, so its codeword, which needs pass {last}, "
             "ends with error set. Every byte comes from the integer model.",
             limited, [burst], exact=True))
+
+    # DEC_CFG's pass field at 0 is taken as one pass
+    unset = ofdm.Settings(s.modulation, s.rate, s.w, s.nsym, s.ncw, s.max_iter, 0, s.impulse_k)
+    if chip.receive(unset, burst.counts, burst.frame_start(0))[0].passes != 1:
+        raise RuntimeError("top_interferer: a pass field of 0 is not taken as one pass")
+    cases.append(TopCase(
+        "top_interferer_pass0",
+        "The samples of ``top_interferer`` with DEC_CFG's pass field at 0, which the chip "
+        "takes as one pass, so its codeword ends with error set after pass 1 as in "
+        "``top_interferer_pass1``. Every byte comes from the integer model.",
+        unset, [burst], exact=True))
     return cases
 
 

@@ -340,6 +340,17 @@ def check_interferer(cases):
             expect(all(e >> 11 for e in expected[k * size:(k + 1) * size]),
                    f"{name}: codeword {k} without error set")
 
+    # The pass field at 0 is taken as one pass
+    name = "top_interferer_pass0"
+    unset = settings_from_cfg(read_hex(os.path.join(cases, name + ".cfg.hex"), 6))
+    expect(unset.passes_field == 0 and unset.passes == 1,
+           f"{name}: DEC_CFG pass field {unset.passes_field}, taken as {unset.passes}")
+    expect(read_hex(os.path.join(cases, name + ".afe.hex"), 4) == lines,
+           f"{name}: samples differ from top_interferer")
+    expected = read_hex(os.path.join(cases, name + ".expect.hex"), 3)
+    expect(expected == read_hex(os.path.join(cases, "top_interferer_pass1.expect.hex"), 3),
+           f"{name}: expected bytes differ from top_interferer_pass1")
+
 
 def check_sweep_rule(cases):
     """top_syndrome's codeword and the ldpc_syndrome words converge only on the check sweep."""

@@ -182,8 +182,8 @@ module madras_rx_tb;
   int          expect_count;
   int          config_count;
   string       case_name;
-  string       interferer_cases [3] = '{"top_interferer_pass1", "top_interferer_pass2",
-                                        "top_interferer"};
+  string       interferer_cases [4] = '{"top_interferer_pass0", "top_interferer_pass1",
+                                        "top_interferer_pass2", "top_interferer"};
 
   task automatic read_case(input string name);
     case_name = name;
@@ -803,7 +803,8 @@ module madras_rx_tb;
   // By the integer model the frame's codeword fails passes 1 and 2 and
   // decodes on pass 3, once the refinements have estimated the
   // interferers. The same samples are played with DEC_CFG allowing one, two
-  // and three passes, so the error flags show the pass that decodes.
+  // and three passes, so the error flags show the pass that decodes. They
+  // are played first with the pass field at 0, which the chip takes as one.
   task automatic run_interferer();
     logic [15:0] value;
     int          failed;
@@ -816,7 +817,7 @@ module madras_rx_tb;
       failed = 0;
       for (int i = 0; i < expect_count; i += codeword_bytes())
         if (expect_memory[i][11]) failed++;
-      expect_equal($sformatf("failed codewords of %s", interferer_cases[n]), failed, n < 2 ? 1 : 0);
+      expect_equal($sformatf("failed codewords of %s", interferer_cases[n]), failed, n < 3 ? 1 : 0);
       failed_total += failed;
       spi_read(REG_FAILS, value);
       expect_equal($sformatf("FAILS after %s", interferer_cases[n]), value, failed_total);
