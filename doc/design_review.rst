@@ -324,7 +324,7 @@ measured frame account that the fix follows.
        the goal ``bench_max_frame_latency``; the partition bench's
        ``workload`` run against the cycle table; ``model/selftest.py``
        (ROM order, ROM file, schedule model); ``make frame-account``;
-       runs 019 and 020.
+       runs 019, 020 and 021.
 
 RR-5 is closed in release 1.2. The flow already read the kit's Liberty, and
 the sign-off configurations now read it too; run 018 compares the sign-off
@@ -368,4 +368,7 @@ are listed in the table below.
        benches is lifted for it.
      - Open for the area recovery. The benches are not locked in release
        1.3; its new runs are given in the verification plan, sections 2.2
-       and 3.2, and run 020 lists the mutant check's survivors.
+       and 3.2, and run 021 lists the mutant check's survivors. The new
+       catchable survivor, C-26 (a pass field of 0 taken as 0), was met
+       by the test ``top_interferer_pass0`` (verification plan, section
+       7.1).

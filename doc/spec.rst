@@ -191,12 +191,13 @@ pins and floorplan, and the top on its die. With the new partition the
 floorplan check measures 53.9% at the first placement (cells of both levels
 1,563,888 um2), within the band by 6,008 um2.
 
-Release 1.3 changes the RTL of ``spi_regs``, ``cp_remove``, ``frame_ctrl``,
-``demapper`` and ``chan_est`` (the settings taken into range, interface
-specification, section 3) and of ``ldpc_dec`` (the check sweep, section
-3.4), in the RTL for the same reason. Both levels are laid out again on the
-same outlines and floorplans. The floorplan check measures 53.9% at the
-first placement (cells of both levels 1,561,661 um2), within the band by
-8,235 um2.
+Release 1.3 changes the RTL of ``cp_remove``, ``frame_ctrl``, ``demapper``
+and ``chan_est``, which take the settings into range through the functions
+of the new package ``frame_range_pkg`` (interface specification, section
+3), and of ``ldpc_dec`` (the check sweep, section 3.4), in the RTL for the
+same reason. Both levels are laid out again on the same outlines and
+floorplans. The floorplan check measures 53.9% at the first placement
+(cells of both levels 1,563,385 um2, run 021), within the band by 6,511
+um2.
 
 .. include:: units/schedule.rst

@@ -63,7 +63,8 @@ Case                 Bench           Runs
 ``top_latency56``    Chip            ``latency56``
 ``top_passes``       Chip            ``passes``
 ``top_interferer*``  Chip            ``interferer`` (the case and its copies
-                                     limited to one and two passes)
+                                     limited to one and two passes and with
+                                     the pass field at 0)
 ``top_modes_*``      Chip            ``modes`` (BPSK, QPSK and 16-QAM;
                                      the rate-5/6 case is not played)
 ``top_impulse``      Chip            ``bist``
@@ -592,10 +593,11 @@ Run               What it does and checks
                   iteration fails. The codeword must come out once without
                   ``host_error``, with ``FAILS`` unchanged and ``STATUS``
                   bit 6 clear.
-``interferer``    The samples of ``top_interferer`` (section 3.6) three times,
-                  with ``DEC_CFG`` allowing one, two and three passes. Its
-                  codeword must end with ``host_error`` after one and two
-                  passes and decode after three. Every byte is compared with
+``interferer``    The samples of ``top_interferer`` (section 3.6) four times,
+                  with ``DEC_CFG``'s pass field at 0, 1, 2 and 3. The chip
+                  takes 0 as one pass. Its codeword must end with
+                  ``host_error`` after one and two passes and decode after
+                  three. Every byte is compared with
                   the integer model, and after each play ``FAILS``,
                   ``FRAMES`` and ``STATUS`` bits 0 and 6 are checked, then
                   the two bits are cleared.
@@ -781,7 +783,12 @@ generator asserts these three results and fails otherwise, and
 ``model/selftest.py`` computes them again from the case files. The copies
 ``top_interferer_pass1`` and ``top_interferer_pass2`` hold the same samples
 with ``DEC_CFG`` allowing one and two passes, so their expected bytes carry
-the error flag and the model's data of the codeword's last, failed pass. On
+the error flag and the model's data of the codeword's last, failed pass.
+``top_interferer_pass0`` holds them with the pass field at 0, which the
+chip takes as one pass, and its expected bytes are those of
+``top_interferer_pass1``. The self-test checks its field, samples and bytes
+against that copy, and failed when the field was set to 1 in a copy of the
+case. On
 the cases of release 1.0 (channel seed 11), with one bit of byte 10 of
 ``top_interferer.expect.hex`` changed in a copy of the cases, the
 ``interferer`` run failed on that byte (``byte 10: 02f, expected 02e``), and
@@ -1193,23 +1200,26 @@ change.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 more in control logic, and runs both benches on each. The table below
-gives the figures of run 020 (release 1.3) with the benches of this plan,
-the partition's from its release run with the bench of commit b2fdf16. The
-top's draws are the same mutants as in releases 1.1 and 1.2 (runs 017 and
-019), at the same places of the RTL, with the same verdicts: the command
-proves C-5, C-6 and C-23 equivalent and leaves C-14 undecided, so the top
-again catches 25 of 30. The partition's RTL changed, and its draw with it.
-In the sign-off run its control draw left P-98 alive, lane 4's running
-zero flag updated outside ``search_valid``, which the eight one-lane words
-of ``ldpc_syndrome`` now catch (section 2.2). With them the release run
-catches every control mutant but two.
+gives the figures of run 021 (release 1.3) with the benches of this plan:
+the partition's from its release run, the top's from the check run again
+on run 021's build with the bench of commit e089a78. The partition's draw
+is run 020's, where its control draw left P-98 alive, lane 4's running zero
+flag updated outside ``search_valid``, which the eight one-lane words of
+``ldpc_syndrome`` now catch (section 2.2). The top's draw is that of
+releases 1.1 and 1.2 (runs 017 and 019) moved by one place from mutant 26
+on, because ``frame_range_pkg`` adds a site: C-26 is new, C-27 to C-32 are
+the former 26 to 31, and the former C-32 left the draw. The command proves
+C-5, C-6 and C-23 equivalent and leaves C-14 undecided. C-26 takes a pass
+field of 0 as 0, so a frame that fails pass 1 runs four passes. It survived
+run 021's bench, which played no pass field of 0, and ``top_interferer_pass0``
+(section 3.2) now catches it, so the top again catches 25 of 30.
 
 =============  ========  ========  ====  ==========================================
 Level          Draw      Caught    Bar   Survivors
 =============  ========  ========  ====  ==========================================
 ``ldpc_dec``   All       26 of 30  26    9, 14, 17, 26
 ``ldpc_dec``   Control   18 of 20  14    99, 101
-``madras_rx``  All       25 of 30  26    12, 14, 15, 25, 28
+``madras_rx``  All       25 of 30  26    12, 14, 15, 25, 29
 ``madras_rx``  Control   17 of 20  14    94, 105, 106
 =============  ========  ========  ====  ==========================================
 
@@ -1222,15 +1232,17 @@ Check                                          Mutants caught
 =============================================  ================================
 Partition ``bist``: ``bist_wen`` without       P-19, port B of ``u_llr0``
 ``bist_men`` is no access (section 2.2)        enabled in the port A passes
-Chip ``passes`` and ``workload``: every byte   C-2, C-7, C-17, C-18, C-26,
+Chip ``passes`` and ``workload``: every byte   C-2, C-7, C-17, C-18, C-27,
 of failed codewords against the integer        C-98, C-100, C-108, C-110
 model (section 3.6)
 Chip ``workload``: phase 0 samples around the  C-19, AFE phase register not
 chip reset, none of which may be taken         reset
 (sections 3.4 and 3.6)
-Chip ``resets``: frame strobe 4.5 ns after     C-32, ``afe_clk`` inverted at
-the earliest edge that must take it after a    the clock mux
-soft reset (section 3.4)
+Chip ``resets``: frame strobe 4.5 ns after     ``afe_clk`` inverted at the
+the earliest edge that must take it after a    clock mux (C-32 of runs 017 to
+soft reset (section 3.4)                       020, not in run 021's draw)
+Chip ``interferer``: ``top_interferer_pass0``  C-26, a pass field of 0 taken
+with the pass field at 0 (section 3.2)         as 0
 =============================================  ================================
 
 Each of the checks fails its mutant's run on the first byte or strobe that
@@ -1281,7 +1293,7 @@ C-15        BIST element register toggles while idle   It changes only the backg
                                                        element is loaded as before.
 C-25        FFT buffer read data not reset             Every use of it follows a read of the FFT
                                                        engine or of the BIST collar.
-C-28        Estimate memory read capture left on       The datapath is held in reset from eight cycles
+C-29        Estimate memory read capture left on       The datapath is held in reset from eight cycles
             during BIST                                before a BIST start until two cycles after the
                                                        enable falls at every macro, so no functional
                                                        read meets the BIST enable.
@@ -1315,7 +1327,7 @@ mutant-proofs`` still proves it on the queue (section 8).
 
 The top catches 25 of 30 mutants, one fewer than the command's bar of 26,
 and C-14 is the fifth survivor. The command's proof of C-14 ends undecided
-in runs 019 and 020 and in the CI runs of their commits, where it was
+in runs 019, 020 and 021 and in the CI runs of their commits, where it was
 decided in runs 015 and 017 on the same split and edge generator with
 release 1.1's ROM. C-14 changes no output, so no test can
 catch it, and a testbench may not reach inside the design. The item is a

@@ -44,6 +44,8 @@ Run    Level       Stage          WNS      TNS       Hold    Overflow  DRC    Ar
 019    madras_rx   sign-off       +0.237   0         +0.048  n/a       0      965,107
 020    ldpc_dec    release        +0.582   0         +0.062  n/a       0      649,361
 020    madras_rx   sign-off       +0.179   0         +0.084  n/a       0      966,427
+021    ldpc_dec    release        +0.582   0         +0.062  n/a       0      649,361
+021    madras_rx   sign-off       +0.054   0         +0.074  n/a       0      965,869
 =====  ==========  =============  =======  ========  ======  ========  =====  ==========
 
 Run 016 built nothing: it ran the strict antenna check on run 015's GDS and
@@ -55,4 +57,6 @@ Liberty revisions. Run 019 cut release 1.2 from a clean clone of commit
 96a043e: the partition is signed off, and the top is open on its mutant
 check alone. Run 020 built release 1.3 from a clean clone of commit 89997fd:
 the partition is signed off, and the top fails its rtl check and is open on
-its mutant check.
+its mutant check. Run 021 built release 1.3 again from a clean clone of
+commit 3c18fb8, with the settings taken into range in each unit: the
+partition is signed off, and the top is open on its mutant check alone.
