@@ -12,24 +12,38 @@ clock and holds twelve SRAM macros, four of them inside the hardened decoder
 partition ``ldpc_dec`` (instance ``u_core.u_ldpc``). The ports and registers
 are specified in the interface specification.
 
-The figures of these notes come from the build of release 1.3, run 020,
-unless a figure names another run. Run 020 is a build of commit 89997fd by
+The figures of these notes come from run 021, the build of release 1.3,
+unless a figure names another run. Run 021 is a build of commit 3c18fb8 by
 ``make signoff`` in a fresh clone with an empty build folder, followed by
-``make handoff`` on the same build. Release 1.3 is released from that run
-with the top not signed off by the sign-off command. The partition gave
-SIGNOFF PASS in its whole run (29 checks passed) and in its release run (30
-passed). The release run used the same build from a clone of commit b2fdf16,
-which has the same RTL and layout and adds eight test words to the
-partition's testbench. The top's whole run gave SIGNOFF FAIL with 28 checks
-passed, its rtl check failed and its mutant check open (section 13). The
-top's release run was not made. The project's own checks passed every item.
+``make handoff`` on the same build. The verdicts of the sign-off command and
+of the project's own checks are given in the table below.
 
-Against release 1.2 the RTL differs in two places. ``spi_regs`` now takes
-the frame settings into range once, and ``cp_remove``, ``frame_ctrl``,
-``demapper`` and ``chan_est`` use them as given instead of clamping them each
-in their own way. ``ldpc_dec`` ends a decode whose last iteration fails with
-a check sweep (section 14). Both levels were laid out again on the same
-outlines, die, pads and power grids, and no ECO patch is applied.
+=========================  ============  ========================================
+Run                        Verdict       Checks
+=========================  ============  ========================================
+``ldpc_dec``               SIGNOFF PASS  29 passed
+``ldpc_dec``, release run  SIGNOFF PASS  30 passed, on the same build
+``madras_rx``              SIGNOFF OPEN  29 passed, mutants open (section 13)
+Own checks                 PASS          249 items passed
+=========================  ============  ========================================
+
+The top is therefore not signed off by the command, and its release run was
+not made, because a release run admits no open item. Its rtl check passed
+all 7 items, with 646 of its 22,550 compare points resting on 20,000 random
+cycles instead of a proof.
+
+Against release 1.2 (commit d65f8d5) the RTL differs in two places. The
+rule of the interface specification, section 3, for the frame settings
+(``NSYM`` of 0 taken as 1 and above 28 as 28, ``NCW`` of 0 as 1 and of 5 to
+7 as 4, passes of 0 as 1) is held once, in the package
+``rtl/frame_range_pkg.sv``, and ``cp_remove``, ``frame_ctrl``, ``demapper``
+and ``chan_est`` take the fields through it. ``spi_regs`` is that of release
+1.2, so its registers hold and read back what was written. ``ldpc_dec`` ends
+a decode whose last iteration fails with a check sweep (section 14). Both
+levels were laid out again on the same outlines, die, pads and power grids,
+and no ECO patch is applied. The partition's GDS is byte for byte that of
+run 020 (SHA-256
+c995023385a159340819ca1808743e79c662d5c47d3cdc42fee882e65122bead).
 
 1 Package and pads
 ==================
@@ -72,8 +86,8 @@ which the ``host_valid`` pad and its bond pad had been removed, it reported
 lead 47 without a pad or filler, ``host_valid`` without a pad and two
 unconnected leads on the east side, and exited with status 1.
 
-The table below is the lead list of the layout after the ECO. On run 020's
-layout (commit 89997fd, ECO database of 27 December 2026, 07:29) the script
+The table below is the lead list of the layout after the ECO. On run 021's
+layout (commit 3c18fb8, ECO database of 27 December 2026, 12:51) the script
 passed with all 80 leads, and the lead list that it wrote is byte for byte
 that of release 1.2, which the table gives. X and Y give the centre of the
 bond pad in um from the die's lower left corner.
@@ -96,8 +110,8 @@ inner tips stand on a square of 5.2 mm centred on the die, 0.2 mm apart and
 centred on each side, which leaves 1.1 mm between the bond pads and the tips.
 Against that frame the script measures every wire, and fails if one is longer
 than 2.5 mm or leaves its pad at more than 45 degrees from the pad's normal.
-The table below gives the result on the layout of run 020 (commit
-89997fd).
+The table below gives the result on the layout of run 021 (commit
+3c18fb8).
 
 =======================================  ============================
 Figure                                   Value
@@ -142,7 +156,7 @@ The pads of each supply are joined on the die by the ring's abutted supply
 rails, and the core supply pads also feed the core ring. Every supply lead
 must be bonded and connected on the board. The static drop limit of 3% per
 rail is shared between the levels, 2% at the top and 1% in the partition.
-The sign-off runs of run 020 found 0.758% on ``VDD`` and 0.550% on ``VSS``
+The sign-off runs of run 021 found 0.758% on ``VDD`` and 0.581% on ``VSS``
 at the top, and 0.230% on ``VDD`` and 0.171% on ``VSS`` in the partition.
 
 3 Clocks
@@ -170,7 +184,7 @@ clock, with the BIST enable selecting the macros' BIST ports. ``afe_clk`` and
 
 The core clock tree runs from the input of the ``clk`` pad cell to every
 flop and SRAM clock pin of both levels. ``make flat-timing`` on the layout
-of run 020 (commit 89997fd), with the parasitics of that run's sign-off of
+of run 021 (commit 3c18fb8), with the parasitics of that run's sign-off of
 both levels, gave the figures of the table below. The tree reaches 12,391
 flops, 5,984 of them in the partition, and the 28 clock pins of the twelve
 SRAMs.
@@ -178,8 +192,8 @@ SRAMs.
 ======================================  ==========  ==========  =======
 Figure                                  Slow        Fast        Limit
 ======================================  ==========  ==========  =======
-Insertion from the ``clk`` pad          2.324 ns    1.065 ns    3.5 ns
-Skew over flops and SRAM clock pins     0.282 ns    0.158 ns    0.6 ns
+Insertion from the ``clk`` pad          2.382 ns    1.054 ns    3.5 ns
+Skew over flops and SRAM clock pins     0.264 ns    0.155 ns    0.6 ns
 ======================================  ==========  ==========  =======
 
 4 Reset
@@ -277,56 +291,58 @@ a clock, and its path from the ``clk`` register through the pad is bounded
 to one ``clk`` period. ``scan_out`` shows the last register of a chain
 outside ``shift`` and has no meaning then.
 
-The flat timing of both levels on the layout of run 020 (commit 89997fd)
-kept +0.178 ns of setup (slow) over every path of the chip. Its least hold
-slack (fast) was +0.062 ns, into the input pins of port B of the SRAM
-``u_ldpc/u_llr0`` (section 10). The sign-off run of the top in run 020 timed
-the same layout with these budgets in every mode at the slow, typical and
-fast corners, and its slack check passed all 72 items. The table below gives the slack at the
-ports, in ns, as that run's timing lists it: the least slack of the paths
-that are the worst into an endpoint and start at an input of the group, or
-end at one of its outputs. A port whose paths are the worst into no endpoint
-has no figure of its own, so a group's figure can leave some of its ports
-out, and a dash marks a group with no figure. Recovery and removal count as
-setup and hold, n/a marks a check that the budget tables above leave out,
-and ``test_mode`` is held at a constant in every mode.
+The flat timing of both levels on the layout of run 021 (commit 3c18fb8)
+kept +0.054 ns of setup (slow) over every path of the chip, from the read
+data of the SRAM ``u_fb_c0`` to its output register. Its least hold slack
+(fast) was +0.062 ns, into the input pins of port B of the SRAM
+``u_ldpc/u_llr0`` (section 10). The sign-off run of the top in run 021
+timed the same layout with these budgets in every mode at the slow, typical
+and fast corners, and its slack check passed all 72 items. The table below
+gives the slack at the ports, in ns, as that run's timing lists it: the
+least slack of the paths that are the worst into an endpoint and start at an
+input of the group, or end at one of its outputs. A port whose paths are the
+worst into no endpoint has no figure of its own, so a group's figure can
+leave some of its ports out, and a dash marks a group with no figure.
+Recovery and removal count as setup and hold, n/a marks a check that the
+budget tables above leave out, and ``test_mode`` is held at a constant in
+every mode.
 
 ==========================  ===========  ========  ========  ========  ========
 Ports                       Modes        Setup     Setup     Hold      Hold
                                          slow      fast      slow      fast
 ==========================  ===========  ========  ========  ========  ========
-West inputs                 func, mbist  +57.779   +58.512   +4.074    +4.597
-West inputs                 shift        +23.529   +23.773   +14.026   +15.089
-``spi_cs_n``, ``spi_mosi``  func, mbist  +4.499    +4.644    +0.832    +0.297
-``spi_cs_n``, ``spi_mosi``  shift        +22.171   +23.162   +15.713   +15.799
-``host_ready``              func, mbist  +1.885    +6.536    --        --
+West inputs                 func, mbist  +57.645   +58.486   +3.928    +4.527
+West inputs                 shift        +23.401   +23.722   +13.885   +15.067
+``spi_cs_n``, ``spi_mosi``  func, mbist  +4.502    +4.644    +1.031    +0.384
+``spi_cs_n``, ``spi_mosi``  shift        +21.973   +23.051   +15.881   +15.907
+``host_ready``              func, mbist  +1.955    +6.560    --        --
 ``host_ready``              shift        --        --        --        --
-``rst_n``                   func, mbist  +5.782    +7.323    n/a       n/a
-``rst_n``                   shift        +17.630   +21.406   +14.377   +15.228
-``scan_in``                 func, mbist  +0.179    +3.032    +1.269    +0.385
-``scan_in``                 shift        +20.625   +22.630   +0.811    +0.217
+``rst_n``                   func, mbist  +5.592    +7.249    n/a       n/a
+``rst_n``                   shift        +19.066   +21.973   +14.221   +15.200
+``scan_in``                 func, mbist  +0.272    +3.078    +1.045    +0.317
+``scan_in``                 shift        +21.055   +22.664   +0.667    +0.218
 ``scan_en``                 func, mbist  n/a       n/a       n/a       n/a
-``scan_en``                 shift        +19.287   +21.892   +0.613    +0.147
-East outputs                func, mbist  +9.994    +10.442   +4.646    +5.453
-East outputs                shift        +104.995  +105.443  +36.313   +37.120
-``spi_miso``                func, mbist  +22.420   +26.697   +56.067   +52.292
-``spi_miso``                shift        +15.802   +20.391   +6.605    +2.541
-``irq``                     func, mbist  +2.325    +5.861    +7.031    +2.701
-``irq``                     shift        +15.215   +20.171   +7.031    +2.701
+``scan_en``                 shift        +19.401   +21.978   +0.541    +0.173
+East outputs                func, mbist  +10.275   +10.494   +4.678    +5.482
+East outputs                shift        +105.276  +105.495  +36.345   +37.149
+``spi_miso``                func, mbist  +22.429   +26.699   +56.091   +52.301
+``spi_miso``                shift        +15.815   +20.379   +6.638    +2.579
+``irq``                     func, mbist  +2.858    +6.038    +6.595    +2.555
+``irq``                     shift        +15.760   +20.372   +6.595    +2.555
 ``scan_out``                func, mbist  n/a       n/a       n/a       n/a
-``scan_out``                shift        +13.498   +19.572   +7.279    +2.767
+``scan_out``                shift        +13.334   +19.556   +7.440    +2.804
 ==========================  ===========  ========  ========  ========  ========
 
-The least port slack, +0.147 ns, is the hold slack of ``scan_en`` into the
-scan enable of ``u_estimator_path.u_frame_store.u_fb_b0.u_collar.macro_bist_en``
-at the fast corner in the ``shift`` mode. The least setup slack at a port,
-+0.179 ns, is that of ``scan_in[1]`` into the scan data input of
-``u_spi_regs.write_data[7]``, a flop on ``spi_sclk``, at the slow corner in
-the ``func`` and ``mbist`` modes. That path is held to the one-period bound
-of the paths from ``clk`` to ``spi_sclk``, and it is also the least setup
-slack of the top's sign-off run. ``scripts/port_slack.py`` writes this table
-from the top's sign-off run (``python3 scripts/port_slack.py
-build/signoff/madras_rx``).
+The least port slack, +0.173 ns, is the hold slack of ``scan_en`` into the
+scan enable of ``u_front_end.u_sample_fifo.storage[3][8]`` at the fast
+corner in the ``shift`` mode. The least setup slack at a port, +0.272 ns, is
+that of ``scan_in[0]`` into the scan data input of
+``u_front_end.u_afe_capture.data_reg[0]``, a flop on ``afe_clk``, at the
+slow corner in the ``func`` and ``mbist`` modes. That path is held to the
+one-period bound of the paths from ``clk`` to ``afe_clk``. The least setup
+slack of the top's sign-off run, +0.054 ns, is the read path of ``u_fb_c0``
+named above. ``scripts/port_slack.py`` writes this table from the top's
+sign-off run (``python3 scripts/port_slack.py build/signoff/madras_rx``).
 
 6 Board load
 ============
@@ -353,7 +369,7 @@ The chip has four scan chains from ``scan_in[0]`` to ``scan_in[3]`` (leads
 runs through its segment of the partition. A test sets ``test_mode`` to 1,
 which puts every flop on ``clk`` and bypasses the reset synchronizers, and
 shifts with ``scan_en`` at 1 and ``clk`` at 25 MHz. In normal operation both
-pins must be held at 0. On the layout of run 020 (commit 89997fd) the
+pins must be held at 0. On the layout of run 021 (commit 3c18fb8) the
 chains hold the flops of the table below.
 
 =====  =====  =========  =====
@@ -443,23 +459,24 @@ the netlists with supplies and the constraints of each mode for each level,
 ``flow/scripts/handoff_timing.tcl`` the die's timing model of one corner,
 once for each corner.
 
-The folder of run 020 (commit 89997fd) holds the files of the table below,
+The folder of run 021 (commit 3c18fb8) holds the files of the table below,
 with their sizes and SHA-256 sums. ``sha256sum -c madras_rx.sha256`` passed
 on all 27 files, and the sum of ``madras_rx.sha256`` itself is
-2482656e446369344512eb34d5b9e190d83e668358d0048472dd090f90be4646. The die's
-LEF abstract, the six constraint files, the lead list and the bonding
-diagram are byte for byte those of release 1.2.
+d9633b56f67a3e87118e57627f244e2a2f09bfed2895aacd8d20e77e434c1ca4. The twelve
+files of the partition are byte for byte those of run 020. The die's LEF
+abstract, the six constraint files, the lead list and the bonding diagram
+are byte for byte those of release 1.2.
 
 =========================  ===========  ================================================================
 File                             Bytes  SHA-256
 =========================  ===========  ================================================================
-``madras_rx.gds``          196,097,354  0cc0bc88176584f1933f5d021e4258fb7ebb7d876463c58c7756247a4da86ee7
-``madras_rx.v``             21,235,004  0f2ca14a9510afd0d1adbb68cb2fc01b999b0626bade08328361cdfb1619eaef
-``madras_rx.pg.v``          29,395,732  11739ef09d0ebf0ffecab62cd2bb6e5e5c078a87b32ac09f658dd8441f0fb064
+``madras_rx.gds``          195,737,248  7d2db50f2238832c9ae10b2260ffc079b9d508b994ed0af8409c4133230a866d
+``madras_rx.v``             21,300,924  556c9a31047b4856ebbaa0fe2c2871b043ec5d8ef1ce58cea6b58de16be08724
+``madras_rx.pg.v``          29,530,160  dc0250f1ec91ab6ad75faea72e34afceeafa8edf9e9ee8bd305ce2df3eb12d3e
 ``madras_rx.lef``               15,726  aa6dd9a4b613031f799dad73bcc76dc5eafb2bc1d0aba4f15e511404ff94ef86
-``madras_rx_slow.lib``         114,794  9b63437531040fcee7252c6d7ccf44b6e8e514d7d0353a6372ccb340df3406f6
-``madras_rx_typ.lib``          112,075  510549270228211647ca5c23142c9504a9d795253b09c32dd02e493521d2e547
-``madras_rx_fast.lib``         112,286  f3b56703e6b97f2d078ac9985cfb10399b2ce10fc4e8e4adf21c47e002d4992f
+``madras_rx_slow.lib``         111,998  b0a6b3cb9d34d0bb4a48a0a7f05f250010137f9dbba2a9af981101b968dda673
+``madras_rx_typ.lib``          111,877  34b1057a97a2c577c6dcccc3af27f7fbfd0cc7ac54ea986432ed4f65becb9868
+``madras_rx_fast.lib``         111,903  eb5e41baf0f9503ffa919ee10ef91e5034ebd4e9ee495db4e447e3eff601633d
 ``ldpc_dec.v``               7,428,171  63d4862c666525f2c263eda225df8cc31a2ee61c70fb5735c11bbe0aa8703ad0
 ``ldpc_dec.pg.v``           10,410,395  8309e7b64e4ffa0ec22d563d1aabb3ee87450203523eaf53e9abfd6d46caee7f
 ``ldpc_dec.lef``                90,951  9ff6136d8b85f6d11cc2e486968f11d5d83e7771a71c7448148057bdd4e9d8cd
@@ -469,9 +486,9 @@ File                             Bytes  SHA-256
 ``ldpc_dec_slow.spef``      53,647,262  28202bb1ee19dbda7d798d1a7b72c1656b768d6213112d2ba615ca3527d5364f
 ``ldpc_dec_typ.spef``       53,647,259  40e723e48c73484afd7087aac41ab621a42d1fe62f8040c2a168bf5ff9b72a15
 ``ldpc_dec_fast.spef``      53,647,262  a84b059847d8910240efaff7505d7f6cb19266a34ca28fc799f1a98adec711c3
-``madras_rx_slow.spef``     91,903,406  95450ed37bdbb814a2526180f496fcb542078b9ae13d9b2d8a455ee47dcb3a83
-``madras_rx_typ.spef``      91,903,403  5c15d5d035dd3c929b1ddb6e28f7c2e274ca629e1c3b50b3509ebcf1a704fbc1
-``madras_rx_fast.spef``     91,903,406  aac7ddcf3e9b1f518afeac979f6144cc42c5b312433e3af0c4d1816dc4f41fde
+``madras_rx_slow.spef``     91,841,960  5033c64f99728ea79062d367d61ec3a4c8e65af43da1c2e89d90ae44868d77db
+``madras_rx_typ.spef``      91,841,957  2f7031a6a1a76a2cfc81f2da0552897569caf114a896a0fbd029aa914a719f70
+``madras_rx_fast.spef``     91,841,960  de960b0601b27cc2267872d26d15f6e9921be4e950ca7a95350ccaacc0e30401
 ``ldpc_dec_func.sdc``           68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
 ``ldpc_dec_shift.sdc``          69,316  eb0da5c2c6c0a06003b133e04c13946dfdf963d010bd9eb999f64d772d883a06
 ``ldpc_dec_mbist.sdc``          68,969  355b73f575d22b5176c83019f7249a6e7ab50029248aad44bf3ca40e3b3f4d2b
@@ -506,7 +523,8 @@ capacitance, as sign-off does.
 
 The flat timing uses sign-off's parasitics by default. On the flow's
 parasitics (``FLAT_PARASITICS=flow``) it was last run on release 1.2's
-netlists, those of run 019 (commit 96a043e), and run 020 did not repeat it.
+netlists, those of run 019 (commit 96a043e), and no run of release 1.3
+repeated it.
 The table below compares the two for run 019. Slacks are the worst over the
 three modes, and the difference is the flow's figure less sign-off's.
 
@@ -593,8 +611,8 @@ the table below rest on abstract or typical-only models, and are estimates.
 Figure                                      Model
 ==========================================  ==============================================
 The top's own sign-off slack                The partition's timing views, an abstract of
-                                            its routed layout (run 020: +0.179 ns setup,
-                                            +0.084 ns hold)
+                                            its routed layout (run 021: +0.054 ns setup,
+                                            +0.074 ns hold)
 Timing through the die's timing models      Abstract of the die (section 8.3)
 Any figure at the typical corner            Typical corner alone, which sign-off does not
                                             judge
@@ -630,14 +648,16 @@ The script fails if the netlists hold other than 12 SRAMs, if a port has no
 launching or capturing flop, or if a figure is missing. The text report
 beside the tables (``build/madras_rx/flat/macro_clock.txt``) gives the full
 instance names and the slacks into and out of each port apart. The tables
-below were written by ``make macro-clock-doc`` in run 020 (commit 89997fd)
+below were written by ``make macro-clock-doc`` in run 021 (commit 3c18fb8)
 with the parasitics of that run's sign-off, and their header names the run.
 At the slow corner the clock reaches an SRAM's clock pin between 0.181 ns
-earlier (``u_ldpc/u_llr0``) and 0.007 ns later (``u_fb_a1`` and ``u_fb_b0``)
-than the flops around it. The least hold slack at a macro is +0.062 ns at
-the fast corner, into port B of ``u_ldpc/u_llr0``, which is also the least
-hold slack of the flat timing. Among the top's own SRAMs it is +0.084 ns,
-into ``u_est_mem``.
+earlier (``u_ldpc/u_llr0``) and 0.080 ns later (``u_fb_c0``) than the flops
+around it. At ``u_fb_c0`` it arrives after every flop that captures the
+read data, and the read path out of that macro, +0.054 ns, is the least
+setup slack of the flat timing. The least hold slack at a macro is +0.062 ns
+at the fast corner, into port B of ``u_ldpc/u_llr0``, which is also the
+least hold slack of the flat timing. Among the top's own SRAMs it is
++0.074 ns, into ``u_fb_b0``.
 
 .. include:: macro_clock.rst
 
@@ -715,7 +735,7 @@ must report no other.
 ----------------------------
 
 The tables below are written by ``make spare-doc`` from the top's ECO
-database of the release build, here run 020's (commit 89997fd), and their
+database of the release build, here run 021's (commit 3c18fb8), and their
 header names the build.
 
 .. include:: spare_cells.rst
@@ -734,45 +754,38 @@ Sign-off's extraction leaves the fill out. The timing with fill is therefore
 measured by the project's own checks, ``make fill-timing`` for each level
 and ``make flat-timing-fill`` for the chip, with the fill tied to ground,
 which bounds the effect of the floating fill in the GDS. Both fail on a
-negative slack. Both passed in run 020. With fill the flat timing kept
-+0.124 ns of setup at the slow corner and +0.070 ns of hold at the fast
+negative slack. Both passed in run 021. With fill the flat timing kept
++0.055 ns of setup at the slow corner and +0.070 ns of hold at the fast
 corner. The fill took at most 0.157 ns of setup slack in the partition and
-0.425 ns at the top (both in the ``shift`` mode), and it raised the hold
-slack of both levels, by up to 0.060 ns and 0.021 ns. A change made after release
-must lay the fill again on its own database and pass both checks, because
-moved or new wires would otherwise meet the released fill.
+0.374 ns at the top (both in the ``shift`` mode), and it raised the hold
+slack of both levels, by up to 0.060 ns and 0.028 ns. A change made after
+release must lay the fill again on its own database and pass both checks,
+because moved or new wires would otherwise meet the released fill.
 
 13 Open items
 =============
 
-Release 1.3 is released from run 020 (commit 89997fd) with the top not
-signed off by the sign-off command. In that run the partition gave SIGNOFF
-PASS in its whole run with 29 checks passed, and its release run on the same
-build passed with 30. The top's whole run gave SIGNOFF FAIL with 28 checks
-passed, one failed (rtl) and one open (mutants). The top's release run was
-not made. A release run admits no failed or open item.
+Release 1.3 is released from run 021 (commit 3c18fb8) with the top not
+signed off by the sign-off command. Its mutant check is the one item of the
+top's whole run that did not pass (the verdicts are given at the head of
+these notes).
 
-The rtl check compares the RTL with the final netlist register by register.
-In the top's run its items on ports, outputs, clocks and resets passed, but
-the next states of 622 of 4,164 registers and 54 of 2,393 macro inputs
-differed from the RTL, and 2,534 registers of the RTL had no partner. A
-rerun of the check on the same build found 223 of 6,620 registers that
-differ, and a counterexample for one of them,
-``u_core.u_front_end.u_cp_remove.col_wr_addr[6]``. Release 1.2's RTL and
-layout, rebuilt on the same machine on the same day, pass the check (7 of 7
-items, 1,639 s). The cause is not established, so the top's final netlist
-of release 1.3 is not proved equal to its RTL. The partition's rtl check
-passed.
-
-The top's mutant check caught 25 of 30 mutants, 83.333% against at least
-85%, in the same draw as runs 017 and 019 and with the same survivors 12,
-14, 15, 25 and 28. Mutants 5, 6 and 23 were proved equivalent. Survivor 14
-is the edge generator's shift split loading its first payload register while
-the split is cleared. It changes no output, so no test can catch it, and the
-command's proof of it ends undecided, as in run 019. It is a tool row of
-``signoff/pending``, and ``make mutant-proofs`` and ``make
+The top's mutant check caught 24 of 30 mutants in run 021, 80% against at
+least 85% (26 of 30). Mutant 26 of that draw, in ``frame_range_pkg``, takes
+a pass field of 0 as 0. Commit e089a78 adds ``top_interferer_pass0`` to the
+chip bench's ``interferer`` run, a frame with ``DEC_CFG``'s pass field at 0,
+which catches it. With that bench the check, run again on the same build,
+caught 25 of 30 (83.333%), with survivors 12, 14, 15, 25 and 29. Mutants 5,
+6 and 23 were proved equivalent, and the control draw caught 17 of 20
+(at least 70%). Survivors 12, 15, 25 and 29 are release 1.0's (29 was
+numbered 28 before ``frame_range_pkg`` moved the draw by one place), and
+none of them changes a specified behaviour at the ports (verification plan,
+section 7.1). Survivor 14 is the edge generator's shift split loading its
+first payload register while the split is cleared. It changes no output, so
+no test can catch it, and the command's proof of it ends undecided. It is a
+tool row of ``signoff/pending``, and ``make mutant-proofs`` and ``make
 mutant-proof-edge-gen`` stand in for it (verification plan, section 7.1).
-``make mutant-proofs`` passed in the own checks of run 020.
+``make mutant-proofs`` passed in the own checks of run 021.
 
 Both whole runs passed the lock check on the limits, and the kit's DRC deck
 passed at both levels, with its density rules at the top. The antenna
@@ -787,18 +800,19 @@ Antennas across the partition's edge are a weakness found by reasoning. The
 top is built and signed off with the partition as its LEF abstract, so the
 wires from the partition's drivers to the top's gates are judged with the
 drivers' diffusion given only by the abstract, not by the partition's own
-layout. In the final netlist of run 020 the partition's 93 outputs, on
-Metal3 (80) and Metal2 (13), drive 228 gate inputs at the top, none of them
+layout. In the hand-off netlist of run 021 the partition's 93 outputs, on
+Metal3 (80) and Metal2 (13), drive 227 gate inputs at the top, none of them
 with a diode, and ``ctl_iterations[3:0]`` drive none. The ``route_global``
 stage places a diode beside each of its 122 inputs other than ``clk``, and
-121 of those pins still have it on their net. The pin of ``scan_en`` is
-reached through two hold buffers inserted after the diodes, the last of
-them (``hold19563``) by the eco stage, so the wire from that buffer to the
-pin has none. The one look at those wires in a whole GDS is run 016, on
-release 1.1's top GDS: a copy of the kit's antenna deck, made strict so that
-a driver joined only through a higher metal protects no wire below it, found
-no gate over its ratios. That check was taken out of the project, so the
-GDS of releases 1.2 and 1.3 has had no such look.
+every one of those pins still has it on its net. The pin of ``scan_en`` is
+driven by the hold buffer ``hold18296``, and in the routed database that net
+joins the buffer, the diode ``partition_diode_117`` and the pin on Metal1 to
+Metal3, with the diode about 21 um from the pin. The one look at those wires
+in a whole GDS is run 016, on release 1.1's top GDS: a copy of the kit's
+antenna deck, made strict so that a driver joined only through a higher
+metal protects no wire below it, found no gate over its ratios. That check
+was taken out of the project, so the GDS of releases 1.2 and 1.3 has had no
+such look.
 
 The partition's LEF (``ldpc_dec.lef`` of section 8.1) carries the antenna
 figures of its pins, which an integrator's tools read. Each of its 123
@@ -813,15 +827,12 @@ The items that remain open for an integrator are listed in the table below.
 =========================================  =============================================
 Item                                       State
 =========================================  =============================================
-RTL against the final netlist of the top   The command's rtl check failed in run 020
-                                           and in a rerun on the same build, while
-                                           release 1.2 passes it. The cause is not
-                                           established. The top is not signed off
-                                           by the command
-Mutant check of the top                    25 of 30 caught against a bar of 26 (run
-                                           020). Survivor 14 changes no output,
-                                           which ``make mutant-proofs`` proves on
-                                           the shift split and ``make
+Mutant check of the top                    24 of 30 caught against a bar of 26 in
+                                           run 021, and 25 of 30 with the bench of
+                                           commit e089a78 on the same build.
+                                           Survivor 14 changes no output, which
+                                           ``make mutant-proofs`` proves on the
+                                           shift split and ``make
                                            mutant-proof-edge-gen`` on the whole edge
                                            generator, and the command's proof of it
                                            ends undecided: a tool row of
@@ -840,9 +851,9 @@ Model misses                               The two-bin test, and release 1.0's
                                            (verification plan, section 3.6)
 Metal fill in the timing                   Sign-off's extraction leaves the fill out.
                                            With each level's fill tied to ground, the
-                                           flat timing kept +0.124 ns of setup at the
+                                           flat timing kept +0.055 ns of setup at the
                                            slow corner and +0.070 ns of hold at the
-                                           fast corner (run 020), which bounds the
+                                           fast corner (run 021), which bounds the
                                            effect of floating fill (section 12)
 Package drawing                            The bonding diagram's lead frame is assumed
                                            (section 1.3)
@@ -850,12 +861,12 @@ Liberty revision of the standard cells     Closed (run 018). Sign-off reads the 
                                            Liberty, standard cells of revision 0.1.4
                                            and every SRAM, which the flow builds
                                            with
-Starting utilization of the top            53.9% at the first placement (run 020),
-                                           with cells of both levels of 1,561,661
+Starting utilization of the top            53.9% at the first placement (run 021),
+                                           with cells of both levels of 1,563,385
                                            um2 and macros of 1,745,402 um2 in a core
                                            of 6,139,440 um2. That is 0.54 x
-                                           6,139,440 - (1,561,661 + 1,745,402) =
-                                           8,235 um2 under the band's edge of 54%.
+                                           6,139,440 - (1,563,385 + 1,745,402) =
+                                           6,511 um2 under the band's edge of 54%.
                                            The top is synthesized with more effort
                                            and for area. A change that adds cells
                                            to the top before its first placement
@@ -865,9 +876,9 @@ Hold margin                                The least hold slack is at the fast c
                                            port B of the partition's SRAM
                                            ``u_ldpc/u_llr0``, and +0.070 ns with
                                            fill. At the top's own SRAMs it is
-                                           +0.084 ns, into ``u_est_mem``, in the
+                                           +0.074 ns, into ``u_fb_b0``, in the
                                            top's sign-off run and in the flat timing
-                                           (run 020). The eco stage repairs hold
+                                           (run 021). The eco stage repairs hold
                                            below its margin (0.02 ns) on the flow's
                                            extraction
 =========================================  =============================================
@@ -882,7 +893,7 @@ testbench measures the worst case at rates 1/2, 3/4 and 5/6: a full-size
 passes of eight iterations and end unconverged, while the other two phases
 finish a symbol just before its last sample. The table below gives the
 latency from the last sample to the last byte at the host pins, measured in
-run 020 for release 1.3 and in run 019 for release 1.2.
+run 021 for release 1.3 and in run 019 for release 1.2.
 
 =========  ==========  =============  =============  ========================
 Rate       Run         Release 1.2    Release 1.3    Against 120,000 (1.3)

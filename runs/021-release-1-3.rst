@@ -94,9 +94,8 @@ minutes), gave::
 
 with survivors 12, 14, 15, 25 and 29 and the control draw's 94, 105 and 106
 (17 of 20). The same clone's ``--only bench,coverage,gatesim`` on this
-build gave bench 17 of 17 and coverage 3 of 3; its gate-level result is
-given in the README. The partition's draw is run 020's, with the same
-verdicts.
+build gave bench 17 of 17, coverage 3 of 3 and gatesim 24 of 24 (1,662 s).
+The partition's draw is run 020's, with the same verdicts.
 
 Frame latency
 -------------
